@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below has a
+concrete failing case. A second round of cases, found by reading the plan and
+the requirements, follows in the second table. The bench runs named in the
+last column are those of ``tb/`` (see :doc:`verification`).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 1
+     - The first block of a row waits for 896 fill beats, so its result comes
+       about 3,000 cycles after the row above's last, against 2,176 taken as a
+       largest interval.
+     - high
+     - The free slot takes the next row's first column during a row's last
+       block, leaving 768 beats. Throughput is the mean over a 240-block row,
+       ``steady + (row - steady) / 240``.
+     - ``test=workload`` prints ``steady_cycles`` and ``row_cycles``; the
+       ``block_cycles`` goal of sign-off.
+   * - 2
+     - A skipped or merge-only block lasts about 110 cycles, while the next
+       block's column needs 128 fill beats in a bank that merge reads keep
+       busy, so the next block reads stale rows or misses the 8-cycle bound.
+     - high
+     - A block that ends without a search holds its result until the next
+       block's window is complete.
+     - ``test=skip``; the 8-cycle assertion in the sequencer.
+   * - 3
+     - A commit raised during block 1,000 is copied between two blocks, so the
+       rest of the picture runs with the next picture's factors; a
+       configuration reset with a request pending lets the core copy cleared
+       shadows.
+     - high
+     - The core copies only between pictures; each picture waits for its own
+       commit; shadow writes are refused while a request is pending; a
+       configuration reset keeps the shadow set.
+     - ``test=commit``.
+   * - 4
+     - A registered ready is still high at the first edge in reset, so a row is
+       taken and lost, and the stream is misaligned after the release.
+     - high
+     - Every ``tready`` is forced low by the asynchronously asserted reset; the
+       senders on the core clock are reset with the engine; ``tlast`` marks
+       packet ends and a misplaced one sets an error flag.
+     - ``test=core_reset``, with a transfer in the first cycle after the
+       release; ``test=ring`` for the error flags.
+   * - 5
+     - In a picture one or two blocks wide, B1 or B0 of a row's first block is
+       the block just finished, and a row start that does not wait for its
+       write-back reads stale motion.
+     - medium
+     - Every block but a picture's first waits for the previous write-back,
+       which is forwarded where it is B0 or B1; the engine stalls before its
+       decision while the result register is full.
+     - ``test=edges`` (pictures one and two blocks wide, ``res_tready`` low
+       across a row boundary).
+   * - 6
+     - The kit's RAM models OR each write into the old word and drive X on idle
+       reads, so refilled window columns and rewritten motion entries read
+       wrongly.
+     - high
+     - Own models of the three macros, named for sign-off; no read data is
+       used from a cycle without a read.
+     - ``test=rows`` (two row boundaries of refill and rewritten motion
+       entries), on the RTL and on both netlists in sign-off's gate
+       simulation.
+   * - 7
+     - A reference-1 engine in merge-only mode with every candidate on
+       reference 0 returns index 0 with a saturated cost as if it were a
+       vector.
+     - medium
+     - The result carries a no-candidate flag; the skip test counts only
+       scored candidates.
+     - ``test=mergeonly``.
+   * - 8
+     - The listed clock gates reach only 83 to 89% of flops, because the hub,
+       both configuration sets, the stream registers and the decision
+       registers were left free-running.
+     - high
+     - Every register group with an enable sits behind a clock gate.
+     - The gating-share script on the synthesized and final netlists.
+   * - 9
+     - ``ref_`` pins on the notch's vertical inner edge face a bank, which
+       blocks M1 to M4 along the whole edge.
+     - low
+     - ``ref_`` pins on the horizontal inner edge from the inner corner; the
+       eastern bank keeps a channel.
+     - The floorplan check script and the placed layout picture.
+   * - 10
+     - ``fin_tready`` at 518 ps leaves about 272 ps for clock insertion.
+     - not adopted
+     - Port budgets count from the mean clock arrival, so insertion delay does
+       not consume them; port registers must sit within 30 ps of the mean.
+     - Sign-off's clock check at every corner.
+   * - 11
+     - The block takes the whole 3% IR budget while the chip grid's drop adds
+       to it.
+     - not adopted
+     - The block is one level and the 3% is its own share from its supply
+       pins; the integration notes give the current and the assumed M8 pitch.
+     - Sign-off's static IR check.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 12 30 18
+
+   * - #
+     - failing case
+     - status
+     - fix or reason
+     - test or run
+   * - 1
+     - At 3840x2160 the stream needs level 5 or higher, where H.265 allows only
+       32x32 or 64x64 coding tree blocks. With 32x32 blocks the four 16x16
+       blocks are coded in z-order, so A0, B0 and the bottom-right collocated
+       position differ from the raster order that the model, the RTL and the
+       tests share.
+     - open
+     - The block order changes the window fill, the motion stores and all
+       three input streams, which is an architecture change that needs its own
+       review. The engine keeps raster order of 16x16 blocks until then.
+     - none yet
+   * - 2
+     - The last block of a picture ends without a search and is held until the
+       next block's window column is complete, but there is no next block, so
+       the picture never ends.
+     - fixed
+     - The last block of a picture is exempt from the hold.
+     - ``test=mergeonly`` and ``test=skip`` end pictures on such blocks.
+   * - 3
+     - The last block's write-back can be taken as the next picture's first
+       block's left neighbour, or an engine that waits for it hangs.
+     - fixed
+     - Every block gets one write-back, ``fin_tlast`` marks the last, and the
+       picture ends when it is accepted; a commit is copied only then.
+     - ``test=commit``; every run ends each picture this way.
+   * - 4
+     - A read reply with hop count 0 is taken by the next engine, and a packet
+       sent right behind a read collides with the reply.
+     - fixed
+     - Read requests carry a data byte that the node fills in place, and
+       replies have a header bit that every node forwards.
+     - ``test=ring``.
+   * - 5
+     - A registered ``res_tready`` sends a result twice when ready stays high,
+       or loses it when ready falls.
+     - fixed
+     - ``res_tready`` acts on ``res_tvalid`` and the result register in the
+       cycle it is seen.
+     - ``test=stalls`` (random ``res_tready``), ``test=edges``.

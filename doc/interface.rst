@@ -1,0 +1,260 @@
+Interface of the motion estimator
+=================================
+
+The engine has five AXI4-Stream style ports on the core clock ``clk``, a byte
+ring on the configuration clock ``cfg_clk``, two resets and the scan ports. A
+transfer takes place on a rising edge of its clock where ``tvalid`` and
+``tready`` are both high. Every input goes straight to a register and every
+output comes from one, with two exceptions: each ``tready`` is forced low while
+its domain's reset is asserted, and ``res_tready`` acts on ``res_tvalid`` and
+the result register in the cycle it is seen, so that a result is never sent
+twice nor lost.
+
+Ports
+-----
+
+==================  =====  ======  =========  ==========================================
+port                dir    width   clock      meaning
+==================  =====  ======  =========  ==========================================
+``clk``             in     1                  core clock, 941 ps
+``rst_n``           in     1       async      core reset, active low
+``cfg_clk``         in     1                  configuration clock, 5 ns
+``cfg_rst_n``       in     1       async      configuration reset, active low
+``ref_tvalid``      in     1       clk        reference fill beat valid
+``ref_tready``      out    1       clk        fill beat accepted
+``ref_tdata``       in     128     clk        16 samples of one row of a word column
+``ref_tlast``       in     1       clk        last beat (row 127) of a word column
+``cur_tvalid``      in     1       clk        current block row valid
+``cur_tready``      out    1       clk        row accepted
+``cur_tdata``       in     128     clk        16 samples of one block row
+``cur_tlast``       in     1       clk        row 15 of a block
+``col_tvalid``      in     1       clk        collocated entry valid
+``col_tready``      out    1       clk        entry accepted
+``col_tdata``       in     64      clk        collocated entry
+``col_tlast``       in     1       clk        last entry of a block row
+``fin_tvalid``      in     1       clk        final motion valid
+``fin_tready``      out    1       clk        final motion accepted
+``fin_tdata``       in     64      clk        motion entry of the block just decided
+``fin_tlast``       in     1       clk        write-back of a picture's last block
+``res_tvalid``      out    1       clk        result valid
+``res_tready``      in     1       clk        result taken
+``res_tdata``       out    128     clk        result word
+``res_tlast``       out    1       clk        result of a picture's last block
+``ring_in_valid``   in     1       cfg_clk    ring byte valid
+``ring_in_data``    in     8       cfg_clk    ring byte
+``ring_out_valid``  out    1       cfg_clk    ring byte valid
+``ring_out_data``   out    8       cfg_clk    ring byte
+``scan_en``         in     1                  scan shift enable, test enable of every clock gate
+``test_mode``       in     1                  bypasses the reset synchronizers
+``scan_in``         in     8                  scan chain inputs
+``scan_out``        out    8                  scan chain outputs
+==================  =====  ======  =========  ==========================================
+
+Samples are packed with sample ``i`` of a row (``i`` = 0 at the left) in bits
+``8i+7`` to ``8i``.
+
+Port budgets
+~~~~~~~~~~~~
+
+Delays count from the mean clock arrival at the registers.
+
+===========  =======================  ===============================
+ports        edge of the outline      input and output delay
+===========  =======================  ===============================
+``ref_``     notch, horizontal edge   330 ps
+``cur_``     west                     470 ps
+``col_``     west                     470 ps
+``fin_``     south                    518 ps
+``res_``     south                    376 ps
+``ring_``    west                     2.5 ns on ``cfg_clk``
+===========  =======================  ===============================
+
+Streams
+-------
+
+Reference fill
+~~~~~~~~~~~~~~
+
+For each block row, the reference cache sends word columns ``-3`` to ``W + 2``
+of the row's window, 128 beats each, row by row from the top (see the
+specification, section Read window). ``ref_tlast`` marks beat 127 of each
+column. The stream runs on across rows and pictures. The engine takes a beat
+into its fill FIFO when the FIFO has room and the beat's column is at most
+seven columns beyond the first column of the block being read.
+
+Current block
+~~~~~~~~~~~~~
+
+One beat is one row of 16 samples, 16 beats a block, blocks in raster order
+across pictures. ``cur_tlast`` marks row 15. The store holds two blocks, and a
+block's space is freed when its last row has been read for the search (or, in
+merge-only mode and on a skip, for the last merge candidate).
+
+Collocated motion
+~~~~~~~~~~~~~~~~~
+
+One entry for each block of a block row, ``W`` entries a row, rows in order.
+``col_tlast`` marks entry ``W - 1``. Entries are accepted only while a picture
+is active. Entry ``x`` of row ``by`` is accepted once block ``x`` of row
+``by - 1`` has read its own entry, so the next row streams in while the current
+one is processed.
+
+======  ======================================================
+bits    field
+======  ======================================================
+15:0    ``mvx``, quarter samples, signed
+31:16   ``mvy``, quarter samples, signed
+34:32   reference class (0 to 7), selects ``COL_TARGET`` and ``COL_REF0``
+35      inter: 1 when the collocated block has a vector
+63:36   ignored
+======  ======================================================
+
+Final motion write-back
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Mode decision returns one motion entry for every block, in block order, after
+that block's result has been taken. ``fin_tready`` is high only while such a
+write-back is owed, and ``fin_tlast`` marks the write-back of a picture's last
+block. Its acceptance ends the picture.
+
+======  ======================================================
+bits    field
+======  ======================================================
+15:0    ``mvx``, quarter samples, signed
+31:16   ``mvy``, quarter samples, signed
+33:32   reference index
+34      inter: 0 for an intra block, which is then never a candidate
+63:35   ignored
+======  ======================================================
+
+Result
+~~~~~~
+
+One word for each block, in block order. ``res_tlast`` marks a picture's last
+block.
+
+=======  ======================================================
+bits     field
+=======  ======================================================
+15:0     ``mvx``, quarter samples
+31:16    ``mvy``, quarter samples
+49:32    cost ``J``, saturated at 262,143
+65:50    SAD
+66       merge: the vector is a merge candidate's
+67       skip: merge candidate with SAD at or below the threshold
+68       no candidate: merge-only mode and no candidate was scored
+69       predictor flag of a search result (0 otherwise)
+72:70    merge index of a merge or skip result (0 otherwise)
+74:73    the engine's reference index
+82:75    ``bx``
+90:83    ``by``
+127:91   zero
+=======  ======================================================
+
+Protocol errors
+~~~~~~~~~~~~~~~
+
+The engine frames every stream by counting and does not act on ``tlast``. A
+``tlast`` that is set where the count says it must be clear, or clear where it
+must be set, sets the stream's sticky error flag in ``STATUS``. The flags clear
+only on a core reset.
+
+Register ring
+-------------
+
+The ring carries packets of three bytes, one byte in each cycle in which
+``ring_in_valid`` is high; gaps between bytes are allowed. The node passes
+every byte on to ``ring_out`` one ``cfg_clk`` cycle after it arrives, so a
+packet keeps its length and its place on the ring.
+
+=====  =========================================================
+byte   content
+=====  =========================================================
+0      header: bit 7 reply, bit 6 write, bits 5:0 hop count
+1      register address
+2      data: the value to write; for a read, any value, replaced by the node
+=====  =========================================================
+
+A node forwards a reply unchanged. It forwards any other packet whose hop count
+is not zero with the count reduced by one, and takes a packet whose count is
+zero. A taken packet leaves the node as a reply: header bit 7 set, bit 6 as
+received, bits 5:1 zero and bit 0 set when a write was refused; the address
+unchanged; for a read the register's value, for a write the data as received.
+So a read's reply needs no slot of its own, and a packet behind it can never
+collide with it.
+
+A write is refused when it addresses a shadow register while a commit request
+is pending (this also sets the write-refused flag), or when it addresses a
+read-only or unused register.
+
+Registers
+~~~~~~~~~
+
+Multi-byte values are little-endian. Shadow registers have no reset value and
+read back as written; bits not listed read 0. Unused addresses read 0.
+
+=========  ===============  ======  ==================================================
+address    name             access  content
+=========  ===============  ======  ==================================================
+0x00       ``ID``           RO      0x1E
+0x01       ``COMMIT``       RW      write: bit 0 set raises a commit request; read: bit 0
+                                    is 1 while the request is pending
+0x02       ``STATUS``       RO      bit 0 busy (a picture is active), bit 1 configured
+                                    (the core holds an active set), bit 2 commit
+                                    pending, bit 3 write refused (sticky), bit 4 ``ref_``,
+                                    bit 5 ``cur_``, bit 6 ``col_``, bit 7 ``fin_``
+                                    ``tlast`` error (sticky)
+0x03       ``BLOCKS_LO``    RO      results taken since the core reset, bits 7:0
+0x04       ``BLOCKS_HI``    RO      bits 15:8
+0x08       ``MODE``         shadow  bit 0 merge-only
+0x09       ``REFS``         shadow  bits 1:0 the engine's reference index, bits 3:2 the
+                                    number of reference indices less one
+0x0A       ``MERGE``        shadow  bits 2:0 merge candidates ``N``; 0 counts as 1 and 6
+                                    or 7 as 5
+0x0B       ``LAMBDA_LO``    shadow  lambda bits 7:0 (unsigned 8.4)
+0x0C       ``LAMBDA_HI``    shadow  bits 3:0 are lambda bits 11:8
+0x0D       ``SKIP_LO``      shadow  skip threshold bits 7:0
+0x0E       ``SKIP_HI``      shadow  skip threshold bits 15:8
+0x0F       ``WIDTH``        shadow  picture width in blocks, 1 to 240
+0x10       ``HEIGHT``       shadow  picture height in blocks, 1 to 255
+0x20-0x27  ``SPATIAL_SCALE``  shadow  four 13-bit signed factors, for neighbour
+                                    reference index 0 to 3, two bytes each
+                                    (bits 12:8 in the second)
+0x28-0x37  ``COL_TARGET``   shadow  eight 13-bit factors, for collocated class 0 to 7
+0x38-0x47  ``COL_REF0``     shadow  eight 13-bit factors, for collocated class 0 to 7
+=========  ===============  ======  ==================================================
+
+Status crosses from the core through two-flop synchronizers, the block counter
+in Gray code, so a read may show a value a few core cycles old.
+
+Where requests meet
+-------------------
+
+============================================  ==========================================================
+case                                          outcome
+============================================  ==========================================================
+fill beat and search or merge read, one bank  The read is made; the beat waits in the FIFO for a cycle
+                                              in which its bank is free.
+fill of a column and reads of the window      The fill never writes a slot that the current block reads;
+                                              the column beyond the window waits for the base to move.
+write-back and above-row reads                The next block's B0, B1 and B2 are read before the
+                                              write-back of the current block overwrites its entry; the
+                                              old entry is kept as the next block's B2. Where the
+                                              write-back is itself the next block's B0 or B1 (pictures
+                                              one or two blocks wide), it is forwarded.
+collocated write and read                     Entry ``x`` of the next row is written only after block
+                                              ``x`` has read entry ``x`` of the current row.
+commit during a picture                       Copied at that picture's end, when its last write-back is
+                                              accepted. The picture runs to its end with the old set.
+shadow write while a commit is pending        Refused, answered with the refused bit, and flagged.
+commit write while a commit is pending        No effect; the pending request stands.
+write and read of one register                Bytes are handled in arrival order; a read after a write
+                                              returns the written value.
+core reset alone                              See the specification, section Resets. A request pending
+                                              at the reset is answered after it.
+configuration reset alone                     The ring node and the request are cleared; a packet in
+                                              flight through the node is lost. The core finishes its
+                                              picture with its active set.
+``res_tready`` low while a result waits       The result and ``res_tvalid`` hold; the engine starts no
+                                              decision.
+============================================  ==========================================================

@@ -1,0 +1,79 @@
+Microarchitecture
+=================
+
+The engine is one pipeline that works on one block at a time, with the
+neighbour fetch, the temporal scaling and the window fill running ahead of it.
+This page gives the units, their connections and the fixed latencies that the
+sequencer counts on. Internal resets are synchronous and active high (``rst``),
+taken from the reset synchronizer of the unit's clock domain.
+
+Units
+-----
+
+=======================  ================================================================
+module                   function
+=======================  ================================================================
+``ime``                  top level: ports, reset synchronizers, unit connections
+``ime_pkg``              shared constants
+``ime_ring``             ``cfg_clk``: the byte ring node
+``ime_regs``             ``cfg_clk``: shadow set, status, commit request
+``ime_cfg_sync``         four-phase commit handshake and copy into the core's active set
+``ime_cur_store``        ``cur_`` stream into the two register files, row reads
+``ime_window``           ``ref_`` fill FIFO, four window banks, bank arbitration, read and
+                         alignment hub
+``ime_motion``           above-row and collocated memories, ``col_`` and ``fin_`` streams,
+                         neighbour prefetch
+``ime_lists``            merge and AMVP lists, scaling multiply, pruning, rounding and
+                         clamping
+``ime_seq``              block state machine, merge then search schedule, window
+                         addresses, early skip, hold of short blocks
+``ime_sad_array``        per column: clock gate, ``ime_sad_column`` and ``ime_rate``
+``ime_sad_column``       sixteen absolute differences, adder tree, accumulation
+``ime_rate``             bin counts against both predictors, lambda product, ``J``
+``ime_min_tree``         minimum over the columns, lowest column on a tie
+``ime_decide``           running minima of merge and search, skip test, decision
+``ime_result``           result register, ``res_`` stream, ``res_tlast``
+``ime_clock_gate``       wrapper of the kit's integrated clock gate
+``ime_sync``             two-flop synchronizer
+``ime_reset_sync``       reset synchronizer with test bypass
+``ime_sram_256x128``     window bank wrapper
+``ime_sram_256x64``      motion memory wrapper
+``ime_regfile_64x64``    current block register file wrapper
+=======================  ================================================================
+
+Unit ports
+----------
+
+``ime_window`` takes read requests from the sequencer, at most one a cycle:
+``read_valid``, ``read_v`` (window row, 7 bits), ``read_u`` (window column of
+the first sample, 7 bits) and ``read_wide`` (31 samples for a search group, 16
+for a merge candidate). Exactly ``WINDOW_LATENCY`` cycles later it presents
+``hub_valid`` and ``hub_row``, 31 samples with sample 0 at ``read_u``. The
+sequencer moves the base with ``base_step`` (one column) and ``base_jump``
+(seven columns), and sees ``window_ready`` when the seven columns from the base
+are complete.
+
+``ime_cur_store`` answers a row read (``read_valid``, ``read_row``) with the
+row's 16 samples after the same ``WINDOW_LATENCY``, so the reference and
+current rows of one cycle arrive at the columns together.
+
+``ime_sad_array`` takes ``row_valid``, ``ref_row``, ``cur_row``, ``row_first``,
+``row_last`` and ``column_enable``. With ``row_last`` it captures the group's
+cost inputs (``group_merge``, ``merge_rate``, ``group_dx``, ``group_dy``) and an
+opaque ``group_tag``, and later presents ``cost_valid`` with each column's
+``cost``, ``sad`` and ``pred_flag`` and the tag. Column ``c`` holds
+``dx = group_dx + c``. The predictors and lambda are steady for the whole
+block.
+
+``ime_min_tree`` reduces the columns to ``best_cost``, ``best_sad``,
+``best_pred_flag`` and ``best_column``, passing the tag along.
+
+Package constants
+-----------------
+
+==================  =====  ======================================================
+constant            value  meaning
+==================  =====  ======================================================
+``COLUMNS``         16     SAD columns
+``WINDOW_LATENCY``  3      cycles from a read request to the row at the columns
+==================  =====  ======================================================

@@ -1,0 +1,465 @@
+Integer motion estimator specification
+======================================
+
+The block ``ime`` is one integer motion estimation engine of a 4K broadcast
+encoder. For each 16x16 block of the current picture and one reference picture
+it builds the H.265 merge list (up to five candidates) and the two-entry AMVP
+list, scores the merge candidates at their rounded integer positions, runs a
+64x32 full search around the first AMVP predictor, and sends one 128-bit result
+to fractional refinement. The encoder carries eight engines, one for each
+reference picture in use, so that two reference pictures of every block are
+searched at 4Kp60 in low-delay P coding.
+
+The engine is hardened as one flat level on ASAP7. The core clock ``clk`` runs
+at 941 ps, and the configuration clock ``cfg_clk`` at 5 ns, asynchronous to it.
+Ports, packet formats and registers are given in the interface description
+(:doc:`interface`). This document fixes the function, which the reference model
+in ``model/`` implements bit for bit, and the floorplan and clocking.
+
+Sizes and parameters
+--------------------
+
+=============================  ======================================
+item                           value
+=============================  ======================================
+block                          16x16 luma samples, 8 bits each
+picture width ``W``            1 to 240 blocks (3,840 samples)
+picture height ``H``           1 to 255 blocks
+SAD columns ``COLUMNS``        16
+search range                   64 horizontal x 32 vertical positions
+read window                    112 x 128 samples
+merge candidates               1 to 5 (register ``MERGE``)
+reference indices              1 to 4 (register ``REFS``)
+lambda                         unsigned 8.4, 12 bits
+cost ``J``                     18 bits, saturating at 262,143
+=============================  ======================================
+
+``COLUMNS`` is a parameter of the RTL. Each search row takes ceil(64 / COLUMNS)
+groups of 16 cycles, so values from 16 to 21 all give 2,048 search cycles a
+block. The design uses 16 (see the run records for the cell count that decided
+it).
+
+Block order and picture flow
+----------------------------
+
+Blocks are processed in raster order, block ``(bx, by)`` having the index
+``n = by * W + bx``. The engine works on one block at a time. A block starts
+when all of the following hold:
+
+* a picture is active, that is, a configuration has been committed since the
+  last picture ended (see `Configuration and pictures`_);
+* the block's sixteen rows of current samples are in the current block store;
+* the collocated entry for column ``bx`` of the block row has arrived;
+* the block's read window is complete in the window banks;
+* for every block but the first of a picture, the write-back of the block
+  before it has been accepted.
+
+Every block, the last of a picture included, gets exactly one write-back on the
+``fin_`` port, and the engine accepts it only after the block's result has been
+taken on the ``res_`` port. The picture ends when the write-back of its last
+block is accepted. Because a block waits for the write-back of the block before
+it, the spatial neighbours of the next block are always final, also in pictures
+one or two blocks wide, where the above-right neighbour of a row's first block
+is the block just finished.
+
+Within a block the engine scores the merge candidates, 16 cycles for each
+candidate that is scored, and then runs the full search, 2,048 cycles, from the
+cycle after the last merge read. The SAD pipeline drains, the rate units and
+the minimum tree finish, and the decision loads the result register. The
+result waits there until it is taken, and the engine stalls before its decision
+while the register is full.
+
+From the write-back handshake of block ``n`` to the first window read of block
+``n + 1`` (the first merge candidate that is scored, or the first search row)
+at most 8 cycles pass, provided that block ``n + 1``'s current samples and
+collocated entry have arrived. This is the left-neighbour path: the write-back
+is registered, the left candidate A1 is pruned against B1 and B2, the first
+candidate is rounded, checked against the window and turned into a bank
+address. B0, B1, B2 and the temporal candidate are fetched and the temporal
+vector scaled before the write-back arrives. The AMVP list, whose spatial
+candidates may need the scaling multiply, is built while the merge candidates
+are scored.
+
+A block that ends without a search (a skip, or merge-only mode) would finish
+long before the next block's window column is filled. Its result is therefore
+held in the engine until the next block's read window is complete, so that the
+write-back cannot arrive before the window is ready and the 8-cycle bound holds
+for every block. The last block of a picture is exempt from this hold, because
+no next block of that picture exists and the reference cache may send no more
+columns until the next picture is set up.
+
+Throughput
+----------
+
+A searched block inside a block row takes about 2,152 cycles from result to
+result: 8 cycles of list building, up to 80 of merge scoring, 2,048 of search,
+and about 15 for the pipeline drain, the decision and the result register,
+with the testbench returning each write-back in the cycle after the result
+handshake. The first block of a row waits for the refill of six word columns
+(768 beats, see `Read window`_), which gives about 2,920 cycles.
+
+The requirement of at most 2,176 cycles for each block and reference picture is
+judged as the mean over a 240-block row, from two measured intervals of the
+workload run:
+
+* ``steady_cycles``, the largest interval between the result handshakes of
+  consecutive blocks of one row;
+* ``row_cycles``, the largest interval from the last result of a row to the
+  first result of the next row.
+
+The figure is ``steady_cycles + (row_cycles - steady_cycles) / 240``, and its
+limit is 2,176. The workload run crosses at least one block-row boundary and
+never stalls a stream.
+
+Read window
+-----------
+
+The read window of block ``(bx, by)`` covers reference samples ``x`` from
+``16 * bx - 48`` to ``16 * bx + 63`` and ``y`` from ``16 * by - 56`` to
+``16 * by + 71``. Window sample ``(u, v)``, with ``u`` from 0 to 111 and ``v``
+from 0 to 127, is reference sample ``(16 * bx - 48 + u, 16 * by - 56 + v)``.
+The reference cache pads samples outside the picture; the engine does not see
+the picture edge in the window.
+
+A displacement ``(dx, dy)`` in whole samples places the candidate block at
+window samples ``u = 48 + dx + i`` and ``v = 56 + dy + j`` for ``i`` and ``j``
+from 0 to 15. It lies inside the window when ``-48 <= dx <= 48`` and
+``-56 <= dy <= 56``.
+
+The window is kept as word columns of 16 samples by 128 rows. For block row
+``by`` the reference cache sends word columns ``k = -3, -2, ..., W + 2`` in that
+order (``W + 6`` columns), each covering samples ``x = 16 * k`` to
+``16 * k + 15`` and the 128 rows of the row's window, one row a beat from the
+top. Block ``bx`` reads columns ``bx - 3`` to ``bx + 3``. The stream simply runs
+on from one block row to the next and from one picture to the next.
+
+Columns are numbered by a running count ``c`` from reset. Column ``c`` is
+stored in slot ``s = c mod 8``, in bank ``s mod 4`` at address
+``2 * v + (s div 4)`` for row ``v``. Block ``n`` reads the seven columns from
+its base ``b(n)`` on. The base advances by one from block to block within a
+row and by seven at a row start (and a picture start), because the first column
+of a row follows the row above's last column ``W + 2`` in the stream. The fill
+may write column ``c`` only when ``c <= b + 7``, where ``b`` is the base of the
+block being read; the base moves on to the next block's as soon as the last
+window read of a block has been issued. So:
+
+* during block ``bx`` of a row the eighth slot takes column ``bx + 4``, the one
+  the next block needs;
+* during the last block of a row it takes the next row's first column, and
+  after that block's last read the other six columns of the next row are
+  filled (768 beats);
+* after reset the first eight columns may be filled before the first block.
+
+A search read needs three consecutive word columns, one in each of three banks,
+so one bank is free in every cycle. A read always wins its bank; a fill beat is
+written to its bank only in a cycle in which no read uses that bank. The fill
+goes through a FIFO of four beats, and ``ref_tready`` falls while the FIFO is
+full or the next beat's column is beyond ``b + 7``.
+
+Merge list
+----------
+
+Motion is kept with 16-sample granularity. A motion entry holds a vector in
+quarter samples (``mvx``, ``mvy``, signed 16 bits), a reference index (0 to
+3) and an inter flag. The neighbours of block ``(bx, by)`` are the final
+motion of:
+
+==========  =================  ==========================================
+neighbour   block              available when
+==========  =================  ==========================================
+A1          ``(bx-1, by)``     ``bx > 0`` and inter
+B1          ``(bx, by-1)``     ``by > 0`` and inter
+B0          ``(bx+1, by-1)``   ``by > 0``, ``bx + 1 < W`` and inter
+B2          ``(bx-1, by-1)``   ``by > 0``, ``bx > 0`` and inter
+A0          ``(bx-1, by+1)``   never, because it lies in the next block row
+==========  =================  ==========================================
+
+The temporal candidate is the collocated entry of column ``bx``, which the
+frame-fetch DMA sends for each block of the row. Its position is the centre of
+the collocated block; the bottom-right position lies in the next block row and
+is never available. The collocated entry carries a vector, a 3-bit reference
+class and an inter flag; it is available when its inter flag is set.
+
+Two entries have the same motion when their ``mvx``, ``mvy`` and reference
+index are all equal. The merge list holds ``N`` candidates (register
+``MERGE``) and is filled in this order, each step adding at most one
+candidate and no step adding once the list holds ``N``:
+
+1. A1, if available.
+2. B1, if available, unless A1 is available and has the same motion.
+3. B0, if available, unless B1 is available and has the same motion.
+4. B2, if available, unless A1 is available and has the same motion, or B1 is
+   available and has the same motion.
+5. The temporal candidate, if available, with the vector scaled by the
+   collocated class's factor towards reference 0 (``COL_REF0``) and reference
+   index 0.
+6. Zero candidates, vector (0, 0), with the reference index ``z`` for the
+   ``z``-th zero candidate (counting from 0) while ``z`` is below the number
+   of reference indices (register ``REFS``), and 0 after that.
+
+The pruning compares with the neighbour whenever that neighbour is available,
+whether or not it entered the list.
+
+A merge candidate is scored when its reference index equals the engine's
+reference index and its rounded position lies inside the window. Any other
+candidate keeps its place and index in the list, and its cost is the saturated
+value 262,143, so it is never chosen.
+
+Vectors and scaling
+-------------------
+
+A quarter-sample vector component ``m`` is rounded to whole samples as
+``(m + 2) >> 2``, an arithmetic shift.
+
+A vector is scaled by a 13-bit signed distance scale factor ``f`` in each
+component as
+
+``clip(sign(f * m) * ((abs(f * m) + 127) >> 8))``
+
+where ``clip`` limits to -32,768 to 32,767. The factors are loaded over the
+register ring: one for each reference index of a spatial neighbour towards the
+engine's reference (``SPATIAL_SCALE``), and for each collocated reference class
+one towards the engine's reference (``COL_TARGET``) and one towards reference 0
+(``COL_REF0``). A factor of 256 leaves a vector unchanged.
+
+AMVP list
+---------
+
+The two AMVP predictors for the engine's reference index ``T`` are built as in
+H.265 for a P slice, with A0 never available:
+
+1. Left predictor. A1's availability is the flag ``scaled``. If A1 is available,
+   the left predictor is A1's vector, scaled by ``SPATIAL_SCALE`` of A1's
+   reference index when that index is not ``T``.
+2. Above predictor, first pass. The first of B0, B1 and B2 that is available
+   with reference index ``T`` gives the above predictor unscaled.
+3. When ``scaled`` is clear and the first pass found a predictor, the left
+   predictor takes the same vector.
+4. When ``scaled`` is clear, the above predictor is looked for again: the first
+   of B0, B1 and B2 that is available, with any reference index, gives it,
+   scaled by ``SPATIAL_SCALE`` of its reference index when that is not ``T``.
+   If none is available there is no above predictor.
+5. Temporal predictor. When both the left and the above predictors exist and
+   their vectors differ, there is none. Otherwise it exists when the
+   collocated entry is available, with the vector scaled by ``COL_TARGET`` of
+   its class.
+6. The list is the left predictor, then the above predictor unless it equals
+   the left one, then the temporal predictor, each where it exists. It is cut to
+   two entries and filled with zero vectors.
+
+Search
+------
+
+The search origin is the first AMVP predictor, rounded to whole samples and
+clamped so that the whole 79x47 sample area of the search lies inside the
+window: ``cx`` to -16 .. 17 and ``cy`` to -40 .. 41. The search covers
+``dx = cx - 32 .. cx + 31`` and ``dy = cy - 16 .. cy + 15``, 2,048 positions,
+in raster order: row by row from the top, left to right within a row.
+
+Each row of positions takes four groups of 16 cycles. In a group, column ``c``
+holds position ``dx = cx - 32 + 16 * g + c``, and in each cycle all columns take
+the same window row and the same row of the current block, broadcast to every
+column. Column 0 alone scores the merge candidates.
+
+SAD, rate and cost
+------------------
+
+The SAD of a position is the sum over the 16x16 block of the absolute
+differences between current and window samples, 16 bits wide.
+
+The rate ``R`` of a search position is the exact number of bins of the mvd
+binarization against whichever AMVP predictor needs fewer bins, plus one bin
+for the predictor flag. The mvd against predictor ``p`` is
+``(4 * dx - px, 4 * dy - py)`` in quarter samples. One component ``d`` takes
+
+=================  ============================================
+``abs(d)``          bins
+=================  ============================================
+0                   1 (greater-than-0 flag)
+1                   3 (greater-than-0, greater-than-1, sign)
+2 or more           ``3 + 2 * floor(log2(abs(d)))`` (the two flags,
+                    the first-order Exp-Golomb code of
+                    ``abs(d) - 2``, and the sign)
+=================  ============================================
+
+and the mvd's bins are the sum over both components. The predictor flag of the
+result is 1 when predictor 1 needs strictly fewer bins than predictor 0, else 0.
+
+The rate of merge candidate ``i`` in a list of ``N`` is one bin for the merge
+flag plus the truncated unary index with largest value ``N - 1``: ``i + 1``
+bins when ``i < N - 1``, else ``i``.
+
+The cost is ``J = SAD + ((lambda * R + 8) >> 4)``, saturated at 262,143.
+
+Decision
+--------
+
+The decision uses only scored merge candidates and search positions.
+
+1. The skip candidate is the scored merge candidate with the lowest SAD, the
+   lowest index winning a tie. When it exists and its SAD is at or below the
+   picture's skip threshold, the result is that candidate with the skip flag,
+   and the search is stopped. The skip test is made when merge scoring ends, so
+   the search stops a few cycles after it started.
+2. Otherwise the merge winner is the scored merge candidate with the lowest
+   ``J``, the lowest index winning a tie.
+3. In merge-only mode (register ``MODE``) there is no search, and the result is
+   the merge winner. When no candidate was scored, the result carries the
+   no-candidate flag, a zero vector, cost 262,143, SAD 0 and merge index 0.
+4. Otherwise the search winner is the position with the lowest ``J``, the
+   earlier position in raster order winning a tie. The result is the merge
+   winner when it exists and its ``J`` is at or below the search winner's,
+   else the search winner.
+
+A merge or skip result carries the candidate's vector in quarter samples as it
+stands in the list, its index, cost and SAD. A search result carries
+``(4 * dx, 4 * dy)``, its cost and SAD, and the predictor flag.
+
+Configuration and pictures
+--------------------------
+
+The configuration is written over the register ring into a shadow set in the
+``cfg_clk`` domain. Writing 1 to ``COMMIT`` raises a request, and the core
+copies the whole shadow set into its active set when it is between pictures:
+after a core reset, or after a picture's end and before the next picture's
+first block. A request raised during a picture is answered at that picture's
+end, so a picture always runs with one configuration. Every picture needs its
+own commit, even with an unchanged configuration: the engine starts no block
+of a new picture until a commit has been taken since the last picture ended.
+
+The transfer is a four-phase handshake. The ring side raises the request and
+keeps the shadow set still; a ring write to the shadow set while the request is
+pending is refused, answered as refused, and sets the sticky write-refused
+flag. The core copies the set, raises the acknowledge, and each side drops its
+signal in turn. The request counts as pending from the write of ``COMMIT``
+until the ring side has seen the acknowledge fall.
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously and released
+through a two-flop synchronizer. Every ``tready`` is forced low while the
+reset of its domain is asserted, so no port accepts a transfer while the
+logic behind it is in reset.
+
+=====================  ============================================================
+reset                  effect
+=====================  ============================================================
+core (``rst_n``)       Clears the block pipeline, the stream positions, the window
+                       fill and base, the motion stores' pointers, the result
+                       register, the protocol error flags, the block counter and
+                       the active configuration. The engine then waits for a
+                       commit; a request that was already raised is answered after
+                       the reset. The senders on ``clk`` are reset with the
+                       engine, so each stream starts a new packet afterwards.
+configuration          Clears the ring node, the request and the write-refused
+(``cfg_rst_n``)        flag, but not the shadow set, so a copy that the core takes
+                       while its synchronized request is still high reads
+                       consistent values. The core keeps its active set and
+                       finishes its picture.
+=====================  ============================================================
+
+Merge-only mode and power
+-------------------------
+
+In merge-only mode the search is off and only column 0 and its rate path work.
+Every column registers its own 16 reference and 16 current samples behind its
+own clock gate, so an idle column's difference inputs hold still. The 31-sample
+aligned reference row and the 16-sample current row are registered once at a
+hub beside the window banks and fan out from there. Every register group with
+an enable is behind a clock gate; only state machines, handshakes, status and
+synchronizer flops are free-running.
+
+The power targets compare standard-cell power (total less macro power) of three
+windows of the workload run: sustained full search with the skip threshold at
+zero, idle (clocks running, no block queued, no stream active) at most 15% of
+it, and merge-only mode with one block every 2,176 cycles at most 35% of it.
+
+Memories
+--------
+
+====================  =====================  =====  =================================================
+memory                macro                  count  organisation
+====================  =====================  =====  =================================================
+read window           ``fakeram_256x128``    4      bank ``s mod 4`` of slot ``s``, address ``2v + s div 4``
+current block         ``fakeregfile_64x64``  2      left and right half rows; 16 rows a block, two blocks deep
+above-row motion      ``fakeram_256x64``     1      one motion entry for each block column
+collocated motion     ``fakeram_256x64``     1      one collocated entry for each block of the row
+====================  =====================  =====  =================================================
+
+The current block register files have both clock pins on ``clk`` and are read
+and written in the same cycle. Block ``(bx, by)``'s write-back overwrites
+above-row entry ``bx``; the next block's B2 is entry ``bx`` as it was before,
+so it is kept in a register. Collocated entry ``x`` of the next block row is
+written only after block ``x`` of the current row has read it. Every macro has
+only a typical Liberty view, so its timing carries a 10% derate and every
+figure that rests on it is an estimate. The kit's simulation models do not
+serve (the register file's has the wrong ports, and the RAMs' OR each write
+into the old word and drive X on an idle cycle's read data), so the project
+has its own model of each of the three macros, and the design never uses read
+data from a cycle without a read.
+
+Clocks and crossings
+--------------------
+
+``clk`` is the core clock at 941 ps (1.0627 GHz) at the SS corner. ``cfg_clk``
+runs at 5 ns and is asynchronous to it. Every crossing is one of these:
+
+* the commit request into the core and its acknowledge back, each through a
+  two-flop synchronizer;
+* the shadow set, held still while the request is high and copied under the
+  synchronized request;
+* status towards the ring: busy, configured and the four protocol error flags
+  through two-flop synchronizers, and the 16-bit block counter in Gray code;
+* the resets, each through its own reset synchronizer.
+
+Each crossing is bounded in the constraints by a ``set_max_delay`` of one core
+period.
+
+Test
+----
+
+Full scan on eight chains, of equal length within each clock domain, with
+``clk`` and ``cfg_clk`` flops never on one chain. ``scan_en`` is the test enable
+of every clock gate. ``test_mode`` bypasses the reset synchronizers. Synchronizer
+flops without a scan twin stay off the chains. The sign-off modes are ``func``
+and ``shift``, the latter with both clocks at 10 ns and ``scan_en`` and
+``test_mode`` held at 1.
+
+Floorplan
+---------
+
+The outline is an L: a rectangle ``W_d x H_d`` with ``W_d = 1.5 H_d``, whose
+north-east corner, from ``0.6 W_d`` to ``W_d`` in x and ``0.55 H_d`` to ``H_d``
+in y, belongs to the reference cache's SRAMs. Nothing of the block lies in the
+notch, on any layer. The starting utilization over the L is 52%, and the first
+synthesis sets the outline, which is frozen at RTL freeze.
+
+The placement follows the data flow:
+
+* The four window banks stand side by side west of the notch's vertical inner
+  edge, top-aligned with the north edge, in two facing pairs so that each
+  pair's pin edges share a channel. The eastern bank keeps a channel from the
+  notch edge for the fill FIFO and the write buses.
+* The ``ref_`` pins sit on the notch's horizontal inner edge from the inner
+  corner, because the eastern bank faces the whole vertical inner edge and
+  blocks M1 to M4 there.
+* The alignment hub lies just south of the banks, west of the inner corner,
+  and leaves a routing channel at the corner where the read buses pinch. The
+  SAD columns with their rate units form a regular array across the south
+  band, half under the banks and half in the south-east leg.
+* The minimum tree and the decision lie at the south middle, next to the
+  ``res_`` pins.
+* The motion stores and the list builder lie in the south-west, next to the
+  ``fin_`` and ``col_`` pins; the current block register files on the west
+  edge next to the ``cur_`` pins; the ring and configuration logic in the
+  north-west, next to the ring pins.
+* Macros keep R0 or MY orientation, because their pins are on M4.
+
+Signals route on M1 to M7. The grid has rails on M1 and M2, straps on M5 and M6
+over cells and macros, and M7 straps that are the block's supply pins; M8 and
+M9 are left to the chip. The clock tree is built from a root near the middle of
+the sinks, with one clock gate for each SAD column and its rate unit, and the
+macros' clock pins on the register tree. Port budgets count from the mean clock
+arrival, so the port registers must sit within 30 ps of that mean at every
+corner.
