@@ -180,7 +180,8 @@ the collocated block; the bottom-right position lies in the next block row and
 is never available. The collocated entry carries a vector, a 3-bit reference
 class and an inter flag; it is available when its inter flag is set.
 
-Two entries have the same motion when their ``mvx``, ``mvy`` and reference
+A neighbour's reference index is used as it stands, also when it is not below
+the number of reference indices of the picture. Two entries have the same motion when their ``mvx``, ``mvy`` and reference
 index are all equal. The merge list holds ``N`` candidates (register
 ``MERGE``) and is filled in this order, each step adding at most one
 candidate and no step adding once the list holds ``N``:
@@ -311,9 +312,13 @@ The decision uses only scored merge candidates and search positions.
    winner when it exists and its ``J`` is at or below the search winner's,
    else the search winner.
 
-A merge or skip result carries the candidate's vector in quarter samples as it
-stands in the list, its index, cost and SAD. A search result carries
-``(4 * dx, 4 * dy)``, its cost and SAD, and the predictor flag.
+The skip test comes first in merge-only mode too. A merge or skip result
+carries the candidate's vector in quarter samples as it stands in the list, its
+index, its cost ``J`` and its SAD, the merge flag (a skip sets both the merge and
+the skip flag) and a predictor flag of 0. A search result carries
+``(4 * dx, 4 * dy)``, its cost and SAD, and the predictor flag. A no-candidate
+result has the merge, skip and predictor flags clear. Every result carries the
+engine's reference index and the block's position.
 
 Configuration and pictures
 --------------------------
