@@ -30,6 +30,7 @@ module                   function
 ``ime_sad_array``        per column: clock gate, ``ime_sad_column`` and ``ime_rate``
 ``ime_sad_column``       sixteen absolute differences, adder tree, accumulation
 ``ime_rate``             bin counts against both predictors, lambda product, ``J``
+``ime_mvd_bins``         bin count of one mvd component
 ``ime_min_tree``         minimum over the columns, lowest column on a tie
 ``ime_decide``           running minima of merge and search, skip test, decision
 ``ime_result``           result register, ``res_`` stream, ``res_tlast``
@@ -58,15 +59,22 @@ row's 16 samples after the same ``WINDOW_LATENCY``, so the reference and
 current rows of one cycle arrive at the columns together.
 
 ``ime_sad_array`` takes ``row_valid``, ``ref_row``, ``cur_row``, ``row_first``,
-``row_last`` and ``column_enable``. With ``row_last`` it captures the group's
-cost inputs (``group_merge``, ``merge_rate``, ``group_dx``, ``group_dy``) and an
-opaque ``group_tag``, and later presents ``cost_valid`` with each column's
-``cost``, ``sad`` and ``pred_flag`` and the tag. Column ``c`` holds
-``dx = group_dx + c``. The predictors and lambda are steady for the whole
-block.
+``row_last`` and ``column_enable``. The group's cost inputs (``group_merge``,
+``merge_rate``, ``group_dx``, ``group_dy``) stay steady from ``row_first`` to
+``row_last``, because the rate terms are computed during the accumulation. With
+``row_last`` the array captures the enables and an opaque ``group_tag``, and
+four cycles later it presents ``cost_valid`` with each column's ``cost``,
+``sad`` and ``pred_flag`` and the tag, valid in that cycle only. Column ``c``
+holds ``dx = group_dx + c``. The vertical bin counts and ``4 * group_dx - p``
+are computed once for the array, and each rate unit adds its own column
+offset. The predictors and lambda are steady for the whole block.
+
+A cost never exceeds 82,428 (a SAD of at most 65,280 plus a rate term of at
+most 17,148), so the array has no saturation logic; only candidates that are
+not scored carry the saturated cost 262,143.
 
 ``ime_min_tree`` reduces the columns to ``best_cost``, ``best_sad``,
-``best_pred_flag`` and ``best_column``, passing the tag along.
+``best_pred_flag`` and ``best_column`` in two cycles, passing the tag along.
 
 Package constants
 -----------------
