@@ -455,13 +455,14 @@ def commit_case():
 # Core reset cases
 
 def reset_a_case():
-    config = model.Config(width=3, height=1, target_ref=0, ref_count=2, merge_register=5, lambda_value=0x200,
+    config = model.Config(width=5, height=2, target_ref=0, ref_count=2, merge_register=5, lambda_value=0x200,
                           skip_threshold=0, **scales(0, (1, 2), (1, 2, 3, 1, 2, 3, 1, 2)))
     pictures = [PictureSpec(config, intents="search")]
 
+    # Keep every stream busy at the reset: the collocated stream runs a row ahead only in pictures of two rows or more
     def check(generated):
         failures = []
-        require(failures, count(generated[0], "search") == 3, "every block of reset_a must be searched")
+        require(failures, count(generated[0], "search") == 10, "every block of reset_a must be searched")
         return failures
 
     return Case("reset_a", 505, pictures, check)
