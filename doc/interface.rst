@@ -162,10 +162,12 @@ only on a core reset.
 Register ring
 -------------
 
-The ring carries packets of three bytes, one byte in each cycle in which
-``ring_in_valid`` is high; gaps between bytes are allowed. The node passes
-every byte on to ``ring_out`` one ``cfg_clk`` cycle after it arrives, so a
-packet keeps its length and its place on the ring.
+The ring carries packets of three bytes in three consecutive cycles with
+``ring_in_valid`` high; packets may have gaps between them. The node passes
+every byte on to ``ring_out`` two ``cfg_clk`` cycles after it arrives, so a
+packet keeps its length and its place on the ring. The header of a reply
+depends on the address byte, which is why the bytes of a packet must not be
+spread out.
 
 =====  =========================================================
 byte   content

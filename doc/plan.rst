@@ -34,10 +34,13 @@ lambda                         unsigned 8.4, 12 bits
 cost ``J``                     18 bits, saturating at 262,143
 =============================  ======================================
 
-``COLUMNS`` is a parameter of the RTL. Each search row takes ceil(64 / COLUMNS)
-groups of 16 cycles, so values from 16 to 21 all give 2,048 search cycles a
-block. The design uses 16 (see the run records for the cell count that decided
-it).
+Each search row takes ceil(64 / COLUMNS) groups of 16 cycles, so any column
+count from 16 to 21 gives 2,048 search cycles a block, and a count above 16
+would only pay with a schedule that uses every column. The first synthesis of
+the full design at 16 columns came to 49,242 cells against the planned 50,000
+(see the run records), so the design is built for 16 columns; ``COLUMNS`` is a
+parameter of the RTL, but the search schedule and the 31-sample window read
+are written for 16.
 
 Block order and picture flow
 ----------------------------
@@ -71,8 +74,10 @@ while the register is full.
 
 From the write-back handshake of block ``n`` to the first window read of block
 ``n + 1`` (the first merge candidate that is scored, or the first search row)
-at most 8 cycles pass, provided that block ``n + 1``'s current samples and
-collocated entry have arrived. This is the left-neighbour path: the write-back
+at most 8 cycles pass, provided that block ``n + 1``'s current samples,
+collocated entry and read window are complete. Inside a row the hold below
+makes sure of the window; at a row start the refill of six columns comes
+first (see `Throughput`_). This is the left-neighbour path: the write-back
 is registered, the left candidate A1 is pruned against B1 and B2, the first
 candidate is rounded, checked against the window and turned into a bank
 address. B0, B1, B2 and the temporal candidate are fetched and the temporal
