@@ -1,0 +1,95 @@
+# Tool commands for the build
+
+ifndef TOOLS_MK_INCLUDED
+TOOLS_MK_INCLUDED := 1
+
+THREADS ?= 8
+
+# Installed tools
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+# Versions, recorded with each stage's inputs
+tool_versions = { $(SYNTH) --version; $(PNR) --version; } 2>&1
+
+# Synthesis: netlist, constraints, file list, log
+run_synthesis = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(THREADS) > $(4) 2>&1 \
+	|| { tail -n 30 $(4); exit 1; }
+
+# Layout step: script, log
+run_layout = $(PNR) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
+	|| { tail -n 30 $(2); exit 1; }
+
+# Slow-corner Liberty of every Vt, and the memories' typical views
+LIBRARY_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+	$(wildcard $(LIBRARY_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(LIBRARY_DIR)/$(macro).lib)
+
+# Equivalence of a layout netlist with the RTL: folder, sources, synthesis stages
+# The netlist is FOLDER/in/layout.v. The scan outputs leave both sides, as the RTL ties them low
+# and the layout drives them from the chains, and scan_en is held low. The checker refuses
+# paths through links and inputs in its own folder, so it runs in the real folder with its
+# inputs, the synthesis stages among them, one level below. Several clocks need control_rule
+# off, which leaves glitches and crossings to the sign-off crossing check. Without the resets
+# and the stages it found no relation between the registers.
+define run_equivalence
+	rm -rf $(1)/in/stages $(1)/eqcheck.work.*
+	cp -r $(3) $(1)/in/stages
+	perl -0pe 's/,\s*scan_out\s*\)/)/; s/output (\[7:0\] )?scan_out;/wire $$1scan_out;/' \
+	  $(1)/in/layout.v > $(1)/in/candidate.v
+	$(SYNTH) ref --top ime $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	  --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(2) > $(1)/ref.log 2>&1 \
+	  || { tail -n 20 $(1)/ref.log; exit 1; }
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/candidate.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'ime'"; \
+	  echo "verilog_design2_top: 'ime'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'cfg_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {rst_n: 0, cfg_rst_n: 0}"; \
+	  echo "reset_cycles: 4"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "threads: $(THREADS)"; } > $(1)/job.yaml
+	cd "$$(readlink -f $(1))" && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 \
+	  || { tail -n 20 eqcheck.out; exit 1; }
+	@tail -n 3 $(1)/eqcheck.out
+endef
+comma := ,
+EQUIV_WALL_S ?= 3600
+
+# Installed tools that the build needs
+.PHONY: tools-check xcheck
+
+tools-check:
+	@for command in signoff $(SYNTH) $(PNR) $(SIM) $(EQUIV) openroad verilator yosys; do \
+	  command -v $$command > /dev/null || { echo "tools-check: FAIL, $$command is not installed"; exit 1; }; \
+	done
+	@echo "tools-check: every tool is installed"
+
+# Four-state simulation after reset: no control output may be unknown
+XCHECK_DIR = $(BUILD)/xcheck
+XCHECK_FILES = rtl/ime_pkg.sv $(filter-out rtl/ime_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+	$(sort $(wildcard rtl/models/*.sv)) tb/cells/ICGx1_ASAP7_75t_R.sv tb/xcheck/ime_xcheck_tb.sv
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' $(XCHECK_FILES) > $(XCHECK_DIR)/rtl.f
+	@echo "xcheck: four-state simulation of the RTL after reset"
+	$(SIM) sim -f $(XCHECK_DIR)/rtl.f --top ime_xcheck_tb > $(XCHECK_DIR)/rtl.log 2>&1 \
+	  || { tail -n 20 $(XCHECK_DIR)/rtl.log; exit 1; }
+	@grep -q "^BENCH PASS" $(XCHECK_DIR)/rtl.log || { tail -n 20 $(XCHECK_DIR)/rtl.log; exit 1; }
+	@tail -n 2 $(XCHECK_DIR)/rtl.log
+
+endif
