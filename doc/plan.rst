@@ -36,11 +36,14 @@ cost ``J``                     18 bits, saturating at 262,143
 
 Each search row takes ceil(64 / COLUMNS) groups of 16 cycles, so any column
 count from 16 to 21 gives 2,048 search cycles a block, and a count above 16
-would only pay with a schedule that uses every column. The first synthesis of
-the full design at 16 columns came to 49,242 cells against the planned 50,000
-(see the run records), so the design is built for 16 columns; ``COLUMNS`` is a
-parameter of the RTL, but the search schedule and the 31-sample window read
-are written for 16.
+would only pay with a schedule whose groups run across search rows. The first
+synthesis of the complete design at 16 columns came to 43,199 cells, and 48,981
+once placed with its taps, port buffers and repair buffers, against the planned
+50,000 (run records, first placement). A column with its rate unit is about
+1,750 cells, so 17 columns would already pass the plan's figure after
+placement, while needing that new schedule to gain any cycles. The design is
+therefore built for 16 columns; ``COLUMNS`` is a parameter of the RTL, but the
+search schedule and the 31-sample window read are written for 16.
 
 Block order and picture flow
 ----------------------------

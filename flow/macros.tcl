@@ -1,0 +1,103 @@
+# Macro placement from the data flow
+
+source flow/settings.tcl
+
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $::env(FLOW_INPUT)
+
+# Read the outline back from the die
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {double([$die xMax]) / $dbu}]
+set height [expr {double([$die yMax]) / $dbu}]
+set notch_x $width
+set notch_y $height
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  set x [expr {double([lindex $point 0]) / $dbu}]
+  set y [expr {double([lindex $point 1]) / $dbu}]
+  if {$x > 0 && $x < $notch_x} { set notch_x $x }
+  if {$y > 0 && $y < $notch_y} { set notch_y $y }
+}
+puts [format "Outline: W %.3f, H %.3f, inner corner (%.3f, %.3f)" $width $height $notch_x $notch_y]
+
+# Find the macros by master
+# Within a kind, instance names order them: the banks by their index, the register files left
+# before right, and the collocated memory before the above-row memory.
+proc macros_of {block master_name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }]
+}
+set banks [macros_of $block fakeram_256x128]
+set regfiles [macros_of $block fakeregfile_64x64]
+set motion_memories [macros_of $block fakeram_256x64]
+set motion_memories [lsort -command {apply {{a b} {
+  expr {[string match *col* [$b getName]] - [string match *col* [$a getName]]}
+}}} $motion_memories]
+if {[llength $banks] != 4 || [llength $regfiles] != 2 || [llength $motion_memories] != 2} {
+  error "expected 4 window banks, 2 register files and 2 motion memories, found\
+    [llength $banks], [llength $regfiles] and [llength $motion_memories]"
+}
+
+# Snap to a grid, and measure a master
+proc snap {value step} {
+  expr {round($value / $step) * $step}
+}
+proc master_size {inst dbu} {
+  set master [$inst getMaster]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
+
+# Place one macro and fix it
+proc put_macro {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+  puts [format "  %-48s %-6s (%.3f, %.3f)" [$inst getName] $orientation $x $y]
+}
+
+# Place the window banks under the north edge, west of the notch
+# From the notch edge westwards: a channel, a bank in R0 and one in MY facing it, backs a halo
+# apart, then the second facing pair. Their pins are on one edge, which R0 turns west and MY east.
+puts "Window banks:"
+lassign [master_size [lindex $banks 0] $dbu] bank_width bank_height
+set bank_y [expr {$height - $bank_height}]
+set right_edge [expr {$notch_x - $notch_channel}]
+set steps [list $bank_channel [expr {2 * $macro_halo}] $bank_channel]
+for {set index 3} {$index >= 0} {incr index -1} {
+  set x [snap [expr {$right_edge - $bank_width}] $site_width]
+  set orientation [expr {$index % 2 ? "R0" : "MY"}]
+  put_macro [lindex $banks $index] $x $bank_y $orientation
+  if {$index > 0} {
+    set right_edge [expr {$x - [lindex $steps [expr {$index - 1}]]}]
+  }
+}
+
+# Place the current block register files on the west edge
+# The west one is flush with the edge and faces east; the other faces it across a channel.
+puts "Current block register files:"
+lassign [master_size [lindex $regfiles 0] $dbu] regfile_width regfile_height
+set regfile_y [snap [expr {$regfile_bottom_fraction * $height}] $row_height]
+put_macro [lindex $regfiles 0] 0 $regfile_y MY
+put_macro [lindex $regfiles 1] [snap [expr {$regfile_width + $regfile_channel}] $site_width] $regfile_y R0
+
+# Place the motion memories in the south-west corner
+# The collocated memory is flush with both edges, next to the col_ pins; the above-row memory
+# faces it across a channel, nearer the fin_ pins on the south edge.
+puts "Motion memories:"
+lassign [master_size [lindex $motion_memories 0] $dbu] motion_width motion_height
+put_macro [lindex $motion_memories 0] 0 0 MY
+put_macro [lindex $motion_memories 1] [snap [expr {$motion_width + $motion_channel}] $site_width] 0 R0
+
+# Cut the rows around the macros and insert taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+write_db $::env(FLOW_OUTPUT)

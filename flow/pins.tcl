@@ -1,0 +1,135 @@
+# Pin placement by interface
+
+source flow/settings.tcl
+
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $::env(FLOW_INPUT)
+read_sdc $::env(FLOW_SDC)
+
+# Read the outline back from the die
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {double([$die xMax]) / $dbu}]
+set height [expr {double([$die yMax]) / $dbu}]
+set notch_x $width
+set notch_y $height
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  set x [expr {double([lindex $point 0]) / $dbu}]
+  set y [expr {double([lindex $point 1]) / $dbu}]
+  if {$x > 0 && $x < $notch_x} { set notch_x $x }
+  if {$y > 0 && $y < $notch_y} { set notch_y $y }
+}
+
+# Collect the ports of each interface
+proc ports_of {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return [lsort -dictionary -unique $names]
+}
+set reference_ports [ports_of {ref_*}]
+set current_ports [ports_of {cur_*}]
+set collocated_ports [ports_of {col_*}]
+set final_ports [ports_of {fin_*}]
+set result_ports [ports_of {res_*}]
+set ring_ports [ports_of {ring_*}]
+set control_ports [ports_of {clk cfg_clk rst_n cfg_rst_n scan_en test_mode scan_in* scan_out*}]
+set placed [concat $reference_ports $current_ports $collocated_ports $final_ports $result_ports \
+  $ring_ports $control_ports]
+foreach port [$block getBTerms] {
+  if {[$port getSigType] ni {POWER GROUND} && [$port getName] ni $placed} {
+    error "port [$port getName] belongs to no interface of the pin plan"
+  }
+}
+
+# Find the stretches of an edge that no macro covers
+# A macro flush with the die edge blocks the pin layer there.
+proc free_spans {block dbu side length} {
+  set covered {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x_low [expr {double([$box xMin]) / $dbu}]
+    set y_low [expr {double([$box yMin]) / $dbu}]
+    set x_high [expr {double([$box xMax]) / $dbu}]
+    set y_high [expr {double([$box yMax]) / $dbu}]
+    if {$side eq "left" && $x_low == 0} { lappend covered [list $y_low $y_high] }
+    if {$side eq "bottom" && $y_low == 0} { lappend covered [list $x_low $x_high] }
+  }
+  set spans {}
+  set start 0.0
+  foreach range [lsort -real -index 0 $covered] {
+    lassign $range low high
+    if {$low > $start} { lappend spans [list $start $low] }
+    set start [expr {max($start, $high)}]
+  }
+  if {$start < $length} { lappend spans [list $start $length] }
+  return $spans
+}
+set west_spans [free_spans $block $dbu left $height]
+set south_spans [free_spans $block $dbu bottom $width]
+puts "West edge free: $west_spans"
+puts "South edge free: $south_spans"
+if {[llength $west_spans] < 2 || [llength $south_spans] < 1} {
+  error "the macros leave too few free stretches on the west and south edges"
+}
+
+# Keep a margin from the macros at each end of a stretch
+proc region {side span from to} {
+  global pin_corner_avoidance macro_halo
+  lassign $span low high
+  set low [expr {$low + $macro_halo + $pin_corner_avoidance}]
+  set high [expr {$high - $macro_halo - $pin_corner_avoidance}]
+  set length [expr {$high - $low}]
+  format "%s:%.3f-%.3f" $side [expr {$low + $from * $length}] [expr {$low + $to * $length}]
+}
+
+# Place the ref_ pins on the notch's horizontal inner edge
+# They start at the inner corner, control first, because the eastern bank faces the whole vertical
+# inner edge and blocks M1 to M4 there. The edge is no side of the bounding box, so each pin is
+# placed by itself on the tracks of the pin layer, inside the die and ending on the edge.
+set layer [[ord::get_db_tech] findLayer $pin_layer_horizontal_edge]
+set track_pitch [expr {double([$layer getPitch]) / $dbu}]
+set pitch [expr {$track_pitch * $pin_spacing_tracks * 2}]
+set offset [expr {double([lindex [[$block findTrackGrid $layer] getGridX] 0]) / $dbu}]
+set ordered [concat [lsearch -all -inline -not -glob $reference_ports ref_tdata*] \
+  [lsearch -all -inline -glob $reference_ports ref_tdata*]]
+set x [expr {$offset + ceil(($notch_x + $pin_corner_avoidance - $offset) / $track_pitch) * $track_pitch}]
+set pin_width [expr {double([$layer getWidth]) / $dbu}]
+set pin_length [expr {2 * $pin_width + $track_pitch}]
+set pin_y [expr {$notch_y - $pin_length / 2}]
+foreach port $ordered {
+  place_pin -pin_name $port -layer $pin_layer_horizontal_edge -location [list $x $pin_y] \
+    -pin_size [list $pin_width $pin_length]
+  set x [expr {$x + $pitch}]
+}
+if {$x > $width - $pin_corner_avoidance} {
+  error "the ref_ pins overrun the notch edge"
+}
+
+# Place the other pins by region
+# West edge, from the south: col_ between the motion memories and the register files, then cur_
+# above the register files, the clocks, resets and test ports, and the ring in the north-west.
+# South edge: fin_ next to the above-row memory and res_ at the middle.
+set below_regfiles [lindex $west_spans end-1]
+set above_regfiles [lindex $west_spans end]
+set_io_pin_constraint -pin_names $collocated_ports -region [region left $below_regfiles 0.0 1.0]
+set_io_pin_constraint -pin_names $current_ports -region [region left $above_regfiles 0.0 0.45]
+set_io_pin_constraint -pin_names $control_ports -region [region left $above_regfiles 0.5 0.7]
+set_io_pin_constraint -pin_names $ring_ports -region [region left $above_regfiles 0.75 1.0]
+set south [lindex $south_spans end]
+set south_length [expr {[lindex $south 1] - [lindex $south 0]}]
+set middle_from [expr {($width / 2 - [lindex $south 0]) / $south_length - 0.2}]
+set_io_pin_constraint -pin_names $final_ports -region [region bottom $south 0.0 [expr {$middle_from - 0.05}]]
+set_io_pin_constraint -pin_names $result_ports -region [region bottom $south $middle_from [expr {$middle_from + 0.4}]]
+place_pins -hor_layers $pin_layer_vertical_edge -ver_layers $pin_layer_horizontal_edge \
+  -min_distance $pin_spacing_tracks -min_distance_in_tracks \
+  -corner_avoidance $pin_corner_avoidance -exclude top:* -exclude right:*
+
+write_db $::env(FLOW_OUTPUT)

@@ -1,0 +1,11 @@
+# Netlist of a layout database
+
+source flow/settings.tcl
+
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $::env(FLOW_INPUT)
+
+# Leave out the taps, which have no logic
+write_verilog -remove_cells [list $tap_cell] $::env(FLOW_NETLIST_OUT)
