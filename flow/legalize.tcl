@@ -17,6 +17,10 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
+# Repair setup at the slow corner
+# The clock is still ideal here; the tree's skew is taken up again after clock tree synthesis.
+repair_timing -setup
+
 # Legalize
 detailed_placement
 optimize_mirroring
