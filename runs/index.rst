@@ -1,0 +1,71 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the SS corner; at
+placement the clocks are ideal. Overflow is the global router's share of edges
+over capacity; area is the standard-cell area in um2 (the memories add
+7,490.6 um2). A dash means the figure does not exist at that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - B01
+     - 42853f2 (RTL), aae2a53 (bench)
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`b01_first_bench`
+   * - X01
+     - 42853f2
+     - four-state check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`x01_unknown_last`
+   * - P01
+     - 972b125
+     - placement
+     - -54.3
+     - -472.8
+     - 6.8
+     - 0
+     - -
+     - 7,646.2
+     - :doc:`p01_first_placement`
+   * - P02
+     - 2a9abf2
+     - placement
+     - +18.3
+     - 0
+     - 17.8
+     - 0
+     - -
+     - 7,700.1
+     - :doc:`p02_repair_at_placement`
+   * - M01
+     - 42853f2
+     - mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`m01_first_mutants`
