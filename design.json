@@ -73,9 +73,11 @@
       "+test=skip +case=skip",
       "+test=commit +case=commit",
       "+test=core_reset +case=reset_a +case2=reset_b",
+      "+test=core_reset +case=reset_a +case2=reset_b +test_mode=1",
       "+test=mergeonly +case=mergeonly",
       "+test=stalls +case=stalls +seed=1",
       "+test=rows +case=rows",
+      "+test=wide +case=wide",
       "+test=corners +case=corners",
       "+test=ring +case=ring"
     ]

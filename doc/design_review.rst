@@ -36,7 +36,9 @@ First review
      - high
      - A block that ends without a search holds its result until the next
        block's window is complete.
-     - ``test=skip``; the 8-cycle assertion in the sequencer.
+     - ``test=skip``; the 8-cycle assertion in the sequencer; in every run
+       the bench's check that such a result waits for the next window's
+       reference beats.
    * - 3
      - A commit raised during block 1,000 is copied between two blocks, so the
        rest of the picture runs with the next picture's factors; a
@@ -54,8 +56,9 @@ First review
      - Every ``tready`` is forced low by the asynchronously asserted reset; the
        senders on the core clock are reset with the engine; ``tlast`` marks
        packet ends and a misplaced one sets an error flag.
-     - ``test=core_reset``, with a transfer in the first cycle after the
-       release; ``test=ring`` for the error flags.
+     - ``test=core_reset``, with the reset asserted while ``ref_tready``,
+       ``cur_tready`` and ``col_tready`` are high and a transfer in the first
+       cycle after the release; ``test=ring`` for the error flags.
    * - 5
      - In a picture one or two blocks wide, B1 or B0 of a row's first block is
        the block just finished, and a row start that does not wait for its

@@ -156,10 +156,20 @@ def choose_motion(intent, config, neighbours, col, rng):
 
     if intent in ("merge", "skip") and scored:
         return rng.choice(scored)
+    if intent == "merge-moving":
+        moving = [candidate.position for candidate in candidates
+                  if candidate.source != "zero" and candidate.position in scored and candidate.ref == config.target_ref]
+        if moving:
+            return rng.choice(moving)
+        if scored:
+            return rng.choice(scored)
     if intent == "skip-near-zero" and scored:
         return min(scored, key=lambda position: (abs(position[0]) + abs(position[1]), position))
     if intent == "zero":
         return (0, 0)
+    if intent == "first-search":
+        cx, cy = model.search_origin(predictors[0])
+        return (cx - model.SEARCH_COLUMNS // 2, cy - model.SEARCH_ROWS // 2)
     if intent == "far":
         return (rng.choice((-1, 1)) * rng.randint(52, 70), rng.randint(-20, 20))
     if intent == "random" or config.merge_only:
@@ -379,10 +389,13 @@ def skip_case():
     second = dataclasses.replace(config, width=3, height=2)
     still = FinPolicy(intra=0.0, other_ref=0.0, random_vector=0.0, copy_neighbour=0.0)
     slow_col = ColPolicy(inter=0.9, vector_range=8)
+    # Make the first search position a perfect match that the skip must still beat
+    beaten = dataclasses.replace(config, width=4, height=1, lambda_value=0, skip_threshold=0xFFFF)
     pictures = [
         PictureSpec(config, intents=["skip-near-zero"] * 5 + ["search"] * 3, fin=still, col=slow_col),
         PictureSpec(second, intents=["skip-near-zero", "skip-near-zero", "search", "skip-near-zero", "skip-near-zero", "search"],
                     fin=still, col=slow_col),
+        PictureSpec(beaten, intents="first-search", noise=0),
     ]
 
     def check(generated):
@@ -394,9 +407,52 @@ def skip_case():
             require(failures, near, f"skip of block {result.bx} is not near zero motion")
         kinds = generated[1].kinds()
         require(failures, kinds == ["skip", "skip", "search", "skip", "skip", "search"], f"picture 1 order wrong, got {kinds}")
+        kinds = generated[2].kinds()
+        require(failures, kinds == ["skip"] * 4, f"picture 2 must be four skips, got {kinds}")
+        for result in generated[2].results:
+            require(failures, result.cost > 0, f"picture 2: the skip of block {result.bx} does not cost more than the first search position")
         return failures
 
     return Case("skip", 303, pictures, check)
+
+
+# Wide case
+
+# Slots that each source can reach in a list of five
+SOURCE_SLOTS = {"A1": (0,), "B1": (0, 1), "B0": (0, 1, 2), "B2": (0, 1, 2, 3), "temporal": (0, 1, 2, 3, 4)}
+
+
+def wide_case():
+    # Use every address of the motion memories in a picture 3,840 samples wide
+    config = model.Config(width=240, height=2, merge_only=1, target_ref=0, ref_count=2, merge_register=5, lambda_value=0x100,
+                          skip_threshold=0, **scales(0, (1, 2), (1, 2, 4, 1, 2, 4, 1, -1)))
+    varied = FinPolicy(intra=0.3, other_ref=0.1, random_vector=0.55, copy_neighbour=0.05, vector_range=190)
+    pictures = [PictureSpec(config, intents="merge-moving", fin=varied, col=ColPolicy(inter=0.8, vector_range=190))]
+
+    # Every slot that a source can reach must win with each bit of its rounded vector both clear and set
+    def check(generated):
+        failures = []
+        picture = generated[0]
+        require(failures, (picture.config.width, picture.config.height) == (240, 2), "the wide picture must be 240x2")
+        require(failures, count(picture, "merge") == len(picture.results), "every block of the wide picture must give a merge result")
+        seen = {}
+        for outcome in picture.outcomes:
+            result = outcome.result
+            if not result.merge:
+                continue
+            candidate = outcome.merge_list[result.merge_index]
+            dx, dy = candidate.position
+            bits = seen.setdefault((result.merge_index, candidate.source), set())
+            for bit in range(8):
+                bits.add(("dx", bit, (dx >> bit) & 1))
+                bits.add(("dy", bit, (dy >> bit) & 1))
+        for source, slots in SOURCE_SLOTS.items():
+            for slot in slots:
+                missing = 32 - len(seen.get((slot, source), ()))
+                require(failures, missing == 0, f"{source} in slot {slot}: {missing} vector bit values never win")
+        return failures
+
+    return Case("wide", 1112, pictures, check)
 
 
 # Commit case
@@ -624,8 +680,8 @@ def ring_case():
     return Case("ring", 1010, pictures, check)
 
 
-CASES = (workload_case, edges_case, skip_case, commit_case, reset_a_case, reset_b_case, mergeonly_case, stalls_case,
-         rows_case, corners_case, ring_case)
+CASES = (workload_case, edges_case, skip_case, wide_case, commit_case, reset_a_case, reset_b_case, mergeonly_case,
+         stalls_case, rows_case, corners_case, ring_case)
 
 
 # Summary

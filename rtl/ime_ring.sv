@@ -89,7 +89,11 @@ module ime_ring (
   assign write_data = byte_data;
   assign write_strobe = byte_valid && position == POSITION_DATA && taken && taken_write
                         && !header_refused && is_writable(access_address) && !shadow_pending;
-  assign refused_strobe = byte_valid && position == POSITION_DATA && taken && taken_write && shadow_pending;
+  // Flag a refused shadow write as its reply says
+  // The request can end between the header and the data byte, so the flag follows the header's
+  // decision as well as the request at the data byte.
+  assign refused_strobe = byte_valid && position == POSITION_DATA && taken && taken_write
+                          && is_shadow(access_address) && (header_refused || pending);
 
   // Form the outgoing byte
   always_comb begin
