@@ -18,6 +18,9 @@ module ime_reset_sync (
   end
 
   // Bypass in test mode so that scan controls the reset directly
-  assign rst_n_out = test_mode ? rst_n_in : stages[1];
+  // Written as an OR rather than a select: the last stage is already low while rst_n_in is low, and
+  // a select let synthesis add the term rst_n_in | stages[1], which sends the raw reset past the
+  // synchronizer in functional mode, where test_mode is held at 0.
+  assign rst_n_out = stages[1] | (test_mode & rst_n_in);
 
 endmodule
