@@ -19,8 +19,15 @@ run_synthesis = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(THREADS) > $(4) 2>&1 \
 	|| { tail -n 30 $(4); exit 1; }
 
 # Layout step: script, log
-run_layout = $(PNR) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
+# Stages after placement source the tool's own settings from FLOW_TOOL_SETTINGS.
+run_layout = FLOW_TOOL_SETTINGS=tools/layout_settings.tcl $(PNR) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
 	|| { tail -n 30 $(2); exit 1; }
+
+# Netlist simulation in four states: file list, top, plusargs, log
+# The kit's cell models run without their specify blocks, as the netlist carries no delays. A
+# run passes when the simulator ends without an error and the bench has printed its pass line.
+run_netlist_simulation = $(SIM) sim -nospecify -f $(1) --top $(2) $(3) > $(4) 2>&1 \
+	&& grep -q "^BENCH PASS" $(4)
 
 # Slow-corner Liberty of every Vt, and the memories' typical views
 LIBRARY_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
