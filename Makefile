@@ -7,12 +7,17 @@ BUILD := build
 SIGNOFF := signoff run signoff/ime.toml
 
 export TMPDIR ?= /tmp
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 
 .PHONY: all test ci cases cases-check model-test bench mutants coverage early \
-        script-faults gating-synth signoff clean
+        script-faults gating-synth scan-shift scan-shift-negative xcheck-netlist \
+        xcheck-netlist-negative vt-share gating-share layout-checks power-ratios checks \
+        checks-negative signoff clean
 
 all: place
 
@@ -48,11 +53,108 @@ script-faults:
 	  echo "script-faults: FAIL, the gating check passed free-running flops"; exit 1; fi
 	@if $(PYTHON) scripts/vt_share.py tests/cases/scripts/slvt_heavy.v; then \
 	  echo "script-faults: FAIL, the Vt check passed an SLVT-heavy netlist"; exit 1; fi
+	@if $(PYTHON) scripts/power_ratio.py --full tests/cases/scripts/power_full.json \
+	  --idle tests/cases/scripts/power_idle_high.json --merge tests/cases/scripts/power_merge.json; then \
+	  echo "script-faults: FAIL, the power check passed an idle window at 22% of full load"; exit 1; fi
 	@echo "script-faults: each check refused its bad input"
 
 # Clock-gating share of the synthesized netlist
 gating-synth: $(SYNTH_NETLIST)
 	$(PYTHON) scripts/gating_share.py $(SYNTH_NETLIST)
+
+# Kit cell models for every Vt
+# The kit models its RVT cells only, and the LVT and SLVT cells have the same function, so each
+# Vt gets a copy under its own names. The flow's own flop models, written for another
+# simulator, are left out.
+CHECKS_DIR := $(LAYOUT_BUILD)/checks
+KIT_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELL_MODELS := $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*.v)
+VT_MODELS := $(CHECKS_DIR)/cells/asap7_L.v $(CHECKS_DIR)/cells/asap7_SL.v
+NETLIST_MODELS = $(KIT_CELL_MODELS) $(KIT_MODEL_DIR)/empty.v $(VT_MODELS) $(sort $(wildcard rtl/models/*.sv))
+
+$(CHECKS_DIR)/cells/asap7_%.v: $(KIT_CELL_MODELS)
+	@mkdir -p $(@D)
+	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(KIT_CELL_MODELS) > $@
+
+# Scan shift through every chain of a netlist
+# The chain report gives each chain's length to the bench.
+SCAN_LENGTHS = $$(awk '{ printf "+length" $$2 "=" $$4 " " }' $(SCAN_CHAINS))
+
+scan-shift: $(CHECK_NETLIST) $(SCAN_CHAINS) $(VT_MODELS)
+	@echo "scan-shift: $(CHECK_NETLIST), chains from $(SCAN_CHAINS)"
+	@printf '%s\n' $(NETLIST_MODELS) $(CHECK_NETLIST) tb/scan/ime_scan_tb.sv > $(CHECKS_DIR)/scan.f
+	@$(call run_netlist_simulation,$(CHECKS_DIR)/scan.f,ime_scan_tb,\
+	  $(SCAN_LENGTHS),$(CHECKS_DIR)/scan.log) \
+	  || { tail -n 20 $(CHECKS_DIR)/scan.log; exit 1; }
+	@grep -E "^scan: (chain [0-7]:|every)" $(CHECKS_DIR)/scan.log
+
+# The broken netlist has the scan input of one flop tied low.
+scan-shift-negative: $(CHECK_NETLIST) $(SCAN_CHAINS) $(VT_MODELS)
+	@echo "scan-shift-negative: tying the scan input of the 3000th scan flop low"
+	@awk '/\.SI\(/ && ++count == 3000 { sub(/\.SI\([^)]*\)/, ".SI(1\047b0)"); tied = 1 } { print } \
+	  END { exit !tied }' $(CHECK_NETLIST) > $(CHECKS_DIR)/scan_broken.v
+	@printf '%s\n' $(NETLIST_MODELS) $(CHECKS_DIR)/scan_broken.v tb/scan/ime_scan_tb.sv > $(CHECKS_DIR)/scan_broken.f
+	@if $(call run_netlist_simulation,$(CHECKS_DIR)/scan_broken.f,ime_scan_tb,\
+	  $(SCAN_LENGTHS),$(CHECKS_DIR)/scan_broken.log); then \
+	  echo "scan-shift-negative: FAIL, the shift passed a broken chain"; exit 1; fi
+	@grep -E "^scan: chain [0-7]: .*(differ|unknown)" $(CHECKS_DIR)/scan_broken.log \
+	  || { echo "scan-shift-negative: FAIL, the run ended without finding the chain"; tail -n 20 $(CHECKS_DIR)/scan_broken.log; exit 1; }
+	@echo "scan-shift-negative: the shift failed on the broken chain, as it must"
+
+# Four-state check of a netlist after reset
+xcheck-netlist: $(CHECK_NETLIST) $(VT_MODELS)
+	@echo "xcheck-netlist: four-state simulation of $(CHECK_NETLIST) after reset"
+	@printf '%s\n' $(NETLIST_MODELS) $(CHECK_NETLIST) tb/xcheck/ime_xcheck_tb.sv > $(CHECKS_DIR)/xcheck.f
+	@$(call run_netlist_simulation,$(CHECKS_DIR)/xcheck.f,ime_xcheck_tb,,$(CHECKS_DIR)/xcheck.log) \
+	  || { tail -n 20 $(CHECKS_DIR)/xcheck.log; exit 1; }
+	@tail -n 2 $(CHECKS_DIR)/xcheck.log
+
+# The broken netlist's core reset synchronizer has lost its reset, so no core flop is reset.
+xcheck-netlist-negative: $(CHECK_NETLIST) $(VT_MODELS)
+	@echo "xcheck-netlist-negative: removing the reset of the core reset synchronizer"
+	@perl -0pe 's/(\\u_core_reset\.stages\[\d\]\S*\s+\([^;]*?\.RESETN\()[^)]*\)/$${1}1\x27b1)/g' \
+	  $(CHECK_NETLIST) > $(CHECKS_DIR)/xcheck_unreset.v
+	@if cmp -s $(CHECK_NETLIST) $(CHECKS_DIR)/xcheck_unreset.v; then \
+	  echo "xcheck-netlist-negative: FAIL, no reset synchronizer flop was found"; exit 1; fi
+	@printf '%s\n' $(NETLIST_MODELS) $(CHECKS_DIR)/xcheck_unreset.v tb/xcheck/ime_xcheck_tb.sv > $(CHECKS_DIR)/xcheck_unreset.f
+	@if $(call run_netlist_simulation,$(CHECKS_DIR)/xcheck_unreset.f,ime_xcheck_tb,,$(CHECKS_DIR)/xcheck_unreset.log); then \
+	  echo "xcheck-netlist-negative: FAIL, the check passed a netlist without reset"; exit 1; fi
+	@grep -m 1 "unknown control output" $(CHECKS_DIR)/xcheck_unreset.log \
+	  || { echo "xcheck-netlist-negative: FAIL, the run ended without an unknown output"; tail -n 20 $(CHECKS_DIR)/xcheck_unreset.log; exit 1; }
+	@echo "xcheck-netlist-negative: the check failed on the netlist without reset, as it must"
+
+# Vt mix and clock-gating share of a layout
+vt-share: $(CHECK_DEF)
+	$(PYTHON) scripts/vt_share.py $(CHECK_DEF)
+
+gating-share: $(CHECK_NETLIST)
+	$(PYTHON) scripts/gating_share.py $(CHECK_NETLIST)
+
+# Own checks on one layout's views
+layout-checks: check-layout vt-share gating-share scan-shift xcheck-netlist
+	@echo "layout-checks: every check passed on $(CHECK_DEF) and $(CHECK_NETLIST)"
+
+# Power of the idle and merge-only windows against full load
+# Each window is one sign-off power run on the routed layout.
+POWER_WINDOWS := full idle merge
+
+power-ratios: $(FINAL_DEF)
+	@for window in $(POWER_WINDOWS); do \
+	  echo "power-ratios: power of the $$window window"; \
+	  $(SIGNOFF) --only power -D window=$$window -D build=$(LAYOUT_BUILD) --out $(BUILD)/signoff/power-$$window \
+	    -j $(THREADS) || exit 1; \
+	done
+	$(PYTHON) scripts/power_ratio.py --full $(BUILD)/signoff/power-full/report.json \
+	  --idle $(BUILD)/signoff/power-idle/report.json --merge $(BUILD)/signoff/power-merge/report.json
+
+# Every own check on the final layout, and each check on its bad input
+checks:
+	$(MAKE) --no-print-directory layout-checks CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory power-ratios
+	@echo "checks: every own check passed on the final layout"
+
+checks-negative: script-faults check-layout-negative scan-shift-negative xcheck-netlist-negative
+	@echo "checks-negative: every own check failed on its bad input"
 
 # Continuous integration
 test: ci

@@ -74,8 +74,10 @@ set_input_delay {*}$cfg_arrival 0 [get_ports cfg_rst_n]
 
 # Resets
 # The resets assert asynchronously at the ready outputs and, through the test bypass, reach the
-# registers straight from the ports. Bound them to one core period, as in functional mode.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+# registers straight from the ports. The tester changes them at most once a shift cycle, so they
+# are bounded by the shift period; one core period would leave the ready outputs, which carry
+# half a shift period of output delay, a negative budget.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # An asynchronous assertion has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 

@@ -17,11 +17,13 @@ PLACED_DB := $(PLACE_DIR)/3_3_legalize.odb
 PLACED_DEF := $(PLACE_DIR)/ime.def
 PLACED_PICTURE := $(PLACE_DIR)/ime.png
 FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 
 RTL_FILES := rtl/ime_pkg.sv $(filter-out rtl/ime_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LAYOUT_COMMON := flow/settings.tcl $(FUNC_SDC) tools/tools.mk
 
 export FLOW_SDC := $(FUNC_SDC)
+export FLOW_SHIFT_SDC := $(SHIFT_SDC)
 export FLOW_THREADS := $(THREADS)
 
 .PHONY: synth floorplan place picture FORCE
@@ -53,11 +55,11 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call run_synthesis,$@,$(FUNC_SDC),$(SYNTH_DIR)/files.f,$(SYNTH_DIR)/synth.log)
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
 
-# Layout stage: name, script, input, output, report folder
+# Layout stage: name, script, input, output, report folder, further inputs
 # Each stage reads the database before it and saves its own.
 define layout_stage
 $(4:.odb=.sha256): $(3) FORCE
-	$$(call record_inputs,$$@,$(2) $(LAYOUT_COMMON) $(3))
+	$$(call record_inputs,$$@,$(2) $(LAYOUT_COMMON) $(3) $(6))
 
 $(4): $(4:.odb=.sha256)
 	@echo "$(1): $(2)"
@@ -102,6 +104,26 @@ $(PLACED_PICTURE): $(PLACE_DIR)/picture.sha256
 	FLOW_DEF=$(PLACED_DEF) FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER) -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 
+# Netlist of the placed layout
+PLACED_NETLIST := $(PLACE_DIR)/ime.v
+
+$(PLACE_DIR)/netlist.sha256: $(PLACED_DB) FORCE
+	$(call record_inputs,$@,flow/write_netlist.tcl flow/settings.tcl $(PLACED_DB))
+
+$(PLACED_NETLIST): $(PLACE_DIR)/netlist.sha256
+	@echo "netlist: $@"
+	FLOW_INPUT=$(PLACED_DB) FLOW_NETLIST_OUT=$@ \
+	  $(call run_layout,flow/write_netlist.tcl,$(PLACE_DIR)/write_netlist.log)
+
+# Views for the own checks
+# They are the placed layout's unless the routed ones are given.
+CHECK_DEF ?= $(PLACED_DEF)
+CHECK_NETLIST ?= $(PLACED_NETLIST)
+SCAN_CHAINS ?= $(PLACE_DIR)/scan_chains.txt
+
+# Chain report, written by the stitching stage
+$(PLACE_DIR)/scan_chains.txt: $(PLACE_DIR)/3_2_stitch.odb ;
+
 # Floorplan check, and the proof that it fails on a bad layout
 # The bad layout is the placed one with its first window bank moved into the notch.
 PYTHON ?= python3
@@ -109,8 +131,8 @@ CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.
 
 .PHONY: check-layout check-layout-negative
 
-check-layout: $(PLACED_DEF) $(FLOORPLAN_DEF)
-	$(CHECK_FLOORPLAN) --def $(PLACED_DEF)
+check-layout: $(CHECK_DEF) $(FLOORPLAN_DEF)
+	$(CHECK_FLOORPLAN) --def $(CHECK_DEF)
 
 check-layout-negative: $(PLACED_DEF) $(FLOORPLAN_DEF)
 	@echo "check-layout-negative: moving the first window bank into the notch"
@@ -140,3 +162,89 @@ $(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/inputs.sha256
 	  $(call run_layout,flow/write_netlist.tcl,$(EQUIV_DIR)/write_netlist.log)
 	$(call run_equivalence,$(EQUIV_DIR),$$(cat $(SYNTH_DIR)/files.f),$(SYNTH_DIR)/stages)
 	@touch $@
+
+# Clock tree, routing and final views
+CTS_DIR := $(LAYOUT_BUILD)/cts
+ROUTE_DIR := $(LAYOUT_BUILD)/route
+FINAL_DIR := $(LAYOUT_BUILD)/final
+CTS_DB := $(CTS_DIR)/4_1_cts.odb
+ROUTED_DB := $(ROUTE_DIR)/5_1_route.odb
+FINAL_DB := $(FINAL_DIR)/6_1_finish.odb
+FINAL_DEF := $(FINAL_DIR)/ime.def
+FINAL_GDS := $(FINAL_DIR)/ime.gds
+CLOCK_FIGURES := $(CTS_DIR)/clock_figures.txt
+TOOL_SETTINGS := tools/layout_settings.tcl
+BACKEND_INPUTS := flow/scenes.tcl $(SHIFT_SDC) $(TOOL_SETTINGS)
+PYTHON_EXE ?= python3
+
+.PHONY: cts route finish gds
+
+cts: $(CTS_DB) $(CLOCK_FIGURES)
+route: $(ROUTED_DB)
+finish: $(FINAL_DEF)
+gds: $(FINAL_GDS)
+
+$(eval $(call layout_stage,4_1_cts,flow/cts.tcl,$(PLACED_DB),$(CTS_DB),$(CTS_DIR),$(BACKEND_INPUTS)))
+$(eval $(call layout_stage,5_1_route,flow/route.tcl,$(CTS_DB),$(ROUTED_DB),$(ROUTE_DIR),$(BACKEND_INPUTS)))
+
+# Insertion delay and skew of each clock
+$(CTS_DIR)/clock_report.sha256: $(CTS_DB) FORCE
+	$(call record_inputs,$@,flow/clock_report.tcl $(LAYOUT_COMMON) $(CTS_DB))
+
+$(CLOCK_FIGURES): $(CTS_DIR)/clock_report.sha256
+	@echo "clock report: flow/clock_report.tcl"
+	FLOW_INPUT=$(CTS_DB) FLOW_REPORTS=$(CTS_DIR) \
+	  $(call run_layout,flow/clock_report.tcl,$(CTS_DIR)/clock_report.log)
+	@cat $@
+
+# ECO on the routed block
+# With ECO=1 the final views take the routed block after a round of repair on sign-off's
+# parasitics, from the run folder that ECO_SIGNOFF names; without one the ECO extracts itself.
+ECO ?= 0
+ECO_SIGNOFF ?=
+ECO_DB := $(ROUTE_DIR)/5_2_eco.odb
+ECO_SPEF := $(if $(ECO_SIGNOFF),$(ECO_SIGNOFF)/parasitics/SS.spef $(ECO_SIGNOFF)/parasitics/FF.spef)
+FINISH_INPUT := $(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTED_DB))
+
+.PHONY: eco
+
+eco: $(ECO_DB)
+
+$(ROUTE_DIR)/5_2_eco.sha256: $(ROUTED_DB) FORCE
+	$(call record_inputs,$@,flow/eco.tcl $(LAYOUT_COMMON) $(BACKEND_INPUTS) $(ROUTED_DB) $(ECO_SPEF))
+
+$(ECO_DB): $(ROUTE_DIR)/5_2_eco.sha256
+	@echo "5_2_eco: flow/eco.tcl $(ECO_SPEF)"
+	FLOW_INPUT=$(ROUTED_DB) FLOW_OUTPUT=$@ FLOW_REPORTS=$(ROUTE_DIR) \
+	  $(if $(ECO_SIGNOFF),FLOW_SPEF_SLOW=$(word 1,$(ECO_SPEF)) FLOW_SPEF_FAST=$(word 2,$(ECO_SPEF))) \
+	  $(call run_layout,flow/eco.tcl,$(ROUTE_DIR)/5_2_eco.log)
+
+# Fill, final database and DEF
+$(FINAL_DIR)/finish.sha256: $(FINISH_INPUT) FORCE
+	$(call record_inputs,$@,flow/finish.tcl $(LAYOUT_COMMON) $(FINISH_INPUT))
+
+$(FINAL_DEF): $(FINAL_DIR)/finish.sha256
+	@echo "6_1_finish: flow/finish.tcl"
+	FLOW_INPUT=$(FINISH_INPUT) FLOW_OUTPUT=$(FINAL_DB) FLOW_DEF=$@ FLOW_REPORTS=$(FINAL_DIR) \
+	  $(call run_layout,flow/finish.tcl,$(FINAL_DIR)/6_1_finish.log)
+
+# Netlist of the final layout
+FINAL_NETLIST := $(FINAL_DIR)/ime.v
+
+$(FINAL_DIR)/netlist.sha256: $(FINAL_DEF) FORCE
+	$(call record_inputs,$@,flow/write_netlist.tcl flow/settings.tcl $(FINAL_DB))
+
+$(FINAL_NETLIST): $(FINAL_DIR)/netlist.sha256
+	@echo "netlist: $@"
+	FLOW_INPUT=$(FINAL_DB) FLOW_NETLIST_OUT=$@ \
+	  $(call run_layout,flow/write_netlist.tcl,$(FINAL_DIR)/write_netlist.log)
+
+# GDS of the final DEF with the cells' layouts, merged by KLayout
+$(FINAL_DIR)/gds.sha256: $(FINAL_DEF) FORCE
+	$(call record_inputs,$@,flow/gds.py $(FINAL_DEF))
+
+$(FINAL_GDS): $(FINAL_DIR)/gds.sha256
+	@echo "gds: flow/gds.py"
+	$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ ime > $(FINAL_DIR)/gds.log 2>&1 \
+	  || { tail -n 20 $(FINAL_DIR)/gds.log; exit 1; }
+	@tail -n 2 $(FINAL_DIR)/gds.log

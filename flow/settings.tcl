@@ -88,3 +88,38 @@ set layer_adjustment 0.25
 # Placement
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDFL* ICG*}
+
+# Corners and modes after placement
+# Hold is repaired at the fast corner too. The memories' typical view serves both corners. The
+# kit has two fast views of the RVT simple cells, and the first is the one that matches the rest.
+set fast_libs {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    lappend fast_libs [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]] 0]
+  }
+}
+foreach master $macro_masters {
+  lappend fast_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+# Clock tree
+# The platform estimates clock wires at 51 ohm/um, while the tree's upper levels run on M5 at
+# 19. The slew aim holds at the slow corner, where edges are about a quarter slower than at the
+# typical one, whose limit at clock pins is 60 ps. Each memory gets a clock buffer of its own.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_macro_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 75
+set macro_clock_pins {clk wclk rclk}
+
+# Timing repair after the tree
+# The memories ask for about 50 ps of hold at their pins, which the repair meets with buffers.
+set setup_margin 10
+set hold_margin 5
+set test_controls {scan_en test_mode}
+
+# Fill
+# The filler placer matches each gap's Vt implant, so every Vt has its fillers.
+set fill_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
