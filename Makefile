@@ -159,13 +159,18 @@ checks-negative: script-faults check-layout-negative scan-shift-negative xcheck-
 # Continuous integration
 test: ci
 
-ci: model-test cases-check script-faults mutants xcheck place equiv-place early \
+ci: model-test cases-check script-faults mutants coverage xcheck place equiv-place early \
     check-layout check-layout-negative gating-synth
 	@echo "ci: all steps passed"
 
 # Full sign-off from a clean build
-signoff:
-	$(SIGNOFF) -j $(THREADS)
+# The own checks and the views run even when sign-off fails, and the target fails if any did.
+signoff: $(FINAL_GDS)
+	@status=0; \
+	$(SIGNOFF) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

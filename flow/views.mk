@@ -22,3 +22,10 @@ $(VIEWS_DIR)/ime_%.lib: $(FINAL_DEF) $(VIEW_SDC) flow/views.tcl flow/settings.tc
 	@echo "views: corner $*"
 	FLOW_INPUT=$(FINAL_DB) FLOW_CORNER=$* FLOW_VIEWS=$(VIEWS_DIR) FLOW_VIEW_SDC=$(VIEW_SDC) \
 	  $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)
+
+# Picture of the finished layout for the README
+.PHONY: layout-picture
+
+layout-picture: $(FINAL_GDS)
+	FLOW_GDS=$(FINAL_GDS) FLOW_PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  klayout -zz -r flow/layout_picture.py

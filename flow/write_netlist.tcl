@@ -7,5 +7,5 @@ foreach lib $slow_libs {
 }
 read_db $::env(FLOW_INPUT)
 
-# Leave out the taps, which have no logic
-write_verilog -remove_cells [list $tap_cell] $::env(FLOW_NETLIST_OUT)
+# Leave out the taps and the fill, which have no logic
+write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $::env(FLOW_NETLIST_OUT)

@@ -69,3 +69,33 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - -
      - -
      - :doc:`m01_first_mutants`
+   * - M02
+     - 26ab814
+     - mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`m02_better_tests`
+   * - S01
+     - 5b8ebc5 (RTL before the bypass fix)
+     - sign-off
+     - +25.5
+     - -
+     - 5.6
+     - 0
+     - 0
+     - 8,052.8
+     - :doc:`s01_first_full_pass`
+   * - S02
+     - 5b8ebc5
+     - sign-off, slack only
+     - +38.3
+     - 0
+     - 6.1
+     - 0
+     - 0
+     - -
+     - :doc:`s02_reset_bypass_and_modes`
