@@ -80,7 +80,7 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - -
      - :doc:`m02_better_tests`
    * - S01
-     - 5b8ebc5 (RTL before the bypass fix)
+     - 2a9abf2 (RTL), flow as in f5b64b3
      - sign-off
      - +25.5
      - -
@@ -90,7 +90,7 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 8,052.8
      - :doc:`s01_first_full_pass`
    * - S02
-     - 5b8ebc5
+     - 5b8ebc5 (RTL), flow as in f5b64b3
      - sign-off, slack only
      - +38.3
      - 0
@@ -99,3 +99,13 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 0
      - -
      - :doc:`s02_reset_bypass_and_modes`
+   * - S03
+     - this commit
+     - sign-off, SIGNOFF PASS
+     - +41.8
+     - 0
+     - 5.9
+     - 0
+     - 0
+     - 7,998.3
+     - :doc:`s03_signoff_pass`
