@@ -91,9 +91,9 @@ def replay(folder):
         if (config.width, config.height) != (width, height):
             problems.append(f"picture {picture}: registers give {config.width}x{config.height}, meta {width}x{height}")
 
-        # Rebuild each block row's window from the fill stream
+        # Rebuild each row of tree blocks' window from the fill stream
         row_windows = []
-        for by in range(height):
+        for _ in range((height + 1) // 2):
             samples = np.zeros((model.WINDOW_ROWS, 16 * (width + 6)), dtype=np.uint8)
             for column in range(width + 6):
                 for row in range(model.WINDOW_ROWS):
@@ -111,7 +111,7 @@ def replay(folder):
         fins = [model.Motion.from_word(word) for word in words["fin"][block_position:block_position + blocks]]
 
         def window_of(bx, by):
-            return row_windows[by][:, 16 * bx:16 * bx + model.WINDOW_COLUMNS]
+            return row_windows[by // 2][:, 16 * bx:16 * bx + model.WINDOW_COLUMNS]
 
         outcomes = model.run_picture(config, window_of, lambda index: currents[index], cols, fins)
         produced += [outcome.result.word() for outcome in outcomes]

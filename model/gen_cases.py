@@ -27,6 +27,15 @@ REQUIRED_RULES = (
     "B0 pruned by a B1 not in the list",
     "B2 pruned by A1",
     "B2 pruned by B1",
+    "A0 available",
+    "A0 pruned by A1",
+    "B2 left out after four",
+    "temporal bottom-right used",
+    "temporal bottom-right outside picture",
+    "temporal bottom-right not inter",
+    "temporal centre in lower blocks",
+    "AMVP left A0 same ref",
+    "AMVP left A0 scaled",
     "temporal merge used",
     "temporal merge scaled",
     "temporal merge unavailable",
@@ -149,11 +158,18 @@ def choose_intent(spec, index):
     return spec.intents
 
 
-def choose_motion(intent, config, neighbours, col, rng):
+def choose_motion(intent, config, neighbours, col, by, rng):
     candidates = model.build_merge_list(config, neighbours, col)
     predictors = model.build_amvp_list(config, neighbours, col)
-    scored = [c.position for c in candidates if c.ref == config.target_ref and model.inside_window(*c.position)]
+    scored = [c.position for c in candidates if c.ref == config.target_ref and model.inside_window(*c.position, by)]
 
+    if intent.startswith("source:"):
+        wanted = intent.split(":", 1)[1]
+        chosen = [c.position for c in candidates
+                  if c.source == wanted and c.ref == config.target_ref and model.inside_window(*c.position, by)]
+        if chosen:
+            return chosen[0]
+        intent = "merge"
     if intent in ("merge", "skip") and scored:
         return rng.choice(scored)
     if intent == "merge-moving":
@@ -168,7 +184,7 @@ def choose_motion(intent, config, neighbours, col, rng):
     if intent == "zero":
         return (0, 0)
     if intent == "first-search":
-        cx, cy = model.search_origin(predictors[0])
+        cx, cy = model.search_origin(predictors[0], by)
         return (cx - model.SEARCH_COLUMNS // 2, cy - model.SEARCH_ROWS // 2)
     if intent == "far":
         return (rng.choice((-1, 1)) * rng.randint(52, 70), rng.randint(-20, 20))
@@ -176,7 +192,7 @@ def choose_motion(intent, config, neighbours, col, rng):
         return (rng.randint(-24, 24), rng.randint(-24, 24))
 
     # Place a search target away from every scored merge candidate
-    cx, cy = model.search_origin(predictors[0])
+    cx, cy = model.search_origin(predictors[0], by)
     motion = (cx, cy)
     for _ in range(200):
         motion = (rng.randint(cx - 30, cx + 29), rng.randint(cy - 14, cy + 13))
@@ -207,7 +223,8 @@ def draw_fin(policy, config, result, neighbours, rng):
         return model.Motion(vector[0], vector[1], policy.only_ref, 1)
 
     others = [ref for ref in range(config.ref_count) if ref != target]
-    nearby = [entry for entry in (neighbours.a1, neighbours.b1, neighbours.b0, neighbours.b2) if model.available(entry)]
+    nearby = [entry for entry in (neighbours.a1, neighbours.b1, neighbours.b0, neighbours.b2, neighbours.a0)
+              if model.available(entry)]
     draw = rng.random()
     if draw < policy.intra:
         vector = random_vector(rng, policy.vector_range)
@@ -243,31 +260,35 @@ def generate_picture(spec, rng, texture_seed):
     else:
         reference = stimulus.texture(width, height, texture_seed)
 
+    order = model.block_order(width, height)
     cols = []
     col_words = []
-    for by in range(height):
-        for bx in range(width):
-            entry = spec.col_overrides.get((bx, by)) or draw_col(spec.col, rng)
-            cols.append(entry)
-            col_words.append(entry.word(ignored_field(rng, spec.col.ignored_bits, 28)))
+    for bx, by in order:
+        entry = spec.col_overrides.get((bx, by)) or draw_col(spec.col, rng)
+        cols.append(entry)
+        col_words.append(entry.word(ignored_field(rng, spec.col.ignored_bits, 28)))
+    col_at = dict(zip(order, cols))
 
     currents, fins, fin_words, outcomes = [], [], [], []
-    for by in range(height):
-        for bx in range(width):
-            index = by * width + bx
-            neighbours = model.neighbours_of(fins, width, bx, by)
-            intent = choose_intent(spec, index)
-            motion = choose_motion(intent, config, neighbours, cols[index], rng)
-            # Keep a skip block's noise within one level so its SAD stays at or below 256, under the skip thresholds used here
-            noise = 1 if intent.startswith("skip") else spec.noise
-            current = stimulus.current_block(reference, bx, by, motion, noise, rng, spec.flat_current)
-            window = stimulus.reference_window(reference, bx, by)
-            outcome = model.decide_block(config, bx, by, window, current, cols[index], neighbours)
-            fin = spec.fin_overrides.get((bx, by)) or draw_fin(spec.fin, config, outcome.result, neighbours, rng)
-            currents.append(current)
-            fins.append(fin)
-            fin_words.append(fin.word(ignored_field(rng, spec.fin.ignored_bits, 29)))
-            outcomes.append(outcome)
+    finished = {}
+    for index, (bx, by) in enumerate(order):
+        neighbours = model.neighbours_of(finished, width, height, bx, by)
+        trace = set()
+        col = model.temporal_entry(col_at, width, height, bx, by, trace)
+        intent = choose_intent(spec, index)
+        motion = choose_motion(intent, config, neighbours, col, by, rng)
+        # Keep a skip block's noise within one level so its SAD stays at or below 256, under the skip thresholds used here
+        noise = 1 if intent.startswith("skip") else spec.noise
+        current = stimulus.current_block(reference, bx, by, motion, noise, rng, spec.flat_current)
+        window = stimulus.reference_window(reference, bx, by)
+        outcome = model.decide_block(config, bx, by, window, current, col, neighbours)
+        outcome.trace |= trace
+        fin = spec.fin_overrides.get((bx, by)) or draw_fin(spec.fin, config, outcome.result, neighbours, rng)
+        currents.append(current)
+        fins.append(fin)
+        finished[(bx, by)] = fin
+        fin_words.append(fin.word(ignored_field(rng, spec.fin.ignored_bits, 29)))
+        outcomes.append(outcome)
 
     beats = stimulus.reference_beats(reference, width, height)
     return GeneratedPicture(config, reference, currents, cols, col_words, fins, fin_words, outcomes, beats)
@@ -328,7 +349,7 @@ def rules_of(pictures):
 # Workload case
 
 def workload_case():
-    full = model.Config(width=6, height=2, target_ref=0, ref_count=2, merge_register=5, lambda_value=0x800, skip_threshold=0,
+    full = model.Config(width=4, height=3, target_ref=0, ref_count=2, merge_register=5, lambda_value=0x800, skip_threshold=0,
                         **scales(0, (1, 2), (1, 2, 1, 3, 2, 4, 1, -1)))
     merge = model.Config(width=4, height=1, merge_only=1, target_ref=0, ref_count=2, merge_register=5, lambda_value=0x800,
                          skip_threshold=0, **scales(0, (1, 2), (1, 2, 1, 3, 2, 4, 1, -1)))
@@ -341,7 +362,8 @@ def workload_case():
     def check(generated):
         failures = []
         full_picture, merge_picture = generated
-        require(failures, (full_picture.config.width, full_picture.config.height) == (6, 2), "picture 0 must be 6x2")
+        require(failures, (full_picture.config.width, full_picture.config.height) == (4, 3),
+                "picture 0 must be 4x3, one full and one half-height row of tree blocks")
         require(failures, count(full_picture, "skip") == 0 and count(full_picture, "no-candidate") == 0,
                 "picture 0 must search every block (no skip)")
         require(failures, merge_picture.config.merge_only == 1, "picture 1 must be merge-only")
@@ -419,12 +441,13 @@ def skip_case():
 # Wide case
 
 # Slots that each source can reach in a list of five
-SOURCE_SLOTS = {"A1": (0,), "B1": (0, 1), "B0": (0, 1, 2), "B2": (0, 1, 2, 3), "temporal": (0, 1, 2, 3, 4)}
+SOURCE_SLOTS = {"A1": (0,), "B1": (0, 1), "B0": (0, 1, 2), "A0": (0, 1, 2, 3), "B2": (0, 1, 2, 3), "temporal": (0, 1, 2, 3, 4)}
 
 
 def wide_case():
-    # Use every address of the motion memories in a picture 3,840 samples wide
-    config = model.Config(width=240, height=2, merge_only=1, target_ref=0, ref_count=2, merge_register=5, lambda_value=0x100,
+    # Use every address of the motion memories in a picture 3,840 samples wide, reading the above-row
+    # memory in a second row of tree blocks and wrapping the collocated ring more than three times
+    config = model.Config(width=240, height=4, merge_only=1, target_ref=0, ref_count=2, merge_register=5, lambda_value=0x100,
                           skip_threshold=0, **scales(0, (1, 2), (1, 2, 4, 1, 2, 4, 1, -1)))
     varied = FinPolicy(intra=0.3, other_ref=0.1, random_vector=0.55, copy_neighbour=0.05, vector_range=190)
     pictures = [PictureSpec(config, intents="merge-moving", fin=varied, col=ColPolicy(inter=0.8, vector_range=190))]
@@ -433,7 +456,7 @@ def wide_case():
     def check(generated):
         failures = []
         picture = generated[0]
-        require(failures, (picture.config.width, picture.config.height) == (240, 2), "the wide picture must be 240x2")
+        require(failures, (picture.config.width, picture.config.height) == (240, 4), "the wide picture must be 240x4")
         require(failures, count(picture, "merge") == len(picture.results), "every block of the wide picture must give a merge result")
         seen = {}
         for outcome in picture.outcomes:
@@ -569,12 +592,12 @@ def mergeonly_case():
 # Stalls case
 
 def stalls_case():
-    config = model.Config(width=3, height=2, target_ref=0, ref_count=2, merge_register=4, lambda_value=0x180,
+    config = model.Config(width=4, height=2, target_ref=0, ref_count=2, merge_register=4, lambda_value=0x180,
                           skip_threshold=300, **scales(0, (1, 2), (1, 2, 3, 4, 1, 2, 3, 4)))
     shared = model.Motion(12, -8, 0, 1)
-    pictures = [PictureSpec(config, intents=["search", "skip", "merge", "skip", "search", "merge"],
+    pictures = [PictureSpec(config, intents=["search", "skip", "merge", "skip", "search", "merge", "search", "skip"],
                             fin=FinPolicy(ignored_bits=True), col=ColPolicy(ignored_bits=True),
-                            fin_overrides={(1, 0): shared, (2, 0): shared, (0, 1): shared})]
+                            fin_overrides={(1, 1): shared, (2, 0): shared, (3, 0): shared})]
 
     def check(generated):
         failures = []
@@ -583,7 +606,7 @@ def stalls_case():
             require(failures, count(picture, kind) >= 1, f"stalls needs a {kind} result")
         require(failures, any(word >> 35 for word in picture.fin_words), "stalls must set ignored write-back bits")
         require(failures, any(word >> 36 for word in picture.col_words), "stalls must set ignored collocated bits")
-        require_rules(failures, picture.outcomes[4].trace, ["B1 pruned by A1", "B0 pruned by a B1 not in the list"], "block (1,1)")
+        require_rules(failures, picture.outcomes[6].trace, ["B1 pruned by A1", "B0 pruned by a B1 not in the list"], "block (2,1)")
         return failures
 
     return Case("stalls", 707, pictures, check)
@@ -592,17 +615,21 @@ def stalls_case():
 # Rows case
 
 def rows_case():
-    config = model.Config(width=3, height=3, target_ref=0, ref_count=2, merge_register=5, lambda_value=0x200,
+    config = model.Config(width=3, height=5, target_ref=0, ref_count=2, merge_register=5, lambda_value=0x200,
                           skip_threshold=300, **scales(0, (1, 2), (1, 2, 3, 4, -1, 2, 3, 4)))
-    pictures = [PictureSpec(config, intents=["search", "skip", "search", "skip", "search", "merge", "search", "skip", "skip"])]
+    intents = ["search", "skip", "merge", "skip", "search", "skip",
+               "skip", "search", "merge", "skip", "search", "skip",
+               "search", "skip", "skip"]
+    pictures = [PictureSpec(config, intents=intents)]
 
+    # Rows of tree blocks start at block indices 0, 6 and 12
     def check(generated):
         failures = []
         kinds = generated[0].kinds()
-        for row in range(3):
-            row_kinds = kinds[3 * row:3 * row + 3]
-            require(failures, "skip" in row_kinds and "search" in row_kinds, f"row {row} needs a skipped and a searched block, got {row_kinds}")
-        require(failures, {kinds[3], kinds[6]} == {"skip", "search"}, "the two row starts must be one skip and one search")
+        for start, end in ((0, 6), (6, 12), (12, 15)):
+            row_kinds = kinds[start:end]
+            require(failures, "skip" in row_kinds and "search" in row_kinds, f"row from block {start} needs a skip and a search, got {row_kinds}")
+        require(failures, {kinds[6], kinds[12]} == {"skip", "search"}, "the two row starts must be one skip and one search")
         return failures
 
     return Case("rows", 808, pictures, check)
@@ -623,7 +650,9 @@ def corners_case():
                           col_ref0=(4095, -4096, 256, -256, 512, 171, -171, 128))
     tied = model.Config(width=2, height=2, target_ref=0, ref_count=2, merge_register=7, lambda_value=0x040, skip_threshold=256,
                         **scales(0, (1, 2), (1, 2, 3, 4, 1, 2, 3, 4)))
+    ties = model.Config(width=2, height=2, target_ref=0, ref_count=1, merge_register=5, lambda_value=0x100, skip_threshold=0)
     still = FinPolicy(intra=0.0, other_ref=0.0, random_vector=0.0, copy_neighbour=0.0)
+    no_col = model.Collocated(0, 0, 0, 0)
     pictures = [
         PictureSpec(flat, intents="zero", fin=still, flat_reference=128, flat_current=131,
                     fin_overrides={(0, 0): model.Motion(20000, -20000, 2, 1)},
@@ -634,15 +663,21 @@ def corners_case():
         PictureSpec(scaled, intents=["skip", "random", "merge", "random", "skip", "merge"],
                     fin=FinPolicy(intra=0.15, other_ref=0.35, random_vector=0.2, vector_range=30000, ignored_bits=True),
                     col=ColPolicy(inter=0.9, vector_range=20000, ignored_bits=True),
-                    col_overrides={(0, 0): model.Collocated(300, -300, 1, 0)}),
+                    col_overrides={(0, 0): model.Collocated(300, -300, 1, 0), (1, 1): model.Collocated(-300, 300, 2, 0)}),
         PictureSpec(tied, intents="zero", fin=still, flat_reference=128, flat_current=129),
+        # The last two merge indices share a rate, so two zero candidates there tie in cost
+        PictureSpec(ties, intents=["search", "search", "search", "zero"], fin=still,
+                    col_overrides={position: no_col for position in ((0, 0), (1, 0), (0, 1), (1, 1))},
+                    fin_overrides={(0, 0): model.Motion(40, -20, 0, 1), (1, 0): model.Motion(-48, 12, 0, 1),
+                                   (0, 1): model.Motion(24, 36, 0, 1)}),
     ]
 
     def check(generated):
         failures = []
         registers = {picture.config.merge_register for picture in generated}
         require(failures, {0, 1, 5, 7} <= registers, f"MERGE values 0, 1, 5 and 7 must all occur, got {sorted(registers)}")
-        flat_picture, extreme_picture, scaled_picture, tied_picture = generated
+        flat_picture, extreme_picture, scaled_picture, tied_picture, ties_picture = generated
+        require_rules(failures, ties_picture.outcomes[3].trace, ["merge cost tie"], "block (1,1) of the 2x2 tie picture")
         require_rules(failures, flat_picture.rules(), ["merge wins tie with search", "search cost tie", "origin clamped right",
                                                      "origin clamped top", "scale clipped high", "scale clipped low"], "flat picture")
         first_position = flat_picture.results[1]
@@ -680,8 +715,186 @@ def ring_case():
     return Case("ring", 1010, pictures, check)
 
 
+# Block-order cases
+
+def tree_quadrant(picture, index):
+    result = picture.results[index]
+    return model.quadrant(result.bx, result.by)
+
+
+def chosen_source(outcome):
+    result = outcome.result
+    if not result.merge:
+        return None
+    return outcome.merge_list[result.merge_index].source
+
+
+def quadrants_case():
+    # Each quadrant's own neighbours decide the result: A0 of a q0 and B0 of a q2 are the block just finished
+    config = model.Config(width=4, height=4, target_ref=0, ref_count=2, merge_register=5, lambda_value=0x180,
+                          skip_threshold=0, **scales(0, (1, 2), (1, 2, 3, 4, 1, 2, 3, 4)))
+    intents = ["search", "search", "source:B0", "search", "source:A0", "search", "source:B0", "search",
+               "merge", "search", "source:B0", "search", "source:A0", "search", "source:B0", "merge"]
+    varied = FinPolicy(intra=0.05, other_ref=0.25, random_vector=0.3, copy_neighbour=0.2, vector_range=150)
+    # Block (2,2) gets four distinct spatial candidates, so that B2 stays out
+    distinct = {(1, 2): model.Motion(20, 4, 0, 1), (2, 1): model.Motion(-4, 24, 0, 1), (3, 1): model.Motion(28, -12, 0, 1),
+                (1, 3): model.Motion(-36, 8, 0, 1), (1, 1): model.Motion(-52, 36, 0, 1)}
+    pictures = [PictureSpec(config, intents=intents, fin=varied, fin_overrides=distinct)]
+
+    def check(generated):
+        failures = []
+        picture = generated[0]
+        sources = {}
+        for index, outcome in enumerate(picture.outcomes):
+            sources.setdefault(tree_quadrant(picture, index), []).append(chosen_source(outcome))
+            quadrant = tree_quadrant(picture, index)
+            names = {candidate.source for candidate in outcome.merge_list}
+            if quadrant in (1, 2, 3):
+                require(failures, "A0" not in names, f"block {index}: A0 listed in quadrant {quadrant}")
+            if quadrant == 3:
+                require(failures, "B0" not in names, f"block {index}: B0 listed in quadrant 3")
+        require(failures, "A0" in sources.get(0, []), "no q0 block chose its A0, the left tree block's q3")
+        require(failures, "B0" in sources.get(2, []), "no q2 block chose its B0, the q1 just finished")
+        require_rules(failures, picture.rules(), ["A0 available", "AMVP left A0 same ref"], "quadrants picture")
+        require_rules(failures, picture.outcomes[12].trace, ["B2 left out after four"], "block (2,2)")
+        require(failures, count(picture, "search") >= 6, "quadrants needs searched blocks for the AMVP predictors")
+        return failures
+
+    return Case("quadrants", 1201, pictures, check)
+
+
+def temporal_case():
+    # Bottom-right for q0 and q1, from the own q3 and from the next tree block's q2 (n+5, and n+4 beside a
+    # half-width tree block); centre for q2 and q3 and where the bottom-right lies outside or is not inter
+    odd = model.Config(width=3, height=3, merge_only=1, target_ref=0, ref_count=2, merge_register=5, lambda_value=0x100,
+                       skip_threshold=0, **scales(0, (1, 2), (1, 2, 1, 2, 3, 4, -1, 2)))
+    even = model.Config(width=4, height=2, target_ref=0, ref_count=2, merge_register=2, lambda_value=0x100,
+                        skip_threshold=0, **scales(0, (1, 2), (2, 1, 1, 2, 3, 4, -1, 2)))
+    quiet = FinPolicy(intra=0.6, other_ref=0.3, random_vector=0.1, copy_neighbour=0.0)
+    pictures = [
+        PictureSpec(odd, intents="source:temporal", fin=quiet, col=ColPolicy(inter=1.0, vector_range=100)),
+        PictureSpec(even, intents=["source:temporal", "source:temporal", "search", "search",
+                                   "source:temporal", "search", "merge", "search"], fin=quiet,
+                    col=ColPolicy(inter=1.0, vector_range=100),
+                    col_overrides={(3, 1): model.Collocated(40, 40, 2, 0)}),
+    ]
+
+    def check(generated):
+        failures = []
+        rules = rules_of(generated)
+        require_rules(failures, rules, ["temporal bottom-right used", "temporal bottom-right outside picture",
+                                        "temporal bottom-right not inter", "temporal centre in lower blocks"], "temporal case")
+        odd_picture = generated[0]
+        # Block (1,0) of the 3x3 picture takes the bottom-right entry of block (2,1), four entries later
+        require(failures, "temporal bottom-right used" in odd_picture.outcomes[1].trace, "3x3 block (1,0) must use its bottom-right")
+        used = [index for index, outcome in enumerate(odd_picture.outcomes) if chosen_source(outcome) == "temporal"]
+        require(failures, len(used) >= 4, f"the 3x3 picture needs results from the temporal candidate, got blocks {used}")
+        even_picture = generated[1]
+        require(failures, "temporal bottom-right used" in even_picture.outcomes[1].trace, "4x2 block (1,0) must use its bottom-right")
+        require(failures, "temporal bottom-right not inter" in even_picture.outcomes[4].trace, "4x2 block (2,0) must fall back to its centre")
+        return failures
+
+    return Case("temporal", 1202, pictures, check)
+
+
+def sizes_case():
+    # Partial tree blocks, half-height last rows and narrow pictures' row starts
+    base = dict(target_ref=0, ref_count=2, merge_register=4, lambda_value=0x180, skip_threshold=300,
+                **scales(0, (1, 2), (1, 2, 1, 3, 2, 4, 1, -1)))
+    sizes = ((1, 1), (1, 2), (2, 1), (3, 3), (2, 3), (1, 3), (5, 3))
+    steady = FinPolicy(intra=0.05, other_ref=0.15, random_vector=0.15)
+    pictures = []
+    for number, (width, height) in enumerate(sizes):
+        blocks = width * height
+        intents = [("search" if (index + number) % 3 == 0 else ("skip" if (index + number) % 3 == 1 else "merge"))
+                   for index in range(blocks)]
+        pictures.append(PictureSpec(model.Config(width=width, height=height, **base), intents=intents, fin=steady))
+
+    def check(generated):
+        failures = []
+        got = [(picture.config.width, picture.config.height) for picture in generated]
+        require(failures, got == list(sizes), f"sizes must be {sizes}, got {got}")
+        three = generated[3]
+        require(failures, (three.results[5].bx, three.results[5].by) == (2, 1), "3x3: block 5 must be (2,1), the half-width q2")
+        two = generated[4]
+        require(failures, (two.results[4].bx, two.results[4].by) == (0, 2) and two.fins[3].inter == 1,
+                "2x3: the row start (0,2) must follow its inter B0 (1,1)")
+        one = generated[5]
+        require(failures, one.fins[1].inter == 1, "1x3: the row start (0,2) must follow its inter B1 (0,1)")
+        searched_total = sum(searched(picture) for picture in generated)
+        require(failures, searched_total >= 8, "sizes needs searched blocks")
+        return failures
+
+    return Case("sizes", 1203, pictures, check)
+
+
+def hazard_case():
+    # Block (2,2) reads B2 = (1,1) from the above-row memory, where the q3 just finished, (1,3), writes
+    config = model.Config(width=4, height=4, merge_only=1, target_ref=0, ref_count=2, merge_register=5, lambda_value=0x100,
+                          skip_threshold=0, **scales(0, (1, 2), (1, 2, 1, 2, 3, 4, -1, 2)))
+    pictures = [PictureSpec(config, intents=["merge"] * 12 + ["source:B2"] + ["merge"] * 3,
+                            fin_overrides={(1, 1): model.Motion(-52, 36, 0, 1), (1, 3): model.Motion(8, -8, 0, 0),
+                                           (1, 2): model.Motion(20, 4, 0, 1), (2, 1): model.Motion(-4, 24, 0, 1),
+                                           (3, 1): model.Motion(28, -12, 0, 1)})]
+
+    def check(generated):
+        failures = []
+        picture = generated[0]
+        outcome = picture.outcomes[12]
+        require(failures, (outcome.result.bx, outcome.result.by) == (2, 2), "block 12 must be (2,2)")
+        require(failures, chosen_source(outcome) == "B2", f"block (2,2) must choose its B2, got {chosen_source(outcome)}")
+        return failures
+
+    return Case("hazard", 1204, pictures, check)
+
+
+def lead_case():
+    # Collocated entries throttled to the lead that the interface requires, with searched and short blocks
+    config = model.Config(width=6, height=2, target_ref=0, ref_count=2, merge_register=5, lambda_value=0x200,
+                          skip_threshold=300, **scales(0, (1, 2), (1, 2, 3, 1, 2, 3, 1, 2)))
+    pictures = [PictureSpec(config, intents=["skip", "source:temporal", "search", "skip", "source:temporal", "skip",
+                                             "search", "merge", "skip", "source:temporal", "search", "skip"],
+                            col=ColPolicy(inter=0.9, vector_range=60))]
+
+    def check(generated):
+        failures = []
+        picture = generated[0]
+        require(failures, count(picture, "skip") >= 3 and count(picture, "search") >= 2, "lead needs short and searched blocks")
+        require(failures, "temporal bottom-right used" in picture.rules(), "lead needs bottom-right entries")
+        return failures
+
+    return Case("lead", 1205, pictures, check)
+
+
+def fills_case():
+    # Short blocks at q3 and at q0, where the window fill of the next column runs
+    search = model.Config(width=6, height=2, target_ref=0, ref_count=2, merge_register=5, lambda_value=0x200,
+                          skip_threshold=1500, **scales(0, (1, 3), (1, 2, 3, 4, 1, 2, 3, 4)))
+    merge = dataclasses.replace(search, width=5, height=3, merge_only=1, skip_threshold=0)
+    still = FinPolicy(intra=0.0, other_ref=0.0, random_vector=0.0, copy_neighbour=0.0)
+    pictures = [
+        PictureSpec(search, intents=["search", "search", "search", "skip-near-zero", "skip-near-zero", "search",
+                                     "search", "skip-near-zero", "skip-near-zero", "search", "search", "search"],
+                    fin=still, col=ColPolicy(inter=0.9, vector_range=8)),
+        PictureSpec(merge, intents="merge", fin=FinPolicy(intra=0.05, other_ref=0.1)),
+    ]
+
+    def check(generated):
+        failures = []
+        kinds = generated[0].kinds()
+        for index in (3, 4, 7, 8):
+            require(failures, kinds[index] == "skip", f"block {index} of the search picture must be a skip, got {kinds[index]}")
+        require(failures, [tree_quadrant(generated[0], index) for index in (3, 4, 7, 8)] == [3, 0, 3, 0],
+                "the skips must sit at q3 and q0")
+        require(failures, count(generated[1], "merge") >= 8, "the merge-only picture needs merge results")
+        return failures
+
+    return Case("fills", 1206, pictures, check)
+
+
 CASES = (workload_case, edges_case, skip_case, wide_case, commit_case, reset_a_case, reset_b_case, mergeonly_case,
-         stalls_case, rows_case, corners_case, ring_case)
+         stalls_case, rows_case, corners_case, ring_case, quadrants_case, temporal_case, sizes_case, hazard_case, lead_case,
+         fills_case)
 
 
 # Summary

@@ -10,11 +10,10 @@ BLOCK_SIZE = 16
 WINDOW_ROWS = 128
 WINDOW_COLUMNS = 112
 WINDOW_LEFT = 48
-WINDOW_TOP = 56
+TREE_BLOCK_TOP = 48
 SEARCH_COLUMNS = 64
 SEARCH_ROWS = 32
 ORIGIN_X_LIMITS = (-16, 17)
-ORIGIN_Y_LIMITS = (-40, 41)
 COST_LIMIT = (1 << 18) - 1
 VECTOR_MIN = -32768
 VECTOR_MAX = 32767
@@ -93,12 +92,22 @@ def rate_cost(sad, rate, lambda_value):
     return min(COST_LIMIT, sad + ((lambda_value * rate + 8) >> 4))
 
 
-def search_origin(predictor):
-    return (clamp(round_quarter(predictor[0]), ORIGIN_X_LIMITS), clamp(round_quarter(predictor[1]), ORIGIN_Y_LIMITS))
+def window_top(by):
+    return TREE_BLOCK_TOP + BLOCK_SIZE * (by & 1)
 
 
-def inside_window(dx, dy):
-    return -WINDOW_LEFT <= dx <= WINDOW_LEFT and -WINDOW_TOP <= dy <= WINDOW_TOP
+def origin_y_limits(by):
+    top = window_top(by)
+    return (SEARCH_ROWS // 2 - top, WINDOW_ROWS - top - SEARCH_ROWS // 2 - BLOCK_SIZE + 1)
+
+
+def search_origin(predictor, by=0):
+    return (clamp(round_quarter(predictor[0]), ORIGIN_X_LIMITS), clamp(round_quarter(predictor[1]), origin_y_limits(by)))
+
+
+def inside_window(dx, dy, by=0):
+    top = window_top(by)
+    return -WINDOW_LEFT <= dx <= WINDOW_LEFT and -top <= dy <= WINDOW_ROWS - BLOCK_SIZE - top
 
 
 # Configuration
@@ -229,19 +238,75 @@ class Neighbours:
     b1: Motion = None
     b0: Motion = None
     b2: Motion = None
+    a0: Motion = None
 
 
 def available(entry):
     return entry is not None and entry.inter == 1
 
 
-def neighbours_of(final_motion, width, bx, by):
-    def entry(x, y):
-        if x < 0 or y < 0 or x >= width:
-            return None
-        return final_motion[y * width + x]
+# Block order: 32x32 coding tree blocks in raster order, their four 16x16 blocks in z-order
 
-    return Neighbours(a1=entry(bx - 1, by), b1=entry(bx, by - 1), b0=entry(bx + 1, by - 1), b2=entry(bx - 1, by - 1))
+def quadrant(bx, by):
+    return (bx & 1) | ((by & 1) << 1)
+
+
+def block_order(width, height):
+    order = []
+    for ty in range((height + 1) // 2):
+        for tx in range((width + 1) // 2):
+            for q in range(4):
+                bx = 2 * tx + (q & 1)
+                by = 2 * ty + (q >> 1)
+                if bx < width and by < height:
+                    order.append((bx, by))
+    return order
+
+
+def order_index(width, height):
+    return {position: index for index, position in enumerate(block_order(width, height))}
+
+
+def neighbour_positions(bx, by):
+    return {"a1": (bx - 1, by), "b1": (bx, by - 1), "b0": (bx + 1, by - 1), "b2": (bx - 1, by - 1), "a0": (bx - 1, by + 1)}
+
+
+def neighbours_of(final_motion, width, height, bx, by):
+    """Neighbours of block (bx, by); final_motion maps a finished block's position to its motion."""
+    index = order_index(width, height)
+    own = index[(bx, by)]
+
+    def entry(position):
+        x, y = position
+        if not (0 <= x < width and 0 <= y < height):
+            return None
+        if index[position] >= own:
+            return None
+        return final_motion[position]
+
+    return Neighbours(**{name: entry(position) for name, position in neighbour_positions(bx, by).items()})
+
+
+def bottom_right_inside(width, height, bx, by):
+    return quadrant(bx, by) < 2 and bx + 1 < width and by + 1 < height
+
+
+def temporal_entry(cols, width, height, bx, by, trace=None):
+    """The collocated entry that serves as the temporal candidate; cols maps positions to entries."""
+    if trace is None:
+        trace = set()
+    if quadrant(bx, by) >= 2:
+        trace.add("temporal centre in lower blocks")
+        return cols[(bx, by)]
+    if not bottom_right_inside(width, height, bx, by):
+        trace.add("temporal bottom-right outside picture")
+        return cols[(bx, by)]
+    corner = cols[(bx + 1, by + 1)]
+    if available(corner):
+        trace.add("temporal bottom-right used")
+        return corner
+    trace.add("temporal bottom-right not inter")
+    return cols[(bx, by)]
 
 
 # Result word
@@ -334,8 +399,9 @@ def build_merge_list(config, neighbours, col, trace=None):
     if trace is None:
         trace = set()
     count = config.merge_count
-    a1, b1, b0, b2 = neighbours.a1, neighbours.b1, neighbours.b0, neighbours.b2
+    a1, b1, b0, b2, a0 = neighbours.a1, neighbours.b1, neighbours.b0, neighbours.b2, neighbours.a0
     candidates = []
+    spatial = 0
 
     def add(mvx, mvy, ref, source):
         if len(candidates) < count:
@@ -345,30 +411,44 @@ def build_merge_list(config, neighbours, col, trace=None):
         return len(candidates) < count
 
     # Add spatial candidates with pruning
+    # The pruning and the count of spatial candidates do not depend on the room left in the list.
     if available(a1):
         trace.add("A1 available")
         add(a1.mvx, a1.mvy, a1.ref, "A1")
+        spatial += 1
     elif a1 is not None:
         trace.add("A1 intra")
     else:
         trace.add("A1 outside picture")
 
-    if available(b1) and room():
+    if available(b1):
         if available(a1) and a1.same_motion(b1):
             trace.add("B1 pruned by A1")
         else:
             add(b1.mvx, b1.mvy, b1.ref, "B1")
+            spatial += 1
 
-    if available(b0) and room():
+    if available(b0):
         if available(b1) and b1.same_motion(b0):
             trace.add("B0 pruned by B1")
             if not any(candidate.source == "B1" for candidate in candidates):
                 trace.add("B0 pruned by a B1 not in the list")
         else:
             add(b0.mvx, b0.mvy, b0.ref, "B0")
+            spatial += 1
 
-    if available(b2) and room():
-        if available(a1) and a1.same_motion(b2):
+    if available(a0):
+        trace.add("A0 available")
+        if available(a1) and a1.same_motion(a0):
+            trace.add("A0 pruned by A1")
+        else:
+            add(a0.mvx, a0.mvy, a0.ref, "A0")
+            spatial += 1
+
+    if available(b2):
+        if spatial == 4:
+            trace.add("B2 left out after four")
+        elif available(a1) and a1.same_motion(b2):
             trace.add("B2 pruned by A1")
         elif available(b1) and b1.same_motion(b2):
             trace.add("B2 pruned by B1")
@@ -407,7 +487,7 @@ def build_amvp_list(config, neighbours, col, trace=None):
     if trace is None:
         trace = set()
     target = config.target_ref
-    a1, b1, b0, b2 = neighbours.a1, neighbours.b1, neighbours.b0, neighbours.b2
+    a1, b1, b0, b2, a0 = neighbours.a1, neighbours.b1, neighbours.b0, neighbours.b2, neighbours.a0
 
     def spatial(entry, label):
         if entry.ref == target:
@@ -418,11 +498,18 @@ def build_amvp_list(config, neighbours, col, trace=None):
         trace.add(f"AMVP {label} scaled")
         return scale_vector(factor, entry.vector)
 
-    # Take the left predictor
+    # Take the left predictor, unscaled from A0 or A1 first
     left = None
-    scaled = available(a1)
-    if scaled:
-        left = spatial(a1, "left")
+    scaled = available(a0) or available(a1)
+    for entry, label in ((a0, "left A0"), (a1, "left")):
+        if available(entry) and entry.ref == target:
+            left = spatial(entry, label)
+            break
+    if left is None:
+        for entry, label in ((a0, "left A0"), (a1, "left")):
+            if available(entry):
+                left = spatial(entry, label)
+                break
 
     # Look for an unscaled above predictor
     above = None
@@ -477,16 +564,17 @@ def build_amvp_list(config, neighbours, col, trace=None):
 
 # SAD
 
-def candidate_sad(window, current, dx, dy):
-    rows = slice(WINDOW_TOP + dy, WINDOW_TOP + dy + BLOCK_SIZE)
+def candidate_sad(window, current, dx, dy, by=0):
+    top = window_top(by)
+    rows = slice(top + dy, top + dy + BLOCK_SIZE)
     columns = slice(WINDOW_LEFT + dx, WINDOW_LEFT + dx + BLOCK_SIZE)
     area = window[rows, columns].astype(np.int32)
     return int(np.abs(area - current.astype(np.int32)).sum())
 
 
-def search_sads(window, current, origin):
+def search_sads(window, current, origin, by=0):
     cx, cy = origin
-    top = WINDOW_TOP + cy - SEARCH_ROWS // 2
+    top = window_top(by) + cy - SEARCH_ROWS // 2
     left = WINDOW_LEFT + cx - SEARCH_COLUMNS // 2
     area = window[top:top + SEARCH_ROWS + BLOCK_SIZE - 1, left:left + SEARCH_COLUMNS + BLOCK_SIZE - 1].astype(np.int32)
     views = sliding_window_view(area, (BLOCK_SIZE, BLOCK_SIZE))
@@ -507,9 +595,9 @@ class SearchWinner:
     largest_bins: int = 0
 
 
-def full_search(config, window, current, predictors):
-    origin = search_origin(predictors[0])
-    sads = search_sads(window, current, origin)
+def full_search(config, window, current, predictors, by=0):
+    origin = search_origin(predictors[0], by)
+    sads = search_sads(window, current, origin, by)
     cx, cy = origin
     columns = range(cx - SEARCH_COLUMNS // 2, cx + SEARCH_COLUMNS // 2)
     rows = range(cy - SEARCH_ROWS // 2, cy + SEARCH_ROWS // 2)
@@ -558,10 +646,10 @@ def decide_block(config, bx, by, window, current, col, neighbours):
         if candidate.ref != target:
             trace.add("merge candidate on another ref")
             continue
-        if not inside_window(dx, dy):
+        if not inside_window(dx, dy, by):
             trace.add("merge candidate outside window")
             continue
-        sad = candidate_sad(window, current, dx, dy)
+        sad = candidate_sad(window, current, dx, dy, by)
         cost = rate_cost(sad, merge_rate(index, len(candidates)), config.lambda_value)
         scored.append((index, candidate, sad, cost))
 
@@ -600,15 +688,16 @@ def decide_block(config, bx, by, window, current, col, neighbours):
         return BlockOutcome(merge_result(merge_entry, 0), candidates, predictors, None, trace)
 
     # Run the full search
-    origin, winner = full_search(config, window, current, predictors)
+    origin, winner = full_search(config, window, current, predictors, by)
+    y_limits = origin_y_limits(by)
     cx, cy = origin
     if cx == ORIGIN_X_LIMITS[0] and round_quarter(predictors[0][0]) < cx:
         trace.add("origin clamped left")
     if cx == ORIGIN_X_LIMITS[1] and round_quarter(predictors[0][0]) > cx:
         trace.add("origin clamped right")
-    if cy == ORIGIN_Y_LIMITS[0] and round_quarter(predictors[0][1]) < cy:
+    if cy == y_limits[0] and round_quarter(predictors[0][1]) < cy:
         trace.add("origin clamped top")
-    if cy == ORIGIN_Y_LIMITS[1] and round_quarter(predictors[0][1]) > cy:
+    if cy == y_limits[1] and round_quarter(predictors[0][1]) > cy:
         trace.add("origin clamped bottom")
     if winner.ties > 1:
         trace.add("search cost tie")
@@ -629,12 +718,17 @@ def decide_block(config, bx, by, window, current, col, neighbours):
 # Picture
 
 def run_picture(config, window_of, current_of, col_entries, final_motion):
+    """Run one picture; current_of, col_entries and final_motion are in block order."""
+    order = block_order(config.width, config.height)
+    cols = dict(zip(order, col_entries))
+    finished = {}
     outcomes = []
-    for by in range(config.height):
-        for bx in range(config.width):
-            index = by * config.width + bx
-            neighbours = neighbours_of(final_motion, config.width, bx, by)
-            window = window_of(bx, by)
-            outcome = decide_block(config, bx, by, window, current_of(index), col_entries[index], neighbours)
-            outcomes.append(outcome)
+    for index, (bx, by) in enumerate(order):
+        neighbours = neighbours_of(finished, config.width, config.height, bx, by)
+        trace = set()
+        col = temporal_entry(cols, config.width, config.height, bx, by, trace)
+        outcome = decide_block(config, bx, by, window_of(bx, by), current_of(index), col, neighbours)
+        outcome.trace |= trace
+        outcomes.append(outcome)
+        finished[(bx, by)] = final_motion[index]
     return outcomes

@@ -44,9 +44,13 @@ def clamped_region(picture, x0, y0, width, height):
     return picture[np.ix_(rows, columns)]
 
 
+def window_row_top(by):
+    return 32 * (by // 2) - model.TREE_BLOCK_TOP
+
+
 def reference_window(reference, bx, by):
     x0 = 16 * bx - model.WINDOW_LEFT
-    y0 = 16 * by - model.WINDOW_TOP
+    y0 = window_row_top(by)
     return clamped_region(reference, x0, y0, model.WINDOW_COLUMNS, model.WINDOW_ROWS)
 
 
@@ -62,9 +66,9 @@ def current_block(reference, bx, by, motion, noise, rng, flat_value=None):
 
 def reference_beats(reference, width_blocks, height_blocks):
     beats = []
-    for by in range(height_blocks):
+    for by in range(0, height_blocks, 2):
         for column in range(-3, width_blocks + 3):
-            region = clamped_region(reference, 16 * column, 16 * by - model.WINDOW_TOP, 16, model.WINDOW_ROWS)
+            region = clamped_region(reference, 16 * column, window_row_top(by), 16, model.WINDOW_ROWS)
             for row in region:
                 beats.append(int.from_bytes(row.tobytes(), "little"))
     return beats

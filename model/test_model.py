@@ -44,12 +44,26 @@ class RoundingTest(unittest.TestCase):
             with self.subTest(value=value):
                 self.assertEqual(model.round_quarter(value), whole)
 
-    def test_origin_clamp(self):
-        self.assertEqual(model.search_origin((-32768, 32767)), (-16, 41))
-        self.assertEqual(model.search_origin((32767, -32768)), (17, -40))
-        self.assertEqual(model.search_origin((66, -6)), (17, -1))
-        self.assertEqual(model.search_origin((70, -163)), (17, -40))
-        self.assertEqual(model.search_origin((-65, 166)), (-16, 41))
+    def test_origin_clamp_upper_blocks(self):
+        self.assertEqual(model.search_origin((-32768, 32767), 0), (-16, 49))
+        self.assertEqual(model.search_origin((32767, -32768), 2), (17, -32))
+        self.assertEqual(model.search_origin((66, -6), 0), (17, -1))
+        self.assertEqual(model.search_origin((70, -163), 0), (17, -32))
+        self.assertEqual(model.search_origin((-65, 166), 0), (-16, 42))
+
+    def test_origin_clamp_lower_blocks(self):
+        self.assertEqual(model.search_origin((-32768, 32767), 1), (-16, 33))
+        self.assertEqual(model.search_origin((0, -32768), 3), (0, -48))
+        self.assertEqual(model.search_origin((0, -163), 1), (0, -41))
+
+    def test_window_limits(self):
+        self.assertTrue(model.inside_window(48, 64, 0))
+        self.assertFalse(model.inside_window(48, 65, 0))
+        self.assertTrue(model.inside_window(-48, -48, 2))
+        self.assertFalse(model.inside_window(-48, -49, 2))
+        self.assertTrue(model.inside_window(0, -64, 1))
+        self.assertFalse(model.inside_window(0, 49, 1))
+        self.assertFalse(model.inside_window(49, 0, 1))
 
 
 class ScalingTest(unittest.TestCase):
@@ -199,7 +213,8 @@ class SearchTest(unittest.TestCase):
         # Two exact copies of the block, at (-5, 3) and, earlier in raster order, at (10, -2)
         self.window = np.zeros((model.WINDOW_ROWS, model.WINDOW_COLUMNS), dtype=np.uint8)
         for dx, dy in ((-5, 3), (10, -2)):
-            self.window[model.WINDOW_TOP + dy:model.WINDOW_TOP + dy + 16, model.WINDOW_LEFT + dx:model.WINDOW_LEFT + dx + 16] = 200
+            top = model.window_top(0)
+            self.window[top + dy:top + dy + 16, model.WINDOW_LEFT + dx:model.WINDOW_LEFT + dx + 16] = 200
         self.current = np.full((16, 16), 200, dtype=np.uint8)
 
     def test_tie_goes_to_earlier_raster_position(self):
@@ -216,8 +231,11 @@ class SearchTest(unittest.TestCase):
         window = np.full((model.WINDOW_ROWS, model.WINDOW_COLUMNS), 50, dtype=np.uint8)
         current = np.full((16, 16), 52, dtype=np.uint8)
         origin, winner = model.full_search(config(lambda_value=0), window, current, [(-400, 400), (0, 0)])
-        self.assertEqual(origin, (-16, 41))
-        self.assertEqual((winner.dx, winner.dy, winner.sad, winner.ties), (-48, 25, 512, 2048))
+        self.assertEqual(origin, (-16, 49))
+        self.assertEqual((winner.dx, winner.dy, winner.sad, winner.ties), (-48, 33, 512, 2048))
+        origin, winner = model.full_search(config(lambda_value=0), window, current, [(-400, 400), (0, 0)], 1)
+        self.assertEqual(origin, (-16, 33))
+        self.assertEqual((winner.dx, winner.dy), (-48, 17))
 
     def test_predictor_flag(self):
         # Predictor 1 sits on the copy at (-5, 3)
@@ -259,10 +277,19 @@ class DecisionTest(unittest.TestCase):
         outcome = model.decide_block(config(merge_register=1, merge_only=1), 1, 0, self.flat(100),
                                      np.full((16, 16), 100, np.uint8), NO_COL, neighbours)
         self.assertEqual(outcome.result.kind, "no-candidate")
-        neighbours = Neighbours(a1=Motion(193, -225, 0, 1))
+        neighbours = Neighbours(a1=Motion(193, -193, 0, 1))
         outcome = model.decide_block(config(merge_register=1, merge_only=1, skip_threshold=0), 1, 0, self.flat(100),
                                      np.full((16, 16), 100, np.uint8), NO_COL, neighbours)
-        self.assertEqual((outcome.result.kind, outcome.result.mvx, outcome.result.mvy), ("skip", 193, -225))
+        self.assertEqual((outcome.result.kind, outcome.result.mvx, outcome.result.mvy), ("skip", 193, -193))
+
+    def test_vertical_window_follows_the_block_row(self):
+        # dy = -56 lies inside the window of a lower block only
+        neighbours = Neighbours(a1=Motion(0, -224, 0, 1))
+        for by, kind in ((0, "no-candidate"), (1, "skip")):
+            with self.subTest(by=by):
+                outcome = model.decide_block(config(merge_register=1, merge_only=1, skip_threshold=0), 1, by, self.flat(100),
+                                             np.full((16, 16), 100, np.uint8), NO_COL, neighbours)
+                self.assertEqual(outcome.result.kind, kind)
 
 
 class PackingTest(unittest.TestCase):
@@ -303,6 +330,135 @@ class RegisterTest(unittest.TestCase):
 
     def test_config_word(self):
         self.assertEqual(case_files.config_word(2, 0x0B, 0xFF), 0x020BFF)
+
+
+class BlockOrderTest(unittest.TestCase):
+    def test_z_order_with_partial_tree_blocks(self):
+        self.assertEqual(model.block_order(3, 3), [(0, 0), (1, 0), (0, 1), (1, 1), (2, 0), (2, 1), (0, 2), (1, 2), (2, 2)])
+        self.assertEqual(model.block_order(1, 2), [(0, 0), (0, 1)])
+        self.assertEqual(model.block_order(2, 1), [(0, 0), (1, 0)])
+        self.assertEqual(len(model.block_order(240, 135)), 240 * 135)
+
+
+def all_inter(width, height):
+    return {(x, y): Motion(4 * x, 4 * y, 0, 1) for x in range(width) for y in range(height)}
+
+
+def present(neighbours):
+    return {name for name in ("a1", "a0", "b1", "b0", "b2") if getattr(neighbours, name) is not None}
+
+
+class NeighbourTest(unittest.TestCase):
+    def test_each_quadrant_of_a_full_tree_block(self):
+        motion = all_inter(6, 6)
+        expected = {(2, 2): {"a1", "a0", "b1", "b0", "b2"}, (3, 2): {"a1", "b1", "b0", "b2"},
+                    (2, 3): {"a1", "b1", "b0", "b2"}, (3, 3): {"a1", "b1", "b2"}}
+        for (bx, by), names in expected.items():
+            with self.subTest(block=(bx, by)):
+                neighbours = model.neighbours_of(motion, 6, 6, bx, by)
+                self.assertEqual(present(neighbours), names)
+                for name in names:
+                    x, y = model.neighbour_positions(bx, by)[name]
+                    self.assertEqual(getattr(neighbours, name), motion[(x, y)])
+
+    def test_a0_of_q0_is_the_left_tree_blocks_q3(self):
+        neighbours = model.neighbours_of(all_inter(4, 4), 4, 4, 2, 0)
+        self.assertEqual(neighbours.a0, Motion(4, 4, 0, 1))
+
+    def test_b0_of_q2_is_q1(self):
+        neighbours = model.neighbours_of(all_inter(4, 4), 4, 4, 2, 1)
+        self.assertEqual(neighbours.b0, Motion(12, 0, 0, 1))
+
+    def test_half_height_row_has_no_a0(self):
+        neighbours = model.neighbours_of(all_inter(4, 3), 4, 3, 2, 2)
+        self.assertEqual(present(neighbours), {"a1", "b1", "b0", "b2"})
+
+    def test_half_width_tree_block(self):
+        # Block (2, 1) of a 3x3 picture follows its B1; its B0 lies outside
+        neighbours = model.neighbours_of(all_inter(3, 3), 3, 3, 2, 1)
+        self.assertEqual(present(neighbours), {"a1", "b1", "b2"})
+
+    def test_narrow_pictures(self):
+        self.assertEqual(present(model.neighbours_of(all_inter(1, 3), 1, 3, 0, 2)), {"b1"})
+        self.assertEqual(present(model.neighbours_of(all_inter(2, 3), 2, 3, 0, 2)), {"b1", "b0"})
+
+
+class TemporalTest(unittest.TestCase):
+    def cols(self, width, height, inter=1):
+        return {(x, y): Collocated(x, y, 0, inter) for x in range(width) for y in range(height)}
+
+    def test_bottom_right_for_upper_blocks(self):
+        cols = self.cols(4, 4)
+        self.assertEqual(model.temporal_entry(cols, 4, 4, 0, 0), cols[(1, 1)])
+        self.assertEqual(model.temporal_entry(cols, 4, 4, 1, 0), cols[(2, 1)])
+
+    def test_centre_for_lower_blocks(self):
+        cols = self.cols(4, 4)
+        self.assertEqual(model.temporal_entry(cols, 4, 4, 0, 1), cols[(0, 1)])
+        self.assertEqual(model.temporal_entry(cols, 4, 4, 1, 1), cols[(1, 1)])
+
+    def test_bottom_right_outside_the_picture(self):
+        cols = self.cols(3, 3)
+        trace = set()
+        self.assertEqual(model.temporal_entry(cols, 3, 3, 1, 2, trace), cols[(1, 2)])
+        wide = self.cols(4, 3)
+        self.assertEqual(model.temporal_entry(wide, 4, 3, 3, 0), wide[(3, 0)])
+        self.assertIn("temporal bottom-right outside picture", trace)
+
+    def test_bottom_right_not_inter(self):
+        cols = self.cols(4, 4)
+        cols[(1, 1)] = Collocated(9, 9, 0, 0)
+        self.assertEqual(model.temporal_entry(cols, 4, 4, 0, 0), cols[(0, 0)])
+
+
+class SpatialA0Test(unittest.TestCase):
+    def test_a0_in_merge_list(self):
+        neighbours = Neighbours(a1=Motion(4, 8, 0, 1), b1=Motion(20, 20, 0, 1), b0=Motion(24, 0, 0, 1), a0=Motion(-8, 0, 0, 1),
+                                b2=Motion(-4, 4, 0, 1))
+        candidates = model.build_merge_list(config(), neighbours, Collocated(16, -16, 0, 1))
+        self.assertEqual(listed(candidates), [(4, 8, 0, "A1"), (20, 20, 0, "B1"), (24, 0, 0, "B0"), (-8, 0, 0, "A0"),
+                                              (16, -16, 0, "temporal")])
+
+    def test_a0_pruned_by_a1_lets_b2_in(self):
+        neighbours = Neighbours(a1=Motion(4, 8, 0, 1), b1=Motion(20, 20, 0, 1), b0=Motion(24, 0, 0, 1), a0=Motion(4, 8, 0, 1),
+                                b2=Motion(-4, 4, 0, 1))
+        candidates = model.build_merge_list(config(), neighbours, NO_COL)
+        self.assertEqual([c.source for c in candidates], ["A1", "B1", "B0", "B2", "zero"])
+
+    def test_b2_left_out_after_four_in_a_short_list(self):
+        neighbours = Neighbours(a1=Motion(4, 8, 0, 1), b1=Motion(20, 20, 0, 1), b0=Motion(24, 0, 0, 1), a0=Motion(-8, 0, 0, 1),
+                                b2=Motion(-4, 4, 0, 1))
+        trace = set()
+        candidates = model.build_merge_list(config(merge_register=2), neighbours, NO_COL, trace)
+        self.assertEqual([c.source for c in candidates], ["A1", "B1"])
+        self.assertIn("B2 left out after four", trace)
+
+    def test_amvp_left_prefers_a0_on_the_target(self):
+        neighbours = Neighbours(a1=Motion(10, 20, 0, 1), a0=Motion(-6, 2, 0, 1))
+        self.assertEqual(model.build_amvp_list(config(), neighbours, NO_COL)[0], (-6, 2))
+
+    def test_amvp_left_takes_a1_on_the_target_before_a0_scaled(self):
+        neighbours = Neighbours(a1=Motion(10, 20, 0, 1), a0=Motion(-6, 2, 1, 1))
+        self.assertEqual(model.build_amvp_list(config(), neighbours, NO_COL)[0], (10, 20))
+
+    def test_amvp_left_scales_a0_first(self):
+        neighbours = Neighbours(a1=Motion(10, 20, 1, 1), a0=Motion(-60, 20, 1, 1))
+        self.assertEqual(model.build_amvp_list(config(), neighbours, NO_COL)[0], (-30, 10))
+
+    def test_amvp_a0_alone_sets_scaled(self):
+        # With A0 available the above predictor takes only the first pass
+        neighbours = Neighbours(a0=Motion(-60, 20, 1, 1), b1=Motion(36, 0, 2, 1))
+        self.assertEqual(model.build_amvp_list(config(), neighbours, NO_COL), [(-30, 10), (0, 0)])
+
+
+class PictureOrderTest(unittest.TestCase):
+    def test_results_follow_the_block_order(self):
+        settings = config(width=3, height=3, merge_only=1, merge_register=1)
+        window = np.full((model.WINDOW_ROWS, model.WINDOW_COLUMNS), 100, dtype=np.uint8)
+        current = np.full((16, 16), 100, dtype=np.uint8)
+        fins = [Motion(0, 0, 0, 1)] * 9
+        outcomes = model.run_picture(settings, lambda bx, by: window, lambda index: current, [NO_COL] * 9, fins)
+        self.assertEqual([(o.result.bx, o.result.by) for o in outcomes], model.block_order(3, 3))
 
 
 if __name__ == "__main__":
