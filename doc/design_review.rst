@@ -132,12 +132,12 @@ Second review
        32x32 or 64x64 coding tree blocks. With 32x32 blocks the four 16x16
        blocks are coded in z-order, so A0, B0 and the bottom-right collocated
        position differ from the raster order that the model, the RTL and the
-       tests share.
-     - open
-     - The block order changes the window fill, the motion stores and all
-       three input streams, which is an architecture change that needs its own
-       review. The engine keeps raster order of 16x16 blocks until then.
-     - none yet
+       tests shared.
+     - fixed in the plan, open until the runs below pass
+     - The engine works with 32x32 coding tree blocks in z-order (specification,
+       Block order and picture flow); the change had its own review, below.
+     - The quadrants, temporal, sizes and hazard runs, bit-exact to the model
+       on the RTL and both netlists; every other run in the new order.
    * - 2
      - The last block of a picture ends without a search and is held until the
        next block's window column is complete, but there is no next block, so
@@ -166,3 +166,70 @@ Second review
      - ``res_tready`` acts on ``res_tvalid`` and the result register in the
        cycle it is seen.
      - ``test=stalls`` (random ``res_tready``), ``test=edges``.
+
+Review of the block-order change
+--------------------------------
+
+The change to 32x32 coding tree blocks in z-order was reviewed in the same way
+before any design work on it. The review found the z-scan availability table
+for full tree blocks, the bottom-right temporal rule, the B2 register ahead of
+the above-row overwrite, the fill schedule for full tree blocks and the cycle
+budget correct, and four faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 12
+     - The late neighbour is not fixed by the quadrant. In the half-height last
+       row of a 4K picture a q0 follows its A1, since A0 lies outside, and the
+       half-width q2 at (2,1) of a 3x3-block picture follows its B1; a list
+       builder that takes A0 for every q0 and B0 for every q2 builds 119 lists
+       of every 4K picture from a stale register.
+     - high
+     - The list builder finds the block just finished by comparing its
+       position with the five neighbour positions (specification, Block order
+       and picture flow, with the table of cases).
+     - The sizes run (1x1, 1x2, 2x1, 3x3, 2x3, 1x3 and 5x3 blocks) and the
+       quadrants run, bit-exact to the model; the bench's 8-cycle assertion
+       on every block.
+   * - 13
+     - With only q0 and q1 in a half-height last row, column ``2c + 5``,
+       planned for q3, is never filled before the next q0, which then waits at
+       least 128 beats after the write-back.
+     - medium
+     - The fill limit moves by slot: a slot takes the next column once no later
+       block of the row reads its old one, so q1 fills ``2c + 5`` in a
+       half-height row (specification, Read window).
+     - The workload run, whose 4x3 picture ends in a half-height row and whose
+       throughput figures include it; the sizes run (odd width and height);
+       the 8-cycle assertion there.
+   * - 14
+     - The 8-cycle bound was claimed for every block, but at a row start the
+       768-beat refill follows the last block's write-back, so the next row's
+       first read comes about 750 cycles after it.
+     - medium
+     - The bound counts from the latest of the write-back and the block's own
+       start conditions (current rows, read window, collocated entries), each
+       with the engine's latency from its port (specification, Block order
+       and picture flow).
+     - The bench's 8-cycle assertion, written with that start point, on every
+       block of every run.
+   * - 15
+     - q0 needs the collocated entry of its own q3 and q1 that of the next tree
+       block's q2 before they start. A frame-fetch DMA that sends each entry
+       with its block's current rows stalls at the two-block current store
+       before entry 3 is sent, and the engine hangs on the first block.
+     - high
+     - ``col_`` runs independently of ``cur_`` into a 256-entry ring, and the
+       interface requires it to run six entries ahead of the block in progress
+       (interface description, Collocated motion); the integration notes state
+       it.
+     - The lead run: ``col_`` throttled to exactly that lead while ``cur_`` is
+       held at its two-block limit, bit-exact to the model.
+

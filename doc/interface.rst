@@ -31,7 +31,7 @@ port                dir    width   clock      meaning
 ``col_tvalid``      in     1       clk        collocated entry valid
 ``col_tready``      out    1       clk        entry accepted
 ``col_tdata``       in     64      clk        collocated entry
-``col_tlast``       in     1       clk        last entry of a block row
+``col_tlast``       in     1       clk        last entry of a row of tree blocks
 ``fin_tvalid``      in     1       clk        final motion valid
 ``fin_tready``      out    1       clk        final motion accepted
 ``fin_tdata``       in     64      clk        motion entry of the block just decided
@@ -75,29 +75,45 @@ Streams
 Reference fill
 ~~~~~~~~~~~~~~
 
-For each block row, the reference cache sends word columns ``-3`` to ``W + 2``
-of the row's window, 128 beats each, row by row from the top (see the
-specification, section Read window). ``ref_tlast`` marks beat 127 of each
-column. The stream runs on across rows and pictures. The engine takes a beat
-into its fill FIFO when the FIFO has room and the beat's column is at most
-seven columns beyond the first column of the block being read.
+For each row of 32x32 coding tree blocks, the reference cache sends word
+columns ``-3`` to ``W + 2`` of the row's window, 128 beats each, row by row
+from the top (see the specification, section Read window). ``ref_tlast`` marks
+beat 127 of each column. The stream runs on across rows and pictures, so the
+column order on ``ref_`` depends on the picture size. The engine takes a beat
+into its fill FIFO when the FIFO has room and the beat's column is within the
+fill limit, which moves on as blocks of the lower block row finish and at each
+row end.
 
 Current block
 ~~~~~~~~~~~~~
 
-One beat is one row of 16 samples, 16 beats a block, blocks in raster order
-across pictures. ``cur_tlast`` marks row 15. The store holds two blocks, and a
+One beat is one row of 16 samples, 16 beats a block, blocks in block order
+(z-order inside 32x32 coding tree blocks, tree blocks in raster order, see the
+specification, section Block order and picture flow) across pictures. ``cur_tlast`` marks row 15. The store holds two blocks, and a
 block's space is freed when its last row has been read for the search (or, in
 merge-only mode and on a skip, for the last merge candidate).
 
 Collocated motion
 ~~~~~~~~~~~~~~~~~
 
-One entry for each block of a block row, ``W`` entries a row, rows in order.
-``col_tlast`` marks entry ``W - 1``. Entries are accepted only while a picture
-is active. Entry ``x`` of row ``by`` is accepted once block ``x`` of row
-``by - 1`` has read its own entry, so the next row streams in while the current
-one is processed.
+One entry for each block, in block order. ``col_tlast`` marks the last entry of
+each row of tree blocks (entry ``2W - 1`` of a full-height row, ``W - 1`` of a
+half-height last row). Entries are accepted only while a picture is active and
+are kept in a ring of 256 entries, so the engine takes up to 256 entries ahead
+of the oldest block that has not read its own entry.
+
+Block ``n`` needs its own entry and, for a q0 or q1 whose bottom-right position
+lies in the picture, that block's entry, up to ``n + 5``. The engine fetches
+and scales the temporal candidate of block ``n + 1`` while block ``n`` runs, so
+that the 8-cycle bound holds. The sender must therefore be able to send entry
+``k + 6`` while block ``k`` is the oldest block whose result has not been
+taken: the ``col_`` stream must run at least six entries ahead of the block in
+progress, independently of ``cur_``, which can hold only two blocks. A sender
+that ties each entry to its block's current rows stalls at the two-block limit
+of ``cur_`` and hangs the engine at the first q0 or q1. While an entry that the
+next block needs is missing, the engine finishes the block in progress, sends
+its result and accepts its write-back, and then waits; the 8-cycle bound then
+counts from 16 cycles after the entry's handshake.
 
 ======  ======================================================
 bits    field
@@ -237,15 +253,15 @@ case                                          outcome
 ============================================  ==========================================================
 fill beat and search or merge read, one bank  The read is made; the beat waits in the FIFO for a cycle
                                               in which its bank is free.
-fill of a column and reads of the window      The fill never writes a slot that the current block reads;
-                                              the column beyond the window waits for the base to move.
-write-back and above-row reads                The next block's B0, B1 and B2 are read before the
-                                              write-back of the current block overwrites its entry; the
-                                              old entry is kept as the next block's B2. Where the
-                                              write-back is itself the next block's B0 or B1 (pictures
-                                              one or two blocks wide), it is forwarded.
-collocated write and read                     Entry ``x`` of the next row is written only after block
-                                              ``x`` has read entry ``x`` of the current row.
+fill of a column and reads of the window      The fill never writes a slot that a later block of the row
+                                              still reads; the next column waits for the fill limit.
+write-back and above-row reads                The next block's B0, B1 and B2 are read while the current
+                                              block runs, before the write-back of a q3 overwrites the
+                                              entry that the next q0 reads as B2. Where the write-back
+                                              is itself a neighbour of the next block (A1, A0, B0 or
+                                              B1), it is taken from the write-back.
+collocated write and read                     Entry ``n + 256`` is written only after block ``n`` has
+                                              read its own entry.
 commit during a picture                       Copied at that picture's end, when its last write-back is
                                               accepted. The picture runs to its end with the old set.
 shadow write while a commit is pending        Refused, answered with the refused bit, and flagged.

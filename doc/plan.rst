@@ -25,6 +25,7 @@ item                           value
 block                          16x16 luma samples, 8 bits each
 picture width ``W``            1 to 240 blocks (3,840 samples)
 picture height ``H``           1 to 255 blocks
+coding tree block              32x32 luma samples, four blocks
 SAD columns ``COLUMNS``        16
 search range                   64 horizontal x 32 vertical positions
 read window                    112 x 128 samples
@@ -48,15 +49,50 @@ search schedule and the 31-sample window read are written for 16.
 Block order and picture flow
 ----------------------------
 
-Blocks are processed in raster order, block ``(bx, by)`` having the index
-``n = by * W + bx``. The engine works on one block at a time. A block starts
-when all of the following hold:
+A 3840x2160 picture needs level 5 or higher, where coding tree blocks are 32x32
+or 64x64 samples. The engine works with 32x32 coding tree blocks
+(``CtbSizeY`` = 32, ``Log2ParMrgLevel`` = 2). The four blocks of tree block
+``(tx, ty)`` are taken in z-order:
+
+=========  =====================  ==================
+quadrant   block                  name
+=========  =====================  ==================
+q0         ``(2tx, 2ty)``         north-west
+q1         ``(2tx + 1, 2ty)``     north-east
+q2         ``(2tx, 2ty + 1)``     south-west
+q3         ``(2tx + 1, 2ty + 1)`` south-east
+=========  =====================  ==================
+
+Tree blocks follow in raster order. Where ``W`` or ``H`` is odd, the last tree
+block of each row or every tree block of the last row is partial, and its
+missing blocks are skipped: a half-width tree block holds q0 and q2, a tree
+block of a half-height last row holds q0 and q1. At 2160 lines (135 block
+rows) the last row of tree blocks is half-height. The block index ``n`` counts
+blocks of a picture in this order from 0, and every stream that carries blocks
+(``cur_``, ``col_``, ``res_`` and ``fin_``) follows it. In this document a
+*row* is a row of tree blocks, up to ``2W`` blocks, or ``W`` in a half-height
+last row.
+
+The block after ``(bx, by)`` is found as follows, with the next tree block
+being ``(2tx + 2, 2ty)`` when ``2tx + 2 < W``, else ``(0, 2ty + 2)`` when
+``2ty + 2 < H``, else the end of the picture:
+
+* after q0, q1 when ``bx + 1 < W``, else q2 when ``by + 1 < H``, else the next
+  tree block;
+* after q1, q2 when ``by + 1 < H``, else the next tree block;
+* after q2, q3 when ``bx + 1 < W``, else the next tree block;
+* after q3, the next tree block.
+
+The engine works on one block at a time. A block starts when all of the
+following hold:
 
 * a picture is active, that is, a configuration has been committed since the
   last picture ended (see `Configuration and pictures`_);
 * the block's sixteen rows of current samples are in the current block store;
-* the collocated entry for column ``bx`` of the block row has arrived;
-* the block's read window is complete in the window banks;
+* its collocated entries have arrived: its own (the centre) and, for a q0 or q1
+  whose bottom-right position lies in the picture, that block's (see
+  `Merge list`_);
+* its read window is complete in the window banks;
 * for every block but the first of a picture, the write-back of the block
   before it has been accepted.
 
@@ -64,9 +100,7 @@ Every block, the last of a picture included, gets exactly one write-back on the
 ``fin_`` port, and the engine accepts it only after the block's result has been
 taken on the ``res_`` port. The picture ends when the write-back of its last
 block is accepted. Because a block waits for the write-back of the block before
-it, the spatial neighbours of the next block are always final, also in pictures
-one or two blocks wide, where the above-right neighbour of a row's first block
-is the block just finished.
+it, every neighbour of a block is final when the block starts.
 
 Within a block the engine scores the merge candidates, 16 cycles for each
 candidate that is scored, and then runs the full search, 2,048 cycles, from the
@@ -75,94 +109,141 @@ the minimum tree finish, and the decision loads the result register. The
 result waits there until it is taken, and the engine stalls before its decision
 while the register is full.
 
+The block before block ``n + 1`` is usually one of its neighbours, in a
+position that depends on the quadrant and on partial tree blocks:
+
+=================================  ======================================
+block ``n + 1``                    block ``n`` is its
+=================================  ======================================
+q0, full-height row                A0 (the left tree block's q3)
+q0, half-height last row           A1 (the left tree block's q1)
+q1, q3                             A1
+q2                                 B0 (q1); B1 (q0) in a half-width tree
+                                   block
+first block of a row, ``W`` = 1    B1
+first block of a row, ``W`` = 2    B0
+first block of a row, ``W`` > 2    no neighbour
+=================================  ======================================
+
+Every other neighbour and the temporal candidate are fetched and scaled while
+block ``n`` runs. The engine finds the position of block ``n`` among the five
+neighbour positions of block ``n + 1`` by comparing coordinates, and takes
+that neighbour from the write-back.
+
 From the write-back handshake of block ``n`` to the first window read of block
 ``n + 1`` (the first merge candidate that is scored, or the first search row)
-at most 8 cycles pass, provided that block ``n + 1``'s current samples,
-collocated entry and read window are complete. Inside a row the hold below
-makes sure of the window; at a row start the refill of six columns comes
-first (see `Throughput`_). This is the left-neighbour path: the write-back
-is registered, the left candidate A1 is pruned against B1 and B2, the first
-candidate is rounded, checked against the window and turned into a bank
-address. B0, B1, B2 and the temporal candidate are fetched and the temporal
-vector scaled before the write-back arrives. The AMVP list, whose spatial
-candidates may need the scaling multiply, is built while the merge candidates
-are scored.
+at most 8 cycles pass. The bound counts from the latest of these events:
+
+* the write-back handshake of block ``n``;
+* 4 cycles after the handshake of block ``n + 1``'s last ``cur_`` row;
+* 8 cycles after the handshake of the last ``ref_`` beat of the last word
+  column that block ``n + 1`` reads (see `Read window`_);
+* 16 cycles after the handshake of the last collocated entry that block
+  ``n + 1`` needs.
+
+The three offsets are the engine's own latency from a port to its start
+condition. Inside a row the hold below makes sure of the window; at a row start
+the refill of six columns comes last, so the bound counts from its end (see
+`Throughput`_). On the 8-cycle path the write-back is registered, the neighbour
+it replaces is pruned against the others, the first candidate is rounded,
+checked against the window and turned into a bank address. The AMVP list,
+whose spatial candidates may need the scaling multiply, is built while the
+merge candidates are scored.
 
 A block that ends without a search (a skip, or merge-only mode) would finish
 long before the next block's window column is filled. Its result is therefore
 held in the engine until the next block's read window is complete, so that the
-write-back cannot arrive before the window is ready and the 8-cycle bound holds
-for every block. The last block of a picture is exempt from this hold, because
-no next block of that picture exists and the reference cache may send no more
-columns until the next picture is set up.
+write-back cannot arrive before the window is ready. The last block of a
+picture is exempt from this hold, because no next block of that picture exists
+and the reference cache may send no more columns until the next picture is set
+up.
 
 Throughput
 ----------
 
-A searched block inside a block row takes about 2,152 cycles from result to
-result: 8 cycles of list building, up to 80 of merge scoring, 2,048 of search,
-and about 15 for the pipeline drain, the decision and the result register,
-with the testbench returning each write-back in the cycle after the result
+A searched block inside a row takes about 2,152 cycles from result to result:
+8 cycles of list building, up to 80 of merge scoring, 2,048 of search, and
+about 15 for the pipeline drain, the decision and the result register, with
+the testbench returning each write-back in the cycle after the result
 handshake. The first block of a row waits for the refill of six word columns
 (768 beats, see `Read window`_), which gives about 2,920 cycles.
 
 The requirement of at most 2,176 cycles for each block and reference picture is
-judged as the mean over a 240-block row, from two measured intervals of the
-workload run:
+judged from two measured intervals of the workload run:
 
 * ``steady_cycles``, the largest interval between the result handshakes of
-  consecutive blocks of one row;
-* ``row_cycles``, the largest interval from the last result of a row to the
-  first result of the next row.
+  consecutive blocks of one row of tree blocks;
+* ``row_cycles``, the largest interval from the last result of a row of tree
+  blocks to the first result of the next.
 
 The figure is ``steady_cycles + (row_cycles - steady_cycles) / 240``, and its
-limit is 2,176. The workload run crosses at least one block-row boundary and
-never stalls a stream.
+limit is 2,176. It counts one row start for every 240 blocks, the length of a
+3,840-sample line of blocks. A row of tree blocks at that width holds 480
+blocks, so the figure overstates the cost of row starts by a factor of two.
+The workload run crosses a boundary between rows of tree blocks, into a
+half-height last row, and never stalls a stream.
 
 Read window
 -----------
 
-The read window of block ``(bx, by)`` covers reference samples ``x`` from
-``16 * bx - 48`` to ``16 * bx + 63`` and ``y`` from ``16 * by - 56`` to
-``16 * by + 71``. Window sample ``(u, v)``, with ``u`` from 0 to 111 and ``v``
-from 0 to 127, is reference sample ``(16 * bx - 48 + u, 16 * by - 56 + v)``.
-The reference cache pads samples outside the picture; the engine does not see
-the picture edge in the window.
+The read window of block ``(bx, by)`` in row ``r = by div 2`` covers reference
+samples ``x`` from ``16 * bx - 48`` to ``16 * bx + 63`` and ``y`` from
+``32 * r - 48`` to ``32 * r + 79``, the same rows for the whole row of tree
+blocks. Window sample ``(u, v)``, with ``u`` from 0 to 111 and ``v`` from 0 to
+127, is reference sample ``(16 * bx - 48 + u, 32 * r - 48 + v)``. The block
+itself starts at window row ``t = 48`` for an even ``by`` and ``t = 64`` for an
+odd ``by``. The reference cache pads samples outside the picture; the engine
+does not see the picture edge in the window.
 
 A displacement ``(dx, dy)`` in whole samples places the candidate block at
-window samples ``u = 48 + dx + i`` and ``v = 56 + dy + j`` for ``i`` and ``j``
+window samples ``u = 48 + dx + i`` and ``v = t + dy + j`` for ``i`` and ``j``
 from 0 to 15. It lies inside the window when ``-48 <= dx <= 48`` and
-``-56 <= dy <= 56``.
+``-t <= dy <= 112 - t``, that is ``-48 .. 64`` for an even ``by`` and
+``-64 .. 48`` for an odd one.
 
-The window is kept as word columns of 16 samples by 128 rows. For block row
-``by`` the reference cache sends word columns ``k = -3, -2, ..., W + 2`` in that
-order (``W + 6`` columns), each covering samples ``x = 16 * k`` to
+The window is kept as word columns of 16 samples by 128 rows. For each row of
+tree blocks the reference cache sends word columns ``k = -3, -2, ..., W + 2``
+in that order (``W + 6`` columns), each covering samples ``x = 16 * k`` to
 ``16 * k + 15`` and the 128 rows of the row's window, one row a beat from the
 top. Block ``bx`` reads columns ``bx - 3`` to ``bx + 3``. The stream simply runs
-on from one block row to the next and from one picture to the next.
+on from one row to the next and from one picture to the next.
 
 Columns are numbered by a running count ``c`` from reset. Column ``c`` is
 stored in slot ``s = c mod 8``, in bank ``s mod 4`` at address
-``2 * v + (s div 4)`` for row ``v``. Block ``n`` reads the seven columns from
-its base ``b(n)`` on. The base advances by one from block to block within a
-row and by seven at a row start (and a picture start), because the first column
-of a row follows the row above's last column ``W + 2`` in the stream. The fill
-may write column ``c`` only when ``c <= b + 7``, where ``b`` is the base of the
-block being read; the base moves on to the next block's as soon as the last
-window read of a block has been issued. So:
+``2 * v + (s div 4)`` for row ``v``. With ``R`` the count of the row's column
+``-3``, block ``bx`` reads the seven columns from its base ``b = R + bx`` on.
+The fill may write column ``c`` only when ``c`` is at most the fill limit
+``L``, which moves by slot: a slot takes the next column as soon as no later
+block of the row reads its old column.
 
-* during block ``bx`` of a row the eighth slot takes column ``bx + 4``, the one
-  the next block needs;
-* during the last block of a row it takes the next row's first column, and
-  after that block's last read the other six columns of the next row are
-  filled (768 beats);
-* after reset the first eight columns may be filled before the first block.
+* After a core reset, ``L = 7``.
+* After the last window read of a block in the lower block row of its row of
+  tree blocks (q2 or q3 of a full-height row, q0 or q1 of a half-height row),
+  ``L = b + 8``.
+* After the last window read of the last block of a row, ``L = R' + 7``, where
+  ``R' = R + W + 6`` is the count of the next row's first column.
+* q0 and q1 of a full-height row leave ``L`` as it is, because q2 and q3 read
+  the same columns after them.
+
+In a full tree block ``c`` (word columns counted in 16 samples from the row's
+start), q0 and q2 read columns ``2c - 3`` to ``2c + 3`` and q1 and q3 read
+``2c - 2`` to ``2c + 4``. Column ``2c - 3`` is free after q2 and takes
+``2c + 5`` during q3; column ``2c - 2`` is free after q3 and takes ``2c + 6``
+during the next tree block's q0. In a half-height row q1 fills ``2c + 5`` and
+the next q0 ``2c + 6``, and a half-width tree block needs no column
+``2c + 4``. So the fill is at most one column, 128 beats, a block. During the
+last block of a row the free slot takes the next row's first column, and after
+that block's last read the other six columns that the next row's first block
+reads are filled (768 beats). After a core reset the first eight columns may be
+filled before the first block. A block's window is complete when the columns up
+to ``b + 6`` are written.
 
 A search read needs three consecutive word columns, one in each of three banks,
-so one bank is free in every cycle. A read always wins its bank; a fill beat is
-written to its bank only in a cycle in which no read uses that bank. The fill
-goes through a FIFO of four beats, and ``ref_tready`` falls while the FIFO is
-full or the next beat's column is beyond ``b + 7``.
+so one bank is free in every cycle, and over the four groups of a search row
+each bank is free for 16 cycles in 64. A read always wins its bank; a fill beat
+is written to its bank only in a cycle in which no read uses that bank. The
+fill goes through a FIFO of four beats, and ``ref_tready`` falls while the FIFO
+is full or the next beat's column is beyond ``L``.
 
 Merge list
 ----------
@@ -170,23 +251,35 @@ Merge list
 Motion is kept with 16-sample granularity. A motion entry holds a vector in
 quarter samples (``mvx``, ``mvy``, signed 16 bits), a reference index (0 to
 3) and an inter flag. The neighbours of block ``(bx, by)`` are the final
-motion of:
+motion of the blocks below. A neighbour is available when its block lies in the
+picture, comes before block ``(bx, by)`` in block order and is inter.
 
-==========  =================  ==========================================
-neighbour   block              available when
-==========  =================  ==========================================
-A1          ``(bx-1, by)``     ``bx > 0`` and inter
-B1          ``(bx, by-1)``     ``by > 0`` and inter
-B0          ``(bx+1, by-1)``   ``by > 0``, ``bx + 1 < W`` and inter
-B2          ``(bx-1, by-1)``   ``by > 0``, ``bx > 0`` and inter
-A0          ``(bx-1, by+1)``   never, because it lies in the next block row
-==========  =================  ==========================================
+==========  =================  =========  =========  =========  =========
+neighbour   block              q0         q1         q2         q3
+==========  =================  =========  =========  =========  =========
+A1          ``(bx-1, by)``     left q1    q0         left q3    q2
+A0          ``(bx-1, by+1)``   left q3    never      never      never
+B1          ``(bx, by-1)``     above      above      q0         q1
+B0          ``(bx+1, by-1)``   above      above      q1         never
+B2          ``(bx-1, by-1)``   above      above      left q1    q0
+==========  =================  =========  =========  =========  =========
 
-The temporal candidate is the collocated entry of column ``bx``, which the
-frame-fetch DMA sends for each block of the row. Its position is the centre of
-the collocated block; the bottom-right position lies in the next block row and
-is never available. The collocated entry carries a vector, a 3-bit reference
-class and an inter flag; it is available when its inter flag is set.
+"Left" is the tree block to the left, "above" the last block row of the row of
+tree blocks above, and "never" a block that comes later (A0 of q1 is q2, A0 of
+q2 and q3 lie in the next row, B0 of q3 is the next tree block's q0). Positions
+outside the picture are not available, which also removes A0 of a q0 in a
+half-height last row and B0 of a q2 in a half-width tree block.
+
+The temporal candidate comes from the collocated entries, which the frame-fetch
+DMA sends for every block in block order. A q0 or q1 uses the entry of the
+bottom-right position ``(bx + 1, by + 1)`` when that lies in the picture (for q0
+its own tree block's q3, block ``n + 3``; for q1 the next tree block's q2,
+block ``n + 5``, or ``n + 4`` when the next tree block is half-width), and
+that entry is inter. Otherwise, and always for q2 and q3, it uses the centre,
+the block's own entry. The bottom-right position thus never leaves the row of
+tree blocks. A collocated entry carries a vector, a 3-bit reference class and
+an inter flag; the temporal candidate is available when the chosen entry's
+inter flag is set.
 
 A neighbour's reference index is used as it stands, also when it is not below
 the number of reference indices of the picture. Two entries have the same motion when their ``mvx``, ``mvy`` and reference
@@ -197,12 +290,15 @@ candidate and no step adding once the list holds ``N``:
 1. A1, if available.
 2. B1, if available, unless A1 is available and has the same motion.
 3. B0, if available, unless B1 is available and has the same motion.
-4. B2, if available, unless A1 is available and has the same motion, or B1 is
-   available and has the same motion.
-5. The temporal candidate, if available, with the vector scaled by the
+4. A0, if available, unless A1 is available and has the same motion.
+5. B2, if available, unless A1 is available and has the same motion, or B1 is
+   available and has the same motion, or all four of A1, B1, B0 and A0 were
+   added in steps 1 to 4. The count of step 5 ignores the list length ``N``: a
+   candidate counts as added when it is available and not pruned.
+6. The temporal candidate, if available, with the vector scaled by the
    collocated class's factor towards reference 0 (``COL_REF0``) and reference
    index 0.
-6. Zero candidates, vector (0, 0), with the reference index ``z`` for the
+7. Zero candidates, vector (0, 0), with the reference index ``z`` for the
    ``z``-th zero candidate (counting from 0) while ``z`` is below the number
    of reference indices (register ``REFS``), and 0 after that.
 
@@ -235,11 +331,12 @@ AMVP list
 ---------
 
 The two AMVP predictors for the engine's reference index ``T`` are built as in
-H.265 for a P slice, with A0 never available:
+H.265 for a P slice:
 
-1. Left predictor. A1's availability is the flag ``scaled``. If A1 is available,
-   the left predictor is A1's vector, scaled by ``SPATIAL_SCALE`` of A1's
-   reference index when that index is not ``T``.
+1. Left predictor. ``scaled`` is set when A0 or A1 is available. The first of
+   A0 and A1 that is available with reference index ``T`` gives the left
+   predictor unscaled; when neither has it, the first of A0 and A1 that is
+   available gives it, scaled by ``SPATIAL_SCALE`` of its reference index.
 2. Above predictor, first pass. The first of B0, B1 and B2 that is available
    with reference index ``T`` gives the above predictor unscaled.
 3. When ``scaled`` is clear and the first pass found a predictor, the left
@@ -261,7 +358,8 @@ Search
 
 The search origin is the first AMVP predictor, rounded to whole samples and
 clamped so that the whole 79x47 sample area of the search lies inside the
-window: ``cx`` to -16 .. 17 and ``cy`` to -40 .. 41. The search covers
+window: ``cx`` to -16 .. 17, and ``cy`` to ``16 - t .. 97 - t``, that is
+-32 .. 49 for an even ``by`` and -48 .. 33 for an odd one. The search covers
 ``dx = cx - 32 .. cx + 31`` and ``dy = cy - 16 .. cy + 15``, 2,048 positions,
 in raster order: row by row from the top, left to right within a row.
 
@@ -359,7 +457,7 @@ logic behind it is in reset.
 reset                  effect
 =====================  ============================================================
 core (``rst_n``)       Clears the block pipeline, the stream positions, the window
-                       fill and base, the motion stores' pointers, the result
+                       fill, its limit and the row's first column, the motion stores' pointers, the result
                        register, the protocol error flags, the block counter and
                        the active configuration. The engine then waits for a
                        commit; a request that was already raised is answered after
@@ -396,15 +494,26 @@ memory                macro                  count  organisation
 ====================  =====================  =====  =================================================
 read window           ``fakeram_256x128``    4      bank ``s mod 4`` of slot ``s``, address ``2v + s div 4``
 current block         ``fakeregfile_64x64``  2      left and right half rows; 16 rows a block, two blocks deep
-above-row motion      ``fakeram_256x64``     1      one motion entry for each block column
-collocated motion     ``fakeram_256x64``     1      one collocated entry for each block of the row
+above-row motion      ``fakeram_256x64``     1      one motion entry for each block column, 240 used
+collocated motion     ``fakeram_256x64``     1      ring of 256 collocated entries, entry ``n`` at ``n mod 256``
 ====================  =====================  =====  =================================================
 
 The current block register files have both clock pins on ``clk`` and are read
-and written in the same cycle. Block ``(bx, by)``'s write-back overwrites
-above-row entry ``bx``; the next block's B2 is entry ``bx`` as it was before,
-so it is kept in a register. Collocated entry ``x`` of the next block row is
-written only after block ``x`` of the current row has read it. Every macro has
+and written in the same cycle.
+
+The above-row memory holds the last block row of the row of tree blocks above:
+the write-backs of q2 and q3 blocks write entry ``bx``, and q0 and q1 blocks
+read their B1, B0 and B2 there. The write-back of a q3 overwrites the entry
+that the next tree block's q0 reads as B2, so that entry is read while the q3
+runs, before its write-back. The neighbours inside the row of tree blocks (the
+left tree block's q1 and q3, the own tree block's q0 and q1) are kept in three
+registers that hold the latest write-back of a q0, of a q1 and of a q3; a q2's
+write-back is only ever the next block's A1 and is taken from the write-back
+itself.
+
+The collocated memory is a ring buffer of the ``col_`` stream. An entry is
+freed once its own block has read it, because its use as a bottom-right entry
+of a q0 or q1 up to five blocks earlier comes first. Every macro has
 only a typical Liberty view, so its timing carries a 10% derate and every
 figure that rests on it is an estimate. The kit's simulation models do not
 serve (the register file's has the wrong ports, and the RAMs' OR each write
