@@ -197,8 +197,10 @@ module ime #(
   // Window store
   logic         ref_tready_q;
   logic         ref_error;
-  logic         base_step;
-  logic         base_jump;
+  logic         base_load;
+  logic [3:0]   base_value;
+  logic         limit_load;
+  logic [3:0]   limit_value;
   logic         window_ready;
   logic         read_valid;
   logic [6:0]   read_v;
@@ -216,8 +218,10 @@ module ime #(
     .ref_tdata    (ref_tdata),
     .ref_tlast    (ref_tlast),
     .ref_error    (ref_error),
-    .base_step    (base_step),
-    .base_jump    (base_jump),
+    .base_load    (base_load),
+    .base_value   (base_value),
+    .limit_load   (limit_load),
+    .limit_value  (limit_value),
     .window_ready (window_ready),
     .read_valid   (read_valid),
     .read_v       (read_v),
@@ -268,14 +272,14 @@ module ime #(
   logic [34:0]  writeback_entry;
   logic         prefetch_start;
   logic         neighbours_loaded;
+  logic [34:0]  a1_entry;
   logic [34:0]  b1_entry;
   logic [34:0]  b0_entry;
   logic [34:0]  b2_entry;
   logic [35:0]  col_entry;
-  logic         next_first_column;
-  logic         next_first_row;
-  logic         next_last_column;
-  logic         next_entry_present;
+  logic [ime_pkg::NEIGHBOURS-1:0] neighbour_present;
+  logic [ime_pkg::NEIGHBOURS-1:0] neighbour_late;
+  logic         next_row_odd;
 
   ime_motion u_motion (
     .clk                (clk),
@@ -297,19 +301,20 @@ module ime #(
     .fin_error          (fin_error),
     .result_taken       (result_taken),
     .result_last        (res_tlast),
-    .writeback_column   (block_x),
+    .writeback_x        (block_x),
+    .writeback_row_odd  (block_y[0]),
     .writeback_valid    (writeback_valid),
     .writeback_entry    (writeback_entry),
     .prefetch_start     (prefetch_start),
     .neighbours_loaded  (neighbours_loaded),
+    .a1_entry           (a1_entry),
     .b1_entry           (b1_entry),
     .b0_entry           (b0_entry),
     .b2_entry           (b2_entry),
     .col_entry          (col_entry),
-    .next_first_column  (next_first_column),
-    .next_first_row     (next_first_row),
-    .next_last_column   (next_last_column),
-    .next_entry_present (next_entry_present)
+    .neighbour_present  (neighbour_present),
+    .neighbour_late     (neighbour_late),
+    .next_row_odd       (next_row_odd)
   );
 
   assign col_tready = col_tready_q && rst_n_sync;
@@ -337,18 +342,18 @@ module ime #(
     .target_ref        (target_ref),
     .reference_count   (reference_count),
     .merge_count       (merge_count),
-    .width             (width),
     .spatial_scale     (spatial_scale),
     .col_target        (col_target),
     .col_ref0          (col_ref0),
     .neighbours_loaded (neighbours_loaded),
+    .a1_entry          (a1_entry),
     .b1_entry          (b1_entry),
     .b0_entry          (b0_entry),
     .b2_entry          (b2_entry),
     .col_entry         (col_entry),
-    .next_first_column (next_first_column),
-    .next_first_row    (next_first_row),
-    .next_last_column  (next_last_column),
+    .neighbour_present (neighbour_present),
+    .neighbour_late    (neighbour_late),
+    .next_row_odd      (next_row_odd),
     .writeback_entry   (writeback_entry),
     .early_ready       (early_ready),
     .list_start        (list_start),
@@ -411,8 +416,10 @@ module ime #(
     .read_v          (read_v),
     .read_u          (read_u),
     .read_wide       (read_wide),
-    .base_step       (base_step),
-    .base_jump       (base_jump),
+    .base_load       (base_load),
+    .base_value      (base_value),
+    .limit_load      (limit_load),
+    .limit_value     (limit_value),
     .row_valid       (row_valid),
     .row_first       (row_first),
     .row_last        (row_last),
@@ -552,31 +559,136 @@ module ime #(
   );
 
 `ifndef SYNTHESIS
-  // Check the left-neighbour bound: from a write-back to the next block's first window read
-  // The bound applies when the next block of the picture already has its current samples, its
-  // collocated entry and its window at the write-back. A merge-only block with no scored
-  // candidate makes no read, and its start ends the check instead.
-  logic bound_armed;
-  logic [3:0] bound_cycles;
+  // Check the left-neighbour bound
+  // The first window read of block n + 1 comes within 8 cycles of the latest of: the write-back
+  // of block n, 4 cycles after n + 1's last current row, 8 cycles after the last reference beat
+  // of the last column that it reads, and 16 cycles after the last collocated entry that it
+  // needs. A picture's first block is exempt. A merge-only block with no scored candidate makes
+  // no read, and its start ends the check instead.
+  localparam int CUR_LATENCY = 4;
+  localparam int REF_LATENCY = 8;
+  localparam int COL_LATENCY = 16;
+  localparam int BOUND_CYCLES = 8;
+  localparam int BEATS = 128;
+
+  int cycle;
+  int blocks_started;
+  int picture_blocks;
+  int cur_rows;
+  int cur_time [4];
+  int ref_beats;
+  int ref_time [64];
+  int col_entries;
+  int col_time [1024];
+  int row_start;
+  bit bound_armed;
+  bit bound_set;
+  int bound_writeback;
+  int bound_block;
+  int bound_column;
+  int bound_entry;
+  int bound_deadline;
+  ime_pkg::successor_t bound_next;
+
+  assign bound_next = ime_pkg::successor(block_x, block_y, width, height);
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      cycle <= 0;
+      blocks_started <= 0;
+      picture_blocks <= 0;
+      cur_rows <= 0;
+      ref_beats <= 0;
+      col_entries <= 0;
+      row_start <= 0;
       bound_armed <= 1'b0;
-      bound_cycles <= '0;
-    end else if (fin_tvalid && fin_tready && !block_last && block_ready && next_entry_present && window_ready) begin
-      bound_armed <= 1'b1;
-      bound_cycles <= 4'd1;
-    end else if (bound_armed) begin
-      if (read_valid || (block_start && merge_none && merge_only)) begin
-        bound_armed <= 1'b0;
+      bound_set <= 1'b0;
+    end else begin
+      cycle <= cycle + 1;
+
+      // Note the handshakes
+      if (cur_tvalid && cur_tready) begin
+        cur_rows <= cur_rows + 1;
+        if (cur_rows % 16 == 15) begin
+          cur_time[(cur_rows / 16) % 4] <= cycle;
+        end
+      end
+      if (ref_tvalid && ref_tready) begin
+        ref_beats <= ref_beats + 1;
+        if (ref_beats % BEATS == BEATS - 1) begin
+          ref_time[(ref_beats / BEATS) % 64] <= cycle;
+        end
+      end
+      if (commit_taken) begin
+        col_entries <= 0;
+        picture_blocks <= 0;
       end else begin
-        bound_cycles <= bound_cycles + 4'd1;
+        if (col_tvalid && col_tready) begin
+          col_entries <= col_entries + 1;
+          col_time[col_entries % 1024] <= cycle;
+        end
+        if (block_start) begin
+          picture_blocks <= picture_blocks + 1;
+        end
+      end
+      if (block_start) begin
+        blocks_started <= blocks_started + 1;
+      end
+
+      // Arm at a write-back with the next block's needs
+      if (fin_tvalid && fin_tready) begin
+        if (bound_next.row_end) begin
+          row_start <= row_start + int'(width) + 6;
+        end
+        if (!block_last) begin
+          bound_armed <= 1'b1;
+          bound_set <= 1'b0;
+          bound_writeback <= cycle;
+          bound_block <= blocks_started;
+          bound_column <= (bound_next.row_end ? row_start + int'(width) + 6 : row_start) + int'(bound_next.x) + 6;
+          bound_entry <= picture_blocks;
+          if (bound_next.y[0] == 1'b0 && int'(bound_next.x) + 1 < int'(width) && int'(bound_next.y) + 1 < int'(height)) begin
+            if (bound_next.x[0] == 1'b0) begin
+              bound_entry <= picture_blocks + 3;
+            end else if (int'(bound_next.x) + 2 < int'(width)) begin
+              bound_entry <= picture_blocks + 5;
+            end else begin
+              bound_entry <= picture_blocks + 4;
+            end
+          end
+        end
+      end
+
+      // Fix the deadline once every input of the next block is in
+      if (bound_armed && !bound_set && cur_rows / 16 > bound_block && ref_beats / BEATS > bound_column
+          && col_entries > bound_entry) begin
+        bound_set <= 1'b1;
+        bound_deadline <= bound_writeback;
+        if (cur_time[bound_block % 4] + CUR_LATENCY > bound_writeback) begin
+          bound_deadline <= cur_time[bound_block % 4] + CUR_LATENCY;
+        end
+        if (ref_time[bound_column % 64] + REF_LATENCY > bound_writeback
+            && ref_time[bound_column % 64] + REF_LATENCY > cur_time[bound_block % 4] + CUR_LATENCY) begin
+          bound_deadline <= ref_time[bound_column % 64] + REF_LATENCY;
+        end
+        if (col_time[bound_entry % 1024] + COL_LATENCY > bound_writeback
+            && col_time[bound_entry % 1024] + COL_LATENCY > cur_time[bound_block % 4] + CUR_LATENCY
+            && col_time[bound_entry % 1024] + COL_LATENCY > ref_time[bound_column % 64] + REF_LATENCY) begin
+          bound_deadline <= col_time[bound_entry % 1024] + COL_LATENCY;
+        end
+      end
+
+      if (bound_armed && (read_valid || (block_start && merge_none && merge_only))) begin
+        bound_armed <= 1'b0;
       end
     end
   end
 
   writeback_to_first_read: assert property (@(posedge clk) disable iff (rst)
-    bound_armed |-> read_valid || (block_start && merge_none && merge_only) || bound_cycles < 4'd8);
+    bound_armed && bound_set |-> cycle <= bound_deadline + BOUND_CYCLES);
+
+  inputs_before_first_read: assert property (@(posedge clk) disable iff (rst)
+    bound_armed && (read_valid || (block_start && merge_none && merge_only)) |-> bound_set);
 
   // Check that the rows reach the array together
   rows_with_hub: assert property (@(posedge clk) disable iff (rst)

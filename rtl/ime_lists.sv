@@ -7,19 +7,19 @@ module ime_lists (
   input  logic [1:0]              target_ref,
   input  logic [2:0]              reference_count,
   input  logic [2:0]              merge_count,
-  input  logic [7:0]              width,
   input  logic [3:0][12:0]        spatial_scale,
   input  logic [7:0][12:0]        col_target,
   input  logic [7:0][12:0]        col_ref0,
   // neighbours of the next block
   input  logic                    neighbours_loaded,
+  input  logic [34:0]             a1_entry,
   input  logic [34:0]             b1_entry,
   input  logic [34:0]             b0_entry,
   input  logic [34:0]             b2_entry,
   input  logic [35:0]             col_entry,
-  input  logic                    next_first_column,
-  input  logic                    next_first_row,
-  input  logic                    next_last_column,
+  input  logic [ime_pkg::NEIGHBOURS-1:0] neighbour_present,
+  input  logic [ime_pkg::NEIGHBOURS-1:0] neighbour_late,
+  input  logic                    next_row_odd,
   input  logic [34:0]             writeback_entry,
   // control
   output logic                    early_ready,
@@ -38,28 +38,41 @@ module ime_lists (
   output logic signed [7:0]       origin_y
 );
 
+  import ime_pkg::NEIGHBOUR_A1;
+  import ime_pkg::NEIGHBOUR_B1;
+  import ime_pkg::NEIGHBOUR_B0;
+  import ime_pkg::NEIGHBOUR_A0;
+  import ime_pkg::NEIGHBOUR_B2;
+
   localparam logic [12:0] UNIT_FACTOR = 13'd256;
 
-  localparam logic [1:0] PRODUCT_MERGE_TEMPORAL = 2'd0;
-  localparam logic [1:0] PRODUCT_AMVP_TEMPORAL = 2'd1;
-  localparam logic [1:0] PRODUCT_ABOVE = 2'd2;
-  localparam logic [1:0] PRODUCT_LATE = 2'd3;
+  localparam logic [2:0] PRODUCT_MERGE_TEMPORAL = 3'd0;
+  localparam logic [2:0] PRODUCT_AMVP_TEMPORAL = 3'd1;
+  localparam logic [2:0] PRODUCT_ABOVE = 3'd2;
+  localparam logic [2:0] PRODUCT_LEFT = 3'd3;
+  localparam logic [2:0] PRODUCT_LATE = 3'd4;
+  localparam int PRODUCTS = 5;
 
-  localparam int SOURCES = 5;
+  localparam int SOURCES = 6;
+  localparam int EARLY_PHASES = 6;
 
   logic [1:0]  amvp_phase;
 
   // Neighbour availability and the place of the write-back
-  // The write-back is the next block's A1, or its B1 (pictures one block wide) or B0 (pictures
-  // two blocks wide, at a row start), where it is forwarded instead of the stale above-row entry.
-  logic        late_is_a1;
-  logic        late_is_b1;
-  logic        late_is_b0;
-  logic        late_is_above;
-  logic        b1_available;
-  logic        b0_available;
+  // The write-back is the neighbour that the list builder finds late, taken from the write-back
+  // port instead of a register or a stale above-row entry. A0 is never early.
+  logic        late_a1;
+  logic        late_a0;
+  logic        late_b1;
+  logic        late_b0;
+  logic        late_left;
+  logic        late_above;
+  logic        a1_early_available;
+  logic        b1_early_available;
+  logic        b0_early_available;
   logic        b2_available;
   logic        col_available;
+  logic        row_odd;
   logic        flags_clk;
 
   ime_clock_gate u_flags_gate (
@@ -70,20 +83,27 @@ module ime_lists (
   );
 
   always_ff @(posedge flags_clk) begin
-    late_is_a1 <= !next_first_column;
-    late_is_b1 <= width == 8'd1 && !next_first_row;
-    late_is_b0 <= width == 8'd2 && next_first_column && !next_first_row;
-    b1_available <= !next_first_row && b1_entry[34];
-    b0_available <= !next_first_row && !next_last_column && b0_entry[34];
-    b2_available <= !next_first_row && !next_first_column && b2_entry[34];
+    late_a1 <= neighbour_late[NEIGHBOUR_A1];
+    late_a0 <= neighbour_late[NEIGHBOUR_A0];
+    late_b1 <= neighbour_late[NEIGHBOUR_B1];
+    late_b0 <= neighbour_late[NEIGHBOUR_B0];
+    a1_early_available <= neighbour_present[NEIGHBOUR_A1] && !neighbour_late[NEIGHBOUR_A1] && a1_entry[34];
+    b1_early_available <= neighbour_present[NEIGHBOUR_B1] && !neighbour_late[NEIGHBOUR_B1] && b1_entry[34];
+    b0_early_available <= neighbour_present[NEIGHBOUR_B0] && !neighbour_late[NEIGHBOUR_B0] && b0_entry[34];
+    b2_available <= neighbour_present[NEIGHBOUR_B2] && b2_entry[34];
     col_available <= col_entry[35];
+    row_odd <= next_row_odd;
   end
 
-  assign late_is_above = late_is_b1 || late_is_b0;
+  assign late_left = (late_a1 || late_a0) && writeback_entry[34];
+  assign late_above = (late_b1 || late_b0) && writeback_entry[34];
 
-  // Early stage: above predictors without the write-back
-  logic [4:0]  early_phase;
+  // Early stage: above predictors and pruning without the write-back
+  logic [EARLY_PHASES-1:0] early_phase;
   logic        early_clk;
+  logic        three_kept;
+  logic        three_kept_next;
+  logic        a1_b1_same;
   logic        first_found;
   logic [31:0] first_vector;
   logic        second_found;
@@ -101,8 +121,8 @@ module ime_lists (
       early_phase <= '0;
       early_ready <= 1'b0;
     end else begin
-      early_phase <= {early_phase[3:0], neighbours_loaded};
-      if (early_phase[4]) begin
+      early_phase <= {early_phase[EARLY_PHASES-2:0], neighbours_loaded};
+      if (early_phase[EARLY_PHASES-1]) begin
         early_ready <= 1'b1;
       end else if (list_start) begin
         early_ready <= 1'b0;
@@ -112,7 +132,14 @@ module ime_lists (
 
   // Search B0, B1 and B2 in order, leaving out the entry the write-back replaces
   assign early_entries = {b2_entry[33:0], b1_entry[33:0], b0_entry[33:0]};
-  assign early_available = {b2_available, b1_available && !late_is_b1, b0_available && !late_is_b0};
+  assign early_available = {b2_available, b1_early_available, b0_early_available};
+
+  // Count A1, B1 and B0 into the merge list ahead of A0
+  // Only a q0 has A0, and then it is late and the other three are early, so B2's limit of four
+  // needs just this flag and A0's own pruning.
+  assign a1_b1_same = a1_early_available && a1_entry[33:0] == b1_entry[33:0];
+  assign three_kept_next = a1_early_available && b1_early_available && !a1_b1_same && b0_early_available
+                           && b1_entry[33:0] != b0_entry[33:0];
 
   always_comb begin
     first_found_next = 1'b0;
@@ -139,6 +166,7 @@ module ime_lists (
   );
 
   always_ff @(posedge early_clk) begin
+    three_kept <= three_kept_next;
     first_found <= first_found_next;
     first_vector <= first_vector_next;
     second_found <= second_found_next;
@@ -154,10 +182,10 @@ module ime_lists (
   logic              multiply_start;
   logic              early_start;
   logic              operand_clk;
-  logic [1:0]        operand_product;
+  logic [2:0]        operand_product;
   logic [12:0]       operand_factor;
   logic [31:0]       operand_vector;
-  logic [1:0]        early_product;
+  logic [2:0]        early_product;
   logic [12:0]       early_factor;
   logic [31:0]       early_vector;
   logic [12:0]       late_factor;
@@ -165,7 +193,7 @@ module ime_lists (
   logic [31:0]       multiply_vector;
   logic              multiply_clk;
   logic              product_valid;
-  logic [1:0]        product_kind;
+  logic [2:0]        product_kind;
   logic [1:0][3:0][16:0] partial;
   logic [1:0]        product_sign;
   logic [1:0][15:0]  scaled;
@@ -184,12 +212,16 @@ module ime_lists (
       early_product = PRODUCT_ABOVE;
       early_factor = (second_ref == target_ref) ? UNIT_FACTOR : spatial_scale[second_ref];
       early_vector = second_vector;
+    end else if (early_phase[3]) begin
+      early_product = PRODUCT_LEFT;
+      early_factor = (a1_entry[33:32] == target_ref) ? UNIT_FACTOR : spatial_scale[a1_entry[33:32]];
+      early_vector = a1_entry[31:0];
     end
   end
 
   ime_clock_gate u_operand_gate (
     .clk         (clk),
-    .enable      (early_phase[0] || early_phase[1] || early_phase[2]),
+    .enable      (early_phase[3:0] != 4'd0),
     .test_enable (scan_en),
     .gated_clk   (operand_clk)
   );
@@ -205,7 +237,7 @@ module ime_lists (
       early_start <= 1'b0;
       product_valid <= 1'b0;
     end else begin
-      early_start <= early_phase[0] || early_phase[1] || early_phase[2];
+      early_start <= early_phase[3:0] != 4'd0;
       product_valid <= multiply_start;
     end
   end
@@ -273,13 +305,13 @@ module ime_lists (
   end
 
   // Hold the products
-  logic [3:0]        product_clk;
-  logic [3:0][31:0]  product;
+  logic [PRODUCTS-1:0]        product_clk;
+  logic [PRODUCTS-1:0][31:0]  product;
 
-  for (genvar k = 0; k < 4; k++) begin : g_product
+  for (genvar k = 0; k < PRODUCTS; k++) begin : g_product
     ime_clock_gate u_gate (
       .clk         (clk),
-      .enable      (product_valid && product_kind == 2'(k)),
+      .enable      (product_valid && product_kind == 3'(k)),
       .test_enable (scan_en),
       .gated_clk   (product_clk[k])
     );
@@ -289,15 +321,19 @@ module ime_lists (
     end
   end
 
-  // Round a component and test it against the window
-  function automatic logic [8:0] round_inside(input logic [15:0] component, input int limit);
+  // Round a component to whole samples
+  // The window allows at most 64 samples, so ten bits of the quarter-sample value suffice.
+  function automatic logic [7:0] round_component(input logic [15:0] component);
+    logic signed [9:0] sum;
+    sum = component[9:0] + 10'sd2;
+    return 8'(sum >>> 2);
+  endfunction
+
+  // Test a quarter-sample component against the window, from -low to high whole samples
+  function automatic logic in_range(input logic [15:0] component, input int low, input int high);
     logic signed [15:0] value;
-    logic signed [8:0]  sum;
-    logic               in_window;
     value = component;
-    in_window = value >= 16'(-4 * limit - 2) && value <= 16'(4 * limit + 1);
-    sum = value[8:0] + 9'sd2;
-    return {in_window, 8'(sum >>> 2)};
+    return value >= 16'(-4 * low - 2) && value <= 16'(4 * high + 1);
   endfunction
 
   // Merge list: prune, rank and fill with zero candidates
@@ -311,41 +347,56 @@ module ime_lists (
   logic [33:0]              b1;
   logic [33:0]              b0;
   logic                     a1_available;
+  logic                     a0_available;
   logic                     b1_merge_available;
   logic                     b0_merge_available;
+  logic                     b2_kept;
   logic [SOURCES-1:0][2:0]  rank;
   logic [2:0]               kept_count;
   logic                     prune_clk;
   logic                     list_clk;
-  logic [SOURCES-1:0][8:0]  round_x_next;
-  logic [SOURCES-1:0][8:0]  round_y_next;
+  logic [SOURCES-1:0][7:0]  round_x_next;
+  logic [SOURCES-1:0][7:0]  round_y_next;
   logic [SOURCES-1:0]       scored_next;
   logic [SOURCES-1:0][7:0]  source_dx;
   logic [SOURCES-1:0][7:0]  source_dy;
   logic [SOURCES-1:0]       source_scored;
 
-  assign a1 = writeback_entry[33:0];
-  assign b1 = late_is_b1 ? writeback_entry[33:0] : b1_entry[33:0];
-  assign b0 = late_is_b0 ? writeback_entry[33:0] : b0_entry[33:0];
-  assign a1_available = late_is_a1 && writeback_entry[34];
-  assign b1_merge_available = late_is_b1 ? writeback_entry[34] : b1_available;
-  assign b0_merge_available = late_is_b0 ? writeback_entry[34] : b0_available;
+  assign a1 = late_a1 ? writeback_entry[33:0] : a1_entry[33:0];
+  assign b1 = late_b1 ? writeback_entry[33:0] : b1_entry[33:0];
+  assign b0 = late_b0 ? writeback_entry[33:0] : b0_entry[33:0];
+  assign a1_available = late_a1 ? writeback_entry[34] : a1_early_available;
+  assign a0_available = late_a0 && writeback_entry[34];
+  assign b1_merge_available = late_b1 ? writeback_entry[34] : b1_early_available;
+  assign b0_merge_available = late_b0 ? writeback_entry[34] : b0_early_available;
 
+  // Prune in list order: A1, B1, B0, A0, B2, temporal
+  // A0 is compared with an early A1, since A1 is never late where A0 exists. B2 enters only when
+  // fewer than four of the others were added.
   assign kept_next[0] = a1_available;
-  assign kept_next[1] = b1_merge_available && !(a1_available && a1[33:0] == b1[33:0]);
-  assign kept_next[2] = b0_merge_available && !(b1_merge_available && b1[33:0] == b0[33:0]);
-  assign kept_next[3] = b2_available && !(a1_available && a1[33:0] == b2_entry[33:0])
-                        && !(b1_merge_available && b1[33:0] == b2_entry[33:0]);
-  assign kept_next[4] = col_available;
+  assign kept_next[1] = b1_merge_available && !(a1_available && a1 == b1);
+  assign kept_next[2] = b0_merge_available && !(b1_merge_available && b1 == b0);
+  assign kept_next[3] = a0_available && !(a1_early_available && a1_entry[33:0] == writeback_entry[33:0]);
+  assign b2_kept = b2_available && !(a1_available && a1 == b2_entry[33:0])
+                   && !(b1_merge_available && b1 == b2_entry[33:0]);
+  assign kept_next[4] = b2_kept && !(three_kept && kept_next[3]);
+  assign kept_next[5] = col_available;
 
-  assign source_vector = {product[PRODUCT_MERGE_TEMPORAL], b2_entry[31:0], b0[31:0], b1[31:0], a1[31:0]};
-  assign source_ref = {2'd0, b2_entry[33:32], b0[33:32], b1[33:32], a1[33:32]};
+  assign source_vector = {product[PRODUCT_MERGE_TEMPORAL], b2_entry[31:0], writeback_entry[31:0], b0[31:0], b1[31:0],
+                          a1[31:0]};
+  assign source_ref = {2'd0, b2_entry[33:32], writeback_entry[33:32], b0[33:32], b1[33:32], a1[33:32]};
 
   // Round each source and test it
+  // The block's top row lies at window row 48 in an even block row and at 64 in an odd one.
   for (genvar s = 0; s < SOURCES; s++) begin : g_source
-    assign round_x_next[s] = round_inside(source_vector[s][15:0], 48);
-    assign round_y_next[s] = round_inside(source_vector[s][31:16], 56);
-    assign scored_next[s] = source_ref[s] == target_ref && round_x_next[s][8] && round_y_next[s][8];
+    logic inside_x;
+    logic inside_y;
+
+    assign round_x_next[s] = round_component(source_vector[s][15:0]);
+    assign round_y_next[s] = round_component(source_vector[s][31:16]);
+    assign inside_x = in_range(source_vector[s][15:0], 48, 48);
+    assign inside_y = row_odd ? in_range(source_vector[s][31:16], 64, 48) : in_range(source_vector[s][31:16], 48, 64);
+    assign scored_next[s] = source_ref[s] == target_ref && inside_x && inside_y;
   end
 
   ime_clock_gate u_prune_gate (
@@ -358,10 +409,8 @@ module ime_lists (
   always_ff @(posedge prune_clk) begin
     kept <= kept_next;
     source_scored <= scored_next;
-    for (int s = 0; s < SOURCES; s++) begin
-      source_dx[s] <= round_x_next[s][7:0];
-      source_dy[s] <= round_y_next[s][7:0];
-    end
+    source_dx <= round_x_next;
+    source_dy <= round_y_next;
   end
 
   // Rank the kept sources
@@ -418,12 +467,11 @@ module ime_lists (
   // AMVP list, two cycles after list_start when the late product is ready
   logic        amvp_clk;
   logic        left_scaled;
-  logic        late_above;
+  logic        early_left_first;
+  logic        late_left_used;
   logic        late_first;
   logic        first_pass_found;
-  logic [31:0] first_pass;
   logic        second_pass_found;
-  logic [31:0] second_pass;
   logic        left_exists;
   logic [31:0] left;
   logic        above_exists;
@@ -436,6 +484,8 @@ module ime_lists (
   logic [31:0] predictor1;
   logic signed [16:0] round0_x;
   logic signed [16:0] round0_y;
+  logic        below_low;
+  logic        above_high;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -445,19 +495,50 @@ module ime_lists (
     end
   end
 
-  assign left_scaled = a1_available;
-  assign late_above = late_is_above && writeback_entry[34];
+  // Take the left predictor from A0, then A1, first on the engine's reference and then scaled
+  // A late left neighbour is A0 when both exist, so it comes first. Its product uses the unit
+  // factor on the engine's reference, which leaves the vector as it is.
+  assign left_scaled = late_left || a1_early_available;
+  assign early_left_first = a1_early_available && a1_entry[33:32] == target_ref;
+  assign late_left_used = late_left && (writeback_entry[33:32] == target_ref || !early_left_first);
+
   assign late_first = late_above && writeback_entry[33:32] == target_ref;
   assign first_pass_found = late_first || first_found;
-  assign first_pass = late_first ? writeback_entry[31:0] : first_vector;
   assign second_pass_found = late_above || second_found;
-  assign second_pass = late_above ? product[PRODUCT_LATE] : product[PRODUCT_ABOVE];
 
   assign left_exists = left_scaled || first_pass_found;
-  assign left = left_scaled ? product[PRODUCT_LATE] : first_pass;
   assign above_exists = left_scaled ? first_pass_found : second_pass_found;
-  assign above = left_scaled ? first_pass : second_pass;
   assign temporal = product[PRODUCT_AMVP_TEMPORAL];
+
+  // Select each vector in one level, with the choices made from flags
+  always_comb begin
+    left = '0;
+    above = '0;
+    if (left_scaled && late_left_used) begin
+      left = product[PRODUCT_LATE];
+    end
+    if (left_scaled && !late_left_used) begin
+      left = product[PRODUCT_LEFT];
+    end
+    if (!left_scaled && late_first) begin
+      left = writeback_entry[31:0];
+    end
+    if (!left_scaled && !late_first) begin
+      left = first_vector;
+    end
+    if (left_scaled && late_first) begin
+      above = writeback_entry[31:0];
+    end
+    if (left_scaled && !late_first) begin
+      above = first_vector;
+    end
+    if (!left_scaled && late_above) begin
+      above = product[PRODUCT_LATE];
+    end
+    if (!left_scaled && !late_above) begin
+      above = product[PRODUCT_ABOVE];
+    end
+  end
 
   assign differ = left != above;
   assign above_listed = above_exists && !(left_exists && !differ);
@@ -490,8 +571,12 @@ module ime_lists (
   end
 
   // Round and clamp the first predictor for the search origin
+  // The vertical limits keep the 47 search rows inside the rows of the block's tree block row:
+  // -32 to 49 in an even block row, -48 to 33 in an odd one.
   assign round0_x = (17'($signed(predictor0[15:0])) + 17'sd2) >>> 2;
   assign round0_y = (17'($signed(predictor0[31:16])) + 17'sd2) >>> 2;
+  assign below_low = row_odd ? round0_y < -17'sd48 : round0_y < -17'sd32;
+  assign above_high = row_odd ? round0_y > 17'sd33 : round0_y > 17'sd49;
 
   ime_clock_gate u_amvp_gate (
     .clk         (clk),
@@ -512,13 +597,22 @@ module ime_lists (
     end else begin
       origin_x <= 8'(round0_x);
     end
-    if (round0_y < -17'sd40) begin
-      origin_y <= -8'sd40;
-    end else if (round0_y > 17'sd41) begin
-      origin_y <= 8'sd41;
+    if (below_low) begin
+      origin_y <= row_odd ? -8'sd48 : -8'sd32;
+    end else if (above_high) begin
+      origin_y <= row_odd ? 8'sd33 : 8'sd49;
     end else begin
       origin_y <= 8'(round0_y);
     end
   end
+
+`ifndef SYNTHESIS
+  // Check the order of the list builder's stages
+  lists_after_neighbours: assert property (@(posedge clk) disable iff (rst)
+    list_start |-> !neighbours_loaded && early_phase == '0);
+
+  one_late_source: assert property (@(posedge clk) disable iff (rst)
+    list_start |-> $onehot0({late_a1, late_a0, late_b1, late_b0}));
+`endif
 
 endmodule

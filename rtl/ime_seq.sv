@@ -33,8 +33,10 @@ module ime_seq #(
   output logic [6:0]              read_v,
   output logic [6:0]              read_u,
   output logic                    read_wide,
-  output logic                    base_step,
-  output logic                    base_jump,
+  output logic                    base_load,
+  output logic [3:0]              base_value,
+  output logic                    limit_load,
+  output logic [3:0]              limit_value,
   // SAD array, aligned with the rows
   output logic                    row_valid,
   output logic                    row_first,
@@ -88,7 +90,15 @@ module ime_seq #(
 
   state_t      state;
   logic [1:0]  build_count;
+  ime_pkg::successor_t following;
   logic        last_of_row;
+  logic        lower_block;
+  logic        limit_moves;
+  logic [3:0]  row_start;
+  logic [3:0]  next_row_start;
+  logic [3:0]  block_base;
+  logic [2:0]  merge_top;
+  logic [2:0]  search_top;
   logic [2:0]  slot;
   logic [3:0]  step_row;
   logic [1:0]  group;
@@ -119,12 +129,28 @@ module ime_seq #(
   logic signed [7:0] group_dy_next;
   logic [2:0]  merge_rate_next;
 
-  // Register the position flags
-  // They settle one cycle after the block moves on, while the lists are still being built.
+  // Register the successor and the position flags
+  // They settle two cycles after the block moves on, while the lists are still being built.
   always_ff @(posedge clk) begin
-    last_of_row <= block_x == width - 8'd1;
-    block_last <= block_x == width - 8'd1 && block_y == height - 8'd1;
+    following <= ime_pkg::successor(block_x, block_y, width, height);
+    lower_block <= block_y[0] || 9'(block_y) + 9'd1 >= 9'(height);
   end
+
+  assign last_of_row = following.row_end;
+  assign block_last = following.picture_end;
+
+  // Prepare the next base and fill limit
+  // A row of tree blocks starts W + 6 columns after the one before. The fill limit moves
+  // after a block of the lower block row, to the slot that no later block of the row reads,
+  // and after a row's last block to the next row's eighth column.
+  always_ff @(posedge clk) begin
+    next_row_start <= last_of_row ? row_start + 4'(width) + 4'd6 : row_start;
+    block_base <= row_start + 4'(block_x);
+    limit_moves <= last_of_row || lower_block;
+  end
+
+  assign base_value = next_row_start + 4'(following.x);
+  assign limit_value = last_of_row ? next_row_start + 4'd7 : block_base + 4'd8;
 
   // Find scored merge candidates in list order
   function automatic logic [2:0] lowest_set(input logic [4:0] mask);
@@ -187,11 +213,9 @@ module ime_seq #(
             if (block_last) begin
               picture_active <= 1'b0;
               state <= STATE_COMMIT;
-            end else if (last_of_row) begin
-              block_x <= '0;
-              block_y <= block_y + 8'd1;
             end else begin
-              block_x <= block_x + 8'd1;
+              block_x <= following.x;
+              block_y <= following.y;
             end
           end
         end
@@ -269,20 +293,31 @@ module ime_seq #(
   // Move the window and free the current block after the last read
   always_ff @(posedge clk) begin
     if (rst) begin
-      base_step <= 1'b0;
-      base_jump <= 1'b0;
+      base_load <= 1'b0;
+      limit_load <= 1'b0;
       block_release <= 1'b0;
       base_pending <= 1'b0;
+      row_start <= '0;
     end else begin
-      base_step <= state == STATE_FINISH && !last_of_row;
-      base_jump <= state == STATE_FINISH && last_of_row;
+      base_load <= state == STATE_FINISH;
+      limit_load <= state == STATE_FINISH && limit_moves;
       block_release <= state == STATE_FINISH;
       base_pending <= state == STATE_FINISH;
+      if (base_load) begin
+        row_start <= next_row_start;
+      end
     end
   end
 
-  // Hold a block that ends without a full search until the next window is complete
-  assign result_allow = state == STATE_DECIDE && moved && (searched_all || block_last || window_ready);
+  // Hold a block that ends without a full search until the next block can start at once
+  // The next window must be complete and the next block's neighbours fetched, so that its
+  // write-back is followed by the first read within the bound.
+  assign result_allow = state == STATE_DECIDE && moved && (searched_all || block_last || (window_ready && early_ready));
+
+  // Place the block's top row at window row 48 or 64
+  // Both are multiples of 16, so the row within the block is a concatenation.
+  assign merge_top = block_y[0] ? 3'd4 : 3'd3;
+  assign search_top = block_y[0] ? 3'd3 : 3'd2;
 
   // Form the read of this cycle
   always_comb begin
@@ -296,10 +331,10 @@ module ime_seq #(
     read_step.final_search = state == STATE_SEARCH && search_end;
     read_step.parity = block_parity;
     if (state == STATE_MERGE) begin
-      next_v = 7'(7'd56 + merge_dy[slot] + 7'(step_row));
+      next_v = 7'({merge_top, step_row} + 7'(merge_dy[slot]));
       next_u = 7'(7'd48 + merge_dx[slot]);
     end else begin
-      next_v = 7'(7'd40 + origin_y + 7'(search_row) + 7'(step_row));
+      next_v = 7'({search_top, step_row} + 7'(origin_y) + 7'(search_row));
       next_u = 7'(7'd16 + origin_x + 7'(COLUMNS * group));
     end
   end
@@ -409,7 +444,13 @@ module ime_seq #(
     writeback_valid |-> state == STATE_LIST);
 
   base_after_reads: assert property (@(posedge clk) disable iff (rst)
-    (base_step || base_jump) |-> !read_valid);
+    (base_load || limit_load) |-> !read_valid);
+
+  limit_with_base: assert property (@(posedge clk) disable iff (rst)
+    limit_load |-> base_load);
+
+  position_in_picture: assert property (@(posedge clk) disable iff (rst)
+    picture_active |-> block_x < width && block_y < height);
 `endif
 
 endmodule

@@ -8,8 +8,10 @@ module ime_window (
   input  logic [127:0] ref_tdata,
   input  logic         ref_tlast,
   output logic         ref_error,
-  input  logic         base_step,
-  input  logic         base_jump,
+  input  logic         base_load,
+  input  logic [3:0]   base_value,
+  input  logic         limit_load,
+  input  logic [3:0]   limit_value,
   output logic         window_ready,
   input  logic         read_valid,
   input  logic [6:0]   read_v,
@@ -23,11 +25,12 @@ module ime_window (
   localparam int FIFO_DEPTH = 4;
   localparam int WORDS = 3;
   localparam int WINDOW_COLUMNS = 7;
-  localparam int FILL_LIMIT = 7;
+  localparam int FIRST_LIMIT = 7;
+  localparam int LIMIT_LEAD = 8;
   localparam logic [6:0] LAST_ROW = 7'd127;
 
-  // Column counters run modulo 16. The fill stays within eight columns of the base, so their
-  // differences are exact.
+  // Column counters run modulo 16. The fill stays within nine columns of the base and of the
+  // limit, so their differences are exact.
   localparam int COLUMN_BITS = 4;
 
   logic                          push;
@@ -40,12 +43,13 @@ module ime_window (
   logic [6:0]                    input_row;
   logic [COLUMN_BITS-1:0]        input_column;
   logic [COLUMN_BITS-1:0]        input_column_next;
-  logic [COLUMN_BITS-1:0]        input_lead;
+  logic [COLUMN_BITS-1:0]        input_room;
   logic [6:0]                    fill_row;
   logic [COLUMN_BITS-1:0]        fill_column;
   logic [COLUMN_BITS-1:0]        fill_lead;
   logic [COLUMN_BITS-1:0]        base;
-  logic [COLUMN_BITS-1:0]        base_next;
+  logic [COLUMN_BITS-1:0]        limit;
+  logic [COLUMN_BITS-1:0]        limit_next;
 
   logic [2:0]                    first_slot;
   logic [3:0]                    read_offset;
@@ -125,28 +129,26 @@ module ime_window (
     end
   end
 
-  // Move the base
-  always_comb begin
-    base_next = base;
-    if (base_step) begin
-      base_next = base + 1'b1;
-    end else if (base_jump) begin
-      base_next = base + COLUMN_BITS'(WINDOW_COLUMNS);
-    end
-  end
+  // Take the base of the next block and the highest column that the fill may write
+  assign limit_next = limit_load ? limit_value : limit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       base <= '0;
+      limit <= COLUMN_BITS'(FIRST_LIMIT);
     end else begin
-      base <= base_next;
+      if (base_load) begin
+        base <= base_value;
+      end
+      limit <= limit_next;
     end
   end
 
   // Offer the next beat only with room and within the fill limit
+  // The input column is at most one beyond the limit, which leaves a difference of 15.
   assign fifo_count_next = fifo_count + 3'(push) - 3'(fill_write);
   assign input_column_next = (push && input_row == LAST_ROW) ? input_column + 1'b1 : input_column;
-  assign input_lead = input_column_next - base_next;
+  assign input_room = limit_next - input_column_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -154,7 +156,7 @@ module ime_window (
       ref_tready_q <= 1'b0;
     end else begin
       fifo_count <= fifo_count_next;
-      ref_tready_q <= fifo_count_next < 3'(FIFO_DEPTH) && input_lead <= COLUMN_BITS'(FILL_LIMIT);
+      ref_tready_q <= fifo_count_next < 3'(FIFO_DEPTH) && input_room <= COLUMN_BITS'(LIMIT_LEAD);
     end
   end
 
@@ -310,17 +312,18 @@ module ime_window (
   read_in_window: assert property (@(posedge clk) disable iff (rst)
     read_valid |-> window_ready && read_u <= (read_wide ? 7'd81 : 7'd96));
 
-  base_moves_once: assert property (@(posedge clk) disable iff (rst)
-    !(base_step && base_jump));
-
   fill_within_limit: assert property (@(posedge clk) disable iff (rst)
-    fill_write |-> fill_lead <= COLUMN_BITS'(FILL_LIMIT));
+    fill_write |-> COLUMN_BITS'(limit - fill_column) <= COLUMN_BITS'(LIMIT_LEAD));
 
   fill_outside_reads: assert property (@(posedge clk) disable iff (rst)
-    fill_write && read_valid |-> fill_lead == COLUMN_BITS'(FILL_LIMIT));
+    fill_write && read_valid |-> fill_lead == COLUMN_BITS'(WINDOW_COLUMNS));
 
   fill_counters_in_range: assert property (@(posedge clk) disable iff (rst)
-    fifo_count <= 3'(FIFO_DEPTH) && fill_lead <= COLUMN_BITS'(FILL_LIMIT + 1));
+    fifo_count <= 3'(FIFO_DEPTH) && fill_lead <= COLUMN_BITS'(WINDOW_COLUMNS + 1)
+    && COLUMN_BITS'(limit + 1'b1 - input_column) <= COLUMN_BITS'(LIMIT_LEAD + 1));
+
+  limit_moves_forward: assert property (@(posedge clk) disable iff (rst)
+    limit_load |-> COLUMN_BITS'(limit_value - limit) <= COLUMN_BITS'(LIMIT_LEAD));
 
   hub_latency: assert property (@(posedge clk) disable iff (rst)
     hub_valid == $past(read_valid, ime_pkg::WINDOW_LATENCY));
