@@ -272,6 +272,7 @@ module ime #(
   logic [34:0]  writeback_entry;
   logic         prefetch_start;
   logic         neighbours_loaded;
+  logic         entry_missing;
   logic [34:0]  a1_entry;
   logic [34:0]  b1_entry;
   logic [34:0]  b0_entry;
@@ -307,6 +308,7 @@ module ime #(
     .writeback_entry    (writeback_entry),
     .prefetch_start     (prefetch_start),
     .neighbours_loaded  (neighbours_loaded),
+    .entry_missing      (entry_missing),
     .a1_entry           (a1_entry),
     .b1_entry           (b1_entry),
     .b0_entry           (b0_entry),
@@ -400,6 +402,7 @@ module ime #(
     .commit_taken    (commit_taken),
     .picture_active  (picture_active),
     .early_ready     (early_ready),
+    .entry_missing   (entry_missing),
     .writeback_valid (writeback_valid),
     .list_start      (list_start),
     .prefetch_start  (prefetch_start),

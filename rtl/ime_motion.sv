@@ -29,6 +29,7 @@ module ime_motion (
   // neighbours of the next block
   input  logic        prefetch_start,
   output logic        neighbours_loaded,
+  output logic        entry_missing,
   output logic [34:0] a1_entry,
   output logic [34:0] b1_entry,
   output logic [34:0] b0_entry,
@@ -408,6 +409,17 @@ module ime_motion (
       end
       capture_centre <= centre_read;
       capture_bottom <= bottom_read;
+    end
+  end
+
+  // Flag a fetch that waits for a collocated entry not yet sent
+  // The flag is a cycle late, which only lets a result go a cycle early while the entry is
+  // already in, and the bound then counts from that entry.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_missing <= 1'b0;
+    end else begin
+      entry_missing <= (col_step == COL_CENTRE && !centre_read) || (col_step == COL_BOTTOM && !bottom_read);
     end
   end
 

@@ -15,6 +15,7 @@ module ime_seq #(
   output logic                    picture_active,
   // list builder and motion store
   input  logic                    early_ready,
+  input  logic                    entry_missing,
   input  logic                    writeback_valid,
   output logic                    list_start,
   output logic                    prefetch_start,
@@ -311,8 +312,10 @@ module ime_seq #(
 
   // Hold a block that ends without a full search until the next block can start at once
   // The next window must be complete and the next block's neighbours fetched, so that its
-  // write-back is followed by the first read within the bound.
-  assign result_allow = state == STATE_DECIDE && moved && (searched_all || block_last || (window_ready && early_ready));
+  // write-back is followed by the first read within the bound. A fetch that waits for a
+  // collocated entry does not hold the result, since the bound then counts from that entry.
+  assign result_allow = state == STATE_DECIDE && moved
+                        && (searched_all || block_last || (window_ready && (early_ready || entry_missing)));
 
   // Place the block's top row at window row 48 or 64
   // Both are multiples of 16, so the row within the block is a concatenation.
