@@ -2,24 +2,30 @@
 
 source flow/settings.tcl
 
-# Read both corners and the built tree
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
+# Read the three corners and the built tree
+# The clock-pin slew limit holds at the typical corner.
+define_corners slow fast typical
+foreach corner {slow fast typical} {
+  foreach lib [set ${corner}_libs] {
+    read_liberty -corner $corner $lib
+  }
 }
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
+file delete $::env(FLOW_REPORTS)/clock_figures.txt
 read_db $::env(FLOW_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $rc_script
 
-# Take extracted wires where the stage has them, else estimates
-if {[info exists ::env(FLOW_SPEF_SLOW)] && [info exists ::env(FLOW_SPEF_FAST)]} {
+# Take sign-off's or the router's extracted wires where the stage has them, else estimates
+if {[info exists ::env(FLOW_SPEF_SLOW)] && [info exists ::env(FLOW_SPEF_FAST)]
+    && [info exists ::env(FLOW_SPEF_TYPICAL)]} {
   read_spef -corner slow $::env(FLOW_SPEF_SLOW)
   read_spef -corner fast $::env(FLOW_SPEF_FAST)
+  read_spef -corner typical $::env(FLOW_SPEF_TYPICAL)
+  set wires "sign-off's"
+} elseif {[info exists ::env(FLOW_EXTRACT)]} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
   set wires extracted
 } else {
   set_wire_rc -clock -layer $clock_wire_layer
@@ -40,6 +46,16 @@ proc clock_arrival {pin clock corner} {
   list $early $late
 }
 
+# Read the slowest edge at a pin at the typical corner
+proc typical_slew {pin} {
+  with_output_to_variable text [list report_slews -scenes typical -digits 1 $pin]
+  set values [regexp -all -inline {[0-9]+\.[0-9]+} [lrange [split [string trim $text]] 1 end]]
+  if {[llength $values] != 4} {
+    error "unreadable slew report for [get_full_name $pin]: $text"
+  }
+  tcl::mathfunc::max {*}$values
+}
+
 # Sort the clock pins into registers and memories
 # Clock gates drive clocks themselves and are no sinks of the tree.
 set registers [dict create]
@@ -57,6 +73,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 
 # Measure each clock at each corner
 set figures {}
+set over {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   if {![dict exists $registers $name]} continue
@@ -97,28 +114,43 @@ foreach clock [all_clocks] {
     }
   }
 
-  # Find the slowest edge at a clock pin, at the slow corner
-  set slew 0.0
-  set pins [dict get $registers $name]
-  if {[dict exists $memories $name]} {
-    lappend pins {*}[dict get $memories $name]
+  # Hold every clock pin, the memories' too, to the slew limit at the typical corner
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [dict get $registers $name] {
+    set slew [typical_slew $pin]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
   }
-  foreach pin $pins {
-    foreach edge {slew_max_rise slew_max_fall} {
-      set value [get_property $pin $edge]
-      if {$value ne "" && $value > $slew} {
-        set slew $value
+  lappend figures [format "%s_typical_register_clock_pin_slew_max_ps %.1f %s" $name $worst $worst_pin]
+  if {$worst > $clock_pin_max_slew} {
+    lappend over [format "%s %.1f ps" $worst_pin $worst]
+  }
+  if {[dict exists $memories $name]} {
+    foreach pin [dict get $memories $name] {
+      set slew [typical_slew $pin]
+      lappend figures [format "%s_typical_memory_clock_pin_slew_ps %.1f %s" $name $slew [get_full_name $pin]]
+      if {$slew > $clock_pin_max_slew} {
+        lappend over [format "%s %.1f ps" [get_full_name $pin] $slew]
       }
     }
   }
-  lappend figures [format "%s_clock_pin_slew_max_ps %.1f" $name $slew]
 }
 
-# Print the figures and keep them
-set channel [open $::env(FLOW_REPORTS)/clock_figures.txt w]
+# Print the figures
 foreach figure $figures {
   puts "FIGURE $figure"
-  puts $channel $figure
 }
-close $channel
 report_clock_skew
+
+# Fail on a clock pin over the slew limit
+# The figures are kept only for a tree that passes, so that make runs the report again.
+if {[llength $over]} {
+  error "clock pins over the [format %.0f $clock_pin_max_slew] ps slew limit at the typical corner:\n  [join $over "\n  "]"
+}
+puts "Every clock pin is within the [format %.0f $clock_pin_max_slew] ps slew limit at the typical corner"
+set channel [open $::env(FLOW_REPORTS)/clock_figures.txt w]
+puts $channel [join $figures \n]
+close $channel

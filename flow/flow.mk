@@ -173,6 +173,7 @@ FINAL_DB := $(FINAL_DIR)/6_1_finish.odb
 FINAL_DEF := $(FINAL_DIR)/ime.def
 FINAL_GDS := $(FINAL_DIR)/ime.gds
 CLOCK_FIGURES := $(CTS_DIR)/clock_figures.txt
+ROUTED_CLOCK_FIGURES := $(ROUTE_DIR)/clock_figures.txt
 TOOL_SETTINGS := tools/layout_settings.tcl
 BACKEND_INPUTS := flow/scenes.tcl $(SHIFT_SDC) $(TOOL_SETTINGS)
 PYTHON_EXE ?= python3
@@ -180,14 +181,16 @@ PYTHON_EXE ?= python3
 .PHONY: cts route finish gds
 
 cts: $(CTS_DB) $(CLOCK_FIGURES)
-route: $(ROUTED_DB)
+route: $(ROUTED_DB) $(ROUTED_CLOCK_FIGURES)
 finish: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
 $(eval $(call layout_stage,4_1_cts,flow/cts.tcl,$(PLACED_DB),$(CTS_DB),$(CTS_DIR),$(BACKEND_INPUTS)))
 $(eval $(call layout_stage,5_1_route,flow/route.tcl,$(CTS_DB),$(ROUTED_DB),$(ROUTE_DIR),$(BACKEND_INPUTS)))
 
-# Insertion delay and skew of each clock
+# Insertion delay, skew and clock-pin slew of each clock
+# The report fails on a clock pin over the slew limit, on the tree's estimated wires and again on
+# the routed ones, and the final views wait for the routed report.
 $(CTS_DIR)/clock_report.sha256: $(CTS_DB) FORCE
 	$(call record_inputs,$@,flow/clock_report.tcl $(LAYOUT_COMMON) $(CTS_DB))
 
@@ -195,6 +198,15 @@ $(CLOCK_FIGURES): $(CTS_DIR)/clock_report.sha256
 	@echo "clock report: flow/clock_report.tcl"
 	FLOW_INPUT=$(CTS_DB) FLOW_REPORTS=$(CTS_DIR) \
 	  $(call run_layout,flow/clock_report.tcl,$(CTS_DIR)/clock_report.log)
+	@cat $@
+
+$(ROUTE_DIR)/clock_report.sha256: $(ROUTED_DB) FORCE
+	$(call record_inputs,$@,flow/clock_report.tcl $(LAYOUT_COMMON) $(ROUTED_DB))
+
+$(ROUTED_CLOCK_FIGURES): $(ROUTE_DIR)/clock_report.sha256
+	@echo "clock report: flow/clock_report.tcl on the routed wires"
+	FLOW_INPUT=$(ROUTED_DB) FLOW_REPORTS=$(ROUTE_DIR) FLOW_EXTRACT=1 \
+	  $(call run_layout,flow/clock_report.tcl,$(ROUTE_DIR)/clock_report.log)
 	@cat $@
 
 # ECO on the routed block
@@ -220,7 +232,7 @@ $(ECO_DB): $(ROUTE_DIR)/5_2_eco.sha256
 	  $(call run_layout,flow/eco.tcl,$(ROUTE_DIR)/5_2_eco.log)
 
 # Fill, final database and DEF
-$(FINAL_DIR)/finish.sha256: $(FINISH_INPUT) FORCE
+$(FINAL_DIR)/finish.sha256: $(FINISH_INPUT) FORCE | $(ROUTED_CLOCK_FIGURES)
 	$(call record_inputs,$@,flow/finish.tcl $(LAYOUT_COMMON) $(FINISH_INPUT))
 
 $(FINAL_DEF): $(FINAL_DIR)/finish.sha256

@@ -101,11 +101,21 @@ foreach vt {LVT RVT SLVT} {
 foreach master $macro_masters {
   lappend fast_libs $platform_dir/lib/NLDM/$master.lib
 }
+set typical_libs {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    lappend typical_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*]
+  }
+}
+foreach master $macro_masters {
+  lappend typical_libs $platform_dir/lib/NLDM/$master.lib
+}
 
 # Clock tree
 # The platform estimates clock wires at 51 ohm/um, while the tree's upper levels run on M5 at
 # 19. The slew aim holds at the slow corner, where edges are about a quarter slower than at the
-# typical one, whose limit at clock pins is 60 ps. Each memory gets a clock buffer of its own.
+# typical one, whose limit at clock pins is 60 ps. The clock report holds the memories' clock
+# pins to that limit as well. Each memory gets a clock buffer of its own.
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
@@ -113,6 +123,7 @@ set clock_macro_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 30
 set clock_max_slew 75
 set macro_clock_pins {clk wclk rclk}
+set clock_pin_max_slew 60
 
 # Timing repair after the tree
 # The memories ask for about 50 ps of hold at their pins, which the repair meets with buffers.
