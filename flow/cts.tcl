@@ -20,30 +20,44 @@ if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-# Find the point of the rows nearest to a pin
-proc nearest_row_point {block x y} {
+# Find the place in the rows nearest to a pin for a cell of the given width
+proc nearest_row_point {block x y width} {
   set best {}
   set best_distance -1
   foreach row [$block getRows] {
     set box [$row getBBox]
-    set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - 1)}]
+    set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
     set row_y [expr {min(max($y, [$box yMin]), [$box yMax] - 1)}]
     set distance [expr {abs($row_x - $x) + abs($row_y - $y)}]
     if {$best_distance < 0 || $distance < $best_distance} {
-      set best [list $row_x $row_y]
+      set best [list $row_x [$box yMin]]
       set best_distance $distance
     }
   }
   return $best
 }
 
-# Give each memory its own clock buffer
-# The window banks' clock pins lie at the north edge, up to 86 um from the nearest row. A buffer
-# at the row point nearest the pin drives the memory alone, on a wide wire, and the tree then
-# takes the buffer as a sink. It balances the buffer's delay and wire with the registers, and
-# puts no memory on a macro tree of its own.
+# Open the rows kept for the bank clock buffers
+# The floorplan reserved them with placement blockages, the only ones that lie over rows.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < [$box xMax] && [$row_box xMax] > [$box xMin]
+        && [$row_box yMin] < [$box yMax] && [$row_box yMax] > [$box yMin]} {
+      odb::dbBlockage_destroy $blockage
+      break
+    }
+  }
+}
+
+# Give each memory its own clock buffer
+# A buffer at the row place nearest the clock pin drives the memory alone, on a wide wire, and
+# the tree then takes the buffer as a sink. It balances the buffer's delay and wire with the
+# registers, and puts no memory on a macro tree of its own.
+set buffer_width [[[ord::get_db] findMaster $clock_macro_buffer] getWidth]
 create_ndr -name macro_clock -width *2 -spacing *2
 set index 0
 foreach inst [$block getInsts] {
@@ -57,7 +71,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {![llength $loads]} continue
-  lassign [nearest_row_point $block $pin_x $pin_y] buffer_x buffer_y
+  lassign [nearest_row_point $block $pin_x $pin_y $buffer_width] buffer_x buffer_y
   set buffer [insert_buffer -buffer_cell $clock_macro_buffer -load_pins $loads \
     -location [list [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]] \
     -buffer_name macro_clock_buffer_$index -net_name macro_clock_$index]

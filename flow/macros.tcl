@@ -100,4 +100,49 @@ put_macro [lindex $motion_memories 1] [snap [expr {$motion_width + $motion_chann
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
+# Add rows for the bank clock buffers at the north end of each bank channel
+# The banks' clock pins are the northmost pins of their pin edges, and the channels are too narrow
+# for tapped rows, so the nearest row lay 19 to 80 um away. A short stack of rows, with an end
+# cap at each end, lets each bank's clock buffer stand beside its pin. A blockage between the end
+# caps keeps the placer out of these rows until the clock tree stage lifts it.
+proc row_orientation_at {block y} {
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $y} { return [$row getOrient] }
+  }
+  error "no row at y $y to take the orientation from"
+}
+set row_site [[lindex [$block getRows] 0] getSite]
+set site_step [$row_site getWidth]
+set row_step [$row_site getHeight]
+set halo_dbu [expr {round($macro_halo * $dbu)}]
+set top [$die yMax]
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set tap_width [$tap_master getWidth]
+set mirrored {R0 MY MX R180}
+puts "Bank channel rows:"
+set channel 0
+foreach {west east} $banks {
+  set x_low [expr {int(ceil(double([[$west getBBox] xMax] + $halo_dbu) / $site_step)) * $site_step}]
+  set x_high [expr {int(floor(double([[$east getBBox] xMin] - $halo_dbu) / $site_step)) * $site_step}]
+  set sites [expr {($x_high - $x_low) / $site_step}]
+  for {set row_index 1} {$row_index <= $clock_buffer_rows} {incr row_index} {
+    set y [expr {$top - $row_index * $row_step}]
+    set orientation [row_orientation_at $block $y]
+    set name "ROW_[expr {$y / $row_step}]_bank_channel_$channel"
+    odb::dbRow_create $block $name $row_site $x_low $y $orientation HORIZONTAL $sites $site_step
+    foreach side {Left Right} x [list $x_low [expr {$x_high - $tap_width}]] {
+      set cap [odb::dbInst_create $block $tap_master "PHY_EDGE_${name}_$side"]
+      $cap setOrient [expr {$side eq "Left" ? $orientation : [dict get $mirrored $orientation]}]
+      $cap setLocation $x $y
+      $cap setPlacementStatus FIRM
+    }
+  }
+  set y_low [expr {$top - $clock_buffer_rows * $row_step}]
+  odb::dbBlockage_create $block [expr {$x_low + $tap_width}] $y_low [expr {$x_high - $tap_width}] $top
+  puts [format "  between %s and %s: x %.3f to %.3f, y %.3f to %.3f" [$west getName] [$east getName] \
+    [expr {double($x_low) / $dbu}] [expr {double($x_high) / $dbu}] [expr {double($y_low) / $dbu}] \
+    [expr {double($top) / $dbu}]]
+  incr channel
+}
+
 write_db $::env(FLOW_OUTPUT)

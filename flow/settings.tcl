@@ -46,6 +46,7 @@ set regfile_bottom_fraction 0.40
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set row_min_width 14.0
+set clock_buffer_rows 4
 
 # Pins
 set pin_layer_vertical_edge M4
