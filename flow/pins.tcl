@@ -113,6 +113,27 @@ if {$x > $width - $pin_corner_avoidance} {
   error "the ref_ pins overrun the notch edge"
 }
 
+# Lift the pin layer's blockage over the notch off the edge by the layer's wide spacing
+# The blockage abutted each ref_ pin's end, which the router marks as a short and an end-of-line
+# fault. Any shape in the gap would sit closer to the blockage than that spacing, so the router
+# still puts nothing there.
+set notch_y_dbu [expr {round($notch_y * $dbu)}]
+set moved 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne $pin_layer_horizontal_edge || [$box yMin] != $notch_y_dbu} continue
+  set spacing [$layer findV55Spacing [expr {min([$box getDX], [$box getDY])}] [$layer getWidth]]
+  set corners [list [$box xMin] [expr {[$box yMin] + $spacing}] [$box xMax] [$box yMax]]
+  odb::dbObstruction_destroy $obstruction
+  odb::dbObstruction_create $block $layer {*}$corners
+  puts [format "Lifted the %s blockage over the notch %.3f um off the edge" $pin_layer_horizontal_edge \
+    [expr {double($spacing) / $dbu}]]
+  incr moved
+}
+if {!$moved} {
+  error "no $pin_layer_horizontal_edge blockage lies on the notch edge"
+}
+
 # Place the other pins by region
 # West edge, from the south: col_ between the motion memories and the register files, then cur_
 # above the register files, the clocks, resets and test ports, and the ring in the north-west.
