@@ -12,6 +12,7 @@ SOUTH_PREFIXES = ("fin_", "res_")
 NOTCH_PREFIXES = ("ref_",)
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "E": "R270", "W": "R90", "FE": "MX90", "FW": "MY90"}
 TOP_LAYER_LIMIT = 7
+TECH_LEF = "asap7_tech_1x_201209.lef"
 
 
 class Checks:
@@ -73,7 +74,7 @@ def tokens_of(path):
 def read_def(path):
     """Reads the die, components, pins, special net shapes and net connections of a DEF."""
     words = tokens_of(path)
-    design = {"units": 1000, "die": [], "components": {}, "pins": {}, "special": [], "nets": {}}
+    design = {"units": 1000, "die": [], "components": {}, "pins": {}, "special": [], "nets": {}, "wires": []}
     index = 0
     count = len(words)
 
@@ -169,10 +170,61 @@ def read_def(path):
                     else:
                         position += 1
                 design["nets"][name] = connections
+                design["wires"].extend(routed_pieces(part[position:]))
             index += 2
         else:
             index += 1
     return design
+
+
+def routed_pieces(part):
+    """Routing of a net as (layer, kind, box): wire centre lines, via points and patches."""
+    pieces = []
+    position = 0
+    while position < len(part):
+        if part[position] not in ("ROUTED", "NEW", "FIXED", "COVER") or position + 1 >= len(part):
+            position += 1
+            continue
+        layer = part[position + 1]
+        last = None
+        cursor = position + 2
+        while cursor < len(part) and part[cursor] not in ("NEW", "+"):
+            word = part[cursor]
+            if word == "RECT" and last is not None and part[cursor + 1] == "(":
+                dx1, dy1, dx2, dy2 = (int(value) for value in part[cursor + 2:cursor + 6])
+                pieces.append((layer, "patch", (last[0] + dx1, last[1] + dy1, last[0] + dx2, last[1] + dy2)))
+                cursor += 7
+                continue
+            if word == "(":
+                x_value, y_value = part[cursor + 1], part[cursor + 2]
+                x = last[0] if x_value == "*" else int(x_value)
+                y = last[1] if y_value == "*" else int(y_value)
+                if last is not None:
+                    pieces.append((layer, "wire", (min(last[0], x), min(last[1], y), max(last[0], x), max(last[1], y))))
+                last = (x, y)
+                cursor += 3
+                while part[cursor] != ")":
+                    cursor += 1
+            elif last is not None and re.match(r"(?i)^via", word):
+                pieces.append((layer, "via", (last[0], last[1], last[0], last[1])))
+            cursor += 1
+        position = cursor
+    return pieces
+
+
+def read_layer_widths(path):
+    widths = {}
+    layer = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "LAYER":
+                layer = words[1]
+            elif layer and len(words) >= 2 and words[0] == "WIDTH" and layer not in widths:
+                widths[layer] = float(words[1])
+            elif len(words) >= 2 and words[0] == "END" and words[1] == layer:
+                layer = None
+    return widths
 
 
 def polygon_area(points):
@@ -319,6 +371,17 @@ def main():
                     if overlaps(box, notch):
                         inside.append(name)
     checks.report("notch free of pins", not inside, f"{len(inside)} inside: {inside[:5]}")
+    if design["wires"]:
+        widths = read_layer_widths(os.path.join(arguments.lef_dir, TECH_LEF))
+        reaching = []
+        for layer, kind, box in design["wires"]:
+            if kind == "wire":
+                half = round(widths.get(layer, 0.0) * units / 2)
+                box = (box[0] - half, box[1] - half, box[2] + half, box[3] + half)
+            if overlaps(box, notch):
+                reaching.append(f"{layer} {kind} {box}")
+        checks.report("notch free of signal wires", not reaching,
+                      f"{len(design['wires'])} wires, vias and patches, {len(reaching)} reach into the notch: {reaching[:3]}")
 
     # Pin sides
     wrong = []
