@@ -270,6 +270,7 @@ module ime #(
   logic         block_last;
   logic         writeback_valid;
   logic [34:0]  writeback_entry;
+  logic [33:0]  writeback_compare;
   logic         prefetch_start;
   logic         neighbours_loaded;
   logic         entry_missing;
@@ -306,6 +307,7 @@ module ime #(
     .writeback_row_odd  (block_y[0]),
     .writeback_valid    (writeback_valid),
     .writeback_entry    (writeback_entry),
+    .writeback_compare  (writeback_compare),
     .prefetch_start     (prefetch_start),
     .neighbours_loaded  (neighbours_loaded),
     .entry_missing      (entry_missing),
@@ -357,6 +359,7 @@ module ime #(
     .neighbour_late    (neighbour_late),
     .next_row_odd      (next_row_odd),
     .writeback_entry   (writeback_entry),
+    .writeback_compare (writeback_compare),
     .early_ready       (early_ready),
     .list_start        (list_start),
     .merge_scored      (merge_scored),

@@ -21,6 +21,7 @@ module ime_lists (
   input  logic [ime_pkg::NEIGHBOURS-1:0] neighbour_late,
   input  logic                    next_row_odd,
   input  logic [34:0]             writeback_entry,
+  input  logic [33:0]             writeback_compare,
   // control
   output logic                    early_ready,
   input  logic                    list_start,
@@ -53,6 +54,12 @@ module ime_lists (
   localparam logic [2:0] PRODUCT_LATE = 3'd4;
   localparam int PRODUCTS = 5;
 
+  localparam int SOURCE_A1 = 0;
+  localparam int SOURCE_B1 = 1;
+  localparam int SOURCE_B0 = 2;
+  localparam int SOURCE_A0 = 3;
+  localparam int SOURCE_B2 = 4;
+  localparam int SOURCE_TEMPORAL = 5;
   localparam int SOURCES = 6;
   localparam int EARLY_PHASES = 6;
 
@@ -104,6 +111,11 @@ module ime_lists (
   logic        three_kept;
   logic        three_kept_next;
   logic        a1_b1_same;
+  logic        b1_b0_same;
+  logic        early_a1_b1;
+  logic        early_b1_b0;
+  logic        early_a1_b2;
+  logic        early_b1_b2;
   logic        first_found;
   logic [31:0] first_vector;
   logic        second_found;
@@ -137,9 +149,9 @@ module ime_lists (
   // Count A1, B1 and B0 into the merge list ahead of A0
   // Only a q0 has A0, and then it is late and the other three are early, so B2's limit of four
   // needs just this flag and A0's own pruning.
-  assign a1_b1_same = a1_early_available && a1_entry[33:0] == b1_entry[33:0];
-  assign three_kept_next = a1_early_available && b1_early_available && !a1_b1_same && b0_early_available
-                           && b1_entry[33:0] != b0_entry[33:0];
+  assign a1_b1_same = a1_entry[33:0] == b1_entry[33:0];
+  assign b1_b0_same = b1_entry[33:0] == b0_entry[33:0];
+  assign three_kept_next = a1_early_available && b1_early_available && !a1_b1_same && b0_early_available && !b1_b0_same;
 
   always_comb begin
     first_found_next = 1'b0;
@@ -167,6 +179,10 @@ module ime_lists (
 
   always_ff @(posedge early_clk) begin
     three_kept <= three_kept_next;
+    early_a1_b1 <= a1_b1_same;
+    early_b1_b0 <= b1_b0_same;
+    early_a1_b2 <= a1_entry[33:0] == b2_entry[33:0];
+    early_b1_b2 <= b1_entry[33:0] == b2_entry[33:0];
     first_found <= first_found_next;
     first_vector <= first_vector_next;
     second_found <= second_found_next;
@@ -242,9 +258,17 @@ module ime_lists (
     end
   end
 
+  // Give each reference index its spatial factor, or the unit factor on the engine's reference
+  // The table depends on the configuration alone, so the write-back's index only selects.
+  logic [3:0][12:0]  late_table;
+
+  for (genvar r = 0; r < 4; r++) begin : g_late_table
+    assign late_table[r] = (target_ref == 2'(r)) ? UNIT_FACTOR : spatial_scale[r];
+  end
+
   // Start an early product or the write-back's
   assign multiply_start = list_start || early_start;
-  assign late_factor = (writeback_entry[33:32] == target_ref) ? UNIT_FACTOR : spatial_scale[writeback_entry[33:32]];
+  assign late_factor = late_table[writeback_entry[33:32]];
   assign multiply_factor = early_start ? operand_factor : late_factor;
   assign multiply_vector = early_start ? operand_vector : writeback_entry[31:0];
 
@@ -321,82 +345,126 @@ module ime_lists (
     end
   end
 
-  // Round a component to whole samples
-  // The window allows at most 64 samples, so ten bits of the quarter-sample value suffice.
-  function automatic logic [7:0] round_component(input logic [15:0] component);
-    logic signed [9:0] sum;
-    sum = component[9:0] + 10'sd2;
-    return 8'(sum >>> 2);
-  endfunction
-
-  // Test a quarter-sample component against the window, from -low to high whole samples
-  function automatic logic in_range(input logic [15:0] component, input int low, input int high);
-    logic signed [15:0] value;
-    value = component;
-    return value >= 16'(-4 * low - 2) && value <= 16'(4 * high + 1);
+  // Place a source in the window: whole-sample dx and dy, and whether it is scored
+  // The window allows at most 64 samples, so ten bits of a quarter-sample component give the
+  // rounded value. The block's top row lies at window row 48 in an even block row and at 64 in
+  // an odd one, which sets the vertical limits.
+  function automatic logic [16:0] place(input logic [31:0] vector, input logic [1:0] reference,
+                                        input logic [1:0] target, input logic odd);
+    logic signed [15:0] x;
+    logic signed [15:0] y;
+    logic signed [9:0]  sum_x;
+    logic signed [9:0]  sum_y;
+    logic               inside_x;
+    logic               inside_y;
+    x = vector[15:0];
+    y = vector[31:16];
+    sum_x = x[9:0] + 10'sd2;
+    sum_y = y[9:0] + 10'sd2;
+    inside_x = x >= -16'sd194 && x <= 16'sd193;
+    inside_y = odd ? (y >= -16'sd258 && y <= 16'sd193) : (y >= -16'sd194 && y <= 16'sd257);
+    return {reference == target && inside_x && inside_y, 8'(sum_y >>> 2), 8'(sum_x >>> 2)};
   endfunction
 
   // Merge list: prune, rank and fill with zero candidates
-  // The pruning and the rounding of each source are registered in the cycle of list_start, and
-  // the ranking fills the slots in the next cycle, well before the search origin is ready.
+  // Every source but the write-back is compared and placed in the early stage. In the cycle of
+  // list_start the write-back is compared with each early entry and placed once, and each
+  // source takes its late or early result; the ranking fills the slots in the next cycle.
   logic [SOURCES-1:0][31:0] source_vector;
-  logic [SOURCES-1:0][1:0]  source_ref;
+  logic [SOURCES-1:0][33:0] early_source;
+  logic [SOURCES-1:0]       source_late;
   logic [SOURCES-1:0]       kept_next;
   logic [SOURCES-1:0]       kept;
-  logic [33:0]              a1;
-  logic [33:0]              b1;
-  logic [33:0]              b0;
+  logic [31:0]              a1;
+  logic [31:0]              b1;
+  logic [31:0]              b0;
   logic                     a1_available;
   logic                     a0_available;
   logic                     b1_merge_available;
   logic                     b0_merge_available;
+  logic                     writeback_is_a1;
+  logic                     writeback_is_b1;
+  logic                     writeback_is_b2;
+  logic                     same_a1_b1;
+  logic                     same_b1_b0;
+  logic                     same_a1_b2;
+  logic                     same_b1_b2;
   logic                     b2_kept;
   logic [SOURCES-1:0][2:0]  rank;
   logic [2:0]               kept_count;
+  logic                     place_clk;
   logic                     prune_clk;
   logic                     list_clk;
-  logic [SOURCES-1:0][7:0]  round_x_next;
-  logic [SOURCES-1:0][7:0]  round_y_next;
-  logic [SOURCES-1:0]       scored_next;
+  logic [16:0]              late_place;
+  logic [SOURCES-1:0][16:0] early_place;
+  logic [SOURCES-1:0][16:0] place_next;
+  logic [SOURCES-1:0][16:0] source_place;
   logic [SOURCES-1:0][7:0]  source_dx;
   logic [SOURCES-1:0][7:0]  source_dy;
   logic [SOURCES-1:0]       source_scored;
 
-  assign a1 = late_a1 ? writeback_entry[33:0] : a1_entry[33:0];
-  assign b1 = late_b1 ? writeback_entry[33:0] : b1_entry[33:0];
-  assign b0 = late_b0 ? writeback_entry[33:0] : b0_entry[33:0];
+  assign a1 = late_a1 ? writeback_entry[31:0] : a1_entry[31:0];
+  assign b1 = late_b1 ? writeback_entry[31:0] : b1_entry[31:0];
+  assign b0 = late_b0 ? writeback_entry[31:0] : b0_entry[31:0];
   assign a1_available = late_a1 ? writeback_entry[34] : a1_early_available;
   assign a0_available = late_a0 && writeback_entry[34];
   assign b1_merge_available = late_b1 ? writeback_entry[34] : b1_early_available;
   assign b0_merge_available = late_b0 ? writeback_entry[34] : b0_early_available;
 
+  assign source_vector = {product[PRODUCT_MERGE_TEMPORAL], b2_entry[31:0], writeback_entry[31:0], b0, b1, a1};
+  assign source_late = {1'b0, 1'b0, 1'b1, late_b0, late_b1, late_a1};
+  assign early_source = {2'd0, product[PRODUCT_MERGE_TEMPORAL], b2_entry[33:0], 34'd0, b0_entry[33:0], b1_entry[33:0],
+                         a1_entry[33:0]};
+
+  // Compare the write-back with each early entry, then pick the comparison of each pair
+  // A late B1 leaves no B0 and a late A0 an early A1, so those pairs need no late compare.
+  assign writeback_is_a1 = writeback_compare[33:0] == a1_entry[33:0];
+  assign writeback_is_b1 = writeback_compare[33:0] == b1_entry[33:0];
+  assign writeback_is_b2 = writeback_compare[33:0] == b2_entry[33:0];
+  assign same_a1_b1 = late_a1 ? writeback_is_b1 : late_b1 ? writeback_is_a1 : early_a1_b1;
+  assign same_b1_b0 = late_b0 ? writeback_is_b1 : early_b1_b0;
+  assign same_a1_b2 = late_a1 ? writeback_is_b2 : early_a1_b2;
+  assign same_b1_b2 = late_b1 ? writeback_is_b2 : early_b1_b2;
+
   // Prune in list order: A1, B1, B0, A0, B2, temporal
-  // A0 is compared with an early A1, since A1 is never late where A0 exists. B2 enters only when
-  // fewer than four of the others were added.
-  assign kept_next[0] = a1_available;
-  assign kept_next[1] = b1_merge_available && !(a1_available && a1 == b1);
-  assign kept_next[2] = b0_merge_available && !(b1_merge_available && b1 == b0);
-  assign kept_next[3] = a0_available && !(a1_early_available && a1_entry[33:0] == writeback_entry[33:0]);
-  assign b2_kept = b2_available && !(a1_available && a1 == b2_entry[33:0])
-                   && !(b1_merge_available && b1 == b2_entry[33:0]);
-  assign kept_next[4] = b2_kept && !(three_kept && kept_next[3]);
-  assign kept_next[5] = col_available;
+  // B2 enters only when fewer than four of the others were added.
+  assign kept_next[SOURCE_A1] = a1_available;
+  assign kept_next[SOURCE_B1] = b1_merge_available && !(a1_available && same_a1_b1);
+  assign kept_next[SOURCE_B0] = b0_merge_available && !(b1_merge_available && same_b1_b0);
+  assign kept_next[SOURCE_A0] = a0_available && !(a1_early_available && writeback_is_a1);
+  assign b2_kept = b2_available && !(a1_available && same_a1_b2) && !(b1_merge_available && same_b1_b2);
+  assign kept_next[SOURCE_B2] = b2_kept && !(three_kept && kept_next[SOURCE_A0]);
+  assign kept_next[SOURCE_TEMPORAL] = col_available;
 
-  assign source_vector = {product[PRODUCT_MERGE_TEMPORAL], b2_entry[31:0], writeback_entry[31:0], b0[31:0], b1[31:0],
-                          a1[31:0]};
-  assign source_ref = {2'd0, b2_entry[33:32], writeback_entry[33:32], b0[33:32], b1[33:32], a1[33:32]};
+  // Place the early sources once the temporal product is in
+  ime_clock_gate u_place_gate (
+    .clk         (clk),
+    .enable      (early_phase[3]),
+    .test_enable (scan_en),
+    .gated_clk   (place_clk)
+  );
 
-  // Round each source and test it
-  // The block's top row lies at window row 48 in an even block row and at 64 in an odd one.
-  for (genvar s = 0; s < SOURCES; s++) begin : g_source
-    logic inside_x;
-    logic inside_y;
+  for (genvar k = 0; k < SOURCES; k++) begin : g_early_place
+    if (k == SOURCE_A0) begin : g_late_only
+      assign early_place[k] = '0;
+    end else begin : g_early
+      logic [16:0] held;
 
-    assign round_x_next[s] = round_component(source_vector[s][15:0]);
-    assign round_y_next[s] = round_component(source_vector[s][31:16]);
-    assign inside_x = in_range(source_vector[s][15:0], 48, 48);
-    assign inside_y = row_odd ? in_range(source_vector[s][31:16], 64, 48) : in_range(source_vector[s][31:16], 48, 64);
-    assign scored_next[s] = source_ref[s] == target_ref && inside_x && inside_y;
+      always_ff @(posedge place_clk) begin
+        held <= place(early_source[k][31:0], early_source[k][33:32], target_ref, row_odd);
+      end
+
+      assign early_place[k] = held;
+    end
+  end
+
+  assign late_place = place(writeback_compare[31:0], writeback_compare[33:32], target_ref, row_odd);
+
+  for (genvar k = 0; k < SOURCES; k++) begin : g_place
+    assign place_next[k] = source_late[k] ? late_place : early_place[k];
+    assign source_dx[k] = source_place[k][7:0];
+    assign source_dy[k] = source_place[k][15:8];
+    assign source_scored[k] = source_place[k][16];
   end
 
   ime_clock_gate u_prune_gate (
@@ -408,9 +476,7 @@ module ime_lists (
 
   always_ff @(posedge prune_clk) begin
     kept <= kept_next;
-    source_scored <= scored_next;
-    source_dx <= round_x_next;
-    source_dy <= round_y_next;
+    source_place <= place_next;
   end
 
   // Rank the kept sources
@@ -466,15 +532,25 @@ module ime_lists (
 
   // AMVP list, two cycles after list_start when the late product is ready
   logic        amvp_clk;
+  logic        select_clk;
+  logic        late_on_target;
   logic        left_scaled;
   logic        early_left_first;
   logic        late_left_used;
   logic        late_first;
   logic        first_pass_found;
   logic        second_pass_found;
+  logic        left_exists_next;
+  logic        above_exists_next;
+  logic [3:0]  left_select_next;
+  logic [3:0]  above_select_next;
+  logic [5:0]  first_select_next;
   logic        left_exists;
-  logic [31:0] left;
   logic        above_exists;
+  logic [3:0]  left_select;
+  logic [3:0]  above_select;
+  logic [5:0]  first_select;
+  logic [31:0] left;
   logic [31:0] above;
   logic        differ;
   logic        above_listed;
@@ -498,64 +574,65 @@ module ime_lists (
   // Take the left predictor from A0, then A1, first on the engine's reference and then scaled
   // A late left neighbour is A0 when both exist, so it comes first. Its product uses the unit
   // factor on the engine's reference, which leaves the vector as it is.
+  assign late_on_target = writeback_entry[33:32] == target_ref;
   assign left_scaled = late_left || a1_early_available;
   assign early_left_first = a1_early_available && a1_entry[33:32] == target_ref;
-  assign late_left_used = late_left && (writeback_entry[33:32] == target_ref || !early_left_first);
+  assign late_left_used = late_left && (late_on_target || !early_left_first);
 
-  assign late_first = late_above && writeback_entry[33:32] == target_ref;
+  // Search the above neighbours, the late one first
+  assign late_first = late_above && late_on_target;
   assign first_pass_found = late_first || first_found;
   assign second_pass_found = late_above || second_found;
+  assign left_exists_next = left_scaled || first_pass_found;
+  assign above_exists_next = left_scaled ? first_pass_found : second_pass_found;
 
-  assign left_exists = left_scaled || first_pass_found;
-  assign above_exists = left_scaled ? first_pass_found : second_pass_found;
+  // Choose the vectors in the cycle of list_start
+  // The choices depend on the write-back's reference index and flags only, so they are
+  // registered one-hot and the vectors meet a single select in the AMVP cycle.
+  assign left_select_next = {!left_scaled && !late_first, !left_scaled && late_first, left_scaled && !late_left_used,
+                             left_scaled && late_left_used};
+  assign above_select_next = {!left_scaled && !late_above, !left_scaled && late_above, left_scaled && !late_first,
+                              left_scaled && late_first};
+  assign first_select_next = {!left_scaled && !first_pass_found && !second_pass_found && col_available,
+                              !left_scaled && !first_pass_found && !late_above && second_found,
+                              !left_scaled && !late_first && first_found,
+                              !left_scaled && late_first,
+                              left_scaled && !late_left_used,
+                              (left_scaled && late_left_used) || (!left_scaled && !first_pass_found && late_above)};
+
+  ime_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (list_start),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    left_exists <= left_exists_next;
+    above_exists <= above_exists_next;
+    left_select <= left_select_next;
+    above_select <= above_select_next;
+    first_select <= first_select_next;
+  end
+
   assign temporal = product[PRODUCT_AMVP_TEMPORAL];
 
-  // Select each vector in one level, with the choices made from flags
+  // Select each vector in one level
+  // The first predictor needs no vector comparison, which only matters with a left predictor,
+  // so that the origin's rounding follows the selection directly.
   always_comb begin
-    left = '0;
-    above = '0;
-    if (left_scaled && late_left_used) begin
-      left = product[PRODUCT_LATE];
-    end
-    if (left_scaled && !late_left_used) begin
-      left = product[PRODUCT_LEFT];
-    end
-    if (!left_scaled && late_first) begin
-      left = writeback_entry[31:0];
-    end
-    if (!left_scaled && !late_first) begin
-      left = first_vector;
-    end
-    if (left_scaled && late_first) begin
-      above = writeback_entry[31:0];
-    end
-    if (left_scaled && !late_first) begin
-      above = first_vector;
-    end
-    if (!left_scaled && late_above) begin
-      above = product[PRODUCT_LATE];
-    end
-    if (!left_scaled && !late_above) begin
-      above = product[PRODUCT_ABOVE];
-    end
+    left = ({32{left_select[0]}} & product[PRODUCT_LATE]) | ({32{left_select[1]}} & product[PRODUCT_LEFT])
+           | ({32{left_select[2]}} & writeback_entry[31:0]) | ({32{left_select[3]}} & first_vector);
+    above = ({32{above_select[0]}} & writeback_entry[31:0]) | ({32{above_select[1]}} & first_vector)
+            | ({32{above_select[2]}} & product[PRODUCT_LATE]) | ({32{above_select[3]}} & product[PRODUCT_ABOVE]);
+    predictor0 = ({32{first_select[0]}} & product[PRODUCT_LATE]) | ({32{first_select[1]}} & product[PRODUCT_LEFT])
+                 | ({32{first_select[2]}} & writeback_entry[31:0]) | ({32{first_select[3]}} & first_vector)
+                 | ({32{first_select[4]}} & product[PRODUCT_ABOVE]) | ({32{first_select[5]}} & temporal);
   end
 
   assign differ = left != above;
   assign above_listed = above_exists && !(left_exists && !differ);
   assign temporal_exists = col_available && !(left_exists && above_exists && differ);
-
-  // Form the first predictor without the vector comparison, which only matters with a left
-  // predictor, so that the origin's rounding follows the selection directly
-  always_comb begin
-    predictor0 = '0;
-    if (left_exists) begin
-      predictor0 = left;
-    end else if (above_exists) begin
-      predictor0 = above;
-    end else if (col_available) begin
-      predictor0 = temporal;
-    end
-  end
 
   always_comb begin
     predictor1 = '0;

@@ -26,6 +26,7 @@ module ime_motion (
   input  logic        writeback_row_odd,
   output logic        writeback_valid,
   output logic [34:0] writeback_entry,
+  output logic [33:0] writeback_compare,
   // neighbours of the next block
   input  logic        prefetch_start,
   output logic        neighbours_loaded,
@@ -80,6 +81,8 @@ module ime_motion (
   logic         above_read;
   logic         above_write;
   logic         above_enable;
+  logic         above_target_clk;
+  logic [7:0]   above_target;
   logic [7:0]   above_address;
   logic [63:0]  above_data;
   logic         capture_b2;
@@ -102,6 +105,7 @@ module ime_motion (
   col_step_t    col_step;
   logic         bottom_clk;
   logic         bottom_used;
+  logic [2:0]   bottom_offset;
   logic [15:0]  bottom_index;
   logic         col_read;
   logic         centre_read;
@@ -127,7 +131,6 @@ module ime_motion (
   logic         accept_done;
   logic         accept_done_next;
   logic [15:0]  accept_count;
-  logic [15:0]  accept_count_next;
   logic [15:0]  written_count;
   logic [15:0]  freed_count;
   logic [16:0]  ring_limit;
@@ -165,8 +168,11 @@ module ime_motion (
     .gated_clk   (fin_clk)
   );
 
+  // Keep a second copy for the list builder's compares, which halves the load on each bit of
+  // the write-back's path to the pruning
   always_ff @(posedge fin_clk) begin
     writeback_entry <= fin_tdata[34:0];
+    writeback_compare <= fin_tdata[33:0];
   end
 
   // Keep the latest write-back of each quadrant but q2
@@ -251,7 +257,8 @@ module ime_motion (
   // Fetch the above-row entries of an upper block, B2 first
   // B2 of a q0 is the entry that the write-back of the block before it overwrites, so the reads
   // are made in the first cycles of that block, well before its write-back. A write-back still
-  // owns the port in its cycle.
+  // owns the port in its cycle. Each read address is registered a cycle ahead, the first one
+  // while the fetch begins.
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_begin <= 1'b0;
@@ -273,18 +280,24 @@ module ime_motion (
   end
 
   assign above_write = writeback_valid && writeback_row_odd;
-  assign above_read = above_step != ABOVE_DONE && next_upper && !above_write;
+  assign above_read = above_step != ABOVE_DONE && next_upper && !fetch_begin && !above_write;
   assign above_enable = above_read || above_write;
+  assign above_address = above_write ? writeback_x : above_target;
 
-  always_comb begin
-    if (above_write) begin
-      above_address = writeback_x;
+  ime_clock_gate u_above_target_gate (
+    .clk         (clk),
+    .enable      (fetch_begin || above_read),
+    .test_enable (scan_en),
+    .gated_clk   (above_target_clk)
+  );
+
+  always_ff @(posedge above_target_clk) begin
+    if (fetch_begin) begin
+      above_target <= next_x - 8'd1;
     end else if (above_step == ABOVE_B2) begin
-      above_address = next_x - 8'd1;
-    end else if (above_step == ABOVE_B1) begin
-      above_address = next_x;
+      above_target <= next_x;
     end else begin
-      above_address = next_x + 8'd1;
+      above_target <= next_x + 8'd1;
     end
   end
 
@@ -379,19 +392,23 @@ module ime_motion (
     .gated_clk   (bottom_clk)
   );
 
-  always_ff @(posedge bottom_clk) begin
+  always_comb begin
     if (!next_x[0]) begin
-      bottom_index <= next_index + 16'd3;
+      bottom_offset = 3'd3;
     end else if (9'(next_x) + 9'd2 < 9'(width)) begin
-      bottom_index <= next_index + 16'd5;
+      bottom_offset = 3'd5;
     end else begin
-      bottom_index <= next_index + 16'd4;
+      bottom_offset = 3'd4;
     end
   end
 
+  always_ff @(posedge bottom_clk) begin
+    bottom_index <= next_index + 16'(bottom_offset);
+  end
+
   assign bottom_used = next_upper && right_inside && below_inside;
-  assign centre_read = col_step == COL_CENTRE && next_index < written_count;
-  assign bottom_read = col_step == COL_BOTTOM && bottom_index < written_count;
+  assign centre_read = col_step == COL_CENTRE && !col_held && next_index < written_count;
+  assign bottom_read = col_step == COL_BOTTOM && !col_held && bottom_index < written_count;
   assign col_read = centre_read || bottom_read;
 
   always_ff @(posedge clk) begin
@@ -419,7 +436,8 @@ module ime_motion (
     if (rst) begin
       entry_missing <= 1'b0;
     end else begin
-      entry_missing <= (col_step == COL_CENTRE && !centre_read) || (col_step == COL_BOTTOM && !bottom_read);
+      entry_missing <= (col_step == COL_CENTRE && next_index >= written_count)
+                       || (col_step == COL_BOTTOM && bottom_index >= written_count);
     end
   end
 
@@ -454,18 +472,19 @@ module ime_motion (
 
   // Accept collocated entries into the ring
   // Entry e of the picture goes to address e mod 256 once entry e - 256 has been read as the
-  // centre of its own block, which is its last use.
+  // centre of its own block, which is its last use. An accepted entry is written in the next
+  // cycle and a read waits for it, so that the address comes from registers alone. Entries
+  // arrive at most every other cycle, which leaves the reads every other cycle.
   assign col_accept = col_tvalid && col_tready_q;
-  assign col_write = col_held && !col_read;
+  assign col_write = col_held;
   assign col_enable = col_read || col_write;
-  assign col_address = centre_read ? next_index[7:0] : bottom_read ? bottom_index[7:0] : written_count[7:0];
+  assign col_address = col_held ? written_count[7:0] : (col_step == COL_BOTTOM) ? bottom_index[7:0] : next_index[7:0];
 
   // Prepare the room test for both outcomes of the handshake, so that col_tvalid meets only the
   // final select on its way to the ready register
   // The test uses the count of freed entries before this cycle's read, which opens the room one
   // cycle late but keeps the count's increment off the path.
-  assign col_held_next = col_accept || (col_held && !col_write);
-  assign accept_count_next = picture_start ? 16'd0 : accept_count + 16'(col_accept);
+  assign col_held_next = col_accept;
   assign accept_done_next = picture_start ? 1'b0 : accept_done || (col_accept && accept_row_end && accept_last_row);
   assign ring_limit = 17'(freed_count) + 17'd256;
   assign space_hold = picture_start || 17'(accept_count) < ring_limit;
@@ -496,14 +515,15 @@ module ime_motion (
       col_tready_q <= picture_active && !accept_done_next && col_space && !col_held_next;
       col_held <= col_held_next;
       accept_done <= accept_done_next;
-      accept_count <= accept_count_next;
       if (picture_start) begin
+        accept_count <= '0;
         accept_position <= '0;
         accept_tree_row <= '0;
         written_count <= '0;
         freed_count <= '0;
       end else begin
         if (col_accept) begin
+          accept_count <= accept_count + 16'd1;
           accept_position <= accept_row_end ? 9'd0 : accept_position + 9'd1;
           if (accept_row_end) begin
             accept_tree_row <= accept_tree_row + 7'd1;

@@ -42,8 +42,10 @@ module ime_window (
   logic [FIFO_DEPTH-1:0][127:0]  fifo_data;
   logic [6:0]                    input_row;
   logic [COLUMN_BITS-1:0]        input_column;
-  logic [COLUMN_BITS-1:0]        input_column_next;
-  logic [COLUMN_BITS-1:0]        input_room;
+  logic [COLUMN_BITS-1:0]        column_after_push;
+  logic [2:0]                    fifo_left;
+  logic                          room_hold;
+  logic                          room_push;
   logic [6:0]                    fill_row;
   logic [COLUMN_BITS-1:0]        fill_column;
   logic [COLUMN_BITS-1:0]        fill_lead;
@@ -145,10 +147,15 @@ module ime_window (
   end
 
   // Offer the next beat only with room and within the fill limit
-  // The input column is at most one beyond the limit, which leaves a difference of 15.
+  // Both outcomes of this cycle's handshake are prepared, so that ref_tvalid meets only the
+  // final select on its way to the ready register. The input column is at most one beyond the
+  // limit, which leaves a difference of 15.
   assign fifo_count_next = fifo_count + 3'(push) - 3'(fill_write);
-  assign input_column_next = (push && input_row == LAST_ROW) ? input_column + 1'b1 : input_column;
-  assign input_room = limit_next - input_column_next;
+  assign fifo_left = fifo_count - 3'(fill_write);
+  assign column_after_push = (input_row == LAST_ROW) ? input_column + 1'b1 : input_column;
+  assign room_hold = fifo_left < 3'(FIFO_DEPTH) && COLUMN_BITS'(limit_next - input_column) <= COLUMN_BITS'(LIMIT_LEAD);
+  assign room_push = fifo_left < 3'(FIFO_DEPTH - 1)
+                     && COLUMN_BITS'(limit_next - column_after_push) <= COLUMN_BITS'(LIMIT_LEAD);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -156,7 +163,7 @@ module ime_window (
       ref_tready_q <= 1'b0;
     end else begin
       fifo_count <= fifo_count_next;
-      ref_tready_q <= fifo_count_next < 3'(FIFO_DEPTH) && input_room <= COLUMN_BITS'(LIMIT_LEAD);
+      ref_tready_q <= push ? room_push : room_hold;
     end
   end
 
