@@ -30,7 +30,7 @@ module ime_lists (
   output logic [4:0][31:0]        merge_vector,
   output logic [4:0][7:0]         merge_dx,
   output logic [4:0][7:0]         merge_dy,
-  // AMVP list and search origin, valid three cycles after list_start
+  // AMVP list and search origin, valid three cycles after list_start, the second predictor four
   output logic signed [15:0]      pred0_x,
   output logic signed [15:0]      pred0_y,
   output logic signed [15:0]      pred1_x,
@@ -63,7 +63,7 @@ module ime_lists (
   localparam int SOURCES = 6;
   localparam int EARLY_PHASES = 6;
 
-  logic [1:0]  amvp_phase;
+  logic [2:0]  amvp_phase;
 
   // Neighbour availability and the place of the write-back
   // The write-back is the neighbour that the list builder finds late, taken from the write-back
@@ -553,21 +553,25 @@ module ime_lists (
   logic [31:0] left;
   logic [31:0] above;
   logic        differ;
+  logic        differ_q;
   logic        above_listed;
   logic        temporal_exists;
   logic [31:0] temporal;
   logic [31:0] predictor0;
   logic [31:0] predictor1;
-  logic signed [16:0] round0_x;
-  logic signed [16:0] round0_y;
+  logic signed [9:0]  origin_sum_x;
+  logic signed [9:0]  origin_sum_y;
+  logic        below_left;
+  logic        beyond_right;
   logic        below_low;
   logic        above_high;
+  logic        second_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       amvp_phase <= '0;
     end else begin
-      amvp_phase <= {amvp_phase[0], list_start};
+      amvp_phase <= {amvp_phase[1:0], list_start};
     end
   end
 
@@ -630,9 +634,11 @@ module ime_lists (
                  | ({32{first_select[4]}} & product[PRODUCT_ABOVE]) | ({32{first_select[5]}} & temporal);
   end
 
+  // Compare the two spatial predictors and finish the second predictor a cycle later
+  // The second predictor is first used by a search group's rate terms, several cycles on.
   assign differ = left != above;
-  assign above_listed = above_exists && !(left_exists && !differ);
-  assign temporal_exists = col_available && !(left_exists && above_exists && differ);
+  assign above_listed = above_exists && !(left_exists && !differ_q);
+  assign temporal_exists = col_available && !(left_exists && above_exists && differ_q);
 
   always_comb begin
     predictor1 = '0;
@@ -649,11 +655,15 @@ module ime_lists (
 
   // Round and clamp the first predictor for the search origin
   // The vertical limits keep the 47 search rows inside the rows of the block's tree block row:
-  // -32 to 49 in an even block row, -48 to 33 in an odd one.
-  assign round0_x = (17'($signed(predictor0[15:0])) + 17'sd2) >>> 2;
-  assign round0_y = (17'($signed(predictor0[31:16])) + 17'sd2) >>> 2;
-  assign below_low = row_odd ? round0_y < -17'sd48 : round0_y < -17'sd32;
-  assign above_high = row_odd ? round0_y > 17'sd33 : round0_y > 17'sd49;
+  // -32 to 49 in an even block row, -48 to 33 in an odd one. The limits are tested on the
+  // quarter-sample value, beside the rounding rather than after it: a rounded value is below L
+  // when the quarter-sample value is below 4L - 2, and above H from 4H + 2 on.
+  assign origin_sum_x = $signed(predictor0[9:0]) + 10'sd2;
+  assign origin_sum_y = $signed(predictor0[25:16]) + 10'sd2;
+  assign below_left = $signed(predictor0[15:0]) < -16'sd66;
+  assign beyond_right = $signed(predictor0[15:0]) >= 16'sd70;
+  assign below_low = row_odd ? $signed(predictor0[31:16]) < -16'sd194 : $signed(predictor0[31:16]) < -16'sd130;
+  assign above_high = row_odd ? $signed(predictor0[31:16]) >= 16'sd134 : $signed(predictor0[31:16]) >= 16'sd198;
 
   ime_clock_gate u_amvp_gate (
     .clk         (clk),
@@ -662,24 +672,35 @@ module ime_lists (
     .gated_clk   (amvp_clk)
   );
 
-  always_ff @(posedge amvp_clk) begin
-    pred0_x <= predictor0[15:0];
-    pred0_y <= predictor0[31:16];
+  ime_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (amvp_phase[2]),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
     pred1_x <= predictor1[15:0];
     pred1_y <= predictor1[31:16];
-    if (round0_x < -17'sd16) begin
+  end
+
+  always_ff @(posedge amvp_clk) begin
+    differ_q <= differ;
+    pred0_x <= predictor0[15:0];
+    pred0_y <= predictor0[31:16];
+    if (below_left) begin
       origin_x <= -8'sd16;
-    end else if (round0_x > 17'sd17) begin
+    end else if (beyond_right) begin
       origin_x <= 8'sd17;
     end else begin
-      origin_x <= 8'(round0_x);
+      origin_x <= 8'(origin_sum_x >>> 2);
     end
     if (below_low) begin
       origin_y <= row_odd ? -8'sd48 : -8'sd32;
     end else if (above_high) begin
       origin_y <= row_odd ? 8'sd33 : 8'sd49;
     end else begin
-      origin_y <= 8'(round0_y);
+      origin_y <= 8'(origin_sum_y >>> 2);
     end
   end
 

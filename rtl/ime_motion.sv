@@ -106,6 +106,7 @@ module ime_motion (
   logic         bottom_clk;
   logic         bottom_used;
   logic [2:0]   bottom_offset;
+  logic [7:0]   width_less_two;
   logic [15:0]  bottom_index;
   logic         col_read;
   logic         centre_read;
@@ -130,10 +131,8 @@ module ime_motion (
   logic         accept_half_row;
   logic         accept_done;
   logic         accept_done_next;
-  logic [15:0]  accept_count;
+  logic [8:0]   ring_used;
   logic [15:0]  written_count;
-  logic [15:0]  freed_count;
-  logic [16:0]  ring_limit;
   logic         space_hold;
   logic         space_accept;
   logic         col_space;
@@ -392,10 +391,13 @@ module ime_motion (
     .gated_clk   (bottom_clk)
   );
 
+  // The next tree block is full width when x + 2 < W; for an odd x, W >= 2
+  assign width_less_two = width - 8'd2;
+
   always_comb begin
     if (!next_x[0]) begin
       bottom_offset = 3'd3;
-    end else if (9'(next_x) + 9'd2 < 9'(width)) begin
+    end else if (next_x < width_less_two) begin
       bottom_offset = 3'd5;
     end else begin
       bottom_offset = 3'd4;
@@ -482,13 +484,13 @@ module ime_motion (
 
   // Prepare the room test for both outcomes of the handshake, so that col_tvalid meets only the
   // final select on its way to the ready register
-  // The test uses the count of freed entries before this cycle's read, which opens the room one
-  // cycle late but keeps the count's increment off the path.
+  // The ring holds the entries written and not yet read as a centre, and the held entry takes
+  // one more place. The count is taken before this cycle's read, which opens the room one
+  // cycle late but keeps the read off the path.
   assign col_held_next = col_accept;
   assign accept_done_next = picture_start ? 1'b0 : accept_done || (col_accept && accept_row_end && accept_last_row);
-  assign ring_limit = 17'(freed_count) + 17'd256;
-  assign space_hold = picture_start || 17'(accept_count) < ring_limit;
-  assign space_accept = picture_start || 17'(accept_count) + 17'd1 < ring_limit;
+  assign space_hold = picture_start || ring_used < (col_held ? 9'd255 : 9'd256);
+  assign space_accept = picture_start || ring_used < (col_held ? 9'd254 : 9'd255);
   assign col_space = col_accept ? space_accept : space_hold;
 
   // Register the place of the next entry in its row of tree blocks
@@ -507,23 +509,20 @@ module ime_motion (
       accept_position <= '0;
       accept_tree_row <= '0;
       accept_done <= 1'b0;
-      accept_count <= '0;
       written_count <= '0;
-      freed_count <= '0;
+      ring_used <= '0;
       col_error <= 1'b0;
     end else begin
       col_tready_q <= picture_active && !accept_done_next && col_space && !col_held_next;
       col_held <= col_held_next;
       accept_done <= accept_done_next;
       if (picture_start) begin
-        accept_count <= '0;
         accept_position <= '0;
         accept_tree_row <= '0;
         written_count <= '0;
-        freed_count <= '0;
+        ring_used <= '0;
       end else begin
         if (col_accept) begin
-          accept_count <= accept_count + 16'd1;
           accept_position <= accept_row_end ? 9'd0 : accept_position + 9'd1;
           if (accept_row_end) begin
             accept_tree_row <= accept_tree_row + 7'd1;
@@ -532,9 +531,7 @@ module ime_motion (
         if (col_write) begin
           written_count <= written_count + 16'd1;
         end
-        if (centre_read) begin
-          freed_count <= freed_count + 16'd1;
-        end
+        ring_used <= ring_used + 9'(col_write) - 9'(centre_read);
       end
       if (col_accept && col_tlast != accept_row_end) begin
         col_error <= 1'b1;
@@ -591,7 +588,7 @@ module ime_motion (
 
   // Check the ring
   ring_room: assert property (@(posedge clk) disable iff (rst)
-    col_write |-> written_count < freed_count + 16'd256);
+    col_write |-> ring_used < 9'd256);
 
   ring_read_present: assert property (@(posedge clk) disable iff (rst)
     col_read |-> (centre_read ? next_index : bottom_index) < written_count);
