@@ -332,8 +332,16 @@ module ime_window (
   limit_moves_forward: assert property (@(posedge clk) disable iff (rst)
     limit_load |-> COLUMN_BITS'(limit_value - limit) <= COLUMN_BITS'(LIMIT_LEAD));
 
+  // A reset clears the requests in flight, so the latency is checked only where no reset lies
+  // within the last WINDOW_LATENCY edges
+  logic [ime_pkg::WINDOW_LATENCY-1:0] reset_trail;
+
+  always_ff @(posedge clk) begin
+    reset_trail <= {reset_trail[ime_pkg::WINDOW_LATENCY-2:0], rst};
+  end
+
   hub_latency: assert property (@(posedge clk) disable iff (rst)
-    hub_valid == $past(read_valid, ime_pkg::WINDOW_LATENCY));
+    reset_trail == '0 |-> hub_valid == $past(read_valid, ime_pkg::WINDOW_LATENCY));
 `endif
 
 endmodule
