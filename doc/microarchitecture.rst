@@ -49,10 +49,41 @@ Unit ports
 ``read_valid``, ``read_v`` (window row, 7 bits), ``read_u`` (window column of
 the first sample, 7 bits) and ``read_wide`` (31 samples for a search group, 16
 for a merge candidate). Exactly ``WINDOW_LATENCY`` cycles later it presents
-``hub_valid`` and ``hub_row``, 31 samples with sample 0 at ``read_u``. The
-sequencer moves the base with ``base_step`` (one column) and ``base_jump``
-(seven columns), and sees ``window_ready`` when the seven columns from the base
-are complete.
+``hub_valid`` and ``hub_row``, 31 samples with sample 0 at ``read_u``. After a
+block's last read the sequencer loads the next block's base (``base_load``,
+``base_value``, the running column count ``R + bx`` modulo 16) and, for a
+block of the lower block row or the last block of a row, the fill limit
+(``limit_load``, ``limit_value``: ``b + 8``, or ``R' + 7`` at a row end). It
+sees ``window_ready`` when the seven columns from the base are complete.
+
+``ime_seq`` keeps the block position and the count ``R`` of the row's first
+column, and takes the next position from the package's ``successor``
+function, registered, so that the last-of-row and last-of-picture flags settle
+before the block ends. A block without a full search holds its result until
+the next block's window is complete and, unless the fetch waits for a missing
+collocated entry, until ``ime_lists`` reports its early products.
+
+``ime_motion`` prepares the next block while the current one runs. From the
+registered successor it forms the five neighbour positions, marks each as
+present (in the picture and earlier in block order) and as late (the block in
+progress, whose write-back is still to come), and takes the others from the
+above-row memory (q0 and q1 with ``by > 0``) or from the three registers that
+hold the latest write-back of a q0, a q1 and a q3. The B2 of a q0 is read from
+the above-row memory while the q3 before it runs, before that q3's write-back
+overwrites the entry. The collocated ring is read at the next block's index
+for the centre and, where the bottom-right lies in the picture, at ``n + 3``,
+``n + 4`` or ``n + 5``; the fetch waits until those entries have been
+accepted.
+
+``ime_lists`` computes the early products (temporal towards reference 0 and
+towards the target, the above predictor's second pass, and the left
+candidate's scaling when A1 is not late) while the block runs. At
+``list_start`` it takes the late neighbour from the write-back, prunes and
+rounds the six sources in one cycle and ranks them into the merge slots in the
+next. The first AMVP predictor and the search origin follow two cycles after
+``list_start`` and the second predictor one cycle later, at least four cycles
+before the rate units first use it. The 8-cycle path from the write-back to the
+first window read takes 6 cycles.
 
 ``ime_cur_store`` answers a row read (``read_valid``, ``read_row``) with the
 row's 16 samples after the same ``WINDOW_LATENCY``, so the reference and
@@ -84,4 +115,8 @@ constant            value  meaning
 ==================  =====  ======================================================
 ``COLUMNS``         16     SAD columns
 ``WINDOW_LATENCY``  3      cycles from a read request to the row at the columns
+``NEIGHBOUR_*``     0-4    index of A1, B1, B0, A0 and B2, in merge list order
 ==================  =====  ======================================================
+
+The package also holds ``successor``, which steps from a block to the next in
+block order and flags the end of a row of tree blocks and of the picture.

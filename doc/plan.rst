@@ -152,8 +152,11 @@ merge candidates are scored.
 
 A block that ends without a search (a skip, or merge-only mode) would finish
 long before the next block's window column is filled. Its result is therefore
-held in the engine until the next block's read window is complete, so that the
-write-back cannot arrive before the window is ready. The last block of a
+held in the engine until the next block's read window is complete and its
+neighbours and temporal candidate have been fetched and scaled, so that the
+write-back cannot arrive before the next block is ready. Where the fetch waits
+for a collocated entry that has not arrived, only the window is waited for;
+the bound then counts from that entry (see above). The last block of a
 picture is exempt from this hold, because no next block of that picture exists
 and the reference cache may send no more columns until the next picture is set
 up.
