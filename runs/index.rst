@@ -100,7 +100,7 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - -
      - :doc:`s02_reset_bypass_and_modes`
    * - S03
-     - this commit
+     - 4cbca42
      - sign-off, SIGNOFF PASS
      - +41.8
      - 0
@@ -109,3 +109,13 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 0
      - 7,998.3
      - :doc:`s03_signoff_pass`
+   * - L01
+     - 5b8ebc5 (RTL), flow as in f6e754e
+     - GDS; sign-off slack, electrical, routing, clocks
+     - +35.0
+     - 0
+     - 6.4
+     - 0
+     - 0
+     - -
+     - :doc:`l01_bank_clock_and_notch_pins`
