@@ -580,6 +580,12 @@ The placement follows the data flow:
   edge next to the ``cur_`` pins; the ring and configuration logic in the
   north-west, next to the ring pins.
 * Macros keep R0 or MY orientation, because their pins are on M4.
+* Each channel between two banks gets four short rows at its north end, where
+  the banks' clock pins are, so that each bank's clock buffer stands next to
+  its pin; elsewhere the channels are too narrow for rows with taps.
+* The notch is blocked on every layer. On M5 the blockage starts 0.072 um (the
+  layer's wide-metal spacing) above the notch's horizontal edge, so that the
+  ``ref_`` pins, which end on that edge, keep their spacing to it.
 
 Signals route on M1 to M7. The grid has rails on M1 and M2, straps on M5 and M6
 over cells and macros, and M7 straps that are the block's supply pins; M8 and
