@@ -42,11 +42,12 @@ $(VIEWS_DIR)/ime_%.lib: $(VIEWS_DIR)/corner_%.sha256 $(VIEW_SDC)
 	FLOW_INPUT=$(FINAL_DB) FLOW_CORNER=$* FLOW_VIEWS=$(VIEWS_DIR) FLOW_VIEW_SDC=$(VIEW_SDC) \
 	  $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)
 
-$(VIEWS_DIR)/ime_%.spef: $(VIEWS_DIR)/ime_%.lib ;
+$(VIEWS_DIR)/ime_%.spef $(VIEWS_DIR)/arrivals_%.tsv: $(VIEWS_DIR)/ime_%.lib ;
 $(VIEWS_DIR)/ime.lef $(VIEWS_DIR)/ime_pg.v: $(VIEWS_DIR)/ime_SS.lib ;
 
 # Constraints of each mode, resolved on the slow corner's parasitics
-$(VIEWS_DIR)/ime_%.sdc: constraints/%.sdc $(VIEWS_DIR)/ime_SS.lib flow/views.tcl
+# Each corner's session measures the clock arrivals from which the reference registers are chosen.
+$(VIEWS_DIR)/ime_%.sdc: constraints/%.sdc $(VIEWS_DIR)/ime_SS.lib $(VIEWS_DIR)/ime_FF.lib flow/views.tcl
 	@echo "views: constraints of mode $*"
 	FLOW_INPUT=$(FINAL_DB) FLOW_CORNER=SS FLOW_VIEWS=$(VIEWS_DIR) FLOW_MODE=$* FLOW_MODE_SDC=$< \
 	  $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)
@@ -59,6 +60,90 @@ $(VIEWS_DIR)/ime.v: $(FINAL_NETLIST)
 $(VIEWS_DIR)/ime.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Read-back checks
+# Each view is read by a tool other than the one that wrote it: KLayout reads the LEF against
+# the GDS, Yosys the netlists, and the timer the models, parasitics and constraints on the netlist.
+CHECK_VIEWS = $(PYTHON) scripts/check_views.py
+CHECK_LEF = $(PYTHON_EXE) scripts/check_lef.py
+CHECK_NETLISTS = $(PYTHON) scripts/check_netlists.py
+VIEW_CHECK_TARGETS := views-check-lef views-check-netlists \
+	$(foreach corner,$(VIEW_CORNERS),views-check-spef-$(corner) views-check-liberty-$(corner)) \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),views-check-sdc-$(mode)-$(corner)))
+
+.PHONY: $(VIEW_CHECK_TARGETS)
+
+views-check: $(VIEW_CHECK_TARGETS)
+	@echo "views-check: every view read back"
+
+views-check-lef: views-write
+	$(CHECK_LEF) --lef $(VIEWS_DIR)/ime.lef --gds $(VIEWS_DIR)/ime.gds --netlist $(VIEWS_DIR)/ime.v
+
+views-check-netlists: views-write
+	$(CHECK_NETLISTS) --netlist $(VIEWS_DIR)/ime.v --supply-netlist $(VIEWS_DIR)/ime_pg.v --work $(VIEW_CHECKS_DIR)
+
+define view_corner_checks
+views-check-spef-$(1): views-write
+	$$(CHECK_VIEWS) spef --corner $(1) --libs $$(VIEW_LIBS_$(1)) --netlist $$(VIEWS_DIR)/ime.v \
+	  --spef $$(VIEWS_DIR)/ime_$(1).spef --work $$(VIEW_CHECKS_DIR) --threads $$(THREADS)
+
+views-check-liberty-$(1): views-write
+	$$(CHECK_VIEWS) liberty --corner $(1) --libs $$(VIEW_LIBS_$(1)) --netlist $$(VIEWS_DIR)/ime.v \
+	  --spef $$(VIEWS_DIR)/ime_$(1).spef --view-sdc $$(VIEWS_DIR)/ime_func.sdc --model $$(VIEWS_DIR)/ime_$(1).lib \
+	  --work $$(VIEW_CHECKS_DIR) --threads $$(THREADS)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner_checks,$(corner))))
+
+define view_sdc_check
+views-check-sdc-$(1)-$(2): views-write
+	$$(CHECK_VIEWS) sdc --mode $(1) --corner $(2) --libs $$(VIEW_LIBS_$(2)) --netlist $$(VIEWS_DIR)/ime.v \
+	  --spef $$(VIEWS_DIR)/ime_$(2).spef --flow-sdc constraints/$(1).sdc --view-sdc $$(VIEWS_DIR)/ime_$(1).sdc \
+	  --work $$(VIEW_CHECKS_DIR) --threads $$(THREADS)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc_check,$(mode),$(corner)))))
+
+# Each read-back check on a broken copy of its view, which it must refuse
+# The check must fail, and with the fault that was put in.
+NEGATIVE_DIR := $(VIEWS_DIR)/negative
+
+# Expect a failure: command, log, text that names the fault
+define expect_failure
+	@if $(1) > $(2) 2>&1; then tail -n 5 $(2); echo "views-negative: FAIL, the check passed $(2:.log=)"; exit 1; fi
+	@grep -m 1 -E "$(3)" $(2) || { tail -n 5 $(2); echo "views-negative: FAIL, the check failed for another reason"; exit 1; }
+endef
+
+views-negative: views-write
+	@mkdir -p $(NEGATIVE_DIR)
+	@echo "views-negative: LEF whose M5 obstruction covers the notch"
+	@awk '/^    LAYER M5 ;/ && obs { print; print "      RECT 0.000 0.000 222.048 147.960 ;"; skip = 1; next } \
+	  skip && /RECT/ { next } { skip = 0 } /^  OBS/ { obs = 1 } { print }' $(VIEWS_DIR)/ime.lef > $(NEGATIVE_DIR)/ime.lef
+	$(call expect_failure,$(CHECK_LEF) --lef $(NEGATIVE_DIR)/ime.lef --gds $(VIEWS_DIR)/ime.gds \
+	  --netlist $(VIEWS_DIR)/ime.v,$(NEGATIVE_DIR)/lef.log,obstruction on M5 covers)
+	@echo "views-negative: netlist with one cell's ground on VDD"
+	@perl -pe 's/\.VSS\(VSS\)/.VSS(VDD)/ if !$$done && /\.VSS\(VSS\)/ && ($$done = 1)' $(VIEWS_DIR)/ime_pg.v \
+	  > $(NEGATIVE_DIR)/ime_pg.v
+	$(call expect_failure,$(CHECK_NETLISTS) --netlist $(VIEWS_DIR)/ime.v --supply-netlist $(NEGATIVE_DIR)/ime_pg.v \
+	  --work $(NEGATIVE_DIR),$(NEGATIVE_DIR)/netlists.log,supply pins are not on their supply port)
+	@echo "views-negative: SPEF without the parasitics of its first net"
+	@awk '/^\*D_NET/ && !cut { cut = 1; skip = 1 } skip { if (/^\*END/) skip = 0; next } { print }' \
+	  $(VIEWS_DIR)/ime_SS.spef > $(NEGATIVE_DIR)/ime_SS.spef
+	$(call expect_failure,$(CHECK_VIEWS) spef --corner SS --libs $(VIEW_LIBS_SS) --netlist $(VIEWS_DIR)/ime.v \
+	  --spef $(NEGATIVE_DIR)/ime_SS.spef --work $(NEGATIVE_DIR) --threads $(THREADS),$(NEGATIVE_DIR)/spef.log,loads without parasitics)
+	@echo "views-negative: slow model with res_tvalid 50 ps early"
+	@perl -pe '$$pin = 1 if /pin\("res_tvalid"\)/; $$pin = 0 if $$pin && /^    \}$$/; \
+	  $$table = 1 if $$pin && /cell_(rise|fall)/; $$table = 0 if /^\s*\}\s*$$/; \
+	  s/(-?\d+\.?\d*)/$$1 - 50/ge if $$table && /^\s*(values\(|")/' $(VIEWS_DIR)/ime_SS.lib > $(NEGATIVE_DIR)/ime_SS.lib
+	$(call expect_failure,$(CHECK_VIEWS) liberty --corner SS --libs $(VIEW_LIBS_SS) --netlist $(VIEWS_DIR)/ime.v \
+	  --spef $(VIEWS_DIR)/ime_SS.spef --view-sdc $(VIEWS_DIR)/ime_func.sdc --model $(NEGATIVE_DIR)/ime_SS.lib \
+	  --work $(NEGATIVE_DIR) --threads $(THREADS),$(NEGATIVE_DIR)/liberty.log,FAIL port res_tvalid)
+	@echo "views-negative: functional constraints with the reference fill's input budget at 300 ps"
+	@sed -E 's/^set_input_delay 330\.0+ (.*-max.*ref_)/set_input_delay 300.000000 \1/' $(VIEWS_DIR)/ime_func.sdc \
+	  > $(NEGATIVE_DIR)/ime_func.sdc
+	@! cmp -s $(VIEWS_DIR)/ime_func.sdc $(NEGATIVE_DIR)/ime_func.sdc || { echo "views-negative: FAIL, no budget was changed"; exit 1; }
+	$(call expect_failure,$(CHECK_VIEWS) sdc --mode func --corner SS --libs $(VIEW_LIBS_SS) --netlist $(VIEWS_DIR)/ime.v \
+	  --spef $(VIEWS_DIR)/ime_SS.spef --flow-sdc constraints/func.sdc --view-sdc $(NEGATIVE_DIR)/ime_func.sdc \
+	  --work $(NEGATIVE_DIR) --threads $(THREADS),$(NEGATIVE_DIR)/sdc.log,FAIL port ref_)
+	@echo "views-negative: every read-back check refused its broken view"
 
 # Picture of the finished layout for the README
 .PHONY: layout-picture

@@ -16,16 +16,61 @@ read_db $::env(FLOW_INPUT)
 source $rc_script
 
 # Write one mode's constraints with every value resolved
-# The port budgets count from the register that the tree clocks nearest the mean arrival. The
-# written file names that register, so it stands alone and times the netlist as the flow's file
-# does.
+# The port budgets count from the mean clock arrival at the registers, which the written file
+# states as a reference register. It names the register with no clock gate before it that stays
+# nearest the mean at both corners, because a timer may stop the clock at a gate that scan holds
+# open, and the budgets of a gated reference would then lose their clock.
 if {[info exists ::env(FLOW_MODE)]} {
   read_spef $views/ime_$corner.spef
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_MODE_SDC)
   set_propagated_clock [all_clocks]
-  write_sdc -digits 6 $views/ime_$::env(FLOW_MODE).sdc
-  puts "views: wrote $views/ime_$::env(FLOW_MODE).sdc"
+  set sdc $views/ime_$::env(FLOW_MODE).sdc
+  write_sdc -digits 6 $sdc
+
+  # Choose each clock's reference register
+  set offsets {}
+  foreach measured {SS FF} {
+    set table [open $views/arrivals_$measured.tsv]
+    foreach line [split [string trim [read $table]] "\n"] {
+      lassign [split $line "\t"] clock pin offset
+      dict set offsets $clock $pin $measured $offset
+    }
+    close $table
+  }
+  set references {}
+  dict for {clock pins} $offsets {
+    set best {}
+    dict for {pin corners} $pins {
+      if {[dict size $corners] != 2} {
+        continue
+      }
+      set worst [tcl::mathfunc::max {*}[lmap offset [dict values $corners] { expr {abs($offset)} }]]
+      if {$best eq "" || $worst < [lindex $best 1]} {
+        set best [list $pin $worst]
+      }
+    }
+    if {$best eq ""} {
+      error "views: clock $clock has no register without a clock gate"
+    }
+    dict set references $clock [lindex $best 0]
+    puts "views: $clock counts from [lindex $best 0], [format %.3f [lindex $best 1]] ps from the mean at worst"
+  }
+
+  # Name the chosen registers in the written constraints
+  set file [open $sdc]
+  set lines [split [read $file] "\n"]
+  close $file
+  set file [open $sdc w]
+  foreach line $lines {
+    if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin} $line -> clock]} {
+      set pin [dict get $references $clock]
+      regsub {\-reference_pin \[get_pins \{[^\}]*\}\]} $line "-reference_pin \[get_pins \{$pin\}\]" line
+    }
+    puts $file $line
+  }
+  close $file
+  puts "views: wrote $sdc"
   exit
 }
 
@@ -44,6 +89,61 @@ set_propagated_clock [all_clocks]
 # Write the timing model of this corner
 write_timing_model -library_name ime_$corner -cell_name ime $views/ime_$corner.lib
 puts "views: wrote $views/ime_$corner.lib and ime_$corner.spef"
+
+# Measure the clock arrival at the registers
+# The constraints of both modes take their reference registers from these offsets to the mean.
+# Memories and clock gates are no registers of the tree, and only registers that the clock port
+# reaches through buffers alone may serve as reference.
+proc clock_source {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return none
+    }
+    if {[llength [$net getBTerms]]} {
+      return port
+    }
+    set driver {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return none
+    }
+    set inst [$driver getInst]
+    set inputs [lmap term [$inst getITerms] { if {[$term isInputSignal]} { set term } else { continue } }]
+    if {[string match ICG* [[$inst getMaster] getName]] || [llength $inputs] != 1} {
+      return gate
+    }
+    set iterm [lindex $inputs 0]
+  }
+  return none
+}
+set block [ord::get_db_block]
+set arrivals [open $views/arrivals_$corner.tsv w]
+foreach clock [all_clocks] {
+  set times {}
+  set free {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set time [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    lappend times $time
+    if {[clock_source $iterm] eq "port"} {
+      dict set free [get_full_name $pin] $time
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  dict for {pin time} $free {
+    puts $arrivals "[get_name $clock]\t$pin\t[expr {$time - $mean}]"
+  }
+  puts "views: [get_name $clock] reaches [llength $times] registers at a mean of [format %.3f $mean] ps, [dict size $free] without a clock gate"
+}
+close $arrivals
 
 if {$corner ne "SS"} {
   exit
