@@ -130,9 +130,10 @@ views-negative: views-write
 	$(call expect_failure,$(CHECK_VIEWS) spef --corner SS --libs $(VIEW_LIBS_SS) --netlist $(VIEWS_DIR)/ime.v \
 	  --spef $(NEGATIVE_DIR)/ime_SS.spef --work $(NEGATIVE_DIR) --threads $(THREADS),$(NEGATIVE_DIR)/spef.log,loads without parasitics)
 	@echo "views-negative: slow model with res_tvalid 50 ps early"
-	@perl -pe '$$pin = 1 if /pin\("res_tvalid"\)/; $$pin = 0 if $$pin && /^    \}$$/; \
-	  $$table = 1 if $$pin && /cell_(rise|fall)/; $$table = 0 if /^\s*\}\s*$$/; \
-	  s/(-?\d+\.?\d*)/$$1 - 50/ge if $$table && /^\s*(values\(|")/' $(VIEWS_DIR)/ime_SS.lib > $(NEGATIVE_DIR)/ime_SS.lib
+	@perl -pe '$$pin = 1 if /pin\("res_tvalid"\)/; $$pin = 0 if $$pin && /^    \}$$/;' \
+	  -e '$$table = 1 if $$pin && /cell_(rise|fall)/; $$table = 0 if /^\s*\}\s*$$/;' \
+	  -e 's/(-?\d+\.?\d*)/$$1 - 50/ge if $$table && /^\s*(values\(|")/' $(VIEWS_DIR)/ime_SS.lib > $(NEGATIVE_DIR)/ime_SS.lib
+	@! cmp -s $(VIEWS_DIR)/ime_SS.lib $(NEGATIVE_DIR)/ime_SS.lib || { echo "views-negative: FAIL, no arc was changed"; exit 1; }
 	$(call expect_failure,$(CHECK_VIEWS) liberty --corner SS --libs $(VIEW_LIBS_SS) --netlist $(VIEWS_DIR)/ime.v \
 	  --spef $(VIEWS_DIR)/ime_SS.spef --view-sdc $(VIEWS_DIR)/ime_func.sdc --model $(NEGATIVE_DIR)/ime_SS.lib \
 	  --work $(NEGATIVE_DIR) --threads $(THREADS),$(NEGATIVE_DIR)/liberty.log,FAIL port res_tvalid)
