@@ -1,0 +1,215 @@
+Hand-off views
+==============
+
+The chip integrates ``ime`` as a hardened block. You get it as the views below,
+all written from the final routed database, the one that sign-off judges (fill
+included). ``make views`` writes them under ``build/views/`` and then reads
+each one back with a tool other than the one that wrote it. A view counts only
+once its check has passed. ``make views-negative`` feeds each check a broken
+copy of its view and requires the check to fail on the fault that was put in.
+
+Views
+-----
+
+==================  ===========================================================  ======================
+file                content                                                      written by
+==================  ===========================================================  ======================
+``ime.gds``         layout with the kit's cells merged, fill as signed off;      GDS merge (KLayout)
+                    the memories stay empty, as the kit has no layout for them
+``ime.lef``         abstract: outline, pins, supply straps, obstructions         layout tool, one
+                                                                                 session at SS
+``ime.v``           netlist with the scan chains, without taps and fill          layout tool
+``ime_pg.v``        the same netlist with the supply ports ``VDD`` and ``VSS``   layout tool
+                    and every cell's supply pins
+``ime_SS.lib``      timing model at SS (0.63 V, 100 C)                           layout tool, SS alone
+``ime_FF.lib``      timing model at FF                                           layout tool, FF alone
+``ime_SS.spef``     routed parasitics, from the SS session                       layout tool
+``ime_FF.spef``     routed parasitics, from the FF session                       layout tool
+``ime_func.sdc``    functional constraints, standing alone                       layout tool
+``ime_shift.sdc``   scan shift constraints, standing alone                       layout tool
+==================  ===========================================================  ======================
+
+Abstract
+~~~~~~~~
+
+The kit's technology LEF defines no overlap layer, so the abstract cannot draw
+the L as its outline. ``SIZE`` is the bounding box of the L (222.048 x 147.960
+um), and the L itself is given by the obstructions.
+Every layer from ``V0`` to ``M7`` is blocked over the L alone, as two
+rectangles, and nothing is blocked in the notch or on ``M8`` and ``M9``. If
+your placer knows a macro only by its ``SIZE``, you must allow the reference
+cache's memories to overlap the block's bounding box in the notch.
+
+The signal pins are on ``M4`` on the west edge and on ``M5`` on the south edge
+and the notch's horizontal edge. ``VDD`` and ``VSS`` are pins on their ``M7``
+straps only, which is where the chip's ``M8`` grid joins them. The rails and
+the lower straps of the grid are covered by the obstructions.
+
+Netlists
+~~~~~~~~
+
+``ime.v`` is the netlist that the project's scan-shift and four-state
+simulations ran on. ``ime_pg.v`` adds the two supply ports and connects each
+cell's supply pins to them. The block has one supply, always on, so there is no
+power intent beyond those two ports. You need ``ime_pg.v`` wherever the block's
+supply pins must appear in a netlist, such as the chip's LVS or a simulation
+with supplies. Taps and fill are physical cells only and are left out of both.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session that loads its corner's libraries alone,
+because with both corners loaded the fast model would take the slow
+clock-to-output times. The session extracts the routed parasitics, writes the
+corner's SPEF and reads it back, so the model rests on exactly the parasitics
+that you get. The constraints are the functional ones without
+``set_driving_cell``, as a driving cell would count into every arc of the
+model and then again with your own drivers.
+
+The model's checks and arcs count from its clock pins (``clk``, ``cfg_clk``),
+and the clock pins carry the tree's insertion delay as clock-tree-path arcs.
+The setup and hold arcs of the inputs already hold the derated paths inside
+the block, but the clock-to-output arcs carry no derate. You must therefore
+apply the block's 5% early and late derates to the model's delays, as the chip
+does to its own cells, and never to its checks. The port budgets of the
+interface count from the mean clock arrival at the registers, which lies at
+the figures below when the clock port is driven by an ideal edge.
+
+===========  =========  ==========
+clock        SS         FF
+===========  =========  ==========
+``clk``      278.9 ps   173.3 ps
+``cfg_clk``  154.1 ps   91.4 ps
+===========  =========  ==========
+
+The model does not hold the resets' bound (``set_max_delay 941
+-ignore_clock_latency`` from ``rst_n`` and ``cfg_rst_n``), since a model has no
+clock latency to leave out. If you time the reset ports, time them on the
+netlist.
+
+Parasitics
+~~~~~~~~~~
+
+The SPEF is extracted with the kit's extraction rules. ASAP7 has one set of
+rules, so the SS and FF files hold the same extraction.
+Drivers that have neither a load nor a wire (unused memory outputs and unused
+adder outputs) have no entry.
+
+Constraints
+~~~~~~~~~~~
+
+``ime_func.sdc`` and ``ime_shift.sdc`` stand alone: every value is a number,
+every object a name, and no file is sourced. Times are in ps and capacitances
+in fF. The project's own constraints count the port budgets from the register
+that the clock tree reaches nearest the mean arrival, found at the time the
+file is read. The standalone files name one such register per clock for both
+corners, chosen among the registers that no clock gate feeds, because a timer
+may stop the clock at a gate that scan holds open and the budgets of a gated
+reference would then lose their clock. The chosen register lies within 1.7 ps
+of the mean arrival at both corners.
+
+Read-back checks
+----------------
+
+=========================  ==================  =============================================================
+target                     reader              what must hold
+=========================  ==================  =============================================================
+``views-check-lef``        KLayout             LEF size is the bounding box of the GDS outline; the
+                                               obstruction on each layer from ``V0`` to ``M7`` equals the L
+                                               and touches no part of the notch; no obstruction above
+                                               ``M7``; each signal pin matches its GDS pin in layer and
+                                               shape, lies on its interface's edge inside the L, and the pin
+                                               set equals the netlist's ports; the supply pins are on ``M7``
+                                               alone and equal the GDS supply pins; no metal of the GDS on
+                                               ``M1`` to ``M7`` reaches past the outline
+``views-check-netlists``   Yosys               both netlists hold the same cells and signal ports;
+                                               ``ime_pg.v`` has the supply ports and every cell on them;
+                                               scan flops are present and all 16 scan ports connected
+``views-check-spef-C``     timer               every driver with a load is annotated, none in part
+``views-check-liberty-C``  timer               on the model and on the netlist with its SPEF, under the same
+                                               port budgets, every port's setup and hold slack agrees: the
+                                               model may be 1 ps faster and 28 ps slower at most, and
+                                               ``res_tready`` to ``res_tvalid`` has the same arc or none
+``views-check-sdc-M-C``    timer               the file holds only constraint commands with plain values;
+                                               on the netlist with its SPEF it gives the same endpoint
+                                               counts, the same worst slack and every port's slack as the
+                                               project's file, within the two reference registers' arrival
+                                               difference, which must stay under 9.41 ps
+=========================  ==================  =============================================================
+
+``C`` is ``SS`` or ``FF`` and ``M`` is ``func`` or ``shift``. The timer holds
+the test enable of every clock gate low in these checks, since it passes no
+clock edge through a gate whose test enable is held high. The clock path
+through the gate is the same either way.
+
+The model check moves each reference register's clock arrival into the model's
+port delays as a number, and applies the block's 5% derates to the model. The
+slack that the model may lose against the netlist is bounded by one setup
+uncertainty (28 ps). It loses it where one check arc stands for registers with
+different clock arrivals.
+
+Results
+-------
+
+The figures below come from ``make views`` on the final routed database that
+the full sign-off run S03 judged.
+
+=========================  =======================================================================  ========
+check                      figures                                                                  result
+=========================  =======================================================================  ========
+LEF                        outline 222.048 x 147.960 um, notch 5,910.8 um2 free on all 14 layers;   fail
+                           567 signal pins (238 west on ``M4``, 198 south and 131 notch on
+                           ``M5``), 42 supply straps, all equal to the GDS; metal reaches past the
+                           outline on the north and south edges: the rails on ``M1`` and ``M2``
+                           by 9 nm, the grid's via stacks on ``M3`` to ``M5`` by up to 23 nm, the
+                           ``M7`` straps by 9 nm
+netlists                   567 signal ports, 50,783 cells on ``VDD`` and ``VSS``, 10,094 scan       pass
+                           flops, 16 scan ports connected
+SPEF, SS and FF            56,556 nets; 73 drivers without load or wire; every loaded net           pass
+                           annotated
+Liberty, SS                model at most 0.47 ps faster (``fin_tready``) and 21.2 ps slower         pass
+                           (``ref_tvalid`` hold) than the netlist; no path from ``res_tready``
+                           to ``res_tvalid`` in either
+Liberty, FF                at most 0.04 ps faster and 10.9 ps slower (``ref_tvalid`` hold)          pass
+constraints, func and      same endpoint counts and worst slacks (setup 36.555 ps, hold             pass
+shift at SS                19.209 ps in func); ports within 6.29 ps, the gap between the
+                           reference registers of ``cfg_clk``
+constraints, func and      same endpoint counts, worst hold 5.977 ps, worst setup 229.97 against    pass
+shift at FF                230.92 ps; ports within 2.41 ps, the references' gap
+=========================  =======================================================================  ========
+
+On the handed-off SPEF the timer finds a worst setup slack of 36.6 ps at SS,
+where sign-off's own extraction gives 41.8 ps. Worst hold at FF is 6.0 ps
+against sign-off's 5.9 ps.
+
+The LEF check fails because the supply grid's rails along the north and south
+edges are centred on the outline, and the via stacks and the ``M7`` straps that
+end on them reach past it too. A block that abuts the north or south edge must
+keep its metal 23 nm plus the layer's spacing away, until the grid stops its
+straps inside the outline.
+
+Negative tests
+--------------
+
+==================  ==========================================================  ==============================
+check               broken copy                                                 failure required
+==================  ==========================================================  ==============================
+LEF                 the ``M5`` obstruction widened to the bounding box          the obstruction covers the notch
+netlists            one cell's ground pin on ``VDD``                            supply pin off its port
+SPEF                the first net's parasitics taken out                        a loaded net without parasitics
+Liberty (SS)        ``res_tvalid``'s clock-to-output 50 ps faster               ``res_tvalid`` faster than the
+                                                                                netlist
+constraints (func)  the reference fill's input budget at 300 ps instead of 330  ``ref_`` port slacks differ
+==================  ==========================================================  ==============================
+
+What is not checked
+-------------------
+
+- The GDS is read back only for its outline and pins. Its layout is judged by
+  sign-off's DRC and LVS.
+- The models' power and the memories' timing inside them rest on the memories'
+  typical-only views, so they are estimates.
+- The reset ports' bound is not in the models (see above) and is not compared.
+- The models are checked at their ports under the block's own budgets, one
+  load (10 fF) and ideal input edges. Other loads and slews are read from the
+  same tables but are not compared with the netlist.
