@@ -29,15 +29,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the L from the utilization
-# The L is the rectangle less the notch, so its area is W * H * (1 - notch width * notch height).
-set l_area_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set l_share [expr {1.0 - (1.0 - $notch_x_fraction) * (1.0 - $notch_y_fraction)}]
-set height_target [expr {sqrt($l_area_target / ($outline_ratio * $l_share))}]
-
-# Snap the outline to the row and track steps
-set height [expr {round($height_target / $y_step) * $y_step}]
-set width [expr {round($outline_ratio * $height / $x_step) * $x_step}]
+# Take the frozen outline
+set width $outline_width
+set height $outline_height
 set notch_x [expr {round($notch_x_fraction * $width / $x_step) * $x_step}]
 set notch_y [expr {round($notch_y_fraction * $height / $y_step) * $y_step}]
 set l_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]

@@ -25,8 +25,12 @@ set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 
 # Floorplan
-# The core fills the L, so utilization counts cells and macros over the L alone.
+# The core fills the L, so utilization counts cells and macros over the L alone. The outline was
+# set by 52% utilization at the first floorplan and is frozen since the RTL freeze, so later RTL
+# changes only move the utilization.
 set core_utilization 0.52
+set outline_width 222.048
+set outline_height 147.960
 set outline_ratio 1.5
 set notch_x_fraction 0.6
 set notch_y_fraction 0.55

@@ -317,6 +317,10 @@ def main():
     width, height = notch[2], notch[3]
     ratio = width / height
     checks.report("outline ratio", abs(ratio - float(settings["outline_ratio"])) < 0.01, f"W/H {ratio:.3f}")
+    frozen = (float(settings["outline_width"]), float(settings["outline_height"]))
+    width_um, height_um = width / units, height / units
+    checks.report("frozen outline", abs(width_um - frozen[0]) < 0.0005 and abs(height_um - frozen[1]) < 0.0005,
+                  f"{width_um:.3f} x {height_um:.3f} um against {frozen[0]:.3f} x {frozen[1]:.3f} um")
     x_share = notch[0] / width
     y_share = notch[1] / height
     checks.report("notch corner",
