@@ -70,16 +70,16 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=edges +case=edges",
-      "+test=skip +case=skip",
       "+test=commit +case=commit",
       "+test=core_reset +case=reset_a +case2=reset_b",
       "+test=core_reset +case=reset_a +case2=reset_b +test_mode=1",
-      "+test=mergeonly +case=mergeonly",
       "+test=stalls +case=stalls +seed=1",
-      "+test=rows +case=rows",
-      "+test=wide +case=wide",
-      "+test=corners +case=corners",
-      "+test=ring +case=ring"
+      "+test=ring +case=ring",
+      "+test=lead +case=lead",
+      "+test=standard +cases=skip,mergeonly,fills",
+      "+test=standard +cases=rows,wide,corners",
+      "+test=standard +cases=quadrants,temporal",
+      "+test=standard +cases=sizes,hazard"
     ]
   },
   "spec": "doc/plan.rst",
