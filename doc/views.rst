@@ -170,7 +170,7 @@ SPEF, SS and FF            56,556 nets; 73 drivers without load or wire; every l
 Liberty, SS                model at most 0.47 ps faster (``fin_tready``) and 21.2 ps slower         pass
                            (``ref_tvalid`` hold) than the netlist; no path from ``res_tready``
                            to ``res_tvalid`` in either
-Liberty, FF                at most 0.04 ps faster and 10.9 ps slower (``ref_tvalid`` hold)          pass
+Liberty, FF                at most 0.10 ps faster and 10.9 ps slower (``ref_tvalid`` hold)          pass
 constraints, func and      same endpoint counts and worst slacks (setup 36.555 ps, hold             pass
 shift at SS                19.209 ps in func); ports within 6.29 ps, the gap between the
                            reference registers of ``cfg_clk``
