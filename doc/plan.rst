@@ -583,6 +583,10 @@ The placement follows the data flow:
 * Each channel between two banks gets four short rows at its north end, where
   the banks' clock pins are, so that each bank's clock buffer stands next to
   its pin; elsewhere the channels are too narrow for rows with taps.
+* The rows stop one row height short of the south and north edges, because a
+  row's rails are centred on its edges and would otherwise put rail, via and
+  strap metal past the outline. The banks stand against the top row and the
+  motion memories on the bottom row.
 * The notch is blocked on every layer. On M5 the blockage starts 0.072 um (the
   layer's wide-metal spacing) above the notch's horizontal edge, so that the
   ``ref_`` pins, which end on that edge, keep their spacing to it.

@@ -43,7 +43,12 @@ puts [format "Areas: cells %.1f um2, macros %.1f um2, L %.1f um2, box %.1f um2, 
 # Make the die and the rows in the L
 # The outline runs counterclockwise from the south-west corner; the north-east notch is left out.
 set outline [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
-initialize_floorplan -die_area $outline -core_area $outline -site $site
+# Keep the rows one row inside the south and north edges
+# A row's rails are centred on its edges, so rows that ended on the die edge put rail, via and
+# strap metal up to 23 nm past the outline.
+set core_outline [list 0 $row_height $width $row_height $width $notch_y $notch_x $notch_y \
+  $notch_x [expr {$height - $row_height}] 0 [expr {$height - $row_height}]]
+initialize_floorplan -die_area $outline -core_area $core_outline -site $site
 source $tracks_script
 
 # End the row under the notch at the inner corner

@@ -11,6 +11,9 @@ read_db $::env(FLOW_INPUT)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
 set width [expr {double([$die xMax]) / $dbu}]
 set height [expr {double([$die yMax]) / $dbu}]
 set notch_x $width
@@ -68,7 +71,7 @@ proc put_macro {inst x y orientation} {
 # apart, then the second facing pair. Their pins are on one edge, which R0 turns west and MY east.
 puts "Window banks:"
 lassign [master_size [lindex $banks 0] $dbu] bank_width bank_height
-set bank_y [expr {$height - $bank_height}]
+set bank_y [expr {$core_top - $bank_height}]
 set right_edge [expr {$notch_x - $notch_channel}]
 set steps [list $bank_channel [expr {2 * $macro_halo}] $bank_channel]
 for {set index 3} {$index >= 0} {incr index -1} {
@@ -89,12 +92,12 @@ put_macro [lindex $regfiles 0] 0 $regfile_y MY
 put_macro [lindex $regfiles 1] [snap [expr {$regfile_width + $regfile_channel}] $site_width] $regfile_y R0
 
 # Place the motion memories in the south-west corner
-# The collocated memory is flush with both edges, next to the col_ pins; the above-row memory
+# The collocated memory is flush with the west edge and the lowest row, next to the col_ pins; the above-row memory
 # faces it across a channel, nearer the fin_ pins on the south edge.
 puts "Motion memories:"
 lassign [master_size [lindex $motion_memories 0] $dbu] motion_width motion_height
-put_macro [lindex $motion_memories 0] 0 0 MY
-put_macro [lindex $motion_memories 1] [snap [expr {$motion_width + $motion_channel}] $site_width] 0 R0
+put_macro [lindex $motion_memories 0] 0 $core_bottom MY
+put_macro [lindex $motion_memories 1] [snap [expr {$motion_width + $motion_channel}] $site_width] $core_bottom R0
 
 # Cut the rows around the macros and insert taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
@@ -115,7 +118,7 @@ set row_site [[lindex [$block getRows] 0] getSite]
 set site_step [$row_site getWidth]
 set row_step [$row_site getHeight]
 set halo_dbu [expr {round($macro_halo * $dbu)}]
-set top [$die yMax]
+set top [$core yMax]
 set tap_master [[ord::get_db] findMaster $tap_cell]
 set tap_width [$tap_master getWidth]
 set mirrored {R0 MY MX R180}
