@@ -95,8 +95,8 @@ cases (``+cases=``) resets both domains before each one.
    * - ``test=core_reset``, ``+test_mode=1``
      - reset_a, reset_b
      - The same with ``test_mode`` held at 1 and ``scan_en`` at 0, so that
-       both resets bypass their synchronizers. Then eight resets of exactly
-       one clock edge, placed one to eight cycles before the current rows of
+       both resets bypass their synchronizers. Then four resets of exactly
+       one clock edge, placed zero to three cycles before the current rows of
        a searched block are released (``cur_tready`` rising, measured once
        from the write-back before it), each followed by the second case from
        the first cycle after the pulse.
@@ -177,3 +177,15 @@ own check of the bound is therefore made on the RTL only, in a build with the
 probe. In the same build the bench checks that idle SAD columns hold their
 registered operands still: every column during the workload's idle window,
 and every column but column 0 through a merge-only picture.
+
+Mutants
+-------
+
+Sign-off draws its mutants from the RTL and judges them by the runs above,
+built without the probe. On the z-order RTL it caught 28 of 30 mutants of the
+general draw (one more set aside by rule) and 20 of 20 of the control draw.
+The sequencer's release flag without its reset is caught by the one-edge
+resets in test mode. The two survivors only clock an idle SAD column: a drain
+bit of column 10's gate enable inverted, and column 7 enabled outside its
+groups. Neither changes a port, and both fail the probed build's check of idle
+operands, in the workload and in every run with a merge-only picture.
