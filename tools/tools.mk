@@ -99,4 +99,32 @@ xcheck:
 	@grep -q "^BENCH PASS" $(XCHECK_DIR)/rtl.log || { tail -n 20 $(XCHECK_DIR)/rtl.log; exit 1; }
 	@tail -n 2 $(XCHECK_DIR)/rtl.log
 
+# Testbench with its probes of the first window read and of idle columns' operands
+# Sign-off builds the bench without looking into the design, so these two checks run here, on
+# the RTL, one simulation for each run of design.json. Only a run that prints its pass line passes.
+PROBE_DIR = $(BUILD)/bench-probe
+PROBE_FILES = rtl/ime_pkg.sv $(filter-out rtl/ime_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+	$(sort $(wildcard rtl/models/*.sv)) tb/cells/ICGx1_ASAP7_75t_R.sv \
+	$(shell $(PYTHON) -c "import json; print(' '.join(f for f in json.load(open('design.json'))['bench']['files'] if f.startswith('tb/')))")
+
+.PHONY: bench-probe
+
+bench-probe:
+	@mkdir -p $(PROBE_DIR)
+	@printf '%s\n' $(PROBE_FILES) > $(PROBE_DIR)/bench.f
+	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(PROBE_DIR)/runs.txt
+	@test -s $(PROBE_DIR)/runs.txt || { echo "bench-probe: FAIL, design.json lists no run"; exit 1; }
+	@status=0; number=0; \
+	while read -r plusargs; do \
+	  number=$$((number + 1)); \
+	  log=$(PROBE_DIR)/run$$number.log; \
+	  if $(SIM) sim -D IME_TB_PROBE --threads $(THREADS) --cache $(PROBE_DIR)/cache -f $(PROBE_DIR)/bench.f --top ime_tb $$plusargs \
+	       > $$log 2>&1 && grep -q "^BENCH PASS" $$log; then \
+	    echo "bench-probe: run $$number passed: $$plusargs"; \
+	  else \
+	    echo "bench-probe: run $$number FAILED: $$plusargs (see $$log)"; tail -n 5 $$log; status=1; \
+	  fi; \
+	done < $(PROBE_DIR)/runs.txt; \
+	exit $$status
+
 endif
