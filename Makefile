@@ -159,7 +159,7 @@ checks-negative: script-faults check-layout-negative scan-shift-negative xcheck-
 # Continuous integration
 test: ci
 
-ci: model-test cases-check script-faults mutants coverage xcheck place equiv-place early \
+ci: model-test cases-check script-faults mutants coverage bench-probe xcheck place equiv-place early \
     check-layout check-layout-negative gating-synth
 	@echo "ci: all steps passed"
 
