@@ -196,8 +196,9 @@ budget correct, and four faults.
        position with the five neighbour positions (specification, Block order
        and picture flow, with the table of cases).
      - The sizes run (1x1, 1x2, 2x1, 3x3, 2x3, 1x3 and 5x3 blocks) and the
-       quadrants run, bit-exact to the model; the bench's 8-cycle assertion
-       on every block.
+       quadrants run, bit-exact to the model; the 8-cycle check on every
+       block (the RTL's assertion in every bench run, the bench's own check
+       in the probed build).
    * - 13
      - With only q0 and q1 in a half-height last row, column ``2c + 5``,
        planned for q3, is never filled before the next q0, which then waits at
@@ -218,8 +219,9 @@ budget correct, and four faults.
        start conditions (current rows, read window, collocated entries), each
        with the engine's latency from its port (specification, Block order
        and picture flow).
-     - The bench's 8-cycle assertion, written with that start point, on every
-       block of every run.
+     - The 8-cycle check, written with that start point, on every block of
+       every run: the RTL's assertion in sign-off's bench and the bench's own
+       check in the probed build (``make bench-probe``, in CI).
    * - 15
      - q0 needs the collocated entry of its own q3 and q1 that of the next tree
        block's q2 before they start. A frame-fetch DMA that sends each entry

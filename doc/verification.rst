@@ -26,7 +26,7 @@ file             word bits   content
                              commit
 ``ref.hex``      128         reference fill beats in stream order, for all pictures
 ``cur.hex``      128         current block rows, 16 a block, blocks in order
-``col.hex``      64          collocated entries in order, ``W`` a block row
+``col.hex``      64          collocated entries in block order, one a block
 ``fin.hex``      64          the write-back for each block, in block order
 ``res.hex``      128         the expected result of each block
 ===============  ==========  =============================================================
@@ -174,7 +174,10 @@ that names signals inside the design and because those names do not exist in
 a netlist. In those runs the bench prints that the read is not probed, and the
 RTL's own assertion of the bound is what checks it in the RTL run. The bench's
 own check of the bound is therefore made on the RTL only, in a build with the
-probe. In the same build the bench checks that idle SAD columns hold their
+probe, which ``make bench-probe`` runs for every run of the table above (and
+CI with it). Both probed checks were seen to fail on broken copies: the bound
+check when list building took 3 cycles longer, the operand check on copies of
+the two surviving mutants. In the same build the bench checks that idle SAD columns hold their
 registered operands still: every column during the workload's idle window,
 and every column but column 0 through a merge-only picture.
 
