@@ -119,3 +119,23 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 0
      - -
      - :doc:`l01_bank_clock_and_notch_pins`
+   * - B02
+     - 187a17d
+     - bench, 12 of 12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`b02_z_order_bench`
+   * - M03
+     - 187a17d
+     - mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`m03_z_order_mutants`
