@@ -589,7 +589,11 @@ The placement follows the data flow:
   motion memories on the bottom row.
 * The notch is blocked on every layer. On M5 the blockage starts 0.072 um (the
   layer's wide-metal spacing) above the notch's horizontal edge, so that the
-  ``ref_`` pins, which end on that edge, keep their spacing to it.
+  ``ref_`` pins, which end on that edge, keep their spacing to it. Below the
+  edge a strip of M5 blockage, 0.072 um deep and open 0.072 um around each
+  ``ref_`` pin, keeps every other M5 shape that spacing away from the notch;
+  the ``ref_`` pins stand five tracks (0.24 um) apart, so that the strip's
+  pieces between them are wide.
 
 Signals route on M1 to M7. The grid has rails on M1 and M2, straps on M5 and M6
 over cells and macros, and M7 straps that are the block's supply pins; M8 and

@@ -96,17 +96,27 @@ proc region {side span from to} {
 # placed by itself on the tracks of the pin layer, inside the die and ending on the edge.
 set layer [[ord::get_db_tech] findLayer $pin_layer_horizontal_edge]
 set track_pitch [expr {double([$layer getPitch]) / $dbu}]
-set pitch [expr {$track_pitch * $pin_spacing_tracks * 2}]
+set pin_width [expr {double([$layer getWidth]) / $dbu}]
+
+# Space the ref_ pins for a blockage strip between them
+# A shape of the layer twice its minimum width needs the wide spacing. The pins stand so far apart
+# that a wide piece of the strip fits between the spacings around two pins.
+set wide_width [expr {2 * [$layer getWidth]}]
+set spacing [$layer findV55Spacing $wide_width [$layer getWidth]]
+set spacing_um [expr {double($spacing) / $dbu}]
+set pitch_tracks [expr {int(ceil(($pin_width + 2 * $spacing_um + double($wide_width) / $dbu) / $track_pitch))}]
+set pitch [expr {$track_pitch * $pitch_tracks}]
 set offset [expr {double([lindex [[$block findTrackGrid $layer] getGridX] 0]) / $dbu}]
 set ordered [concat [lsearch -all -inline -not -glob $reference_ports ref_tdata*] \
   [lsearch -all -inline -glob $reference_ports ref_tdata*]]
 set x [expr {$offset + ceil(($notch_x + $pin_corner_avoidance - $offset) / $track_pitch) * $track_pitch}]
-set pin_width [expr {double([$layer getWidth]) / $dbu}]
 set pin_length [expr {2 * $pin_width + $track_pitch}]
 set pin_y [expr {$notch_y - $pin_length / 2}]
+set pin_centres {}
 foreach port $ordered {
   place_pin -pin_name $port -layer $pin_layer_horizontal_edge -location [list $x $pin_y] \
     -pin_size [list $pin_width $pin_length]
+  lappend pin_centres $x
   set x [expr {$x + $pitch}]
 }
 if {$x > $width - $pin_corner_avoidance} {
@@ -122,7 +132,6 @@ set moved 0
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if {[[$box getTechLayer] getName] ne $pin_layer_horizontal_edge || [$box yMin] != $notch_y_dbu} continue
-  set spacing [$layer findV55Spacing [expr {min([$box getDX], [$box getDY])}] [$layer getWidth]]
   set corners [list [$box xMin] [expr {[$box yMin] + $spacing}] [$box xMax] [$box yMax]]
   odb::dbObstruction_destroy $obstruction
   odb::dbObstruction_create $block $layer {*}$corners
@@ -132,6 +141,22 @@ foreach obstruction [$block getObstructions] {
 }
 if {!$moved} {
   error "no $pin_layer_horizontal_edge blockage lies on the notch edge"
+}
+
+# Keep other shapes of the pin layer a wide spacing below the notch edge
+# Sign-off reads the notch beyond the die edge as a wide obstruction, which the lifted blockage
+# no longer shows the router, and found a wire 0.059 um below the edge. A strip of blockage
+# along the edge, one spacing high and open a spacing around each ref_ pin, restores that
+# distance for everything but the pins.
+set strip_low [expr {round(($notch_y - $spacing_um) * $dbu)}]
+set strip_from $notch_x
+foreach centre [concat $pin_centres [list [expr {$width + $spacing_um + $pin_width / 2}]]] {
+  set strip_to [expr {min($width, $centre - $pin_width / 2 - $spacing_um)}]
+  if {$strip_to > $strip_from} {
+    odb::dbObstruction_create $block $layer [expr {round($strip_from * $dbu)}] $strip_low \
+      [expr {round($strip_to * $dbu)}] $notch_y_dbu
+  }
+  set strip_from [expr {$centre + $pin_width / 2 + $spacing_um}]
 }
 
 # Place the other pins by region
