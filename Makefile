@@ -5,6 +5,8 @@ PYTHON ?= python3
 THREADS ?= 8
 BUILD := build
 SIGNOFF := signoff run signoff/ime.toml
+# --release --record for a release run
+SIGNOFF_FLAGS ?=
 
 export TMPDIR ?= /tmp
 export FLOW_HOME ?= /opt/orfs/flow
@@ -167,7 +169,7 @@ ci: model-test cases-check script-faults mutants coverage bench-probe xcheck pla
 # The own checks and the views run even when sign-off fails, and the target fails if any did.
 signoff: $(FINAL_GDS)
 	@status=0; \
-	$(SIGNOFF) -j $(THREADS) || status=1; \
+	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status

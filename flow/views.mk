@@ -150,5 +150,5 @@ views-negative: views-write
 .PHONY: layout-picture
 
 layout-picture: $(FINAL_GDS)
-	FLOW_GDS=$(FINAL_GDS) FLOW_PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	FLOW_GDS=$(FINAL_GDS) FLOW_DEF=$(FINAL_DEF) FLOW_PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
 	  klayout -zz -r flow/layout_picture.py
