@@ -1,18 +1,21 @@
 Integration notes
 =================
 
-These notes give what you need to place one ``ime`` engine in the encoder: its
-outline and pins, supplies, clocks and resets, test access and the views that
-``make views`` writes. The figures come from the full sign-off run S03 in
-``runs/``; those that rest on the memories' typical-only models (power, IR
-drop, timing through the memories) are estimates.
+These notes give what you need to place one ``ime`` engine in the encoder and
+to feed it: outline and pins, supplies, clocks and resets, the port budgets,
+the block order that the encoder must code, the streams, the ring, test
+access, the views and the known weaknesses. Figures come from the release run
+R01 in ``runs/`` unless a figure names another run. Those that rest on the
+memories' typical-only models (power, IR drop, timing through the memories)
+are estimates.
 
-Outline and pins
-----------------
+Outline
+-------
 
-The block is an L: a rectangle of ``W x H`` with its north-east corner
-removed for the reference cache's SRAMs. Nothing of the block lies in the
-notch, on any layer, so the cache's macros may abut the notch edges.
+The block is an L: a rectangle of ``W x H`` whose north-east corner is left to
+the reference cache's SRAMs. Nothing of the block lies in the notch, on any
+layer, and no metal of the block reaches past its outline, so the cache's
+macros may abut the notch edges. The origin is the south-west corner.
 
 ==========================  =====================================
 item                        value
@@ -20,47 +23,61 @@ item                        value
 width ``W``                 222.048 um
 height ``H``                147.960 um
 inner corner of the notch   (133.056, 81.540) um
+notch                       x from 133.056 to 222.048 um, y from 81.540 to 147.960 um
 bounding box                32,854.2 um2
 area of the L               26,943.4 um2
 ==========================  =====================================
 
-Pins are on M4 (west and south edges) and M5 (the notch's horizontal inner
-edge). The ``ref_`` pins start at the notch's inner corner and run east along
-its horizontal edge, so the cache drives them across the notch boundary; the
-eastern window bank stands against the notch's vertical edge and leaves no pin
-room there.
+The standard-cell rows stop one row (0.27 um) inside the south and north
+edges. The abstract's ``SIZE`` is the bounding box; the L is given by its
+obstructions (see :doc:`views`).
 
-==========================================  ==========================
-ports                                       edge
-==========================================  ==========================
-``ref_*``                                   notch, horizontal edge
-``cur_*``, ``col_*``                        west
-``ring_*``, clocks, resets, test ports      west
-``fin_*``, ``res_*``                        south
-==========================================  ==========================
+Pins
+----
 
-Every input goes to a register through one buffer, and every output comes
-from a register through one buffer, except the ``tready`` outputs, which the
-asynchronously asserted reset forces low, and ``res_tready``, which acts on
-the result register in the cycle it is seen. The port budgets of the interface
-count from the mean clock arrival at the registers, and the port registers
-sit within 30 ps of that mean at every corner.
+Every signal pin ends on the outline. West pins are on M4, south and notch
+pins on M5. Offsets are the pin centres, along the edge from the origin (y for
+the west edge, x for the south edge and the notch's horizontal edge).
+
+=================================================  ======  =====  ====================
+pins                                               edge    layer  offset (um)
+=================================================  ======  =====  ====================
+``col_tdata``, ``col_tvalid``, ``col_tready``,      west    M4     46.380 to 55.116
+``col_tlast``
+``cur_tdata``, ``cur_tlast``, ``cur_tready``,       west    M4     91.212 to 103.692
+``cur_tvalid``
+``cfg_clk``, ``cfg_rst_n``, ``rst_n``,              west    M4     117.612 to 118.860
+``test_mode``, ``scan_out[7:0]``, ``scan_en``,
+``clk``
+``scan_in[7:0]``                                    west    M4     127.020 to 128.076
+``ring_in_*``, ``ring_out_*``                       west    M4     130.764 to 132.396
+``fin_*``                                           south   M5     4.044 to 57.420
+``res_*``                                           south   M5     68.268 to 153.804
+``ref_tlast``, ``ref_tready``, ``ref_tvalid``,      notch   M5     135.084 to 166.284,
+``ref_tdata``                                                      0.24 um apart
+=================================================  ======  =====  ====================
+
+The ``ref_`` pins start at the notch's inner corner and run east along its
+horizontal edge, so the reference cache drives them across the notch edge. The
+eastern window bank stands against the notch's vertical edge, which therefore
+has no pins.
 
 Supplies and IR drop
 --------------------
 
-``VDD`` and ``VSS`` are the block's supply pins, as vertical M7 straps of
-0.544 um at a 10.8 um pitch over the whole L. The block uses M1 to M7; M8 and
-M9 are yours. The static drop was judged with the block fed where horizontal
-M8 straps of the chip grid, assumed at a pitch of 21.6 um for each net,
-cross the M7 pins.
+``VDD`` and ``VSS`` are the block's supply pins: vertical M7 straps of 0.544 um
+at a 10.8 um pitch over the whole L. The block routes signals on M1 to M7; M8
+and M9 are yours. The static drop was judged with the block fed where
+horizontal M8 straps of the chip grid, assumed 21.6 um apart for each net,
+cross the M7 pins. If your M8 pitch differs, the block's share of the drop
+changes with it.
 
 =====================================  =============================
 item                                   value
 =====================================  =============================
-full-load power (workload, TT)         79.6 mW, of which memories 53.8 mW (estimate)
-supply current at 0.7 V                114 mA
-static IR drop, block share            2.42% (VDD), 2.08% (VSS)
+full-load power, workload, TT          see :doc:`power`
+supply current at 0.7 V, full load     see :doc:`power`
+static IR drop, block share            see the README's table of targets
 =====================================  =============================
 
 The 3% limit is the block's own share, from its supply pins. The drop in the
@@ -71,26 +88,103 @@ Clocks and resets
 
 ``clk`` is the core clock (941 ps at SS, 0.63 V, 100 C); ``cfg_clk`` is the
 configuration clock at 5 ns, asynchronous to it. Both enter on the west edge.
-The core tree's insertion delay is 301 ps at SS (225 ps at TT, 184 ps at FF). Each domain has its own
-active-low reset, asserted asynchronously and released through a two-flop
-synchronizer; see the specification, section Resets, for what each one does
-alone.
+The core tree's insertion delay is 250 to 316 ps at SS (mean 282 ps) and 151
+to 194 ps at FF (mean 171 ps) by the router's extraction.
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a two-flop synchronizer.
+
+=====================  ============================================================
+reset alone            effect
+=====================  ============================================================
+``rst_n``              Clears the block pipeline, every stream position, the window
+                       fill, the motion stores' pointers, the result register, the
+                       protocol error flags, the block counter and the active
+                       configuration. Every ``tready`` falls as the reset is
+                       asserted. The engine then waits for a commit; a request that
+                       was already raised is answered after the reset. Your senders
+                       on ``clk`` must start a new packet after it.
+``cfg_rst_n``          Clears the ring node, the commit request and the
+                       write-refused flag, but not the shadow registers. A packet
+                       in flight through the node is lost. The core keeps its
+                       active set and finishes its picture.
+=====================  ============================================================
+
+Port budgets and the timing model
+---------------------------------
+
+The interface description gives the budgets (section Port budgets): 330 ps on
+``ref_``, 470 ps on ``cur_`` and ``col_``, 518 ps on ``fin_``, 376 ps on
+``res_`` and 2.5 ns on the ring, each as input and output delay counted from
+the mean clock arrival at the block's registers. The port registers sit within
+30 ps of that mean at every corner. ``res_tready`` acts on ``res_tvalid`` and
+the result register in the cycle it is seen, through logic, so the budget of
+``res_tready`` covers that logic.
+
+The Liberty models (``ime_SS.lib``, ``ime_FF.lib``) were extracted from the
+routed block with its parasitics, one corner a session. Their setup and hold
+arcs hold the derated paths inside the block, and their clock-to-output arcs
+carry none, so you apply the 5% derates to the model's delays as to your own
+cells. The clock pins carry the tree's insertion delay. :doc:`views` gives the
+read-back figures of each model against the block's own timing.
+
+Block order and streams
+-----------------------
+
+The engine assumes 32x32 coding tree blocks and takes the four 16x16 blocks of
+each in z-order (north-west, north-east, south-west, south-east), tree blocks
+in raster order, skipping blocks outside the picture (specification, section
+Block order and picture flow). The encoder must code pictures with 32x32 coding
+tree blocks, which a 3840x2160 stream at level 5 or higher allows. Every
+stream that carries blocks follows this order:
+
+==========  ================================================================
+stream      order and framing
+==========  ================================================================
+``cur_``    16 rows a block, blocks in block order; ``cur_tlast`` on row 15
+``col_``    one entry a block in block order; ``col_tlast`` on the last
+            entry of each row of tree blocks
+``fin_``    one write-back a block in block order, after its result;
+            ``fin_tlast`` on the picture's last block
+``res_``    one result a block in block order; ``res_tlast`` on the
+            picture's last block
+``ref_``    per row of tree blocks, word columns -3 to ``W + 2`` of 128 rows,
+            in that order; the stream runs on across rows and pictures
+==========  ================================================================
+
+``col_`` must run independently of ``cur_``, at least six entries ahead of
+the oldest block whose result has not been taken (interface description,
+section Collocated motion). A DMA that sends each collocated entry with its
+block's rows stalls at the two-block current store and hangs the engine. Send
+each block's write-back promptly after its result: the next block's first
+window read follows it within 8 cycles.
+
+Register ring
+-------------
+
+The ring runs on ``cfg_clk`` with 8-bit bytes and a valid, in and out on the
+west edge. Packets are three bytes in three consecutive cycles: a header (bit 7
+reply, bit 6 write, bits 5:0 hop count), the register address and the data.
+Each node takes a packet whose hop count is zero and forwards the others with
+the count reduced, and forwards replies unchanged; the interface description
+gives the registers and the rules (section Register ring). Write a picture's
+configuration to the shadow registers, then write 1 to ``COMMIT``; every
+picture needs its own commit.
 
 Test
 ----
 
-Full scan on eight chains, seven on ``clk`` and one on ``cfg_clk``
-(``scan_in[7]`` to ``scan_out[7]``). Shift at 100 MHz with ``scan_en`` and
-``test_mode`` at 1; ``test_mode`` bypasses both reset synchronizers so that the
-tester drives the resets directly. The scan flops have an inverted output, so a
-chain of odd length inverts the stream.
+Full scan on eight chains, seven on ``clk`` and one on ``cfg_clk``. Shift at
+100 MHz with ``scan_en`` and ``test_mode`` at 1; ``test_mode`` bypasses both
+reset synchronizers, so that the tester drives the resets directly. The scan
+flops have an inverted output, so a chain of odd length inverts the stream.
 
-=======  =========  ========
-chain    clock      flops
-=======  =========  ========
-0 to 6   ``clk``    1,385 or 1,386 each
-7        cfg_clk    393
-=======  =========  ========
+=======  ===========  ==============
+chain    clock        flops
+=======  ===========  ==============
+0 to 6   ``clk``      1,443 or 1,444
+7        ``cfg_clk``  393
+=======  ===========  ==============
 
 The four reset-synchronizer flops have no scan twin and are on no chain.
 
@@ -98,6 +192,20 @@ Views
 -----
 
 ``make views`` writes, under ``build/views/``, the GDS, the LEF abstract, the
-Liberty timing views at SS and FF (each written in a session of its own, from
-constraints without the slow library's driving cell), the netlist, the
-parasitics (SPEF) at each corner and the constraints of both modes.
+netlist with and without supply pins, the Liberty models at SS and FF, the
+SPEF at each corner and standalone constraints of both modes, all from the
+routed database that sign-off judged, and reads each one back with a tool
+other than the one that wrote it. ``make views-negative`` shows each read-back
+check failing on a broken copy. :doc:`views` describes each view and its check,
+and :doc:`release` the commands that rebuild them.
+
+Known weaknesses
+----------------
+
+* The memories have typical views only. Timing through them carries a 10%
+  derate, and power, IR drop and memory timing are estimates.
+* The two surviving mutants of sign-off's draw change only when an idle SAD
+  column is clocked; the probed bench catches both, sign-off's bench cannot.
+* The bound of 8 cycles from a write-back to the next window read is checked
+  on the RTL only (the RTL's assertion and the probed bench), not on the
+  netlists, whose internal names differ.
