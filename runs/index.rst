@@ -139,3 +139,23 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - -
      - -
      - :doc:`m03_z_order_mutants`
+   * - P03
+     - 09e57a1 (RTL), flow as in 5ad521c
+     - GDS; sign-off slack, electrical, clocks, routing
+     - +33.9
+     - 0
+     - 3.1
+     - 0
+     - 0
+     - -
+     - :doc:`p03_z_order_layout`
+   * - S04
+     - f53f65b
+     - sign-off, SIGNOFF PASS
+     - +33.9
+     - 0
+     - 3.1
+     - 0
+     - 0
+     - 8,153.1
+     - :doc:`s04_z_order_signoff`
