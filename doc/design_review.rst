@@ -133,11 +133,12 @@ Second review
        blocks are coded in z-order, so A0, B0 and the bottom-right collocated
        position differ from the raster order that the model, the RTL and the
        tests shared.
-     - fixed in the plan, open until the runs below pass
+     - fixed
      - The engine works with 32x32 coding tree blocks in z-order (specification,
        Block order and picture flow); the change had its own review, below.
      - The quadrants, temporal, sizes and hazard runs, bit-exact to the model
-       on the RTL and both netlists; every other run in the new order.
+       on the RTL and both netlists; every other run in the new order; the
+       sign-off pass of the z-order layout (runs S04 and R01).
    * - 2
      - The last block of a picture ends without a search and is held until the
        next block's window column is complete, but there is no next block, so
