@@ -192,3 +192,18 @@ resets in test mode. The two survivors only clock an idle SAD column: a drain
 bit of column 10's gate enable inverted, and column 7 enabled outside its
 groups. Neither changes a port, and both fail the probed build's check of idle
 operands, in the workload and in every run with a merge-only picture.
+
+Known gaps
+----------
+
+* The bound of 8 cycles is checked on the RTL only, by the RTL's assertion in
+  sign-off's bench and by the probed bench; the netlist runs do not check it.
+* No committed run makes the next block's last current row or last collocated
+  entry the latest start event: the write-back or the window's last column is
+  always later. The branches of the RTL's bound check for those two cases are
+  the lines that coverage leaves out (run S04). In scratch runs only, the
+  first window read followed a late last current row by at most 4 cycles and
+  a late collocated entry by at most 16, within the bound's 12 and 24, and a
+  lead of five collocated entries, which makes the entry late, ran on a
+  scratch copy of the bench.
+* The two surviving mutants show only in the probed build.
