@@ -75,10 +75,13 @@ changes with it.
 =====================================  =============================
 item                                   value
 =====================================  =============================
-full-load power, workload, TT          see :doc:`power`
-supply current at 0.7 V, full load     see :doc:`power`
-static IR drop, block share            see the README's table of targets
+full-load power, workload, TT          79.4 mW, of which memories 53.8 mW (estimate)
+supply current at 0.7 V, full load     113 mA (71 mA with the requirements' 24 mW
+                                       for the memories)
+static IR drop, block share            2.43% (VDD), 2.11% (VSS)
 =====================================  =============================
+
+:doc:`power` gives the three loads.
 
 The 3% limit is the block's own share, from its supply pins. The drop in the
 chip's M8 and M9 grid comes on top and is yours to budget.

@@ -78,8 +78,8 @@ the figures below when the clock port is driven by an ideal edge.
 ===========  =========  ==========
 clock        SS         FF
 ===========  =========  ==========
-``clk``      278.9 ps   173.3 ps
-``cfg_clk``  154.1 ps   91.4 ps
+``clk``      272.4 ps   166.5 ps
+``cfg_clk``  140.3 ps   81.5 ps
 ===========  =========  ==========
 
 The model does not hold the resets' bound (``set_max_delay 941
@@ -105,8 +105,8 @@ that the clock tree reaches nearest the mean arrival, found at the time the
 file is read. The standalone files name one such register per clock for both
 corners, chosen among the registers that no clock gate feeds, because a timer
 may stop the clock at a gate that scan holds open and the budgets of a gated
-reference would then lose their clock. The chosen register lies within 1.7 ps
-of the mean arrival at both corners.
+reference would then lose their clock. The chosen registers lie within 2.2 ps
+of the mean arrival at both corners (run R01).
 
 Read-back checks
 ----------------
@@ -151,42 +151,33 @@ different clock arrivals.
 Results
 -------
 
-The figures below come from ``make views`` on the final routed database that
-the full sign-off run S03 judged.
+The figures below come from ``make views`` in the release run R01, on the
+final routed database that its sign-off judged.
 
 =========================  =======================================================================  ========
 check                      figures                                                                  result
 =========================  =======================================================================  ========
-LEF                        outline 222.048 x 147.960 um, notch 5,910.8 um2 free on all 14 layers;   fail
+LEF                        outline 222.048 x 147.960 um, notch 5,910.8 um2 free on all 14 layers;   pass
                            567 signal pins (238 west on ``M4``, 198 south and 131 notch on
-                           ``M5``), 42 supply straps, all equal to the GDS; metal reaches past the
-                           outline on the north and south edges: the rails on ``M1`` and ``M2``
-                           by 9 nm, the grid's via stacks on ``M3`` to ``M5`` by up to 23 nm, the
-                           ``M7`` straps by 9 nm
-netlists                   567 signal ports, 50,783 cells on ``VDD`` and ``VSS``, 10,094 scan       pass
+                           ``M5``), 42 supply straps, all equal to the GDS; no metal past the
+                           outline
+netlists                   567 signal ports, 51,624 cells on ``VDD`` and ``VSS``, 10,498 scan       pass
                            flops, 16 scan ports connected
-SPEF, SS and FF            56,556 nets; 73 drivers without load or wire; every loaded net           pass
-                           annotated
-Liberty, SS                model at most 0.47 ps faster (``fin_tready``) and 21.2 ps slower         pass
-                           (``ref_tvalid`` hold) than the netlist; no path from ``res_tready``
+SPEF, SS and FF            every loaded net annotated; 100 drivers without load or wire             pass
+Liberty, SS                model at most 0.15 ps faster (``scan_in`` hold) and 7.2 ps slower        pass
+                           (``fin_tvalid`` setup) than the netlist; no path from ``res_tready``
                            to ``res_tvalid`` in either
-Liberty, FF                at most 0.10 ps faster and 10.9 ps slower (``ref_tvalid`` hold)          pass
-constraints, func and      same endpoint counts and worst slacks (setup 36.555 ps, hold             pass
-shift at SS                19.209 ps in func); ports within 6.29 ps, the gap between the
-                           reference registers of ``cfg_clk``
-constraints, func and      same endpoint counts, worst hold 5.977 ps, worst setup 229.97 against    pass
-shift at FF                230.92 ps; ports within 2.41 ps, the references' gap
+Liberty, FF                at most 0.11 ps faster and 3.8 ps slower, at the same ports              pass
+constraints, func and      same endpoint counts and worst slacks (setup 28.441 ps, hold 16.713     pass
+shift at SS                ps in func); ports within 5.17 ps, the gap between the reference
+                           registers of ``cfg_clk``
+constraints, func and      same endpoint counts, worst hold 3.195 ps, worst setup 246.73 against    pass
+shift at FF                249.18 ps; ports within 2.47 ps, the references' gap
 =========================  =======================================================================  ========
 
-On the handed-off SPEF the timer finds a worst setup slack of 36.6 ps at SS,
-where sign-off's own extraction gives 41.8 ps. Worst hold at FF is 6.0 ps
-against sign-off's 5.9 ps.
-
-The LEF check fails because the supply grid's rails along the north and south
-edges are centred on the outline, and the via stacks and the ``M7`` straps that
-end on them reach past it too. A block that abuts the north or south edge must
-keep its metal 23 nm plus the layer's spacing away, until the grid stops its
-straps inside the outline.
+On the handed-off SPEF the timer finds a worst setup slack of 28.4 ps at SS,
+where sign-off's own extraction gives 33.9 ps. Worst hold at FF is 3.2 ps
+against sign-off's 3.1 ps.
 
 Negative tests
 --------------

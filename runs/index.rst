@@ -159,3 +159,13 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 0
      - 8,153.1
      - :doc:`s04_z_order_signoff`
+   * - R01
+     - 2ef0ccc (v1.0)
+     - release: sign-off with the release bars, own checks, views
+     - +33.9
+     - 0
+     - 3.1
+     - 0
+     - 0
+     - 8,153.1
+     - :doc:`r01_release`
