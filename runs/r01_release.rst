@@ -24,6 +24,7 @@ layout, the three power windows, and wrote and read back every hand-off view.
 
 The layout is the one that S04 judged, rebuilt from the same inputs: every
 figure that the record holds came out equal, which the record check confirms.
+Clock-pin slews are the router's extraction of the routed block.
 
 =================================  ===================  ===================
 figure                             S03 (raster)         R01 (z-order)
@@ -38,7 +39,7 @@ SLVT share                         12.1%                9.23%
 flops behind clock gates           95.9%                95.53%
 placed cells                       50,775               51,616
 utilization of the L, floorplan    52.13%               52.63%
-bank 3 clock-pin slew, TT          67.0 ps              below 20 ps (L01)
+bank 3 clock-pin slew, TT          62.8 ps              18.7 ps
 router markers                     262                  0
 block_cycles                       2,148.1              2,148.1
 =================================  ===================  ===================

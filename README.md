@@ -50,9 +50,10 @@ must name its reason. Figures that rest on the memories' typical-only models
 
 Closed with release 1.0: the block order is the z-order of 32x32 coding tree
 blocks (design review, second review, case 1, and the four findings of the
-review of that change); the clock pins of the window banks slew 18 to 19 ps
-(L01), against 67 ps for bank 3 before; the router reports no marker at the
-`ref_` pins.
+review of that change); the clock pins of the window banks slew 18.6 to
+18.7 ps at TT by the router's extraction (R01), where bank 3's slewed 62.8 ps
+(S03), and every memory clock pin is now held to the 60 ps of the register
+pins; the router reports no marker at the `ref_` pins (262 in S03).
 
 Open items and weaknesses, none of which a check of the requirements fails on:
 
