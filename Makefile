@@ -5,7 +5,8 @@ PYTHON ?= python3
 THREADS ?= 8
 BUILD := build
 SIGNOFF := signoff run signoff/ime.toml
-# --release --record for a release run
+RELEASE_SIGNOFF := signoff run signoff/ime_eco.toml
+# --release or --record for a release run
 SIGNOFF_FLAGS ?=
 
 export TMPDIR ?= /tmp
@@ -15,11 +16,12 @@ export PDK_ROOT ?= /opt/pdk
 include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
+include flow/hold_eco.mk
 
 .PHONY: all test ci cases cases-check model-test bench mutants coverage early \
         script-faults gating-synth scan-shift scan-shift-negative xcheck-netlist \
         xcheck-netlist-negative vt-share gating-share layout-checks power-ratios checks \
-        checks-negative signoff clean
+        checks-negative signoff signoff-1.0 clean
 
 all: place
 
@@ -140,12 +142,23 @@ layout-checks: check-layout vt-share gating-share scan-shift xcheck-netlist
 # Each window is one sign-off power run on the routed layout.
 POWER_WINDOWS := full idle merge
 
+# The three windows run side by side, each on a share of the threads.
+POWER_THREADS ?= $(shell echo $$(( ($(THREADS) + 2) / 3 )))
+
 power-ratios: $(FINAL_DEF)
-	@for window in $(POWER_WINDOWS); do \
+	@status=0; \
+	for window in $(POWER_WINDOWS); do \
 	  echo "power-ratios: power of the $$window window"; \
 	  $(SIGNOFF) --only power -D window=$$window -D build=$(LAYOUT_BUILD) --out $(BUILD)/signoff/power-$$window \
-	    -j $(THREADS) || exit 1; \
-	done
+	    -j $(POWER_THREADS) > $(BUILD)/signoff/power-$$window.log 2>&1 & \
+	done; \
+	for window in $(POWER_WINDOWS); do \
+	  wait -n || status=1; \
+	done; \
+	for window in $(POWER_WINDOWS); do \
+	  tail -n 3 $(BUILD)/signoff/power-$$window.log; \
+	done; \
+	test $$status -eq 0 || { echo "power-ratios: FAIL, a power run failed"; exit 1; }
 	$(PYTHON) scripts/power_ratio.py --full $(BUILD)/signoff/power-full/report.json \
 	  --idle $(BUILD)/signoff/power-idle/report.json --merge $(BUILD)/signoff/power-merge/report.json
 
@@ -166,8 +179,17 @@ ci: model-test cases-check script-faults mutants coverage bench-probe xcheck pla
 	@echo "ci: all steps passed"
 
 # Full sign-off from a clean build
-# The own checks and the views run even when sign-off fails, and the target fails if any did.
-signoff: $(FINAL_GDS)
+# Release 1.1 is the hold ECO on the routed layout of 1.0, which is rebuilt first. The own checks
+# and the views run on the ECO's layout even when sign-off fails, and the target fails if any did.
+signoff: hold-eco-gds
+	@status=0; \
+	$(RELEASE_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(HOLD_ECO_MAKE) checks SIGNOFF="$(RELEASE_SIGNOFF)" || status=1; \
+	$(HOLD_ECO_MAKE) views || status=1; \
+	exit $$status
+
+# Sign-off of release 1.0 on its own layout
+signoff-1.0: $(FINAL_GDS)
 	@status=0; \
 	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
