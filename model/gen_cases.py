@@ -314,6 +314,7 @@ def case_streams(pictures):
         streams["col"] += picture.col_words
         streams["fin"] += picture.fin_words
         streams["res"] += [result.word() for result in picture.results]
+        streams["scored"] += [outcome.scored for outcome in picture.outcomes]
     sizes = [(picture.config.width, picture.config.height) for picture in pictures]
     streams["meta"] = case_files.meta_words(sizes, len(streams["res"]), len(streams["ref"]), len(streams["col"]), len(streams["config"]))
     return streams

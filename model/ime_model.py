@@ -631,6 +631,7 @@ class BlockOutcome:
     predictors: list
     origin: tuple
     trace: set = field(default_factory=set)
+    scored: int = 0
 
 
 def decide_block(config, bx, by, window, current, col, neighbours):
@@ -669,7 +670,7 @@ def decide_block(config, bx, by, window, current, col, neighbours):
         if config.merge_only:
             trace.add("skip in merge-only mode")
         trace.add("result skip")
-        return BlockOutcome(merge_result(skip_entry, 1), candidates, predictors, None, trace)
+        return BlockOutcome(merge_result(skip_entry, 1), candidates, predictors, None, trace, len(scored))
 
     # Pick the merge winner
     merge_entry = None
@@ -683,9 +684,9 @@ def decide_block(config, bx, by, window, current, col, neighbours):
         if merge_entry is None:
             trace.add("result no-candidate")
             result = Result(0, 0, COST_LIMIT, 0, 0, 0, 1, 0, 0, target, bx, by)
-            return BlockOutcome(result, candidates, predictors, None, trace)
+            return BlockOutcome(result, candidates, predictors, None, trace, len(scored))
         trace.add("result merge")
-        return BlockOutcome(merge_result(merge_entry, 0), candidates, predictors, None, trace)
+        return BlockOutcome(merge_result(merge_entry, 0), candidates, predictors, None, trace, len(scored))
 
     # Run the full search
     origin, winner = full_search(config, window, current, predictors, by)
@@ -707,12 +708,12 @@ def decide_block(config, bx, by, window, current, col, neighbours):
         if merge_entry[3] == winner.cost:
             trace.add("merge wins tie with search")
         trace.add("result merge")
-        return BlockOutcome(merge_result(merge_entry, 0), candidates, predictors, origin, trace)
+        return BlockOutcome(merge_result(merge_entry, 0), candidates, predictors, origin, trace, len(scored))
     if winner.pred_flag:
         trace.add("predictor flag 1")
     trace.add("result search")
     result = Result(4 * winner.dx, 4 * winner.dy, winner.cost, winner.sad, 0, 0, 0, winner.pred_flag, 0, target, bx, by)
-    return BlockOutcome(result, candidates, predictors, origin, trace)
+    return BlockOutcome(result, candidates, predictors, origin, trace, len(scored))
 
 
 # Picture

@@ -282,6 +282,17 @@ class DecisionTest(unittest.TestCase):
                                      np.full((16, 16), 100, np.uint8), NO_COL, neighbours)
         self.assertEqual((outcome.result.kind, outcome.result.mvx, outcome.result.mvy), ("skip", 193, -193))
 
+    def test_scored_count(self):
+        # A1 lies beyond the window and B1 is on reference 1, so only the zero candidate is read
+        neighbours = Neighbours(a1=Motion(196, 0, 0, 1), b1=Motion(4, 0, 1, 1))
+        outcome = model.decide_block(config(ref_count=2, merge_register=3, merge_only=1), 1, 2, self.flat(100),
+                                     np.full((16, 16), 100, np.uint8), NO_COL, neighbours)
+        self.assertEqual([(c.ref, c.position) for c in outcome.merge_list], [(0, (49, 0)), (1, (1, 0)), (0, (0, 0))])
+        self.assertEqual(outcome.scored, 1)
+        outcome = model.decide_block(config(skip_threshold=256, lambda_value=16), 0, 0, self.flat(100),
+                                     np.full((16, 16), 101, np.uint8), NO_COL, Neighbours())
+        self.assertEqual(outcome.scored, 5)
+
     def test_vertical_window_follows_the_block_row(self):
         # dy = -56 lies inside the window of a lower block only
         neighbours = Neighbours(a1=Motion(0, -224, 0, 1))
