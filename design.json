@@ -78,7 +78,7 @@
       "+test=lead +case=lead",
       "+test=standard +cases=skip,mergeonly,fills",
       "+test=standard +cases=rows,wide,corners",
-      "+test=standard +cases=quadrants,temporal",
+      "+test=standard +cases=quadrants,temporal +late=1",
       "+test=standard +cases=sizes,hazard"
     ]
   },

@@ -29,6 +29,8 @@ file             word bits   content
 ``col.hex``      64          collocated entries in block order, one a block
 ``fin.hex``      64          the write-back for each block, in block order
 ``res.hex``      128         the expected result of each block
+``scored.hex``   8           the number of merge candidates the model scores for each
+                             block, in block order
 ===============  ==========  =============================================================
 
 The write-back values stand for mode decision's choice and are drawn by the
@@ -134,12 +136,15 @@ cases (``+cases=``) resets both domains before each one.
        which uses every address of the motion memories and wraps the
        collocated ring; extreme register values (``MERGE`` 0 and 7, lambda 0
        and 4,095, clipped scaling, ties).
-   * - ``test=standard``
+   * - ``test=standard``, ``+late=1``
      - quadrants, temporal
      - Each quadrant's neighbours, A0 of a q0 and B0 of a q2 chosen, B2 left
        out after four candidates; the bottom-right temporal entry of q0 and
        q1 (own q3, next tree block's q2 at ``n + 5`` and ``n + 4``), and the
-       centre where it lies outside or is not inter.
+       centre where it lies outside or is not inter. The last current row of
+       every q2 and q3 and the bottom-right entry of every q0 and q1 that
+       needs one are held back past the write-back before their block, so
+       that they become the latest start event (see `First window read`_).
    * - ``test=standard``
      - sizes, hazard
      - Pictures of 1x1, 1x2, 2x1, 3x3, 2x3, 1x3 and 5x3 blocks, with partial
@@ -161,25 +166,90 @@ latest of:
 * the handshake of the last collocated entry it needs, plus 16 cycles.
 
 The first window read of the block must come at most 8 cycles after its start
-point, and after each of these handshakes. A merge-only block with no
-candidate reads nothing and is exempt. After each case the run prints how
-many blocks were checked, which event was the latest how often, and the
-largest wait from the start point and from the write-back.
+point, and after each of these handshakes. The first window read is the window
+store's read request, which is not at a port, so the bench finds it in two
+ways.
 
-The first window read is the window store's read request, which is not at a
-port. The bench probes it only when it is built with the macro
-``IME_TB_PROBE`` defined, on the RTL. Sign-off builds the bench without it,
-both on the RTL and on the netlists, because its design check refuses a bench
-that names signals inside the design and because those names do not exist in
-a netlist. In those runs the bench prints that the read is not probed, and the
-RTL's own assertion of the bound is what checks it in the RTL run. The bench's
-own check of the bound is therefore made on the RTL only, in a build with the
-probe, which ``make bench-probe`` runs for every run of the table above (and
-CI with it). Both probed checks were seen to fail on broken copies: the bound
-check when list building took 3 cycles longer, the operand check on copies of
-the two surviving mutants. In the same build the bench checks that idle SAD columns hold their
-registered operands still: every column during the workload's idle window,
-and every column but column 0 through a merge-only picture.
+In every build, the read of a searched block is found from ``res_tvalid``. A
+searched block is one of a picture with the search on that does not end in a
+skip. Once its write-back has been accepted, the block before has left the
+result register empty, so the block runs from its first read to its result
+without a stall. Its result is first offered exactly ``16 S + 2058`` cycles
+after its first read, where ``S`` is the number of merge candidates that it
+scores (``scored.hex``). That is 16 cycles for each candidate and 2,048 for
+the search, as the specification gives them (section Throughput), and 10
+cycles from there to ``res_tvalid``. The specification puts the drain, the
+decision and the result register at about 15 cycles of the interval between
+results, so the 10 is taken from the RTL's schedule. The bench subtracts this
+from the cycle in which the result is first offered and applies the same
+check to the cycle it finds. This is the check that the netlist runs make.
+Blocks that end without a full search (skips and the blocks of merge-only
+pictures) are held in the engine until the next block can start, so their
+result does not date their read, and they are checked in the RTL only.
+
+In a build with the macro ``IME_TB_PROBE`` defined, the bench also probes the
+window store's read request and checks every block with it, and checks that
+every searched block's result came ``16 S + 2058`` cycles after the probed
+read. A merge-only block with no candidate reads nothing and is exempt. Sign-off builds the bench without the probe, both on the RTL and
+on the netlists, because its design check refuses a bench that names signals
+inside the design and because those names do not exist in a netlist. ``make
+bench-probe`` runs the probed build, on the RTL, for every run of the table
+above (and CI with it). In the RTL run of sign-off the RTL's own assertion
+checks the bound on every block as well. In the probed build the bench also
+checks that idle SAD columns hold their registered operands still: every
+column during the workload's idle window, and every column but column 0
+through a merge-only picture.
+
+After each case the run prints, for the probe where there is one and for the
+reads found from ``res_tvalid``, how many blocks were checked, which term was
+the latest how often, and the largest wait from the start point, for all
+blocks and for each latest term.
+
+With ``+late=N``, the last current row of every q2 and q3 and the last
+collocated entry of every q0 or q1 that needs its bottom-right entry are held
+back until ``N`` cycles after the write-back of the block before. Such an
+entry is held only where no earlier block needs it or a later one. Each held
+beat is reported as it is taken, and a case fails if it holds back a beat of
+a searched block but no searched block has that beat as the latest term. The
+run ``test=standard,cases=quadrants,temporal,late=1`` gave these figures, the
+same on the RTL and on both netlists from ``res_tvalid``:
+
+=========  =========  ==========  =======  =========  ==========  ===========
+case       found by   blocks      write-   current    reference   collocated
+                      checked     back     rows       column      entry
+=========  =========  ==========  =======  =========  ==========  ===========
+quadrants  probe      15          2        8          1           4
+quadrants  result     15          2        8          1           4
+temporal   probe      15          1        7          4           3
+temporal   result     7           1        4          0           2
+=========  =========  ==========  =======  =========  ==========  ===========
+
+The held rows were taken 3 cycles after the write-back before their block and
+the held entries 2 cycles after it. Each block whose latest term was its
+current rows or its collocated entry read its window in the cycle of its start
+point, and the largest wait of a block that waited for its write-back was 6
+cycles. This run reaches the branches of the RTL's bound check for these two
+terms, which no run reached before, so coverage now counts 1,081 of 1,081
+lines and 472 of 473 branches, against 1,076 and 470.
+
+Each check was seen to fail on a broken copy, none of which is kept:
+
+* With list building 3 cycles longer, a block that waited for its write-back
+  read its window 9 cycles after it. The RTL's assertion and the probe failed
+  in every run, and the check from ``res_tvalid`` in every run but the ring
+  run, whose one searched block waited for its window column. The blocks
+  whose rows or entry came last waited 2 and 3 cycles, within the bound.
+* With the sequencer taking the current rows 9 cycles after they were in, the
+  run with ``+late=1`` failed from ``res_tvalid`` on each of the 12 searched
+  blocks whose rows came last. With the bottom-right fetch 9 cycles slower it
+  failed on each of the 6 whose entry came last.
+* With the drain set to 11 cycles, the probed build failed in every run,
+  having found every searched block's result a cycle early. The build without
+  the probe passed, because a shift of one cycle moves no read past the
+  bound, so the drain figure rests on the probed build.
+* With the rows not held back, both cases of the run with ``+late=1`` failed
+  because no block had its rows as the latest term.
+* The operand check failed on copies of the two surviving mutants.
 
 Mutants
 -------
@@ -191,19 +261,22 @@ The sequencer's release flag without its reset is caught by the one-edge
 resets in test mode. The two survivors only clock an idle SAD column: a drain
 bit of column 10's gate enable inverted, and column 7 enabled outside its
 groups. Neither changes a port, and both fail the probed build's check of idle
-operands, in the workload and in every run with a merge-only picture.
+operands, in the workload and in every run with a merge-only picture. The
+runs with the check from ``res_tvalid`` and the held beats catch the same 28
+and 20.
 
 Known gaps
 ----------
 
-* The bound of 8 cycles is checked on the RTL only, by the RTL's assertion in
-  sign-off's bench and by the probed bench; the netlist runs do not check it.
-* No committed run makes the next block's last current row or last collocated
-  entry the latest start event: the write-back or the window's last column is
-  always later. The branches of the RTL's bound check for those two cases are
-  the lines that coverage leaves out (run S04). In scratch runs only, the
-  first window read followed a late last current row by at most 4 cycles and
-  a late collocated entry by at most 16, within the bound's 12 and 24, and a
-  lead of five collocated entries, which makes the entry late, ran on a
-  scratch copy of the bench.
+* On the netlists the 8-cycle bound is checked only for searched blocks, 114
+  in the runs above. Skipped blocks and those of merge-only pictures (1,069 of
+  the 1,183 that the probe checks) are checked in the RTL only, by the RTL's
+  assertion and the probe, because the engine holds their result for the next
+  block.
+* The current rows and the collocated entry are the latest start event only
+  in the run ``test=standard,cases=quadrants,temporal,late=1``, for 15 and 7
+  blocks at the probe (12 and 6 of them searched). Those blocks read their
+  window in the cycle of their start point, against 6 cycles for a block that
+  waits for its write-back, so a path from the rows or the entry that is up to
+  8 cycles slower still passes.
 * The two surviving mutants show only in the probed build.
