@@ -40,6 +40,11 @@ proc report_step {step target} {
       lappend lines [format "%s %s_slack_ps %.1f" $scene $side [scene_slack $scene $flag]]
     }
   }
+  report_check_types -max_slew -max_capacitance -violators > $reports/${step}_electrical.txt
+  set channel [open $reports/${step}_electrical.txt]
+  set violations [regexp -all {VIOLATED} [read $channel]]
+  close $channel
+  lappend lines "slew_and_capacitance_violations $violations"
   set channel [open $reports/${step}_figures.txt w]
   puts $channel [join $lines \n]
   close $channel
@@ -97,6 +102,11 @@ proc hold_round {round} {
   global_route -start_incremental
   repair_timing -hold -hold_margin $hold_aim -setup_margin $setup_guard -skip_size_down -skip_cell_moves \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_vt_swap -hold_missed_only -verbose
+
+  # Size the new cells for their loads
+  # A delay cell is a weak driver, and in front of a memory's data pin it broke the slew limit
+  # at the slow corner.
+  repair_design
   foreach inst $held {
     $inst setDoNotTouch 0
   }
