@@ -14,10 +14,14 @@ VIEW_LIBS_SS = $(CELL_LIBS) $(MACRO_LIBS)
 VIEW_LIBS_FF = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(firstword $(sort $(wildcard $(LIBRARY_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))))) $(MACRO_LIBS)
 
-.PHONY: views views-write views-check views-negative
+.PHONY: views views-write views-check views-arcs views-negative
 
-views: views-write views-check
+views: views-write views-check views-arcs
 	@echo "views: every view written and read back in $(VIEWS_DIR)"
+
+# Largest setup and hold check of each bus in the timing models
+views-arcs: views-write
+	$(PYTHON) scripts/liberty_arcs.py $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/ime_$(corner).lib)
 
 views-write: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	@cd $(VIEWS_DIR) && ls -l $(VIEW_FILES)
