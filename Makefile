@@ -184,8 +184,8 @@ ci: model-test cases-check script-faults mutants coverage bench-probe xcheck pla
 signoff: hold-eco-gds
 	@status=0; \
 	$(RELEASE_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(HOLD_ECO_MAKE) checks SIGNOFF="$(RELEASE_SIGNOFF)" || status=1; \
-	$(HOLD_ECO_MAKE) views || status=1; \
+	$(MAKE) --no-print-directory hold-eco-checks || status=1; \
+	$(MAKE) --no-print-directory hold-eco-views || status=1; \
 	exit $$status
 
 # Sign-off of release 1.0 on its own layout

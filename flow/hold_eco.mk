@@ -10,7 +10,7 @@ HOLD_ECO_VIEWS_DIR := $(HOLD_ECO_DIR)/views
 HOLD_ECO_MAKE = $(MAKE) --no-print-directory FINAL_DIR=$(HOLD_ECO_FINAL_DIR) FINISH_INPUT=$(HOLD_ECO_DB) \
 	VIEWS_DIR=$(HOLD_ECO_VIEWS_DIR)
 
-.PHONY: hold-eco hold-eco-gds hold-eco-start
+.PHONY: hold-eco hold-eco-gds hold-eco-start hold-eco-checks hold-eco-views hold-eco-picture
 
 hold-eco: $(HOLD_ECO_DB)
 
@@ -29,3 +29,13 @@ $(HOLD_ECO_DIR)/start/def.sha256: $(ROUTED_DB) FORCE
 $(HOLD_ECO_START_DEF): $(HOLD_ECO_DIR)/start/def.sha256
 	FLOW_INPUT=$(ROUTED_DB) FLOW_DEF=$@ \
 	  $(call run_layout,flow/write_def.tcl,$(HOLD_ECO_DIR)/start/write_def.log)
+
+# Own checks, views and layout picture of the repaired layout
+hold-eco-checks: hold-eco-gds
+	$(HOLD_ECO_MAKE) checks SIGNOFF="$(RELEASE_SIGNOFF)"
+
+hold-eco-views: hold-eco-gds
+	$(HOLD_ECO_MAKE) views
+
+hold-eco-picture: hold-eco-gds
+	$(HOLD_ECO_MAKE) layout-picture

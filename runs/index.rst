@@ -160,7 +160,7 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 8,153.1
      - :doc:`s04_z_order_signoff`
    * - R01
-     - 2ef0ccc (v1.0)
+     - 2ef0ccc (release 1.0)
      - release: sign-off with the release bars, own checks, views
      - +33.9
      - 0
@@ -169,3 +169,23 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 0
      - 8,153.1
      - :doc:`r01_release`
+   * - E01
+     - e957a82 (1.0 rebuilt), ECO as in 8fddbe5
+     - hold ECO on the routed 1.0 layout; sign-off slack, frozen, electrical
+     - +33.9
+     - 0
+     - 11.7
+     - -
+     - 0
+     - 8,190.5
+     - :doc:`e01_hold_eco`
+   * - S05
+     - 84e12a9
+     - sign-off of 1.1 with --record, SIGNOFF PASS
+     - +33.9
+     - 0
+     - 11.7
+     - -
+     - 0
+     - 8,190.5
+     - :doc:`s05_hold_eco_signoff`

@@ -22,3 +22,26 @@ ime,setup_slack_ns,0.033859
 ime,synth_cells,44187
 ime,timed_endpoints,43838
 ime,wire_length_um,368054
+ime_eco,bench_cycles,27214
+ime_eco,bench_full_end_ns,18664.3
+ime_eco,bench_full_start_ns,4625.49
+ime_eco,bench_idle_end_ns,30468.6
+ime_eco,bench_idle_start_ns,27646.3
+ime_eco,bench_merge_end_ns,38659.1
+ime_eco,bench_merge_start_ns,30468.6
+ime_eco,bench_row_cycles,2884
+ime_eco,bench_steady_cycles,2145
+ime_eco,block_cycles,2148.08
+ime_eco,cell_area_um2,8190.46
+ime_eco,core_area_um2,32734.3
+ime_eco,die_area_um2,32854.2
+ime_eco,excepted_endpoints,2044
+ime_eco,exceptions,28
+ime_eco,hold_slack_ns,0.011708
+ime_eco,max_delays_ns,10.941
+ime_eco,period_ns,0.941
+ime_eco,power_mw,79.415
+ime_eco,setup_slack_ns,0.033858
+ime_eco,synth_cells,44187
+ime_eco,timed_endpoints,43838
+ime_eco,wire_length_um,368785
