@@ -131,6 +131,28 @@ carry none, so you apply the 5% derates to the model's delays as to your own
 cells. The clock pins carry the tree's insertion delay. :doc:`views` gives the
 read-back figures of each model against the block's own timing.
 
+Hold margin
+-----------
+
+From release 1.1 the block carries +11.7 ps of hold slack at FF in both modes,
+beyond its 8 ps hold uncertainty, by sign-off's extraction of the block alone.
+Release 1.0 carried +3.1 ps. The margin is there for your flat timing of the
+chip: there, hold inside a block reads 4 to 6 ps worse than in the block
+alone, because the block's clock pin gets the slew of your tree instead of the
+BUFx4 that drives ``clk`` in the block's constraints, and your derate applies
+to your share of the clock path. To raise every end below +13 ps by the
+router's extraction, the hold ECO of release 1.1 put 640 delay cells and
+buffers in front of 595 scan inputs, 26 register inputs behind input ports,
+13 gate inputs and 4 memory data pins, and changed nothing else (run E01).
+
+A flat run must therefore leave the block's hold paths within 11.7 ps of
+their standalone slack. Keep the edge at ``clk`` at least as fast as that of a
+BUFx4 driving the pin, and time the block with its own 8 ps hold uncertainty
+and 5% early derate. The worst ends are scan inputs of flops that hang on the
+same clock leaf as the flop that feeds them, so their slack depends on the
+block's own leaf wires, which a flat run reads as sign-off does, and on the
+edge that reaches the block's clock pin, which is yours.
+
 Block order and streams
 -----------------------
 
