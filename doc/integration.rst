@@ -3,11 +3,11 @@ Integration notes
 
 These notes give what you need to place one ``ime`` engine in the encoder and
 to feed it: outline and pins, supplies, clocks and resets, the port budgets,
-the block order that the encoder must code, the streams, the ring, test
-access, the views and the known weaknesses. Figures come from the release run
-R01 in ``runs/`` unless a figure names another run. Those that rest on the
-memories' typical-only models (power, IR drop, timing through the memories)
-are estimates.
+the block order that the encoder must code, the streams, the ring, test access,
+the hold margin, the views and the known weaknesses. Figures come from the
+release run R02 of release 1.1 in ``runs/`` unless a figure names another run.
+Those that rest on the memories' typical-only models (power, IR drop, timing
+through the memories) are estimates.
 
 Outline
 -------
@@ -216,13 +216,13 @@ The four reset-synchronizer flops have no scan twin and are on no chain.
 Views
 -----
 
-``make views`` writes, under ``build/views/``, the GDS, the LEF abstract, the
-netlist with and without supply pins, the Liberty models at SS and FF, the
-SPEF at each corner and standalone constraints of both modes, all from the
-routed database that sign-off judged, and reads each one back with a tool
-other than the one that wrote it. ``make views-negative`` shows each read-back
-check failing on a broken copy. :doc:`views` describes each view and its check,
-and :doc:`release` the commands that rebuild them.
+``make hold-eco-views`` writes, under ``build/eco/views/``, the GDS, the LEF
+abstract, the netlist with and without supply pins, the Liberty models at SS
+and FF, the SPEF at each corner and standalone constraints of both modes, all
+from the routed database that sign-off judged, and reads each one back with a
+tool other than the one that wrote it. ``make views-negative`` shows each read-
+back check failing on a broken copy. :doc:`views` describes each view and its
+check, and :doc:`release` the commands that rebuild them.
 
 Known weaknesses
 ----------------
@@ -232,5 +232,5 @@ Known weaknesses
 * The two surviving mutants of sign-off's draw change only when an idle SAD
   column is clocked; the probed bench catches both, sign-off's bench cannot.
 * The bound of 8 cycles from a write-back to the next window read is checked
-  on the RTL only (the RTL's assertion and the probed bench), not on the
-  netlists, whose internal names differ.
+  on the netlists only for blocks that run a full search, from the results
+  port. Skipped and merge-only blocks are checked on the RTL.

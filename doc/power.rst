@@ -2,11 +2,11 @@ Power report
 ============
 
 The block's power was computed by sign-off's power check on the routed,
-extracted layout of run R01, at the TT corner (0.7 V, 25 C), with the switching
+extracted layout of release 1.1 in run R02, at the TT corner (0.7 V, 25 C), with the switching
 activity of the workload run of the testbench. The workload run holds three
 windows, and each window got a power run of its own
-(``signoff run signoff/ime.toml --only power -D window=NAME``, made by
-``make power-ratios``):
+(``signoff run signoff/ime_eco.toml --only power -D window=NAME``, made by
+``make hold-eco-checks``):
 
 =============  ========================================================  =====================  ==========
 window         activity                                                  span (ns)              length
@@ -26,14 +26,14 @@ standard-cell power.
 =====================================  ===========  ===========  ===========
 figure (mW)                            full load    idle         merge-only
 =====================================  ===========  ===========  ===========
-total                                  79.37        55.52        55.82
+total                                  79.42        55.52        55.82
 macros (eight memories)                53.83        53.62        53.63
-standard cells                         25.53        1.905        2.195
+standard cells                         25.58        1.905        2.195
 of which clock tree                    5.12         1.27         1.32
-of which registers                     13.11        0.56         0.69
-of which logic                         7.31         0.07         0.18
+of which registers                     13.10        0.56         0.69
+of which logic                         7.37         0.07         0.18
 leakage, included above                1.09         1.13         1.13
-standard cells, share of full load     100%         7.46%        8.60%
+standard cells, share of full load     100%         7.45%        8.58%
 limit of the requirements              -            15%          35%
 =====================================  ===========  ===========  ===========
 
@@ -50,7 +50,12 @@ requirements give each memory a fixed power instead: 4 mW for each of the four
 for each of the two ``fakeregfile_64x64``, 24 mW in all. Sign-off's IR check
 used those figures, with the standard cells' full-load power, and found
 2.43% of drop on ``VDD`` and 2.11% on ``VSS`` at the block's own supply pins
-(run R01).
+(run R02).
 
 For the chip's supply budget, full load draws 113 mA at 0.7 V with the power
 runs' macro figure, or 71 mA with the requirements' 24 mW for the memories.
+
+The hold ECO of release 1.1 added 0.05 mW at full load against release 1.0
+(run R01: 79.37 mW in all, 25.53 mW in the standard cells), most of it in
+the logic, where its delay cells switch with the scan inputs and port
+registers that they feed.

@@ -1,9 +1,51 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 of ``ime`` is the commit tagged ``v1.0``. Its layout was built and
-judged by one run of ``make signoff`` from a clean checkout of that commit, run
-R01 in ``runs/``, and every figure of the README comes from that run.
+Each release of ``ime`` is one commit. Its layout was built and judged by one
+run of ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that
+commit, with ``build`` linked to an empty folder, and every figure of the
+README comes from the newest release run.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 94d31d2, judged by run R02 in ``runs/``. It is the
+layout of release 1.0 with a hold ECO: 640 delay cells and buffers in free
+sites and 1,283 nets routed again, which raise the worst hold slack at FF
+from +3.1 to +11.7 ps in both modes and leave setup at +33.9 ps. Sign-off
+judges it with its own configuration, ``signoff/ime_eco.toml``, whose frozen
+check holds ports, pins, pin order, outline, clock tree, logic and placement
+to the routed layout of 1.0 and whose goals ask for +10 ps of hold at FF and
++20 ps of setup at SS.
+
+Changes against 1.0:
+
+* The hold ECO stage (``flow/hold_eco.tcl``) and the sign-off configuration
+  of 1.1. ``make signoff`` judges 1.1 and ``make signoff-1.0`` judges 1.0.
+  The modes, memories, crossings, allowances and power windows that both
+  configurations share moved, unchanged, from ``signoff/ime.toml`` into
+  ``signoff/ime.common.toml``.
+* The views are written from the ECO's database into ``build/eco/views/``,
+  and ``make views`` also prints the models' setup and hold checks bus by
+  bus.
+* The testbench dates each searched block's first window read from
+  ``res_tvalid``, so the netlist runs check the 8-cycle bound too, and the
+  run of the quadrants and temporal cases holds back current rows and
+  collocated entries so that each becomes the latest start event. Each case
+  gains a file of its blocks' scored merge candidates.
+* The three power windows run side by side.
+
+The RTL, the constraints, the flow scripts and their settings are those of
+1.0, so ``make`` still rebuilds the routed database of 1.0, which is the
+ECO's start. The rebuild in run E01 gave sign-off's timing figures of R01
+exactly.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 2ef0ccc, judged by run R01. It introduced the z-order
+of 32x32 coding tree blocks and the hand-off views. Later commits up to
+e957a82 changed documents and run records only.
 
 Rebuilding
 ----------
@@ -16,18 +58,24 @@ it.
 result                              command
 ==================================  =====================================================
 test cases from the model           ``make cases`` (``make cases-check`` compares)
-layout to GDS                       ``make gds`` (each stage redone only when its inputs'
+layout of 1.0 to GDS                ``make gds`` (each stage redone only when its inputs'
                                     content changes)
-sign-off and the own checks         ``make signoff``; ``make signoff SIGNOFF_FLAGS=--release``
+hold ECO of 1.1, to GDS             ``make hold-eco-gds``, which builds the routed layout
+                                    of 1.0 first
+sign-off of 1.1, own checks, views  ``make signoff``; ``make signoff SIGNOFF_FLAGS=--release``
                                     for a release run
-hand-off views, read back           ``make views``
+sign-off of 1.0, own checks, views  ``make signoff-1.0``
+own checks of 1.1                   ``make hold-eco-checks``
+hand-off views of 1.1, read back    ``make hold-eco-views``
+hand-off views of 1.0, read back    ``make views``
 each view check on a bad input      ``make views-negative``
 own checks on a bad input           ``make checks-negative``
-layout picture                      ``make layout-picture``
+layout picture of 1.1               ``make hold-eco-picture``
 continuous integration              ``make ci``
 ==================================  =====================================================
 
-The views land in ``build/views/``:
+The views of 1.1 land in ``build/eco/views/``, those of 1.0 in
+``build/views/``:
 
 ==================================  =====================================================
 view                                file

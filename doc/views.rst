@@ -2,11 +2,14 @@ Hand-off views
 ==============
 
 The chip integrates ``ime`` as a hardened block. You get it as the views below,
-all written from the final routed database, the one that sign-off judges (fill
-included). ``make views`` writes them under ``build/views/`` and then reads
-each one back with a tool other than the one that wrote it. A view counts only
-once its check has passed. ``make views-negative`` feeds each check a broken
-copy of its view and requires the check to fail on the fault that was put in.
+all written from the final routed database of the release, the one that
+sign-off judges (fill included). For release 1.1 that is the database of the
+hold ECO, and ``make hold-eco-views`` writes its views under
+``build/eco/views/``; ``make views`` writes those of release 1.0 under
+``build/views/``. Each view is then read back with a tool other than the one
+that wrote it. A view counts only once its check has passed. ``make
+views-negative`` feeds each check a broken copy of its view and requires the
+check to fail on the fault that was put in.
 
 Views
 -----
@@ -148,11 +151,40 @@ slack that the model may lose against the netlist is bounded by one setup
 uncertainty (28 ps). It loses it where one check arc stands for registers with
 different clock arrivals.
 
+Setup and hold arcs
+~~~~~~~~~~~~~~~~~~~
+
+Each model gives a setup and a hold check for every input, against the clock
+pin, so its figures include the tree's insertion delay. The table gives the
+largest check of each bus at ideal edges on the clock and the data pin, as
+``make views`` prints it (``scripts/liberty_arcs.py``), for release 1.1 (run
+R02) and for release 1.0 (its layout rebuilt in run E01, which gave R01's
+sign-off figures exactly). Buses that the table leaves out changed by 0.2 ps
+or less. The hold ECO put delay cells behind some inputs, so they need less
+hold and more setup at the pin, and the scan inputs' hold fell most.
+
+=================  ===========  =======  =======  =======  =======  ========  =======
+bus                clock        hold FF           hold SS           setup SS
+                                1.0      1.1      1.0      1.1      1.0       1.1
+=================  ===========  =======  =======  =======  =======  ========  =======
+``col_tdata``      ``clk``      133.7    132.6    191.9    191.0    -92.6     -67.3
+``cur_tdata``      ``clk``      135.3    132.7    191.9    188.6    -83.8     -61.4
+``fin_tdata``      ``clk``      134.9    133.3    195.8    195.2    -71.7     -59.2
+``ref_tdata``      ``clk``      133.3    132.5    195.6    195.7    -18.3     -18.4
+``ring_in_data``   ``cfg_clk``  57.3     54.2     76.5     68.6     215.5     215.4
+``ring_in_valid``  ``cfg_clk``  55.7     43.1     73.8     46.1     142.1     142.3
+``scan_in``        ``clk``      135.2    131.6    211.8    193.3    -51.2     -51.2
+``scan_in``        ``cfg_clk``  60.9     45.0     101.3    62.6     -16.8     20.6
+=================  ===========  =======  =======  =======  =======  ========  =======
+
+The largest hold check is 133.3 ps at FF (``fin_tdata[19]``) and 195.7 ps at
+SS (``ref_tdata[72]``). The resets have a setup check only, as a recovery arc.
+
 Results
 -------
 
-The figures below come from ``make views`` in the release run R01, on the
-final routed database that its sign-off judged.
+The figures below come from ``make hold-eco-views`` in the release run R02,
+on the final routed database that its sign-off judged.
 
 =========================  =======================================================================  ========
 check                      figures                                                                  result
@@ -161,23 +193,24 @@ LEF                        outline 222.048 x 147.960 um, notch 5,910.8 um2 free 
                            567 signal pins (238 west on ``M4``, 198 south and 131 notch on
                            ``M5``), 42 supply straps, all equal to the GDS; no metal past the
                            outline
-netlists                   567 signal ports, 51,624 cells on ``VDD`` and ``VSS``, 10,498 scan       pass
+netlists                   567 signal ports, 52,264 cells on ``VDD`` and ``VSS``, 10,498 scan       pass
                            flops, 16 scan ports connected
 SPEF, SS and FF            every loaded net annotated; 100 drivers without load or wire             pass
 Liberty, SS                model at most 0.15 ps faster (``scan_in`` hold) and 7.2 ps slower        pass
                            (``fin_tvalid`` setup) than the netlist; no path from ``res_tready``
                            to ``res_tvalid`` in either
-Liberty, FF                at most 0.11 ps faster and 3.8 ps slower, at the same ports              pass
-constraints, func and      same endpoint counts and worst slacks (setup 28.441 ps, hold 16.713     pass
-shift at SS                ps in func); ports within 5.17 ps, the gap between the reference
+Liberty, FF                at most 0.10 ps faster and 3.8 ps slower, at the same ports              pass
+constraints, func and      same endpoint counts and worst slacks (setup 28.441 ps, hold 27.853      pass
+shift at SS                ps in func); ports within 5.15 ps, the gap between the reference
                            registers of ``cfg_clk``
-constraints, func and      same endpoint counts, worst hold 3.195 ps, worst setup 246.73 against    pass
-shift at FF                249.18 ps; ports within 2.47 ps, the references' gap
+constraints, func and      same endpoint counts, worst hold 13.034 ps, worst setup 246.82           pass
+shift at FF                against 249.19 ps; ports within 2.51 ps, the references' gap
 =========================  =======================================================================  ========
 
 On the handed-off SPEF the timer finds a worst setup slack of 28.4 ps at SS,
-where sign-off's own extraction gives 33.9 ps. Worst hold at FF is 3.2 ps
-against sign-off's 3.1 ps.
+where sign-off's own extraction gives 33.9 ps. Worst hold at FF is 13.0 ps
+against sign-off's 11.7 ps, so the SPEF reads the hold ends up to 1.3 ps more
+kindly than sign-off does.
 
 Negative tests
 --------------

@@ -189,3 +189,13 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 0
      - 8,190.5
      - :doc:`s05_hold_eco_signoff`
+   * - R02
+     - 94d31d2 (release 1.1)
+     - release: sign-off of 1.1 with the release bars, own checks, views
+     - +33.9
+     - 0
+     - 11.7
+     - -
+     - 0
+     - 8,190.5
+     - :doc:`r02_release`
