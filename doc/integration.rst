@@ -143,7 +143,7 @@ BUFx4 that drives ``clk`` in the block's constraints, and your derate applies
 to your share of the clock path. To raise every end below +13 ps by the
 router's extraction, the hold ECO of release 1.1 put 640 delay cells and
 buffers in front of 595 scan inputs, 26 register inputs behind input ports,
-13 gate inputs and 4 memory data pins, and changed nothing else (run E01).
+13 gate inputs and 4 memory data pins, and changed nothing else (runs E01 to E04).
 
 A flat run must therefore leave the block's hold paths within 11.7 ps of
 their standalone slack. Keep the edge at ``clk`` at least as fast as that of a

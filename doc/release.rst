@@ -37,7 +37,7 @@ Changes against 1.0:
 
 The RTL, the constraints, the flow scripts and their settings are those of
 1.0, so ``make`` still rebuilds the routed database of 1.0, which is the
-ECO's start. The rebuild in run E01 gave sign-off's timing figures of R01
+ECO's start. The rebuild in runs E01 to E04 gave sign-off's timing figures of R01
 exactly.
 
 Release 1.0

@@ -158,7 +158,7 @@ Each model gives a setup and a hold check for every input, against the clock
 pin, so its figures include the tree's insertion delay. The table gives the
 largest check of each bus at ideal edges on the clock and the data pin, as
 ``make views`` prints it (``scripts/liberty_arcs.py``), for release 1.1 (run
-R02) and for release 1.0 (its layout rebuilt in run E01, which gave R01's
+R02) and for release 1.0 (its layout rebuilt for runs E01 to E04, which gave R01's
 sign-off figures exactly). Buses that the table leaves out changed by 0.2 ps
 or less. The hold ECO put delay cells behind some inputs, so they need less
 hold and more setup at the pin, and the scan inputs' hold fell most.

@@ -170,8 +170,38 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 8,153.1
      - :doc:`r01_release`
    * - E01
-     - e957a82 (1.0 rebuilt), ECO as in 8fddbe5
-     - hold ECO on the routed 1.0 layout; sign-off slack, frozen, electrical
+     - e957a82 (1.0 rebuilt), ECO in work
+     - hold ECO stopped on its guard: 1,361 cells of 1.0 resized
+     - -
+     - -
+     - 3.1
+     - -
+     - -
+     - -
+     - :doc:`e01_hold_eco`
+   * - E02
+     - e957a82 (1.0 rebuilt), ECO in work
+     - hold ECO at a 12 ps aim; sign-off slack, frozen
+     - +33.9
+     - 0
+     - 10.8
+     - -
+     - -
+     - -
+     - :doc:`e01_hold_eco`
+   * - E03
+     - ab6831c
+     - hold ECO at a 13 ps aim; sign-off slack, frozen, electrical failed
+     - +33.9
+     - 0
+     - 11.7
+     - -
+     - -
+     - -
+     - :doc:`e01_hold_eco`
+   * - E04
+     - 8fddbe5
+     - hold ECO with new cells sized; sign-off slack, frozen, electrical
      - +33.9
      - 0
      - 11.7

@@ -63,7 +63,7 @@ held-back rows and entries, not with the ECO.
 
 Not run here: the negative tests and the probed bench. Right after R02, ``make
 views-negative`` on the views of the same ECO layout (in the build folder of
-E01 and S05) refused each of the five broken views, and ``make
+E04 and S05) refused each of the five broken views, and ``make
 checks-negative`` failed each own check on its bad input. CI runs the probed
 bench. ``make signoff-1.0`` is not part of a release run of 1.1. The antenna
 check is not applicable, because the kit has no antenna rules.

@@ -2,8 +2,8 @@ S05: recorded sign-off of the hold ECO
 ======================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran on commit 84e12a9 with eight
-threads, on the build folder of E01: the routed layout of 1.0 and the ECO's
-database of attempt 4 were current, so only sign-off, the own checks and the
+threads, on the build folder of E01 to E04: the routed layout of 1.0 and the
+ECO's database of E04 were current, so only sign-off, the own checks and the
 views ran. Sign-off judged the configuration of release 1.1 and wrote its
 figures to ``runs/signoff.csv`` under the name ``ime_eco``, which the record
 check of a release run compares against.

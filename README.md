@@ -73,8 +73,12 @@ Open items and weaknesses, none of which a check of the requirements fails on:
   which no port shows, and the probed bench (`make bench-probe`) catches both
   ([runs/m03_z_order_mutants.rst](runs/m03_z_order_mutants.rst)).
 - The routing stage of the flow repairs hold on global routes only, so the
-  margin of 1.1 comes from an ECO; run E01 gives the change a later build of
-  the flow would make ([runs/e01_hold_eco.rst](runs/e01_hold_eco.rst)).
+  margin of 1.1 comes from an ECO; runs E01 to E04 give the change that a
+  later build of the flow would make
+  ([runs/e01_hold_eco.rst](runs/e01_hold_eco.rst)).
+- The hold margin is 1.7 ps above the goal of +10 ps. The ECO aims at +13 ps
+  on the router's extraction, which reads scan inputs up to 1.3 ps and memory
+  pins up to 2.5 ps more kindly than sign-off.
 
 ## Using the repository
 
