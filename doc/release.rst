@@ -37,8 +37,9 @@ Changes against 1.0:
 
 The RTL, the constraints, the flow scripts and their settings are those of
 1.0, so ``make`` still rebuilds the routed database of 1.0, which is the
-ECO's start. The rebuild in runs E01 to E04 gave sign-off's timing figures of R01
-exactly.
+ECO's start. The rebuild in runs E01 to E04 gave sign-off's timing figures of
+R01 exactly, and ``make signoff-1.0`` on it ended in SIGNOFF PASS with every
+recorded figure of R01 (run S06).
 
 Release 1.0
 -----------

@@ -229,3 +229,13 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 0
      - 8,190.5
      - :doc:`r02_release`
+   * - S06
+     - 892ab9d (layout of 2ef0ccc)
+     - sign-off of 1.0 with make signoff-1.0, SIGNOFF PASS
+     - +33.9
+     - 0
+     - 3.1
+     - 0
+     - 0
+     - 8,153.1
+     - :doc:`s06_release_1_0_again`

@@ -92,8 +92,8 @@ testbench and the mutation check through sign-off, coverage, the probed
 testbench, the four-state check after reset, the flow from synthesis to a
 legal placement with the equivalence proof of the placed netlist, sign-off's
 early check on the placed design, and the floorplan check with its negative
-test. It took 10.5 minutes on eight threads on this machine, from a clean
-clone with an empty HOME.
+test. It took 7.3 minutes on eight threads on this machine, from a clean clone
+of a4c30db with an empty HOME.
 
 `make signoff` builds the layout of release 1.0 from a clean checkout, runs
 the hold ECO of release 1.1 on it, and then every sign-off check of 1.1, the
