@@ -212,7 +212,8 @@ entry is held only where no earlier block needs it or a later one. Each held
 beat is reported as it is taken, and a case fails if it holds back a beat of
 a searched block but no searched block has that beat as the latest term. The
 run ``test=standard,cases=quadrants,temporal,late=1`` gave these figures, the
-same on the RTL and on both netlists from ``res_tvalid``:
+same on the RTL and on both netlists from ``res_tvalid`` (sign-off's bench and
+gate-level runs in R02) and at the probe (``make bench-probe`` in CI):
 
 =========  =========  ==========  =======  =========  ==========  ===========
 case       found by   blocks      write-   current    reference   collocated
@@ -230,7 +231,8 @@ current rows or its collocated entry read its window in the cycle of its start
 point, and the largest wait of a block that waited for its write-back was 6
 cycles. This run reaches the branches of the RTL's bound check for these two
 terms, which no run reached before, so coverage now counts 1,081 of 1,081
-lines and 472 of 473 branches, against 1,076 and 470.
+lines and 472 of 473 branches (runs S05 and R02), against 1,076 and 470 in
+R01.
 
 Each check was seen to fail on a broken copy, none of which is kept:
 
