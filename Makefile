@@ -17,6 +17,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
 include flow/hold_eco.mk
+include flow/fast.mk
 
 .PHONY: all test ci cases cases-check model-test bench mutants coverage early \
         script-faults gating-synth scan-shift scan-shift-negative xcheck-netlist \

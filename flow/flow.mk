@@ -16,14 +16,19 @@ FLOORPLAN_DEF := $(FLOORPLAN_DIR)/ime.def
 PLACED_DB := $(PLACE_DIR)/3_3_legalize.odb
 PLACED_DEF := $(PLACE_DIR)/ime.def
 PLACED_PICTURE := $(PLACE_DIR)/ime.png
-FUNC_SDC := constraints/func.sdc
-SHIFT_SDC := constraints/shift.sdc
+# A grade of its own gives its constraints folder and a settings file that overrides flow/settings.tcl.
+CONSTRAINTS_DIR ?= constraints
+GRADE_SETTINGS ?=
+FUNC_SDC := $(CONSTRAINTS_DIR)/func.sdc
+SHIFT_SDC := $(CONSTRAINTS_DIR)/shift.sdc
+SETTINGS := flow/settings.tcl $(GRADE_SETTINGS)
 
 RTL_FILES := rtl/ime_pkg.sv $(filter-out rtl/ime_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-LAYOUT_COMMON := flow/settings.tcl $(FUNC_SDC) tools/tools.mk
+LAYOUT_COMMON := $(SETTINGS) $(FUNC_SDC) tools/tools.mk
 
 export FLOW_SDC := $(FUNC_SDC)
 export FLOW_SHIFT_SDC := $(SHIFT_SDC)
+export FLOW_GRADE_SETTINGS := $(GRADE_SETTINGS)
 export FLOW_THREADS := $(THREADS)
 
 .PHONY: synth floorplan place picture FORCE
@@ -97,7 +102,7 @@ $(PLACED_DEF): $(PLACE_DIR)/report.sha256
 
 # Picture of the placed layout
 $(PLACE_DIR)/picture.sha256: $(PLACED_DEF) FORCE
-	$(call record_inputs,$@,flow/picture.tcl flow/settings.tcl $(PLACED_DEF))
+	$(call record_inputs,$@,flow/picture.tcl $(SETTINGS) $(PLACED_DEF))
 
 $(PLACED_PICTURE): $(PLACE_DIR)/picture.sha256
 	@echo "picture: $@"
@@ -108,7 +113,7 @@ $(PLACED_PICTURE): $(PLACE_DIR)/picture.sha256
 PLACED_NETLIST := $(PLACE_DIR)/ime.v
 
 $(PLACE_DIR)/netlist.sha256: $(PLACED_DB) FORCE
-	$(call record_inputs,$@,flow/write_netlist.tcl flow/settings.tcl $(PLACED_DB))
+	$(call record_inputs,$@,flow/write_netlist.tcl $(SETTINGS) $(PLACED_DB))
 
 $(PLACED_NETLIST): $(PLACE_DIR)/netlist.sha256
 	@echo "netlist: $@"
@@ -175,7 +180,7 @@ FINAL_GDS := $(FINAL_DIR)/ime.gds
 CLOCK_FIGURES := $(CTS_DIR)/clock_figures.txt
 ROUTED_CLOCK_FIGURES := $(ROUTE_DIR)/clock_figures.txt
 TOOL_SETTINGS := tools/layout_settings.tcl
-BACKEND_INPUTS := flow/scenes.tcl $(SHIFT_SDC) $(TOOL_SETTINGS)
+BACKEND_INPUTS := flow/scenes.tcl flow/route_hold.tcl $(SHIFT_SDC) $(TOOL_SETTINGS)
 PYTHON_EXE ?= python3
 
 .PHONY: cts route finish gds
@@ -244,7 +249,7 @@ $(FINAL_DEF): $(FINAL_DIR)/finish.sha256
 FINAL_NETLIST := $(FINAL_DIR)/ime.v
 
 $(FINAL_DIR)/netlist.sha256: $(FINAL_DEF) FORCE
-	$(call record_inputs,$@,flow/write_netlist.tcl flow/settings.tcl $(FINAL_DB))
+	$(call record_inputs,$@,flow/write_netlist.tcl $(SETTINGS) $(FINAL_DB))
 
 $(FINAL_NETLIST): $(FINAL_DIR)/netlist.sha256
 	@echo "netlist: $@"
@@ -260,3 +265,14 @@ $(FINAL_GDS): $(FINAL_DIR)/gds.sha256
 	$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ ime > $(FINAL_DIR)/gds.log 2>&1 \
 	  || { tail -n 20 $(FINAL_DIR)/gds.log; exit 1; }
 	@tail -n 2 $(FINAL_DIR)/gds.log
+
+# Worst setup paths of the placed layout by class
+PATH_COUNT ?= 50
+
+.PHONY: path-classes
+
+path-classes: $(PLACED_DB)
+	FLOW_INPUT=$(PLACED_DB) FLOW_PATHS=$(PLACE_DIR)/place_worst_paths.txt FLOW_PATH_COUNT=$(PATH_COUNT) \
+	  $(call run_layout,flow/paths.tcl,$(PLACE_DIR)/paths.log)
+	$(PYTHON) scripts/path_classes.py $(PLACE_DIR)/place_worst_paths.txt --count $(PATH_COUNT) \
+	  | tee $(PLACE_DIR)/path_classes.txt

@@ -54,6 +54,12 @@ report_tns -min
 
 # Route in detail
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+# Repair hold on the detailed wires
+# Release 1.0 sets no margin for this and ends its routing here.
+if {$route_hold_margin > 0} {
+  source flow/route_hold.tcl
+}
 check_antennas -report_file $reports/route_antennas.txt
 
 write_db $::env(FLOW_OUTPUT)

@@ -139,3 +139,16 @@ set test_controls {scan_en test_mode}
 # Fill
 # The filler placer matches each gap's Vt implant, so every Vt has its fillers.
 set fill_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+
+# Hold repair after detailed routing
+# A margin above zero repairs hold once more on the router's extraction of the detailed wires
+# and routes the changed nets again. Release 1.0 repairs hold on global routes only.
+set route_hold_margin 0
+set route_hold_setup_guard 10
+
+# Settings of a speed grade
+# A grade built from the same RTL keeps its differences from the settings above in a file of
+# its own, which make names and which is read last.
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}

@@ -39,7 +39,7 @@ $(VIEW_SDC): $(FUNC_SDC)
 .PRECIOUS: $(VIEWS_DIR)/corner_%.sha256
 
 $(VIEWS_DIR)/corner_%.sha256: $(FINAL_DEF) FORCE
-	$(call record_inputs,$@,flow/views.tcl flow/settings.tcl $(VIEW_SDC) $(FINAL_DB))
+	$(call record_inputs,$@,flow/views.tcl $(SETTINGS) $(VIEW_SDC) $(FINAL_DB))
 
 $(VIEWS_DIR)/ime_%.lib: $(VIEWS_DIR)/corner_%.sha256 $(VIEW_SDC)
 	@echo "views: corner $*"
@@ -51,7 +51,7 @@ $(VIEWS_DIR)/ime.lef $(VIEWS_DIR)/ime_pg.v: $(VIEWS_DIR)/ime_SS.lib ;
 
 # Constraints of each mode, resolved on the slow corner's parasitics
 # Each corner's session measures the clock arrivals from which the reference registers are chosen.
-$(VIEWS_DIR)/ime_%.sdc: constraints/%.sdc $(VIEWS_DIR)/ime_SS.lib $(VIEWS_DIR)/ime_FF.lib flow/views.tcl
+$(VIEWS_DIR)/ime_%.sdc: $(CONSTRAINTS_DIR)/%.sdc $(VIEWS_DIR)/ime_SS.lib $(VIEWS_DIR)/ime_FF.lib flow/views.tcl
 	@echo "views: constraints of mode $*"
 	FLOW_INPUT=$(FINAL_DB) FLOW_CORNER=SS FLOW_VIEWS=$(VIEWS_DIR) FLOW_MODE=$* FLOW_MODE_SDC=$< \
 	  $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)
@@ -101,7 +101,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner_checks,$(corner))))
 define view_sdc_check
 views-check-sdc-$(1)-$(2): views-write
 	$$(CHECK_VIEWS) sdc --mode $(1) --corner $(2) --libs $$(VIEW_LIBS_$(2)) --netlist $$(VIEWS_DIR)/ime.v \
-	  --spef $$(VIEWS_DIR)/ime_$(2).spef --flow-sdc constraints/$(1).sdc --view-sdc $$(VIEWS_DIR)/ime_$(1).sdc \
+	  --spef $$(VIEWS_DIR)/ime_$(2).spef --flow-sdc $$(CONSTRAINTS_DIR)/$(1).sdc --view-sdc $$(VIEWS_DIR)/ime_$(1).sdc \
 	  --work $$(VIEW_CHECKS_DIR) --threads $$(THREADS)
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc_check,$(mode),$(corner)))))
@@ -146,7 +146,7 @@ views-negative: views-write
 	  > $(NEGATIVE_DIR)/ime_func.sdc
 	@! cmp -s $(VIEWS_DIR)/ime_func.sdc $(NEGATIVE_DIR)/ime_func.sdc || { echo "views-negative: FAIL, no budget was changed"; exit 1; }
 	$(call expect_failure,$(CHECK_VIEWS) sdc --mode func --corner SS --libs $(VIEW_LIBS_SS) --netlist $(VIEWS_DIR)/ime.v \
-	  --spef $(VIEWS_DIR)/ime_SS.spef --flow-sdc constraints/func.sdc --view-sdc $(NEGATIVE_DIR)/ime_func.sdc \
+	  --spef $(VIEWS_DIR)/ime_SS.spef --flow-sdc $(FUNC_SDC) --view-sdc $(NEGATIVE_DIR)/ime_func.sdc \
 	  --work $(NEGATIVE_DIR) --threads $(THREADS),$(NEGATIVE_DIR)/sdc.log,FAIL port ref_)
 	@echo "views-negative: every read-back check refused its broken view"
 

@@ -1,12 +1,4 @@
-# Motion estimator sign-off settings of every release
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Motion estimator sign-off settings of every release and grade
 
 [[macro]]
 name = "fakeram_256x128"
@@ -22,12 +14,7 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 
 # Power window of the workload run: full, idle or merge
 # The idle and merge-only targets are shares of full load, so each window gets its own run
-# (signoff run ... --only power -D window=idle).
-[vars]
-window = "full"
-# Folder of the views; another layout is judged with -D build=FOLDER.
-build = "build"
-
+# (signoff run ... --only power -D window=idle). Each configuration's [vars] gives the window.
 [power]
 mode = "func"
 workload = "test=workload,case=workload"
