@@ -22,7 +22,7 @@ include flow/fast.mk
 .PHONY: all test ci cases cases-check model-test bench mutants coverage early \
         script-faults gating-synth scan-shift scan-shift-negative xcheck-netlist \
         xcheck-netlist-negative vt-share gating-share layout-checks power-ratios checks \
-        checks-negative signoff signoff-1.0 clean
+        checks-negative signoff signoff-1.0 signoff-1.1 clean
 
 all: place
 
@@ -50,7 +50,7 @@ coverage:
 	$(SIGNOFF) --only coverage --out $(BUILD)/signoff/coverage -j $(THREADS)
 
 early: $(PLACED_DEF)
-	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff/early -j $(THREADS)
+	$(SIGNOFF) --early $(PLACED_DEF) --out $(LAYOUT_BUILD)/signoff/early -j $(THREADS)
 
 # Own checks on a bad input each, which they must refuse
 script-faults:
@@ -61,6 +61,10 @@ script-faults:
 	@if $(PYTHON) scripts/power_ratio.py --full tests/cases/scripts/power_full.json \
 	  --idle tests/cases/scripts/power_idle_high.json --merge tests/cases/scripts/power_merge.json; then \
 	  echo "script-faults: FAIL, the power check passed an idle window at 22% of full load"; exit 1; fi
+	@rm -rf $(BUILD)/grade-faults && mkdir -p $(BUILD)/grade-faults && cp -r constraints design.json design_fast.json $(BUILD)/grade-faults/
+	@sed -i 's/-period 889/-period 941/' $(BUILD)/grade-faults/constraints/fast/func.sdc
+	@if $(PYTHON) scripts/grade_files.py --check --root $(BUILD)/grade-faults; then \
+	  echo "script-faults: FAIL, the grade's file check passed constraints at the 1.0 period"; exit 1; fi
 	@echo "script-faults: each check refused its bad input"
 
 # Clock-gating share of the synthesized netlist
@@ -147,21 +151,22 @@ POWER_WINDOWS := full idle merge
 POWER_THREADS ?= $(shell echo $$(( ($(THREADS) + 2) / 3 )))
 
 power-ratios: $(FINAL_DEF)
+	@mkdir -p $(LAYOUT_BUILD)/signoff
 	@status=0; \
 	for window in $(POWER_WINDOWS); do \
 	  echo "power-ratios: power of the $$window window"; \
-	  $(SIGNOFF) --only power -D window=$$window -D build=$(LAYOUT_BUILD) --out $(BUILD)/signoff/power-$$window \
-	    -j $(POWER_THREADS) > $(BUILD)/signoff/power-$$window.log 2>&1 & \
+	  $(SIGNOFF) --only power -D window=$$window -D build=$(LAYOUT_BUILD) --out $(LAYOUT_BUILD)/signoff/power-$$window \
+	    -j $(POWER_THREADS) > $(LAYOUT_BUILD)/signoff/power-$$window.log 2>&1 & \
 	done; \
 	for window in $(POWER_WINDOWS); do \
 	  wait -n || status=1; \
 	done; \
 	for window in $(POWER_WINDOWS); do \
-	  tail -n 3 $(BUILD)/signoff/power-$$window.log; \
+	  tail -n 3 $(LAYOUT_BUILD)/signoff/power-$$window.log; \
 	done; \
 	test $$status -eq 0 || { echo "power-ratios: FAIL, a power run failed"; exit 1; }
-	$(PYTHON) scripts/power_ratio.py --full $(BUILD)/signoff/power-full/report.json \
-	  --idle $(BUILD)/signoff/power-idle/report.json --merge $(BUILD)/signoff/power-merge/report.json
+	$(PYTHON) scripts/power_ratio.py --full $(LAYOUT_BUILD)/signoff/power-full/report.json \
+	  --idle $(LAYOUT_BUILD)/signoff/power-idle/report.json --merge $(LAYOUT_BUILD)/signoff/power-merge/report.json
 
 # Every own check on the final layout, and each check on its bad input
 checks:
@@ -176,13 +181,23 @@ checks-negative: script-faults check-layout-negative scan-shift-negative xcheck-
 test: ci
 
 ci: model-test cases-check script-faults mutants coverage bench-probe xcheck place equiv-place early \
-    check-layout check-layout-negative gating-synth
+    check-layout check-layout-negative gating-synth grade-files-check fast-place fast-equiv-place fast-early \
+    fast-check-layout
 	@echo "ci: all steps passed"
 
-# Full sign-off from a clean build
+# Full sign-off of every product from a clean build
+# Release 1.1, with 1.0 built under it, and the 1.125 GHz grade. Both run to the end, and the
+# target fails if either failed.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	$(MAKE) --no-print-directory signoff-fast || status=1; \
+	exit $$status
+
+# Sign-off of release 1.1
 # Release 1.1 is the hold ECO on the routed layout of 1.0, which is rebuilt first. The own checks
 # and the views run on the ECO's layout even when sign-off fails, and the target fails if any did.
-signoff: hold-eco-gds
+signoff-1.1: hold-eco-gds
 	@status=0; \
 	$(RELEASE_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory hold-eco-checks || status=1; \

@@ -22,6 +22,9 @@ GRADE_SETTINGS ?=
 FUNC_SDC := $(CONSTRAINTS_DIR)/func.sdc
 SHIFT_SDC := $(CONSTRAINTS_DIR)/shift.sdc
 SETTINGS := flow/settings.tcl $(GRADE_SETTINGS)
+# A grade that drops into the place of 1.0 copies the signal pins of this DEF.
+PINS_DEF ?=
+export FLOW_PINS_DEF := $(PINS_DEF)
 
 RTL_FILES := rtl/ime_pkg.sv $(filter-out rtl/ime_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LAYOUT_COMMON := $(SETTINGS) $(FUNC_SDC) tools/tools.mk
@@ -76,7 +79,7 @@ endef
 $(eval $(call layout_stage,2_1_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),$(FLOORPLAN_DIR)/2_1_floorplan.odb,$(FLOORPLAN_DIR)))
 $(eval $(call layout_stage,2_2_macros,flow/macros.tcl,$(FLOORPLAN_DIR)/2_1_floorplan.odb,$(FLOORPLAN_DIR)/2_2_macros.odb,$(FLOORPLAN_DIR)))
 $(eval $(call layout_stage,2_3_pdn,flow/pdn.tcl,$(FLOORPLAN_DIR)/2_2_macros.odb,$(FLOORPLAN_DIR)/2_3_pdn.odb,$(FLOORPLAN_DIR)))
-$(eval $(call layout_stage,2_4_pins,flow/pins.tcl,$(FLOORPLAN_DIR)/2_3_pdn.odb,$(FLOORPLAN_DIR)/2_4_pins.odb,$(FLOORPLAN_DIR)))
+$(eval $(call layout_stage,2_4_pins,flow/pins.tcl,$(FLOORPLAN_DIR)/2_3_pdn.odb,$(FLOORPLAN_DIR)/2_4_pins.odb,$(FLOORPLAN_DIR),$(PINS_DEF)))
 $(eval $(call layout_stage,2_5_scan,flow/scan.tcl,$(FLOORPLAN_DIR)/2_4_pins.odb,$(FLOORPLAN_DIR)/2_5_scan.odb,$(FLOORPLAN_DIR)))
 $(eval $(call layout_stage,3_1_place,flow/place.tcl,$(FLOORPLAN_DB),$(PLACE_DIR)/3_1_place.odb,$(PLACE_DIR)))
 $(eval $(call layout_stage,3_2_stitch,flow/scan_stitch.tcl,$(PLACE_DIR)/3_1_place.odb,$(PLACE_DIR)/3_2_stitch.odb,$(PLACE_DIR)))

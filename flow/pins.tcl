@@ -178,4 +178,52 @@ place_pins -hor_layers $pin_layer_vertical_edge -ver_layers $pin_layer_horizonta
   -min_distance $pin_spacing_tracks -min_distance_in_tracks \
   -corner_avoidance $pin_corner_avoidance -exclude top:* -exclude right:*
 
+# Copy the signal pins of the layout in place
+# A grade that drops into the place of release 1.0 takes each signal pin's layer and shape from
+# the DEF of 1.0's floorplan, since the pin placer orders pins by the netlist's connections.
+if {[info exists ::env(FLOW_PINS_DEF)] && $::env(FLOW_PINS_DEF) ne ""} {
+  set channel [open $::env(FLOW_PINS_DEF)]
+  set text [read $channel]
+  close $channel
+  if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> def_units] || $def_units != $dbu} {
+    error "$::env(FLOW_PINS_DEF) is not in the database's units"
+  }
+  set tech [ord::get_db_tech]
+  set copied 0
+  foreach {match name layer_name x_low y_low x_high y_high status x y} [regexp -all -inline -- \
+      {- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $text] {
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} {
+      error "pin $name of $::env(FLOW_PINS_DEF) is no port of the netlist"
+    }
+    set box [list $layer_name [expr {$x + $x_low}] [expr {$y + $y_low}] [expr {$x + $x_high}] [expr {$y + $y_high}]]
+
+    # Keep the fixed pins, which this stage placed by itself, after checking them
+    if {$status eq "FIXED"} {
+      set shapes [lmap pin [$port getBPins] { lmap shape [$pin getBoxes] {
+        list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+      } }]
+      if {$shapes ne [list [list $box]]} {
+        error "fixed pin $name is at $shapes here and at $box in $::env(FLOW_PINS_DEF)"
+      }
+      incr copied
+      continue
+    }
+
+    # Replace the placed pins
+    foreach pin [$port getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $port]
+    odb::dbBox_create $pin [$tech findLayer $layer_name] {*}[lrange $box 1 end]
+    $pin setPlacementStatus PLACED
+    incr copied
+  }
+  set signal_ports [llength [lsearch -all -not -inline [lmap port [$block getBTerms] { $port getSigType }] {[PG]*}]]
+  puts "Took $copied signal pins of $signal_ports from $::env(FLOW_PINS_DEF)"
+  if {$copied != $signal_ports} {
+    error "$::env(FLOW_PINS_DEF) holds $copied signal pins, the netlist $signal_ports"
+  }
+}
+
 write_db $::env(FLOW_OUTPUT)

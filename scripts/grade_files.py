@@ -1,14 +1,9 @@
 #!/usr/bin/env python3
-"""Write the constraints and the design file of the 1.125 GHz grade from those of release 1.0.
+# Constraints and design file of the 1.125 GHz grade
 
-The grade differs from 1.0 in the core clock alone: 889 ps for 941. Every place of the 1.0 files
-that follows the core period follows it here too: the clock, the one-period bounds of the
-crossings and resets, and the test ports' budget of half a period. Port budgets in ps, the
-configuration clock, the shift clocks, margins and derates stay as they are.
-
-    scripts/grade_files.py            write constraints/fast/*.sdc and design_fast.json
-    scripts/grade_files.py --check    fail if a committed file differs from what would be written
-"""
+# The grade differs from release 1.0 in the core clock alone. The places of the 1.0 files that
+# follow the core period follow it here too: the clock, the one-period bounds of the crossings
+# and resets, and the test ports' half period. --check fails where a committed file is stale.
 
 import argparse
 import json
@@ -88,7 +83,7 @@ def outputs(root):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description="Write the constraints and design file of the 1.125 GHz grade")
     parser.add_argument("--check", action="store_true", help="compare with the committed files, write nothing")
     parser.add_argument("--root", default=".", help="project root, or a copy of it")
     args = parser.parse_args()

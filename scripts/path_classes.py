@@ -1,16 +1,8 @@
 #!/usr/bin/env python3
-"""Sort the worst setup paths of a timing report into classes.
+# Worst setup paths of a timing report by class
 
-Reads the text of report_checks (format full, fields slew cap fanout) and takes the N paths of
-least slack among the register-to-register, port and memory paths of the core clock. Each path's
-class is its start unit and end unit (the first level of the hierarchy, with a column's index
-taken out). For each class it gives the count, the worst slack, the logic levels, the cell and
-wire delay, and a memory's clock-to-output where the path starts at one.
-
-    path_classes.py REPORT [--count 50] [--clock clk]
-
-A report that holds fewer paths than asked for, or a path that can't be read, fails.
-"""
+# A class is the start unit and the end unit of a path, with a column's index taken out. A path's
+# wire delay is the delay at its input pins; the wires' load shows in the cell delays.
 
 import argparse
 import collections
@@ -68,7 +60,7 @@ def parse(text):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description="Sort the worst setup paths of a timing report into classes")
     parser.add_argument("report")
     parser.add_argument("--count", type=int, default=50)
     parser.add_argument("--clock", default="clk")
