@@ -211,36 +211,36 @@ Registers
 Multi-byte values are little-endian. Shadow registers have no reset value and
 read back as written; bits not listed read 0. Unused addresses read 0.
 
-=========  ===============  ======  ==================================================
-address    name             access  content
-=========  ===============  ======  ==================================================
-0x00       ``ID``           RO      0x1E
-0x01       ``COMMIT``       RW      write: bit 0 set raises a commit request; read: bit 0
-                                    is 1 while the request is pending
-0x02       ``STATUS``       RO      bit 0 busy (a picture is active), bit 1 configured
-                                    (the core holds an active set), bit 2 commit
-                                    pending, bit 3 write refused (sticky), bit 4 ``ref_``,
-                                    bit 5 ``cur_``, bit 6 ``col_``, bit 7 ``fin_``
-                                    ``tlast`` error (sticky)
-0x03       ``BLOCKS_LO``    RO      results taken since the core reset, bits 7:0
-0x04       ``BLOCKS_HI``    RO      bits 15:8
-0x08       ``MODE``         shadow  bit 0 merge-only
-0x09       ``REFS``         shadow  bits 1:0 the engine's reference index, bits 3:2 the
-                                    number of reference indices less one
-0x0A       ``MERGE``        shadow  bits 2:0 merge candidates ``N``; 0 counts as 1 and 6
-                                    or 7 as 5
-0x0B       ``LAMBDA_LO``    shadow  lambda bits 7:0 (unsigned 8.4)
-0x0C       ``LAMBDA_HI``    shadow  bits 3:0 are lambda bits 11:8
-0x0D       ``SKIP_LO``      shadow  skip threshold bits 7:0
-0x0E       ``SKIP_HI``      shadow  skip threshold bits 15:8
-0x0F       ``WIDTH``        shadow  picture width in blocks, 1 to 240
-0x10       ``HEIGHT``       shadow  picture height in blocks, 1 to 255
+=========  =================  ======  ==================================================
+address    name               access  content
+=========  =================  ======  ==================================================
+0x00       ``ID``             RO      0x1E
+0x01       ``COMMIT``         RW      write: bit 0 set raises a commit request; read: bit 0
+                                      is 1 while the request is pending
+0x02       ``STATUS``         RO      bit 0 busy (a picture is active), bit 1 configured
+                                      (the core holds an active set), bit 2 commit
+                                      pending, bit 3 write refused (sticky), bit 4 ``ref_``,
+                                      bit 5 ``cur_``, bit 6 ``col_``, bit 7 ``fin_``
+                                      ``tlast`` error (sticky)
+0x03       ``BLOCKS_LO``      RO      results taken since the core reset, bits 7:0
+0x04       ``BLOCKS_HI``      RO      bits 15:8
+0x08       ``MODE``           shadow  bit 0 merge-only
+0x09       ``REFS``           shadow  bits 1:0 the engine's reference index, bits 3:2 the
+                                      number of reference indices less one
+0x0A       ``MERGE``          shadow  bits 2:0 merge candidates ``N``; 0 counts as 1 and 6
+                                      or 7 as 5
+0x0B       ``LAMBDA_LO``      shadow  lambda bits 7:0 (unsigned 8.4)
+0x0C       ``LAMBDA_HI``      shadow  bits 3:0 are lambda bits 11:8
+0x0D       ``SKIP_LO``        shadow  skip threshold bits 7:0
+0x0E       ``SKIP_HI``        shadow  skip threshold bits 15:8
+0x0F       ``WIDTH``          shadow  picture width in blocks, 1 to 240
+0x10       ``HEIGHT``         shadow  picture height in blocks, 1 to 255
 0x20-0x27  ``SPATIAL_SCALE``  shadow  four 13-bit signed factors, for neighbour
-                                    reference index 0 to 3, two bytes each
-                                    (bits 12:8 in the second)
-0x28-0x37  ``COL_TARGET``   shadow  eight 13-bit factors, for collocated class 0 to 7
-0x38-0x47  ``COL_REF0``     shadow  eight 13-bit factors, for collocated class 0 to 7
-=========  ===============  ======  ==================================================
+                                      reference index 0 to 3, two bytes each
+                                      (bits 12:8 in the second)
+0x28-0x37  ``COL_TARGET``     shadow  eight 13-bit factors, for collocated class 0 to 7
+0x38-0x47  ``COL_REF0``       shadow  eight 13-bit factors, for collocated class 0 to 7
+=========  =================  ======  ==================================================
 
 Status crosses from the core through two-flop synchronizers, the block counter
 in Gray code, so a read may show a value a few core cycles old.

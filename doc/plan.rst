@@ -12,6 +12,8 @@ searched at 4Kp60 in low-delay P coding.
 
 The engine is hardened as one flat level on ASAP7. The core clock ``clk`` runs
 at 941 ps, and the configuration clock ``cfg_clk`` at 5 ns, asynchronous to it.
+A second speed grade of the same RTL runs the core clock at 889 ps on the same
+outline and pins (section Speed grades).
 Ports, packet formats and registers are given in the interface description
 (:doc:`interface`). This document fixes the function, which the reference model
 in ``model/`` implements bit for bit, and the floorplan and clocking.
@@ -54,14 +56,14 @@ or 64x64 samples. The engine works with 32x32 coding tree blocks
 (``CtbSizeY`` = 32, ``Log2ParMrgLevel`` = 2). The four blocks of tree block
 ``(tx, ty)`` are taken in z-order:
 
-=========  =====================  ==================
-quadrant   block                  name
-=========  =====================  ==================
-q0         ``(2tx, 2ty)``         north-west
-q1         ``(2tx + 1, 2ty)``     north-east
-q2         ``(2tx, 2ty + 1)``     south-west
-q3         ``(2tx + 1, 2ty + 1)`` south-east
-=========  =====================  ==================
+=========  ======================  ==================
+quadrant   block                   name
+=========  ======================  ==================
+q0         ``(2tx, 2ty)``          north-west
+q1         ``(2tx + 1, 2ty)``      north-east
+q2         ``(2tx, 2ty + 1)``      south-west
+q3         ``(2tx + 1, 2ty + 1)``  south-east
+=========  ======================  ==================
 
 Tree blocks follow in raster order. Where ``W`` or ``H`` is odd, the last tree
 block of each row or every tree block of the last row is partial, and its
@@ -540,6 +542,50 @@ runs at 5 ns and is asynchronous to it. Every crossing is one of these:
 
 Each crossing is bounded in the constraints by a ``set_max_delay`` of one core
 period.
+
+Speed grades
+~~~~~~~~~~~~
+
+The block is built in two speed grades from the same RTL. Both are timed with
+28 ps of setup and 8 ps of hold uncertainty on every clock and a 5% derate
+(0.95 early, 1.05 late) on cells and wires, and 10% on the memories, whose
+views are typical only. Only the core period differs.
+
+=================  ==========  ==============  ==========================
+grade              ``clk``     frequency       products
+=================  ==========  ==============  ==========================
+1.0625 GHz         941 ps      1.0627 GHz      releases 1.0 and 1.1
+1.125 GHz          889 ps      1.1249 GHz      release 1.2, ``ime_fast``
+=================  ==========  ==============  ==========================
+
+The cycle counts are those of the RTL, so a block takes 2,148.1 cycles on
+average in both grades: 2.021 us at 941 ps and 1.910 us at 889 ps, which gives
+an engine of the faster grade 5.9% more search rate.
+
+The port budgets are the neighbours' share of a cycle at the chip's boundary,
+given in ps, and they stay as they are in the faster grade, so that a chip
+can take either grade in the same place without new timing for its
+neighbours. The block's own share of a port path, the period less the budget
+and the setup uncertainty, therefore shrinks by the whole 52 ps:
+
+===========  ==========  =============================  =============================
+ports        budget      share inside, 941 ps           share inside, 889 ps
+===========  ==========  =============================  =============================
+``ref_``     330 ps      583 ps                         531 ps
+``cur_``     470 ps      443 ps                         391 ps
+``col_``     470 ps      443 ps                         391 ps
+``fin_``     518 ps      395 ps                         343 ps
+``res_``     376 ps      537 ps                         485 ps
+test ports   1/2 period  442.5 ps                       416.5 ps
+``ring_``    2.5 ns      2.472 ns                       2.472 ns
+===========  ==========  =============================  =============================
+
+The test ports (``scan_en``, ``test_mode`` and the core chains' ``scan_in``
+and ``scan_out``) carry half a core period in functional mode (470.5 ps and
+444.5 ps), and the
+crossings' ``set_max_delay`` is one core period, in each grade its own. The
+faster grade's constraints are written from those of 1.0 by
+``scripts/grade_files.py``, which changes exactly these values.
 
 Test
 ----

@@ -14,7 +14,7 @@ hold WNS (ps)                 6.8       17.8
 standard-cell area (um2)      7,646.2   7,700.1
 utilization over the L        55.8%     56.0%
 SLVT share of cells           -         14.3%
-flops behind clock gates      95.9% (synthesized netlist)
+flops gated, synthesized      95.9%     95.9%
 ============================  ========  ========
 
 The placed design meets 941 ps at SS with scan flops, clock gates, 5% derates
