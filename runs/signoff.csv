@@ -45,3 +45,26 @@ ime_eco,setup_slack_ns,0.033858
 ime_eco,synth_cells,44187
 ime_eco,timed_endpoints,43838
 ime_eco,wire_length_um,368785
+ime_fast,bench_cycles,27214
+ime_fast,bench_full_end_ns,17731.5
+ime_fast,bench_full_start_ns,4468.56
+ime_fast,bench_idle_end_ns,28897.8
+ime_fast,bench_idle_start_ns,26231.3
+ime_fast,bench_merge_end_ns,36635.7
+ime_fast,bench_merge_start_ns,28897.8
+ime_fast,bench_row_cycles,2884
+ime_fast,bench_steady_cycles,2145
+ime_fast,block_cycles,2148.08
+ime_fast,cell_area_um2,8392.54
+ime_fast,core_area_um2,32734.3
+ime_fast,die_area_um2,32854.2
+ime_fast,excepted_endpoints,2044
+ime_fast,exceptions,28
+ime_fast,hold_slack_ns,0.012674
+ime_fast,max_delays_ns,10.889
+ime_fast,period_ns,0.889
+ime_fast,power_mw,82.9774
+ime_fast,setup_slack_ns,0.023894
+ime_fast,synth_cells,45201
+ime_fast,timed_endpoints,43838
+ime_fast,wire_length_um,377358
