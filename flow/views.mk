@@ -7,6 +7,7 @@ VIEW_SDC := $(VIEWS_DIR)/func_no_driver.sdc
 VIEW_FILES := ime.gds ime.lef ime.v ime_pg.v $(foreach corner,$(VIEW_CORNERS),ime_$(corner).lib ime_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),ime_$(mode).sdc)
 VIEW_CHECKS_DIR := $(VIEWS_DIR)/checks
+CORE_PERIOD_PS = $(shell awk '/^create_clock -name clk / { print $$5 }' $(FUNC_SDC))
 
 # Liberty of each corner for the timer
 # The kit has two fast views of the RVT simple cells, and the first is the one that matches the rest.
@@ -101,7 +102,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner_checks,$(corner))))
 define view_sdc_check
 views-check-sdc-$(1)-$(2): views-write
 	$$(CHECK_VIEWS) sdc --mode $(1) --corner $(2) --libs $$(VIEW_LIBS_$(2)) --netlist $$(VIEWS_DIR)/ime.v \
-	  --spef $$(VIEWS_DIR)/ime_$(2).spef --flow-sdc $$(CONSTRAINTS_DIR)/$(1).sdc --view-sdc $$(VIEWS_DIR)/ime_$(1).sdc \
+	  --spef $$(VIEWS_DIR)/ime_$(2).spef --flow-sdc $$(CONSTRAINTS_DIR)/$(1).sdc --core-period-ps $$(CORE_PERIOD_PS) --view-sdc $$(VIEWS_DIR)/ime_$(1).sdc \
 	  --work $$(VIEW_CHECKS_DIR) --threads $$(THREADS)
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc_check,$(mode),$(corner)))))
@@ -146,7 +147,7 @@ views-negative: views-write
 	  > $(NEGATIVE_DIR)/ime_func.sdc
 	@! cmp -s $(VIEWS_DIR)/ime_func.sdc $(NEGATIVE_DIR)/ime_func.sdc || { echo "views-negative: FAIL, no budget was changed"; exit 1; }
 	$(call expect_failure,$(CHECK_VIEWS) sdc --mode func --corner SS --libs $(VIEW_LIBS_SS) --netlist $(VIEWS_DIR)/ime.v \
-	  --spef $(VIEWS_DIR)/ime_SS.spef --flow-sdc $(FUNC_SDC) --view-sdc $(NEGATIVE_DIR)/ime_func.sdc \
+	  --spef $(VIEWS_DIR)/ime_SS.spef --flow-sdc $(FUNC_SDC) --core-period-ps $(CORE_PERIOD_PS) --view-sdc $(NEGATIVE_DIR)/ime_func.sdc \
 	  --work $(NEGATIVE_DIR) --threads $(THREADS),$(NEGATIVE_DIR)/sdc.log,FAIL port ref_)
 	@echo "views-negative: every read-back check refused its broken view"
 

@@ -239,3 +239,43 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 0
      - 8,153.1
      - :doc:`s06_release_1_0_again`
+   * - G01
+     - 5facf19 (grade settings without the hold margin)
+     - 1.125 GHz grade: synthesis and placement at 889 ps, 50 worst paths by class; then through global routing
+     - +3.6
+     - 0
+     - 19.7
+     - 0
+     - -
+     - 7,884.4
+     - :doc:`g01_fast_grade`
+   * - G02
+     - 5facf19
+     - grade: hold repair after detailed routing; sign-off slack, electrical and frozen (frozen fails on pins)
+     - +31.7 (router)
+     - 0
+     - 14.2 (router)
+     - -
+     - 0
+     - -
+     - :doc:`g01_fast_grade`
+   * - G03
+     - 9a97ea3
+     - grade: pins of 1.0; routing with hold repair, ECO adds nothing
+     - +18.3 (router)
+     - 0
+     - 14.1 (router)
+     - -
+     - 0
+     - -
+     - :doc:`g01_fast_grade`
+   * - S07
+     - bd687e7 (layout of 9a97ea3)
+     - sign-off of the grade with --record, SIGNOFF PASS
+     - +23.9
+     - 0
+     - 12.7
+     - -
+     - 0
+     - 8,392.5
+     - :doc:`g01_fast_grade`

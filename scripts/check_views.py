@@ -15,7 +15,6 @@ TIMING_SCRIPT = os.path.join(HERE, "view_timing.tcl")
 # one register without a clock gate for both corners. No slack may move by more than the two
 # registers' clock arrivals differ, and those may differ by a hundredth of the core period.
 SDC_TOLERANCE_PS = 0.01
-REFERENCE_LIMIT_PS = 9.41
 
 # A model may be slower than the netlist, never faster. It is slower where one check arc stands
 # for many registers with their own clock arrivals. More than one setup uncertainty of that
@@ -139,8 +138,8 @@ def check_sdc(args):
         shift[clock] = (view_late - late, view_early - early)
         print(f"check_views: {clock} counts from {name} in the flow's file, from {view_name} standalone, "
               f"{shift[clock][0]:+.3f} ps late, {shift[clock][1]:+.3f} ps early")
-        if max(abs(value) for value in shift[clock]) > REFERENCE_LIMIT_PS:
-            fail(f"the standalone reference of {clock} is more than {REFERENCE_LIMIT_PS} ps from the flow's")
+        if max(abs(value) for value in shift[clock]) > args.core_period_ps / 100:
+            fail(f"the standalone reference of {clock} is more than {args.core_period_ps / 100:.2f} ps from the flow's")
     bound = max(abs(value) for pair in shift.values() for value in pair)
 
     faults = 0
@@ -313,6 +312,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--mode")
     parser.add_argument("--flow-sdc")
+    parser.add_argument("--core-period-ps", type=float, default=941.0)
     parser.add_argument("--view-sdc")
     parser.add_argument("--model")
     parser.add_argument("--threads", type=int, default=1)
