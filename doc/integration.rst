@@ -9,6 +9,40 @@ release run R02 of release 1.1 in ``runs/`` unless a figure names another run.
 Those that rest on the memories' typical-only models (power, IR drop, timing
 through the memories) are estimates.
 
+Speed grades
+------------
+
+The block comes in two speed grades of the same RTL, built on the same
+outline with the same pins. Order the one whose core clock your encoder runs:
+
+==============================  ===========================  ===========================
+item                            release 1.1 (``ime_eco``)    1.125 GHz grade (``ime_fast``)
+==============================  ===========================  ===========================
+core clock at SS                941 ps (1.0627 GHz)          889 ps (1.1249 GHz)
+average cycles a block          2,148.1                      2,148.1
+time a block                    2.021 us                     1.910 us
+setup slack at SS, func         +33.9 ps                     +23.9 ps
+hold slack at FF                +11.7 ps                     +12.7 ps
+full-load power (TT, estimate)  79.4 mW                      83.0 mW
+static IR drop, VDD and VSS     2.43%, 2.11%                 2.54%, 2.21%
+placed cells                    52,256                       55,652
+==============================  ===========================  ===========================
+
+At the boundary the two grades differ only in timing. Outline, pin shapes, pin
+order and supply straps are equal, so either grade drops into the same place:
+sign-off's ``frozen`` check holds both to the routed layout of 1.0, and
+``make fast-lef-compare`` finds the grade's abstract equal to 1.1's in outline
+and every pin shape. The port budgets are the same number of ps in both
+grades, so your neighbours' timing does not change. Each grade has its own
+timing models, parasitics and netlists, and the faster grade's models carry
+its own clock insertion delay and checks (:doc:`views`). Its constraints are
+in ``constraints/fast``. You may also run the faster grade at 941 ps, since a
+longer period only adds setup slack and hold does not depend on the period,
+but it is signed off at 889 ps only.
+
+Figures for the 1.125 GHz grade come from run S07 and those of 1.1 from run
+R02. Everything below holds for both grades unless it names one.
+
 Outline
 -------
 

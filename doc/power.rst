@@ -59,3 +59,35 @@ The hold ECO of release 1.1 added 0.05 mW at full load against release 1.0
 (run R01: 79.37 mW in all, 25.53 mW in the standard cells), most of it in
 the logic, where its delay cells switch with the scan inputs and port
 registers that they feed.
+
+The 1.125 GHz grade
+-------------------
+
+The grade's power was computed in the same way on its own routed layout, with
+the workload run clocked at 889 ps (``make fast-checks``, run S07). The run
+covers the same blocks in fewer ns: full load from 4,468.6 to 17,731.6 ns,
+idle from 26,231.3 to 28,897.8 ns and merge-only from 28,897.8 to 36,635.7 ns.
+
+=====================================  ==========  =========  ==========  =========  ==========  =========
+figure (mW)                            full load              idle                   merge-only
+                                       1.1         grade      1.1         grade      1.1         grade
+=====================================  ==========  =========  ==========  =========  ==========  =========
+total                                  79.42       82.98      55.52       57.02      55.82       57.34
+macros (eight memories)                53.83       55.53      53.62       55.29      53.63       55.30
+standard cells                         25.58       27.45      1.905       1.73       2.195       2.04
+of which clock tree                    5.12        5.55       1.27        1.05       1.32        1.11
+of which registers                     13.10       13.75      0.56        0.59       0.69        0.73
+of which logic                         7.37        8.15       0.07        0.09       0.18        0.21
+leakage, included above                1.09        1.11       1.13        1.15       1.13        1.15
+standard cells, share of full load     100%        100%       7.45%       6.31%      8.58%       7.43%
+limit of the requirements              -           -          15%         15%        35%         35%
+=====================================  ==========  =========  ==========  =========  ==========  =========
+
+Full-load cell power rises by 7.3%, a little more than the 5.9% of the clock,
+because the grade has 3,396 more cells, most of them hold cells, and 2.4
+points more SLVT. Its idle and merge-only cell power is lower than 1.1's,
+because its clock tree up to the gates draws less while the columns are
+stopped. Both ratios are within their limits. Sign-off's IR check of the
+grade, with the requirements' 24 mW for the memories, found 2.54% of drop on
+``VDD`` and 2.21% on ``VSS`` (run S07). Full load draws 119 mA at 0.7 V, or
+74 mA with the requirements' memory figures.

@@ -4,7 +4,48 @@ Releases
 Each release of ``ime`` is one commit. Its layout was built and judged by one
 run of ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that
 commit, with ``build`` linked to an empty folder, and every figure of the
-README comes from the newest release run.
+README comes from the newest release run. From release 1.2 on, a release holds
+two products, release 1.1 and the 1.125 GHz grade, and the run judges both.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 8ca491a, judged by run R03 in ``runs/``. It adds a
+second product, the 1.125 GHz grade of the block (``ime_fast``): the frozen
+RTL built at a core clock of 889 ps, with its own constraints
+(``constraints/fast``, written from those of 1.0 by
+``scripts/grade_files.py``), its own settings (``flow/fast/settings.tcl``),
+its own build folder (``build/fast``) and its own sign-off configuration
+(``signoff/ime_fast.toml``, with the locked limits of the grade). The grade
+has the outline, pins and pin order of 1.0, which its ``frozen`` check holds
+to the routed layout of 1.0, and a hold goal of +10 ps at FF in both modes.
+Release 1.1 is part of 1.2 unchanged: ``make signoff`` judges both products.
+
+Changes against 1.1:
+
+* The routing stage can repair hold once more after detailed routing, on the
+  router's extraction of the detailed wires (``flow/route_hold.tcl``). The
+  grade does so, aimed at +14 ps; 1.0 sets no margin for it and routes as
+  before.
+* The pin stage can copy the signal pins of another floorplan; the grade takes
+  those of 1.0.
+* ``make signoff`` runs ``make signoff-1.1`` (the former ``make signoff``) and
+  ``make signoff-fast``, and fails if either failed. ``make signoff-fast``
+  builds the grade, signs it off, runs its own checks, writes and reads back
+  its views, and compares its abstract with 1.1's
+  (``scripts/compare_lef.py``).
+* CI also checks that the grade's constraints are current and runs the grade
+  through placement, with its equivalence proof, sign-off's early check and
+  the floorplan check.
+* ``make fast-path-classes`` sorts the worst placed setup paths by class.
+* The modes and the build folder of 1.0 and 1.1 moved from
+  ``signoff/ime.common.toml`` into ``signoff/ime.modes.toml``, which both
+  include. The standalone constraints' check bounds the reference registers
+  by a hundredth of the grade's own period.
+
+The RTL, constraints and settings of 1.0 are unchanged, and the changed flow
+scripts leave its layout as it was: with them, the routed DEF of 1.0 and the
+ECO's DEF of 1.1 rebuild byte for byte equal to those of R02.
 
 Release 1.1
 -----------
@@ -63,11 +104,18 @@ layout of 1.0 to GDS                ``make gds`` (each stage redone only when it
                                     content changes)
 hold ECO of 1.1, to GDS             ``make hold-eco-gds``, which builds the routed layout
                                     of 1.0 first
-sign-off of 1.1, own checks, views  ``make signoff``; ``make signoff SIGNOFF_FLAGS=--release``
+sign-off of every product           ``make signoff``; ``make signoff SIGNOFF_FLAGS=--release``
                                     for a release run
+sign-off of 1.1, own checks, views  ``make signoff-1.1``
+sign-off of the grade, own checks   ``make signoff-fast``, with its views and the abstract
+                                    comparison
 sign-off of 1.0, own checks, views  ``make signoff-1.0``
+layout of the grade to GDS          ``make fast-gds`` (any target: ``make fast-TARGET``)
+constraints of the grade            ``make grade-files`` (``make grade-files-check`` compares)
 own checks of 1.1                   ``make hold-eco-checks``
+own checks of the grade             ``make fast-checks``
 hand-off views of 1.1, read back    ``make hold-eco-views``
+hand-off views of the grade         ``make fast-views``
 hand-off views of 1.0, read back    ``make views``
 each view check on a bad input      ``make views-negative``
 own checks on a bad input           ``make checks-negative``
@@ -75,8 +123,8 @@ layout picture of 1.1               ``make hold-eco-picture``
 continuous integration              ``make ci``
 ==================================  =====================================================
 
-The views of 1.1 land in ``build/eco/views/``, those of 1.0 in
-``build/views/``:
+The views of 1.1 land in ``build/eco/views/``, those of the grade in
+``build/fast/views/`` and those of 1.0 in ``build/views/``:
 
 ==================================  =====================================================
 view                                file

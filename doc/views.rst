@@ -212,6 +212,72 @@ where sign-off's own extraction gives 33.9 ps. Worst hold at FF is 13.0 ps
 against sign-off's 11.7 ps, so the SPEF reads the hold ends up to 1.3 ps more
 kindly than sign-off does.
 
+Views of the 1.125 GHz grade
+----------------------------
+
+``make fast-views`` writes the same views of the grade under
+``build/fast/views/``, from its own final database, and reads each back with
+the same checks. Their constraints are the grade's (``constraints/fast``), and
+the standalone files' reference registers may lie a hundredth of the grade's
+period (8.89 ps) from the flow's. The figures below come from run G03, on the
+layout that S07 signed off.
+
+=========================  =======================================================================  ========
+check                      figures                                                                  result
+=========================  =======================================================================  ========
+LEF                        the same outline, notch, pins and supply straps as 1.1, equal to the     pass
+                           grade's GDS
+netlists                   567 signal ports, 55,660 cells on ``VDD`` and ``VSS``, 10,498 scan       pass
+                           flops, 16 scan ports connected
+SPEF, SS and FF            every loaded net annotated; 125 drivers without load or wire             pass
+Liberty, SS                model at most 0.07 ps faster (``scan_in`` hold) and 8.3 ps slower        pass
+                           (``ring_in_valid`` setup) than the netlist; no path from
+                           ``res_tready`` to ``res_tvalid`` in either
+Liberty, FF                at most 0.10 ps faster and 7.8 ps slower                                 pass
+constraints, func at SS    same endpoint counts, worst setup 16.910 ps (20.610 standalone), hold    pass
+                           34.611 ps; ports within 4.84 ps, the references' gap
+constraints, func at FF    worst hold 14.094 ps in both; ports within 2.28 ps                       pass
+=========================  =======================================================================  ========
+
+On the handed-off SPEF the timer finds a worst setup slack of 16.9 ps at SS,
+where sign-off's own extraction gives 23.9 ps, and a worst hold slack of
+14.1 ps at FF against sign-off's 12.7 ps.
+
+The grade's models carry its own clock: ``clk`` reaches the registers at a
+mean of 276.8 ps at SS and 171.1 ps at FF, and ``cfg_clk`` at 156.0 and
+91.2 ps. The largest checks of each bus, next to those of 1.1:
+
+=================  ===========  =======  =======  =======  =======  ========  =======
+bus                clock        hold FF           hold SS           setup SS
+                                1.1      grade    1.1      grade    1.1       grade
+=================  ===========  =======  =======  =======  =======  ========  =======
+``col_tdata``      ``clk``      132.6    123.5    191.0    167.4    -67.3     -50.0
+``cur_tdata``      ``clk``      132.7    123.4    188.6    165.5    -61.4     -49.4
+``fin_tdata``      ``clk``      133.3    124.0    195.2    170.5    -59.2     -27.8
+``ref_tdata``      ``clk``      132.5    127.6    195.7    186.4    -18.4     -11.0
+``res_tready``     ``clk``      129.0    111.8    195.2    170.5    98.2      5.0
+``ring_in_data``   ``cfg_clk``  54.2     52.5     68.6     65.6     215.4     239.6
+``ring_in_valid``  ``cfg_clk``  43.1     44.5     46.1     49.1     142.3     156.5
+``scan_in``        ``clk``      131.6    122.6    193.3    169.4    -51.2     -44.9
+``scan_in``        ``cfg_clk``  45.0     53.7     62.6     78.0     20.6      1.8
+=================  ===========  =======  =======  =======  =======  ========  =======
+
+The grade's inputs need up to 25 ps less hold at the pin than 1.1's, and most
+of its setup checks are larger. Both mean that the grade has more delay
+between its input pins and their registers, at a clock arrival within 5 ps
+of 1.1's. The delay was not broken down by cell for this table.
+
+Drop-in footprint
+~~~~~~~~~~~~~~~~~
+
+``make fast-lef-compare`` compares the grade's abstract with 1.1's
+(``scripts/compare_lef.py``): ``SIZE``, ``ORIGIN`` and every pin's direction,
+use, layers and shapes must be equal. It found both equal, with the outline of
+222.048 x 147.960 um and 569 pins with 609 shapes, and the obstructions equal
+as well, which it reports without judging. ``make fast-lef-compare-negative``
+moves one shape of ``ref_tvalid`` by 0.1 um in a copy, and the comparison must
+fail on that pin.
+
 Negative tests
 --------------
 
