@@ -151,6 +151,14 @@ cases (``+cases=``) resets both domains before each one.
        tree blocks and half-height last rows; a B2 read from the above-row
        memory in the block after the q3 that overwrites that entry.
 
+Sign-off runs every one of these runs on the RTL, on the synthesized netlist
+and on the final netlist, and adds ``+period_ns`` from the design file of the
+product it judges: 0.941 for releases 1.0 and 1.1 (``design.json``) and 0.889
+for the 1.125 GHz grade (``design_fast.json``, written from ``design.json``
+by ``scripts/grade_files.py``). The bench and its cases are the same for both
+grades, and in run S07 every run passed on the grade's RTL and both netlists,
+so nothing of the grade is listed in ``tb/pending``.
+
 First window read
 -----------------
 
