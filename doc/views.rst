@@ -272,7 +272,8 @@ Drop-in footprint
 
 ``make fast-lef-compare`` compares the grade's abstract with 1.1's
 (``scripts/compare_lef.py``): ``SIZE``, ``ORIGIN`` and every pin's direction,
-use, layers and shapes must be equal. It found both equal, with the outline of
+use, layers and shapes must be equal. The pins of 1.1 are those of 1.0, which
+its own ``frozen`` check holds. It found both equal, with the outline of
 222.048 x 147.960 um and 569 pins with 609 shapes, and the obstructions equal
 as well, which it reports without judging. ``make fast-lef-compare-negative``
 moves one shape of ``ref_tvalid`` by 0.1 um in a copy, and the comparison must
