@@ -5,7 +5,8 @@ These notes give what you need to place one ``ime`` engine in the encoder and
 to feed it: outline and pins, supplies, clocks and resets, the port budgets,
 the block order that the encoder must code, the streams, the ring, test access,
 the hold margin, the views and the known weaknesses. Figures come from the
-release run R02 of release 1.1 in ``runs/`` unless a figure names another run.
+release run R03 of release 1.2 in ``runs/`` unless a figure names another run;
+for release 1.1 they equal those of its own release run R02.
 Those that rest on the memories' typical-only models (power, IR drop, timing
 through the memories) are estimates.
 
@@ -40,8 +41,8 @@ in ``constraints/fast``. You may also run the faster grade at 941 ps, since a
 longer period only adds setup slack and hold does not depend on the period,
 but it is signed off at 889 ps only.
 
-Figures for the 1.125 GHz grade come from run S07 and those of 1.1 from run
-R02. Everything below holds for both grades unless it names one.
+The figures in this table come from run R03. Everything below holds for both
+grades unless it names one.
 
 Outline
 -------

@@ -279,3 +279,13 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 0
      - 8,392.5
      - :doc:`g01_fast_grade`
+   * - R03
+     - 8ca491a (release 1.2)
+     - release: sign-off of 1.1 and of the 1.125 GHz grade with the release bars, own checks, views
+     - +33.9 (1.1), +23.9 (grade)
+     - 0
+     - 11.7 (1.1), 12.7 (grade)
+     - -
+     - 0
+     - 8,190.5 (1.1), 8,392.5 (grade)
+     - :doc:`r03_release`
