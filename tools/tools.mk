@@ -85,9 +85,12 @@ tools-check:
 	done
 	@echo "tools-check: every tool is installed"
 
+# Design file of the build, for its bench runs
+DESIGN_FILE ?= design.json
+
 # Four-state simulation after reset: no control output may be unknown
-XCHECK_DIR = $(BUILD)/xcheck
-XCHECK_FILES = rtl/ime_pkg.sv $(filter-out rtl/ime_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+XCHECK_DIR = $(LAYOUT_BUILD)/xcheck
+XCHECK_FILES = $(RTL_FILES) \
 	$(sort $(wildcard rtl/models/*.sv)) tb/cells/ICGx1_ASAP7_75t_R.sv tb/xcheck/ime_xcheck_tb.sv
 
 xcheck:
@@ -101,19 +104,19 @@ xcheck:
 
 # Testbench with its probes of the first window read and of idle columns' operands
 # Sign-off builds the bench without looking into the design, so these two checks run here, on
-# the RTL, one simulation for each run of design.json. Only a run that prints its pass line passes.
-PROBE_DIR = $(BUILD)/bench-probe
-PROBE_FILES = rtl/ime_pkg.sv $(filter-out rtl/ime_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+# the RTL, one simulation for each run of the design file. Only a run that prints its pass line passes.
+PROBE_DIR = $(LAYOUT_BUILD)/bench-probe
+PROBE_FILES = $(RTL_FILES) \
 	$(sort $(wildcard rtl/models/*.sv)) tb/cells/ICGx1_ASAP7_75t_R.sv \
-	$(shell $(PYTHON) -c "import json; print(' '.join(f for f in json.load(open('design.json'))['bench']['files'] if f.startswith('tb/')))")
+	$(shell $(PYTHON) -c "import json; print(' '.join(f for f in json.load(open('$(DESIGN_FILE)'))['bench']['files'] if f.startswith('tb/')))")
 
 .PHONY: bench-probe
 
 bench-probe:
 	@mkdir -p $(PROBE_DIR)
 	@printf '%s\n' $(PROBE_FILES) > $(PROBE_DIR)/bench.f
-	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(PROBE_DIR)/runs.txt
-	@test -s $(PROBE_DIR)/runs.txt || { echo "bench-probe: FAIL, design.json lists no run"; exit 1; }
+	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(DESIGN_FILE)'))['bench']['plusargs']))" > $(PROBE_DIR)/runs.txt
+	@test -s $(PROBE_DIR)/runs.txt || { echo "bench-probe: FAIL, $(DESIGN_FILE) lists no run"; exit 1; }
 	@status=0; number=0; \
 	while read -r plusargs; do \
 	  number=$$((number + 1)); \
