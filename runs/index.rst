@@ -109,7 +109,7 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 0
      - 7,998.3
      - :doc:`s03_signoff_pass`
-   * - L01
+   * - F01
      - 5b8ebc5 (RTL), flow as in f6e754e
      - GDS; sign-off slack, electrical, routing, clocks
      - +35.0
@@ -118,7 +118,7 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 0
      - 0
      - -
-     - :doc:`l01_bank_clock_and_notch_pins`
+     - :doc:`f01_bank_clock_and_notch_pins`
    * - B02
      - 187a17d
      - bench, 12 of 12

@@ -3,7 +3,7 @@ P03: the z-order RTL in the frozen outline
 
 The flow ran on the z-order RTL (44,195 cells and 10,502 registers at
 synthesis, against 43,199 and 10,098 before) with the bank-channel rows and
-the notch blockage of L01, first to placement and then through GDS, with
+the notch blockage of F01, first to placement and then through GDS, with
 sign-off's slack, electrical, clocks and routing checks on the results. Three
 faults came up, one after the other, and each was fixed at its cause before
 the next run.
@@ -26,7 +26,7 @@ the outline.
 **A wire too close to the notch.** Sign-off's routing check found one M5 wire
 of ``ref_tready`` 0.059 um below the notch edge, against the 0.072 um that the
 notch, read as a wide obstruction, needs. The router had not seen it, because
-the notch blockage on M5 starts 0.072 um above the edge since L01, to clear the
+the notch blockage on M5 starts 0.072 um above the edge since F01, to clear the
 pin ends. A strip of M5 blockage one wide spacing deep now lines the edge
 below the notch, open a spacing around each ``ref_`` pin, and the ``ref_`` pins
 stand five tracks (0.24 um) apart so that the strip's pieces between them are

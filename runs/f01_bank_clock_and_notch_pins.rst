@@ -1,4 +1,4 @@
-L01: bank clock pins and the notch's pin edge
+F01: bank clock pins and the notch's pin edge
 =============================================
 
 Two weaknesses that S03 left as observations were fixed at their cause on the
@@ -28,7 +28,7 @@ the notch, and it failed on a copy of the final DEF with one ``ref_`` wire moved
 there.
 
 =================================  ===================  ===================
-figure                             S03                  L01
+figure                             S03                  F01
 =================================  ===================  ===================
 bank 3 clock-pin slew, TT          67.0 ps              18.5 ps
 (sign-off's wires; banks 0 to 2)   28.8 / 36.6 / 60.1   19.2 / 18.2 / 18.6
@@ -43,5 +43,5 @@ port-register skew                 6.4 ps               8.5 ps
 
 The README's 63.7 ps for bank 3 came from the router's extraction; the same
 database reads 62.8 ps there, and 67.0 ps with sign-off's wires. Not run on
-L01: DRC, LVS, IR, power, the function checks, scan shift, the four-state check
+F01: DRC, LVS, IR, power, the function checks, scan shift, the four-state check
 and the Vt and gating shares. The notch wire check judges a via by its centre.
