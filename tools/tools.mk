@@ -91,7 +91,7 @@ DESIGN_FILE ?= design.json
 # Four-state simulation after reset: no control output may be unknown
 XCHECK_DIR = $(LAYOUT_BUILD)/xcheck
 XCHECK_FILES = $(RTL_FILES) \
-	$(sort $(wildcard rtl/models/*.sv)) tb/cells/ICGx1_ASAP7_75t_R.sv tb/xcheck/ime_xcheck_tb.sv
+	$(sort $(wildcard rtl/models/*.sv)) $(sort $(wildcard tb/cells/*.sv)) tb/xcheck/ime_xcheck_tb.sv
 
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
@@ -107,21 +107,27 @@ xcheck:
 # the RTL, one simulation for each run of the design file. Only a run that prints its pass line passes.
 PROBE_DIR = $(LAYOUT_BUILD)/bench-probe
 PROBE_FILES = $(RTL_FILES) \
-	$(sort $(wildcard rtl/models/*.sv)) tb/cells/ICGx1_ASAP7_75t_R.sv \
-	$(shell $(PYTHON) -c "import json; print(' '.join(f for f in json.load(open('$(DESIGN_FILE)'))['bench']['files'] if f.startswith('tb/')))")
+	$(sort $(wildcard rtl/models/*.sv)) $(sort $(wildcard tb/cells/*.sv)) \
+	$(shell $(PYTHON) -c "import json; print(' '.join(f for f in json.load(open('$(DESIGN_FILE)'))['bench']['files'] if f.startswith('tb/')))") \
+	$(PROBE_MONITORS)
+# A build may add monitor modules, each a top of its own beside the bench. PROBE_RUNS replaces
+# the design file's runs, one quoted run a word.
+PROBE_MONITORS ?=
+PROBE_RUNS ?=
 
 .PHONY: bench-probe
 
 bench-probe:
 	@mkdir -p $(PROBE_DIR)
 	@printf '%s\n' $(PROBE_FILES) > $(PROBE_DIR)/bench.f
-	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(DESIGN_FILE)'))['bench']['plusargs']))" > $(PROBE_DIR)/runs.txt
+	@$(if $(PROBE_RUNS),printf '%s\n' $(PROBE_RUNS),$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(DESIGN_FILE)'))['bench']['plusargs']))") > $(PROBE_DIR)/runs.txt
 	@test -s $(PROBE_DIR)/runs.txt || { echo "bench-probe: FAIL, $(DESIGN_FILE) lists no run"; exit 1; }
 	@status=0; number=0; \
 	while read -r plusargs; do \
 	  number=$$((number + 1)); \
 	  log=$(PROBE_DIR)/run$$number.log; \
-	  if $(SIM) sim -D IME_TB_PROBE --threads $(THREADS) --cache $(PROBE_DIR)/cache -f $(PROBE_DIR)/bench.f --top ime_tb $$plusargs \
+	  if $(SIM) sim -D IME_TB_PROBE --threads $(THREADS) --cache $(PROBE_DIR)/cache -f $(PROBE_DIR)/bench.f --top ime_tb \
+	       $(foreach monitor,$(PROBE_MONITORS),--top $(basename $(notdir $(monitor)))) $$plusargs \
 	       > $$log 2>&1 && grep -q "^BENCH PASS" $$log; then \
 	    echo "bench-probe: run $$number passed: $$plusargs"; \
 	  else \
