@@ -15,6 +15,7 @@ export PDK_ROOT ?= /opt/pdk
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/power_breakdown.mk
 include flow/views.mk
 include flow/hold_eco.mk
 include flow/fast.mk

@@ -289,3 +289,13 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 0
      - 8,190.5 (1.1), 8,392.5 (grade)
      - :doc:`r03_release`
+   * - L01
+     - layout of 8ca491a (R03)
+     - power by unit and class of release 1.1 at full load: 25.58 mW of cells, 44% in the columns' operand registers
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 8,190.5
+     - :doc:`l01_power_breakdown`
