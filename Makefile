@@ -19,6 +19,7 @@ include flow/power_breakdown.mk
 include flow/views.mk
 include flow/hold_eco.mk
 include flow/fast.mk
+include flow/lp.mk
 
 .PHONY: all test ci cases cases-check model-test bench mutants coverage early \
         script-faults gating-synth scan-shift scan-shift-negative xcheck-netlist \
@@ -62,7 +63,12 @@ script-faults:
 	@if $(PYTHON) scripts/power_ratio.py --full tests/cases/scripts/power_full.json \
 	  --idle tests/cases/scripts/power_idle_high.json --merge tests/cases/scripts/power_merge.json; then \
 	  echo "script-faults: FAIL, the power check passed an idle window at 22% of full load"; exit 1; fi
-	@rm -rf $(BUILD)/grade-faults && mkdir -p $(BUILD)/grade-faults && cp -r constraints design.json design_fast.json $(BUILD)/grade-faults/
+	@$(PYTHON) scripts/power_ratio.py --full tests/cases/scripts/power_full.json \
+	  --idle tests/cases/scripts/power_idle_low.json --merge tests/cases/scripts/power_merge.json --full-max-mw 35.0 \
+	  > $(BUILD)/power_target_fault.log; \
+	  if [ $$? -eq 0 ] || ! grep -q "FAIL, full-load cell power of 36.0000 mW is above 35.0 mW" $(BUILD)/power_target_fault.log; then \
+	  cat $(BUILD)/power_target_fault.log; echo "script-faults: FAIL, the power check passed full-load cell power above its target"; exit 1; fi
+	@rm -rf $(BUILD)/grade-faults && mkdir -p $(BUILD)/grade-faults && cp -r constraints eco design.json design_fast.json design_lp.json $(BUILD)/grade-faults/
 	@sed -i 's/-period 889/-period 941/' $(BUILD)/grade-faults/constraints/fast/func.sdc
 	@if $(PYTHON) scripts/grade_files.py --check --root $(BUILD)/grade-faults; then \
 	  echo "script-faults: FAIL, the grade's file check passed constraints at the 1.0 period"; exit 1; fi
@@ -148,7 +154,9 @@ layout-checks: check-layout vt-share gating-share scan-shift xcheck-netlist
 # Each window is one sign-off power run on the routed layout.
 POWER_WINDOWS := full idle merge
 
-# The three windows run side by side, each on a share of the threads.
+# The three windows run side by side, each on a share of the threads. A build with a power target
+# gives its largest full-load cell power.
+FULL_POWER_MAX_MW ?=
 POWER_THREADS ?= $(shell echo $$(( ($(THREADS) + 2) / 3 )))
 
 power-ratios: $(FINAL_DEF)
@@ -167,7 +175,8 @@ power-ratios: $(FINAL_DEF)
 	done; \
 	test $$status -eq 0 || { echo "power-ratios: FAIL, a power run failed"; exit 1; }
 	$(PYTHON) scripts/power_ratio.py --full $(LAYOUT_BUILD)/signoff/power-full/report.json \
-	  --idle $(LAYOUT_BUILD)/signoff/power-idle/report.json --merge $(LAYOUT_BUILD)/signoff/power-merge/report.json
+	  --idle $(LAYOUT_BUILD)/signoff/power-idle/report.json --merge $(LAYOUT_BUILD)/signoff/power-merge/report.json \
+	  $(if $(FULL_POWER_MAX_MW),--full-max-mw $(FULL_POWER_MAX_MW))
 
 # Every own check on the final layout, and each check on its bad input
 checks:
@@ -183,16 +192,17 @@ test: ci
 
 ci: model-test cases-check script-faults mutants coverage bench-probe xcheck place equiv-place early \
     check-layout check-layout-negative gating-synth grade-files-check fast-place fast-equiv-place fast-early \
-    fast-check-layout
+    fast-check-layout lp-function lp-bench-probe lp-place lp-equiv-place lp-early lp-check-layout
 	@echo "ci: all steps passed"
 
 # Full sign-off of every product from a clean build
-# Release 1.1, with 1.0 built under it, and the 1.125 GHz grade. Both run to the end, and the
-# target fails if either failed.
+# Release 1.1, with 1.0 built under it, the 1.125 GHz grade and the low-power build. Each runs to
+# the end, and the target fails if any failed.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
 	$(MAKE) --no-print-directory signoff-fast || status=1; \
+	$(MAKE) --no-print-directory signoff-lp || status=1; \
 	exit $$status
 
 # Sign-off of release 1.1

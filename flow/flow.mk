@@ -26,7 +26,12 @@ SETTINGS := flow/settings.tcl $(GRADE_SETTINGS)
 PINS_DEF ?=
 export FLOW_PINS_DEF := $(PINS_DEF)
 
-RTL_FILES := rtl/ime_pkg.sv $(filter-out rtl/ime_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_SOURCES := rtl/ime_pkg.sv $(filter-out rtl/ime_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# A build from patched RTL names the folder of its patched copy, which make writes first, and
+# the files that its patches add.
+RTL_DIR ?= rtl
+RTL_EXTRA ?=
+RTL_FILES := $(patsubst rtl/%,$(RTL_DIR)/%,$(RTL_SOURCES)) $(RTL_EXTRA)
 LAYOUT_COMMON := $(SETTINGS) $(FUNC_SDC) tools/tools.mk
 
 export FLOW_SDC := $(FUNC_SDC)
@@ -50,7 +55,7 @@ define record_inputs
 endef
 
 # Synthesis
-$(SYNTH_DIR)/inputs.sha256: FORCE
+$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) FORCE
 	$(call record_inputs,$@,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC) tools/tools.mk)
 
 # The sources are copied first, so that the equivalence check reads the same text.

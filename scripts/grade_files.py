@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-# Constraints and design file of the 1.125 GHz grade
+# Constraints and design files of the 1.125 GHz grade and the low-power build
 
 # The grade differs from release 1.0 in the core clock alone. The places of the 1.0 files that
 # follow the core period follow it here too: the clock, the one-period bounds of the crossings
-# and resets, and the test ports' half period. --check fails where a committed file is stale.
+# and resets, and the test ports' half period. The low-power build keeps the constraints of 1.0
+# and reads its RTL from the patched copy that make writes. --check fails where a committed file
+# is stale.
 
 import argparse
 import json
@@ -13,6 +15,7 @@ import sys
 
 PERIOD_1_0 = 941
 PERIOD_GRADE = 889
+LP_RTL_DIR = "build/lp/rtl"
 
 # Each change: pattern on a 1.0 line, replacement, count expected in func.sdc and shift.sdc
 SDC_CHANGES = [
@@ -73,17 +76,45 @@ def grade_design(text):
     return json.dumps(design, indent=2) + "\n"
 
 
+def new_sources(root):
+    """Return the RTL files that the low-power build's patches add."""
+    added = []
+    for patch in sorted((root / "eco" / "lp").glob("*.patch")):
+        lines = patch.read_text().splitlines()
+        for line, following in zip(lines, lines[1:]):
+            if line.startswith("--- /dev/null"):
+                match = re.match(r"\+\+\+ b/(rtl/[^/\s]+\.sv)$", following)
+                if not match:
+                    raise GradeError(f"{patch}: a new file is not a source in rtl/: {following}")
+                added.append(match.group(1))
+    return added
+
+
+def lp_design(text, added):
+    design = json.loads(text)
+    if design["flow"]["sdc"] != ["constraints/func.sdc"] or design["flow"]["config"] != "flow/settings.tcl":
+        raise GradeError("design.json: the flow's settings or constraints are not the 1.0 ones")
+    sources = [name for name in design["files"] if not name.startswith("rtl/") or "/" in name[4:]]
+    if sources:
+        raise GradeError(f"design.json: sources outside rtl/: {', '.join(sources)}")
+    files = design["files"][:2] + sorted(design["files"][2:] + added)
+    design["files"] = [LP_RTL_DIR + name[3:] for name in files]
+    design["flow"]["config"] = "flow/lp/settings.tcl"
+    return json.dumps(design, indent=2) + "\n"
+
+
 def outputs(root):
     files = {}
     for mode in ("func", "shift"):
         source = root / "constraints" / f"{mode}.sdc"
         files[root / "constraints" / "fast" / f"{mode}.sdc"] = grade_sdc(source.read_text(), mode)
     files[root / "design_fast.json"] = grade_design((root / "design.json").read_text())
+    files[root / "design_lp.json"] = lp_design((root / "design.json").read_text(), new_sources(root))
     return files
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the constraints and design file of the 1.125 GHz grade")
+    parser = argparse.ArgumentParser(description="Write the constraints and design files of the 1.125 GHz grade and the low-power build")
     parser.add_argument("--check", action="store_true", help="compare with the committed files, write nothing")
     parser.add_argument("--root", default=".", help="project root, or a copy of it")
     args = parser.parse_args()

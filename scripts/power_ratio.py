@@ -40,6 +40,7 @@ def main():
     parser.add_argument("--merge", required=True, help="report.json of the merge-only window")
     parser.add_argument("--idle-max", type=float, default=15.0, help="largest idle share of full load, percent")
     parser.add_argument("--merge-max", type=float, default=35.0, help="largest merge-only share of full load, percent")
+    parser.add_argument("--full-max-mw", type=float, help="largest full-load cell power, mW")
     arguments = parser.parse_args()
 
     full = cell_power("full load", arguments.full)
@@ -51,6 +52,12 @@ def main():
     # Compare each window with full load
     print(f"FIGURE full_cell_power_mw {full:.4f}")
     failed = False
+    if arguments.full_max_mw is not None:
+        if full > arguments.full_max_mw:
+            print(f"power_ratio: FAIL, full-load cell power of {full:.4f} mW is above {arguments.full_max_mw} mW")
+            failed = True
+        else:
+            print(f"power_ratio: PASS, full-load cell power of {full:.4f} mW is at most {arguments.full_max_mw} mW")
     for name, power, limit in (("idle", idle, arguments.idle_max), ("merge", merge, arguments.merge_max)):
         share = 100.0 * power / full
         print(f"FIGURE {name}_power_pct {share:.2f}")

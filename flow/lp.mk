@@ -1,0 +1,101 @@
+# Low-power build of the 1.0625 GHz block
+
+# The low-power build runs at the core clock of release 1.0 from a patched copy of the frozen RTL,
+# with its own settings and build folder. Every stage of the flow serves it unchanged; each target
+# here runs the flow's target of the same name in the build's folder.
+LP_BUILD := $(BUILD)/lp
+LP_RTL_DIR := $(LP_BUILD)/rtl
+LP_PATCHES := $(sort $(wildcard eco/lp/*.patch))
+LP_NEW_FILES := $(addprefix $(LP_RTL_DIR)/,$(shell sed -n '/^--- \/dev\/null/ { n; s|^+++ b/rtl/||p }' $(LP_PATCHES)))
+LP_SIGNOFF := signoff run signoff/ime_lp.toml
+# Full-load cell power target: 10% below release 1.1's 25.58 mW (run R02)
+LP_FULL_POWER_MAX_MW := 23.0
+# The pins are copied from the floorplan of 1.0, and the routing stage repairs hold on the
+# detailed wires as in the 1.125 GHz grade.
+LP_ECO_DB := $(LP_BUILD)/eco/5_3_hold_route.odb
+LP_MAKE = $(MAKE) --no-print-directory LAYOUT_BUILD=$(LP_BUILD) RTL_DIR=$(LP_RTL_DIR) RTL_EXTRA="$(LP_NEW_FILES)" \
+	GRADE_SETTINGS=flow/lp/settings.tcl SIGNOFF="$(LP_SIGNOFF)" FINISH_INPUT=$(LP_ECO_DB) \
+	PINS_DEF=$(FLOORPLAN_DEF) DESIGN_FILE=design_lp.json FULL_POWER_MAX_MW=$(LP_FULL_POWER_MAX_MW) \
+	PROBE_MONITORS=tb/lp/ime_tb_idle_clocks.sv
+
+LP_TARGETS := synth place picture path-classes equiv-place early check-layout check-layout-negative cts route \
+	hold-eco gds checks views views-negative layout-picture bench-probe xcheck power-ratios power-breakdown
+.PHONY: lp-rtl signoff-lp lp-power-breakdowns lp-final lp-function lp-lef-compare lp-bench-probe-negative $(addprefix lp-,$(LP_TARGETS))
+
+$(addprefix lp-,$(LP_TARGETS)): lp-%: lp-rtl $(FLOORPLAN_DEF)
+	$(LP_MAKE) $*
+
+# Patched copy of the RTL
+# Each patch of eco/lp applies in name order to a fresh copy of rtl/, and must apply exactly.
+lp-rtl: $(LP_RTL_DIR)/patched
+
+$(LP_RTL_DIR)/inputs.sha256: FORCE
+	$(call record_inputs,$@,$(RTL_SOURCES) $(LP_PATCHES))
+
+$(LP_RTL_DIR)/patched: $(LP_RTL_DIR)/inputs.sha256
+	@echo "lp-rtl: $(words $(LP_PATCHES)) patches on a copy of rtl/"
+	@test -n "$(LP_PATCHES)" || { echo "lp-rtl: FAIL, eco/lp holds no patch"; exit 1; }
+	@rm -f $@ $(LP_RTL_DIR)/*.sv
+	@cp $(RTL_SOURCES) $(LP_RTL_DIR)/
+	@for patch in $(LP_PATCHES); do \
+	  echo "lp-rtl: $$patch"; \
+	  patch --directory=$(LP_BUILD) --strip=1 --forward --no-backup-if-mismatch --reject-file=- --quiet < $$patch \
+	    || { echo "lp-rtl: FAIL, $$patch does not apply to rtl/"; exit 1; }; \
+	done
+	@touch $@
+
+$(patsubst rtl/%,$(LP_RTL_DIR)/%,$(RTL_SOURCES)) $(LP_NEW_FILES): $(LP_RTL_DIR)/patched ;
+
+# The probed bench on a copy whose column clocks run on, which it must refuse
+LP_NEGATIVE_DIR := $(LP_BUILD)/probe-negative
+
+lp-bench-probe-negative: lp-rtl
+	@rm -rf $(LP_NEGATIVE_DIR) && mkdir -p $(LP_NEGATIVE_DIR)
+	@cp -r $(LP_RTL_DIR) $(LP_NEGATIVE_DIR)/rtl
+	@sed -i 's/\.enable      (column_load\[c\]),/.enable      (1'"'"'b1),/' $(LP_NEGATIVE_DIR)/rtl/ime_sad_array.sv
+	@! cmp -s $(LP_RTL_DIR)/ime_sad_array.sv $(LP_NEGATIVE_DIR)/rtl/ime_sad_array.sv \
+	  || { echo "lp-bench-probe-negative: FAIL, no column clock gate was changed"; exit 1; }
+	@if $(LP_MAKE) bench-probe RTL_DIR=$(LP_NEGATIVE_DIR)/rtl RTL_EXTRA=$(LP_NEGATIVE_DIR)/rtl/ime_isolation.sv \
+	    PROBE_DIR=$(LP_NEGATIVE_DIR)/probe PROBE_RUNS="'+test=standard +cases=skip,mergeonly,fills'" \
+	    > $(LP_NEGATIVE_DIR)/probe.log 2>&1; then \
+	  echo "lp-bench-probe-negative: FAIL, the probed bench passed free-running column clocks"; exit 1; fi
+	@grep -m 1 "is idle, but its clock ran" $(LP_NEGATIVE_DIR)/probe/run1.log \
+	  || { tail -n 20 $(LP_NEGATIVE_DIR)/probe.log; echo "lp-bench-probe-negative: FAIL, the run failed for another reason"; exit 1; }
+	@echo "lp-bench-probe-negative: the probed bench failed on free-running column clocks, as it must"
+
+# Function of the patched RTL
+# Sign-off's bench, coverage and mutant checks run on the patched copy.
+lp-function: lp-rtl
+	$(LP_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(LP_BUILD)/signoff/function -j $(THREADS)
+
+# Final views of the build, and the routed layout of 1.0 that its footprint is judged against
+lp-final: hold-eco-start lp-rtl $(FLOORPLAN_DEF)
+	$(LP_MAKE) gds $(LP_BUILD)/final/ime.v
+
+# Sign-off of the low-power build
+# The own checks and the views run even when sign-off fails, and the target fails if any did.
+signoff-lp: lp-final
+	@status=0; \
+	$(LP_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(LP_MAKE) checks || status=1; \
+	$(MAKE) --no-print-directory lp-power-breakdowns || status=1; \
+	$(LP_MAKE) bench-probe || status=1; \
+	$(LP_MAKE) views || status=1; \
+	$(MAKE) --no-print-directory lp-lef-compare || status=1; \
+	exit $$status
+
+# Power by unit and class of the three windows, full load beside release 1.1's
+# The windows' power runs are those of the own checks, of 1.1 and of this build.
+RELEASE_POWER_BREAKDOWN := $(BUILD)/signoff/power-full-breakdown/power_breakdown.json
+
+lp-power-breakdowns:
+	$(MAKE) --no-print-directory power-breakdown HOLD_CELL_LISTS=$(HOLD_ECO_DIR)/eco_hold_cells.txt
+	$(LP_MAKE) power-breakdown POWER_COMPARE=$(RELEASE_POWER_BREAKDOWN)
+	$(LP_MAKE) power-breakdown POWER_DIR=$(LP_BUILD)/signoff/power-merge
+	$(LP_MAKE) power-breakdown POWER_DIR=$(LP_BUILD)/signoff/power-idle
+
+# Drop-in footprint: the build's abstract against that of release 1.1
+lp-lef-compare:
+	$(MAKE) --no-print-directory hold-eco-views
+	$(LP_MAKE) views-write
+	$(COMPARE_LEF) $(RELEASE_LEF) $(LP_BUILD)/views/ime.lef
