@@ -46,22 +46,35 @@ $(LP_RTL_DIR)/patched: $(LP_RTL_DIR)/inputs.sha256
 
 $(patsubst rtl/%,$(LP_RTL_DIR)/%,$(RTL_SOURCES)) $(LP_NEW_FILES): $(LP_RTL_DIR)/patched ;
 
-# The probed bench on a copy whose column clocks run on, which it must refuse
+# The probed bench on broken copies of the patched RTL, which it must refuse
+# Each case: name, sed expression on ime_sad_array.sv, run, message that the monitor must print.
 LP_NEGATIVE_DIR := $(LP_BUILD)/probe-negative
 
+define lp_probe_refuses
+	@rm -rf $(LP_NEGATIVE_DIR)/$(1) && mkdir -p $(LP_NEGATIVE_DIR)/$(1)
+	@cp -r $(LP_RTL_DIR) $(LP_NEGATIVE_DIR)/$(1)/rtl
+	@sed -i $(2) $(LP_NEGATIVE_DIR)/$(1)/rtl/ime_sad_array.sv
+	@! cmp -s $(LP_RTL_DIR)/ime_sad_array.sv $(LP_NEGATIVE_DIR)/$(1)/rtl/ime_sad_array.sv \
+	  || { echo "lp-bench-probe-negative: FAIL, the $(1) case changed nothing"; exit 1; }
+	@if $(LP_MAKE) bench-probe RTL_DIR=$(LP_NEGATIVE_DIR)/$(1)/rtl RTL_EXTRA=$(LP_NEGATIVE_DIR)/$(1)/rtl/ime_isolation.sv \
+	    PROBE_DIR=$(LP_NEGATIVE_DIR)/$(1)/probe PROBE_RUNS="'$(3)'" > $(LP_NEGATIVE_DIR)/$(1)/probe.log 2>&1; then \
+	  echo "lp-bench-probe-negative: FAIL, the probed bench passed the $(1) case"; exit 1; fi
+	@grep -m 1 "$(4)" $(LP_NEGATIVE_DIR)/$(1)/probe/run1.log \
+	  || { tail -n 20 $(LP_NEGATIVE_DIR)/$(1)/probe.log; echo "lp-bench-probe-negative: FAIL, the $(1) case failed for another reason"; exit 1; }
+endef
+
+LP_BREAK_column_clocks := 's/\.enable      (column_load\[c\]),/.enable      (1'"'"'b1),/'
+LP_BREAK_rate_terms := 's/\.clock_enable   (column_load\[c\]),/.clock_enable   (1'"'"'b1),/'
+LP_BREAK_operand_clock := 's/\.enable      (row_valid \&\& column_enable != '"'"'0),/.enable      (1'"'"'b1),/'
+
 lp-bench-probe-negative: lp-rtl
-	@rm -rf $(LP_NEGATIVE_DIR) && mkdir -p $(LP_NEGATIVE_DIR)
-	@cp -r $(LP_RTL_DIR) $(LP_NEGATIVE_DIR)/rtl
-	@sed -i 's/\.enable      (column_load\[c\]),/.enable      (1'"'"'b1),/' $(LP_NEGATIVE_DIR)/rtl/ime_sad_array.sv
-	@! cmp -s $(LP_RTL_DIR)/ime_sad_array.sv $(LP_NEGATIVE_DIR)/rtl/ime_sad_array.sv \
-	  || { echo "lp-bench-probe-negative: FAIL, no column clock gate was changed"; exit 1; }
-	@if $(LP_MAKE) bench-probe RTL_DIR=$(LP_NEGATIVE_DIR)/rtl RTL_EXTRA=$(LP_NEGATIVE_DIR)/rtl/ime_isolation.sv \
-	    PROBE_DIR=$(LP_NEGATIVE_DIR)/probe PROBE_RUNS="'+test=standard +cases=skip,mergeonly,fills'" \
-	    > $(LP_NEGATIVE_DIR)/probe.log 2>&1; then \
-	  echo "lp-bench-probe-negative: FAIL, the probed bench passed free-running column clocks"; exit 1; fi
-	@grep -m 1 "is idle, but its clock ran" $(LP_NEGATIVE_DIR)/probe/run1.log \
-	  || { tail -n 20 $(LP_NEGATIVE_DIR)/probe.log; echo "lp-bench-probe-negative: FAIL, the run failed for another reason"; exit 1; }
-	@echo "lp-bench-probe-negative: the probed bench failed on free-running column clocks, as it must"
+	$(call lp_probe_refuses,column_clocks,$(LP_BREAK_column_clocks),\
+	  +test=standard +cases=skip$(comma)mergeonly$(comma)fills,is idle$(comma) but its clock ran)
+	$(call lp_probe_refuses,rate_terms,$(LP_BREAK_rate_terms),\
+	  +test=standard +cases=skip$(comma)mergeonly$(comma)fills,is idle$(comma) but its rate terms changed)
+	$(call lp_probe_refuses,operand_clock,$(LP_BREAK_operand_clock),\
+	  +test=workload +case=workload,shared operand registers were clocked)
+	@echo "lp-bench-probe-negative: the probed bench refused free-running column clocks, rate terms and operand registers"
 
 # Function of the patched RTL
 # Sign-off's bench, coverage and mutant checks run on the patched copy.

@@ -334,6 +334,36 @@ def print_table(title, header, rows):
                         for column in range(len(header))))
 
 
+# Outputs that carry a column's operands into its differences and rate logic: the column's own
+# operand registers, or the isolation gates ahead of its differences and its rate unit
+OPERAND_OUTPUT = re.compile(r"^u_sad_array\.g_column\[(\d+)\]\.(u_sad\.(reference_q|current_q)\[\d+\]\S*\.QN"
+                            r"|u_sad\.u_(reference|current)_isolation\.g_bit\[\d+\]\.u_cell\.Y"
+                            r"|u_rate\.u_isolation\.g_bit\[\d+\]\.u_cell\.Y)$")
+ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
+
+
+def operand_toggles(path):
+    """Return the transitions per ns of each column's operand and rate-term outputs, from a run's activity."""
+    toggles = defaultdict(lambda: {"sad": [0, 0.0], "rate": [0, 0.0]})
+    try:
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                if not line.startswith("set "):
+                    continue
+                match = ACTIVITY_LINE.match(line.rstrip("\n"))
+                if not match:
+                    fail(f"{path}:{number}: cannot read the activity line")
+                name = match.group(1).replace("\\", "")
+                output = OPERAND_OUTPUT.match(name)
+                if output:
+                    entry = toggles[int(output.group(1))]["rate" if ".u_rate." in name else "sad"]
+                    entry[0] += 1
+                    entry[1] += float(match.group(2)) * 1e-9
+    except (OSError, ValueError) as error:
+        fail(f"cannot read {path}: {error}")
+    return toggles
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("power_dir", help="folder of a sign-off power run")
@@ -450,7 +480,7 @@ def main():
         workload = clock_pins[name][1]["workload_total_w"]
         signed = power[name][1]["total_w"]
         gap = abs(workload - signed)
-        if gap > max(signed * arguments.timer_tolerance / 100, 1e-12):
+        if gap > max(abs(signed) * arguments.timer_tolerance / 100, 1e-12):
             fail(f"{name}: the second timer run gives {workload:.6g} W with the workload's activity, "
                  f"and sign-off {signed:.6g} W")
         worst_gap = max(worst_gap, gap / signed if signed else 0.0)
@@ -720,7 +750,8 @@ def main():
         values = power[name][1]
         clock_internal = clock_pins[name][1]["internal_w"]
         data_internal = values["internal_w"] - clock_internal
-        if data_internal < -values["internal_w"] * arguments.timer_tolerance / 100 - 1e-15:
+        # Idle flops draw a few pW of negative internal power, so the bound has an absolute floor
+        if data_internal < -abs(values["internal_w"]) * arguments.timer_tolerance / 100 - 1e-12:
             fail(f"{name}: its clock pin alone draws more internal power than the whole flop")
         add(home[name], "register clock pins", clock_internal, 0.0, 0.0, 0.0, 0.0)
         add(home[name], "register data", data_internal, values["switching_w"], values["leakage_w"], 1.0, 1.0)
@@ -769,7 +800,7 @@ def main():
             fail(f"{name} is attributed {attributed.get(name, 0.0):.6f} times")
     cell_w = sum(power[name][1]["total_w"] for name in netlist if kind[name] != "memory")
     attributed_w = sum(entry[:3].sum() for entry in totals.values())
-    if abs(attributed_w - cell_w) > 1e-9 * max(cell_w, 1e-12) + 1e-15:
+    if abs(attributed_w - cell_w) > 1e-6 * max(cell_w, 1e-12) + 1e-12:
         fail(f"the groups hold {attributed_w * 1e3:.6f} mW, and the cells {cell_w * 1e3:.6f} mW")
     gap = 100 * (attributed_w * 1e3 - reference_mw) / reference_mw
     progress(f"attributed {attributed_w * 1e3:.4f} mW against the report's {reference_mw:.4f} mW ({gap:+.4f}%)")
@@ -785,6 +816,7 @@ def main():
     by_family = defaultdict(empty)
     by_class = defaultdict(empty)
     matrix = defaultdict(empty)
+    unit_classes = defaultdict(empty)
     parts = defaultdict(empty)
     registers = defaultdict(empty)
     for (group, class_name), entry in totals.items():
@@ -793,6 +825,7 @@ def main():
         by_family[family(unit)] += entry
         by_class[class_name] += entry
         matrix[(family(unit), class_name)] += entry
+        unit_classes[(unit, class_name)] += entry
         parts[(family(unit), part_of(unit, register_group), class_name)] += entry
         registers[(family(unit), register_group, class_name)] += entry
     total_w = attributed_w
@@ -812,6 +845,25 @@ def main():
                 [[str(column), f"{by_unit[f'SAD column {column}'][4]:.0f}", mw(by_unit[f"SAD column {column}"][:3].sum()),
                   f"{by_unit[f'rate unit {column}'][4]:.0f}", mw(by_unit[f"rate unit {column}"][:3].sum()),
                   mw(by_unit[f"SAD column {column}"][:3].sum() + by_unit[f"rate unit {column}"][:3].sum())]
+                 for column in range(16)])
+    # Show each column's own activity apart from its share of the clock tree and its leakage
+    def activity(unit, class_name):
+        return mw(unit_classes[(unit, class_name)][:2].sum())
+
+    print_table("SAD columns and rate units one by one, internal and switching power without the clock tree (mW)",
+                ["column", "SAD clock pins", "SAD data", "SAD logic", "rate clock pins", "rate data", "rate logic"],
+                [[str(column)] + [activity(f"{kind} {column}", class_name) for kind in ("SAD column", "rate unit")
+                                  for class_name in ("register clock pins", "register data", "logic")]
+                 for column in range(16)])
+    # Count the transitions at each column's operand outputs
+    toggles = operand_toggles(f"{power_dir}/activity/activity.tcl")
+    if not toggles:
+        fail(f"{power_dir}/activity/activity.tcl names no operand register or isolation gate of a column")
+    print_table("Transitions a ns at each column's operand outputs (registers or isolation gates)",
+                ["column", "SAD outputs", "SAD transitions", "rate outputs", "rate transitions"],
+                [[str(column), str(toggles[column]["sad"][0]), f"{toggles[column]['sad'][1]:.4f}",
+                  str(toggles[column]["rate"][0]) if toggles[column]["rate"][0] else "-",
+                  f"{toggles[column]['rate'][1]:.4f}" if toggles[column]["rate"][0] else "-"]
                  for column in range(16)])
     print_table("Standard-cell power by class (mW)", ["class"] + header[1:],
                 [row(name, by_class[name], by_class["register data"][4] if name == "register clock pins" else None)

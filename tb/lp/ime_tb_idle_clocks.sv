@@ -54,10 +54,30 @@ module ime_tb_idle_clocks;
     end
   end
 
+  // Check that the shared operand registers stay still in the idle window
+  bit idle_window = 1'b0;
+  bit idle_window_before = 1'b0;
+  int operand_checks = 0;
+
+  always @(negedge ime_tb.clk) begin
+    idle_window = ime_tb.rst_n && ime_tb.idle_watch && idle_window_before;
+    idle_window_before = ime_tb.rst_n && ime_tb.idle_watch;
+    if (idle_window) begin
+      operand_checks++;
+    end
+  end
+
+  always @(posedge ime_tb.dut.u_sad_array.operand_clk) begin
+    if (idle_window) begin
+      errors++;
+      $error("idle clocks: every column is idle, but the shared operand registers were clocked");
+    end
+  end
+
   // Report the checks
   final begin
-    $display("idle clocks: %0d idle column-cycles without a column clock edge, %0d with still rate terms, %0d errors",
-             clock_checks, rate_checks, errors);
+    $display("idle clocks: %0d idle column-cycles without a column clock edge, %0d with still rate terms, %0d idle cycles without an operand clock edge, %0d errors",
+             clock_checks, rate_checks, operand_checks, errors);
   end
 
 endmodule
