@@ -239,9 +239,10 @@ constraints, func at SS    same endpoint counts, worst setup 16.910 ps (20.610 s
 constraints, func at FF    worst hold 14.094 ps in both; ports within 2.28 ps                       pass
 =========================  =======================================================================  ========
 
-On the handed-off SPEF the timer finds a worst setup slack of 16.9 ps at SS,
-where sign-off's own extraction gives 23.9 ps, and a worst hold slack of
-14.1 ps at FF against sign-off's 12.7 ps.
+On the handed-off SPEF the timer finds a worst setup slack of 16.9 ps at SS
+with the project's constraints and 20.6 ps with ``ime_func.sdc``, where
+sign-off's own extraction gives 23.9 ps, and a worst hold slack of 14.1 ps at
+FF against sign-off's 12.7 ps. The next section gives the cause.
 
 The grade's models carry its own clock: ``clk`` reaches the registers at a
 mean of 276.8 ps at SS and 171.1 ps at FF, and ``cfg_clk`` at 156.0 and
@@ -278,6 +279,102 @@ its own ``frozen`` check holds. It found both equal, with the outline of
 as well, which it reports without judging. ``make fast-lef-compare-negative``
 moves one shape of ``ref_tvalid`` by 0.1 um in a copy, and the comparison must
 fail on that pin.
+
+Slack on the handed-off parasitics
+----------------------------------
+
+If you time the grade's netlist on its views (``ime.v`` with ``ime_SS.spef``
+or ``ime_FF.spef`` and ``ime_func.sdc``), expect a worst setup slack of
++20.6 ps at SS and a worst hold slack of +14.1 ps at FF. Sign-off reads the
+same layout at +23.9 and +12.7 ps, and its figures are the block's. The
+handed-off parasitics read setup up to 7 ps worse and hold 1.4 ps better than
+sign-off, so you must not count on more hold margin than +12.7 ps. The timing
+models were written on the handed-off SPEF and rest on the same extraction.
+
+==================================  ===============  ===============
+functional mode, worst slack        handed-off SPEF  sign-off's SPEF
+==================================  ===============  ===============
+setup at SS, ``ime_func.sdc``       +20.6 ps         +24.0 ps
+setup at SS, project's constraints  +16.9 ps         +23.9 ps
+setup at SS, register to register   +28.5 ps         +33.6 ps
+hold at FF, either constraints      +14.1 ps         +12.7 ps
+==================================  ===============  ===============
+
+The figures come from the timer on the grade's final netlist and the
+parasitics of run R03 (run T01). On sign-off's SPEF the timer repeats
+sign-off's slack at every functional end within 0.12 ps.
+
+Sign-off does not read the handed-off SPEF. It extracts the final layout again
+with OpenROAD's extractor, while the handed-off SPEF comes from the layout
+tool's own extraction. Both use the kit's rules file and agree on resistance
+within 2%, but the handed-off SPEF holds 8.5% more capacitance in all (61.1
+against 56.3 pF). Short nets carry most of the excess, and the long nets of
+the core clock's tree carry a little less than in sign-off's file:
+
+=======================================  ======  ==============================
+nets, by their load in sign-off's SPEF   count   handed-off against sign-off's
+=======================================  ======  ==============================
+under 0.3 fF                             38,731  +23.5%
+0.3 to 1 fF                              12,367  +16.7%
+1 to 3 fF                                5,156   +12.2%
+3 to 10 fF                               3,691   +6.2%
+10 fF and over                           1,146   +1.9%
+``clk`` tree nets of 8 fF and over       15      -0.1% to -6.7%
+=======================================  ======  ==============================
+
+The timer counts coupling capacitance as grounded, so only the totals matter.
+Each tool writes the same extraction into its SS and FF files.
+
+The worst setup end is the same in every reading, the path from ``cur_tvalid``
+to ``u_cur_store.cur_tready_q`` under the current block's input budget of 470
+ps. On the handed-off SPEF its data path is 3.2 ps slower, and its clock
+arrives 4.6 ps earlier, 4.2 ps of it by the fourth level of the tree, whose
+long nets are lighter, and its setup check is 0.3 ps shorter. The project's
+constraints count the budget from the register nearest the mean clock arrival,
+chosen when they are read. On the handed-off SPEF they choose a gated register
+in a SAD column, whose late arrival is only 0.5 ps earlier than that of the
+register that sign-off's reading chooses. Together that is the 7.0 ps between
++16.9 and +23.9 ps. ``ime_func.sdc`` names a fixed reference register without
+a clock gate, whose clock moves with that of ``cur_tready_q``, so with it the
+end loses 3.4 ps instead. Paths near the worst lose about 5 ps on average, and
+release 1.1's views show the same effect on its worst end, a
+register-to-register path (+28.4 against +33.9 ps).
+
+Only the parasitics move the gap. The readings below each change one thing:
+
+================================================  ================  ================
+reading (setup at SS, hold at FF)                 handed-off SPEF   sign-off's SPEF
+================================================  ================  ================
+project's constraints, as above                   +16.9, +14.1 ps   +23.9, +12.7 ps
+sign-off's constraints as its timer holds them    +21.2, +14.1 ps   +23.9, +12.7 ps
+driving cells left out                            +25.5, +14.1 ps   +29.7, +12.7 ps
+memory derates left out                           +16.9, +14.1 ps   +23.9, +12.7 ps
+sign-off's copies of the sequential libraries     +16.9, +14.1 ps   +23.9, +12.7 ps
+clock gates' test enables not held low            +16.9, +14.1 ps   +23.9, +12.7 ps
+SPEF read again after the constraints             +16.9, +14.1 ps   +23.9, +12.7 ps
+clock nets taken from the other SPEF              +20.5, +13.7 ps   +19.6, +13.0 ps
+================================================  ================  ================
+
+The clock nets account for 3.6 to 4.3 ps of the setup gap and 0.35 ps of the
+hold gap, and the data nets for the rest. The ends that differ most are the
+current-sample registers that row registers such as ``cur_row[115]`` feed over
+long nets with slow edges. They differ by up to 33 ps at setup and 12.8 ps at
+hold, with over 125 ps of slack in either reading. Shift mode and the typical
+corner were not compared.
+
+Aim of the hold repair
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's routing stage repairs hold to +14 ps on the router's extraction,
+which is the extraction of the handed-off SPEF. Both read the worst hold end at
++14.1 ps. Sign-off reads the 83 ends that the handed-off SPEF puts under +16 ps
+at most 1.45 ps lower, and every end under +20 ps at most 3.2 ps lower, so the
+goal of +10 ps held with 2.7 ps to spare. The aim is no bound at the memories'
+pins, though. Sign-off reads their 795 data, address and control pins 3.1 ps
+lower on average and up to 6.6 ps lower. Every one of them came out of the
+repair at +16.2 ps or more, and the lowest at sign-off is +13.2 ps
+(``wd_in[67]`` of banks 1 and 2). A memory pin repaired to exactly +14 ps and
+read 6.6 ps lower would end at +7.4 ps.
 
 Negative tests
 --------------

@@ -186,8 +186,10 @@ proc hold_round {round} {
 }
 
 # Pad the hold ends until the worst is within a ps of the aim
-# Only the RVT delay cells and the small RVT buffer are offered, so that hold cells add delay
-# at little leakage and leave the SLVT share as it was.
+# Barring LVT and SLVT keeps leakage and the SLVT share down. The four delay cells are freed from
+# the flow's list, so any RVT buffer, inverter or delay cell outside that list may be inserted.
+# Placed cells are held, so only the new cells are sized. In release 1.1 the repair inserted
+# HB1xp67 alone, and four of them were sized up to BUFx2 for their loads.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set_dont_use [get_lib_cells {*_ASAP7_75t_L *_ASAP7_75t_SL}]
 unset_dont_use [get_lib_cells $hold_cells]

@@ -3,8 +3,8 @@
 # The repair on global routes misses ends that lose hold on the detailed wires: scan inputs
 # between flops on one gated clock leaf, and the memories' data pins. This repair times the
 # router's extraction of the detailed wires at both corners, pads the fast corner's hold ends up
-# to the margin with RVT delay cells under a setup guard, legalizes them, and routes again every
-# net whose pins changed or whose cells moved. It needs the routing stage's session: libraries,
+# to the margin with RVT cells under a setup guard, legalizes them, and routes again every net
+# whose pins changed or whose cells moved. It needs the routing stage's session: libraries,
 # scenes, layers and the settings.
 
 # Every net's pins, and every cell's master and place
@@ -53,8 +53,12 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 route_hold_figures route_hold_before
 lassign [route_hold_snapshot $block] pins_before cells_before
 
-# Pad the hold ends with RVT delay cells and the small RVT buffer
-# They add delay at little leakage and leave the SLVT share as it was.
+# Offer RVT cells alone
+# Barring LVT and SLVT keeps leakage and the SLVT share down. The flow's list bars the four delay
+# cells with the other xp sizes, so they are freed here. The repair may then insert any RVT
+# buffer, inverter or delay cell outside that list and resize cells to any RVT cell outside it.
+# BUFx2 was never barred. In the grade it inserted HB1xp67 alone and slowed 1,108 buffers on hold
+# paths, mostly earlier hold cells, by turning them into delay cells. It touched no clock net.
 set route_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set_dont_use [get_lib_cells {*_ASAP7_75t_L *_ASAP7_75t_SL}]
 unset_dont_use [get_lib_cells $route_hold_cells]

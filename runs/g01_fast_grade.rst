@@ -39,9 +39,9 @@ G02: hold repair after detailed routing
 
 The grade's routing stage repairs hold once more, on the router's extraction
 of the detailed wires (``flow/route_hold.tcl``, ``route_hold_margin`` of
-14 ps in the grade's settings). It pads with the RVT delay cells and
-``BUFx2`` under a setup guard of 10 ps, legalizes, and routes every net whose
-pins changed or whose cells moved.
+14 ps in the grade's settings). It pads and resizes with RVT cells under a
+setup guard of 10 ps (see the section on the cells it changed), legalizes, and
+routes every net whose pins changed or whose cells moved.
 
 ======================  ===============  ===============
 router's extraction     before repair    after repair
@@ -80,6 +80,42 @@ signoff/ime_fast.toml --record``) ended in SIGNOFF PASS with 29 checks passed,
 ``frozen`` among them: ports, pins, pin order and outline have 0 changes
 against the routed layout of 1.0. The project's own checks passed on the same
 layout (``make fast-checks``).
+
+Cells changed by the repair on the detailed wires
+-------------------------------------------------
+
+The routing stage of run R03 was rebuilt with its database saved before this
+repair, gave the same routed database byte for byte, and the two databases
+were compared cell by cell (run T02). The repair bars LVT and SLVT and
+frees the four RVT delay cells, so it is offered every RVT cell outside the
+flow's list of barred cells, not only the delay cells and ``BUFx2`` that G02
+names. It inserted 2,738 cells, all ``HB1xp67``, and resized 1,108, each to an
+RVT cell:
+
+======================  ===========  =====
+from                    to           cells
+======================  ===========  =====
+``BUFx2``               ``HB2xp67``  591
+``BUFx2``               ``HB1xp67``  257
+``BUFx4``               ``HB2xp67``  252
+``BUFx4``               ``HB1xp67``  5
+``BUFx3``, one LVT      ``BUFx2``    2
+``BUFx2``, LVT          ``HB1xp67``  1
+======================  ===========  =====
+
+The resizing is the hold repair's own, since its table counts all 1,108 and
+the slew and load repair after it changed nothing. Every change makes a buffer
+slower. Of the resized cells, 1,093 are hold buffers of the tree's and the
+global routes' repairs, 14 are input buffers behind the ports and one is a
+buffer before the window banks' write data. None is on a clock net, and 255 of
+them drive one of the new delay cells. Their buffer chains end at scan inputs
+for 789 of them, at flop data inputs for 272, at memory pins for 43 and at
+logic for 4. Only 51 lead to an end that was under the margin of 14 ps before
+the repair. The 1,092 ends behind them that got no new cell had a median hold
+slack of 22 ps before and gained a median of 9.5 ps, so the repair also added
+margin where the margin was already met, which its log does not explain. The
+new delay cells went before 2,710 ends, 1,188 of them under the margin. Setup
+slack fell from +18.6 to +18.3 ps, and the SLVT share from 12.07% to 11.48%.
 
 Against release 1.1
 -------------------

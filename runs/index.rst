@@ -299,3 +299,23 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - -
      - 8,190.5
      - :doc:`l01_power_breakdown`
+   * - T01
+     - layout of 8ca491a (R03)
+     - the grade's setup and hold on the handed-off SPEF against sign-off's: the extraction differs
+     - +16.9 (views), +23.9 (sign-off)
+     - -
+     - 14.1 (views), 12.7 (sign-off)
+     - -
+     - -
+     - 8,392.5
+     - :doc:`t01_grade_views_and_hold_cells`
+   * - T02
+     - layout of 8ca491a (R03)
+     - the cells that the grade's hold repair on the detailed wires inserted and resized
+     - +18.3 (router)
+     - -
+     - 14.1 (router)
+     - -
+     - 0
+     - 8,392.5
+     - :doc:`t01_grade_views_and_hold_cells`
