@@ -20,7 +20,7 @@ LP_MAKE = $(MAKE) --no-print-directory LAYOUT_BUILD=$(LP_BUILD) RTL_DIR=$(LP_RTL
 
 LP_TARGETS := synth place picture path-classes equiv-place early check-layout check-layout-negative cts route \
 	hold-eco gds checks views views-negative layout-picture bench-probe xcheck power-ratios power-breakdown
-.PHONY: lp-rtl signoff-lp lp-power-breakdowns lp-final lp-function lp-lef-compare lp-bench-probe-negative $(addprefix lp-,$(LP_TARGETS))
+.PHONY: lp-rtl signoff-lp lp-power-breakdowns lp-final lp-mutants lp-lef-compare lp-bench-probe-negative $(addprefix lp-,$(LP_TARGETS))
 
 $(addprefix lp-,$(LP_TARGETS)): lp-%: lp-rtl $(FLOORPLAN_DEF)
 	$(LP_MAKE) $*
@@ -47,14 +47,15 @@ $(LP_RTL_DIR)/patched: $(LP_RTL_DIR)/inputs.sha256
 $(patsubst rtl/%,$(LP_RTL_DIR)/%,$(RTL_SOURCES)) $(LP_NEW_FILES): $(LP_RTL_DIR)/patched ;
 
 # The probed bench on broken copies of the patched RTL, which it must refuse
-# Each case: name, sed expression on ime_sad_array.sv, run, message that the monitor must print.
+# Each case: name (LP_BREAK_name holds its sed expression), file, run, message that the monitor
+# must print.
 LP_NEGATIVE_DIR := $(LP_BUILD)/probe-negative
 
 define lp_probe_refuses
 	@rm -rf $(LP_NEGATIVE_DIR)/$(1) && mkdir -p $(LP_NEGATIVE_DIR)/$(1)
 	@cp -r $(LP_RTL_DIR) $(LP_NEGATIVE_DIR)/$(1)/rtl
-	@sed -i $(2) $(LP_NEGATIVE_DIR)/$(1)/rtl/ime_sad_array.sv
-	@! cmp -s $(LP_RTL_DIR)/ime_sad_array.sv $(LP_NEGATIVE_DIR)/$(1)/rtl/ime_sad_array.sv \
+	@sed -i $(LP_BREAK_$(1)) $(LP_NEGATIVE_DIR)/$(1)/rtl/$(2)
+	@! cmp -s $(LP_RTL_DIR)/$(2) $(LP_NEGATIVE_DIR)/$(1)/rtl/$(2) \
 	  || { echo "lp-bench-probe-negative: FAIL, the $(1) case changed nothing"; exit 1; }
 	@if $(LP_MAKE) bench-probe RTL_DIR=$(LP_NEGATIVE_DIR)/$(1)/rtl RTL_EXTRA=$(LP_NEGATIVE_DIR)/$(1)/rtl/ime_isolation.sv \
 	    PROBE_DIR=$(LP_NEGATIVE_DIR)/$(1)/probe PROBE_RUNS="'$(3)'" > $(LP_NEGATIVE_DIR)/$(1)/probe.log 2>&1; then \
@@ -66,20 +67,24 @@ endef
 LP_BREAK_column_clocks := 's/\.enable      (column_load\[c\]),/.enable      (1'"'"'b1),/'
 LP_BREAK_rate_terms := 's/\.clock_enable   (column_load\[c\]),/.clock_enable   (1'"'"'b1),/'
 LP_BREAK_operand_clock := 's/\.enable      (row_valid \&\& column_enable != '"'"'0),/.enable      (1'"'"'b1),/'
+LP_BREAK_group_start := '/u_first_isolation/,/);/ s/\.enable   (loaded),/.enable   (1'"'"'b1),/'
 
 lp-bench-probe-negative: lp-rtl
-	$(call lp_probe_refuses,column_clocks,$(LP_BREAK_column_clocks),\
+	$(call lp_probe_refuses,column_clocks,ime_sad_array.sv,\
 	  +test=standard +cases=skip$(comma)mergeonly$(comma)fills,is idle$(comma) but its clock ran)
-	$(call lp_probe_refuses,rate_terms,$(LP_BREAK_rate_terms),\
+	$(call lp_probe_refuses,rate_terms,ime_sad_array.sv,\
 	  +test=standard +cases=skip$(comma)mergeonly$(comma)fills,is idle$(comma) but its rate terms changed)
-	$(call lp_probe_refuses,operand_clock,$(LP_BREAK_operand_clock),\
+	$(call lp_probe_refuses,group_start,ime_sad_column.sv,\
+	  +test=standard +cases=skip$(comma)mergeonly$(comma)fills,is idle$(comma) but its group start changed)
+	$(call lp_probe_refuses,operand_clock,ime_sad_array.sv,\
 	  +test=workload +case=workload,shared operand registers were clocked)
-	@echo "lp-bench-probe-negative: the probed bench refused free-running column clocks, rate terms and operand registers"
+	@echo "lp-bench-probe-negative: the probed bench refused free-running column clocks, rate terms, group starts and operand registers"
 
 # Function of the patched RTL
-# Sign-off's bench, coverage and mutant checks run on the patched copy.
-lp-function: lp-rtl
-	$(LP_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(LP_BUILD)/signoff/function -j $(THREADS)
+# Sign-off's bench and mutant checks run on the patched copy; its coverage check runs with the
+# whole sign-off.
+lp-mutants: lp-rtl
+	$(LP_SIGNOFF) --only lock,design,bench,mutants --out $(LP_BUILD)/signoff/mutants -j $(THREADS)
 
 # Final views of the build, and the routed layout of 1.0 that its footprint is judged against
 lp-final: hold-eco-start lp-rtl $(FLOORPLAN_DEF)

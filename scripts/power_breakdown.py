@@ -334,17 +334,13 @@ def print_table(title, header, rows):
                         for column in range(len(header))))
 
 
-# Outputs that carry a column's operands into its differences and rate logic: the column's own
-# operand registers, or the isolation gates ahead of its differences and its rate unit
-OPERAND_OUTPUT = re.compile(r"^u_sad_array\.g_column\[(\d+)\]\.(u_sad\.(reference_q|current_q)\[\d+\]\S*\.QN"
-                            r"|u_sad\.u_(reference|current)_isolation\.g_bit\[\d+\]\.u_cell\.Y"
-                            r"|u_rate\.u_isolation\.g_bit\[\d+\]\.u_cell\.Y)$")
 ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
+COLUMN_UNIT = re.compile(r"^(SAD column|rate unit) (\d+)$")
 
 
-def operand_toggles(path):
-    """Return the transitions per ns of each column's operand and rate-term outputs, from a run's activity."""
-    toggles = defaultdict(lambda: {"sad": [0, 0.0], "rate": [0, 0.0]})
+def read_activity(path):
+    """Return the transitions per ns of every pin that a sign-off power run annotated."""
+    density = {}
     try:
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
@@ -353,15 +349,10 @@ def operand_toggles(path):
                 match = ACTIVITY_LINE.match(line.rstrip("\n"))
                 if not match:
                     fail(f"{path}:{number}: cannot read the activity line")
-                name = match.group(1).replace("\\", "")
-                output = OPERAND_OUTPUT.match(name)
-                if output:
-                    entry = toggles[int(output.group(1))]["rate" if ".u_rate." in name else "sad"]
-                    entry[0] += 1
-                    entry[1] += float(match.group(2)) * 1e-9
+                density[match.group(1).replace("\\", "")] = float(match.group(2)) * 1e-9
     except (OSError, ValueError) as error:
         fail(f"cannot read {path}: {error}")
-    return toggles
+    return density
 
 
 def main():
@@ -855,15 +846,72 @@ def main():
                 [[str(column)] + [activity(f"{kind} {column}", class_name) for kind in ("SAD column", "rate unit")
                                   for class_name in ("register clock pins", "register data", "logic")]
                  for column in range(16)])
-    # Count the transitions at each column's operand outputs
-    toggles = operand_toggles(f"{power_dir}/activity/activity.tcl")
-    if not toggles:
-        fail(f"{power_dir}/activity/activity.tcl names no operand register or isolation gate of a column")
-    print_table("Transitions a ns at each column's operand outputs (registers or isolation gates)",
-                ["column", "SAD outputs", "SAD transitions", "rate outputs", "rate transitions"],
-                [[str(column), str(toggles[column]["sad"][0]), f"{toggles[column]['sad'][1]:.4f}",
-                  str(toggles[column]["rate"][0]) if toggles[column]["rate"][0] else "-",
-                  f"{toggles[column]['rate'][1]:.4f}" if toggles[column]["rate"][0] else "-"]
+    # Count the switching cells inside each column and rate unit
+    # A column's cells are the logic cone behind its registers' data pins, traced back through
+    # logic to registers, memories and ports. The trees of buffers and inverters that carry
+    # registers from outside the column to it are left out: they switch for the columns that
+    # work, and the column's own gates or registers meet them.
+    progress(f"reading {power_dir}/activity/activity.tcl")
+    density = read_activity(f"{power_dir}/activity/activity.tcl")
+    single_input = {master for master, cell in cells.items()
+                    if cell.kind == "logic" and sum(1 for d in cell.pins.values() if d == "input") == 1}
+    column_of = {}
+    for name in flops:
+        match = COLUMN_UNIT.match(unit_and_group(name)[0])
+        if match:
+            column_of[name] = (match.group(1), int(match.group(2)))
+    switching = defaultdict(lambda: [0, 0, 0.0])
+    for (part, column) in sorted(set(column_of.values())):
+        ends = [name for name, place in column_of.items() if place == (part, column)]
+        cone = set()
+        stack = [find(net) for name in ends for pin, nets in netlist[name][1].items()
+                 if pin not in cells[netlist[name][0]].clocks and cells[netlist[name][0]].pins[pin] == "input"
+                 for net in nets]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen or net not in drivers:
+                continue
+            seen.add(net)
+            driver = drivers[net][0]
+            if not driver or kind[driver] != "logic" or driver in clock_cells:
+                continue
+            cone.add(driver)
+            for pin, nets in netlist[driver][1].items():
+                if cells[netlist[driver][0]].pins[pin] == "input":
+                    stack.extend(find(other) for other in nets)
+        # Leave out the carrying trees: single-input cells whose input comes from outside the column
+        inside = set(ends) | cone
+        carried = set()
+        changed = True
+        while changed:
+            changed = False
+            for name in cone - carried:
+                master = netlist[name][0]
+                if master not in single_input:
+                    continue
+                inputs = [find(net) for pin, nets in netlist[name][1].items()
+                          if cells[master].pins[pin] == "input" for net in nets]
+                source = drivers.get(inputs[0], ("", ""))[0] if inputs else ""
+                if source not in inside or source in carried:
+                    carried.add(name)
+                    changed = True
+        entry = switching[(part, column)]
+        for name in cone - carried:
+            master = netlist[name][0]
+            outputs = [f"{name}.{pin}" for pin, direction in cells[master].pins.items() if direction == "output"]
+            toggles = sum(density.get(output, 0.0) for output in outputs)
+            entry[0] += 1
+            if toggles > 0:
+                entry[1] += 1
+                entry[2] += toggles
+    if not switching:
+        fail("no register of a SAD column or rate unit was found")
+    print_table("Logic cells inside each column and rate unit, and those that switch (transitions a ns)",
+                ["column", "SAD cells", "switching", "transitions", "rate cells", "switching", "transitions"],
+                [[str(column)] + [value for part in ("SAD column", "rate unit")
+                                  for value in (str(switching[(part, column)][0]), str(switching[(part, column)][1]),
+                                                f"{switching[(part, column)][2]:.4f}")]
                  for column in range(16)])
     print_table("Standard-cell power by class (mW)", ["class"] + header[1:],
                 [row(name, by_class[name], by_class["register data"][4] if name == "register clock pins" else None)

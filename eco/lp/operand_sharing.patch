@@ -172,18 +172,20 @@ diff -ruN a/rtl/ime_sad_column.sv b/rtl/ime_sad_column.sv
    input  logic [127:0] reference_samples,
    input  logic [127:0] current_samples,
    output logic [15:0]  sad
-@@ -21,11 +22,24 @@
+@@ -20,12 +21,34 @@
+   logic [10:0]               half_sum_low;
    logic [10:0]               half_sum_high;
    logic [11:0]               row_sum;
++  logic                      column_first;
  
 -  // Register the operands
 -  always_ff @(posedge clk) begin
 -    reference_q <= reference_samples;
 -    current_q <= current_samples;
 -  end
-+  // Isolate the shared operand registers
++  // Isolate the shared operand registers and the group start
 +  // The array registers each row once for every column. A column that did not load the last row
-+  // sees zeros, so its differences and adders stay still while other columns work.
++  // sees zeros, so its differences, adders and accumulator stay still while other columns work.
 +  ime_isolation #(
 +    .WIDTH (128)
 +  ) u_reference_isolation (
@@ -199,6 +201,23 @@ diff -ruN a/rtl/ime_sad_column.sv b/rtl/ime_sad_column.sv
 +    .data     (current_samples),
 +    .isolated (current_q)
 +  );
++
++  ime_isolation #(
++    .WIDTH (1)
++  ) u_first_isolation (
++    .enable   (loaded),
++    .data     (first),
++    .isolated (column_first)
++  );
  
    // Take absolute differences
    for (genvar i = 0; i < SAMPLES; i++) begin : g_sample
+@@ -56,7 +79,7 @@
+   assign row_sum = 12'(half_sum_low) + 12'(half_sum_high);
+ 
+   always_ff @(posedge clk) begin
+-    if (first) begin
++    if (column_first) begin
+       sad <= 16'(row_sum);
+     end else begin
+       sad <= sad + 16'(row_sum);

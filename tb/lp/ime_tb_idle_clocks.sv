@@ -10,6 +10,8 @@ module ime_tb_idle_clocks;
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     logic [49:0] rate_terms;
     logic [49:0] rate_terms_before;
+    logic        first;
+    logic        first_before;
     bit          watched_before = 1'b0;
     bit          watched;
     bit          idle = 1'b0;
@@ -20,8 +22,9 @@ module ime_tb_idle_clocks;
                          ime_tb.dut.u_sad_array.g_column[c].u_rate.column_vertical_bins1,
                          ime_tb.dut.u_sad_array.g_column[c].u_rate.column_merge,
                          ime_tb.dut.u_sad_array.g_column[c].u_rate.column_merge_rate};
+    assign first = ime_tb.dut.u_sad_array.g_column[c].u_sad.column_first;
 
-    // Check that an idle column's clock and rate terms stay still
+    // Check that an idle column's clock, group start and rate terms stay still
     // The watch is the bench's own: every column in the idle window, and every column but
     // column 0 through a merge-only picture. The first watched cycle lets the drain end.
     always @(posedge ime_tb.clk) begin
@@ -33,9 +36,14 @@ module ime_tb_idle_clocks;
           errors++;
           $error("idle clocks: column %0d is idle, but its rate terms changed", c);
         end
+        if (first !== first_before) begin
+          errors++;
+          $error("idle clocks: column %0d is idle, but its group start changed", c);
+        end
       end
       watched_before = watched;
       rate_terms_before = rate_terms;
+      first_before = first;
     end
 
     // Sample the watch mid-cycle, so that a column clock edge is judged by the cycle before it
@@ -76,7 +84,7 @@ module ime_tb_idle_clocks;
 
   // Report the checks
   final begin
-    $display("idle clocks: %0d idle column-cycles without a column clock edge, %0d with still rate terms, %0d idle cycles without an operand clock edge, %0d errors",
+    $display("idle clocks: %0d idle column-cycles without a column clock edge, %0d with still rate terms and group start, %0d idle cycles without an operand clock edge, %0d errors",
              clock_checks, rate_checks, operand_checks, errors);
   end
 
