@@ -236,3 +236,102 @@ budget correct, and four faults.
      - The lead run: ``col_`` throttled to exactly that lead while ``cur_`` is
        held at its two-block limit, bit-exact to the model.
 
+
+Review of the low-power build
+-----------------------------
+
+The change of the low-power build, which shares the columns' operand registers
+(``eco/lp``), was reviewed against the requirements and the specification by
+a reviewer who had no part in it, on its first version (run L02). That
+version registered a column's isolation enable in a flop of its own, clocked
+the shared registers while any column's clock ran, and wrote the isolation as
+an AND in the RTL. The review found the shared operands equal to a column's
+own registers on every edge at which the column's clock runs, bit-exact
+results in a lockstep comparison of 9,283 random groups against the array of
+release 1.0, the same cycle counts, clean resets and scan, and setup met; and
+the faults below. Each was fixed in the second version (run L03) or is
+listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 16
+     - Synthesis merges the AND isolation into the difference and adder
+       logic, so in the netlist 2,168 cells of columns 1 to 15, 409 full
+       adders among them, follow every row of a merge-only picture, while the
+       RTL's idle columns see zeros.
+     - high
+     - The isolation gates are kit AND gates behind the wrapper
+       ``ime_isolation``, which synthesis keeps (4,896 gates: 256 ahead of
+       each column's differences and 50 ahead of each rate unit).
+     - The power runs of the merge-only and idle windows: the transitions at
+       the isolation gates' outputs of every idle column, from sign-off's
+       gate-level activity (``make lp-power-breakdowns``, run L03).
+   * - 17
+     - The probed bench checks an idle column's operands, which the isolation
+       holds at zero whether or not the column's clock runs, so a column clock
+       gate that is always enabled passes it.
+     - medium
+     - The monitor ``tb/lp/ime_tb_idle_clocks.sv`` runs beside the bench in
+       the low-power build's probed runs. It fails on a clock edge of an idle
+       column, on a change of an idle rate unit's terms, and on a clock edge
+       of the shared registers in the idle window.
+     - ``make lp-bench-probe``; ``make lp-bench-probe-negative`` shows each of
+       the three checks failing on a copy with that clock or gate forced on.
+   * - 18
+     - Mutants of the new logic that no output shows: the isolation enable
+       stuck at 1, and the shared registers' clock gate always enabled. Two
+       more change nothing at all.
+     - medium
+     - No change to the design. The probed bench fails on the first (its
+       operand check) and the monitor on the second.
+     - Sign-off's mutant check of the low-power build draws from the patched
+       RTL; its survivors are listed in the run records. ``make
+       lp-bench-probe-negative``.
+   * - 19
+     - The 16 free-running ``loaded`` flops bring the share of gated flops
+       down to 92.87%, within 58 flops of the 92% floor.
+     - low
+     - The isolation enable of a column's differences is its first drain
+       flop, which already marks a row loaded on the edge before, so no flop
+       is added.
+     - The gating check on the build's final netlist (``make lp-checks``).
+   * - 20
+     - When a column's clock stops, its isolated operands fall to zero, one
+       change a burst where release 1.0 held the last row.
+     - low
+     - None: one change of 256 inputs for each group of 16 rows.
+     - Counted in the full-load power run (run L03).
+   * - 21
+     - The idle and merge-only shares of full load rise, as full load falls
+       and the shared registers load for column 0's rows.
+     - low
+     - The shared registers load only with rows that a column takes, not
+       in the drain cycles.
+     - The power check on the three windows (``make lp-power-ratios``).
+   * - 22
+     - The shared rate terms (``4 * group_dx - p``, the vertical bin counts,
+       the merge flag and rate) change with every group and reach the logic
+       of all 16 rate units, idle ones too. Release 1.0 has the same fault.
+     - low
+     - In the low-power build the rate terms enter each rate unit through
+       isolation gates enabled while the column's clock runs.
+     - The monitor's rate-term check; the transitions at the rate isolation
+       gates in the power runs (run L03). Releases 1.0 and 1.1 keep the fault.
+   * - 23
+     - The specification, the microarchitecture and the verification notes
+       describe each column's own operand registers.
+     - medium
+     - The documents describe the low-power build where it differs.
+     - Read.
+
+The gate-level power run of the second version (run L03) then showed that the
+group start flag (``first``), which every column's accumulator reads, still
+moved eight cells of each idle column in the merge-only window. The third
+version isolates it as well, at the column, with the operands (run L04).

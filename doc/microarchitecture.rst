@@ -35,6 +35,7 @@ module                   function
 ``ime_decide``           running minima of merge and search, skip test, decision
 ``ime_result``           result register, ``res_`` stream, ``res_tlast``
 ``ime_clock_gate``       wrapper of the kit's integrated clock gate
+``ime_isolation``        kit AND gates that hold a bus at zero (low-power build only)
 ``ime_sync``             two-flop synchronizer
 ``ime_reset_sync``       reset synchronizer with test bypass
 ``ime_sram_256x128``     window bank wrapper
@@ -99,6 +100,21 @@ four cycles later it presents ``cost_valid`` with each column's ``cost``,
 holds ``dx = group_dx + c``. The vertical bin counts and ``4 * group_dx - p``
 are computed once for the array, and each rate unit adds its own column
 offset. The predictors and lambda are steady for the whole block.
+
+In the low-power build (``eco/lp``) the array registers ``ref_row`` and
+``cur_row`` once, in ``reference_q`` and ``current_q``, behind the clock gate
+``u_operand_gate``, which opens for every row with ``row_valid`` and some
+``column_enable`` bit set. The columns have no operand registers of their own.
+Column ``c`` reads ``reference_q[8*c +: 128]`` and ``current_q`` through two
+``ime_isolation`` wrappers enabled by its first drain flop (``drain[0]``),
+which is set on the edge at which the column took a row, so the column sees
+the row during the cycle after that edge, exactly as its own registers held
+it, and zeros otherwise. Its ``quarter_sum_q`` is loaded from zeros instead
+of a stale row on the first edge of a burst, and that value never reaches a
+cost, since ``first`` restarts the sum. Each rate unit takes the shared rate
+terms through a third wrapper, enabled by its column's clock enable, so the
+terms are valid on every edge at which its registers load. The latencies are
+unchanged.
 
 A cost never exceeds 82,428 (a SAD of at most 65,280 plus a rate term of at
 most 17,148), so the array has no saturation logic; only candidates that are

@@ -13,7 +13,8 @@ searched at 4Kp60 in low-delay P coding.
 The engine is hardened as one flat level on ASAP7. The core clock ``clk`` runs
 at 941 ps, and the configuration clock ``cfg_clk`` at 5 ns, asynchronous to it.
 A second speed grade of the same RTL runs the core clock at 889 ps on the same
-outline and pins (section Speed grades).
+outline and pins (section Speed grades), and a low-power build at 941 ps
+shares the SAD columns' operand registers (section Merge-only mode and power).
 Ports, packet formats and registers are given in the interface description
 (:doc:`interface`). This document fixes the function, which the reference model
 in ``model/`` implements bit for bit, and the floorplan and clocking.
@@ -486,6 +487,18 @@ hub beside the window banks and fan out from there. Every register group with
 an enable is behind a clock gate; only state machines, handshakes, status and
 synchronizer flops are free-running.
 
+The low-power build registers the reference and current rows once more for
+all columns, behind one clock gate that opens for every row that some column
+takes, in place of the 16 columns' own operand registers (4,096 flops, which
+drew 44% of the cell power of release 1.1 with their clock buffers). Each
+column reads its 16 reference and 16 current samples through isolation gates,
+kit AND gates that synthesis keeps, enabled on the edge after the column
+loaded a row. An idle column's difference inputs are therefore held at zero.
+The terms that the rate units share (``4 * group_dx - p``, the vertical bin
+counts, the merge flag and rate) enter each rate unit through isolation gates
+as well, open while the column's clock runs, so an idle rate unit is still
+too. Cycle counts and results are those of release 1.0.
+
 The power targets compare standard-cell power (total less macro power) of three
 windows of the workload run: sustained full search with the skip threshold at
 zero, idle (clocks running, no block queued, no stream active) at most 15% of
@@ -551,12 +564,13 @@ The block is built in two speed grades from the same RTL. Both are timed with
 (0.95 early, 1.05 late) on cells and wires, and 10% on the memories, whose
 views are typical only. Only the core period differs.
 
-=================  ==========  ==============  ==========================
+=================  ==========  ==============  ===========================================
 grade              ``clk``     frequency       products
-=================  ==========  ==============  ==========================
-1.0625 GHz         941 ps      1.0627 GHz      releases 1.0 and 1.1
+=================  ==========  ==============  ===========================================
+1.0625 GHz         941 ps      1.0627 GHz      releases 1.0 and 1.1; the low-power build,
+                                               release 1.3, ``ime_lp``
 1.125 GHz          889 ps      1.1249 GHz      release 1.2, ``ime_fast``
-=================  ==========  ==============  ==========================
+=================  ==========  ==============  ===========================================
 
 The cycle counts are those of the RTL, so a block takes 2,148.1 cycles on
 average in both grades: 2.021 us at 941 ps and 1.910 us at 889 ps, which gives
@@ -644,7 +658,8 @@ The placement follows the data flow:
 Signals route on M1 to M7. The grid has rails on M1 and M2, straps on M5 and M6
 over cells and macros, and M7 straps that are the block's supply pins; M8 and
 M9 are left to the chip. The clock tree is built from a root near the middle of
-the sinks, with one clock gate for each SAD column and its rate unit, and the
+the sinks, with one clock gate for each SAD column and its rate unit (and in
+the low-power build one more for the shared operand registers), and the
 macros' clock pins on the register tree. Port budgets count from the mean clock
 arrival, so the port registers must sit within 30 ps of that mean at every
 corner.

@@ -275,6 +275,28 @@ operands, in the workload and in every run with a merge-only picture. The
 runs with the check from ``res_tvalid`` and the held beats catch the same 28
 and 20.
 
+Low-power build
+---------------
+
+The low-power build is the RTL with the patch of ``eco/lp`` applied
+(``make lp-rtl`` writes the copy to ``build/lp/rtl``), and its design file
+``design_lp.json`` names that copy with the same bench, cases and runs as
+``design.json``. Sign-off's bench, gate-level, coverage and mutant checks
+therefore judge the patched RTL and its own netlists by the same runs, with
+the model as the reference; the bench and its cases are not changed for it.
+
+The probed build of the patched RTL (``make lp-bench-probe``) adds a monitor,
+``tb/lp/ime_tb_idle_clocks.sv``, as a second top beside the bench. In the
+patched RTL an idle column's operands are held at zero by isolation gates
+whether or not its clock runs, so the bench's operand check alone would pass a
+column clock that never stops. With the bench's own watch (every column in
+the idle window, every column but column 0 through a merge-only picture) the
+monitor fails on a clock edge of an idle column, on a change of the rate terms
+or of the group start flag that an idle column sees, and on a clock edge of the
+shared operand registers in the idle window. ``make lp-bench-probe-negative``
+forces each of those clocks or gates on in a copy of the patched RTL and runs
+one case; each of the four must fail on its own message.
+
 Known gaps
 ----------
 

@@ -319,3 +319,33 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 0
      - 8,392.5
      - :doc:`t01_grade_views_and_hold_cells`
+   * - L02
+     - first patch, not kept (flow of 7131e25)
+     - low-power build, shared operand registers with isolation in the RTL; sign-off's layout checks pass, 18.77 mW
+     - +41.5
+     - 0
+     - 15.4
+     - -
+     - 0
+     - 7,272.3
+     - :doc:`l02_shared_operands`
+   * - L03
+     - d7d14ed
+     - isolation gates kept as kit cells, rate terms isolated; 17.72 mW, idle rate units still
+     - +32.7
+     - 0
+     - 15.1
+     - -
+     - 0
+     - 7,458.8
+     - :doc:`l02_shared_operands`
+   * - S08
+     - d7d14ed (layout of L03)
+     - sign-off of the low-power build with --record, SIGNOFF PASS
+     - +32.7
+     - 0
+     - 15.1
+     - -
+     - 0
+     - 7,458.8
+     - :doc:`l02_shared_operands`
