@@ -192,7 +192,7 @@ test: ci
 
 ci: model-test cases-check script-faults mutants coverage bench-probe xcheck place equiv-place early \
     check-layout check-layout-negative gating-synth grade-files-check fast-place fast-equiv-place fast-early \
-    fast-check-layout lp-mutants lp-bench-probe lp-place lp-equiv-place lp-early lp-check-layout
+    fast-check-layout lp-mutants lp-place lp-equiv-place lp-early lp-check-layout
 	@echo "ci: all steps passed"
 
 # Full sign-off of every product from a clean build

@@ -48,7 +48,8 @@ RELEASE_LEF := $(HOLD_ECO_VIEWS_DIR)/ime.lef
 COMPARE_LEF = $(PYTHON) scripts/compare_lef.py
 
 fast-lef-compare:
-	$(MAKE) --no-print-directory hold-eco-views
+	$(MAKE) --no-print-directory hold-eco-gds
+	$(HOLD_ECO_MAKE) views-write
 	$(FAST_MAKE) views-write
 	$(COMPARE_LEF) $(RELEASE_LEF) $(FAST_LEF)
 

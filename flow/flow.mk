@@ -139,15 +139,18 @@ $(PLACE_DIR)/scan_chains.txt: $(PLACE_DIR)/3_2_stitch.odb ;
 
 # Floorplan check, and the proof that it fails on a bad layout
 # The bad layout is the placed one with its first window bank moved into the notch.
+# The outline was sized at the first floorplan of 1.0; a build on the frozen outline with other
+# logic names that floorplan, since its own starts at another utilization.
 PYTHON ?= python3
-CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --floorplan-def $(FLOORPLAN_DEF)
+OUTLINE_FLOORPLAN_DEF ?= $(FLOORPLAN_DEF)
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --floorplan-def $(OUTLINE_FLOORPLAN_DEF)
 
 .PHONY: check-layout check-layout-negative
 
-check-layout: $(CHECK_DEF) $(FLOORPLAN_DEF)
+check-layout: $(CHECK_DEF) $(FLOORPLAN_DEF) $(OUTLINE_FLOORPLAN_DEF)
 	$(CHECK_FLOORPLAN) --def $(CHECK_DEF)
 
-check-layout-negative: $(PLACED_DEF) $(FLOORPLAN_DEF)
+check-layout-negative: $(PLACED_DEF) $(FLOORPLAN_DEF) $(OUTLINE_FLOORPLAN_DEF)
 	@echo "check-layout-negative: moving the first window bank into the notch"
 	@corner=$$(awk '/^DIEAREA/ { for (i = 2; i <= NF; i++) if ($$i ~ /^[0-9]+$$/) { if (n++ % 2) { if ($$i > y) y = $$i } else if ($$i > x) x = $$i } print x - 16720, y - 84000; exit }' $(PLACED_DEF)); \
 	  sed -E "0,/(fakeram_256x128 \+ FIXED \( )[0-9]+ [0-9]+/s//\1$$corner/" $(PLACED_DEF) > $(PLACE_DIR)/notch_intruder.def

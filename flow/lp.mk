@@ -16,7 +16,7 @@ LP_ECO_DB := $(LP_BUILD)/eco/5_3_hold_route.odb
 LP_MAKE = $(MAKE) --no-print-directory LAYOUT_BUILD=$(LP_BUILD) RTL_DIR=$(LP_RTL_DIR) RTL_EXTRA="$(LP_NEW_FILES)" \
 	GRADE_SETTINGS=flow/lp/settings.tcl SIGNOFF="$(LP_SIGNOFF)" FINISH_INPUT=$(LP_ECO_DB) \
 	PINS_DEF=$(FLOORPLAN_DEF) DESIGN_FILE=design_lp.json FULL_POWER_MAX_MW=$(LP_FULL_POWER_MAX_MW) \
-	PROBE_MONITORS=tb/lp/ime_tb_idle_clocks.sv
+	PROBE_MONITORS=tb/lp/ime_tb_idle_clocks.sv OUTLINE_FLOORPLAN_DEF=$(FLOORPLAN_DEF)
 
 LP_TARGETS := synth place picture path-classes equiv-place early check-layout check-layout-negative cts route \
 	hold-eco gds checks views views-negative layout-picture bench-probe xcheck power-ratios power-breakdown
@@ -114,6 +114,7 @@ lp-power-breakdowns:
 
 # Drop-in footprint: the build's abstract against that of release 1.1
 lp-lef-compare:
-	$(MAKE) --no-print-directory hold-eco-views
+	$(MAKE) --no-print-directory hold-eco-gds
+	$(HOLD_ECO_MAKE) views-write
 	$(LP_MAKE) views-write
 	$(COMPARE_LEF) $(RELEASE_LEF) $(LP_BUILD)/views/ime.lef
