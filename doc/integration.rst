@@ -10,39 +10,50 @@ for release 1.1 they equal those of its own release run R02.
 Those that rest on the memories' typical-only models (power, IR drop, timing
 through the memories) are estimates.
 
-Speed grades
-------------
+Builds
+------
 
-The block comes in two speed grades of the same RTL, built on the same
-outline with the same pins. Order the one whose core clock your encoder runs:
+The block comes in three builds, all on the same outline with the same pins.
+Order the 1.125 GHz grade if your encoder runs its core clock at 889 ps. At
+941 ps, order the low-power build: it has the function, cycle counts, ports
+and timing budgets of release 1.1 and draws 31% less standard-cell power at
+full load, so eight engines save about 63 mW. Release 1.1 stays available
+for a chip that has already closed with it.
 
-==============================  ===========================  ===========================
-item                            release 1.1 (``ime_eco``)    1.125 GHz grade (``ime_fast``)
-==============================  ===========================  ===========================
-core clock at SS                941 ps (1.0627 GHz)          889 ps (1.1249 GHz)
-average cycles a block          2,148.1                      2,148.1
-time a block                    2.021 us                     1.910 us
-setup slack at SS, func         +33.9 ps                     +23.9 ps
-hold slack at FF                +11.7 ps                     +12.7 ps
-full-load power (TT, estimate)  79.4 mW                      83.0 mW
-static IR drop, VDD and VSS     2.43%, 2.11%                 2.54%, 2.21%
-placed cells                    52,256                       55,652
-==============================  ===========================  ===========================
+==============================  =========================  ==============================  ============================
+item                            release 1.1 (``ime_eco``)  1.125 GHz grade (``ime_fast``)  low-power build (``ime_lp``)
+==============================  =========================  ==============================  ============================
+core clock at SS                941 ps (1.0627 GHz)        889 ps (1.1249 GHz)             941 ps (1.0627 GHz)
+average cycles a block          2,148.1                    2,148.1                         2,148.1
+time a block                    2.021 us                   1.910 us                        2.021 us
+setup slack at SS, func         +33.9 ps                   +23.9 ps                        +38.5 ps
+hold slack at FF                +11.7 ps                   +12.7 ps                        +14.3 ps
+cell power at full load (TT)    25.58 mW                   27.45 mW                        17.72 mW
+full-load power (TT, estimate)  79.4 mW                    83.0 mW                         71.5 mW
+static IR drop, VDD and VSS     2.43%, 2.11%               2.54%, 2.21%                    2.43%, 2.11%
+placed cells                    52,256                     55,652                          54,819
+==============================  =========================  ==============================  ============================
 
-At the boundary the two grades differ only in timing. Outline, pin shapes, pin
-order and supply straps are equal, so either grade drops into the same place:
-sign-off's ``frozen`` check holds both to the routed layout of 1.0, and
-``make fast-lef-compare`` finds the grade's abstract equal to 1.1's in outline
-and every pin shape. The port budgets are the same number of ps in both
-grades, so your neighbours' timing does not change. Each grade has its own
-timing models, parasitics and netlists, and the faster grade's models carry
-its own clock insertion delay and checks (:doc:`views`). Its constraints are
-in ``constraints/fast``. You may also run the faster grade at 941 ps, since a
-longer period only adds setup slack and hold does not depend on the period,
-but it is signed off at 889 ps only.
+At the boundary the three builds differ only in timing. Outline, pin shapes,
+pin order and supply straps are equal, so any of them drops into the same
+place: sign-off's ``frozen`` check holds each to the routed layout of 1.0, and
+``make fast-lef-compare`` and ``make lp-lef-compare`` find the abstracts of
+the grade and of the low-power build equal to 1.1's in outline and every pin
+shape. The port budgets are the same number of ps in all three, so your
+neighbours' timing does not change. Each build has its own timing models,
+parasitics and netlists, which carry its own clock insertion delay and checks
+(:doc:`views`). The grade's constraints are in ``constraints/fast``; the
+low-power build uses those of 1.0 and 1.1. You may also run the faster grade
+at 941 ps, since a longer period only adds setup slack and hold does not
+depend on the period, but it is signed off at 889 ps only.
 
-The figures in this table come from run R03. Everything below holds for both
-grades unless it names one.
+The low-power build differs inside the SAD array only (:doc:`microarchitecture`):
+its results are bit-exact to 1.1's in every cycle at the ports, and its idle
+and merge-only power stay within their limits (:doc:`power`).
+
+The figures in this table come from run R03 for 1.1 and the grade and from
+run S09 for the low-power build. Everything below holds for all builds unless
+it names one.
 
 Outline
 -------
@@ -52,16 +63,16 @@ the reference cache's SRAMs. Nothing of the block lies in the notch, on any
 layer, and no metal of the block reaches past its outline, so the cache's
 macros may abut the notch edges. The origin is the south-west corner.
 
-==========================  =====================================
-item                        value
-==========================  =====================================
-width ``W``                 222.048 um
-height ``H``                147.960 um
-inner corner of the notch   (133.056, 81.540) um
-notch                       x from 133.056 to 222.048 um, y from 81.540 to 147.960 um
-bounding box                32,854.2 um2
-area of the L               26,943.4 um2
-==========================  =====================================
+=========================  =========================================================
+item                       value
+=========================  =========================================================
+width ``W``                222.048 um
+height ``H``               147.960 um
+inner corner of the notch  (133.056, 81.540) um
+notch                      x from 133.056 to 222.048 um, y from 81.540 to 147.960 um
+bounding box               32,854.2 um2
+area of the L              26,943.4 um2
+=========================  =========================================================
 
 The standard-cell rows stop one row (0.27 um) inside the south and north
 edges. The abstract's ``SIZE`` is the bounding box; the L is given by its
@@ -239,12 +250,12 @@ Full scan on eight chains, seven on ``clk`` and one on ``cfg_clk``. Shift at
 reset synchronizers, so that the tester drives the resets directly. The scan
 flops have an inverted output, so a chain of odd length inverts the stream.
 
-=======  ===========  ==============
-chain    clock        flops
-=======  ===========  ==============
-0 to 6   ``clk``      1,443 or 1,444
-7        ``cfg_clk``  393
-=======  ===========  ==============
+======  ===========  ==============
+chain   clock        flops
+======  ===========  ==============
+0 to 6  ``clk``      1,443 or 1,444
+7       ``cfg_clk``  393
+======  ===========  ==============
 
 The four reset-synchronizer flops have no scan twin and are on no chain.
 

@@ -91,3 +91,59 @@ stopped. Both ratios are within their limits. Sign-off's IR check of the
 grade, with the requirements' 24 mW for the memories, found 2.54% of drop on
 ``VDD`` and 2.21% on ``VSS`` (run S07). Full load draws 119 mA at 0.7 V, or
 74 mA with the requirements' memory figures.
+
+The low-power build
+-------------------
+
+The low-power build's power was computed in the same way on its own routed
+layout, with the workload run at 941 ps and the same windows as 1.1
+(``make lp-checks``, run S09). Its power target is 23.0 mW of
+standard-cell power at full load, 10% below 1.1's 25.58 mW, and
+``scripts/power_ratio.py`` fails above it.
+
+=====================================  ==========  =========  ==========  =========  ==========  =========
+figure (mW)                            full load              idle                   merge-only
+                                       1.1         low-power  1.1         low-power  1.1         low-power
+=====================================  ==========  =========  ==========  =========  ==========  =========
+total                                  79.42       71.54      55.52       55.29      55.82       55.58
+macros (eight memories)                53.83       53.83      53.62       53.62      53.63       53.63
+standard cells                         25.58       17.72      1.905       1.671      2.195       1.948
+of which clock tree                    5.12        2.86       1.27        0.97       1.32        1.02
+of which registers                     13.10       6.30       0.56        0.57       0.69        0.69
+of which logic                         7.37        8.55       0.07        0.13       0.18        0.24
+standard cells, share of full load     100%        100%       7.45%       9.43%      8.58%       11.00%
+limit of the requirements              -           -          15%         15%        35%         35%
+=====================================  ==========  =========  ==========  =========  ==========  =========
+
+Standard-cell power at full load falls by 7.87 mW, or 30.8%, which is 63 mW
+for the encoder's eight engines. ``make lp-power-breakdowns`` breaks each
+window down by unit and by class, beside 1.1's full load
+(``scripts/power_breakdown.py``; the split of clock buffers and logic between
+units is a rule of attribution, not a measurement):
+
+=====================  ===========  ===========  ======================  ===========  ===========
+class (mW)             1.1          low-power    unit (mW)               1.1          low-power
+=====================  ===========  ===========  ======================  ===========  ===========
+register clock pins    8.53         4.26         SAD columns (16)        18.82        9.66
+register data          4.57         2.04         rate units (16)         2.82         2.76
+clock buffers          5.04         2.78         SAD array, shared       0.34         1.95
+clock gates            0.07         0.08         window                  1.53         1.43
+logic                  6.93         8.35         current store           0.55         0.55
+hold repair cells      0.43         0.19         other units             1.52         1.38
+=====================  ===========  ===========  ======================  ===========  ===========
+
+The build registers each search row once for all 16 columns instead of 16
+times, so the registers' clock pins, their data and their clock buffers draw
+about half of 1.1's, while logic gains the isolation gates and the buffer
+trees that carry the shared rows to the columns. The idle and merge-only
+shares of full load rise, because full load falls far more than the clock
+tree up to the gates and the free-running control registers, which draw in
+every window; both stay within their limits. In those two windows no logic cell
+behind the registers of an idle SAD column or rate unit switches (the
+breakdown counts them from the gate-level activity), while in 1.1 the shared
+rate terms and the group start flag move 8 to 10 cells of each idle column and
+156 to 241 of each idle rate unit in merge-only mode.
+
+Sign-off's IR check of the build, with the requirements' 24 mW for the
+memories, found 2.43% of drop on ``VDD`` and 2.11% on ``VSS``. Full load
+draws 102 mA at 0.7 V, or 60 mA with the requirements' memory figures.

@@ -280,6 +280,49 @@ as well, which it reports without judging. ``make fast-lef-compare-negative``
 moves one shape of ``ref_tvalid`` by 0.1 um in a copy, and the comparison must
 fail on that pin.
 
+Views of the low-power build
+----------------------------
+
+``make lp-views`` writes the same views of the low-power build under
+``build/lp/views/``, from its own final database, and reads each back with
+the same checks. Its constraints are those of 1.0 and 1.1, so its standalone
+files are held to a hundredth of 941 ps. The figures below come from the
+views of the layout that run S09 signed off.
+
+=========================  =======================================================================  ========
+check                      figures                                                                  result
+=========================  =======================================================================  ========
+LEF                        the same outline, notch, pins and supply straps as 1.1, equal to the     pass
+                           build's GDS
+netlists                   567 signal ports, 54,827 cells on ``VDD`` and ``VSS``, 6,778 scan        pass
+                           flops, 16 scan ports connected
+SPEF, SS and FF            every loaded net annotated; 107 drivers without load or wire             pass
+Liberty, SS                model at most 0.20 ps faster (``scan_in`` setup) and 14.5 ps slower      pass
+                           (``col_tlast`` hold) than the netlist; no path from ``res_tready`` to
+                           ``res_tvalid`` in either
+Liberty, FF                at most 0.09 ps faster and 7.2 ps slower                                 pass
+constraints, func at SS    same endpoint counts, worst setup 33.671 ps, hold 33.605 ps in both;     pass
+                           ports within 4.57 ps, the references' gap
+constraints, func at FF    worst hold 14.876 ps in both; ports within 3.19 ps                       pass
+=========================  =======================================================================  ========
+
+On the handed-off SPEF the timer finds a worst setup slack of 33.7 ps at SS
+and a worst hold slack of 14.9 ps at FF, where sign-off's own extraction gives
+38.5 and 14.3 ps. The difference has the cause that the next section gives
+for the grade. The models' largest checks of each bus, at ideal edges:
+
+=================  ===========  =======  =======  ========
+bus                clock        hold FF  hold SS  setup SS
+=================  ===========  =======  =======  ========
+``col_tdata``      ``clk``      102.3    141.2    -12.2
+``cur_tdata``      ``clk``      87.6     107.0    11.4
+``fin_tdata``      ``clk``      102.2    139.6    -5.9
+``ref_tdata``      ``clk``      93.9     123.1    92.4
+=================  ===========  =======  =======  ========
+
+``make lp-lef-compare`` compares the build's abstract with 1.1's, as for the
+grade, and found outline and every pin shape equal.
+
 Slack on the handed-off parasitics
 ----------------------------------
 

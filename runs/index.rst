@@ -349,3 +349,23 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 0
      - 7,458.8
      - :doc:`l02_shared_operands`
+   * - L04
+     - 2226728
+     - group start isolated too; no logic of an idle column or rate unit switches at gate level; 17.72 mW
+     - +38.5
+     - 0
+     - 14.3
+     - -
+     - 0
+     - 7,330.8
+     - :doc:`l02_shared_operands`
+   * - S09
+     - layout of L04; own checks at f6f14e8
+     - sign-off of the low-power build with --record, SIGNOFF PASS; own checks, views, abstract equal to 1.1's
+     - +38.5
+     - 0
+     - 14.3
+     - -
+     - 0
+     - 7,330.8
+     - :doc:`l02_shared_operands`

@@ -68,3 +68,26 @@ ime_fast,setup_slack_ns,0.023894
 ime_fast,synth_cells,45201
 ime_fast,timed_endpoints,43838
 ime_fast,wire_length_um,377358
+ime_lp,bench_cycles,27214
+ime_lp,bench_full_end_ns,18664.3
+ime_lp,bench_full_start_ns,4625.49
+ime_lp,bench_idle_end_ns,30468.6
+ime_lp,bench_idle_start_ns,27646.3
+ime_lp,bench_merge_end_ns,38659.1
+ime_lp,bench_merge_start_ns,30468.6
+ime_lp,bench_row_cycles,2884
+ime_lp,bench_steady_cycles,2145
+ime_lp,block_cycles,2148.08
+ime_lp,cell_area_um2,7330.78
+ime_lp,core_area_um2,32734.3
+ime_lp,die_area_um2,32854.2
+ime_lp,excepted_endpoints,2044
+ime_lp,exceptions,28
+ime_lp,hold_slack_ns,0.014272
+ime_lp,max_delays_ns,10.941
+ime_lp,period_ns,0.941
+ime_lp,power_mw,71.5448
+ime_lp,setup_slack_ns,0.038473
+ime_lp,synth_cells,46671
+ime_lp,timed_endpoints,28960
+ime_lp,wire_length_um,333327
