@@ -272,7 +272,8 @@ listed.
        each column's differences and 50 ahead of each rate unit).
      - The power runs of the merge-only and idle windows: the transitions at
        the isolation gates' outputs of every idle column, from sign-off's
-       gate-level activity (``make lp-power-breakdowns``, run L03).
+       gate-level activity (``make lp-power-breakdowns``, runs L03 and
+       L04): no logic cell behind an idle column's registers switches.
    * - 17
      - The probed bench checks an idle column's operands, which the isolation
        holds at zero whether or not the column's clock runs, so a column clock
@@ -322,8 +323,9 @@ listed.
      - low
      - In the low-power build the rate terms enter each rate unit through
        isolation gates enabled while the column's clock runs.
-     - The monitor's rate-term check; the transitions at the rate isolation
-       gates in the power runs (run L03). Releases 1.0 and 1.1 keep the fault.
+     - The monitor's rate-term check; the switching cells of each rate unit
+       in the power runs, none in an idle one (runs L03 and L04). Releases 1.0
+       and 1.1 keep the fault.
    * - 23
      - The specification, the microarchitecture and the verification notes
        describe each column's own operand registers.

@@ -297,6 +297,16 @@ shared operand registers in the idle window. ``make lp-bench-probe-negative``
 forces each of those clocks or gates on in a copy of the patched RTL and runs
 one case; each of the four must fail on its own message.
 
+On the third version of the patch (run S09) sign-off's bench passed all 12
+runs on the patched RTL and on both of its netlists, coverage reached 100% of
+the lines and 99.8% of the branches, and the mutant check caught 29 of 30 of
+the general draw and 20 of 20 of the control draw. The survivor enables
+column 7 outside its groups, which changes no port; the probed bench fails on
+it in the merge-only run, by the bench's operand check and by the monitor's
+clock and rate-term checks. The gate-level power runs of the merge-only and
+idle windows show no switching logic cell in an idle column or rate unit
+(``make lp-power-breakdowns``, run L04).
+
 Known gaps
 ----------
 
@@ -311,4 +321,10 @@ Known gaps
   window in the cycle of their start point, against 6 cycles for a block that
   waits for its write-back, so a path from the rows or the entry that is up to
   8 cycles slower still passes.
-* The two surviving mutants show only in the probed build.
+* The two surviving mutants show only in the probed build, as does the one
+  of the low-power build.
+* In releases 1.0 and 1.1 the rate terms and the group start flag that all
+  columns share reach the logic of idle columns and rate units, which then
+  switches once a group in merge-only mode (156 to 241 cells of each idle
+  rate unit in 1.1's gate-level run). The bench's operand check does not see
+  it; the low-power build isolates both.
