@@ -99,7 +99,9 @@ The low-power build's power was computed in the same way on its own routed
 layout, with the workload run at 941 ps and the same windows as 1.1
 (``make lp-checks``, run S09). Its power target is 23.0 mW of
 standard-cell power at full load, 10% below 1.1's 25.58 mW, and
-``scripts/power_ratio.py`` fails above it.
+``scripts/power_ratio.py`` fails above it. Sign-off's power check reports
+total and macro power but no standard-cell figure that a goal of the
+configuration could hold, so the project's script holds the target.
 
 =====================================  ==========  =========  ==========  =========  ==========  =========
 figure (mW)                            full load              idle                   merge-only
