@@ -78,17 +78,17 @@ Ten largest contributors
 10  window, clock pins                                    983     0.411     1.6%
 ==  ====================================================  ======  ========  ======
 
-The operand registers of the columns (``reference_q`` and ``current_q``,
-16 x 256 flops) draw 11.27 mW with their clock buffers and the logic that
-loads them, 44% of the cell power, while they hold copies: 16 copies of the
-current row and 16 overlapping 16-sample windows of one 31-sample reference
-row. The clock tree as a whole draws 5.12 mW, 45% of it for those registers.
-The adder trees (contributors 2 and 7) are the function itself. The hold
-repair's cells draw 0.43 mW, four fifths of it on scan inputs, and leakage
-is 0.06 mW at the typical corner.
+The operand registers of the columns (``reference_q`` and ``current_q``, 16 x
+256 flops) draw 11.27 mW with their clock buffers and the logic that loads
+them, 44% of the cell power, while they hold copies: 16 copies of the current
+row and 16 overlapping 16-sample windows of one 31-sample reference row. The
+clock tree as a whole draws 5.12 mW, 45% of it for those registers. The adder
+trees (contributors 2 and 7) are the function itself. The hold repair's cells
+draw 0.43 mW, nearly nine tenths of it on scan inputs, and leakage is 0.06 mW
+at the typical corner.
 
 The low-power build therefore attacks contributors 1, 3, 4 and 5 first
-(runs L02 and L03). The clock tree of the remaining registers and the hold
+(runs L02 to L04). The clock tree of the remaining registers and the hold
 cells are small by comparison.
 
 Not checked here: glitch power, which sign-off's activity leaves out, and the
