@@ -51,9 +51,8 @@ The low-power build differs inside the SAD array only (:doc:`microarchitecture`)
 its results are bit-exact to 1.1's in every cycle at the ports, and its idle
 and merge-only power stay within their limits (:doc:`power`).
 
-The figures in this table come from run R03 for 1.1 and the grade and from
-run S09 for the low-power build. Everything below holds for all builds unless
-it names one.
+The figures in this table come from the release run R04. Everything below
+holds for all builds unless it names one.
 
 Outline
 -------

@@ -5,7 +5,59 @@ Each release of ``ime`` is one commit. Its layout was built and judged by one
 run of ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that
 commit, with ``build`` linked to an empty folder, and every figure of the
 README comes from the newest release run. From release 1.2 on, a release holds
-two products, release 1.1 and the 1.125 GHz grade, and the run judges both.
+several products, and the run judges each: release 1.1 and the 1.125 GHz grade
+in 1.2, and the low-power build as well from 1.3 on.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 68a7dcf, judged by run R04 in ``runs/``. It adds a
+third product, the low-power build of the 1.0625 GHz block (``ime_lp``): the
+function, cycle counts and core clock of release 1.0, with 31% less
+standard-cell power at full load (17.72 against 25.58 mW of 1.1, run R04).
+It drops into the place of 1.0 and 1.1: its ``frozen`` check holds ports,
+pins, pin order and outline to the routed layout of 1.0, and its abstract
+equals 1.1's. Releases 1.1 and the grade are part of 1.3 unchanged.
+
+The build is the frozen RTL with one patch, ``eco/lp/operand_sharing.patch``,
+which make applies to a copy in ``build/lp/rtl``. The SAD columns no longer
+register their own operands: the array registers the reference and current
+rows once, and each column reads them through isolation gates, kit AND gates
+that hold an idle column's differences, accumulator start and rate terms at
+zero. Run L01 found 44% of 1.1's cell power in the 4,096 operand registers,
+their clock buffers and the logic that loads them; runs L02 to L04 record the
+change and its review (design review, section Review of the low-power build).
+The build has its own design file (``design_lp.json``, written by
+``scripts/grade_files.py``), settings (``flow/lp/settings.tcl``, which repair
+hold after detailed routing as the grade's do), build folder (``build/lp``)
+and sign-off configuration (``signoff/ime_lp.toml``, with the locked limits
+of the build and hold goals of +10 ps at FF).
+
+Changes against 1.2:
+
+* ``make signoff`` runs ``make signoff-lp`` after ``make signoff-1.1`` and
+  ``make signoff-fast``, and fails if any failed. ``make signoff-lp`` builds the
+  low-power build, signs it off, runs its own checks with a power target of
+  23.0 mW at full load, breaks the power of its three windows down by unit and
+  class beside 1.1's full load, runs the probed bench with the idle-clock
+  monitor, writes and reads back its views, and compares its abstract with
+  1.1's.
+* ``make power-breakdown`` breaks a sign-off power run down by unit and class
+  (``scripts/power_breakdown.py``, ``flow/power_clock_pins.tcl``).
+* The probed bench takes a build's RTL folder, design file and monitor
+  modules; ``tb/lp/ime_tb_idle_clocks.sv`` and ``tb/cells/AND2x2_ASAP7_75t_R.sv``
+  are new beside the locked bench.
+* CI also runs the low-power build's bench and mutants, its flow through
+  placement with its patch applied, its equivalence proof, early check and
+  floorplan check.
+* The comments of the hold repairs say which cells they are offered, and the
+  views document says which slack to expect on the handed-off parasitics
+  (runs T01 and T02).
+* Run L01 of an earlier job was renamed F01.
+
+The RTL, constraints and settings of 1.0, 1.1 and the grade are unchanged,
+and their layouts rebuild as they were: the routed DEF of 1.0, the ECO's DEF
+of 1.1 and the grade's final DEF are byte for byte those of R03 (run R04).
 
 Release 1.2
 -----------
@@ -109,22 +161,33 @@ sign-off of every product           ``make signoff``; ``make signoff SIGNOFF_FLA
 sign-off of 1.1, own checks, views  ``make signoff-1.1``
 sign-off of the grade, own checks   ``make signoff-fast``, with its views and the abstract
                                     comparison
+sign-off of the low-power build     ``make signoff-lp``, with its own checks, power
+                                    breakdowns, probed bench, views and abstract comparison
 sign-off of 1.0, own checks, views  ``make signoff-1.0``
 layout of the grade to GDS          ``make fast-gds`` (any target: ``make fast-TARGET``)
 constraints of the grade            ``make grade-files`` (``make grade-files-check`` compares)
+patched RTL of the low-power build  ``make lp-rtl``
+layout of the low-power build       ``make lp-gds`` (any target: ``make lp-TARGET``)
+power by unit and class             ``make power-breakdown`` for 1.0 or 1.1,
+                                    ``make lp-power-breakdowns`` for the low-power build
 own checks of 1.1                   ``make hold-eco-checks``
 own checks of the grade             ``make fast-checks``
+own checks of the low-power build   ``make lp-checks``, ``make lp-bench-probe``
 hand-off views of 1.1, read back    ``make hold-eco-views``
 hand-off views of the grade         ``make fast-views``
+hand-off views, low-power build     ``make lp-views``
 hand-off views of 1.0, read back    ``make views``
 each view check on a bad input      ``make views-negative``
-own checks on a bad input           ``make checks-negative``
+own checks on a bad input           ``make checks-negative``, ``make
+                                    lp-bench-probe-negative``, ``make
+                                    power-breakdown-negative``
 layout picture of 1.1               ``make hold-eco-picture``
 continuous integration              ``make ci``
 ==================================  =====================================================
 
 The views of 1.1 land in ``build/eco/views/``, those of the grade in
-``build/fast/views/`` and those of 1.0 in ``build/views/``:
+``build/fast/views/``, those of the low-power build in ``build/lp/views/``
+and those of 1.0 in ``build/views/``:
 
 ==================================  =====================================================
 view                                file

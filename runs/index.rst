@@ -369,3 +369,13 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 0
      - 7,330.8
      - :doc:`l02_shared_operands`
+   * - R04
+     - 68a7dcf (release 1.3)
+     - release: sign-off of 1.1, the 1.125 GHz grade and the low-power build with the release bars, own checks, views
+     - +33.9 (1.1), +23.9 (grade), +38.5 (low-power)
+     - 0
+     - 11.7 (1.1), 12.7 (grade), 14.3 (low-power)
+     - -
+     - 0
+     - 8,190.5 (1.1), 8,392.5 (grade), 7,330.8 (low-power)
+     - :doc:`r04_release`

@@ -7,82 +7,104 @@ candidates at their rounded integer positions, runs a 64x32 full search around
 the first AMVP predictor on sixteen SAD columns, and sends one 128-bit result
 (vector, cost, SAD, flags, indices) to fractional refinement. Blocks come in
 z-order inside 32x32 coding tree blocks, as a level 5 stream at 3840x2160
-codes them. The block comes in two speed grades of the same RTL, with the core
-clock at 941 ps or at 889 ps at SS, each with about 52,000 to 56,000 placed
-cells and eight SRAM macros in the same L-shaped outline, whose north-east
-corner belongs to the reference cache.
+codes them. The block comes in three builds on the same L-shaped outline, with
+the same pins and eight SRAM macros, whose north-east corner belongs to the
+reference cache: release 1.1 at a core clock of 941 ps at SS, the 1.125 GHz
+grade of the same RTL at 889 ps, and a low-power build at 941 ps whose SAD
+columns share their operand registers. Each has about 52,000 to 56,000 placed
+cells.
 
 ![Floorplan of the routed block](doc/layout.png)
 
-*The routed block of release 1.1 in run R02, drawn from its GDS and DEF by `make hold-eco-picture`: the eight memories outlined and named, the standard-cell area (darker where cells stand), the notch left to the reference cache, and the pin groups on their edges. The 1.125 GHz grade has the same floorplan.*
+*The routed block of release 1.1 in run R02, drawn from its GDS and DEF by `make hold-eco-picture`: the eight memories outlined and named, the standard-cell area (darker where cells stand), the notch left to the reference cache, and the pin groups on their edges. The other builds have the same floorplan.*
 
-**Status.** Release 1.2 is commit `8ca491a`. It holds two products, both
+**Status.** Release 1.3 is commit `68a7dcf`. It holds three products, all
 signed off by one run of `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of that commit (run R03), with the release bars applied and nothing
+checkout of that commit (run R04), with the release bars applied and nothing
 open in [signoff/pending](signoff/pending):
 
-- Release 1.1 (`signoff/ime_eco.toml`), the 1.0625 GHz grade: the layout of
-  release 1.0 with a hold ECO, unchanged since commit `94d31d2`.
-- The 1.125 GHz grade (`signoff/ime_fast.toml`), new in 1.2: the same RTL at a
-  core clock of 889 ps, with its own constraints, settings and layout on the
-  outline and pins of 1.0, which it can replace in the chip.
+- Release 1.1 (`signoff/ime_eco.toml`): the layout of release 1.0 with a hold
+  ECO, unchanged since commit `94d31d2`.
+- The 1.125 GHz grade (`signoff/ime_fast.toml`): the same RTL at a core clock
+  of 889 ps, unchanged since release 1.2 (commit `8ca491a`).
+- The low-power build (`signoff/ime_lp.toml`), new in 1.3: the frozen RTL with
+  the patch of `eco/lp`, at 941 ps, with 30.8% less standard-cell power at full
+  load than 1.1, on the outline and pins of 1.0, which it can replace in the
+  chip.
 
-Both ended in SIGNOFF PASS, and the project's own checks of the targets that
-the command does not measure passed on both layouts. Every figure below comes
-from R03. Release 1.0 is commit `2ef0ccc` (run R01); `make` still rebuilds its
-routed layout byte for byte, as the start of the ECO of 1.1 and of the
-grade's footprint check, and `make signoff-1.0` judges it. The RTL is frozen
-at commit `09e57a1`. Figures that rest on the memories' typical-only models
-(timing through the memories, power, IR drop) are estimates.
-[doc/release.rst](doc/release.rst) lists what changed, and
-[doc/integration.rst](doc/integration.rst) which grade to order.
+All three ended in SIGNOFF PASS, and the project's own checks of the targets
+that the command does not measure passed on all three layouts. Every figure
+below comes from R04. Release 1.0 is commit `2ef0ccc` (run R01); `make` still
+rebuilds its routed layout byte for byte, as the start of the ECO of 1.1 and of
+the other builds' footprint checks, and `make signoff-1.0` judges it. The RTL
+of 1.0, 1.1 and the grade is frozen at commit `09e57a1`. Figures that rest on
+the memories' typical-only models (timing through the memories, power, IR
+drop) are estimates. [doc/release.rst](doc/release.rst) lists what changed, and
+[doc/integration.rst](doc/integration.rst) which build to order.
 
 ## Targets and results
 
-| target (requirements) | limit | release 1.1, 941 ps | 1.125 GHz grade, 889 ps | by | run |
-|---|---|---|---|---|---|
-| core clock at SS (0.63 V, 100 C), setup | the grade's period, 28 ps uncertainty, 5% derate | +33.9 ps (func), +500 ps (shift) | +23.9 ps (func), +491 ps (shift) | sign-off `slack` | R03 |
-| hold at FF | 8 ps uncertainty; goal of at least +10 ps in both modes | +11.7 ps (func and shift) | +12.7 ps (func and shift) | sign-off `slack`, `goals` | R03 |
-| frozen against the routed layout of 1.0 | 1.1: ports, pins, outline, clock tree, logic, placement; grade: ports, pins, pin order, outline | 0 changes; 640 cells added | 0 changes | sign-off `frozen` | R03 |
-| configuration clock | 200 MHz, asynchronous | met; every crossing a two-flop synchronizer or a qualified copy | met, the same crossings | sign-off `slack`, `crossings` | R03 |
-| throughput | at most 2,176 cycles a block (mean over a 240-block row) | 2,148.1 (2.021 us a block) | 2,148.1 (1.910 us a block) | sign-off goal `block_cycles` | R03 |
-| size | about 50,000 cells (ceiling 150,000 at synthesis) | 44,187 synthesized, 52,256 placed | 45,201 synthesized, 55,652 placed | sign-off `size`, `placement` | R03 |
-| SAD columns | 16 to 20 | 16 | 16 | first synthesis | P01 |
-| SLVT share | at most 32% of cells | 9.11% | 11.48% | `scripts/vt_share.py` | R03 |
-| static IR drop | at most 3% per rail | 2.43% VDD, 2.11% VSS | 2.54% VDD, 2.21% VSS | sign-off `ir` | R03 |
-| idle standard-cell power | at most 15% of full load | 7.45% (1.91 of 25.58 mW) | 6.31% (1.73 of 27.45 mW) | `scripts/power_ratio.py` | R03 |
-| merge-only standard-cell power | at most 35% of full load | 8.58% (2.20 mW) | 7.43% (2.04 mW) | `scripts/power_ratio.py` | R03 |
-| power at full load (estimate) | none | 79.41 mW | 82.98 mW | sign-off `power` | R03 |
-| clock gating | at least 92% of flops behind gates | 95.53% (10,033 of 10,502) | 95.53% | `scripts/gating_share.py` | R03 |
-| outline | L, 1.5:1, notch 40% x 45%, frozen at the RTL freeze | 222.048 x 147.960 um, notch from (133.056, 81.540) | the same | floorplan check, sign-off goal `die_area_um2` | R03 |
-| pins, notch keep-out, layers | plan's edges, nothing in the notch, M1 to M7 | all held | all held; abstract equal to 1.1's in outline and pin shapes | floorplan check, `make fast-lef-compare` | R03 |
-| modes | functional and scan shift at 100 MHz, 8 chains | both timed; 8 chains shift | both timed; 8 chains shift | sign-off, scan shift simulation | R03 |
-| DRC, LVS, routing | clean | 0 markers beyond a stock block, LVS clean, 0 router violations | the same | sign-off `drc`, `lvs`, `routing` | R03 |
-| function | bit-exact to the model | 12 bench runs pass on the RTL and both netlists; 100% of lines, 99.8% of branches; mutants 28 of 30, 20 of 20 | the same, with the bench clocked at 889 ps | sign-off `bench`, `coverage`, `mutants`, `gatesim` | R03 |
-| hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | written from the signed-off database and read back | the same, in `build/fast/views` | `make hold-eco-views`, `make fast-views` | R03 |
+| target (requirements) | limit | release 1.1, 941 ps | 1.125 GHz grade, 889 ps | low-power build, 941 ps | by | run |
+|---|---|---|---|---|---|---|
+| core clock at SS (0.63 V, 100 C), setup | the build's period, 28 ps uncertainty, 5% derate | +33.9 ps (func), +500 ps (shift) | +23.9 ps (func), +491 ps (shift) | +38.5 ps (func), +608 ps (shift) | sign-off `slack` | R04 |
+| hold at FF | 8 ps uncertainty; goal of at least +10 ps in both modes | +11.7 ps (func and shift) | +12.7 ps (func and shift) | +14.3 ps (func and shift) | sign-off `slack`, `goals` | R04 |
+| frozen against the routed layout of 1.0 | 1.1: ports, pins, outline, clock tree, logic, placement; grade and low-power build: ports, pins, pin order, outline | 0 changes; 640 cells added | 0 changes | 0 changes | sign-off `frozen` | R04 |
+| configuration clock | 200 MHz, asynchronous | met; every crossing a two-flop synchronizer or a qualified copy | met, the same crossings | met, the same crossings | sign-off `slack`, `crossings` | R04 |
+| throughput | at most 2,176 cycles a block (mean over a 240-block row) | 2,148.1 (2.021 us a block) | 2,148.1 (1.910 us a block) | 2,148.1 (2.021 us a block) | sign-off goal `block_cycles` | R04 |
+| size | about 50,000 cells (ceiling 150,000 at synthesis) | 44,187 synthesized, 52,256 placed | 45,201 synthesized, 55,652 placed | 46,671 synthesized, 54,819 placed | sign-off `size`, `placement` | R04 |
+| SAD columns | 16 to 20 | 16 | 16 | 16 | first synthesis | P01 |
+| SLVT share | at most 32% of cells | 9.11% | 11.48% | 15.27% | `scripts/vt_share.py` | R04 |
+| static IR drop | at most 3% per rail | 2.43% VDD, 2.11% VSS | 2.54% VDD, 2.21% VSS | 2.43% VDD, 2.11% VSS | sign-off `ir` | R04 |
+| standard-cell power at full load | low-power build: at most 23.0 mW, 10% below 1.1 | 25.58 mW | 27.45 mW | 17.72 mW (-30.8%) | `scripts/power_ratio.py` on sign-off `power` | R04 |
+| idle standard-cell power | at most 15% of full load | 7.45% (1.91 mW) | 6.31% (1.73 mW) | 9.43% (1.67 mW) | `scripts/power_ratio.py` | R04 |
+| merge-only standard-cell power | at most 35% of full load | 8.58% (2.20 mW) | 7.43% (2.04 mW) | 11.00% (1.95 mW) | `scripts/power_ratio.py` | R04 |
+| idle SAD columns and rate units still | no toggling in merge-only mode and at idle | columns still; 8 to 10 cells of each idle column and 156 to 241 of each idle rate unit switch with shared terms | not counted | no cell of an idle column or rate unit switches | `make lp-power-breakdowns`, probed bench | R04, L04 |
+| power at full load (estimate) | none | 79.41 mW | 82.98 mW | 71.54 mW | sign-off `power` | R04 |
+| clock gating | at least 92% of flops behind gates | 95.53% (10,033 of 10,502) | 95.53% | 93.08% (6,313 of 6,782) | `scripts/gating_share.py` | R04 |
+| outline | L, 1.5:1, notch 40% x 45%, frozen at the RTL freeze | 222.048 x 147.960 um, notch from (133.056, 81.540) | the same | the same | floorplan check, sign-off goal `die_area_um2` | R04 |
+| pins, notch keep-out, layers | plan's edges, nothing in the notch, M1 to M7 | all held | all held; abstract equal to 1.1's | all held; abstract equal to 1.1's | floorplan check, `make fast-lef-compare`, `make lp-lef-compare` | R04 |
+| modes | functional and scan shift at 100 MHz, 8 chains | both timed; 8 chains shift | both timed; 8 chains shift | both timed; 8 chains shift | sign-off, scan shift simulation | R04 |
+| DRC, LVS, routing | clean | 0 markers beyond a stock block, LVS clean, 0 router violations | the same | the same | sign-off `drc`, `lvs`, `routing` | R04 |
+| function | bit-exact to the model | 12 bench runs pass on the RTL and both netlists; 100% of lines, 99.8% of branches; mutants 28 of 30, 20 of 20 | the same, with the bench clocked at 889 ps | the same bench on the patched RTL and its netlists; 100%, 99.8%; mutants 29 of 30, 20 of 20 | sign-off `bench`, `coverage`, `mutants`, `gatesim` | R04 |
+| hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | written from the signed-off database and read back | the same, in `build/fast/views` | the same, in `build/lp/views` | `make hold-eco-views`, `make fast-views`, `make lp-views` | R04 |
 
-The grade's run records (G01 to G03, [runs/g01_fast_grade.rst](runs/g01_fast_grade.rst))
-give how it was closed. Its 50 worst placed paths were all inside the SAD
-columns' adder trees, and the flow of 1.0 met 889 ps without an RTL change;
-its routing stage repairs hold once more on the detailed wires, and it takes
-the pins of 1.0.
+The low-power build's run records (L01 to L04,
+[runs/l01_power_breakdown.rst](runs/l01_power_breakdown.rst) and
+[runs/l02_shared_operands.rst](runs/l02_shared_operands.rst)) give how it was
+found and closed. Run L01 broke 1.1's full-load power down by unit and class
+and found 44% of it in the 4,096 operand registers of the SAD columns, their
+clock buffers and the logic that loads them, which hold 16 copies of one row.
+The build registers each row once and lets each column read it through
+isolation gates, which an independent review found necessary to keep as
+instances, since synthesis had merged the first version's isolation into the
+adders (design review, section Review of the low-power build). The grade's
+records are G01 to G03 ([runs/g01_fast_grade.rst](runs/g01_fast_grade.rst)).
 
 Open items and weaknesses, none of which a check of the requirements fails on:
 
 - On the netlists the 8-cycle bound is checked for searched blocks only;
   skipped and merge-only blocks are checked on the RTL
   ([doc/verification.rst](doc/verification.rst), Known gaps).
-- Two mutants of sign-off's draw survive; they only clock an idle SAD column,
-  which no port shows, and the probed bench (`make bench-probe`) catches both
-  ([runs/m03_z_order_mutants.rst](runs/m03_z_order_mutants.rst)).
-- Release 1.1 takes its hold margin from an ECO, since the routing stage of
-  1.0 repairs hold on global routes only. The grade's routing stage repairs it
-  again on the detailed wires, at the cost of 2,738 delay cells and buffers.
-- The hold margins are 1.7 ps (1.1) and 2.7 ps (grade) above the goal. Both
-  repairs aim on the router's extraction, which reads some ends up to 2.5 ps
-  more kindly than sign-off.
+- Two mutants of sign-off's draw survive in 1.1 and one in the low-power
+  build; they only clock an idle SAD column, which no port shows, and the
+  probed bench (`make bench-probe`, `make lp-bench-probe`) catches each
+  ([runs/m03_z_order_mutants.rst](runs/m03_z_order_mutants.rst),
+  [runs/l02_shared_operands.rst](runs/l02_shared_operands.rst)).
+- In 1.1 and the grade the shared rate terms and the group start flag still
+  move logic of idle SAD columns and rate units in merge-only mode; only the
+  low-power build isolates them.
+- Release 1.1 takes its hold margin from an ECO. The grade's and the
+  low-power build's routing stages repair hold again on the detailed wires, at
+  the cost of 2,738 and 1,709 delay cells and buffers.
+- The hold margins are 1.7 ps (1.1), 2.7 ps (grade) and 4.3 ps (low-power
+  build) above the goal. The repairs aim on the router's extraction, which
+  reads memory pins up to 6.6 ps more kindly than sign-off
+  ([doc/views.rst](doc/views.rst), section Slack on the handed-off parasitics).
 - On the handed-off parasitics the timer reads the grade's worst setup slack
-  as +16.9 ps at SS, against sign-off's +23.9 ps ([doc/views.rst](doc/views.rst)).
+  as +16.9 ps at SS, against sign-off's +23.9 ps, because the router's
+  extraction puts more capacitance on short nets (run T01).
+- The low-power build spends SLVT cells on the broadcast of the shared rows:
+  15.27% of its cells, against 9.11% in 1.1.
 
 ## Using the repository
 
@@ -96,21 +118,27 @@ testbench and the mutation check through sign-off, coverage, the probed
 testbench, the four-state check after reset, the flow from synthesis to a
 legal placement with the equivalence proof of the placed netlist, sign-off's
 early check on the placed design, and the floorplan check with its negative
-test. It then checks that the grade's constraints are current and runs the
-1.125 GHz grade through placement, with its equivalence proof, early check
-and floorplan check. It took 9.5 minutes on eight threads on this machine,
-from a clean clone of 8ca491a with an empty HOME, while the release run R03
+test. It then checks that the grade's constraints and the low-power build's
+design file are current, and runs the 1.125 GHz grade through placement, with
+its equivalence proof, early check and floorplan check. Last it applies the
+low-power build's patch, runs its bench and mutation check through sign-off,
+and runs it through placement with its equivalence proof, early check and
+floorplan check. It took 16.5 minutes on eight threads on this machine,
+from a clean clone of 68a7dcf with an empty HOME, while the release run R04
 shared the machine.
 
-`make signoff` signs off both products from a clean checkout: it builds the
+`make signoff` signs off every product from a clean checkout: it builds the
 layout of release 1.0, runs the hold ECO of release 1.1 on it and judges 1.1
 (`make signoff-1.1`), then builds and judges the 1.125 GHz grade (`make
-signoff-fast`). For each it runs every sign-off check, the project's own
-checks on its layout, and writes and reads back its hand-off views; for the
-grade it also compares the abstract with 1.1's. It fails if any of them
-fails. `make signoff-1.0` does the same for release 1.0.
-[doc/release.rst](doc/release.rst) lists the commands that rebuild every result
-and view. Each layout stage is redone only when its inputs' content changes.
+signoff-fast`) and the low-power build (`make signoff-lp`). For each it runs
+every sign-off check, the project's own checks on its layout, and writes and
+reads back its hand-off views; for the grade and the low-power build it also
+compares the abstract with 1.1's, and for the low-power build it breaks the
+power of its three windows down by unit and class and runs the probed bench
+with its idle-clock monitor. It fails if any of them fails. `make signoff-1.0`
+does the same for release 1.0. [doc/release.rst](doc/release.rst) lists the
+commands that rebuild every result and view. Each layout stage is redone only
+when its inputs' content changes.
 
 The project needs these installed tools:
 
@@ -121,7 +149,7 @@ The project needs these installed tools:
   one runs;
 - OpenROAD and OpenSTA (pictures, view checks), Verilator (the sign-off
   bench), Yosys, KLayout with its Python module (GDS merge, picture, LEF
-  check), Python 3 with NumPy (model), GNU make;
+  check), Python 3 with NumPy (model, power breakdown), GNU make and GNU patch;
 - the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 ## Where things are
@@ -130,12 +158,13 @@ The project needs these installed tools:
 |---|---|
 | `doc/` | the specification (`plan.rst`), the interface, the microarchitecture, verification, the design review, integration notes, the views, the power report, the release notes |
 | `rtl/` | the SystemVerilog RTL, one module per file, and the project's own models of the three memories |
+| `eco/lp/` | the patch of the low-power build, which make applies to a copy of `rtl/` in `build/lp/rtl` |
 | `model/` | the bit-exact Python model and the case generator |
 | `tests/cases/` | generated test cases and the inputs of the project's own checks |
-| `tb/` | the self-checking testbench, the four-state and scan-shift benches, unit benches |
+| `tb/` | the self-checking testbench, the four-state and scan-shift benches, unit benches, and the low-power build's idle-clock monitor (`tb/lp/`) |
 | `constraints/` | functional and shift-mode constraints; `constraints/fast/` those of the 1.125 GHz grade, written by `scripts/grade_files.py` |
-| `flow/` | the layout flow, one Tcl script per stage, with its settings, the views, and the grade's settings and make targets (`flow/fast/`, `flow/fast.mk`) |
+| `flow/` | the layout flow, one Tcl script per stage, with its settings, the views, the power breakdown, and the settings and make targets of the grade (`flow/fast/`, `flow/fast.mk`) and of the low-power build (`flow/lp/`, `flow/lp.mk`) |
 | `tools/` | the make include, synthesis script and notes for the installed tools |
-| `signoff/` | the sign-off configurations (1.0, 1.1 and the grade), the locked limits and the list of open items |
-| `scripts/` | the project's own checks for targets that sign-off does not measure, and the views' read-back checks |
+| `signoff/` | the sign-off configurations (1.0, 1.1, the grade and the low-power build), the locked limits and the list of open items |
+| `scripts/` | the project's own checks for targets that sign-off does not measure, the power breakdown, and the views' read-back checks |
 | `runs/` | the table of runs and a record of each run that decided something |
