@@ -7,12 +7,12 @@ candidates at their rounded integer positions, runs a 64x32 full search around
 the first AMVP predictor on sixteen SAD columns, and sends one 128-bit result
 (vector, cost, SAD, flags, indices) to fractional refinement. Blocks come in
 z-order inside 32x32 coding tree blocks, as a level 5 stream at 3840x2160
-codes them. The block comes in three builds on the same L-shaped outline, with
-the same pins and eight SRAM macros, whose north-east corner belongs to the
-reference cache: release 1.1 at a core clock of 941 ps at SS, the 1.125 GHz
-grade of the same RTL at 889 ps, and a low-power build at 941 ps whose SAD
-columns share their operand registers. Each has about 52,000 to 56,000 placed
-cells.
+codes them. The block comes in three builds, each with about 52,000 to 56,000
+placed cells and eight SRAM macros in the same L-shaped outline, whose
+north-east corner belongs to the reference cache, and with the same pins:
+release 1.1 at a core clock of 941 ps at SS, the 1.125 GHz grade of the same
+RTL at 889 ps, and a low-power build at 941 ps whose SAD columns share their
+operand registers.
 
 ![Floorplan of the routed block](doc/layout.png)
 
@@ -58,7 +58,7 @@ drop) are estimates. [doc/release.rst](doc/release.rst) lists what changed, and
 | standard-cell power at full load | low-power build: at most 23.0 mW, 10% below 1.1 | 25.58 mW | 27.45 mW | 17.72 mW (-30.8%) | `scripts/power_ratio.py` on sign-off `power` | R04 |
 | idle standard-cell power | at most 15% of full load | 7.45% (1.91 mW) | 6.31% (1.73 mW) | 9.43% (1.67 mW) | `scripts/power_ratio.py` | R04 |
 | merge-only standard-cell power | at most 35% of full load | 8.58% (2.20 mW) | 7.43% (2.04 mW) | 11.00% (1.95 mW) | `scripts/power_ratio.py` | R04 |
-| idle SAD columns and rate units still | no toggling in merge-only mode and at idle | columns still; 8 to 10 cells of each idle column and 156 to 241 of each idle rate unit switch with shared terms | not counted | no cell of an idle column or rate unit switches | `make lp-power-breakdowns`, probed bench | R04, L04 |
+| idle SAD columns and rate units still | no toggling in merge-only mode and at idle | operand registers still; in merge-only mode 8 to 10 logic cells of each idle column and 156 to 241 of each idle rate unit switch with shared terms | not counted | no logic cell of an idle column or rate unit switches | `make lp-power-breakdowns`, probed bench | L04, R04 |
 | power at full load (estimate) | none | 79.41 mW | 82.98 mW | 71.54 mW | sign-off `power` | R04 |
 | clock gating | at least 92% of flops behind gates | 95.53% (10,033 of 10,502) | 95.53% | 93.08% (6,313 of 6,782) | `scripts/gating_share.py` | R04 |
 | outline | L, 1.5:1, notch 40% x 45%, frozen at the RTL freeze | 222.048 x 147.960 um, notch from (133.056, 81.540) | the same | the same | floorplan check, sign-off goal `die_area_um2` | R04 |
