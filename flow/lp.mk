@@ -18,8 +18,9 @@ LP_MAKE = $(MAKE) --no-print-directory LAYOUT_BUILD=$(LP_BUILD) RTL_DIR=$(LP_RTL
 	PINS_DEF=$(FLOORPLAN_DEF) DESIGN_FILE=design_lp.json FULL_POWER_MAX_MW=$(LP_FULL_POWER_MAX_MW) \
 	PROBE_MONITORS=tb/lp/ime_tb_idle_clocks.sv OUTLINE_FLOORPLAN_DEF=$(FLOORPLAN_DEF)
 
-LP_TARGETS := synth place picture path-classes equiv-place early check-layout check-layout-negative cts route \
-	hold-eco gds checks views views-negative layout-picture bench-probe xcheck power-ratios power-breakdown
+LP_TARGETS := synth place picture path-classes path-classes-final equiv-place early check-layout check-layout-negative cts route \
+	hold-eco gds checks views views-negative layout-picture bench-probe xcheck power-ratios power-breakdown \
+	isolation-check isolation-check-negative
 .PHONY: lp-rtl signoff-lp lp-power-breakdowns lp-final lp-mutants lp-lef-compare lp-bench-probe-negative $(addprefix lp-,$(LP_TARGETS))
 
 $(addprefix lp-,$(LP_TARGETS)): lp-%: lp-rtl $(FLOORPLAN_DEF)
@@ -118,3 +119,39 @@ lp-lef-compare:
 	$(HOLD_ECO_MAKE) views-write
 	$(LP_MAKE) views-write
 	$(COMPARE_LEF) $(RELEASE_LEF) $(LP_BUILD)/views/ime.lef
+
+# Isolation gates kept through layout
+# Every isolation gate of the synthesized netlist must stand in the final netlist under its own
+# name, as the same kit AND gate. Each build runs it in its own folder.
+ISOLATION_PATTERN := ^ *AND2x2_ASAP7_75t_R \\\S*isolation\.g_bit
+ISOLATION_DIR = $(FINAL_DIR)/isolation
+
+define isolation_compare
+	@mkdir -p $(ISOLATION_DIR)
+	@grep -E '$(ISOLATION_PATTERN)' $(SYNTH_NETLIST) | awk '{ print $$1, $$2 }' | sort > $(ISOLATION_DIR)/synth.txt
+	@grep -E '$(subst _R ,_[RLS]+ ,$(ISOLATION_PATTERN))' $(1) | awk '{ print $$1, $$2 }' | sort > $(ISOLATION_DIR)/final.txt
+	@test -s $(ISOLATION_DIR)/synth.txt || { echo "isolation-check: FAIL, no isolation gate in $(SYNTH_NETLIST)"; exit 1; }
+	@if cmp -s $(ISOLATION_DIR)/synth.txt $(ISOLATION_DIR)/final.txt; then \
+	  echo "isolation-check: all $$(wc -l < $(ISOLATION_DIR)/synth.txt) isolation gates of synthesis stand in $(1) as they were"; \
+	else \
+	  echo "isolation-check: FAIL, $$(comm -3 $(ISOLATION_DIR)/synth.txt $(ISOLATION_DIR)/final.txt | wc -l) lines differ between synthesis and $(1), such as:"; \
+	  comm -3 $(ISOLATION_DIR)/synth.txt $(ISOLATION_DIR)/final.txt | head -n 3; exit 1; \
+	fi
+endef
+
+.PHONY: isolation-check isolation-check-negative
+
+isolation-check: $(FINAL_NETLIST)
+	$(call isolation_compare,$(FINAL_NETLIST))
+
+# The check on a copy of the final netlist with one isolation gate swapped to its LVT twin
+isolation-check-negative: $(FINAL_NETLIST)
+	@mkdir -p $(ISOLATION_DIR)
+	@perl -pe 'if (!$$done && s/^(\s*)AND2x2_ASAP7_75t_R (\\\S*isolation\.g_bit)/$$1AND2x2_ASAP7_75t_L $$2/) { $$done = 1 }' \
+	  $(FINAL_NETLIST) > $(ISOLATION_DIR)/swapped.v
+	@! cmp -s $(FINAL_NETLIST) $(ISOLATION_DIR)/swapped.v || { echo "isolation-check-negative: FAIL, no gate was swapped"; exit 1; }
+	@if $(MAKE) --no-print-directory isolation-check FINAL_NETLIST=$(ISOLATION_DIR)/swapped.v > $(ISOLATION_DIR)/negative.log 2>&1; then \
+	  cat $(ISOLATION_DIR)/negative.log; echo "isolation-check-negative: FAIL, the check passed a swapped gate"; exit 1; fi
+	@grep "FAIL, 2 lines differ" $(ISOLATION_DIR)/negative.log \
+	  || { cat $(ISOLATION_DIR)/negative.log; echo "isolation-check-negative: FAIL, the check failed for another reason"; exit 1; }
+	@echo "isolation-check-negative: the check failed on the swapped gate, as it must"
