@@ -20,6 +20,7 @@ include flow/views.mk
 include flow/hold_eco.mk
 include flow/fast.mk
 include flow/lp.mk
+include flow/compact.mk
 
 .PHONY: all test ci cases cases-check model-test bench mutants coverage early \
         script-faults gating-synth scan-shift scan-shift-negative xcheck-netlist \
@@ -192,17 +193,19 @@ test: ci
 
 ci: model-test cases-check script-faults mutants coverage bench-probe xcheck place equiv-place early \
     check-layout check-layout-negative gating-synth grade-files-check fast-place fast-equiv-place fast-early \
-    fast-check-layout lp-mutants lp-place lp-equiv-place lp-early lp-check-layout
+    fast-check-layout lp-mutants lp-place lp-equiv-place lp-early lp-check-layout compact-sources-check compact-place \
+    compact-equiv-place compact-early compact-check-layout compact-check-layout-area-negative
 	@echo "ci: all steps passed"
 
 # Full sign-off of every product from a clean build
-# Release 1.1, with 1.0 built under it, the 1.125 GHz grade and the low-power build. Each runs to
-# the end, and the target fails if any failed.
+# Release 1.1, with 1.0 built under it, the 1.125 GHz grade, the low-power build and the compact
+# build. Each runs to the end, and the target fails if any failed.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
 	$(MAKE) --no-print-directory signoff-fast || status=1; \
 	$(MAKE) --no-print-directory signoff-lp || status=1; \
+	$(MAKE) --no-print-directory signoff-compact || status=1; \
 	exit $$status
 
 # Sign-off of release 1.1

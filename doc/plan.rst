@@ -663,3 +663,174 @@ the low-power build one more for the shared operand registers), and the
 macros' clock pins on the register tree. Port budgets count from the mean clock
 arrival, so the port registers must sit within 30 ps of that mean at every
 corner.
+
+Compact build
+~~~~~~~~~~~~~
+
+The compact build is the low-power build's RTL and core clock on a smaller L,
+for an engine slot that gives area back to the chip: the encoder carries eight
+engines, so it gains eight times the area that one engine returns. Everything
+in this section is derived before the first layout of the build; the figures
+of its layouts are in the run records.
+
+*Outline.* The reference cache's SRAMs do not change, so the notch keeps 1.0's
+size, 88.992 um wide and 66.420 um tall, and the bounding rectangle keeps the
+engine slots' ratio of 1.5. The L may be at most 85% of 1.0's 26,943.4 um2,
+that is 22,902 um2. With the placement grid of 0.432 um in x (eight sites)
+and 0.54 um in y (two rows), the largest such rectangle is 480 by 256 steps:
+
+==============================  ====================  ====================
+figure                          release 1.0           compact build
+==============================  ====================  ====================
+bounding rectangle              222.048 x 147.960 um  207.360 x 138.240 um
+bounding area                   32,854.2 um2          28,665.1 um2 (87.25%)
+notch                           88.992 x 66.420 um    88.992 x 66.420 um
+inner corner                    (133.056, 81.540)     (118.368, 71.820)
+L area                          26,943.4 um2          22,754.2 um2 (84.45%)
+west leg (width x height)       133.056 x 147.960 um  118.368 x 138.240 um
+south leg (width x height)      222.048 x 81.540 um   207.360 x 71.820 um
+==============================  ====================  ====================
+
+The low-power netlist's cells and memories (6,146.8 and 7,490.6 um2 after
+synthesis) fill 59.93% of this L at the first floorplan, against 50.61% of
+1.0's; the utilization follows from the area limit, not the other way round.
+The memories alone take 32.9% of the L. The configuration holds the bounding
+area as a goal (at most 28,812 um2) and the floorplan check fails an L above
+22,902 um2 and a notch smaller than 1.0's. Because the notch keeps its size,
+it takes 42.9% of the width and 48.0% of the height of the smaller rectangle,
+more than the 40% and 45% of 1.0, so the reference cache's SRAMs keep their
+room.
+
+*Window banks.* The banks stay where the data flow put them in 1.0: side by
+side under the north edge, west of the notch's vertical inner edge, in two
+facing pairs with 12 um pin channels and backs 4 um apart, so that their read
+buses leave the pin channels southwards at the inner corner, where the
+alignment hub and the fill FIFO stand. The banks and their channels are
+94.880 um wide and 84 um tall, 17.6 um taller than the notch's edge, so they
+reach 17.82 um below the notch's horizontal edge. The west leg
+is 14.688 um narrower than 1.0's. Of its 118.368 um, a notch channel of 10 um
+and the banks would leave 13.5 um on the west edge, less than the 24.72 um
+that 1.0's pair of facing register files needs. The notch channel, a routing
+channel without rows in both builds (the tap step drops row pieces under
+14 um), is narrowed to 7 um instead: the eastern bank's back faces the notch
+edge and has no pins, and the fill FIFO's write buses enter the pin channels
+from the south. In the first layout the channel carried 88 wires on M3 and
+M4. The banks then stand at x = 16.470, 45.198, 65.934 and 94.662 um, from
+y = 54.0 to 138.0 um, and the notch channel is 6.986 um wide.
+
+*Current block register files.* Both register files stand flush with the west
+edge, one above the other, and face east across one channel of 8 um, which
+the backs of the collocated memory and of the western bank close. The pair is
+centred on the band between the motion memories' tops (42.27 um) and the
+banks' bottoms (54.0 um), along which their read data runs east to the hub:
+x = 0 to 8.36 um, y = 18.096 to 46.096 um and 50.256 to 78.256 um. The channel
+carries the same pins as 1.0's register file channel, which two facing files
+shared over 28 um, now spread over 60 um.
+
+*Motion memories.* They keep 1.0's facing pair on the south edge (the
+collocated memory facing east, the above-row memory west, 10 um apart), moved
+east of the register files' channel: x = 16.362 and 43.092 um, from the lowest
+row up to 42.288 um. The ``fin_`` pins keep their stretch of the south edge
+(4.0 to 53.8 um), so 38 of the 67 stand under the motion memories, on M5,
+which the memories leave free; their input buffers stand east of the memories,
+up to 46 um away, well inside the 395 ps share. The ``col_`` pins come below
+the register files on the west edge, beside the collocated memory's back.
+
+*Regions of logic.* Rows cover 10,802.5 um2 of the L. The band south of the
+banks east of the motion memories and the south-east leg hold 9,357 um2 of
+them (6,444 um2 under y = 44.55 um, 1,061 um2 in the band up to the banks'
+halo and 1,852 um2 in the south-east leg above it). These hold the SAD column
+array with its rate units, the minimum tree and the decision, about 6,000
+um2 of cells at first placement. The hub lies south of the eastern bank pair,
+where the read buses come out of the pin channels. The ring and configuration
+logic, the ``cur_`` input registers and the list builder use the rows west of
+the western bank above the register files, and below them beside the ``col_``
+pins. Those rows are 14.418 um (north) and 14.310 um (south) wide, just above
+the 14 um below which the tap step drops a row piece; the bank channels' four
+short rows are made by the macro script with a tap at each end, as in 1.0.
+
+The fill FIFO is left to the placer. In the first layout about half of its
+entries stood under the ``ref_`` pins and half in the rows west of the
+western bank, beside the banks' write pins, so that one branch of the
+``ref_`` bus crosses the block (about 320 um with its buffers, inside the
+583 ps share). Bounding the FIFO to the rows under the ``ref_`` pins cost
+57 ps of setup at placement and gave global-route overflow, because it took
+those rows from the SAD columns, whose paths set the clock (run C02).
+
+*Read buses.* The read buses do not pass the inner corner: the banks end
+17.82 um below the notch's horizontal edge, and the vertical cut under the
+corner offers about 3,300 tracks on M2, M4 and M6 after the router's
+derating. They pinch at the mouths of the pin channels, 12 um wide at y =
+54 um, where M3, M5 and M7 offer about 730 tracks, 550 after derating,
+against about 400 wires (256 bits of read data, addresses, controls and the
+write data from the south). Global routing of the first placement finds its
+tightest spot at the south-west corner of the eastern channel's mouth
+(108% of what detailed routing can fill) and no overflow.
+
+*Shared operand registers and broadcast.* The shared reference row (248 bits)
+and current row (128 bits) are loaded from the hub and read by all 16 columns
+through their isolation gates. Their place is the array's edge nearest the
+hub: south of the inner corner, between the hub and the middle of the array,
+so that the hub-to-register path stays short and the broadcast reaches every
+column within about half the array's width (the array spans about 95 um in
+x). The placer is left to put them there by wire length; the run records give
+where they came to stand and the worst paths by class beside the low-power
+build's.
+
+*Pins.* Every port keeps 1.0's edge and its place in 1.0's order along that
+edge. The pin placer places each interface in its stretch, as in 1.0, and the
+names are then dealt out again over the places it chose on each edge, in the
+order of 1.0's floorplan DEF; the configuration's frozen table checks edge and
+order against the routed 1.0 DEF. Spacings, with 2 tracks (0.096 um) as the
+least on M4 and M5:
+
+=========  =====  ===============================  ====================  ==========
+edge       pins   stretch (um)                     interfaces            least gap
+=========  =====  ===============================  ====================  ==========
+west       238    138.24 long; 0 to 18.10 below    ``col_`` (67) at 4.0  0.096 um
+                  the register files, 78.26 to     to 14.1; ``cur_``
+                  138.24 above them                (131), test, clocks
+                                                   and resets (22),
+                                                   ``ring_`` (18) from
+                                                   82.3 upwards
+south      198    207.36 long                      ``fin_`` (67) at 4.0  0.096 um
+                                                   to 53.8, ``res_``
+                                                   (131) at 63.9 to
+                                                   143.4
+notch      131    88.99 long                       ``ref_`` from 120.40  0.240 um
+                                                   to 151.60, 5 tracks
+                                                   apart as in 1.0
+=========  =====  ===============================  ====================  ==========
+
+The west edge is 9.7 um shorter than 1.0's and holds the same 238 pins in
+about 51 um of stretches (10.0 um of ``col_`` pins and 40.6 um from 82.3 to
+122.9 um), so its pins keep the least spacing of 1.0.
+
+*Power grid.* The grid keeps its layers and pitches: M1 and M2 rails, M5 and
+M6 straps at 5.4 um, M7 straps at 10.8 um as the supply pins, M8 and M9 left
+to the chip, whose straps feed the M7 pins every 21.6 um for each net. The
+limit of 3% is taken of the 0.7 V supply, for the block's own drop from those
+feed points; the chip's M8 and M9 drop comes on top of it and is the chip's
+share. The cells' current is spread over the L less the memories, 15,264 um2
+against 19,453 um2, so their mean current density rises by 27.4%, and static
+drop in a mesh of fixed pitch grows with the current density it carries. In
+run R04 the low-power build's worst drop was 17.0 mV on VDD (2.43%) and 14.8
+mV on VSS (2.11%), at the register files, whose 1.5 mW each enter the grid
+through the M5 straps over an 8.36 um wide macro. Scaled whole by 1.274, the
+drop would be 21.7 mV on VDD, just over the limit, and that bound counts the
+register files' own share, which keeps its straps and power, as if it grew
+too. With the files' share (9.2 mV) held, it is 19.1 mV (2.73%). The pitch was
+therefore kept for the first layout, with the sign-off IR check on it as the
+test: it read 16.5 mV on VDD (2.35%) and 15.4 mV on VSS (2.19%), at the lower
+register file (run S11). Halving the M5 pitch would have taken a fifth of the
+vertical M5 tracks from a floorplan whose utilization rose by nine points.
+The feed points of the check are written for the build's own M7 straps
+(``signoff/ime_compact.sources.toml``, by ``scripts/power_sources.py``).
+
+*Port budgets.* The constraints are 1.0's, so every port keeps its budget and
+the block's share inside (section Speed grades, 941 ps column). Each interface
+stays beside its unit: ``ref_`` at the inner corner beside the FIFO, ``cur_``
+4 to 25 um above the register files, ``col_`` and ``fin_`` beside the motion
+memories, ``res_`` at the middle of the south edge beside the decision. Hold
+at the ports is repaired as in the low-power build, after detailed routing,
+to the same goal of +10 ps at FF.

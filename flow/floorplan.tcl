@@ -30,10 +30,17 @@ foreach inst [$block getInsts] {
 }
 
 # Take the frozen outline
+# A build on an outline of its own may give the notch's size, which then stays that of the
+# reference cache's SRAMs, in place of its corner's share of the outline.
 set width $outline_width
 set height $outline_height
-set notch_x [expr {round($notch_x_fraction * $width / $x_step) * $x_step}]
-set notch_y [expr {round($notch_y_fraction * $height / $y_step) * $y_step}]
+if {[info exists notch_width] && [info exists notch_height]} {
+  set notch_x [expr {round(($width - $notch_width) / $x_step) * $x_step}]
+  set notch_y [expr {round(($height - $notch_height) / $y_step) * $y_step}]
+} else {
+  set notch_x [expr {round($notch_x_fraction * $width / $x_step) * $x_step}]
+  set notch_y [expr {round($notch_y_fraction * $height / $y_step) * $y_step}]
+}
 set l_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
 puts [format "Outline: W %.3f um, H %.3f um, notch from x %.3f and y %.3f" $width $height $notch_x $notch_y]

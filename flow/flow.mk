@@ -21,10 +21,15 @@ CONSTRAINTS_DIR ?= constraints
 GRADE_SETTINGS ?=
 FUNC_SDC := $(CONSTRAINTS_DIR)/func.sdc
 SHIFT_SDC := $(CONSTRAINTS_DIR)/shift.sdc
-SETTINGS := flow/settings.tcl $(GRADE_SETTINGS)
+# A settings file that reads another one first names it as its base, so that the stages follow both.
+GRADE_SETTINGS_BASE ?=
+SETTINGS := flow/settings.tcl $(GRADE_SETTINGS_BASE) $(GRADE_SETTINGS)
 # A grade that drops into the place of 1.0 copies the signal pins of this DEF.
 PINS_DEF ?=
 export FLOW_PINS_DEF := $(PINS_DEF)
+# A build on an outline of its own keeps the edge and order of each pin of this DEF.
+PIN_ORDER_DEF ?=
+export FLOW_PIN_ORDER_DEF := $(PIN_ORDER_DEF)
 
 RTL_SOURCES := rtl/ime_pkg.sv $(filter-out rtl/ime_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 # A build from patched RTL names the folder of its patched copy, which make writes first, and
@@ -84,7 +89,7 @@ endef
 $(eval $(call layout_stage,2_1_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),$(FLOORPLAN_DIR)/2_1_floorplan.odb,$(FLOORPLAN_DIR)))
 $(eval $(call layout_stage,2_2_macros,flow/macros.tcl,$(FLOORPLAN_DIR)/2_1_floorplan.odb,$(FLOORPLAN_DIR)/2_2_macros.odb,$(FLOORPLAN_DIR)))
 $(eval $(call layout_stage,2_3_pdn,flow/pdn.tcl,$(FLOORPLAN_DIR)/2_2_macros.odb,$(FLOORPLAN_DIR)/2_3_pdn.odb,$(FLOORPLAN_DIR)))
-$(eval $(call layout_stage,2_4_pins,flow/pins.tcl,$(FLOORPLAN_DIR)/2_3_pdn.odb,$(FLOORPLAN_DIR)/2_4_pins.odb,$(FLOORPLAN_DIR),$(PINS_DEF)))
+$(eval $(call layout_stage,2_4_pins,flow/pins.tcl,$(FLOORPLAN_DIR)/2_3_pdn.odb,$(FLOORPLAN_DIR)/2_4_pins.odb,$(FLOORPLAN_DIR),$(PINS_DEF) $(PIN_ORDER_DEF)))
 $(eval $(call layout_stage,2_5_scan,flow/scan.tcl,$(FLOORPLAN_DIR)/2_4_pins.odb,$(FLOORPLAN_DIR)/2_5_scan.odb,$(FLOORPLAN_DIR)))
 $(eval $(call layout_stage,3_1_place,flow/place.tcl,$(FLOORPLAN_DB),$(PLACE_DIR)/3_1_place.odb,$(PLACE_DIR)))
 $(eval $(call layout_stage,3_2_stitch,flow/scan_stitch.tcl,$(PLACE_DIR)/3_1_place.odb,$(PLACE_DIR)/3_2_stitch.odb,$(PLACE_DIR)))
@@ -143,7 +148,7 @@ $(PLACE_DIR)/scan_chains.txt: $(PLACE_DIR)/3_2_stitch.odb ;
 # logic names that floorplan, since its own starts at another utilization.
 PYTHON ?= python3
 OUTLINE_FLOORPLAN_DEF ?= $(FLOORPLAN_DEF)
-CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --floorplan-def $(OUTLINE_FLOORPLAN_DEF)
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py $(addprefix --settings ,$(SETTINGS)) --floorplan-def $(OUTLINE_FLOORPLAN_DEF)
 
 .PHONY: check-layout check-layout-negative
 
@@ -159,6 +164,21 @@ check-layout-negative: $(PLACED_DEF) $(FLOORPLAN_DEF) $(OUTLINE_FLOORPLAN_DEF)
 	else \
 	  echo "check-layout-negative: the check failed on the bad layout, as it must"; \
 	fi
+
+# The check on the placed layout with the notch's inner corner moved 5.184 um east, so that the L
+# grows by that much times the notch's height; a build with a limit on its L must refuse it
+.PHONY: check-layout-area-negative
+
+check-layout-area-negative: $(PLACED_DEF) $(FLOORPLAN_DEF) $(OUTLINE_FLOORPLAN_DEF)
+	@echo "check-layout-area-negative: moving the notch's inner corner 5.184 um east"
+	@perl -pe 'if (/^DIEAREA/) { @numbers = /(\d+)/g; $$corner = $$numbers[4]; $$moved = $$corner + 5184; s/\( $$corner /( $$moved /g }' \
+	  $(PLACED_DEF) > $(PLACE_DIR)/larger_l.def
+	@! cmp -s $(PLACED_DEF) $(PLACE_DIR)/larger_l.def || { echo "check-layout-area-negative: FAIL, the outline did not change"; exit 1; }
+	@if $(CHECK_FLOORPLAN) --def $(PLACE_DIR)/larger_l.def > $(PLACE_DIR)/larger_l.log; then \
+	  cat $(PLACE_DIR)/larger_l.log; echo "check-layout-area-negative: FAIL, the check passed a larger L"; exit 1; fi
+	@grep "FAIL L area" $(PLACE_DIR)/larger_l.log \
+	  || { cat $(PLACE_DIR)/larger_l.log; echo "check-layout-area-negative: FAIL, the check failed for another reason only"; exit 1; }
+	@echo "check-layout-area-negative: the check failed on the larger L, as it must"
 
 # Equivalence of the placed netlist with the RTL
 EQUIV_DIR := $(LAYOUT_BUILD)/equiv
@@ -287,3 +307,17 @@ path-classes: $(PLACED_DB)
 	  $(call run_layout,flow/paths.tcl,$(PLACE_DIR)/paths.log)
 	$(PYTHON) scripts/path_classes.py $(PLACE_DIR)/place_worst_paths.txt --count $(PATH_COUNT) \
 	  | tee $(PLACE_DIR)/path_classes.txt
+
+# Worst setup paths of the final layout by class, on sign-off's slow parasitics
+# PATH_SPEF names the SPEF of a sign-off run of this layout.
+PATH_SPEF ?=
+
+.PHONY: path-classes-final
+
+path-classes-final:
+	@test -s "$(FINAL_DB)" && test -n "$(PATH_SPEF)" && test -s "$(PATH_SPEF)" \
+	  || { echo "path-classes-final: FAIL, no final database $(FINAL_DB) or no parasitics (PATH_SPEF)"; exit 1; }
+	FLOW_INPUT=$(FINAL_DB) FLOW_SPEF=$(PATH_SPEF) FLOW_PATHS=$(FINAL_DIR)/final_worst_paths.txt \
+	  FLOW_PATH_COUNT=$(PATH_COUNT) $(call run_layout,flow/paths.tcl,$(FINAL_DIR)/paths.log)
+	$(PYTHON) scripts/path_classes.py $(FINAL_DIR)/final_worst_paths.txt --count $(PATH_COUNT) \
+	  | tee $(FINAL_DIR)/path_classes.txt

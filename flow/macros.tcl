@@ -83,21 +83,50 @@ for {set index 3} {$index >= 0} {incr index -1} {
   }
 }
 
-# Place the current block register files on the west edge
-# The west one is flush with the edge and faces east; the other faces it across a channel.
-puts "Current block register files:"
+# Place the current block register files and the motion memories
 lassign [master_size [lindex $regfiles 0] $dbu] regfile_width regfile_height
-set regfile_y [snap [expr {$regfile_bottom_fraction * $height}] $row_height]
-put_macro [lindex $regfiles 0] 0 $regfile_y MY
-put_macro [lindex $regfiles 1] [snap [expr {$regfile_width + $regfile_channel}] $site_width] $regfile_y R0
-
-# Place the motion memories in the south-west corner
-# The collocated memory is flush with the west edge and the lowest row, next to the col_ pins; the above-row memory
-# faces it across a channel, nearer the fin_ pins on the south edge.
-puts "Motion memories:"
 lassign [master_size [lindex $motion_memories 0] $dbu] motion_width motion_height
-put_macro [lindex $motion_memories 0] 0 $core_bottom MY
-put_macro [lindex $motion_memories 1] [snap [expr {$motion_width + $motion_channel}] $site_width] $core_bottom R0
+if {![info exists regfile_arrangement] || $regfile_arrangement eq "facing"} {
+  # Release 1.0: the register files face each other on the west edge
+  # The west one is flush with the edge and faces east; the other faces it across a channel.
+  puts "Current block register files:"
+  set regfile_y [snap [expr {$regfile_bottom_fraction * $height}] $row_height]
+  put_macro [lindex $regfiles 0] 0 $regfile_y MY
+  put_macro [lindex $regfiles 1] [snap [expr {$regfile_width + $regfile_channel}] $site_width] $regfile_y R0
+
+  # Place the motion memories in the south-west corner
+  # The collocated memory is flush with the west edge and the lowest row, next to the col_ pins; the above-row memory
+  # faces it across a channel, nearer the fin_ pins on the south edge.
+  puts "Motion memories:"
+  put_macro [lindex $motion_memories 0] 0 $core_bottom MY
+  put_macro [lindex $motion_memories 1] [snap [expr {$motion_width + $motion_channel}] $site_width] $core_bottom R0
+} elseif {$regfile_arrangement eq "stacked"} {
+  # A narrower west leg: the register files stand one above the other on the west edge
+  # Both are flush with the edge and face east across one channel, which the backs of the motion
+  # memories and of the first bank close. The pair is centred on the band between the motion
+  # memories and the banks, along which their buses run east to the alignment hub.
+  set column [snap [expr {$regfile_width + $regfile_channel}] $site_width]
+  set first_bank_x [expr {double([lindex [[lindex $banks 0] getLocation] 0]) / $dbu}]
+  if {$first_bank_x < $column - 1e-6} {
+    error [format "the first bank at x %.3f leaves no channel east of the register files, which need %.3f" \
+      $first_bank_x $column]
+  }
+  puts "Current block register files:"
+  set band_middle [expr {($core_bottom + $motion_height + $bank_y) / 2.0}]
+  set lower_y [snap [expr {$band_middle - $regfile_height - $macro_halo}] $row_height]
+  set upper_y [snap [expr {$lower_y + $regfile_height + 2 * $macro_halo}] $row_height]
+  put_macro [lindex $regfiles 0] 0 $lower_y MY
+  put_macro [lindex $regfiles 1] 0 $upper_y MY
+
+  # Place the motion memories on the south edge, east of the register files' channel
+  # The collocated memory faces east, the above-row memory west, across a channel of their own.
+  puts "Motion memories:"
+  put_macro [lindex $motion_memories 0] $column $core_bottom MY
+  put_macro [lindex $motion_memories 1] [snap [expr {$column + $motion_width + $motion_channel}] $site_width] \
+    $core_bottom R0
+} else {
+  error "unknown register file arrangement $regfile_arrangement"
+}
 
 # Cut the rows around the macros and insert taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -163,8 +163,25 @@ foreach centre [concat $pin_centres [list [expr {$width + $spacing_um + $pin_wid
 # West edge, from the south: col_ between the motion memories and the register files, then cur_
 # above the register files, the clocks, resets and test ports, and the ring in the north-west.
 # South edge: fin_ next to the above-row memory and res_ at the middle.
-set below_regfiles [lindex $west_spans end-1]
-set above_regfiles [lindex $west_spans end]
+# The stretches just below and just above the register files on the west edge
+set regfile_low {}
+set regfile_high {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64" || [[$inst getBBox] xMin] != 0} continue
+  set low [expr {double([[$inst getBBox] yMin]) / $dbu}]
+  set high [expr {double([[$inst getBBox] yMax]) / $dbu}]
+  if {$regfile_low eq "" || $low < $regfile_low} { set regfile_low $low }
+  if {$regfile_high eq "" || $high > $regfile_high} { set regfile_high $high }
+}
+set below_regfiles {}
+set above_regfiles {}
+foreach span $west_spans {
+  if {$regfile_low ne "" && abs([lindex $span 1] - $regfile_low) < 1e-6} { set below_regfiles $span }
+  if {$regfile_high ne "" && abs([lindex $span 0] - $regfile_high) < 1e-6} { set above_regfiles $span }
+}
+if {$below_regfiles eq "" || $above_regfiles eq ""} {
+  error "no free stretch of the west edge borders the register files"
+}
 set_io_pin_constraint -pin_names $collocated_ports -region [region left $below_regfiles 0.0 1.0]
 set_io_pin_constraint -pin_names $current_ports -region [region left $above_regfiles 0.0 0.45]
 set_io_pin_constraint -pin_names $control_ports -region [region left $above_regfiles 0.5 0.7]
@@ -177,6 +194,72 @@ set_io_pin_constraint -pin_names $result_ports -region [region bottom $south $mi
 place_pins -hor_layers $pin_layer_vertical_edge -ver_layers $pin_layer_horizontal_edge \
   -min_distance $pin_spacing_tracks -min_distance_in_tracks \
   -corner_avoidance $pin_corner_avoidance -exclude top:* -exclude right:*
+
+# Put the pins of each edge in the order of a given layout
+# A build on an outline of its own keeps each pin on the edge and in the order of release 1.0,
+# so that the chip's wiring to the slot does not cross. The pin placer orders pins within an
+# interface by the netlist's connections; here the names are dealt out again over the places it
+# chose on each edge, in the order that the given DEF has them.
+proc pin_edge {x y notch_x notch_y} {
+  if {$x <= 1.0} { return west }
+  if {$y <= 1.0} { return south }
+  return notch
+}
+if {[info exists ::env(FLOW_PIN_ORDER_DEF)] && $::env(FLOW_PIN_ORDER_DEF) ne ""} {
+  set channel [open $::env(FLOW_PIN_ORDER_DEF)]
+  set text [read $channel]
+  close $channel
+  if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> def_units]} {
+    error "$::env(FLOW_PIN_ORDER_DEF) gives no distance units"
+  }
+  set order {}
+  foreach {match name x_low y_low x_high y_high x y} [regexp -all -inline -- \
+      {- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $text] {
+    set x_um [expr {double($x + ($x_low + $x_high) / 2.0) / $def_units}]
+    set y_um [expr {double($y + ($y_low + $y_high) / 2.0) / $def_units}]
+    set edge [pin_edge $x_um $y_um 0 0]
+    dict lappend order $edge [list $name [expr {$edge eq "west" ? $y_um : $x_um}]]
+  }
+  set tech [ord::get_db_tech]
+  set dealt 0
+  dict for {edge entries} $order {
+    set names [lmap entry [lsort -real -index 1 $entries] { lindex $entry 0 }]
+    set places {}
+    foreach name $names {
+      set port [$block findBTerm $name]
+      if {$port eq "NULL"} {
+        error "pin $name of $::env(FLOW_PIN_ORDER_DEF) is no port of the netlist"
+      }
+      set pins [$port getBPins]
+      if {[llength $pins] != 1 || [llength [[lindex $pins 0] getBoxes]] != 1} {
+        error "pin $name has no single shape to deal out"
+      }
+      set pin [lindex $pins 0]
+      set box [lindex [$pin getBoxes] 0]
+      set x_um [expr {double([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y_um [expr {double([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      if {[pin_edge $x_um $y_um $notch_x $notch_y] ne $edge} {
+        error "pin $name stands on the $edge edge in $::env(FLOW_PIN_ORDER_DEF), not here"
+      }
+      lappend places [list [expr {$edge eq "west" ? $y_um : $x_um}] [[$box getTechLayer] getName] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$pin getPlacementStatus]]
+    }
+    set places [lsort -real -index 0 $places]
+    foreach name $names place $places {
+      set port [$block findBTerm $name]
+      odb::dbBPin_destroy [lindex [$port getBPins] 0]
+      set pin [odb::dbBPin_create $port]
+      odb::dbBox_create $pin [$tech findLayer [lindex $place 1]] {*}[lrange $place 2 5]
+      $pin setPlacementStatus [lindex $place 6]
+      incr dealt
+    }
+    puts "Dealt out [llength $names] pins of the $edge edge in the order of $::env(FLOW_PIN_ORDER_DEF)"
+  }
+  set signal_ports [llength [lsearch -all -not -inline [lmap port [$block getBTerms] { $port getSigType }] {[PG]*}]]
+  if {$dealt != $signal_ports} {
+    error "$::env(FLOW_PIN_ORDER_DEF) orders $dealt signal pins, the netlist has $signal_ports"
+  }
+}
 
 # Copy the signal pins of the layout in place
 # A grade that drops into the place of release 1.0 takes each signal pin's layer and shape from

@@ -294,13 +294,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
     parser.add_argument("--floorplan-def", help="DEF of the first floorplan, before scan and placement")
-    parser.add_argument("--settings", required=True, help="flow settings")
+    parser.add_argument("--settings", required=True, action="append",
+                        help="flow settings; a build's own settings file follows and replaces what it sets")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7", "lef"))
     arguments = parser.parse_args()
     checks = Checks()
 
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for path in arguments.settings:
+        settings.update(read_settings(path))
     lefs = [os.path.join(arguments.lef_dir, name) for name in os.listdir(arguments.lef_dir)
             if name.startswith("asap7sc7p5t_28_") or name.split(".")[0] in settings["macro_masters"].split()]
     cells = read_lef_cells(lefs)
@@ -323,11 +326,21 @@ def main():
                   f"{width_um:.3f} x {height_um:.3f} um against {frozen[0]:.3f} x {frozen[1]:.3f} um")
     x_share = notch[0] / width
     y_share = notch[1] / height
-    checks.report("notch corner",
-                  abs(x_share - float(settings["notch_x_fraction"])) < 0.01
-                  and abs(y_share - float(settings["notch_y_fraction"])) < 0.01,
-                  f"inner corner at {x_share:.3f} W and {y_share:.3f} H")
+    if "notch_width" in settings:
+        # An outline of its own keeps at least the notch of 1.0, which the reference cache's SRAMs fill
+        notch_size = ((notch[2] - notch[0]) / units, (notch[3] - notch[1]) / units)
+        least = (float(settings["notch_width"]), float(settings["notch_height"]))
+        checks.report("notch size", notch_size[0] >= least[0] - 0.0005 and notch_size[1] >= least[1] - 0.0005,
+                      f"{notch_size[0]:.3f} x {notch_size[1]:.3f} um, at least {least[0]:.3f} x {least[1]:.3f} um")
+    else:
+        checks.report("notch corner",
+                      abs(x_share - float(settings["notch_x_fraction"])) < 0.01
+                      and abs(y_share - float(settings["notch_y_fraction"])) < 0.01,
+                      f"inner corner at {x_share:.3f} W and {y_share:.3f} H")
     l_area = polygon_area(design["die"]) / units / units
+    if "l_area_max" in settings:
+        most = float(settings["l_area_max"])
+        checks.report("L area", l_area <= most, f"{l_area:.1f} um2, at most {most:.1f} um2")
 
     # Utilization at the first floorplan
     if arguments.floorplan_def:

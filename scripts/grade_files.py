@@ -103,6 +103,13 @@ def lp_design(text, added):
     return json.dumps(design, indent=2) + "\n"
 
 
+def compact_design(text, added):
+    """The compact build reads the low-power build's patched RTL, with settings of its own."""
+    design = json.loads(lp_design(text, added))
+    design["flow"]["config"] = "flow/compact/settings.tcl"
+    return json.dumps(design, indent=2) + "\n"
+
+
 def outputs(root):
     files = {}
     for mode in ("func", "shift"):
@@ -110,11 +117,12 @@ def outputs(root):
         files[root / "constraints" / "fast" / f"{mode}.sdc"] = grade_sdc(source.read_text(), mode)
     files[root / "design_fast.json"] = grade_design((root / "design.json").read_text())
     files[root / "design_lp.json"] = lp_design((root / "design.json").read_text(), new_sources(root))
+    files[root / "design_compact.json"] = compact_design((root / "design.json").read_text(), new_sources(root))
     return files
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the constraints and design files of the 1.125 GHz grade and the low-power build")
+    parser = argparse.ArgumentParser(description="Write the constraints and design files of the 1.125 GHz grade, the low-power build and the compact build")
     parser.add_argument("--check", action="store_true", help="compare with the committed files, write nothing")
     parser.add_argument("--root", default=".", help="project root, or a copy of it")
     args = parser.parse_args()

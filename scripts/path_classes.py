@@ -2,7 +2,8 @@
 # Worst setup paths of a timing report by class
 
 # A class is the start unit and the end unit of a path, with a column's index taken out. A path's
-# wire delay is the delay at its input pins; the wires' load shows in the cell delays.
+# wire delay is the delay at its input pins; the wires' load shows in the cell delays. The SLVT
+# share counts the cells of a class's paths.
 
 import argparse
 import collections
@@ -81,14 +82,16 @@ def main():
     for path in paths:
         classes.setdefault(path["class"], []).append(path)
     print(f"{args.count} worst setup paths of clock {args.clock}: slack {paths[0]['slack']:.1f} to {paths[-1]['slack']:.1f} ps")
-    print(f"{'class':52} {'paths':>5} {'worst':>7} {'levels':>6} {'cell ps':>7} {'wire ps':>7} {'memory ps':>9}")
+    print(f"{'class':52} {'paths':>5} {'worst':>7} {'levels':>6} {'cell ps':>7} {'wire ps':>7} {'memory ps':>9} {'SLVT %':>6}")
     for name, members in classes.items():
         count = len(members)
         mean = lambda key: sum(p[key] for p in members) / count
         memory = [p["memory_ps"] for p in members if p["from_memory"]]
         memory_text = f"{sum(memory) / len(memory):.1f}" if memory else "-"
+        cells = [cell for p in members for cell in p["cells"]]
+        slvt = 100.0 * sum(cell.endswith("_ASAP7_75t_SL") for cell in cells) / len(cells)
         print(f"{name:52} {count:5d} {members[0]['slack']:7.1f} {mean('levels'):6.1f} {mean('cell_ps'):7.1f} "
-              f"{mean('wire_ps'):7.1f} {memory_text:>9}")
+              f"{mean('wire_ps'):7.1f} {memory_text:>9} {slvt:6.1f}")
     print("worst path of each class:")
     for name, members in classes.items():
         path = members[0]
