@@ -22,6 +22,29 @@ ime,setup_slack_ns,0.033859
 ime,synth_cells,44187
 ime,timed_endpoints,43838
 ime,wire_length_um,368054
+ime_compact,bench_cycles,27214
+ime_compact,bench_full_end_ns,18664.3
+ime_compact,bench_full_start_ns,4625.49
+ime_compact,bench_idle_end_ns,30468.6
+ime_compact,bench_idle_start_ns,27646.3
+ime_compact,bench_merge_end_ns,38659.1
+ime_compact,bench_merge_start_ns,30468.6
+ime_compact,bench_row_cycles,2884
+ime_compact,bench_steady_cycles,2145
+ime_compact,block_cycles,2148.08
+ime_compact,cell_area_um2,7364.37
+ime_compact,core_area_um2,28553.5
+ime_compact,die_area_um2,28665.4
+ime_compact,excepted_endpoints,2044
+ime_compact,exceptions,28
+ime_compact,hold_slack_ns,0.012225
+ime_compact,max_delays_ns,10.941
+ime_compact,period_ns,0.941
+ime_compact,power_mw,71.6457
+ime_compact,setup_slack_ns,0.035717
+ime_compact,synth_cells,46671
+ime_compact,timed_endpoints,28960
+ime_compact,wire_length_um,345207
 ime_eco,bench_cycles,27214
 ime_eco,bench_full_end_ns,18664.3
 ime_eco,bench_full_start_ns,4625.49
@@ -78,16 +101,16 @@ ime_lp,bench_merge_start_ns,30468.6
 ime_lp,bench_row_cycles,2884
 ime_lp,bench_steady_cycles,2145
 ime_lp,block_cycles,2148.08
-ime_lp,cell_area_um2,7330.78
+ime_lp,cell_area_um2,7395.36
 ime_lp,core_area_um2,32734.3
 ime_lp,die_area_um2,32854.2
 ime_lp,excepted_endpoints,2044
 ime_lp,exceptions,28
-ime_lp,hold_slack_ns,0.014272
+ime_lp,hold_slack_ns,0.013746
 ime_lp,max_delays_ns,10.941
 ime_lp,period_ns,0.941
-ime_lp,power_mw,71.5448
-ime_lp,setup_slack_ns,0.038473
+ime_lp,power_mw,71.6941
+ime_lp,setup_slack_ns,0.021376
 ime_lp,synth_cells,46671
 ime_lp,timed_endpoints,28960
-ime_lp,wire_length_um,333327
+ime_lp,wire_length_um,347478
