@@ -15,11 +15,12 @@ COMPACT_MAKE = $(MAKE) --no-print-directory LAYOUT_BUILD=$(COMPACT_BUILD) RTL_DI
 	RTL_EXTRA="$(LP_NEW_FILES)" GRADE_SETTINGS=flow/compact/settings.tcl GRADE_SETTINGS_BASE=flow/lp/settings.tcl \
 	SIGNOFF="$(COMPACT_SIGNOFF)" FINISH_INPUT=$(COMPACT_ECO_DB) PIN_ORDER_DEF=$(FLOORPLAN_DEF) \
 	DESIGN_FILE=design_compact.json FULL_POWER_MAX_MW=$(COMPACT_FULL_POWER_MAX_MW) \
-	PROBE_MONITORS=tb/lp/ime_tb_idle_clocks.sv
+	PROBE_MONITORS=tb/lp/ime_tb_idle_clocks.sv LAYOUT_PICTURE=doc/layout_compact.png
 
 COMPACT_TARGETS := synth floorplan place picture path-classes path-classes-final equiv-place early check-layout check-layout-negative \
 	check-layout-area-negative \
-	cts route hold-eco gds checks views views-negative layout-picture bench-probe xcheck power-ratios power-breakdown
+	cts route hold-eco gds checks views views-negative layout-picture bench-probe xcheck power-ratios power-breakdown \
+	isolation-check isolation-check-negative
 .PHONY: signoff-compact compact-final compact-power-breakdowns compact-lef-check compact-lef-check-negative \
 	compact-sources compact-sources-check $(addprefix compact-,$(COMPACT_TARGETS))
 
@@ -54,6 +55,9 @@ signoff-compact: compact-final
 	$(MAKE) --no-print-directory compact-sources-check || status=1; \
 	$(COMPACT_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(COMPACT_MAKE) checks || status=1; \
+	$(COMPACT_MAKE) isolation-check || status=1; \
+	$(COMPACT_MAKE) isolation-check-negative || status=1; \
+	$(COMPACT_MAKE) path-classes-final PATH_SPEF=$(BUILD)/signoff/ime_compact/parasitics/SS.spef PATH_COUNT=200 || status=1; \
 	$(MAKE) --no-print-directory compact-power-breakdowns || status=1; \
 	$(COMPACT_MAKE) bench-probe || status=1; \
 	$(COMPACT_MAKE) views || status=1; \

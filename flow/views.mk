@@ -154,6 +154,8 @@ views-negative: views-write
 # Picture of the finished layout for the README
 .PHONY: layout-picture
 
+LAYOUT_PICTURE ?= doc/layout.png
+
 layout-picture: $(FINAL_GDS)
-	FLOW_GDS=$(FINAL_GDS) FLOW_DEF=$(FINAL_DEF) FLOW_PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	FLOW_GDS=$(FINAL_GDS) FLOW_DEF=$(FINAL_DEF) FLOW_PICTURE=$(LAYOUT_PICTURE) QT_QPA_PLATFORM=offscreen \
 	  klayout -zz -r flow/layout_picture.py
