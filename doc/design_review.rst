@@ -337,3 +337,137 @@ The gate-level power run of the second version (run L03) then showed that the
 group start flag (``first``), which every column's accumulator reads, still
 moved eight cells of each idle column in the merge-only window. The third
 version isolates it as well, at the column, with the operands (run L04).
+
+Review of the compact floorplan
+-------------------------------
+
+The compact build's floorplan (specification, section Compact build) was
+reviewed before its first layout was judged, against the requirements and
+that section alone, by a reviewer who had no part in it. The review worked
+the memories and channels against the legs' widths, the pin counts and
+spacings against each edge, the tracks at the inner corner and at the pin
+channels' mouths, the rows and taps in the channels, current density and IR
+drop against the strap pitch, and the port budgets. It found the outline and
+area figures, the macro and channel widths, the pin counts and spacings, the
+channels without rows and the port budgets sound, and the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 24
+     - The IR derivation splits the low-power build's 17.0 mV into a share of
+       the register files and one of the cells, but the worst cell node
+       (7.8 mV) stands 3 um from a register file, and the cells' current
+       density rises by 27.4% (the area less the memories), not 18.4%.
+       Scaled whole, the drop is 21.7 mV, over the 21 mV limit; the register
+       files also stand 4.2 and 6.6 um of M7 from their nearest feed points,
+       against 1.17 um before.
+     - medium
+     - The plan gives the bound and the measured figure. The pitch was kept
+       for the first layout and the IR check of sign-off judged it: 16.5 mV
+       on VDD (2.35%) and 15.4 mV on VSS (2.19%), at the lower register file.
+     - Sign-off's IR check on the build's feed points (run S11).
+   * - 25
+     - The fill FIFO is left to the placer, and half of its entries stood
+       in the rows west of the banks, about 180 um from the ``ref_`` pins, so
+       one branch of the ``ref_`` bus crosses the block twice.
+     - medium
+     - None in the layout. Bounding the FIFO to the rows under the ``ref_``
+       pins cost 57 ps of setup at placement and gave overflow, because the
+       placer then closed those rows to the SAD columns. The plan says where
+       the FIFO stands and that the ``ref_`` paths have 583 ps inside.
+     - Run C02; the port slack of sign-off (runs S11, R05).
+   * - 26
+     - The plan gave about 11,000 um2 of rows to the south regions; they
+       hold 9,357 um2 (the whole block has 10,802.5 um2).
+     - medium
+     - Corrected in the plan, by region.
+     - Read.
+   * - 27
+     - The read buses pinch at the mouths of the pin channels, not at the
+       inner corner: the tightest spot of global routing is the south-west
+       corner of the eastern channel's mouth, at 108%.
+     - low
+     - The plan names the pinch and counts its tracks (about 550 after the
+       router's derating, for about 400 wires).
+     - Global-route congestion at placement and routing; detailed routing
+       without violations (runs C01, C03).
+   * - 28
+     - 38 of the 67 ``fin_`` pins stand under the motion memories, up to
+       46 um from their input buffers.
+     - low
+     - No change, since the pin order is kept. The plan says so; the 395 ps
+       share is not at risk.
+     - The port slack of sign-off (``fin_``).
+   * - 29
+     - The bank channels' short rows contradict the rule that rows under
+       14 um get no tap, and the rows west of the western bank clear 14 um
+       by 0.31 to 0.42 um.
+     - low
+     - The plan states the rule as the flow applies it: the tap step drops
+       row pieces under 14 um, and the macro script makes the channel rows
+       with a tap at each end.
+     - The floorplan check's utilization and the placed layout's pictures.
+   * - 30
+     - Small figures were wrong (17.82 um, not 18.2; 14.418 and 14.310 um,
+       not 14.36; about 51 um of west pins, not 40), and the notch's share of
+       the smaller rectangle (42.9% and 48.0%) was not stated.
+     - low
+     - Corrected; the plan states the notch's shares.
+     - Read.
+   * - 31
+     - The IR limit's reference voltage and the chip's share of the limit
+       are not stated.
+     - low
+     - The plan states both: 3% of 0.7 V from the feed points on the M7
+       pins, with the chip's M8 and M9 drop on top.
+     - Read.
+
+Review of release 1.3
+---------------------
+
+Two findings on release 1.3 concern the low-power build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 32
+     - Run L04 said that layout merged 108 of the 4,912 isolation gates
+       into the cells behind them, without saying which step, which gates,
+       or whether the idle columns stayed still.
+     - medium
+     - Timing repair rebuilt them into the logic behind them: 77 at
+       placement (the merge rate's two low bits in every rate unit, one
+       vertical-bin bit in one, 35 current-row and 9 reference-row gates in
+       all 16 columns) and 31
+       after the clock tree (19 current-row and 12 reference-row gates, in
+       13 columns). A rebuilt cell takes the enable as one of its inputs, so
+       it holds its output while the enable is low, as the gate did, and R04's
+       power runs found no switching logic cell in any idle column. The
+       low-power and compact builds now mark every isolation gate at
+       placement, so that no step resizes, removes or rebuilds it.
+     - ``make lp-isolation-check`` and ``make compact-isolation-check``
+       (all 4,912 gates as synthesized), each with its negative case; the
+       low-power build's new layout signed off as run S10.
+   * - 33
+     - The low-power build's SLVT share rose from 9.11% to 15.27% with no
+       paths shown.
+     - low
+     - The worst setup paths by class on each signed-off layout are given
+       beside release 1.1's: the paths from the shared registers and from a
+       column's first drain flop (the isolation enable) pass an isolation
+       gate ahead of the adder tree, and repair took the tree to SLVT.
+     - ``make lp-path-classes-final`` and ``make compact-path-classes-final``
+       (runs R04, S10, S11).

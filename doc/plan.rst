@@ -772,10 +772,22 @@ and current row (128 bits) are loaded from the hub and read by all 16 columns
 through their isolation gates. Their place is the array's edge nearest the
 hub: south of the inner corner, between the hub and the middle of the array,
 so that the hub-to-register path stays short and the broadcast reaches every
-column within about half the array's width (the array spans about 95 um in
-x). The placer is left to put them there by wire length; the run records give
-where they came to stand and the worst paths by class beside the low-power
-build's.
+column within about the array's width (about 100 um in x). The placer is left
+to put them there by wire length. In the signed-off layout the reference row's
+registers centre at (117.0, 46.5) um, 25 um south of the inner corner, and the
+columns stand as slabs about 20 to 40 um wide from x = 100 to 202 um, columns
+0 to 7 from west to east along the south edge and 8 to 15 east and north of
+them. The current row's registers spread more widely (centred at (101.7,
+34.9) um), since the current block store stands on the west edge. The worst
+setup paths by class are in the run record of the compact build.
+
+*Placement density.* The cells fill 64.7% of the rows after placement, so the
+placer's target density must lie above that, or it spreads every cell evenly
+over the rows. At 0.62, the setting of 1.0 and the low-power build, each SAD
+column came to lie across most of the south-east leg, and its gated clock
+tree with it: 592 clock buffers and 18.43 mW of cells at full load, over the
+target. At 0.76 the columns keep together, the clock tree needs 379 buffers
+and the cells draw 17.83 mW (run C03).
 
 *Pins.* Every port keeps 1.0's edge and its place in 1.0's order along that
 edge. The pin placer places each interface in its stretch, as in 1.0, and the

@@ -149,3 +149,46 @@ rate terms and the group start flag move 8 to 10 cells of each idle column and
 Sign-off's IR check of the build, with the requirements' 24 mW for the
 memories, found 2.43% of drop on ``VDD`` and 2.11% on ``VSS``. Full load
 draws 102 mA at 0.7 V, or 60 mA with the requirements' memory figures.
+
+Since release 1.4 the low-power build keeps every isolation gate as
+synthesized through layout (run S10). Its cells then draw 17.87 mW at full
+load, 1.662 mW at idle (9.30%) and 1.947 mW in merge-only mode (10.90%).
+
+The compact build
+-----------------
+
+The compact build is the low-power build's RTL on a smaller L, and its power
+was computed in the same way on its own routed layout (run S11, ``make
+compact-checks``). Its power target is 18.25 mW of standard-cell power at
+full load, the low-power build's 17.72 mW of release 1.3 plus 3%, held by
+``scripts/power_ratio.py``.
+
+=====================================  ==========  ==========  ==========  ==========  ==========  ==========
+figure (mW)                            full load               idle                    merge-only
+                                       low-power   compact     low-power   compact     low-power   compact
+=====================================  ==========  ==========  ==========  ==========  ==========  ==========
+total                                  71.69       71.65       55.28       55.25       55.57       55.55
+macros (eight memories)                53.82       53.82       53.62       53.62       53.63       53.63
+standard cells                         17.87       17.83       1.662       1.631       1.947       1.924
+of which clock tree                    3.05        2.94        0.96        0.94        1.02        0.99
+of which registers                     6.23        6.25        0.57        0.57        0.69        0.69
+of which logic                         8.59        8.64        0.13        0.12        0.24        0.24
+standard cells, share of full load     100%        100%        9.30%       9.15%       10.90%      10.79%
+limit of the requirements              -           -           15%         15%         35%         35%
+=====================================  ==========  ==========  ==========  ==========  ==========  ==========
+
+The low-power build's columns are from its layout since release 1.4 (run
+S10). The smaller outline leaves the cells' power as it was: wires are a
+little shorter, and the clock tree needs fewer buffers once the placement
+keeps each SAD column's cells together (run C03). At the first placement,
+which spread every cell evenly over the rows, the tree had 592 buffers and the
+cells drew 18.43 mW, over the target (run C01).
+
+As in the low-power build, no logic cell behind the registers of an idle SAD
+column or rate unit switches in the idle and merge-only windows: in merge-only
+mode only column 0 and its rate unit have switching cells (1,151 and 323),
+and at idle none has any (``make compact-power-breakdowns``).
+
+Sign-off's IR check of the compact build, on feed points at its own M7 straps,
+found 2.34% of drop on ``VDD`` and 2.18% on ``VSS``, at the lower register
+file.

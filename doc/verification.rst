@@ -307,6 +307,26 @@ clock and rate-term checks. The gate-level power runs of the merge-only and
 idle windows show no switching logic cell in an idle column or rate unit
 (``make lp-power-breakdowns``, run L04).
 
+Compact build
+-------------
+
+The compact build is the low-power build's patched RTL on another floorplan,
+so its design file ``design_compact.json`` names the same copy, bench, cases
+and runs. Sign-off judges it in full on its own netlists (run S11): the bench
+passed all 12 runs on the RTL and both netlists, coverage reached 100% of the
+lines and 99.8% of the branches, the mutant check caught 29 of 30 and 20 of 20
+with the low-power build's survivor, and the equivalence checks passed. CI runs
+the bench and mutants once, for the low-power build, and the compact build's
+flow through placement with its equivalence proof, early check and floorplan
+check. The probed bench with the idle-clock monitor runs on the compact
+build's RTL as on the low-power build's (``make compact-bench-probe``).
+
+Both builds keep their isolation gates through layout. ``make
+lp-isolation-check`` and ``make compact-isolation-check`` find each of the
+4,912 gates of the synthesized netlist under its name and kit cell in the final
+netlist, and their negative cases (one gate swapped to its LVT twin in a copy)
+fail as they must.
+
 Known gaps
 ----------
 

@@ -379,3 +379,53 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 0
      - 8,190.5 (1.1), 8,392.5 (grade), 7,330.8 (low-power)
      - :doc:`r04_release`
+   * - C01
+     - not committed: the flow of e39afcf at a target density of 0.62
+     - compact build, first layout to sign-off: every check passed but record; cells 18.43 mW at full load, over the 18.25 mW target
+     - +32.6
+     - 0
+     - 13.8
+     - 0
+     - 0
+     - 7,460.0
+     - :doc:`c01_compact_build`
+   * - C02
+     - not committed: C01 with a placement region for the fill FIFO
+     - placement; the region closed its rows to the SAD columns, taken out again
+     - -50.5
+     - -1,872.6
+     - 20.0
+     - 21 edges
+     - -
+     - -
+     - :doc:`c01_compact_build`
+   * - C03
+     - not committed: C01 with trial settings
+     - clock tree on C01's placement: larger sink clusters, column tiles (not placeable), target densities 0.70 and 0.76; 0.76 kept
+     - -1.5 (0.76, placement)
+     - -2.4
+     - -
+     - 0
+     - -
+     - -
+     - :doc:`c01_compact_build`
+   * - S10
+     - 8ed1b03
+     - sign-off of the low-power build with its isolation gates kept, with --record, SIGNOFF PASS; own checks
+     - +21.4
+     - 0
+     - 13.7
+     - -
+     - 0
+     - 7,395.4
+     - :doc:`s10_kept_isolation_gates`
+   * - S11
+     - e39afcf
+     - sign-off of the compact build at density 0.76 with --record, SIGNOFF PASS; own checks, views, abstract's pin order equal to 1.1's
+     - +35.7
+     - 0
+     - 12.2
+     - -
+     - 0
+     - 7,364.4
+     - :doc:`c01_compact_build`
