@@ -701,6 +701,13 @@ it takes 42.9% of the width and 48.0% of the height of the smaller rectangle,
 more than the 40% and 45% of 1.0, so the reference cache's SRAMs keep their
 room.
 
+.. figure:: layout_compact.png
+   :alt: Floorplan of the compact build
+
+   The compact build's routed layout in run S11, drawn from its GDS and DEF by
+   ``make compact-layout-picture``: the eight memories, the cells, the notch
+   and the pin groups. Release 1.1's is ``doc/layout.png``.
+
 *Window banks.* The banks stay where the data flow put them in 1.0: side by
 side under the north edge, west of the notch's vertical inner edge, in two
 facing pairs with 12 um pin channels and backs 4 um apart, so that their read

@@ -287,41 +287,83 @@ Views of the low-power build
 ``build/lp/views/``, from its own final database, and reads each back with
 the same checks. Its constraints are those of 1.0 and 1.1, so its standalone
 files are held to a hundredth of 941 ps. The figures below come from the
-views of the layout that run S09 signed off.
+views of the layout that run S10 signed off, which keeps every isolation gate
+as synthesized.
 
 =========================  =======================================================================  ========
 check                      figures                                                                  result
 =========================  =======================================================================  ========
 LEF                        the same outline, notch, pins and supply straps as 1.1, equal to the     pass
                            build's GDS
-netlists                   567 signal ports, 54,827 cells on ``VDD`` and ``VSS``, 6,778 scan        pass
+netlists                   567 signal ports, 55,508 cells on ``VDD`` and ``VSS``, 6,778 scan        pass
                            flops, 16 scan ports connected
-SPEF, SS and FF            every loaded net annotated; 107 drivers without load or wire             pass
-Liberty, SS                model at most 0.20 ps faster (``scan_in`` setup) and 14.5 ps slower      pass
+SPEF, SS and FF            every loaded net annotated; 92 drivers without load or wire              pass
+Liberty, SS                model at most 0.08 ps faster (``ref_tdata`` hold) and 16.7 ps slower     pass
                            (``col_tlast`` hold) than the netlist; no path from ``res_tready`` to
                            ``res_tvalid`` in either
-Liberty, FF                at most 0.09 ps faster and 7.2 ps slower                                 pass
-constraints, func at SS    same endpoint counts, worst setup 33.671 ps, hold 33.605 ps in both;     pass
-                           ports within 4.57 ps, the references' gap
-constraints, func at FF    worst hold 14.876 ps in both; ports within 3.19 ps                       pass
+Liberty, FF                at most 0.07 ps faster and 8.6 ps slower                                 pass
+constraints, func at SS    worst setup 20.230 ps in the flow and 21.728 ps standing alone, hold      pass
+                           35.998 ps in both; within a hundredth of the period
+constraints, func at FF    worst hold 14.078 ps in both                                             pass
 =========================  =======================================================================  ========
 
-On the handed-off SPEF the timer finds a worst setup slack of 33.7 ps at SS
-and a worst hold slack of 14.9 ps at FF, where sign-off's own extraction gives
-38.5 and 14.3 ps. The difference has the cause that the next section gives
-for the grade. The models' largest checks of each bus, at ideal edges:
+On the handed-off SPEF the timer finds a worst setup slack of 20.2 ps at SS
+and a worst hold slack of 14.1 ps at FF, where sign-off's own extraction gives
+21.4 and 13.7 ps. The models' largest checks of each bus, at ideal edges:
 
 =================  ===========  =======  =======  ========
 bus                clock        hold FF  hold SS  setup SS
 =================  ===========  =======  =======  ========
-``col_tdata``      ``clk``      102.3    141.2    -12.2
-``cur_tdata``      ``clk``      87.6     107.0    11.4
-``fin_tdata``      ``clk``      102.2    139.6    -5.9
-``ref_tdata``      ``clk``      93.9     123.1    92.4
+``col_tdata``      ``clk``      104.1    131.9    -5.3
+``cur_tdata``      ``clk``      110.1    144.6    -8.6
+``fin_tdata``      ``clk``      112.3    153.6    -33.2
+``ref_tdata``      ``clk``      110.6    150.0    -1.1
 =================  ===========  =======  =======  ========
 
 ``make lp-lef-compare`` compares the build's abstract with 1.1's, as for the
 grade, and found outline and every pin shape equal.
+
+Views of the compact build
+--------------------------
+
+``make compact-views`` writes the same views of the compact build under
+``build/compact/views/`` and reads each back with the same checks. Its
+abstract is a new one: 207.360 x 138.240 um, with the notch of 1.0's size
+free on all 14 layers, and the pins of 1.0 on their edges in 1.0's order
+(integration notes, section Compact build). ``make compact-lef-check`` finds
+every signal pin of it on the edge and at the place in the order of 1.1's
+abstract; its negative case, with the shapes of ``ref_tdata[0]`` and
+``ref_tdata[1]`` swapped in a copy, fails as it must. The figures below come
+from the views of the layout that run S11 signed off.
+
+=========================  =======================================================================  ========
+check                      figures                                                                  result
+=========================  =======================================================================  ========
+LEF                        outline and notch of the build, 131 notch, 198 south and 238 west        pass
+                           signal pins and 38 supply straps on M7, equal to the build's GDS
+netlists                   567 signal ports, 54,864 cells on ``VDD`` and ``VSS``, 6,778 scan        pass
+                           flops, 16 scan ports connected
+SPEF, SS and FF            every loaded net annotated; 91 drivers without load or wire              pass
+Liberty, SS                model at most 0.21 ps faster (``scan_in`` hold) and 14.5 ps slower       pass
+                           (``col_tlast`` hold) than the netlist
+Liberty, FF                at most 0.07 ps faster and 7.1 ps slower                                 pass
+constraints, func at SS    worst setup 30.190 ps, hold 35.452 ps, standing alone as in the flow      pass
+constraints, func at FF    worst hold 13.822 ps in both                                             pass
+=========================  =======================================================================  ========
+
+On the handed-off SPEF the timer finds a worst setup slack of 30.2 ps at SS
+and a worst hold slack of 13.8 ps at FF, where sign-off's own extraction gives
+35.7 and 12.2 ps; the next section gives the cause. The models' largest checks
+of each bus, at ideal edges:
+
+=================  ===========  =======  =======  ========
+bus                clock        hold FF  hold SS  setup SS
+=================  ===========  =======  =======  ========
+``col_tdata``      ``clk``      91.4     119.5    6.3
+``cur_tdata``      ``clk``      93.2     122.6    4.8
+``fin_tdata``      ``clk``      113.5    173.5    -6.7
+``ref_tdata``      ``clk``      95.1     125.1    68.1
+=================  ===========  =======  =======  ========
 
 Slack on the handed-off parasitics
 ----------------------------------
