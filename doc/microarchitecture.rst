@@ -35,7 +35,7 @@ module                   function
 ``ime_decide``           running minima of merge and search, skip test, decision
 ``ime_result``           result register, ``res_`` stream, ``res_tlast``
 ``ime_clock_gate``       wrapper of the kit's integrated clock gate
-``ime_isolation``        kit AND gates that hold a bus at zero (low-power build only)
+``ime_isolation``        kit AND gates that hold a bus at zero (low-power and compact builds)
 ``ime_sync``             two-flop synchronizer
 ``ime_reset_sync``       reset synchronizer with test bypass
 ``ime_sram_256x128``     window bank wrapper

@@ -13,8 +13,10 @@ searched at 4Kp60 in low-delay P coding.
 The engine is hardened as one flat level on ASAP7. The core clock ``clk`` runs
 at 941 ps, and the configuration clock ``cfg_clk`` at 5 ns, asynchronous to it.
 A second speed grade of the same RTL runs the core clock at 889 ps on the same
-outline and pins (section Speed grades), and a low-power build at 941 ps
-shares the SAD columns' operand registers (section Merge-only mode and power).
+outline and pins (section Speed grades), a low-power build at 941 ps
+shares the SAD columns' operand registers (section Merge-only mode and power),
+and a compact build puts the low-power build on a smaller L of its own
+(section Compact build).
 Ports, packet formats and registers are given in the interface description
 (:doc:`interface`). This document fixes the function, which the reference model
 in ``model/`` implements bit for bit, and the floorplan and clocking.
@@ -568,7 +570,8 @@ views are typical only. Only the core period differs.
 grade              ``clk``     frequency       products
 =================  ==========  ==============  ===========================================
 1.0625 GHz         941 ps      1.0627 GHz      releases 1.0 and 1.1; the low-power build,
-                                               release 1.3, ``ime_lp``
+                                               release 1.3, ``ime_lp``; the compact
+                                               build, release 1.4, ``ime_compact``
 1.125 GHz          889 ps      1.1249 GHz      release 1.2, ``ime_fast``
 =================  ==========  ==============  ===========================================
 
