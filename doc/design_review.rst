@@ -342,8 +342,10 @@ Review of the compact floorplan
 -------------------------------
 
 The compact build's floorplan (specification, section Compact build) was
-reviewed before its first layout was judged, against the requirements and
-that section alone, by a reviewer who had no part in it. The review worked
+reviewed against the requirements and that section alone, by a reviewer who
+had no part in it, while its first layout (run C01) was built; the reviewer
+used that layout's placement to test some of the cases, and every finding
+below was answered before the layout was chosen and signed off. The review worked
 the memories and channels against the legs' widths, the pin counts and
 spacings against each edge, the tracks at the inner corner and at the pin
 channels' mouths, the rows and taps in the channels, current density and IR

@@ -9,8 +9,9 @@ patched RTL in ``build/lp/rtl`` and builds in ``build/compact`` with
 sets the outline, the notch's size, the stacked register files and the notch
 channel. Its pins keep 1.0's edges and order: the pin placer places each
 interface in its stretch and the names are dealt out again over its places in
-the order of 1.0's floorplan DEF. The floorplan was reviewed before its
-layout was judged (design review, section Review of the compact floorplan).
+the order of 1.0's floorplan DEF. The floorplan was reviewed while C01 was
+built, and the findings were answered before the layout was chosen (design
+review, section Review of the compact floorplan).
 
 C01: first layout
 -----------------
