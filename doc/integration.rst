@@ -6,35 +6,45 @@ to feed it: outline and pins, supplies, clocks and resets, the port budgets,
 the block order that the encoder must code, the streams, the ring, test access,
 the hold margin, the views and the known weaknesses. Figures come from the
 release run R03 of release 1.2 in ``runs/`` unless a figure names another run;
-for release 1.1 they equal those of its own release run R02.
+for release 1.1 they equal those of its own release run R02. The compact
+build's outline and pins have sections of their own.
 Those that rest on the memories' typical-only models (power, IR drop, timing
 through the memories) are estimates.
 
 Builds
 ------
 
-The block comes in three builds, all on the same outline with the same pins.
-Order the 1.125 GHz grade if your encoder runs its core clock at 889 ps. At
-941 ps, order the low-power build: it has the function, cycle counts, ports
-and timing budgets of release 1.1 and draws 31% less standard-cell power at
-full load, so eight engines save about 63 mW. Release 1.1 stays available
-for a chip that has already closed with it.
+The block comes in four builds. Three stand on 1.0's outline with 1.0's pins
+and drop into the same engine slot; the compact build stands on an L of its
+own, 15.5% smaller, with the same pins on the same edges in the same order.
+Choose by slot and clock:
 
-==============================  =========================  ==============================  ============================
-item                            release 1.1 (``ime_eco``)  1.125 GHz grade (``ime_fast``)  low-power build (``ime_lp``)
-==============================  =========================  ==============================  ============================
-core clock at SS                941 ps (1.0627 GHz)        889 ps (1.1249 GHz)             941 ps (1.0627 GHz)
-average cycles a block          2,148.1                    2,148.1                         2,148.1
-time a block                    2.021 us                   1.910 us                        2.021 us
-setup slack at SS, func         +33.9 ps                   +23.9 ps                        +38.5 ps
-hold slack at FF                +11.7 ps                   +12.7 ps                        +14.3 ps
-cell power at full load (TT)    25.58 mW                   27.45 mW                        17.72 mW
-full-load power (TT, estimate)  79.4 mW                    83.0 mW                         71.5 mW
-static IR drop, VDD and VSS     2.43%, 2.11%               2.54%, 2.21%                    2.43%, 2.11%
-placed cells                    52,256                     55,652                          54,819
-==============================  =========================  ==============================  ============================
+* A slot of 1.0's size at 889 ps: the 1.125 GHz grade.
+* A slot of 1.0's size at 941 ps: the low-power build. It has the function,
+  cycle counts, ports and timing budgets of release 1.1 and draws 30% less
+  standard-cell power at full load, so eight engines save about 62 mW.
+  Release 1.1 stays available for a chip that has already closed with it.
+* A new slot at 941 ps: the compact build, the low-power build's RTL on a
+  207.360 x 138.240 um L. Eight engines take 33,510 um2 less of the chip
+  (4,189 um2 of L each) at the same power.
 
-At the boundary the three builds differ only in timing. Outline, pin shapes,
+==============================  =========================  ==============================  ============================  ==============================
+item                            release 1.1 (``ime_eco``)  1.125 GHz grade (``ime_fast``)  low-power build (``ime_lp``)  compact build (``ime_compact``)
+==============================  =========================  ==============================  ============================  ==============================
+outline                         222.048 x 147.960 um       the same                        the same                      207.360 x 138.240 um
+area of the L                   26,943.4 um2               the same                        the same                      22,754.6 um2
+core clock at SS                941 ps (1.0627 GHz)        889 ps (1.1249 GHz)             941 ps (1.0627 GHz)           941 ps (1.0627 GHz)
+average cycles a block          2,148.1                    2,148.1                         2,148.1                       2,148.1
+time a block                    2.021 us                   1.910 us                        2.021 us                      2.021 us
+setup slack at SS, func         +33.9 ps                   +23.9 ps                        +21.4 ps                      +35.7 ps
+hold slack at FF                +11.7 ps                   +12.7 ps                        +13.7 ps                      +12.2 ps
+cell power at full load (TT)    25.58 mW                   27.45 mW                        17.87 mW                      17.83 mW
+full-load power (TT, estimate)  79.4 mW                    83.0 mW                         71.7 mW                       71.6 mW
+static IR drop, VDD and VSS     2.43%, 2.11%               2.54%, 2.21%                    2.43%, 2.11%                  2.34%, 2.18%
+placed cells                    52,256                     55,652                          55,500                        54,856
+==============================  =========================  ==============================  ============================  ==============================
+
+At the boundary the first three builds differ only in timing. Outline, pin shapes,
 pin order and supply straps are equal, so any of them drops into the same
 place: sign-off's ``frozen`` check holds each to the routed layout of 1.0, and
 ``make fast-lef-compare`` and ``make lp-lef-compare`` find the abstracts of
@@ -51,8 +61,9 @@ The low-power build differs inside the SAD array only (:doc:`microarchitecture`)
 its results are bit-exact to 1.1's in every cycle at the ports, and its idle
 and merge-only power stay within their limits (:doc:`power`).
 
-The figures in this table come from the release run R04. Everything below
-holds for all builds unless it names one.
+The figures in this table come from the release run R05. Everything below
+holds for all builds unless it names one; the compact build's outline, pins
+and supply straps are in the section Compact build.
 
 Outline
 -------
@@ -130,6 +141,52 @@ static IR drop, block share            2.43% (VDD), 2.11% (VSS)
 
 The 3% limit is the block's own share, from its supply pins. The drop in the
 chip's M8 and M9 grid comes on top and is yours to budget.
+
+Compact build
+-------------
+
+The compact build is an L of its own, with the notch of 1.0's size at its
+north-east corner. Its pins are 1.0's, each on the same edge and in the same
+place of the edge's order, so that your wiring to the slot keeps its order
+and does not cross; ``make compact-lef-check`` finds every signal pin of its
+abstract on the edge and at the place in the order of 1.1's abstract.
+
+=========================  =========================================================
+item                       value
+=========================  =========================================================
+width ``W``                207.360 um
+height ``H``               138.240 um
+inner corner of the notch  (118.368, 71.820) um
+notch                      x from 118.368 to 207.360 um, y from 71.820 to 138.240 um
+bounding box               28,665.4 um2
+area of the L              22,754.6 um2
+=========================  =========================================================
+
+=================================================  ======  =====  ====================
+pins                                               edge    layer  offset (um)
+=================================================  ======  =====  ====================
+``col_tdata``, ``col_tvalid``, ``col_tready``,      west    M4     4.044 to 14.028
+``col_tlast``
+``cur_tdata``, ``cur_tlast``, ``cur_tready``,       west    M4     82.284 to 98.700
+``cur_tvalid``
+``cfg_clk``, ``cfg_rst_n``, ``rst_n``,              west    M4     108.300 to 109.548
+``test_mode``, ``scan_out[7:0]``, ``scan_en``,
+``clk``
+``scan_in[7:0]``                                    west    M4     117.900 to 118.572
+``ring_in_*``, ``ring_out_*``                       west    M4     121.260 to 122.892
+``fin_*``                                           south   M5     4.044 to 53.772
+``res_*``                                           south   M5     63.852 to 143.436
+``ref_tlast``, ``ref_tready``, ``ref_tvalid``,      notch   M5     120.396 to 151.596,
+``ref_tdata``                                                      0.24 um apart
+=================================================  ======  =====  ====================
+
+Within each group the pins keep 1.0's order and stand at least 0.096 um
+apart; the abstract (``build/compact/views/ime.lef``) gives every pin's shape.
+The supply pins are vertical M7 straps of 0.544 um at a 10.8 um pitch over the
+whole L, as in 1.0; the static drop was judged with feed points where M8
+straps 21.6 um apart for each net cross them (2.34% on ``VDD``, 2.18% on
+``VSS``, run R05). The compact build has its own timing models and
+parasitics; its clock tree's insertion delay and port timing are in them.
 
 Clocks and resets
 -----------------

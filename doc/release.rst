@@ -6,7 +6,63 @@ run of ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that
 commit, with ``build`` linked to an empty folder, and every figure of the
 README comes from the newest release run. From release 1.2 on, a release holds
 several products, and the run judges each: release 1.1 and the 1.125 GHz grade
-in 1.2, and the low-power build as well from 1.3 on.
+in 1.2, the low-power build as well from 1.3 on, and the compact build from
+1.4 on.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit d2691cc, judged by run R05 in ``runs/``. It adds a
+fourth product, the compact build (``ime_compact``): the low-power build's RTL
+and core clock on an L of its own, 207.360 x 138.240 um with 1.0's notch, whose
+L is 15.5% smaller than 1.0's (22,754.6 against 26,943.4 um2) and whose
+bounding box is 12.7% smaller. Its pins are 1.0's, on the same edges and in the
+same order, at other places. It meets every target of the requirements at the
+low-power build's power: 17.83 mW of standard-cell power at full load, against
+a target of 18.25 mW (runs C01 to C03, S11).
+
+The low-power build's layout is new in 1.4: placement now keeps all 4,912
+isolation gates as synthesized, where timing repair had rebuilt 108 of them
+into the logic behind them (run S10). Its setup slack fell from +38.5 to
++21.4 ps and its full-load cell power rose from 17.72 to 17.87 mW; its
+function, pins and outline are unchanged. Releases 1.1 and the grade are part
+of 1.4 unchanged.
+
+Changes against 1.3:
+
+* The compact build: ``flow/compact/settings.tcl`` (outline, notch size,
+  stacked register files, a 7 um notch channel, a placement density of 0.76),
+  ``flow/compact.mk``, ``design_compact.json`` (written by
+  ``scripts/grade_files.py``), ``signoff/ime_compact.toml`` with the locked
+  limits, a goal on the bounding area and hold goals of +10 ps at FF, and
+  ``signoff/ime_compact.sources.toml``, the IR feed points on its M7 straps
+  (``make compact-sources``, checked by ``make compact-sources-check``).
+* The floorplan, macro and pin scripts take a notch size, a stacked
+  arrangement of the register files and a DEF whose pin order they keep from
+  the build's settings; 1.0's, 1.1's, the grade's and the low-power build's
+  settings give none of these, and their layouts are unchanged.
+* The floorplan check reads each settings file of a build and fails an L
+  above the build's limit (``make compact-check-layout-area-negative``) and a
+  notch smaller than 1.0's.
+* ``make signoff`` runs ``make signoff-compact`` after the other three.
+  ``make signoff-compact`` builds the compact build, checks its feed points,
+  signs it off, runs its own checks with a power target of 18.25 mW, its
+  isolation check, its path classes, its power breakdowns, the probed bench
+  with the idle-clock monitor, writes and reads back its views, and checks
+  that its abstract keeps the edges and order of 1.1's pins
+  (``scripts/compare_lef.py --order-only``, with a negative case).
+* The low-power build keeps its isolation gates (``keep_instances`` in
+  ``flow/lp/settings.tcl``), and ``make lp-isolation-check`` compares them
+  with synthesis, with a negative case.
+* ``make path-classes-final`` sorts the worst setup paths of a final layout
+  on sign-off's slow parasitics by class, with the SLVT share of each class.
+* CI also runs the compact build's flow through placement, its equivalence
+  proof, early check, floorplan check with both negative cases, and the check
+  of its feed points.
+
+The RTL, constraints and settings of 1.0, 1.1 and the grade are unchanged,
+and their layouts rebuild as they were: the routed DEF of 1.0, the ECO's DEF
+of 1.1 and the grade's final DEF are byte for byte those of R04 (run R05).
 
 Release 1.3
 -----------
@@ -161,33 +217,51 @@ sign-off of every product           ``make signoff``; ``make signoff SIGNOFF_FLA
 sign-off of 1.1, own checks, views  ``make signoff-1.1``
 sign-off of the grade, own checks   ``make signoff-fast``, with its views and the abstract
                                     comparison
-sign-off of the low-power build     ``make signoff-lp``, with its own checks, power
-                                    breakdowns, probed bench, views and abstract comparison
+sign-off of the low-power build     ``make signoff-lp``, with its own checks, isolation
+                                    check, path classes, power breakdowns, probed bench,
+                                    views and abstract comparison
+sign-off of the compact build       ``make signoff-compact``, with the same and the
+                                    check of its abstract's pin order
 sign-off of 1.0, own checks, views  ``make signoff-1.0``
 layout of the grade to GDS          ``make fast-gds`` (any target: ``make fast-TARGET``)
 constraints of the grade            ``make grade-files`` (``make grade-files-check`` compares)
 patched RTL of the low-power build  ``make lp-rtl``
 layout of the low-power build       ``make lp-gds`` (any target: ``make lp-TARGET``)
+layout of the compact build         ``make compact-gds`` (any target: ``make
+                                    compact-TARGET``)
+IR feed points, compact build       ``make compact-sources`` (``make
+                                    compact-sources-check`` compares)
 power by unit and class             ``make power-breakdown`` for 1.0 or 1.1,
-                                    ``make lp-power-breakdowns`` for the low-power build
+                                    ``make lp-power-breakdowns`` for the low-power build,
+                                    ``make compact-power-breakdowns`` for the compact build
 own checks of 1.1                   ``make hold-eco-checks``
 own checks of the grade             ``make fast-checks``
-own checks of the low-power build   ``make lp-checks``, ``make lp-bench-probe``
+own checks of the low-power build   ``make lp-checks``, ``make lp-bench-probe``,
+                                    ``make lp-isolation-check``
+own checks of the compact build     ``make compact-checks``, ``make
+                                    compact-bench-probe``, ``make
+                                    compact-isolation-check``
 hand-off views of 1.1, read back    ``make hold-eco-views``
 hand-off views of the grade         ``make fast-views``
 hand-off views, low-power build     ``make lp-views``
+hand-off views, compact build       ``make compact-views``
 hand-off views of 1.0, read back    ``make views``
 each view check on a bad input      ``make views-negative``
 own checks on a bad input           ``make checks-negative``, ``make
                                     lp-bench-probe-negative``, ``make
-                                    power-breakdown-negative``
+                                    power-breakdown-negative``, ``make
+                                    compact-check-layout-area-negative``, ``make
+                                    lp-isolation-check-negative``, ``make
+                                    compact-lef-check-negative``
 layout picture of 1.1               ``make hold-eco-picture``
+layout picture, compact build       ``make compact-layout-picture``
 continuous integration              ``make ci``
 ==================================  =====================================================
 
 The views of 1.1 land in ``build/eco/views/``, those of the grade in
-``build/fast/views/``, those of the low-power build in ``build/lp/views/``
-and those of 1.0 in ``build/views/``:
+``build/fast/views/``, those of the low-power build in ``build/lp/views/``,
+those of the compact build in ``build/compact/views/`` and those of 1.0 in
+``build/views/``:
 
 ==================================  =====================================================
 view                                file

@@ -429,3 +429,13 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 0
      - 7,364.4
      - :doc:`c01_compact_build`
+   * - R05
+     - d2691cc (release 1.4)
+     - release: sign-off of 1.1, the 1.125 GHz grade, the low-power build and the compact build with the release bars, own checks, views
+     - +33.9 (1.1), +23.9 (grade), +21.4 (low-power), +35.7 (compact)
+     - 0
+     - 11.7 (1.1), 12.7 (grade), 13.7 (low-power), 12.2 (compact)
+     - -
+     - 0
+     - 8,190.5 (1.1), 8,392.5 (grade), 7,395.4 (low-power), 7,364.4 (compact)
+     - :doc:`r05_release`
