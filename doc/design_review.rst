@@ -380,11 +380,14 @@ channels without rows and the port budgets sound, and the faults below.
        in the rows west of the banks, about 180 um from the ``ref_`` pins, so
        one branch of the ``ref_`` bus crosses the block twice.
      - medium
-     - None in the layout. Bounding the FIFO to the rows under the ``ref_``
-       pins cost 57 ps of setup at placement and gave overflow, because the
-       placer then closed those rows to the SAD columns. The plan says where
-       the FIFO stands and that the ``ref_`` paths have 583 ps inside.
-     - Run C02; the port slack of sign-off (runs S11, R05).
+     - No region: bounding the FIFO to the rows under the ``ref_`` pins
+       cost 57 ps of setup at placement and gave overflow, because the
+       placer then closed those rows to the SAD columns. The placement
+       density of 0.76, chosen for the clock tree, brought all 516 entry
+       cells to the rows under the ``ref_`` pins. The plan says where the
+       FIFO stands.
+     - Runs C02 and C03; the FIFO's cells in the final DEF; the port slack
+       of sign-off (runs S11, R05).
    * - 26
      - The plan gave about 11,000 um2 of rows to the south regions; they
        hold 9,357 um2 (the whole block has 10,802.5 um2).

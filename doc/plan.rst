@@ -759,13 +759,17 @@ pins. Those rows are 14.418 um (north) and 14.310 um (south) wide, just above
 the 14 um below which the tap step drops a row piece; the bank channels' four
 short rows are made by the macro script with a tap at each end, as in 1.0.
 
-The fill FIFO is left to the placer. In the first layout about half of its
-entries stood under the ``ref_`` pins and half in the rows west of the
-western bank, beside the banks' write pins, so that one branch of the
-``ref_`` bus crosses the block (about 320 um with its buffers, inside the
-583 ps share). Bounding the FIFO to the rows under the ``ref_`` pins cost
-57 ps of setup at placement and gave global-route overflow, because it took
-those rows from the SAD columns, whose paths set the clock (run C02).
+The fill FIFO is left to the placer. In the signed-off layout all 516 cells
+of its entries stand in the rows under the ``ref_`` pins and south-west of
+the inner corner (x from 100 to 160 um, y from 40 to 72 um). In the first
+layout, placed at a lower target density, about half of them stood in the
+rows west of the western bank, so that one branch of the ``ref_`` bus
+crossed the block (about 320 um with its buffers, inside the 583 ps share).
+Bounding the FIFO to the rows under the ``ref_`` pins with a placement region
+cost 57 ps of setup and gave global-route overflow, because the placer closes
+a region's rows to all other cells and the SAD columns lost them (run C02);
+the target density of 0.76 brought the FIFO there without a region (run
+C03).
 
 *Read buses.* The read buses do not pass the inner corner: the banks end
 17.82 um below the notch's horizontal edge, and the vertical cut under the

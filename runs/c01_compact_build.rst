@@ -53,7 +53,10 @@ for the FIFO's entries and pointers (523 cells) cost 57 ps at placement
 a region's rows to all other cells, so the SAD columns lost the rows nearest
 the hub and the shared registers; the worst paths were those from the shared
 registers into the columns (-50.5 ps). The region was taken out again, and
-the FIFO is left to the placer.
+the FIFO is left to the placer. At the target density of C03 the placer put
+all 516 cells of the FIFO's entries in the rows under the ``ref_`` pins and
+south-west of the inner corner (x from 100 to 160 um, y from 40 to 72 um),
+without a region.
 
 C03: the clock tree and the placement density
 ---------------------------------------------

@@ -102,14 +102,15 @@ Open items and weaknesses, none of which a check of the requirements fails on:
 - On the netlists the 8-cycle bound is checked for searched blocks only;
   skipped and merge-only blocks are checked on the RTL
   ([doc/verification.rst](doc/verification.rst), Known gaps).
-- Two mutants of sign-off's draw survive in 1.1 and one in the low-power
-  build; they only clock an idle SAD column, which no port shows, and the
-  probed bench (`make bench-probe`, `make lp-bench-probe`) catches each
+- Two mutants of sign-off's draw survive in 1.1 and one in the low-power and
+  compact builds; they only clock an idle SAD column, which no port shows, and
+  the probed bench (`make bench-probe`, `make lp-bench-probe`, `make
+  compact-bench-probe`) catches each
   ([runs/m03_z_order_mutants.rst](runs/m03_z_order_mutants.rst),
   [runs/l02_shared_operands.rst](runs/l02_shared_operands.rst)).
 - In 1.1 and the grade the shared rate terms and the group start flag still
   move logic of idle SAD columns and rate units in merge-only mode; only the
-  low-power build isolates them.
+  low-power and compact builds isolate them.
 - Release 1.1 takes its hold margin from an ECO. The routing stages of the
   grade, the low-power build and the compact build repair hold again on the
   detailed wires, at the cost of 2,738, 2,065 and 1,776 delay cells and
@@ -128,10 +129,6 @@ Open items and weaknesses, none of which a check of the requirements fails on:
   ([runs/s10_kept_isolation_gates.rst](runs/s10_kept_isolation_gates.rst)).
 - Keeping the isolation gates as synthesized cost the low-power build 17 ps of
   setup slack (+38.5 to +21.4 ps) and 0.15 mW at full load (run S10).
-- In the compact build about half of the fill FIFO's entries stand west of the
-  banks, so one branch of the `ref_` bus crosses the block (about 320 um with
-  its buffers, within its 583 ps share); bounding the FIFO to the inner corner
-  cost 57 ps of setup (run C02).
 
 ## Using the repository
 
