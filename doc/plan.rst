@@ -860,3 +860,127 @@ stays beside its unit: ``ref_`` at the inner corner beside the FIFO, ``cur_``
 memories, ``res_`` at the middle of the south edge beside the decision. Hold
 at the ports is repaired as in the low-power build, after detailed routing,
 to the same goal of +10 ps at FF.
+
+Isolation revisions
+-------------------
+
+Release 1.5 brings the low-power build's rate-term isolation to release 1.1
+and to the 1.125 GHz grade as a logic ECO on their signed-off routed
+databases, for chips that have closed with either of them and can take no new
+placement. The revisions are ``ime_iso`` (on 1.1, 941 ps) and ``ime_fast_iso``
+(on the grade, 889 ps). Outline, pins, clock tree and every placed cell stay
+where they are; cells are only added.
+
+*What is isolated.* Every column's rate unit reads 50 terms that all columns
+share, and its SAD column reads the group start:
+
+=====================  ====  ==================================  ======================
+term                   bits  register (``u_sad_array``)          wrapper bits
+=====================  ====  ==================================  ======================
+horizontal mvd, p0     17    ``column0_mvd0_x``                  49 to 33
+horizontal mvd, p1     17    ``column0_mvd1_x``                  32 to 16
+vertical bins, p0      6     ``vertical_bins0_q``                15 to 10
+vertical bins, p1      6     ``vertical_bins1_q``                9 to 4
+merge flag             1     ``merge_late``                      3
+merge rate             3     ``merge_rate_late``                 2 to 0
+group start            1     ``first_delay[1]``                  SAD column, bit 0
+=====================  ====  ==================================  ======================
+
+The patch in ``eco/iso`` changes the RTL as the low-power build does for these
+terms alone: the rate unit passes the 50 terms through the isolation wrapper
+(one kit AND gate a bit), the SAD column passes the group start through a
+wrapper of its own, and both wrappers are enabled by the enable of the column's
+clock gate, ``active || drain != 0``. The shared operand registers of the
+low-power build are not part of it. An isolated term differs from the shared
+one only in a cycle whose enable is low, and then the column's clock gate
+passes no edge at the end of that cycle, so no register of the column takes
+the difference. Scan shift does not read these inputs, and in capture the
+clock gate's enable is the isolation's enable.
+
+*Where the gates go in the netlist.* Synthesis flattened the design and shared
+logic between the columns behind the term registers: in R05's routed netlist
+of 1.1 about 470 cells (inverters, and gates of the low bits of
+``mvd + 4 * column``, which are the same in every column) lie between the term
+registers and the logic that serves one column alone, and each of them serves
+up to all 16 columns. An AND gate in front of one column's logic would leave
+those cells moving for every column. The ECO therefore puts the gates where
+the RTL has them, on the term registers' outputs, and gives each column its
+own copy of every shared cell that it uses, fed by its own gates:
+
+* Each column gets 51 AND gates (AND2x2, RVT), one for each term bit that the
+  column reads, with input A on the term register's output and B on the
+  column's enable. A gate drives the column's loads of that bit.
+* Each shared cell is copied once for each column that it serves, with the
+  same master; a copy's inputs come from the column's gates and copies, or
+  from the original net where an input has nothing to do with the terms (the
+  lambda registers, for example). The original stays and serves the lowest
+  column that it served, so no cell is removed; an original that also feeds
+  anything outside the columns keeps its inputs on the shared terms and gets
+  a copy for every column.
+* Scan inputs stay on the term registers' outputs, so every chain keeps its
+  order.
+
+The script finds all of it by query in the database: the columns by their
+clock gates (``u_sad_array.g_column[k].u_gate.u_cell``), the terms by their
+registers' names, the enable by the net on the clock gate's ``ENA`` pin, and
+the cells by tracing from the term registers' outputs to the columns'
+registers. The same script edits the synthesized netlist, which becomes the
+revision's synthesized netlist, and the routed database.
+
+*Names.* The gate for wrapper bit ``i`` of column ``k`` is
+``u_sad_array.g_column[k].u_rate.u_isolation.g_bit[i].u_cell``, and the group
+start's gate is ``u_sad_array.g_column[k].u_sad.u_first_isolation.g_bit[0].u_cell``,
+the instance names that synthesis gives the patched RTL. Copies carry the
+column's rate unit or SAD column in front of the original's name. The
+equivalence checks pair registers by name, and no register is added or
+renamed, so the gates and copies need no mapping of their own. Sign-off's
+``equiv`` compares the routed netlist with the edited synthesized netlist, and
+``rtl`` compares it with the patched RTL.
+
+*The enable's timing.* The worst setup path from a term register to a
+column's register has 48.7 ps of slack in 1.1 at SS and 34.9 ps in the grade
+(595 such ends; 54 and 66 of them below 100 ps). The net on the clock gate's
+``ENA`` pin arrives 418 ps after the clock (392 ps in the grade), because
+``row_valid`` reaches it through the sequencer's buffer tree, while a term
+register's output arrives after about 90 ps. A gate on that net would cost
+the term paths over 300 ps. Each column therefore gets a copy of the cell
+that drives its clock gate's enable, with its inputs taken where they leave
+their registers (``row_valid``, ``column_enable[k]``, the column's ``drain``
+flops), ahead of the buffer trees. It computes the same function from the same
+registers, about 100 ps after the clock, and drives the column's 51 gates
+through buffers where repair asks for them. The term paths still lose about
+that much against their start, so the copies are placed beside their loads,
+where each drives one column's loads instead of sixteen, and setup repair
+sizes the new cells and buffers their nets. Ends that still miss are reported
+by class in the run records.
+
+*Enable of an idle column.* The copy's inputs are registers: ``column_enable[k]``
+is low for a column that the search does not use, ``row_valid`` is low while no
+row flows, and ``drain`` is a shift register of ``active`` that is empty three
+cycles after the column's last row. An idle column's enable therefore stays
+low in both the merge-only and the idle windows.
+
+*Layout.* The ECO is one scripted stage on each routed database before fill:
+
+1. Add the gates, copies and enable cells, and lock every placed cell.
+2. Place each new cell at the centre of the pins it connects and legalise it
+   into free sites. Around the columns 37 to 43% of the rows are free (boxes
+   of the columns' cells in R05's layout of 1.1), against about 3,300 new
+   small cells over 16 columns.
+3. Route the new nets and the nets whose pins changed globally, and judge
+   overflow and timing there.
+4. Repair slew, capacitance and setup with every placed cell held in size and
+   place: only new cells are sized, and buffers are added.
+5. Route in detail, extract, and repair hold in rounds as release 1.1's hold
+   ECO does (delay cells aimed at +13 ps, guarded by setup).
+6. Fill, and write the final database, DEF, netlist, GDS and views through the
+   flow's final stages.
+
+The configuration's frozen table starts from the DEF of the database before
+fill and keeps ports, pins, pin order, outline, clock tree and placement.
+
+*Power.* At full load the cells behind the term registers drew 0.025 mW in
+R05's power run of 1.1, since the terms change once a group. The copies add
+their internal power for each column they serve (0.018 mW by that run) and the
+gates about as much again, so full load stays within 1% of the start. In the
+merge-only and idle windows the idle columns' logic stops, which lowers both.
