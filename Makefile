@@ -21,6 +21,7 @@ include flow/hold_eco.mk
 include flow/fast.mk
 include flow/lp.mk
 include flow/compact.mk
+include flow/iso.mk
 
 .PHONY: all test ci cases cases-check model-test bench mutants coverage early \
         script-faults gating-synth scan-shift scan-shift-negative xcheck-netlist \
@@ -159,24 +160,27 @@ POWER_WINDOWS := full idle merge
 # gives its largest full-load cell power.
 FULL_POWER_MAX_MW ?=
 POWER_THREADS ?= $(shell echo $$(( ($(THREADS) + 2) / 3 )))
+# A revision built in its start's folder keeps its power runs and views in a folder of its own.
+POWER_RUNS_DIR ?= $(LAYOUT_BUILD)/signoff
+SIGNOFF_BUILD ?= $(LAYOUT_BUILD)
 
 power-ratios: $(FINAL_DEF)
-	@mkdir -p $(LAYOUT_BUILD)/signoff
+	@mkdir -p $(POWER_RUNS_DIR)
 	@status=0; \
 	for window in $(POWER_WINDOWS); do \
 	  echo "power-ratios: power of the $$window window"; \
-	  $(SIGNOFF) --only power -D window=$$window -D build=$(LAYOUT_BUILD) --out $(LAYOUT_BUILD)/signoff/power-$$window \
-	    -j $(POWER_THREADS) > $(LAYOUT_BUILD)/signoff/power-$$window.log 2>&1 & \
+	  $(SIGNOFF) --only power -D window=$$window -D build=$(SIGNOFF_BUILD) --out $(POWER_RUNS_DIR)/power-$$window \
+	    -j $(POWER_THREADS) > $(POWER_RUNS_DIR)/power-$$window.log 2>&1 & \
 	done; \
 	for window in $(POWER_WINDOWS); do \
 	  wait -n || status=1; \
 	done; \
 	for window in $(POWER_WINDOWS); do \
-	  tail -n 3 $(LAYOUT_BUILD)/signoff/power-$$window.log; \
+	  tail -n 3 $(POWER_RUNS_DIR)/power-$$window.log; \
 	done; \
 	test $$status -eq 0 || { echo "power-ratios: FAIL, a power run failed"; exit 1; }
-	$(PYTHON) scripts/power_ratio.py --full $(LAYOUT_BUILD)/signoff/power-full/report.json \
-	  --idle $(LAYOUT_BUILD)/signoff/power-idle/report.json --merge $(LAYOUT_BUILD)/signoff/power-merge/report.json \
+	$(PYTHON) scripts/power_ratio.py --full $(POWER_RUNS_DIR)/power-full/report.json \
+	  --idle $(POWER_RUNS_DIR)/power-idle/report.json --merge $(POWER_RUNS_DIR)/power-merge/report.json \
 	  $(if $(FULL_POWER_MAX_MW),--full-max-mw $(FULL_POWER_MAX_MW))
 
 # Every own check on the final layout, and each check on its bad input
