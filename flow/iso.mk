@@ -21,7 +21,7 @@ FAST_ISO_MAKE = $(MAKE) --no-print-directory LAYOUT_BUILD=$(FAST_BUILD) CONSTRAI
 	GRADE_SETTINGS=flow/fast/settings.tcl PINS_DEF=$(FLOORPLAN_DEF) $(call ISO_FOLDERS,$(FAST_ISO_BUILD),$(FAST_BUILD)) \
 	SIGNOFF="$(FAST_ISO_SIGNOFF)" DESIGN_FILE=design_fast_iso.json FULL_POWER_MAX_MW=$(FAST_ISO_FULL_POWER_MAX_MW)
 
-ISO_TARGETS := isolation-netlist isolation-start isolation-place isolation-eco gds checks views views-negative \
+ISO_TARGETS := isolation-netlist isolation-netlist-negative isolation-start isolation-place isolation-eco gds checks views views-negative \
 	layout-picture
 .PHONY: signoff-iso signoff-fast-iso iso-final fast-iso-final iso-power-breakdowns fast-iso-power-breakdowns \
 	iso-lef-compare fast-iso-lef-compare fast-power-breakdowns \
@@ -42,7 +42,7 @@ ISO_HOLD_DB := $(ISO_ECO_DIR)/5_5_iso_hold.odb
 ISO_NETLIST := $(ISO_DIR)/netlist/ime.v
 ISO_START_DEF := $(ISO_DIR)/start/ime.def
 
-.PHONY: isolation-netlist isolation-start isolation-place isolation-eco
+.PHONY: isolation-netlist isolation-netlist-negative isolation-start isolation-place isolation-eco
 
 isolation-eco: $(ISO_HOLD_DB) $(ISO_NETLIST) $(ISO_START_DEF)
 
@@ -65,6 +65,16 @@ $(ISO_NETLIST): $(ISO_DIR)/netlist/inputs.sha256
 	FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_NETLIST_OUT=$@ FLOW_REPORTS=$(@D) \
 	  $(call run_layout,flow/iso_netlist.tcl,$(@D)/iso_netlist.log)
 	@cat $(@D)/iso_netlist_counts.txt
+
+# The edit with one column load left on a shared net, which its own check must refuse
+isolation-netlist-negative: $(SYNTH_NETLIST)
+	@mkdir -p $(ISO_DIR)/netlist/negative
+	@if ( FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_NETLIST_OUT=$(ISO_DIR)/netlist/negative/ime.v FLOW_REPORTS=$(ISO_DIR)/netlist/negative \
+	    FLOW_ISO_SKIP_MOVES=1 $(call run_layout,flow/iso_netlist.tcl,$(ISO_DIR)/netlist/negative/iso_netlist.log) ) > /dev/null; then \
+	  echo "isolation-netlist-negative: FAIL, the edit passed a column load left on a shared net"; exit 1; fi
+	@grep -m 1 "1 column loads still read a shared net" $(ISO_DIR)/netlist/negative/iso_netlist.log \
+	  || { echo "isolation-netlist-negative: FAIL, the edit failed for another reason"; exit 1; }
+	@echo "isolation-netlist-negative: the edit's check refused the load left behind, as it must"
 
 # DEF of the start before fill, the start of sign-off's frozen check
 isolation-start: $(ISO_START_DEF)

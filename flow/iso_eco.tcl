@@ -53,6 +53,49 @@ proc report_step {step} {
     -fields {fanout cap slew} -digits 1 > $reports/${step}_setup_paths.txt
 }
 
+# Read the free sites around each rate unit and SAD column
+# A unit's box holds the middle 80% of its registers in x and in y.
+proc report_free_sites {file} {
+  global block dbu
+  set boxes [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_sad_array\.g_column\\?\[([0-9]+)\\?\]\.(u_rate|u_sad)\.} [$inst getName] -> column unit]} {
+      lassign [$inst getLocation] x y
+      dict lappend boxes "$unit $column" [list $x $y]
+    }
+  }
+  set channel [open $file w]
+  puts $channel "unit column registers box_um2 cell_um2 free_percent"
+  foreach key [lsort -dictionary [dict keys $boxes]] {
+    set points [dict get $boxes $key]
+    set count [llength $points]
+    set xs [lsort -integer [lsearch -all -inline -index 0 -subindices $points *]]
+    set ys [lsort -integer [lsearch -all -inline -index 1 -subindices $points *]]
+    set x0 [lindex $xs [expr {$count / 10}]]
+    set x1 [lindex $xs [expr {$count * 9 / 10}]]
+    set y0 [lindex $ys [expr {$count / 10}]]
+    set y1 [lindex $ys [expr {$count * 9 / 10}]]
+    set used 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      lassign [$inst getLocation] x y
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+      }
+    }
+    set area [expr {double($x1 - $x0) * ($y1 - $y0)}]
+    puts $channel [format "%s %d %.1f %.1f %.1f" $key $count [expr {$area / $dbu / $dbu}] \
+      [expr {$used / $dbu / $dbu}] [expr {$area > 0 ? 100.0 * (1.0 - $used / $area) : 0.0}]]
+  }
+  close $channel
+}
+report_free_sites $reports/iso_free_sites.txt
+if {[info exists ::env(FLOW_STOP_AFTER)] && $::env(FLOW_STOP_AFTER) eq "sites"} {
+  puts "isolation: free sites read"
+  exit
+}
+
 # Time the start by placement estimates, the measure of the ECO's placement
 estimate_parasitics -placement
 report_step iso_start_placed

@@ -325,11 +325,13 @@ proc isolate_columns {report} {
   }
 
   # Move each column's own loads of the shared nets to its gates and copies
+  # FLOW_ISO_SKIP_MOVES leaves loads behind, for the negative test of the check below.
   set new_cells [dict create]
   foreach inst $added {
     dict set new_cells [$inst getName] 1
   }
   set moved 0
+  set skip [expr {[info exists ::env(FLOW_ISO_SKIP_MOVES)] ? $::env(FLOW_ISO_SKIP_MOVES) : 0}]
   set shared_nets {}
   dict for {key nets} $sources {
     lappend shared_nets {*}$nets
@@ -345,6 +347,10 @@ proc isolate_columns {report} {
       set column [load_column $iterm]
       if {$column eq ""} continue
       set target [column_net $net $column $isolated $term_of $driver_of $copy_of]
+      if {$target ne $net && $skip > 0} {
+        incr skip -1
+        continue
+      }
       if {$target ne $net} {
         $iterm disconnect
         $iterm connect $target
