@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-# Constraints and design files of the 1.125 GHz grade and the low-power build
+# Constraints and design files of the 1.125 GHz grade and the patched builds
 
 # The grade differs from release 1.0 in the core clock alone. The places of the 1.0 files that
 # follow the core period follow it here too: the clock, the one-period bounds of the crossings
 # and resets, and the test ports' half period. The low-power build keeps the constraints of 1.0
-# and reads its RTL from the patched copy that make writes. --check fails where a committed file
+# and reads its RTL from the patched copy that make writes, and so do the isolation revisions of
+# 1.1 and of the grade, each with its start's constraints. --check fails where a committed file
 # is stale.
 
 import argparse
@@ -16,6 +17,7 @@ import sys
 PERIOD_1_0 = 941
 PERIOD_GRADE = 889
 LP_RTL_DIR = "build/lp/rtl"
+ISO_RTL_DIR = "build/iso/rtl"
 
 # Each change: pattern on a 1.0 line, replacement, count expected in func.sdc and shift.sdc
 SDC_CHANGES = [
@@ -76,10 +78,10 @@ def grade_design(text):
     return json.dumps(design, indent=2) + "\n"
 
 
-def new_sources(root):
-    """Return the RTL files that the low-power build's patches add."""
+def new_sources(root, eco="lp"):
+    """Return the RTL files that the patches of eco/ECO add."""
     added = []
-    for patch in sorted((root / "eco" / "lp").glob("*.patch")):
+    for patch in sorted((root / "eco" / eco).glob("*.patch")):
         lines = patch.read_text().splitlines()
         for line, following in zip(lines, lines[1:]):
             if line.startswith("--- /dev/null"):
@@ -90,16 +92,28 @@ def new_sources(root):
     return added
 
 
-def lp_design(text, added):
-    design = json.loads(text)
-    if design["flow"]["sdc"] != ["constraints/func.sdc"] or design["flow"]["config"] != "flow/settings.tcl":
-        raise GradeError("design.json: the flow's settings or constraints are not the 1.0 ones")
+def patched_files(design, rtl_dir, added):
+    """Read every source from a patched copy of rtl/, with the files that the patches add."""
     sources = [name for name in design["files"] if not name.startswith("rtl/") or "/" in name[4:]]
     if sources:
         raise GradeError(f"design.json: sources outside rtl/: {', '.join(sources)}")
     files = design["files"][:2] + sorted(design["files"][2:] + added)
-    design["files"] = [LP_RTL_DIR + name[3:] for name in files]
+    design["files"] = [rtl_dir + name[3:] for name in files]
+
+
+def lp_design(text, added):
+    design = json.loads(text)
+    if design["flow"]["sdc"] != ["constraints/func.sdc"] or design["flow"]["config"] != "flow/settings.tcl":
+        raise GradeError("design.json: the flow's settings or constraints are not the 1.0 ones")
+    patched_files(design, LP_RTL_DIR, added)
     design["flow"]["config"] = "flow/lp/settings.tcl"
+    return json.dumps(design, indent=2) + "\n"
+
+
+def iso_design(text, added):
+    """An isolation revision keeps its start's clocks, settings and constraints."""
+    design = json.loads(text)
+    patched_files(design, ISO_RTL_DIR, added)
     return json.dumps(design, indent=2) + "\n"
 
 
@@ -118,11 +132,14 @@ def outputs(root):
     files[root / "design_fast.json"] = grade_design((root / "design.json").read_text())
     files[root / "design_lp.json"] = lp_design((root / "design.json").read_text(), new_sources(root))
     files[root / "design_compact.json"] = compact_design((root / "design.json").read_text(), new_sources(root))
+    files[root / "design_iso.json"] = iso_design((root / "design.json").read_text(), new_sources(root, "iso"))
+    files[root / "design_fast_iso.json"] = iso_design(files[root / "design_fast.json"], new_sources(root, "iso"))
     return files
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the constraints and design files of the 1.125 GHz grade, the low-power build and the compact build")
+    parser = argparse.ArgumentParser(description="Write the constraints and design files of the 1.125 GHz grade, the low-power build, "
+                                     "the compact build and the isolation revisions")
     parser.add_argument("--check", action="store_true", help="compare with the committed files, write nothing")
     parser.add_argument("--root", default=".", help="project root, or a copy of it")
     args = parser.parse_args()
