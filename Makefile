@@ -71,6 +71,11 @@ script-faults:
 	  > $(BUILD)/power_target_fault.log; \
 	  if [ $$? -eq 0 ] || ! grep -q "FAIL, full-load cell power of 36.0000 mW is above 35.0 mW" $(BUILD)/power_target_fault.log; then \
 	  cat $(BUILD)/power_target_fault.log; echo "script-faults: FAIL, the power check passed full-load cell power above its target"; exit 1; fi
+	@$(PYTHON) scripts/power_ratio.py --full tests/cases/scripts/power_full.json \
+	  --idle tests/cases/scripts/power_idle_low.json --merge tests/cases/scripts/power_merge.json --idle-below-mw 1.0 \
+	  > $(BUILD)/power_below_fault.log; \
+	  if [ $$? -eq 0 ] || ! grep -q "FAIL, idle cell power of .* is not below 1.0 mW" $(BUILD)/power_below_fault.log; then \
+	  cat $(BUILD)/power_below_fault.log; echo "script-faults: FAIL, the power check passed idle power above its bound"; exit 1; fi
 	@rm -rf $(BUILD)/grade-faults && mkdir -p $(BUILD)/grade-faults && cp -r constraints eco design.json design_fast.json design_lp.json $(BUILD)/grade-faults/
 	@sed -i 's/-period 889/-period 941/' $(BUILD)/grade-faults/constraints/fast/func.sdc
 	@if $(PYTHON) scripts/grade_files.py --check --root $(BUILD)/grade-faults; then \
@@ -158,8 +163,10 @@ layout-checks: check-layout vt-share gating-share scan-shift xcheck-netlist
 POWER_WINDOWS := full idle merge
 
 # The three windows run side by side, each on a share of the threads. A build with a power target
-# gives its largest full-load cell power.
+# gives its largest full-load cell power, and a revision the idle and merge-only power to stay below.
 FULL_POWER_MAX_MW ?=
+IDLE_POWER_BELOW_MW ?=
+MERGE_POWER_BELOW_MW ?=
 POWER_THREADS ?= $(shell echo $$(( ($(THREADS) + 2) / 3 )))
 # A revision built in its start's folder keeps its power runs and views in a folder of its own.
 POWER_RUNS_DIR ?= $(LAYOUT_BUILD)/signoff
@@ -182,7 +189,9 @@ power-ratios: $(FINAL_DEF)
 	test $$status -eq 0 || { echo "power-ratios: FAIL, a power run failed"; exit 1; }
 	$(PYTHON) scripts/power_ratio.py --full $(POWER_RUNS_DIR)/power-full/report.json \
 	  --idle $(POWER_RUNS_DIR)/power-idle/report.json --merge $(POWER_RUNS_DIR)/power-merge/report.json \
-	  $(if $(FULL_POWER_MAX_MW),--full-max-mw $(FULL_POWER_MAX_MW))
+	  $(if $(FULL_POWER_MAX_MW),--full-max-mw $(FULL_POWER_MAX_MW)) \
+	  $(if $(IDLE_POWER_BELOW_MW),--idle-below-mw $(IDLE_POWER_BELOW_MW)) \
+	  $(if $(MERGE_POWER_BELOW_MW),--merge-below-mw $(MERGE_POWER_BELOW_MW))
 
 # Every own check on the final layout, and each check on its bad input
 checks:

@@ -8,18 +8,19 @@ ISO_BUILD := $(BUILD)/iso
 FAST_ISO_BUILD := $(BUILD)/fast_iso
 ISO_SIGNOFF := signoff run signoff/ime_iso.toml
 FAST_ISO_SIGNOFF := signoff run signoff/ime_fast_iso.toml
-# Full-load cell power may rise 1% over the start's in run R05: 25.58 mW for 1.1, 27.45 mW for the grade.
-ISO_FULL_POWER_MAX_MW := 25.84
-FAST_ISO_FULL_POWER_MAX_MW := 27.72
+# Full-load cell power may rise 1% over the start's in run R05 (25.58 mW for 1.1, 27.45 mW for the
+# grade); idle and merge-only power must stay below the start's there.
+ISO_POWER_BOUNDS := FULL_POWER_MAX_MW=25.84 IDLE_POWER_BELOW_MW=1.9050 MERGE_POWER_BELOW_MW=2.1954
+FAST_ISO_POWER_BOUNDS := FULL_POWER_MAX_MW=27.72 IDLE_POWER_BELOW_MW=1.7324 MERGE_POWER_BELOW_MW=2.0403
 # A revision's make runs in its start's folder, so that every stage up to the start is the
 # start's own, and puts its ECO, final stages, views and power runs in the revision's folder.
 ISO_FOLDERS = ISO_DIR=$(1) FINAL_DIR=$(1)/final FINISH_INPUT=$(1)/eco/5_5_iso_hold.odb VIEWS_DIR=$(1)/views \
 	POWER_RUNS_DIR=$(1)/signoff SIGNOFF_BUILD=$(1) HOLD_CELL_LISTS="$(2)/eco/eco_hold_cells.txt $(1)/eco/eco_hold_cells.txt"
 ISO_MAKE = $(MAKE) --no-print-directory $(call ISO_FOLDERS,$(ISO_BUILD),$(BUILD)) SIGNOFF="$(ISO_SIGNOFF)" \
-	DESIGN_FILE=design_iso.json FULL_POWER_MAX_MW=$(ISO_FULL_POWER_MAX_MW)
+	DESIGN_FILE=design_iso.json $(ISO_POWER_BOUNDS)
 FAST_ISO_MAKE = $(MAKE) --no-print-directory LAYOUT_BUILD=$(FAST_BUILD) CONSTRAINTS_DIR=constraints/fast \
 	GRADE_SETTINGS=flow/fast/settings.tcl PINS_DEF=$(FLOORPLAN_DEF) $(call ISO_FOLDERS,$(FAST_ISO_BUILD),$(FAST_BUILD)) \
-	SIGNOFF="$(FAST_ISO_SIGNOFF)" DESIGN_FILE=design_fast_iso.json FULL_POWER_MAX_MW=$(FAST_ISO_FULL_POWER_MAX_MW)
+	SIGNOFF="$(FAST_ISO_SIGNOFF)" DESIGN_FILE=design_fast_iso.json $(FAST_ISO_POWER_BOUNDS)
 
 ISO_TARGETS := isolation-netlist isolation-netlist-negative isolation-start isolation-place isolation-eco gds checks views views-negative \
 	layout-picture

@@ -96,9 +96,24 @@ if {[info exists ::env(FLOW_STOP_AFTER)] && $::env(FLOW_STOP_AFTER) eq "sites"} 
   exit
 }
 
+# Read the standard cells' leakage at the slow corner
+proc cell_leakage {} {
+  with_output_to_variable text {report_power -corner func_slow -digits 6}
+  foreach line [split $text \n] {
+    if {[regexp {^(Total|Macro)\s+\S+\s+\S+\s+(\S+)} $line -> group leakage]} {
+      set value($group) $leakage
+    }
+  }
+  if {![info exists value(Total)] || ![info exists value(Macro)]} {
+    error "no leakage was reported"
+  }
+  return [expr {$value(Total) - $value(Macro)}]
+}
+
 # Time the start by placement estimates, the measure of the ECO's placement
 estimate_parasitics -placement
 report_step iso_start_placed
+set start_leakage [cell_leakage]
 
 # Record every cell's master and place
 set before [dict create]
@@ -112,10 +127,16 @@ foreach net [$block getNets] {
   }]]
 }
 
+# Add the gates, the enable copies and the copies of the shared cells
+global_route -start_incremental
+set added [isolate_columns $reports/iso_counts.txt]
+puts "isolation: [llength $added] cells added"
+
 # Hold every placed cell in its place and size
 set held {}
 set locked {}
 foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} continue
   if {![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held $inst
@@ -125,11 +146,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-global_route -start_incremental
 
-# Add the gates, the enable copies and the copies of the shared cells
-set added [isolate_columns $reports/iso_counts.txt]
-puts "isolation: [llength $added] cells added"
 
 # Put each new cell at the centre of the cells that it drives
 # Copies come first, as their loads are placed; the gates and enable copies follow their loads.
@@ -166,19 +183,31 @@ global_connect
 # Legalise the new cells into free sites
 detailed_placement -max_displacement {30 10}
 
-# Check that no placed cell moved
+# Check that no placed cell moved, and that any placed cell whose master changed only took another
+# threshold voltage of the same footprint
+proc vt_base {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
+}
+
 proc check_placed_cells {step} {
   global before locked
   set moved {}
+  set swapped 0
   foreach inst $locked {
+    lassign [dict get $before [$inst getName]] master x y orient
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[dict get $before [$inst getName]] ne $now} {
+    if {[lrange $now 1 end] ne [list $x $y $orient] || [vt_base [lindex $now 0]] ne [vt_base $master]} {
       lappend moved [$inst getName]
+    } elseif {[lindex $now 0] ne $master} {
+      incr swapped
     }
   }
   if {[llength $moved] > 0} {
     error "$step moved or resized [llength $moved] placed cells, the first [lindex $moved 0]"
   }
+  puts "$step: no placed cell moved; $swapped took another threshold voltage"
+  return $swapped
 }
 check_placed_cells placement
 check_placement -verbose
@@ -233,7 +262,225 @@ route_touched iso_repair
 global_connect
 estimate_parasitics -placement
 report_step iso_repaired
+
+# Find the placed logic cells on the paths through the new cells
+# The clock tree's cells and the registers stay as they are.
+proc changed_path_cells {} {
+  global added held
+  set held_names [dict create]
+  foreach inst $held {
+    dict set held_names [$inst getName] $inst
+  }
+  set stack {}
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+        lappend stack [$iterm getNet]
+      }
+    }
+  }
+  set seen [dict create]
+  set cells [dict create]
+  while {[llength $stack] > 0} {
+    set stack [lassign $stack net]
+    if {[dict exists $seen [$net getName]] || [$net getSigType] eq "CLOCK"} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[iso_is_end $inst]} continue
+      if {[dict exists $held_names [$inst getName]]} {
+        dict set cells [$inst getName] $inst
+      }
+      foreach other [$inst getITerms] {
+        if {[$other getIoType] eq "OUTPUT" && [$other getNet] ne "NULL"} {
+          lappend stack [$other getNet]
+        }
+      }
+    }
+  }
+  return [dict values $cells]
+}
+
+# Swap cells on the failing paths to a faster threshold voltage
+# The enable arrives about 100 ps after the terms, which sizing the new cells cannot make up on the
+# longest term paths. Each round takes every cell on a path that misses the margin one step
+# faster (RVT to LVT to SLVT); a swap keeps the cell's footprint, place and wires. Only logic
+# cells on the paths through the new cells are taken, never the clock tree or a register.
+proc faster_master {master} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $master]} {
+      return [string range $master 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+proc swap_failing_paths {cells margin rounds} {
+  set allowed [dict create]
+  foreach inst $cells {
+    dict set allowed [$inst getName] $inst
+  }
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set swaps [dict create]
+    foreach end [find_timing_paths -path_delay max -scenes func_slow -group_path_count 1000 \
+                   -endpoint_path_count 1 -slack_max $margin -path_group clk] {
+      foreach point [get_property $end points] {
+        set sta_inst [get_property [get_property $point pin] instance]
+        if {$sta_inst eq ""} continue
+        set name [get_full_name $sta_inst]
+        if {![dict exists $allowed $name] || [dict exists $swaps $name]} continue
+        set inst [dict get $allowed $name]
+        set faster [faster_master [[$inst getMaster] getName]]
+        if {$faster ne ""} {
+          dict set swaps $name [list $sta_inst $faster]
+        }
+      }
+    }
+    if {[dict size $swaps] == 0} break
+    dict for {name entry} $swaps {
+      lassign $entry sta_inst master
+      replace_cell $sta_inst [lindex [get_lib_cells */$master] 0]
+    }
+    incr total [dict size $swaps]
+    puts "threshold round $round: [dict size $swaps] cells one step faster"
+  }
+  return $total
+}
+
+set path_cells [concat [changed_path_cells] $added]
+puts "isolation: [llength $path_cells] logic cells on the paths through the new cells"
+foreach inst $path_cells {
+  $inst setDoNotTouch 0
+}
+set threshold_swaps [swap_failing_paths $path_cells $setup_margin 6]
+foreach inst [changed_path_cells] {
+  $inst setDoNotTouch 1
+}
+puts "isolation: $threshold_swaps threshold steps on the failing paths"
+# Pay back the new cells' leakage where setup slack is ample
+# An idle column draws no dynamic power that the isolation could save, so the added cells would
+# raise idle power by their leakage. Logic cells whose outputs keep a wide setup margin are taken
+# one threshold step slower (SLVT to LVT to RVT), the cells with most slack first, in batches,
+# until the cells leak no more than the target. A batch whose swaps leave a path under the margin
+# is taken back on that path.
+proc slower_master {master} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $master]} {
+      return [string range $master 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+proc cell_slack {sta_inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $sta_inst] {
+    if {[get_property $pin is_register_clock] || [get_property $pin is_clock]} continue
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Take back recovered cells on every path that misses the margin
+proc take_back {recovered_name kept_name margin} {
+  upvar $recovered_name recovered $kept_name kept
+  set back 0
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set reverted 0
+    foreach end [find_timing_paths -path_delay max -scenes func_slow -group_path_count 2000 \
+                   -endpoint_path_count 4 -slack_max $margin -path_group clk] {
+      foreach point [get_property $end points] {
+        set sta_inst [get_property [get_property $point pin] instance]
+        if {$sta_inst eq ""} continue
+        set db_inst [sta::sta_to_db_inst $sta_inst]
+        if {$db_inst eq "NULL"} continue
+        set name [$db_inst getName]
+        if {![dict exists $recovered $name]} continue
+        replace_cell $sta_inst [lindex [get_lib_cells */[dict get $recovered $name]] 0]
+        dict unset recovered $name
+        dict set kept $name 1
+        incr reverted
+      }
+    }
+    incr back $reverted
+    if {$reverted == 0} break
+  }
+  return $back
+}
+
+proc recover_leakage {cells target guard margin batch} {
+  set recovered [dict create]
+  set kept [dict create]
+  while {[cell_leakage] > $target} {
+    set ranked {}
+    foreach inst $cells {
+      set name [$inst getName]
+      if {[dict exists $kept $name]} continue
+      set master [[$inst getMaster] getName]
+      set slower [slower_master $master]
+      if {$slower eq ""} continue
+      set sta_inst [sta::db_inst_to_sta $inst]
+      set slack [cell_slack $sta_inst]
+      if {$slack > $guard} {
+        lappend ranked [list $slack $sta_inst $name $master $slower]
+      }
+    }
+    if {[llength $ranked] == 0} {
+      puts "leakage recovery: no cell keeps $guard ps of slack"
+      break
+    }
+    set chosen [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$batch - 1}]]
+    foreach entry $chosen {
+      lassign $entry slack sta_inst name master slower
+      replace_cell $sta_inst [lindex [get_lib_cells */$slower] 0]
+      if {![dict exists $recovered $name]} {
+        dict set recovered $name $master
+      }
+    }
+    set back [take_back recovered kept $margin]
+    puts [format "leakage recovery: %d cells one step slower, %d taken back, leakage %.4f mW" \
+      [llength $chosen] $back [expr {[cell_leakage] * 1e3}]]
+  }
+  set back [take_back recovered kept $margin]
+  return [dict size $recovered]
+}
+
+# Recover leakage on the cells outside the clock tree
+# Registers are taken too, as the SLVT flops leak most; their clock pins and places stay.
+set recovery_share 0.05
+set recovery_guard 40.0
+set logic_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+  set outputs [lsearch -all -inline -exact -index 1 [lmap iterm [$inst getITerms] {
+    list $iterm [$iterm getIoType]
+  }] OUTPUT]
+  if {[llength $outputs] == 0} continue
+  set net [[lindex $outputs 0 0] getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  lappend logic_cells $inst
+}
+foreach inst $logic_cells {
+  $inst setDoNotTouch 0
+}
+set leakage_target [expr {$start_leakage * (1.0 - $recovery_share)}]
+set leakage_swaps [recover_leakage $logic_cells $leakage_target $recovery_guard $setup_margin 1000]
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+puts [format "isolation: %d cells one step slower; leakage %.4f mW against %.4f mW at the start" \
+  $leakage_swaps [expr {[cell_leakage] * 1e3}] [expr {$start_leakage * 1e3}]]
+set path_swaps [check_placed_cells path_swaps]
+estimate_parasitics -placement
+report_step iso_swapped
 write_db $stage_dir/5_4_iso_repair.odb
+
 if {[info exists ::env(FLOW_STOP_AFTER)] && $::env(FLOW_STOP_AFTER) eq "global_route"} {
   puts "isolation: stopped after global routing"
   exit
@@ -243,6 +490,22 @@ if {[info exists ::env(FLOW_STOP_AFTER)] && $::env(FLOW_STOP_AFTER) eq "global_r
 detailed_route -output_drc $reports/iso_route_drc.rpt -verbose 1
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_step iso_routed
+
+# Check that every isolation gate stands as a kit AND gate under its own name
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match {*isolation.g_bit*.u_cell} [$inst getName]]} {
+    if {![string match AND2x* [[$inst getMaster] getName]]} {
+      error "isolation gate [$inst getName] became [[$inst getMaster] getName]"
+    }
+    incr gates
+  }
+}
+set expected [lindex [regexp -inline {isolation_gates ([0-9]+)} [read [open $reports/iso_counts.txt]]] 1]
+if {$gates != $expected} {
+  error "$gates isolation gates stand, of $expected added"
+}
+puts "isolation: all $gates isolation gates stand"
 
 # Release the placed cells' hold
 foreach inst $held {

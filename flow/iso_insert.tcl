@@ -16,6 +16,18 @@ set iso_sequential {^(DFF|SDF|ICG|DHL|DLL|ASYNC)}
 set iso_buffer {^(BUF|HB)}
 set iso_column_pattern {^u_sad_array\.g_column\\?\[([0-9]+)\\?\]\.}
 
+# Escape the brackets of a new name as the database does for names from the netlist
+proc iso_escape {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# Take the RVT twin of a master, which leaks least; repair speeds up the copies that need it
+proc iso_rvt_master {master} {
+  regsub {_ASAP7_75t_(L|SL)$} [$master getName] {_ASAP7_75t_R} name
+  set twin [[ord::get_db] findMaster $name]
+  return [expr {$twin eq "NULL" ? $master : $twin}]
+}
+
 proc iso_is_end {inst} {
   set master [$inst getMaster]
   return [expr {[$master isBlock] || [regexp $::iso_sequential [$master getName]]}]
@@ -35,14 +47,20 @@ proc iso_output_iterms {inst} {
 }
 
 # Columns and other ends that a net reaches through logic
-# A register's scan and clock pins do not count, so scan chains stay out of the cones.
+# A scan input counts as outside the columns, so that no chain passes an isolation gate: a cell
+# that feeds one keeps the shared terms, and each column gets a copy.
 proc iso_net_reach {net} {
   set reach {}
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
     set inst [$iterm getInst]
     if {[iso_is_end $inst]} {
-      if {[[$iterm getMTerm] getName] in {SI SE CLK}} continue
+      set pin [[$iterm getMTerm] getName]
+      if {$pin in {SE CLK}} continue
+      if {$pin eq "SI"} {
+        lappend reach other
+        continue
+      }
       set column [iso_column_of [$inst getName]]
       if {$column ne "" && ![string match *u_gate.u_cell [$inst getName]]} {
         lappend reach $column
@@ -204,45 +222,103 @@ proc isolate_columns {report} {
     }
   }
 
-  # Copy each column's clock gate enable driver
-  # The copy takes each input where it leaves the buffers, ahead of the trees that carry row_valid.
+  # Find the logic behind each column's clock gate enable, back to the registers
+  # A cell in the cone of several columns' enables is shared; the row_valid tree is.
+  set enable_cones [dict create]
+  foreach column $columns {
+    set stack [list [dict get $enables $column]]
+    set seen [dict create]
+    while {[llength $stack] > 0} {
+      set stack [lassign $stack net]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {[iso_is_end $inst] || [dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      dict lappend enable_cones [$inst getName] $column
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+          lappend stack [$iterm getNet]
+        }
+      }
+    }
+  }
+
+  # Copy each column's own part of that logic, fed straight from the registers
+  # Buffers are passed over, and a shared cell's output is taken as it is. The enable's
+  # last gate is copied once for each group of isolation gates, so that no copy drives more than
+  # a quarter of the column's gates.
+  set enable_groups 4
+  set enable_nets [dict create]
+  set enable_count 0
+  proc enable_source {net column} {
+    upvar enable_cones enable_cones enable_nets enable_nets block block added added enable_count enable_count
+    global iso_buffer
+    set key "$column [$net getName]"
+    if {[dict exists $enable_nets $key]} {
+      return [dict get $enable_nets $key]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [iso_is_end [$driver getInst]]} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {[regexp $iso_buffer [[$inst getMaster] getName]]} {
+      set input [lindex [lsearch -all -inline -exact -index 1 [lmap iterm [$inst getITerms] {
+        list $iterm [$iterm getIoType]
+      }] INPUT] 0 0]
+      return [enable_source [$input getNet] $column]
+    }
+    if {[llength [dict get $enable_cones [$inst getName]]] > 1} {
+      return $net
+    }
+    set name "[iso_escape "u_sad_array.g_column\[$column\].iso_enable."][$inst getName]"
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    lappend added $copy
+    incr enable_count
+    set output [odb::dbNet_create $block $name]
+    foreach iterm [$inst getITerms] {
+      set original [$iterm getNet]
+      if {$original eq "NULL" || [$original getSigType] in {POWER GROUND}} continue
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        [$copy findITerm $pin] connect $output
+      } else {
+        [$copy findITerm $pin] connect [enable_source $original $column]
+      }
+    }
+    dict set enable_nets $key $output
+    return $output
+  }
+
   set column_enable [dict create]
   foreach column $columns {
     set net [dict get $enables $column]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      error "the enable of column $column has no driver"
-    }
-    set source [$driver getInst]
-    while {[regexp $iso_buffer [[$source getMaster] getName]]} {
-      set input [lindex [lsearch -all -inline -exact -index 1 [lmap iterm [$source getITerms] {
+    while {[regexp $iso_buffer [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+      set buffer [[$net getFirstOutput] getInst]
+      set net [[lindex [lsearch -all -inline -exact -index 1 [lmap iterm [$buffer getITerms] {
         list $iterm [$iterm getIoType]
-      }] INPUT] 0 0]
-      set source [[[$input getNet] getFirstOutput] getInst]
+      }] INPUT] 0 0] getNet]
     }
-    set prefix "u_sad_array.g_column\[$column\]"
-    set copy [odb::dbInst_create $block [$source getMaster] "$prefix.iso_enable"]
-    lappend added $copy
-    set enable_net [odb::dbNet_create $block "$prefix.iso_enable"]
-    foreach iterm [$source getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set pin [[$iterm getMTerm] getName]
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        [$copy findITerm $pin] connect $enable_net
-        continue
+    set last [[$net getFirstOutput] getInst]
+    for {set group 0} {$group < $enable_groups} {incr group} {
+      set name [iso_escape "u_sad_array.g_column\[$column\].iso_enable\[$group\]"]
+      set copy [odb::dbInst_create $block [$last getMaster] $name]
+      lappend added $copy
+      incr enable_count
+      set output [odb::dbNet_create $block $name]
+      foreach iterm [$last getITerms] {
+        set original [$iterm getNet]
+        if {$original eq "NULL" || [$original getSigType] in {POWER GROUND}} continue
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm getIoType] eq "OUTPUT"} {
+          [$copy findITerm $pin] connect $output
+        } else {
+          [$copy findITerm $pin] connect [enable_source $original $column]
+        }
       }
-      while {1} {
-        set upstream [$net getFirstOutput]
-        if {$upstream eq "NULL" || ![regexp $iso_buffer [[[$upstream getInst] getMaster] getName]]} break
-        set buffer_input [lindex [lsearch -all -inline -exact -index 1 [lmap other [[$upstream getInst] getITerms] {
-          list $other [$other getIoType]
-        }] INPUT] 0 0]
-        set net [$buffer_input getNet]
-      }
-      [$copy findITerm $pin] connect $net
+      dict set column_enable $column $group $output
     }
-    dict set column_enable $column $enable_net
   }
 
   # Add the isolation gates
@@ -252,12 +328,12 @@ proc isolate_columns {report} {
     lassign $key wrapper index
     set nets [dict get $sources $key]
     foreach column [lsort -integer [dict keys $by_column]] {
-      set name "u_sad_array.g_column\[$column\].$wrapper.g_bit\[$index\].u_cell"
+      set name [iso_escape "u_sad_array.g_column\[$column\].$wrapper.g_bit\[$index\].u_cell"]
       set gate [odb::dbInst_create $block $gate_master $name]
       lappend added $gate
-      set output [odb::dbNet_create $block "u_sad_array.g_column\[$column\].$wrapper.isolated\[$index\]"]
+      set output [odb::dbNet_create $block [iso_escape "u_sad_array.g_column\[$column\].$wrapper.isolated\[$index\]"]]
       [$gate findITerm A] connect [lindex [lsort -command iso_by_driver_name $nets] 0]
-      [$gate findITerm B] connect [dict get $column_enable $column]
+      [$gate findITerm B] connect [dict get $column_enable $column [expr {$index * $enable_groups / 51}]]
       [$gate findITerm Y] connect $output
       dict set isolated $key $column $output
       incr gate_count
@@ -282,8 +358,8 @@ proc isolate_columns {report} {
         dict set copy_of $name $column $inst
         continue
       }
-      set copy_name "u_sad_array.g_column\[$column\].$unit.iso_copy.$name"
-      set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+      set copy_name "[iso_escape "u_sad_array.g_column\[$column\].$unit.iso_copy."]$name"
+      set copy [odb::dbInst_create $block [iso_rvt_master [$inst getMaster]] $copy_name]
       lappend added $copy
       dict set copy_of $name $column $copy
       incr copy_count
@@ -393,6 +469,41 @@ proc isolate_columns {report} {
     error "$left column loads still read a shared net"
   }
 
+  # Check that no scan input lies behind an isolation gate
+  set stack {}
+  foreach inst $added {
+    if {[[$inst getMaster] getName] eq $iso_gate_master} {
+      lappend stack [[$inst findITerm Y] getNet]
+    }
+  }
+  set seen [dict create]
+  set scan_inputs 0
+  while {[llength $stack] > 0} {
+    set stack [lassign $stack net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[iso_is_end $inst]} {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          puts "isolation: scan input [$inst getName]/SI lies behind an isolation gate"
+          incr scan_inputs
+        }
+        continue
+      }
+      foreach entry [iso_output_iterms $inst] {
+        set output [[lindex $entry 0] getNet]
+        if {$output ne "NULL"} {
+          lappend stack $output
+        }
+      }
+    }
+  }
+  if {$scan_inputs > 0} {
+    error "$scan_inputs scan inputs lie behind isolation gates"
+  }
+
   set channel [open $report w]
   puts $channel "columns [llength $columns]"
   puts $channel "term_bits [dict size $sources]"
@@ -401,7 +512,7 @@ proc isolate_columns {report} {
   puts $channel "shared_cells [dict size $shared]"
   puts $channel "shared_cells_outside [llength [lsearch -all -index 1 [dict values $shared] 1]]"
   puts $channel "copies $copy_count"
-  puts $channel "enable_copies [llength $columns]"
+  puts $channel "enable_copies $enable_count"
   puts $channel "loads_moved $moved"
   close $channel
   return $added

@@ -41,6 +41,8 @@ def main():
     parser.add_argument("--idle-max", type=float, default=15.0, help="largest idle share of full load, percent")
     parser.add_argument("--merge-max", type=float, default=35.0, help="largest merge-only share of full load, percent")
     parser.add_argument("--full-max-mw", type=float, help="largest full-load cell power, mW")
+    parser.add_argument("--idle-below-mw", type=float, help="idle cell power must stay below this, mW")
+    parser.add_argument("--merge-below-mw", type=float, help="merge-only cell power must stay below this, mW")
     arguments = parser.parse_args()
 
     full = cell_power("full load", arguments.full)
@@ -66,6 +68,16 @@ def main():
             failed = True
         else:
             print(f"power_ratio: PASS, {name} at {share:.2f}% of full load is at most {limit}%")
+    # Compare each window with a bound of its own
+    for name, power, bound in (("idle", idle, arguments.idle_below_mw), ("merge", merge, arguments.merge_below_mw)):
+        print(f"FIGURE {name}_cell_power_mw {power:.4f}")
+        if bound is None:
+            continue
+        if power >= bound:
+            print(f"power_ratio: FAIL, {name} cell power of {power:.4f} mW is not below {bound} mW")
+            failed = True
+        else:
+            print(f"power_ratio: PASS, {name} cell power of {power:.4f} mW is below {bound} mW")
     if failed:
         sys.exit(1)
 
