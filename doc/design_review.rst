@@ -476,3 +476,152 @@ Two findings on release 1.3 concern the low-power build.
        gate ahead of the adder tree, and repair took the tree to SLVT.
      - ``make lp-path-classes-final`` and ``make compact-path-classes-final``
        (runs R04, S10, S11).
+
+Review of the isolation revisions
+---------------------------------
+
+The plan of the isolation revisions (specification, section Isolation
+revisions) was reviewed against the requirements and that section alone, by a
+reviewer who had no part in it, before the first ECO layout was built. The
+reviewer traced the term registers' cones and the scan chains in R05's routed
+netlists of 1.1 and the grade, timed them with sign-off's parasitics, and
+tried the plan's edit on both databases in memory: gates, enable copies and
+copies of the shared cells, placed at the centre of their pins, legalised
+with every placed cell locked, and repaired with only new cells sized. Wires
+were estimated from placement, so the trial's slacks are optimistic against
+detailed routing. Detailed routing, DRC, IR drop and the equivalence checks
+were reasoned about, not run. The review ended before the first ECO layout
+(run I01) was built, and the answers below came with runs I01 to I03.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 34
+     - Setup misses at SS. The enable's registers are no earlier than the
+       terms (``row_valid`` QN at 425.5 ps, the ``drain`` flops' QN at
+       about 402 ps, the terms' QN at 376 to 398 ps), and one copied AO21
+       driving 51 gates brought the enable to the gates at about 517 ps
+       after repair. The trial ended at -33.8 ps in 1.1 (47 ends) and
+       -71.4 ps in the grade (151 ends), all in the rate units.
+     - high
+     - The enable's own cells are copied per column straight from the
+       registers, and its last gate four times, each driving a quarter of
+       the gates. New cells are sized and buffered, and then every cell on a
+       path that still misses the margin is taken one threshold step faster
+       (RVT to LVT to SLVT), which keeps its footprint, place and wires.
+     - Runs I01 to I03 at placement and global route; the routed layouts'
+       timing; sign-off's setup at SS.
+   * - 35
+     - Scan inputs hang on shared cells inside the terms' cones
+       (``rebuffer1725`` to ``column0_mvd1_x[12]/SI`` in 1.1,
+       ``_052642_`` to ``column0_mvd0_x[14]/SI`` in the grade, and more).
+       An original kept for its lowest column would put its chain behind
+       that column's gate, whose enable shifts with the chains.
+     - high
+     - A scan input counts as outside the columns, so a cell that feeds one
+       keeps the shared terms and every column gets a copy. The edit refuses
+       to finish if any scan input lies behind an isolation gate; without
+       the rule it finds the four cases of 1.1.
+     - The edit's own check; the scan shift through all eight chains of the
+       final netlist (own checks).
+   * - 36
+     - Idle and merge-only power rise instead of falling. The term
+       registers sit behind a clock gate that ``row_valid`` opens, so the
+       cone draws nothing in the idle window and 0.0017 mW in the merge-only
+       window, while the new cells' leakage is 0.0097 mW at TT with the
+       originals' masters and 0.027 mW after the trial's repair.
+     - high
+     - New cells are made as RVT and repaired with RVT only; the threshold
+       steps of finding 34 are taken only where a path misses. The stage
+       then pays the leakage back: logic cells outside the clock tree whose
+       outputs keep at least 40 ps of setup slack are taken one threshold
+       step slower, most slack first, until the cells leak 5% less than the
+       start at the slow corner; a path that then misses has its cells taken
+       back. The power script bounds idle and merge-only power by the
+       start's figures.
+     - Sign-off's power runs of the three windows on each revision, judged
+       by the power script with the start's figures as bounds.
+   * - 37
+     - The clock gate's enable is driven by a cone of five cells (an AO21 of
+       an inverted ``column_enable``, ``row_valid`` through an inverter and
+       two buffers, and an inverted AND3 of the ``drain`` flops), not by one
+       cell.
+     - medium
+     - The copy takes the whole cone that serves one column, passes over
+       buffers, and taps ``row_valid`` at its inverter, the first cell that
+       several columns share, so it computes the same function from the
+       same nets.
+     - The equivalence of the edited synthesized netlist with the start's
+       (clock gates as enables); sign-off's ``equiv`` and ``rtl``.
+   * - 38
+     - About 200 new cells a column aim at the same spots; 2,094 of 3,199
+       moved more than 3 um in legalisation, at most 22 um.
+     - medium
+     - Cells are legalised within 30 um across and 10 um up or down, the
+       legaliser reports what it moved far, and repair runs after
+       legalising, on the wires of the final places.
+     - The stage's legalisation report and its timing after repair (runs
+       I01 to I03).
+   * - 39
+     - Repair removed 153 to 187 buffers in the trial; only dont_touch on
+       every start cell kept them. Repair once rebuilt 108 isolation gates
+       of the low-power build into the logic behind them.
+     - medium
+     - Every start cell is held in place and size through repair; the
+       stage fails if a placed cell moved, was removed, or changed other
+       than by a threshold step of the same footprint, and if any of the
+       isolation gates does not stand as a kit AND gate under its name.
+     - The stage's own checks; sign-off's ``frozen`` (cells removed 0).
+   * - 40
+     - Hold at FF on the new paths: the worst through a new gate is +53.4 ps
+       in 1.1 and +62.1 ps in the grade, so no end fell below +10 ps.
+     - low
+     - Release 1.1's hold ECO runs on the revision's routed database after
+       the isolation stage, on the router's extraction.
+     - Sign-off's hold at FF in both modes.
+   * - 41
+     - An idle column's enable stays low: ``column_enable`` loads 16'h0001 in
+       merge-only mode, ``row_valid`` is low at idle, and ``drain`` empties.
+       When the search ends, ``drain`` keeps a column open for up to three
+       cycles while new terms arrive.
+     - low
+     - None needed; one toggle a switch.
+     - The power breakdowns of the merge-only and idle windows.
+   * - 42
+     - The equivalence argument holds in functional mode. The gates sit on
+       the registers' QN, so an idle column sees all ones where the patched
+       RTL gives zeros; ``equiv`` cannot see this.
+     - low
+     - The plan says so; the registers' values are the same, and the idle
+       value is constant either way.
+     - The proof of the patched RTL against the frozen RTL; sign-off's
+       ``equiv`` and ``rtl``; the four-state check.
+   * - 43
+     - Tie cells named ``vertical_bins0_q[0]$_DFF_P__6629`` and
+       ``vertical_bins1_q[0]$_DFF_P__6646`` match a search by name; those two
+       bits are constant, so their 32 gates save nothing.
+     - low
+     - The search takes registers alone, and finds the 51 term registers.
+       The 32 gates stay, as in the patched RTL.
+     - The edit's counts (51 term registers in each netlist).
+   * - 44
+     - The counts are off: 463 shared cells and 2,303 copies in 1.1, 477 and
+       2,577 in the grade; about 3,900 new cells after repair, not 3,300.
+     - low
+     - The plan gives the edit's counts of each netlist, and the run
+       records the cells added by step.
+     - The edit's counts; the run records.
+   * - 45
+     - SLVT stays at 11.3% and 13.9% in the trial, global routing had no
+       overflow, and the added power is small against the IR margin. The
+       plan has no antenna step.
+     - low
+     - The stage checks antennas after detailed routing; the kit's LEF states
+       no antenna rules, so the check finds none and nothing is repaired.
+     - Sign-off's ``drc``; the Vt share check.
