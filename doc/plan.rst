@@ -899,33 +899,36 @@ clock gate's enable is the isolation's enable.
 
 *Where the gates go in the netlist.* Synthesis flattened the design and shared
 logic between the columns behind the term registers: in R05's routed netlist
-of 1.1 about 470 cells (inverters, and gates of the low bits of
-``mvd + 4 * column``, which are the same in every column) lie between the term
-registers and the logic that serves one column alone, and each of them serves
-up to all 16 columns. An AND gate in front of one column's logic would leave
-those cells moving for every column. The ECO therefore puts the gates where
-the RTL has them, on the term registers' outputs, and gives each column its
-own copy of every shared cell that it uses, fed by its own gates:
+of 1.1, 463 cells (inverters, and gates of the low bits of ``mvd + 4 *
+column``, which are the same in every column) lie between the term registers
+and the logic that serves one column alone, and each of them serves up to all
+16 columns; the synthesized netlist has 393. An AND gate in front of one
+column's logic would leave those cells moving for every column. The ECO
+therefore puts the gates where the RTL has them, on the term registers'
+outputs, and gives each column its own copy of every shared cell that it
+uses, fed by its own gates:
 
-* Each column gets 51 AND gates (AND2x2, RVT), one for each term bit that the
-  column reads, with input A on the term register's output and B on the
-  column's enable. A gate drives the column's loads of that bit.
-* Each shared cell is copied once for each column that it serves, with the
-  same master; a copy's inputs come from the column's gates and copies, or
-  from the original net where an input has nothing to do with the terms (the
-  lambda registers, for example). The original stays and serves the lowest
-  column that it served, so no cell is removed; an original that also feeds
-  anything outside the columns keeps its inputs on the shared terms and gets
-  a copy for every column.
-* Scan inputs stay on the term registers' outputs, so every chain keeps its
-  order.
+* Each column gets 51 AND gates (AND2x2, RVT), one for each term bit, with
+  input A on the term register's output and B on the column's enable. A gate
+  drives the column's loads of that bit.
+* Each shared cell is copied once for each column that it serves, as the RVT
+  twin of its master; a copy's inputs come from the column's gates and
+  copies, or from the original net where an input has nothing to do with the
+  terms (the lambda registers, for example). The original stays and serves
+  the lowest column that it served, so no cell is removed.
+* A scan input counts as outside the columns. An original that feeds one,
+  or anything else outside the columns, keeps its inputs on the shared terms
+  and every column gets a copy, so that no chain passes an isolation gate,
+  whose enable shifts with the chains. In 1.1's routed netlist 7 shared cells
+  are of that kind. The edit fails if any scan input lies behind a gate.
 
 The script finds all of it by query in the database: the columns by their
 clock gates (``u_sad_array.g_column[k].u_gate.u_cell``), the terms by their
-registers' names, the enable by the net on the clock gate's ``ENA`` pin, and
-the cells by tracing from the term registers' outputs to the columns'
-registers. The same script edits the synthesized netlist, which becomes the
-revision's synthesized netlist, and the routed database.
+registers' names (registers only, since two tie cells carry such names too),
+the enable by the cone behind the clock gate's ``ENA`` pin, and the cells by
+tracing from the term registers' outputs to the columns' registers. The same
+script edits the synthesized netlist, which becomes the revision's
+synthesized netlist, and the routed database.
 
 *Names.* The gate for wrapper bit ``i`` of column ``k`` is
 ``u_sad_array.g_column[k].u_rate.u_isolation.g_bit[i].u_cell``, and the group
@@ -941,18 +944,28 @@ renamed, so the gates and copies need no mapping of their own. Sign-off's
 column's register has 48.7 ps of slack in 1.1 at SS and 34.9 ps in the grade
 (595 such ends; 54 and 66 of them below 100 ps). The net on the clock gate's
 ``ENA`` pin arrives 418 ps after the clock (392 ps in the grade), because
-``row_valid`` reaches it through the sequencer's buffer tree, while a term
-register's output arrives after about 90 ps. A gate on that net would cost
-the term paths over 300 ps. Each column therefore gets a copy of the cell
-that drives its clock gate's enable, with its inputs taken where they leave
-their registers (``row_valid``, ``column_enable[k]``, the column's ``drain``
-flops), ahead of the buffer trees. It computes the same function from the same
-registers, about 100 ps after the clock, and drives the column's 51 gates
-through buffers where repair asks for them. The term paths still lose about
-that much against their start, so the copies are placed beside their loads,
-where each drives one column's loads instead of sixteen, and setup repair
-sizes the new cells and buffers their nets. Ends that still miss are reported
-by class in the run records.
+``row_valid`` reaches it through the sequencer's buffer tree, and the enable's
+own registers are no earlier than the terms: ``row_valid``'s output comes at
+425 ps, the ``drain`` flops' at about 402 ps, the terms' at 376 to 398 ps. The
+enable of each column is therefore rebuilt from its registers: the cells of
+its cone that serve that column alone (an inverter of ``column_enable[k]``,
+an AND of the three ``drain`` flops and its inverter) are copied and fed
+straight from the registers, ``row_valid`` is taken at its inverter ahead of
+the buffer tree, and the last gate is copied four times, each copy driving a
+quarter of the column's gates. It computes the same function from the same
+nets. The gate's output still trails the term by about 150 ps on the longest
+rate-unit paths, which sizing the new cells cannot make up, so every cell on
+a path that still misses the setup margin is taken one threshold step faster
+(RVT to LVT to SLVT), which keeps its footprint, place and wires.
+
+*Leakage.* An idle column draws no dynamic power that the isolation could
+save in the idle window, because the term registers sit behind a clock gate
+that ``row_valid`` opens; in the merge-only window the cells behind them drew
+0.0017 mW. The new cells and the faster thresholds add leakage, so the stage
+pays it back: cells outside the clock tree whose pins keep at least 40 ps of
+setup slack are taken one threshold step slower, most slack first, until the
+cells leak 5% less than the start at the slow corner; a path that then misses
+the margin has its slower cells taken back. Places, footprints and wires stay.
 
 *Enable of an idle column.* The copy's inputs are registers: ``column_enable[k]``
 is low for a column that the search does not use, ``row_valid`` is low while no
@@ -962,15 +975,17 @@ low in both the merge-only and the idle windows.
 
 *Layout.* The ECO is one scripted stage on each routed database before fill:
 
-1. Add the gates, copies and enable cells, and lock every placed cell.
+1. Add the gates, copies and enable cells, and hold every placed cell.
 2. Place each new cell at the centre of the pins it connects and legalise it
-   into free sites. Around the columns 37 to 43% of the rows are free (boxes
-   of the columns' cells in R05's layout of 1.1), against about 3,300 new
-   small cells over 16 columns.
+   into free sites. Around every rate unit and SAD column 35 to 46% of the
+   rows are free (boxes of the middle 80% of each unit's registers in R05's
+   layouts of 1.1 and the grade), against about 200 new small cells a column.
 3. Route the new nets and the nets whose pins changed globally, and judge
    overflow and timing there.
 4. Repair slew, capacitance and setup with every placed cell held in size and
-   place: only new cells are sized, and buffers are added.
+   place: only new cells are sized, and buffers are added. Then take cells on
+   the paths that still miss one threshold step faster, and pay the leakage
+   back as above.
 5. Route in detail, extract, and repair hold in rounds as release 1.1's hold
    ECO does (delay cells aimed at +13 ps, guarded by setup).
 6. Fill, and write the final database, DEF, netlist, GDS and views through the
@@ -980,7 +995,7 @@ The configuration's frozen table starts from the DEF of the database before
 fill and keeps ports, pins, pin order, outline, clock tree and placement.
 
 *Power.* At full load the cells behind the term registers drew 0.025 mW in
-R05's power run of 1.1, since the terms change once a group. The copies add
-their internal power for each column they serve (0.018 mW by that run) and the
-gates about as much again, so full load stays within 1% of the start. In the
-merge-only and idle windows the idle columns' logic stops, which lowers both.
+R05's power run of 1.1, since the terms change once a group, so the copies
+and gates add little there. In the merge-only and idle windows the idle
+columns' logic stops, and the leakage paid back keeps both windows below the
+start.
