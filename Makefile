@@ -209,7 +209,7 @@ ci: model-test cases-check script-faults mutants coverage bench-probe xcheck pla
     check-layout check-layout-negative gating-synth grade-files-check fast-place fast-equiv-place fast-early \
     fast-check-layout lp-mutants lp-place lp-equiv-place lp-early lp-check-layout compact-sources-check compact-place \
     compact-equiv-place compact-early compact-check-layout compact-check-layout-area-negative iso-rtl-equiv \
-    iso-rtl-equiv-negative
+    iso-rtl-equiv-negative iso-isolation-netlist-equiv iso-isolation-netlist-negative
 	@echo "ci: all steps passed"
 
 # Full sign-off of every product from a clean build

@@ -22,7 +22,7 @@ FAST_ISO_MAKE = $(MAKE) --no-print-directory LAYOUT_BUILD=$(FAST_BUILD) CONSTRAI
 	GRADE_SETTINGS=flow/fast/settings.tcl PINS_DEF=$(FLOORPLAN_DEF) $(call ISO_FOLDERS,$(FAST_ISO_BUILD),$(FAST_BUILD)) \
 	SIGNOFF="$(FAST_ISO_SIGNOFF)" DESIGN_FILE=design_fast_iso.json $(FAST_ISO_POWER_BOUNDS)
 
-ISO_TARGETS := isolation-netlist isolation-netlist-negative isolation-start isolation-place isolation-eco gds checks views views-negative \
+ISO_TARGETS := isolation-netlist isolation-netlist-equiv isolation-netlist-negative isolation-start isolation-place isolation-eco gds checks views views-negative \
 	layout-picture
 .PHONY: signoff-iso signoff-fast-iso iso-final fast-iso-final iso-power-breakdowns fast-iso-power-breakdowns \
 	iso-lef-compare fast-iso-lef-compare fast-power-breakdowns \
@@ -43,7 +43,7 @@ ISO_HOLD_DB := $(ISO_ECO_DIR)/5_5_iso_hold.odb
 ISO_NETLIST := $(ISO_DIR)/netlist/ime.v
 ISO_START_DEF := $(ISO_DIR)/start/ime.def
 
-.PHONY: isolation-netlist isolation-netlist-negative isolation-start isolation-place isolation-eco
+.PHONY: isolation-netlist isolation-netlist-equiv isolation-netlist-negative isolation-start isolation-place isolation-eco
 
 isolation-eco: $(ISO_HOLD_DB) $(ISO_NETLIST) $(ISO_START_DEF)
 
@@ -66,6 +66,11 @@ $(ISO_NETLIST): $(ISO_DIR)/netlist/inputs.sha256
 	FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_NETLIST_OUT=$@ FLOW_REPORTS=$(@D) \
 	  $(call run_layout,flow/iso_netlist.tcl,$(@D)/iso_netlist.log)
 	@cat $(@D)/iso_netlist_counts.txt
+
+# The edited netlist against the start's, register by register with clock gates as enables
+isolation-netlist-equiv: $(ISO_NETLIST)
+	@echo "isolation-netlist-equiv: $(ISO_NETLIST) against $(SYNTH_NETLIST)"
+	@$(call run_netlist_enable_equivalence,$(ISO_DIR)/netlist/equiv,$(SYNTH_NETLIST),$(ISO_NETLIST))
 
 # The edit with one column load left on a shared net, which its own check must refuse
 isolation-netlist-negative: $(SYNTH_NETLIST)
