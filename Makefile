@@ -27,7 +27,7 @@ include flow/iso_rtl.mk
 .PHONY: all test ci cases cases-check model-test bench mutants coverage early \
         script-faults gating-synth scan-shift scan-shift-negative xcheck-netlist \
         xcheck-netlist-negative vt-share gating-share layout-checks power-ratios checks \
-        checks-negative signoff signoff-1.0 signoff-1.1 clean
+        checks-negative signoff signoff-builds starts-check starts-check-negative signoff-1.0 signoff-1.1 clean
 
 all: place
 
@@ -213,15 +213,54 @@ ci: model-test cases-check script-faults mutants coverage bench-probe xcheck pla
 	@echo "ci: all steps passed"
 
 # Full sign-off of every product from a clean build
-# Release 1.1, with 1.0 built under it, the 1.125 GHz grade, the low-power build and the compact
-# build. Each runs to the end, and the target fails if any failed.
+# The products that a slot is ordered with: the isolation revisions of release 1.1 and of the
+# 1.125 GHz grade, the low-power build and the compact build. Every layout is built first, one
+# after the other, with the starts of the revisions (1.0, 1.1 and the grade), which must come out
+# byte for byte as in run R05. The products are then signed off two at a time, each at a pinned
+# thread count. Each runs to the end, and the target fails if any failed.
+SIGNOFF_PAIR_THREADS ?= 7
+
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
-	$(MAKE) --no-print-directory signoff-fast || status=1; \
-	$(MAKE) --no-print-directory signoff-lp || status=1; \
-	$(MAKE) --no-print-directory signoff-compact || status=1; \
+	$(MAKE) --no-print-directory signoff-builds || status=1; \
+	$(MAKE) --no-print-directory starts-check || status=1; \
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_PAIR_THREADS) signoff-iso > $(BUILD)/signoff-iso.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_PAIR_THREADS) signoff-fast-iso > $(BUILD)/signoff-fast-iso.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_PAIR_THREADS) signoff-lp > $(BUILD)/signoff-lp.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_PAIR_THREADS) signoff-compact > $(BUILD)/signoff-compact.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	for product in iso fast-iso lp compact; do \
+	  echo "signoff: $$product"; grep -E "^SIGNOFF |FAIL" $(BUILD)/signoff-$$product.log | tail -n 5; \
+	done; \
 	exit $$status
+
+# Every layout that sign-off judges, and what the products share, built one after the other
+signoff-builds:
+	$(MAKE) --no-print-directory iso-rtl lp-rtl hold-eco-start hold-eco-gds
+	$(HOLD_ECO_MAKE) views-write
+	$(MAKE) --no-print-directory iso-final
+	$(MAKE) --no-print-directory fast-final
+	$(MAKE) --no-print-directory fast-iso-final
+	$(MAKE) --no-print-directory lp-final
+	$(MAKE) --no-print-directory compact-final
+
+# The routed DEF of 1.0, the ECO DEF of 1.1 and the final DEFs of the grade, the low-power build
+# and the compact build against those of run R05
+STARTS_SUMS := runs/r05_layouts.sha256
+
+starts-check:
+	@sha256sum --check --strict $(STARTS_SUMS) \
+	  || { echo "starts-check: FAIL, a layout differs from run R05's"; exit 1; }
+	@echo "starts-check: the five layouts are those of run R05"
+
+# The check on a sum that does not match, which it must refuse
+starts-check-negative:
+	@mkdir -p $(BUILD)/starts-negative
+	@sed '1 s/^./0/; 1 s/^00/01/' $(STARTS_SUMS) > $(BUILD)/starts-negative/sums
+	@if sha256sum --check --strict --quiet $(BUILD)/starts-negative/sums > /dev/null 2>&1; then \
+	  echo "starts-check-negative: FAIL, the check passed a changed sum"; exit 1; fi
+	@echo "starts-check-negative: the check refused the changed sum, as it must"
 
 # Sign-off of release 1.1
 # Release 1.1 is the hold ECO on the routed layout of 1.0, which is rebuilt first. The own checks

@@ -53,10 +53,12 @@ picture: $(PLACED_PICTURE)
 
 # Record a stage's inputs by content
 # The record is rewritten only when a sum changes, so a stage reruns on new content, not on new dates.
+# Each make writes its own draft, so that products built side by side can record a stage that
+# they share.
 define record_inputs
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); $(tool_versions); } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+	@{ sha256sum $(2); $(tool_versions); } > $(1).new.$$$$; \
+	if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); echo "inputs changed: $(1)"; fi
 endef
 
 # Synthesis

@@ -15,7 +15,7 @@ FAST_ISO_POWER_BOUNDS := FULL_POWER_MAX_MW=27.72 IDLE_POWER_BELOW_MW=1.7324 MERG
 # A revision's make runs in its start's folder, so that every stage up to the start is the
 # start's own, and puts its ECO, final stages, views and power runs in the revision's folder.
 ISO_FOLDERS = ISO_DIR=$(1) FINAL_DIR=$(1)/final FINISH_INPUT=$(1)/eco/5_5_iso_hold.odb VIEWS_DIR=$(1)/views \
-	POWER_RUNS_DIR=$(1)/signoff SIGNOFF_BUILD=$(1) HOLD_CELL_LISTS="$(2)/eco/eco_hold_cells.txt $(1)/eco/eco_hold_cells.txt"
+	POWER_RUNS_DIR=$(1)/signoff SIGNOFF_BUILD=$(1) CHECKS_DIR=$(1)/checks HOLD_CELL_LISTS="$(2)/eco/eco_hold_cells.txt $(1)/eco/eco_hold_cells.txt"
 ISO_MAKE = $(MAKE) --no-print-directory $(call ISO_FOLDERS,$(ISO_BUILD),$(BUILD)) SIGNOFF="$(ISO_SIGNOFF)" \
 	DESIGN_FILE=design_iso.json $(ISO_POWER_BOUNDS)
 FAST_ISO_MAKE = $(MAKE) --no-print-directory LAYOUT_BUILD=$(FAST_BUILD) CONSTRAINTS_DIR=constraints/fast \
@@ -108,6 +108,7 @@ signoff-iso: iso-final
 	$(ISO_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(ISO_MAKE) checks || status=1; \
 	$(MAKE) --no-print-directory iso-power-breakdowns || status=1; \
+	$(MAKE) --no-print-directory iso-bench-probe || status=1; \
 	$(ISO_MAKE) views || status=1; \
 	$(MAKE) --no-print-directory iso-lef-compare || status=1; \
 	exit $$status

@@ -213,8 +213,19 @@ check_placed_cells placement
 check_placement -verbose
 
 # Route the new nets and the nets whose pins changed
-proc touched_nets {} {
-  global block pins_before
+proc net_pins {} {
+  global block
+  set pins [dict create]
+  foreach net [$block getNets] {
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $pins
+}
+
+proc touched_nets {reference} {
+  global block
   set touched {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -222,16 +233,16 @@ proc touched_nets {} {
     set pins [lsort [lmap iterm [$net getITerms] {
       string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
     }]]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    if {![dict exists $reference $name] || [dict get $reference $name] ne $pins} {
       lappend touched $net
     }
   }
   return $touched
 }
 
-proc route_touched {step} {
+proc route_touched {step reference} {
   global reports
-  set touched [touched_nets]
+  set touched [touched_nets $reference]
   puts "$step: nets to route again: [llength $touched]"
   foreach net $touched {
     set wire [$net getWire]
@@ -242,7 +253,7 @@ proc route_touched {step} {
   global_route -end_incremental -congestion_report_file $reports/${step}_congestion.rpt
   return $touched
 }
-route_touched iso_place
+set rerouted [llength [route_touched iso_place $pins_before]]
 
 # Judge the placement against the start by the same estimates
 estimate_parasitics -placement
@@ -258,7 +269,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloni
   -skip_cell_moves -verbose
 detailed_placement -max_displacement {30 10}
 check_placed_cells repair
-route_touched iso_repair
+route_touched iso_repair $pins_before
 global_connect
 estimate_parasitics -placement
 report_step iso_repaired
@@ -490,6 +501,71 @@ if {[info exists ::env(FLOW_STOP_AFTER)] && $::env(FLOW_STOP_AFTER) eq "global_r
 detailed_route -output_drc $reports/iso_route_drc.rpt -verbose 1
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_step iso_routed
+
+# Repair on the extracted wires
+# The placement estimates read the new nets more kindly than the extracted wires. Each round
+# takes cells on the failing paths one threshold step faster, which needs no new wires, and then
+# sizes and buffers new cells where slew, capacitance or setup still miss, and routes what that
+# changed again.
+proc scene_figure {step name} {
+  global reports
+  set channel [open $reports/${step}_figures.txt]
+  set text [read $channel]
+  close $channel
+  return [lindex [regexp -inline -line "^$name (\\S+)" $text] 1]
+}
+
+# Placed cells whose threshold the ECO changed, whose paths are changed paths too
+proc changed_cells {} {
+  global block before
+  set cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc new_cells {} {
+  global block before
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+set step iso_routed
+for {set round 1} {$round <= 3} {incr round} {
+  if {[scene_figure $step "func_slow setup_slack_ps"] >= $setup_margin
+      && [scene_figure $step slew_and_capacitance_violations] == 0} break
+  set path_cells [concat [changed_path_cells] [new_cells] [changed_cells]]
+  foreach inst $path_cells {
+    $inst setDoNotTouch 0
+  }
+  incr threshold_swaps [swap_failing_paths $path_cells $setup_margin 4]
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  set reference [net_pins]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+    -skip_cell_moves -verbose
+  detailed_placement -max_displacement {30 10}
+  check_placed_cells routed_$round
+  incr rerouted [llength [route_touched iso_routed_$round $reference]]
+  global_connect
+  detailed_route -output_drc $reports/iso_route_drc_$round.rpt -verbose 1
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  set step iso_routed_$round
+  report_step $step
+}
+puts "isolation: $threshold_swaps threshold steps faster in all, $rerouted nets routed"
 
 # Check that every isolation gate stands as a kit AND gate under its own name
 set gates 0

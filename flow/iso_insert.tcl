@@ -276,12 +276,13 @@ proc isolate_columns {report} {
     set copy [odb::dbInst_create $block [$inst getMaster] $name]
     lappend added $copy
     incr enable_count
-    set output [odb::dbNet_create $block $name]
+    set output ""
     foreach iterm [$inst getITerms] {
       set original [$iterm getNet]
       if {$original eq "NULL" || [$original getSigType] in {POWER GROUND}} continue
       set pin [[$iterm getMTerm] getName]
       if {[$iterm getIoType] eq "OUTPUT"} {
+        set output [odb::dbNet_create $block "$name.$pin"]
         [$copy findITerm $pin] connect $output
       } else {
         [$copy findITerm $pin] connect [enable_source $original $column]
@@ -303,7 +304,7 @@ proc isolate_columns {report} {
     set last [[$net getFirstOutput] getInst]
     for {set group 0} {$group < $enable_groups} {incr group} {
       set name [iso_escape "u_sad_array.g_column\[$column\].iso_enable\[$group\]"]
-      set copy [odb::dbInst_create $block [$last getMaster] $name]
+      set copy [odb::dbInst_create $block [$last getMaster] "$name.u_cell"]
       lappend added $copy
       incr enable_count
       set output [odb::dbNet_create $block $name]
