@@ -537,14 +537,14 @@ were reasoned about, not run. The review ended before the first ECO layout
        window, while the new cells' leakage is 0.0097 mW at TT with the
        originals' masters and 0.027 mW after the trial's repair.
      - high
-     - New cells are made as RVT and repaired with RVT only; the threshold
+     - Copies are made as the RVT twins of their masters, and the threshold
        steps of finding 34 are taken only where a path misses. The stage
-       then pays the leakage back: logic cells outside the clock tree whose
-       outputs keep at least 40 ps of setup slack are taken one threshold
-       step slower, most slack first, until the cells leak 5% less than the
-       start at the slow corner; a path that then misses has its cells taken
-       back. The power script bounds idle and merge-only power by the
-       start's figures.
+       then pays the leakage back: cells outside the clock tree, registers
+       included, whose pins keep at least 40 ps of setup slack are taken one
+       threshold step slower, most slack first, until the standard cells
+       leak 0.015 mW less than the start at the typical corner; a path that
+       then misses has its cells taken back. The power script bounds idle
+       and merge-only power by the start's figures.
      - Sign-off's power runs of the three windows on each revision, judged
        by the power script with the start's figures as bounds.
    * - 37

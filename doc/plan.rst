@@ -963,9 +963,13 @@ save in the idle window, because the term registers sit behind a clock gate
 that ``row_valid`` opens; in the merge-only window the cells behind them drew
 0.0017 mW. The new cells and the faster thresholds add leakage, so the stage
 pays it back: cells outside the clock tree whose pins keep at least 40 ps of
-setup slack are taken one threshold step slower, most slack first, until the
-cells leak 5% less than the start at the slow corner; a path that then misses
-the margin has its slower cells taken back. Places, footprints and wires stay.
+setup slack by the placement estimates are taken one threshold step slower,
+most slack first, until the standard cells leak 0.015 mW less than the start
+at the typical corner, where sign-off reads power, or no such cell is left; a
+path that then misses the margin has its slower cells taken back. The timer's
+default pin states read the new cells' leakage at about half of what
+sign-off finds in the idle window, which the 0.015 mW allows for. Places,
+footprints and wires stay.
 
 *Enable of an idle column.* The copy's inputs are registers: ``column_enable[k]``
 is low for a column that the search does not use, ``row_valid`` is low while no

@@ -15,7 +15,8 @@ FAST_ISO_POWER_BOUNDS := FULL_POWER_MAX_MW=27.72 IDLE_POWER_BELOW_MW=1.7324 MERG
 # A revision's make runs in its start's folder, so that every stage up to the start is the
 # start's own, and puts its ECO, final stages, views and power runs in the revision's folder.
 ISO_FOLDERS = ISO_DIR=$(1) FINAL_DIR=$(1)/final FINISH_INPUT=$(1)/eco/5_5_iso_hold.odb VIEWS_DIR=$(1)/views \
-	POWER_RUNS_DIR=$(1)/signoff SIGNOFF_BUILD=$(1) CHECKS_DIR=$(1)/checks HOLD_CELL_LISTS="$(2)/eco/eco_hold_cells.txt $(1)/eco/eco_hold_cells.txt"
+	POWER_RUNS_DIR=$(1)/signoff SIGNOFF_BUILD=$(1) CHECKS_DIR=$(1)/checks \
+	HOLD_CELL_LISTS="$(wildcard $(2)/eco/eco_hold_cells.txt $(1)/eco/eco_hold_cells.txt)"
 ISO_MAKE = $(MAKE) --no-print-directory $(call ISO_FOLDERS,$(ISO_BUILD),$(BUILD)) SIGNOFF="$(ISO_SIGNOFF)" \
 	DESIGN_FILE=design_iso.json $(ISO_POWER_BOUNDS)
 FAST_ISO_MAKE = $(MAKE) --no-print-directory LAYOUT_BUILD=$(FAST_BUILD) CONSTRAINTS_DIR=constraints/fast \
@@ -23,7 +24,7 @@ FAST_ISO_MAKE = $(MAKE) --no-print-directory LAYOUT_BUILD=$(FAST_BUILD) CONSTRAI
 	SIGNOFF="$(FAST_ISO_SIGNOFF)" DESIGN_FILE=design_fast_iso.json $(FAST_ISO_POWER_BOUNDS)
 
 ISO_TARGETS := isolation-netlist isolation-netlist-equiv isolation-netlist-negative isolation-start isolation-place isolation-eco gds checks views views-negative \
-	layout-picture
+	layout-picture power-ratios
 .PHONY: signoff-iso signoff-fast-iso iso-final fast-iso-final iso-power-breakdowns fast-iso-power-breakdowns \
 	iso-lef-compare fast-iso-lef-compare fast-power-breakdowns \
 	$(addprefix iso-,$(ISO_TARGETS)) $(addprefix fast-iso-,$(ISO_TARGETS))

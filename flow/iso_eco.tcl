@@ -3,13 +3,16 @@
 source flow/settings.tcl
 source flow/iso_insert.tcl
 
-foreach lib [lsort -unique [concat $slow_libs $fast_libs]] {
+foreach lib [lsort -unique [concat $slow_libs $fast_libs $typical_libs]] {
   read_liberty $lib
 }
 read_db $::env(FLOW_INPUT)
 set ::clock_tree_built 1
 source flow/scenes.tcl
 read_scenes
+
+# Add a typical scene, the corner at which sign-off reads power, for the leakage figures
+define_scene func_typical -mode func -liberty $typical_libs
 source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -96,9 +99,9 @@ if {[info exists ::env(FLOW_STOP_AFTER)] && $::env(FLOW_STOP_AFTER) eq "sites"} 
   exit
 }
 
-# Read the standard cells' leakage at the slow corner
+# Read the standard cells' leakage at the typical corner
 proc cell_leakage {} {
-  with_output_to_variable text {report_power -corner func_slow -digits 6}
+  with_output_to_variable text {report_power -corner func_typical -digits 6}
   foreach line [split $text \n] {
     if {[regexp {^(Total|Macro)\s+\S+\s+\S+\s+(\S+)} $line -> group leakage]} {
       set value($group) $leakage
@@ -374,7 +377,10 @@ puts "isolation: $threshold_swaps threshold steps on the failing paths"
 # An idle column draws no dynamic power that the isolation could save, so the added cells would
 # raise idle power by their leakage. Logic cells whose outputs keep a wide setup margin are taken
 # one threshold step slower (SLVT to LVT to RVT), the cells with most slack first, in batches,
-# until the cells leak no more than the target. A batch whose swaps leave a path under the margin
+# until the cells leak no more than the target, which lies 0.015 mW below the start at the
+# typical corner, where sign-off reads power. The timer's default pin states read the new cells'
+# leakage at about half of what sign-off finds in the idle window, so the target keeps 0.009 mW
+# in hand for that. A batch whose swaps leave a path under the margin
 # is taken back on that path.
 proc slower_master {master} {
   foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
@@ -454,7 +460,7 @@ proc recover_leakage {cells target guard margin batch} {
       }
     }
     set back [take_back recovered kept $margin]
-    puts [format "leakage recovery: %d cells one step slower, %d taken back, leakage %.4f mW" \
+    puts [format "leakage recovery: %d cells one step slower, %d taken back, leakage %.5f mW" \
       [llength $chosen] $back [expr {[cell_leakage] * 1e3}]]
   }
   set back [take_back recovered kept $margin]
@@ -463,7 +469,7 @@ proc recover_leakage {cells target guard margin batch} {
 
 # Recover leakage on the cells outside the clock tree
 # Registers are taken too, as the SLVT flops leak most; their clock pins and places stay.
-set recovery_share 0.05
+set recovery_margin 0.015e-3
 set recovery_guard 40.0
 set logic_cells {}
 foreach inst [$block getInsts] {
@@ -480,12 +486,16 @@ foreach inst [$block getInsts] {
 foreach inst $logic_cells {
   $inst setDoNotTouch 0
 }
-set leakage_target [expr {$start_leakage * (1.0 - $recovery_share)}]
+set leakage_target [expr {$start_leakage - $recovery_margin}]
+# A second pass in smaller batches takes up cells that the first took back for their neighbours.
 set leakage_swaps [recover_leakage $logic_cells $leakage_target $recovery_guard $setup_margin 1000]
+if {[cell_leakage] > $leakage_target} {
+  incr leakage_swaps [recover_leakage $logic_cells $leakage_target $recovery_guard $setup_margin 200]
+}
 foreach inst $held {
   $inst setDoNotTouch 1
 }
-puts [format "isolation: %d cells one step slower; leakage %.4f mW against %.4f mW at the start" \
+puts [format "isolation: %d cells one step slower; leakage %.5f mW against %.5f mW at the start" \
   $leakage_swaps [expr {[cell_leakage] * 1e3}] [expr {$start_leakage * 1e3}]]
 set path_swaps [check_placed_cells path_swaps]
 estimate_parasitics -placement
