@@ -106,13 +106,12 @@ signoff-lp: lp-final
 	$(MAKE) --no-print-directory lp-lef-compare || status=1; \
 	exit $$status
 
-# Power by unit and class of the three windows, full load beside release 1.1's
-# The windows' power runs are those of the own checks, of 1.1 and of this build.
-RELEASE_POWER_BREAKDOWN := $(BUILD)/signoff/power-full-breakdown/power_breakdown.json
+# Power by unit and class of the three windows, full load beside that of release 1.1's isolation
+# revision when its breakdown is there
+RELEASE_POWER_BREAKDOWN := $(BUILD)/iso/signoff/power-full-breakdown/power_breakdown.json
 
 lp-power-breakdowns:
-	$(MAKE) --no-print-directory power-breakdown HOLD_CELL_LISTS=$(HOLD_ECO_DIR)/eco_hold_cells.txt
-	$(LP_MAKE) power-breakdown POWER_COMPARE=$(RELEASE_POWER_BREAKDOWN)
+	$(LP_MAKE) power-breakdown $(if $(wildcard $(RELEASE_POWER_BREAKDOWN)),POWER_COMPARE=$(RELEASE_POWER_BREAKDOWN))
 	$(LP_MAKE) power-breakdown POWER_DIR=$(LP_BUILD)/signoff/power-merge
 	$(LP_MAKE) power-breakdown POWER_DIR=$(LP_BUILD)/signoff/power-idle
 
