@@ -101,19 +101,19 @@ ime_fast_iso,bench_merge_start_ns,28897.8
 ime_fast_iso,bench_row_cycles,2884
 ime_fast_iso,bench_steady_cycles,2145
 ime_fast_iso,block_cycles,2148.08
-ime_fast_iso,cell_area_um2,8683.91
+ime_fast_iso,cell_area_um2,8677.32
 ime_fast_iso,core_area_um2,32734.3
 ime_fast_iso,die_area_um2,32854.2
 ime_fast_iso,excepted_endpoints,2044
 ime_fast_iso,exceptions,28
-ime_fast_iso,hold_slack_ns,0.01262
+ime_fast_iso,hold_slack_ns,0.012616
 ime_fast_iso,max_delays_ns,10.889
 ime_fast_iso,period_ns,0.889
-ime_fast_iso,power_mw,82.7579
-ime_fast_iso,setup_slack_ns,0.017318
+ime_fast_iso,power_mw,82.6696
+ime_fast_iso,setup_slack_ns,0.015859
 ime_fast_iso,synth_cells,47939
 ime_fast_iso,timed_endpoints,43838
-ime_fast_iso,wire_length_um,408551
+ime_fast_iso,wire_length_um,408093
 ime_iso,bench_cycles,27214
 ime_iso,bench_full_end_ns,18664.3
 ime_iso,bench_full_start_ns,4625.49
@@ -124,19 +124,19 @@ ime_iso,bench_merge_start_ns,30468.6
 ime_iso,bench_row_cycles,2884
 ime_iso,bench_steady_cycles,2145
 ime_iso,block_cycles,2148.08
-ime_iso,cell_area_um2,8469.92
+ime_iso,cell_area_um2,8470.89
 ime_iso,core_area_um2,32734.3
 ime_iso,die_area_um2,32854.2
 ime_iso,excepted_endpoints,2044
 ime_iso,exceptions,28
-ime_iso,hold_slack_ns,0.010599
+ime_iso,hold_slack_ns,0.010711
 ime_iso,max_delays_ns,10.941
 ime_iso,period_ns,0.941
-ime_iso,power_mw,79.2671
-ime_iso,setup_slack_ns,0.021164
+ime_iso,power_mw,79.1472
+ime_iso,setup_slack_ns,0.018103
 ime_iso,synth_cells,46831
 ime_iso,timed_endpoints,43838
-ime_iso,wire_length_um,399905
+ime_iso,wire_length_um,400011
 ime_lp,bench_cycles,27214
 ime_lp,bench_full_end_ns,18664.3
 ime_lp,bench_full_start_ns,4625.49

@@ -97,7 +97,13 @@ and each finding was answered before the layout was chosen (design review,
 section Review of the compact floorplan). The grade's records
 are G01 to G03 ([runs/g01_fast_grade.rst](runs/g01_fast_grade.rst)).
 
-Open items and weaknesses, none of which a check of the requirements fails on:
+Which products meet the requirement that every idle SAD column and rate unit
+stops toggling: the low-power build and the compact build do; release 1.1 and
+the 1.125 GHz grade do not, since their shared rate terms and group start move
+logic of idle columns in merge-only mode (runs L02, L04); their isolation
+revisions of release 1.5 are to meet it (runs I01 to I10).
+
+Open items and weaknesses:
 
 - On the netlists the 8-cycle bound is checked for searched blocks only;
   skipped and merge-only blocks are checked on the RTL
