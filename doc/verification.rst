@@ -327,6 +327,48 @@ lp-isolation-check`` and ``make compact-isolation-check`` find each of the
 netlist, and their negative cases (one gate swapped to its LVT twin in a copy)
 fail as they must.
 
+Isolation revisions
+-------------------
+
+The revisions of 1.1 and the grade are the RTL with the patch of ``eco/iso``
+applied (``make iso-rtl`` writes the copy to ``build/iso/rtl``); their design
+files ``design_iso.json`` and ``design_fast_iso.json`` name that copy with the
+bench, cases and runs of ``design.json`` and ``design_fast.json``. Sign-off's
+bench, gate-level, coverage and mutant checks judge the patched RTL and each
+revision's netlists by those runs.
+
+The patch must not change a value that a register takes. ``make
+iso-rtl-equiv`` proves it with clock gates taken as enables, under which a kit
+clock gate stands for the enable of the registers behind it, ``scan_en`` held
+low. The checker refuses the patched RTL's reference as a candidate and left
+the frozen RTL against the patched netlist undecided, so the proof is a chain
+of three jobs on netlists of synthesis: the frozen netlist against the patched
+one, register by register; the frozen RTL against the frozen netlist; and the
+patched RTL against the patched netlist. ``make iso-rtl-equiv-negative`` runs
+the same on a copy whose isolation is enabled by ``active`` alone, so that the
+drain cycles see zeros; it must fail with every point that it lists in a
+column's registers, and it ends undecided (544 data points of column registers
+found to differ, no trace from reset), not proved different. The ECO's edit of
+the synthesized netlist is proved equal to the start's netlist register by
+register in the same way (``make iso-isolation-netlist-equiv``), and sign-off's
+``equiv`` and ``rtl`` compare each revision's routed netlist with its edited
+netlist and with the patched RTL.
+
+The probed build of the patched RTL (``make iso-bench-probe``) adds the
+monitor ``tb/iso/ime_tb_idle_terms.sv``, which fails on a clock edge of an idle
+column, on a change of the 50 isolated rate terms or of the isolated group
+start that an idle column sees. ``make iso-bench-probe-negative`` ties each of
+the three enables high in a copy of the patched RTL, and applies the surviving
+mutant below; each case must fail on its own message. On the patched RTL sign-off's bench passed all 12 runs,
+coverage reached 100% of the lines and 99.79% of the branches, and the mutant
+check caught 29 of 30 of the general draw and 20 of 20 of the control draw;
+the survivor keeps column 7 active with every row, which only costs power.
+The probed bench fails on it (``column 7 is idle, but its clock ran``); it is
+the fourth case of ``make iso-bench-probe-negative``. The gate-level power runs of the merge-only and idle
+windows show no switching logic cell in an idle column or rate unit of either
+revision (``make iso-power-breakdowns``, ``make fast-iso-power-breakdowns``,
+runs I10 and R06).
+
 Known gaps
 ----------
 

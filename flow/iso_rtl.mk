@@ -116,6 +116,8 @@ ISO_PROBE_NEGATIVE_RUN := '+test=standard +cases=skip,mergeonly,fills'
 ISO_BREAK_column_clocks := 's/\.enable      (column_load\[c\]),/.enable      (1'"'"'b1),/'
 ISO_BREAK_rate_terms := 's/\.clock_enable   (column_load\[c\]),/.clock_enable   (1'"'"'b1),/'
 ISO_BREAK_group_start := 's/\.clock_enable      (column_load\[c\]),/.clock_enable      (1'"'"'b1),/'
+# The mutant of sign-off's draw that its bench lets through: column 7 active with every row
+ISO_BREAK_column_7_active := 's/assign active = row_valid \&\& column_enable\[c\];/assign active = row_valid \&\& (c == 7 || column_enable[c]);/'
 
 define iso_probe_refuses
 	@rm -rf $(ISO_PROBE_NEGATIVE_DIR)/$(1) && mkdir -p $(ISO_PROBE_NEGATIVE_DIR)/$(1)
@@ -136,4 +138,5 @@ iso-bench-probe-negative: iso-rtl
 	$(call iso_probe_refuses,column_clocks,but its clock ran)
 	$(call iso_probe_refuses,rate_terms,but its rate terms changed)
 	$(call iso_probe_refuses,group_start,but its group start changed)
-	@echo "iso-bench-probe-negative: the probed bench refused free-running column clocks, rate terms and group starts"
+	$(call iso_probe_refuses,column_7_active,but its clock ran)
+	@echo "iso-bench-probe-negative: the probed bench refused free-running column clocks, rate terms and group starts, and the surviving mutant"

@@ -439,3 +439,133 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 0
      - 8,190.5 (1.1), 8,392.5 (grade), 7,395.4 (low-power), 7,364.4 (compact)
      - :doc:`r05_release`
+   * - I01
+     - e455460 to 4c18672 (working states)
+     - isolation ECO judged at placement and global route: the plan as written
+     - -109.6 (1.1), -119.4 (grade), estimates
+     - -7,596 (1.1)
+     - -
+     - -
+     - -
+     - -
+     - :doc:`i01_isolation_eco`
+   * - I02
+     - working state
+     - enable cone copied, four last gates, threshold steps on failing paths; judged at placement
+     - +10.9 (1.1), -8.5 (grade), estimates
+     - 0 (1.1)
+     - -
+     - -
+     - -
+     - -
+     - :doc:`i01_isolation_eco`
+   * - I03
+     - working state
+     - repair held to RVT, leakage recovery by batches; dropped
+     - -111.7 (1.1), estimates
+     - -6,460
+     - -
+     - -
+     - -
+     - -
+     - :doc:`i01_isolation_eco`
+   * - I04
+     - 75f699f
+     - leakage recovery with take-back on every failing path, registers included; routed
+     - -22.5 (1.1), -30.3 (grade), extracted
+     - -79 (1.1)
+     - 10.1 (1.1)
+     - -
+     - -
+     - -
+     - :doc:`i01_isolation_eco`
+   * - I05
+     - 4c18672
+     - repair rounds on the extracted wires; first sign-off of the 1.1 revision failed on net names
+     - +10.3 (1.1), +5.4 (grade), extracted
+     - 0
+     - 13.1 (1.1)
+     - -
+     - 0
+     - -
+     - :doc:`i01_isolation_eco`
+   * - S12
+     - 4c18672
+     - sign-off of the 1.1 revision with --record (I06), SIGNOFF PASS; idle and merge-only power above the start
+     - +21.2
+     - 0
+     - 10.6
+     - -
+     - 0
+     - 8,469.9
+     - :doc:`i01_isolation_eco`
+   * - S13
+     - 4c18672
+     - sign-off of the grade revision with --record (I06), SIGNOFF PASS; idle and merge-only power above the start
+     - +17.3
+     - 0
+     - 12.6
+     - -
+     - 0
+     - 8,683.9
+     - :doc:`i01_isolation_eco`
+   * - I07
+     - working state
+     - leakage read at the typical corner, 0.005 mW below the start; power windows above the start
+     - +10.4 (1.1), +10.1 (grade), extracted
+     - 0
+     - 13.1 (1.1)
+     - -
+     - 0
+     - -
+     - :doc:`i01_isolation_eco`
+   * - I08
+     - working state
+     - 0.015 mW below the start; the grade's windows below, 1.1's idle 0.0008 mW over
+     - +10.4 (1.1), +10.1 (grade), extracted
+     - 0
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`i01_isolation_eco`
+   * - I09
+     - working state
+     - slack guard of 30 ps: fewer cells slowed; dropped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`i01_isolation_eco`
+   * - I10
+     - f55bc8d
+     - second recovery pass in batches of 200; every power window within its bound
+     - +10.4 (1.1), +10.3 (grade), extracted
+     - 0
+     - 13.1 (1.1), 14.0 (grade)
+     - -
+     - 0
+     - -
+     - :doc:`i01_isolation_eco`
+   * - S14
+     - f55bc8d
+     - sign-off of the 1.1 revision (I10) with --record, SIGNOFF PASS; own checks
+     - +18.1
+     - 0
+     - 10.7
+     - -
+     - 0
+     - 8,470.9
+     - :doc:`i01_isolation_eco`
+   * - S15
+     - f55bc8d
+     - sign-off of the grade revision (I10) with --record, SIGNOFF PASS; own checks
+     - +15.9
+     - 0
+     - 12.6
+     - -
+     - 0
+     - 8,677.3
+     - :doc:`i01_isolation_eco`
