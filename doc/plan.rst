@@ -15,8 +15,10 @@ at 941 ps, and the configuration clock ``cfg_clk`` at 5 ns, asynchronous to it.
 A second speed grade of the same RTL runs the core clock at 889 ps on the same
 outline and pins (section Speed grades), a low-power build at 941 ps
 shares the SAD columns' operand registers (section Merge-only mode and power),
-and a compact build puts the low-power build on a smaller L of its own
-(section Compact build).
+a compact build puts the low-power build on a smaller L of its own
+(section Compact build), and isolation revisions of 941 ps and 889 ps layouts
+isolate the columns' shared rate terms by an ECO (section Isolation
+revisions).
 Ports, packet formats and registers are given in the interface description
 (:doc:`interface`). This document fixes the function, which the reference model
 in ``model/`` implements bit for bit, and the floorplan and clocking.
@@ -571,8 +573,12 @@ grade              ``clk``     frequency       products
 =================  ==========  ==============  ===========================================
 1.0625 GHz         941 ps      1.0627 GHz      releases 1.0 and 1.1; the low-power build,
                                                release 1.3, ``ime_lp``; the compact
-                                               build, release 1.4, ``ime_compact``
-1.125 GHz          889 ps      1.1249 GHz      release 1.2, ``ime_fast``
+                                               build, release 1.4, ``ime_compact``;
+                                               1.1's isolation revision, release
+                                               1.5, ``ime_iso``
+1.125 GHz          889 ps      1.1249 GHz      release 1.2, ``ime_fast``; its isolation
+                                               revision, release 1.5,
+                                               ``ime_fast_iso``
 =================  ==========  ==============  ===========================================
 
 The cycle counts are those of the RTL, so a block takes 2,148.1 cycles on
