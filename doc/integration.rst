@@ -4,66 +4,84 @@ Integration notes
 These notes give what you need to place one ``ime`` engine in the encoder and
 to feed it: outline and pins, supplies, clocks and resets, the port budgets,
 the block order that the encoder must code, the streams, the ring, test access,
-the hold margin, the views and the known weaknesses. Figures come from the
-release run R03 of release 1.2 in ``runs/`` unless a figure names another run;
-for release 1.1 they equal those of its own release run R02. The compact
-build's outline and pins have sections of their own.
-Those that rest on the memories' typical-only models (power, IR drop, timing
-through the memories) are estimates.
+the hold margin, the views and the known weaknesses. Each table names the run
+that its figures come from, and so does each figure in the text. The compact
+build's outline and pins have sections of their own. Figures that rest on the
+memories' typical-only models (power, IR drop, timing through the memories)
+are estimates.
 
 Builds
 ------
 
-The block comes in four builds. Three stand on 1.0's outline with 1.0's pins
-and drop into the same engine slot; the compact build stands on an L of its
-own, 15.5% smaller, with the same pins on the same edges in the same order.
-Choose by slot and clock:
+The block comes in four products. Three stand on 1.0's outline with 1.0's
+pins and drop into the same engine slot; the compact build stands on an L of
+its own, 15.5% smaller, with the same pins on the same edges in the same
+order. Choose by slot and clock:
 
-* A slot of 1.0's size at 889 ps: the 1.125 GHz grade.
+* A slot of 1.0's size at 889 ps: the isolation revision of the 1.125 GHz
+  grade.
 * A slot of 1.0's size at 941 ps: the low-power build. It has the function,
   cycle counts, ports and timing budgets of release 1.1 and draws 30% less
   standard-cell power at full load, so eight engines save about 62 mW.
-  Release 1.1 stays available for a chip that has already closed with it.
+* A chip that has already closed with release 1.1 or with the grade: the
+  isolation revision of that product (below).
 * A new slot at 941 ps: the compact build, the low-power build's RTL on a
   207.360 x 138.240 um L. Eight engines take 33,510 um2 less of the chip
   (4,189 um2 of L each) at the same power.
 
-==============================  =========================  ==============================  ============================  ==============================
-item                            release 1.1 (``ime_eco``)  1.125 GHz grade (``ime_fast``)  low-power build (``ime_lp``)  compact build (``ime_compact``)
-==============================  =========================  ==============================  ============================  ==============================
-outline                         222.048 x 147.960 um       the same                        the same                      207.360 x 138.240 um
-area of the L                   26,943.4 um2               the same                        the same                      22,754.6 um2
-core clock at SS                941 ps (1.0627 GHz)        889 ps (1.1249 GHz)             941 ps (1.0627 GHz)           941 ps (1.0627 GHz)
-average cycles a block          2,148.1                    2,148.1                         2,148.1                       2,148.1
-time a block                    2.021 us                   1.910 us                        2.021 us                      2.021 us
-setup slack at SS, func         +33.9 ps                   +23.9 ps                        +21.4 ps                      +35.7 ps
-hold slack at FF                +11.7 ps                   +12.7 ps                        +13.7 ps                      +12.2 ps
-cell power at full load (TT)    25.58 mW                   27.45 mW                        17.87 mW                      17.83 mW
-full-load power (TT, estimate)  79.4 mW                    83.0 mW                         71.7 mW                       71.6 mW
-static IR drop, VDD and VSS     2.43%, 2.11%               2.54%, 2.21%                    2.43%, 2.11%                  2.34%, 2.18%
-placed cells                    52,256                     55,652                          55,500                        54,856
-==============================  =========================  ==============================  ============================  ==============================
+In all four an idle SAD column and its rate unit stand still: no logic cell of
+an idle column switches in the merge-only and idle windows. Release 1.1 and
+the grade themselves do not meet that requirement, since their columns' shared
+rate terms and group start move idle columns' logic in merge-only mode, so
+they are no longer ordered; they stay buildable as the revisions' starts.
 
-At the boundary the first three builds differ only in timing. Outline, pin shapes,
-pin order and supply straps are equal, so any of them drops into the same
-place: sign-off's ``frozen`` check holds each to the routed layout of 1.0, and
-``make fast-lef-compare`` and ``make lp-lef-compare`` find the abstracts of
-the grade and of the low-power build equal to 1.1's in outline and every pin
-shape. The port budgets are the same number of ps in all three, so your
-neighbours' timing does not change. Each build has its own timing models,
-parasitics and netlists, which carry its own clock insertion delay and checks
-(:doc:`views`). The grade's constraints are in ``constraints/fast``; the
-low-power build uses those of 1.0 and 1.1. You may also run the faster grade
-at 941 ps, since a longer period only adds setup slack and hold does not
-depend on the period, but it is signed off at 889 ps only.
+=========================  ==============================  ==================================  ============================  ==============================
+item                       1.1 revision (``ime_iso``)      grade revision (``ime_fast_iso``)   low-power build (``ime_lp``)  compact build (``ime_compact``)
+=========================  ==============================  ==================================  ============================  ==============================
+outline                    222.048 x 147.960 um            the same                            the same                      207.360 x 138.240 um
+area of the L              26,943.4 um2                    the same                            the same                      22,754.6 um2
+core clock at SS           941 ps (1.0627 GHz)             889 ps (1.1249 GHz)                 941 ps (1.0627 GHz)           941 ps (1.0627 GHz)
+average cycles a block     2,148.1                         2,148.1                             2,148.1                       2,148.1
+time a block               2.021 us                        1.910 us                            2.021 us                      2.021 us
+setup slack at SS, func    +18.1 ps                        +15.9 ps                            +21.4 ps                      +35.7 ps
+hold slack at FF           +10.7 ps                        +12.6 ps                            +13.7 ps                      +12.2 ps
+cell power at full load    25.31 mW                        27.14 mW                            17.87 mW                      17.83 mW
+full-load power, estimate  79.2 mW                         82.7 mW                             71.7 mW                       71.6 mW
+static IR drop, VDD, VSS   2.43%, 2.11%                    2.54%, 2.21%                        2.43%, 2.11%                  2.34%, 2.18%
+placed cells               56,036                          59,535                              55,500                        54,856
+run                        R06                             R06                                 R06                           R06
+=========================  ==============================  ==================================  ============================  ==============================
+
+At the boundary the first three products differ only in timing. Outline, pin
+shapes, pin order and supply straps are equal, so any of them drops into the
+same place: sign-off's ``frozen`` check holds each to the routed layout of 1.0
+or of its start, and ``make iso-lef-compare``, ``make fast-iso-lef-compare``
+and ``make lp-lef-compare`` find their abstracts equal to 1.1's in outline and
+every pin shape. The port budgets are the same number of ps in all three, so
+your neighbours' timing does not change. Each product has its own timing
+models, parasitics and netlists, which carry its own clock insertion delay
+and checks (:doc:`views`). The grade's revision uses the constraints in
+``constraints/fast``; the others those of 1.0 and 1.1. You may also run the
+faster grade's revision at 941 ps, since a longer period only adds setup
+slack and hold does not depend on the period, but it is signed off at 889 ps
+only.
 
 The low-power build differs inside the SAD array only (:doc:`microarchitecture`):
 its results are bit-exact to 1.1's in every cycle at the ports, and its idle
 and merge-only power stay within their limits (:doc:`power`).
 
-The figures in this table come from the release run R05. Everything below
-holds for all builds unless it names one; the compact build's outline, pins
-and supply straps are in the section Compact build.
+A chip that has closed with 1.1 or the grade takes its revision as a late
+change of the block. Outline, pins, the abstract, the clock tree and the place
+of every cell of the start stay; the revision adds 3,768 cells (1.1) or
+3,917 cells (grade) in free sites, isolation gates and their copies of the
+columns' shared logic and enable, and takes cells on the changed paths and
+cells with ample setup slack to another threshold voltage of the same
+footprint. What changes for you is the content of the views: a new netlist,
+new timing models and parasitics, a new GDS. The ports' function and cycle
+counts are those of the start, setup and hold at the ports keep their
+budgets, and every own and sign-off check of the start holds. Read the new
+timing models into your top-level timing and rerun it; the clock insertion
+delay is that of the start, since the tree did not change.
 
 Outline
 -------

@@ -192,3 +192,41 @@ and at idle none has any (``make compact-power-breakdowns``).
 Sign-off's IR check of the compact build, on feed points at its own M7 straps,
 found 2.34% of drop on ``VDD`` and 2.18% on ``VSS``, at the lower register
 file.
+
+The isolation revisions
+-----------------------
+
+The revisions of release 1.1 and the grade isolate each column's shared rate
+terms and group start behind the column's clock enable by an ECO on their
+routed layouts (specification, section Isolation revisions). Their power was
+computed in the same way on the revised layouts, in the same three windows,
+and each is compared with its start in run R05. The figures are those of run
+R06; the bounds of the requirements are 1% over the start at full load and
+below the start in the other two windows.
+
+==============================  ==========  ==========  ==========  ==========
+standard-cell power (mW)        1.1         revision    grade       revision
+==============================  ==========  ==========  ==========  ==========
+full load                       25.58       25.31       27.45       27.14
+idle                            1.9050      1.9027      1.7324      1.7286
+merge-only                      2.1954      2.1916      2.0403      2.0335
+bound at full load              -           25.84       -           27.72
+==============================  ==========  ==========  ==========  ==========
+
+The isolation itself saves almost nothing that a power window shows. The term
+registers sit behind a clock gate that ``row_valid`` opens, so the cells
+behind them drew no power at idle and 0.0017 mW in the merge-only window of
+R05, where the terms change once a group. What the revisions change is that
+idle columns stand still: in the merge-only window of 1.1, 8 to 10 logic cells
+of each idle SAD column and 156 to 241 of each idle rate unit switched, in the
+grade 8 to 11 and 172 to 242, and in both revisions none does, in either
+window (``make iso-power-breakdowns``, ``make fast-iso-power-breakdowns``).
+
+The added cells leak: the isolation gates, the columns' copies of the logic
+that synthesis shared between columns, the enable copies and their buffers,
+and the cells that were taken to a faster threshold voltage on the paths
+through them. The ECO therefore takes cells with ample setup slack to a slower
+threshold voltage of the same footprint until the block leaks less than its
+start at the typical corner (run records I06 to I10). Full-load power falls a
+little for the same reason; the copies and gates add about 0.09 mW of dynamic
+power there, since they switch with the terms of every working column.

@@ -7,7 +7,63 @@ commit, with ``build`` linked to an empty folder, and every figure of the
 README comes from the newest release run. From release 1.2 on, a release holds
 several products, and the run judges each: release 1.1 and the 1.125 GHz grade
 in 1.2, the low-power build as well from 1.3 on, and the compact build from
-1.4 on.
+1.4 on. From 1.5 on the run judges the products that a slot is ordered with:
+the isolation revisions of 1.1 and of the grade, the low-power build and the
+compact build; 1.1 and the grade are rebuilt as the revisions' starts and
+checked against run R05's layouts.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 9b5b80e, judged by run R06 in ``runs/``. It adds the
+isolation revisions of release 1.1 (``ime_iso``, 941 ps) and of the 1.125 GHz
+grade (``ime_fast_iso``, 889 ps): a logic ECO on each start's signed-off
+routed database that isolates every column's 50 shared rate terms and its
+group start behind 51 AND gates enabled by the column's clock enable, so that
+no logic cell of an idle SAD column or rate unit switches. Outline, pins,
+abstract, clock tree and the place of every cell of the start stay (runs I01
+to I10, S12 to S15). Release 1.1 and the grade are no longer ordered, because
+their idle columns move; they stay buildable as the revisions' starts, and
+``make signoff-1.1`` and ``make signoff-fast`` judge them on demand.
+
+Changes against 1.4:
+
+* ``eco/iso/rate_term_isolation.patch``, the RTL of the revisions, which make
+  applies to a copy of ``rtl/`` in ``build/iso/rtl`` (``make iso-rtl``), with
+  ``design_iso.json`` and ``design_fast_iso.json`` written by
+  ``scripts/grade_files.py``. ``make iso-rtl-equiv`` proves the patched RTL
+  equal to the frozen RTL with clock gates taken as enables, through
+  netlists of synthesis, with a negative case; ``make iso-bench-probe`` runs
+  the probed bench with a monitor of idle columns' terms, group start and
+  clock (``tb/iso/``), with three negative cases.
+* ``flow/iso_insert.tcl``, the netlist edit by query, which
+  ``flow/iso_netlist.tcl`` applies to the starts' synthesized netlists
+  (``make iso-isolation-netlist``, proved equal to the start's by ``make
+  iso-isolation-netlist-equiv``, refusing a load left behind in ``make
+  iso-isolation-netlist-negative``) and ``flow/iso_eco.tcl`` to their routed
+  databases, with placement, routing, repair, threshold swaps and leakage
+  recovery; release 1.1's hold ECO and the flow's final stages follow
+  (``flow/iso.mk``).
+* ``signoff/ime_iso.toml`` and ``signoff/ime_fast_iso.toml``, with the locked
+  limits of 1.1 and the grade, a frozen table against each start before fill
+  (ports, pins, pin order, outline, clock tree, placement) and goals on setup
+  and hold.
+* The power script bounds idle and merge-only power by a figure of their own
+  (``--idle-below-mw``, ``--merge-below-mw``, with a negative case).
+* ``make signoff`` builds every layout one after the other, checks that 1.0,
+  1.1, the grade, the low-power build and the compact build rebuild as in R05
+  (``make starts-check``, with ``runs/r05_layouts.sha256`` and a negative
+  case), and then signs off the two revisions side by side and the
+  low-power and compact builds side by side, each at a pinned thread count.
+  A stage's input record is now written through a draft of each make's own.
+* The low-power build's full-load breakdown stands beside the 1.1 revision's.
+* CI also proves the isolation patch and the netlist edit.
+
+The RTL, patches, constraints, settings and configurations of 1.0, 1.1, the
+grade, the low-power build and the compact build are unchanged, and their
+layouts rebuild as they were: the routed DEF of 1.0, the ECO DEF of 1.1 and
+the final DEFs of the grade, the low-power build and the compact build are
+byte for byte those of R05 (run R06).
 
 Release 1.4
 -----------
@@ -214,6 +270,16 @@ hold ECO of 1.1, to GDS             ``make hold-eco-gds``, which builds the rout
                                     of 1.0 first
 sign-off of every product           ``make signoff``; ``make signoff SIGNOFF_FLAGS=--release``
                                     for a release run
+sign-off of the 1.1 revision        ``make signoff-iso``, with its own checks and power
+                                    bounds, power breakdowns, probed bench, views and
+                                    abstract comparison
+sign-off of the grade's revision    ``make signoff-fast-iso``, with the same
+layouts of every product            ``make signoff-builds``, then ``make starts-check``
+                                    against run R05's layouts
+isolation revisions to GDS          ``make iso-final``, ``make fast-iso-final`` (any
+                                    target: ``make iso-TARGET``, ``make
+                                    fast-iso-TARGET``)
+patched RTL of the revisions        ``make iso-rtl``; ``make iso-rtl-equiv`` proves it
 sign-off of 1.1, own checks, views  ``make signoff-1.1``
 sign-off of the grade, own checks   ``make signoff-fast``, with its views and the abstract
                                     comparison

@@ -365,6 +365,44 @@ bus                clock        hold FF  hold SS  setup SS
 ``ref_tdata``      ``clk``      95.1     125.1    68.1
 =================  ===========  =======  =======  ========
 
+Views of the isolation revisions
+--------------------------------
+
+``make iso-views`` and ``make fast-iso-views`` write the same views of the
+two isolation revisions under ``build/iso/views/`` and
+``build/fast_iso/views/``, each from its own final database, and read each
+back with the same checks. The 1.1 revision uses the constraints of 1.0 and
+1.1, the grade's revision those of the grade. The figures below come from the
+release run R06.
+
+=========================  ===============================================  ===============================================  ========
+check                      1.1 revision                                     grade revision                                   result
+=========================  ===============================================  ===============================================  ========
+LEF                        the same outline, notch, pins and supply         the same                                         pass
+                           straps as 1.1, equal to the revision's GDS
+netlists                   567 signal ports, 56,044 cells on ``VDD`` and    567 signal ports, 59,543 cells, 10,498 scan      pass
+                           ``VSS``, 10,498 scan flops, 16 scan ports        flops, 16 scan ports connected
+                           connected
+SPEF, SS and FF            every loaded net annotated; 100 drivers          every loaded net annotated; 125 drivers          pass
+                           without load or wire                             without load or wire
+Liberty, SS                model at most 0.15 ps faster (``fin_tlast``      at most 0.14 ps faster (``res_tready`` setup)    pass
+                           setup) and 7.8 ps slower (``fin_tvalid``         and 8.4 ps slower (``ring_in_valid`` setup)
+                           setup) than the netlist
+Liberty, FF                at most 0.11 ps faster and 3.8 ps slower         at most 0.09 ps faster and 7.8 ps slower         pass
+constraints, func at SS    worst setup 11.642 ps, hold 29.341 ps, in the    worst setup 10.975 ps, hold 36.625 ps, in the    pass
+                           flow and standing alone                          flow and standing alone
+constraints, func at FF    worst hold 13.059 ps in both                     worst hold 14.029 ps in both                     pass
+=========================  ===============================================  ===============================================  ========
+
+On the handed-off SPEF the timer finds a worst setup slack at SS of 11.6 ps
+(1.1 revision) and 11.0 ps (grade revision), where sign-off's own extraction
+gives 18.1 and 15.9 ps, and a worst hold slack at FF of 13.1 and 14.0 ps,
+where sign-off gives 10.7 and 12.6 ps. The router's extraction reads the new
+nets with more capacitance than sign-off's, as it does the short nets of the
+grade (section Slack on the handed-off parasitics), and the hold repair aimed
+on it. ``make iso-lef-compare`` and ``make fast-iso-lef-compare`` found each
+abstract equal to 1.1's in outline, origin and every pin shape.
+
 Slack on the handed-off parasitics
 ----------------------------------
 

@@ -569,3 +569,13 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 0
      - 8,677.3
      - :doc:`i01_isolation_eco`
+   * - R06
+     - 9b5b80e (release 1.5)
+     - release: sign-off of the two isolation revisions, the low-power build and the compact build with the release bars, own checks, views; the five starts equal to R05's
+     - +18.1 (1.1 revision), +15.9 (grade revision), +21.4 (low-power), +35.7 (compact)
+     - 0
+     - 10.7 (1.1 revision), 12.6 (grade revision), 13.7 (low-power), 12.2 (compact)
+     - -
+     - 0
+     - 8,470.9 (1.1 revision), 8,677.3 (grade revision), 7,395.4 (low-power), 7,364.4 (compact)
+     - :doc:`r06_release`
