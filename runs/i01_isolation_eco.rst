@@ -227,7 +227,7 @@ placed cells changed in Vt      -             7,273         -             10,339
 placed cells moved, removed     -             0, 0          -             0, 0
 nets routed again               -             4,810         -             5,000
 placed cells                    52,256        56,036        55,652        59,535
-wire length                     -             400,011 um    -             408,093 um
+wire length                     368,785 um    400,011 um    377,358 um    408,093 um
 cell power, full load           25.58 mW      25.31 mW      27.45 mW      27.14 mW
 cell power, idle                1.9050 mW     1.9027 mW     1.7324 mW     1.7286 mW
 cell power, merge-only          2.1954 mW     2.1916 mW     2.0403 mW     2.0335 mW
@@ -240,8 +240,9 @@ gated flops                     95.53%        95.53%        95.53%        95.53%
 
 The power figures are those of I10's power runs on the same layouts; the
 switching cells are from ``make iso-power-breakdowns`` and ``make
-fast-iso-power-breakdowns`` on them. The wire length of the starts is not
-in R05's records. The hold margin of the 1.1 revision is 0.7 ps over the goal,
+fast-iso-power-breakdowns`` on them; the starts' switching cells come from
+runs L02 and L04 (1.1) and from ``make fast-power-breakdowns`` on R05's layout
+of the grade, counted before the first ECO run. The hold margin of the 1.1 revision is 0.7 ps over the goal,
 where release 1.1's was 1.7 ps: the hold ECO aims at +13 ps on the router's
 extraction, which sign-off reads 2.4 ps lower here.
 
