@@ -224,6 +224,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-builds || status=1; \
 	$(MAKE) --no-print-directory starts-check || status=1; \
+	$(MAKE) --no-print-directory starts-check-negative || status=1; \
 	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_PAIR_THREADS) signoff-iso > $(BUILD)/signoff-iso.log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_PAIR_THREADS) signoff-fast-iso > $(BUILD)/signoff-fast-iso.log 2>&1 & second=$$!; \
 	wait $$first || status=1; wait $$second || status=1; \
@@ -246,21 +247,36 @@ signoff-builds:
 	$(MAKE) --no-print-directory compact-final
 
 # The routed DEF of 1.0, the ECO DEF of 1.1 and the final DEFs of the grade, the low-power build
-# and the compact build against those of run R05
-STARTS_SUMS := runs/r05_layouts.sha256
+# and the compact build against those of run R05, and the final DEFs of the four products against
+# those of run R06
+STARTS_SUMS := runs/r05_layouts.sha256 runs/r06_layouts.sha256
+# A GDS holds the dates it was written, so the products' GDS are compared without them.
+PRODUCT_GDS_DIGESTS := runs/r06_gds.digest
 
 starts-check:
-	@sha256sum --check --strict $(STARTS_SUMS) \
-	  || { echo "starts-check: FAIL, a layout differs from run R05's"; exit 1; }
-	@echo "starts-check: the five layouts are those of run R05"
+	@status=0; \
+	for sums in $(STARTS_SUMS); do \
+	  sha256sum --check --strict $$sums || { echo "starts-check: FAIL, a layout differs from those of $$sums"; status=1; }; \
+	done; \
+	$(PYTHON) scripts/gds_digest.py --check $(PRODUCT_GDS_DIGESTS) \
+	  || { echo "starts-check: FAIL, a product's GDS differs from run R06's"; status=1; }; \
+	exit $$status
+	@echo "starts-check: the starts are those of run R05, and the four products' DEF and GDS those of run R06"
 
-# The check on a sum that does not match, which it must refuse
+# The check on a sum that does not match, which it must refuse, for each file of sums
 starts-check-negative:
 	@mkdir -p $(BUILD)/starts-negative
-	@sed '1 s/^./0/; 1 s/^00/01/' $(STARTS_SUMS) > $(BUILD)/starts-negative/sums
-	@if sha256sum --check --strict --quiet $(BUILD)/starts-negative/sums > /dev/null 2>&1; then \
-	  echo "starts-check-negative: FAIL, the check passed a changed sum"; exit 1; fi
-	@echo "starts-check-negative: the check refused the changed sum, as it must"
+	@for sums in $(STARTS_SUMS); do \
+	  sed '1 s/^./0/; 1 s/^00/01/' $$sums > $(BUILD)/starts-negative/sums; \
+	  if sha256sum --check --strict --quiet $(BUILD)/starts-negative/sums > /dev/null 2>&1; then \
+	    echo "starts-check-negative: FAIL, the check passed a changed sum of $$sums"; exit 1; fi; \
+	  echo "starts-check-negative: the check refused a changed sum of $$sums, as it must"; \
+	done
+	@sed '1 s/^./0/; 1 s/^00/01/' $(PRODUCT_GDS_DIGESTS) > $(BUILD)/starts-negative/digests
+	@if $(PYTHON) scripts/gds_digest.py --check $(BUILD)/starts-negative/digests > $(BUILD)/starts-negative/digests.log 2>&1; then \
+	  echo "starts-check-negative: FAIL, the check passed a changed GDS digest"; exit 1; fi
+	@grep -m 1 DIFFERS $(BUILD)/starts-negative/digests.log
+	@echo "starts-check-negative: the check refused a changed GDS digest, as it must"
 
 # Sign-off of release 1.1
 # Release 1.1 is the hold ECO on the routed layout of 1.0, which is rebuilt first. The own checks
