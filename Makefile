@@ -23,6 +23,7 @@ include flow/lp.mk
 include flow/compact.mk
 include flow/iso.mk
 include flow/iso_rtl.mk
+include flow/bound.mk
 
 .PHONY: all test ci cases cases-check model-test bench mutants coverage early \
         script-faults gating-synth scan-shift scan-shift-negative xcheck-netlist \

@@ -190,23 +190,107 @@ cycles from there to ``res_tvalid``. The specification puts the drain, the
 decision and the result register at about 15 cycles of the interval between
 results, so the 10 is taken from the RTL's schedule. The bench subtracts this
 from the cycle in which the result is first offered and applies the same
-check to the cycle it finds. This is the check that the netlist runs make.
-Blocks that end without a full search (skips and the blocks of merge-only
-pictures) are held in the engine until the next block can start, so their
-result does not date their read, and they are checked in the RTL only.
+check to the cycle it finds. This is the check that sign-off's netlist runs
+make. Blocks that end without a full search (skips and the blocks of
+merge-only pictures) are held in the engine until the next block can start,
+so their result does not date their read. They are checked with the probe
+below, on the RTL and on the final netlists.
 
 In a build with the macro ``IME_TB_PROBE`` defined, the bench also probes the
 window store's read request and checks every block with it, and checks that
 every searched block's result came ``16 S + 2058`` cycles after the probed
-read. A merge-only block with no candidate reads nothing and is exempt. Sign-off builds the bench without the probe, both on the RTL and
-on the netlists, because its design check refuses a bench that names signals
-inside the design and because those names do not exist in a netlist. ``make
-bench-probe`` runs the probed build, on the RTL, for every run of the table
-above (and CI with it). In the RTL run of sign-off the RTL's own assertion
-checks the bound on every block as well. In the probed build the bench also
-checks that idle SAD columns hold their registered operands still: every
-column during the workload's idle window, and every column but column 0
-through a merge-only picture.
+read. A merge-only block with no candidate reads nothing and is exempt.
+Sign-off builds the bench without the probe, both on the RTL and on the
+netlists, because its design check refuses a bench that names signals inside
+the design. ``make bench-probe`` runs the probed build, on the RTL, for every
+run of the table above (and CI with it). In the RTL run of sign-off the RTL's
+own assertion checks the bound on every block as well. In the probed build
+the bench also checks that idle SAD columns hold their registered operands
+still: every column during the workload's idle window, and every column but
+column 0 through a merge-only picture.
+
+The probed build also runs on the final netlist of each product. ``make
+iso-netlist-bound``, ``fast-iso-netlist-bound``, ``lp-netlist-bound`` and
+``compact-netlist-bound`` run it on the product's final netlist, and ``make
+netlist-bound`` on the netlist that ``CHECK_NETLIST`` names, as
+``xcheck-netlist`` does. ``scripts/netlist_probes.py`` renames the netlist's
+module and writes a top ``ime`` around it, in the check's folder. That top
+passes every port through, so the ``fin_`` handshake is seen at the
+netlist's own ports, and it gives the bench its probes from the netlist's own
+cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench probe
+     - isolation revisions (1.1 and the grade)
+     - low-power and compact builds
+   * - ``u_window.read_valid``
+     - flop ``u_seq.valid_pipe[0]$_DFF_P_``, inverted ``QN``
+     - the same flop
+   * - ``u_sad_array.g_column[c].u_sad.reference_q`` and ``current_q``
+     - flops ``u_sad_array.g_column[c].u_sad.reference_q[b]$_DFF_P_`` and
+       ``current_q[b]$_DFF_P_``, inverted ``QN``
+     - isolation gates
+       ``u_sad_array.g_column[c].u_sad.u_reference_isolation.g_bit[b].u_cell``
+       and ``u_current_isolation``, output ``Y``
+
+The kit's scan flops have an inverted output only, so the top inverts
+``QN``. In the RTL the read request is ``valid_pipe[0]`` of the sequencer. In
+the low-power and compact builds a column's ``reference_q`` and
+``current_q`` are the outputs of its isolation gates, which the netlist keeps
+by name. The script fails if the flop or any of the 4,096 operand bits has
+no cell. One flop gives the read of every block, and the check from
+``res_tvalid`` dates it: the probed read of each searched block must come
+exactly ``16 S + 2058`` cycles before its result. With the flop's output
+taken without inversion, that check failed on all 12 searched blocks of the
+run on the 1.1 revision's netlist.
+
+A second top, ``tb/bound/ime_tb_read_kinds.sv``, prints the kind of every
+block that the bench checks at the probe (searched, skipped or merge-only)
+and its wait. ``scripts/read_kinds.py`` sums them by kind. It fails unless
+its counts of blocks and latest terms and its largest wait equal the bench's
+for every case, and unless each kind has a checked block. The idle-clock
+monitors of the low-power and compact builds name RTL signals and are left
+out of these runs.
+
+The run is ``test=standard,cases=skip,mergeonly,fills`` at the product's
+core clock period from its design file (0.889 ns for the grade, 0.941 ns for
+the others), with four simulator threads. The development runs on the
+release 1.5 netlists gave the same figures on all four products, with the
+checked blocks counted by their latest start term:
+
+============  =======  =======  ==========  =========  ==========  ==========  =======
+block kind    blocks   no read  write-back  current    reference   collocated  largest
+              checked                       rows       column      entry       wait
+============  =======  =======  ==========  =========  ==========  ==========  =======
+searched      12       0        9           0          3           0           6
+skipped       14       0        4           0          10          0           6
+merge-only    21       5        10          0          11          0           6
+============  =======  =======  ==========  =========  ==========  ==========  =======
+
+The counts of each case equal those of the probed RTL run of the same cases
+(``make bench-probe`` in each product's folder). Every block read its window
+6 cycles after the write-back before it. Each simulation,
+build included, took 7 to 12 seconds, and once 410 seconds while other layout
+jobs loaded the machine. The five merge-only blocks without a read
+have no candidate, so they read nothing on any netlist. The bench checks
+only that they read nothing and that their result carries the no-candidate
+flag.
+
+The negative cases (``make iso-netlist-bound-negative`` and so on) run the
+same simulation with a copy of the bench in the check's folder whose bound is
+5 cycles, and with the probes of column 15 reading column 0's cells. Every
+block kind must fail at the probe, and the operand check must fail on column
+15. The bound lies below the largest wait of 6 cycles, because a bound of 7
+passed. In the development runs each product failed at the probe on 9
+searched, 4 skipped and 10 merge-only blocks, for example::
+
+  bench: block 1 of skip (1, 0) first read its window 6 cycles after its start point (write-back at cycle 1718) (cycle 1724)
+  bench: column 15 is idle, but its operand registers changed (cycle 19699)
+
+``make netlist-bounds`` runs the four products and their negative cases one
+after the other, and the sign-off target of each product runs its own check.
 
 After each case the run prints, for the probe where there is one and for the
 reads found from ``res_tvalid``, how many blocks were checked, which term was
@@ -372,11 +456,15 @@ runs I10 and R06).
 Known gaps
 ----------
 
-* On the netlists the 8-cycle bound is checked only for searched blocks, 114
-  in the runs above. Skipped blocks and those of merge-only pictures (1,069 of
-  the 1,183 that the probe checks) are checked in the RTL only, by the RTL's
-  assertion and the probe, because the engine holds their result for the next
-  block.
+* On the final netlists, skipped blocks and those of merge-only pictures are
+  checked against the 8-cycle bound in one run only, the probed run of
+  ``make netlist-bounds`` (35 such blocks of each product). Sign-off's netlist
+  runs check searched blocks only, 114 in the runs above. The skipped and
+  merge-only blocks of every other run (1,034 of the 1,183 that the probe
+  checks on the RTL) are checked on the RTL only, by the RTL's assertion and
+  the probe. The synthesized netlists get no probed run. A merge-only block
+  with no candidate reads nothing, so its start is held to the bound by the
+  RTL's assertion alone.
 * The current rows and the collocated entry are the latest start event only
   in the run ``test=standard,cases=quadrants,temporal,late=1``, for 15 and 7
   blocks at the probe (12 and 6 of them searched). Those blocks read their

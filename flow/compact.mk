@@ -55,6 +55,8 @@ signoff-compact: compact-final
 	$(MAKE) --no-print-directory compact-sources-check || status=1; \
 	$(COMPACT_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(COMPACT_MAKE) checks || status=1; \
+	$(MAKE) --no-print-directory compact-netlist-bound || status=1; \
+	$(MAKE) --no-print-directory compact-netlist-bound-negative || status=1; \
 	$(COMPACT_MAKE) isolation-check || status=1; \
 	$(COMPACT_MAKE) isolation-check-negative || status=1; \
 	$(COMPACT_MAKE) path-classes-final PATH_SPEF=$(BUILD)/signoff/ime_compact/parasitics/SS.spef PATH_COUNT=200 || status=1; \

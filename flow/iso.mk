@@ -108,6 +108,8 @@ signoff-iso: iso-final
 	@status=0; \
 	$(ISO_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(ISO_MAKE) checks || status=1; \
+	$(MAKE) --no-print-directory iso-netlist-bound || status=1; \
+	$(MAKE) --no-print-directory iso-netlist-bound-negative || status=1; \
 	$(MAKE) --no-print-directory iso-power-breakdowns || status=1; \
 	$(MAKE) --no-print-directory iso-bench-probe || status=1; \
 	$(ISO_MAKE) views || status=1; \
@@ -118,6 +120,8 @@ signoff-fast-iso: fast-iso-final
 	@status=0; \
 	$(FAST_ISO_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(FAST_ISO_MAKE) checks || status=1; \
+	$(MAKE) --no-print-directory fast-iso-netlist-bound || status=1; \
+	$(MAKE) --no-print-directory fast-iso-netlist-bound-negative || status=1; \
 	$(MAKE) --no-print-directory fast-iso-power-breakdowns || status=1; \
 	$(FAST_ISO_MAKE) views || status=1; \
 	$(MAKE) --no-print-directory fast-iso-lef-compare || status=1; \

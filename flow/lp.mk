@@ -97,6 +97,8 @@ signoff-lp: lp-final
 	@status=0; \
 	$(LP_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(LP_MAKE) checks || status=1; \
+	$(MAKE) --no-print-directory lp-netlist-bound || status=1; \
+	$(MAKE) --no-print-directory lp-netlist-bound-negative || status=1; \
 	$(LP_MAKE) isolation-check || status=1; \
 	$(LP_MAKE) isolation-check-negative || status=1; \
 	$(LP_MAKE) path-classes-final PATH_SPEF=$(BUILD)/signoff/ime_lp/parasitics/SS.spef PATH_COUNT=200 || status=1; \
