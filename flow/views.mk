@@ -39,15 +39,30 @@ $(VIEW_SDC): $(FUNC_SDC)
 # The slow session also writes the netlist with supply pins and the LEF abstract.
 .PRECIOUS: $(VIEWS_DIR)/corner_%.sha256
 
-$(VIEWS_DIR)/corner_%.sha256: $(FINAL_DEF) FORCE
-	$(call record_inputs,$@,flow/views.tcl $(SETTINGS) $(VIEW_SDC) $(FINAL_DB))
+$(VIEWS_DIR)/corner_%.sha256: $(FINAL_DEF) $(VIEWS_DIR)/ime_%.spef FORCE
+	$(call record_inputs,$@,flow/views.tcl $(SETTINGS) $(VIEW_SDC) $(FINAL_DB) $(VIEWS_DIR)/ime_$*.spef)
 
 $(VIEWS_DIR)/ime_%.lib: $(VIEWS_DIR)/corner_%.sha256 $(VIEW_SDC)
 	@echo "views: corner $*"
 	FLOW_INPUT=$(FINAL_DB) FLOW_CORNER=$* FLOW_VIEWS=$(VIEWS_DIR) FLOW_VIEW_SDC=$(VIEW_SDC) \
 	  $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)
 
-$(VIEWS_DIR)/ime_%.spef $(VIEWS_DIR)/arrivals_%.tsv: $(VIEWS_DIR)/ime_%.lib ;
+$(VIEWS_DIR)/arrivals_%.tsv: $(VIEWS_DIR)/ime_%.lib ;
+
+# Parasitics of each corner, from the final DEF
+# They come from the extractor and settings that sign-off times with, since the router's own
+# extraction put about 8.5% more capacitance on the nets (views notes, section Parasitics).
+EXTRACTOR ?= openroad
+.PRECIOUS: $(VIEWS_DIR)/spef_%.sha256 $(VIEWS_DIR)/ime_%.spef
+
+$(VIEWS_DIR)/spef_%.sha256: $(FINAL_DEF) FORCE
+	$(call record_inputs,$@,flow/views_spef.tcl $(SETTINGS) $(FINAL_DEF))
+
+$(VIEWS_DIR)/ime_%.spef: $(VIEWS_DIR)/spef_%.sha256
+	@echo "views: parasitics at $*"
+	FLOW_DEF=$(FINAL_DEF) FLOW_CORNER=$* FLOW_VIEWS=$(VIEWS_DIR) FLOW_THREADS=$(THREADS) \
+	  $(EXTRACTOR) -exit -no_splash -threads $(THREADS) flow/views_spef.tcl > $(VIEWS_DIR)/spef_$*.log 2>&1 \
+	  && grep -q "^views: wrote" $(VIEWS_DIR)/spef_$*.log || { tail -n 20 $(VIEWS_DIR)/spef_$*.log; rm -f $@; exit 1; }
 $(VIEWS_DIR)/ime.lef $(VIEWS_DIR)/ime_pg.v: $(VIEWS_DIR)/ime_SS.lib ;
 
 # Constraints of each mode, resolved on the slow corner's parasitics
@@ -72,6 +87,13 @@ $(VIEWS_DIR)/ime.gds: $(FINAL_GDS)
 CHECK_VIEWS = $(PYTHON) scripts/check_views.py
 CHECK_LEF = $(PYTHON_EXE) scripts/check_lef.py
 CHECK_NETLISTS = $(PYTHON) scripts/check_netlists.py
+# Worst slacks of the ordered products in the release run, which the views must give within 0.5 ps.
+# The product is named by its sign-off configuration. Layouts that are no longer ordered have no
+# figures there.
+SIGNOFF_FIGURES := runs/r06_signoff_slacks.tsv
+VIEW_PRODUCT = $(basename $(notdir $(lastword $(SIGNOFF))))
+VIEW_SIGNOFF_ARGS = $(if $(shell awk -v product=$(VIEW_PRODUCT) '$$1 == product { print "yes"; exit }' $(SIGNOFF_FIGURES)),\
+	--signoff-figures $(SIGNOFF_FIGURES) --product $(VIEW_PRODUCT))
 VIEW_CHECK_TARGETS := views-check-lef views-check-netlists \
 	$(foreach corner,$(VIEW_CORNERS),views-check-spef-$(corner) views-check-liberty-$(corner)) \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),views-check-sdc-$(mode)-$(corner)))
@@ -101,9 +123,10 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner_checks,$(corner))))
 
 define view_sdc_check
 views-check-sdc-$(1)-$(2): views-write
+	$$(if $$(VIEW_SIGNOFF_ARGS),,@echo "views: $$(VIEW_PRODUCT) has no figures in $$(SIGNOFF_FIGURES), so its worst slacks are not compared with sign-off's")
 	$$(CHECK_VIEWS) sdc --mode $(1) --corner $(2) --libs $$(VIEW_LIBS_$(2)) --netlist $$(VIEWS_DIR)/ime.v \
 	  --spef $$(VIEWS_DIR)/ime_$(2).spef --flow-sdc $$(CONSTRAINTS_DIR)/$(1).sdc --core-period-ps $$(CORE_PERIOD_PS) --view-sdc $$(VIEWS_DIR)/ime_$(1).sdc \
-	  --work $$(VIEW_CHECKS_DIR) --threads $$(THREADS)
+	  --work $$(VIEW_CHECKS_DIR) --threads $$(THREADS) $$(VIEW_SIGNOFF_ARGS)
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc_check,$(mode),$(corner)))))
 
@@ -149,13 +172,24 @@ views-negative: views-write
 	$(call expect_failure,$(CHECK_VIEWS) sdc --mode func --corner SS --libs $(VIEW_LIBS_SS) --netlist $(VIEWS_DIR)/ime.v \
 	  --spef $(VIEWS_DIR)/ime_SS.spef --flow-sdc $(FUNC_SDC) --core-period-ps $(CORE_PERIOD_PS) --view-sdc $(NEGATIVE_DIR)/ime_func.sdc \
 	  --work $(NEGATIVE_DIR) --threads $(THREADS),$(NEGATIVE_DIR)/sdc.log,FAIL port ref_)
+ifneq ($(VIEW_SIGNOFF_ARGS),)
+	@echo "views-negative: SPEF from the router's own extraction, as release 1.5 handed off"
+	FLOW_INPUT=$(FINAL_DB) FLOW_SPEF=$(NEGATIVE_DIR)/router_SS.spef $(call run_layout,flow/views_router_spef.tcl,$(NEGATIVE_DIR)/router_spef.log)
+	$(call expect_failure,$(CHECK_VIEWS) sdc --mode func --corner SS --libs $(VIEW_LIBS_SS) --netlist $(VIEWS_DIR)/ime.v \
+	  --spef $(NEGATIVE_DIR)/router_SS.spef --flow-sdc $(FUNC_SDC) --core-period-ps $(CORE_PERIOD_PS) --view-sdc $(VIEWS_DIR)/ime_func.sdc \
+	  --work $(NEGATIVE_DIR) --threads $(THREADS) $(VIEW_SIGNOFF_ARGS),$(NEGATIVE_DIR)/router_spef_sdc.log,differs from sign-off's by)
+else
+	@echo "views-negative: $(VIEW_PRODUCT) has no sign-off figures, so the router's parasitics are not tried against them"
+endif
 	@echo "views-negative: every read-back check refused its broken view"
 
 # Picture of the finished layout for the README
 .PHONY: layout-picture
 
 LAYOUT_PICTURE ?= doc/layout.png
+# An isolation revision marks the cells that its ECO added to the start.
+PICTURE_START_DEF ?= $(if $(ISO_DIR),$(ISO_DIR)/start/ime.def)
 
 layout-picture: $(FINAL_GDS)
-	FLOW_GDS=$(FINAL_GDS) FLOW_DEF=$(FINAL_DEF) FLOW_PICTURE=$(LAYOUT_PICTURE) QT_QPA_PLATFORM=offscreen \
+	FLOW_GDS=$(FINAL_GDS) FLOW_DEF=$(FINAL_DEF) FLOW_PICTURE=$(LAYOUT_PICTURE) FLOW_START_DEF=$(PICTURE_START_DEF) QT_QPA_PLATFORM=offscreen \
 	  klayout -zz -r flow/layout_picture.py

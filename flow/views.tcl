@@ -74,10 +74,8 @@ if {[info exists ::env(FLOW_MODE)]} {
   exit
 }
 
-# Extract the routed parasitics
-# The timer sees them only once they are read back, so the model takes exactly the SPEF handed off.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views/ime_$corner.spef
+# Read the handed-off parasitics
+# The model rests on exactly the SPEF that the chip receives.
 read_spef $views/ime_$corner.spef
 
 # Read the constraints without the driving cell, on the built tree
@@ -88,7 +86,7 @@ set_propagated_clock [all_clocks]
 
 # Write the timing model of this corner
 write_timing_model -library_name ime_$corner -cell_name ime $views/ime_$corner.lib
-puts "views: wrote $views/ime_$corner.lib and ime_$corner.spef"
+puts "views: wrote $views/ime_$corner.lib on ime_$corner.spef"
 
 # Measure the clock arrival at the registers
 # The constraints of both modes take their reference registers from these offsets to the mean.

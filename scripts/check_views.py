@@ -16,6 +16,9 @@ TIMING_SCRIPT = os.path.join(HERE, "view_timing.tcl")
 # registers' clock arrivals differ, and those may differ by a hundredth of the core period.
 SDC_TOLERANCE_PS = 0.01
 
+# The handed-off netlist, parasitics and constraints must give sign-off's worst slack.
+SIGNOFF_TOLERANCE_PS = 0.5
+
 # A model may be slower than the netlist, never faster. It is slower where one check arc stands
 # for many registers with their own clock arrivals. More than one setup uncertainty of that
 # would cost the chip real margin.
@@ -175,6 +178,34 @@ def check_sdc(args):
     if faults:
         fail(f"{faults} figures of mode {args.mode} at {args.corner} differ")
     print(f"check_views: PASS, {args.view_sdc} times the netlist as {args.flow_sdc} does at {args.corner}")
+    if args.signoff_figures:
+        check_signoff_slack(args, view)
+
+
+# Worst slack on the handed-off views against sign-off's
+def check_signoff_slack(args, view):
+    rows = []
+    with open(args.signoff_figures) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 5:
+                fail(f"unread line in {args.signoff_figures}: {line.strip()}")
+            product, mode, corner, check, slack = fields
+            if (product, mode, corner) == (args.product, args.mode, args.corner):
+                rows.append((check, float(slack)))
+    if not rows:
+        fail(f"{args.signoff_figures} holds no sign-off slack of {args.product} in mode {args.mode} at {args.corner}")
+    for check, signed in rows:
+        found = view[("worst", "max" if check == "setup" else "min")]
+        gap = found - signed
+        print(f"check_views: worst {check} slack on the handed-off views {found:.3f} ps, sign-off {signed:.3f} ps, "
+              f"{gap:+.3f} ps")
+        if not abs(gap) <= SIGNOFF_TOLERANCE_PS:
+            fail(f"worst {check} slack of mode {args.mode} at {args.corner} on the handed-off views differs from "
+                 f"sign-off's by {gap:+.3f} ps, more than {SIGNOFF_TOLERANCE_PS} ps")
+    print(f"check_views: PASS, the handed-off views give sign-off's worst slack of mode {args.mode} at {args.corner}")
 
 
 # Timing model against the netlist
@@ -316,6 +347,8 @@ def main():
     parser.add_argument("--view-sdc")
     parser.add_argument("--model")
     parser.add_argument("--threads", type=int, default=1)
+    parser.add_argument("--signoff-figures", help="worst slacks of the release run, to compare with")
+    parser.add_argument("--product", help="the product's name in the sign-off figures")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     {"sdc": check_sdc, "liberty": check_liberty, "spef": check_spef}[args.check](args)
