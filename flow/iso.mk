@@ -21,7 +21,8 @@ ISO_MAKE = $(MAKE) --no-print-directory $(call ISO_FOLDERS,$(ISO_BUILD),$(BUILD)
 	DESIGN_FILE=design_iso.json $(ISO_POWER_BOUNDS)
 FAST_ISO_MAKE = $(MAKE) --no-print-directory LAYOUT_BUILD=$(FAST_BUILD) CONSTRAINTS_DIR=constraints/fast \
 	GRADE_SETTINGS=flow/fast/settings.tcl PINS_DEF=$(FLOORPLAN_DEF) $(call ISO_FOLDERS,$(FAST_ISO_BUILD),$(FAST_BUILD)) \
-	SIGNOFF="$(FAST_ISO_SIGNOFF)" DESIGN_FILE=design_fast_iso.json $(FAST_ISO_POWER_BOUNDS)
+	SIGNOFF="$(FAST_ISO_SIGNOFF)" DESIGN_FILE=design_fast_iso.json $(FAST_ISO_POWER_BOUNDS) \
+	LAYOUT_PICTURE=$(FAST_ISO_BUILD)/layout.png
 
 ISO_TARGETS := isolation-netlist isolation-netlist-equiv isolation-netlist-negative isolation-start isolation-place isolation-eco gds checks views views-negative \
 	layout-picture power-ratios
@@ -113,6 +114,7 @@ signoff-iso: iso-final
 	$(MAKE) --no-print-directory iso-power-breakdowns || status=1; \
 	$(MAKE) --no-print-directory iso-bench-probe || status=1; \
 	$(ISO_MAKE) views || status=1; \
+	$(ISO_MAKE) layout-picture LAYOUT_PICTURE=$(ISO_BUILD)/layout.png || status=1; \
 	$(MAKE) --no-print-directory iso-lef-compare || status=1; \
 	exit $$status
 

@@ -8,6 +8,7 @@ import pya
 gds_path = os.environ["FLOW_GDS"]
 def_path = os.environ.get("FLOW_DEF", os.path.splitext(gds_path)[0] + ".def")
 picture_path = os.environ["FLOW_PICTURE"]
+start_def_path = os.environ.get("FLOW_START_DEF", "")
 width = int(os.environ.get("FLOW_PICTURE_WIDTH", "800"))
 lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 
@@ -59,6 +60,40 @@ def read_def(path):
                     name, master, x, y, orientation = match.groups()
                     macros.append((name.replace("\\", ""), master, int(x) / units, int(y) / units, orientation))
     return die, macros
+
+
+# Read the placed cells of a DEF: name, master, lower left corner in um, orientation
+def read_cells(path):
+    units = 1000
+    cells = {}
+    in_components = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS"):
+                units = int(line.split()[-2])
+            elif line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components:
+                match = re.match(r"\s*-\s+(\S+)\s+(\S+)\s.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", line)
+                if match:
+                    name, master, x, y, orientation = match.groups()
+                    cells[name] = (master, int(x) / units, int(y) / units, orientation)
+    return cells
+
+
+# Read every standard cell's size from the kit's cell LEFs
+def cell_sizes():
+    sizes = {}
+    for name in sorted(os.listdir(lef_dir)):
+        if not name.startswith("asap7sc7p5t") or not name.endswith(".lef"):
+            continue
+        with open(os.path.join(lef_dir, name)) as handle:
+            text = handle.read()
+        for master, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S):
+            sizes[master] = (float(width), float(height))
+    return sizes
 
 
 def macro_size(master):
@@ -129,6 +164,31 @@ cell_area = pya.Region(top.begin_shapes_rec(layout.layer(*CELL_OUTLINE_LAYER)))
 cell_area.merge()
 top.shapes(marks["cell_area"]).insert(cell_area)
 
+# Mark the cells that the layout added to its start
+# Fill, decap and tap cells are left out. Each mark is widened to 0.6 um, so that one cell
+# still shows at the picture's scale.
+added = []
+if start_def_path:
+    start_cells = read_cells(start_def_path)
+    sizes = cell_sizes()
+    for name, (master, x, y, orientation) in read_cells(def_path).items():
+        if name in start_cells or re.match(r"(FILLER|DECAP|TAPCELL)", master):
+            continue
+        if master not in sizes:
+            raise SystemExit(f"layout_picture: no size for the added cell {name} ({master})")
+        cell_width, cell_height = sizes[master]
+        if orientation in ("E", "W", "FE", "FW"):
+            cell_width, cell_height = cell_height, cell_width
+        centre_x = x + cell_width / 2
+        centre_y = y + cell_height / 2
+        added.append(um_box(centre_x - 0.3, centre_y - 0.3, centre_x + 0.3, centre_y + 0.3))
+    if not added:
+        raise SystemExit(f"layout_picture: no cell of {def_path} is new against {start_def_path}")
+    marks["added"] = layout.layer(1100, 0)
+    for box in added:
+        top.shapes(marks["added"]).insert(box)
+    print(f"layout_picture: {len(added)} cells added against {start_def_path}")
+
 # Hatch the notch and outline the L
 top.shapes(marks["notch"]).insert(um_box(notch_x, notch_y, die_width, die_height))
 put_text("notch_text", ["notch", "reference cache SRAMs", "nothing of the block"],
@@ -189,6 +249,7 @@ styles = (
     ("cells", 0xb0b0b0, 0, None),
     ("notch", 0xa04818, 5, None),
     ("memory", 0x1f4e8c, 0, 0xdce8f6),
+    ("added", 0xd01c1c, 0, None),
     ("outline", 0x202020, 0, None),
     ("pin", 0x2a8a3a, 0, None),
     ("memory_text", 0x1f4e8c, 0, None),
@@ -196,6 +257,8 @@ styles = (
     ("text", 0x202020, 0, None),
 )
 for kind, colour, pattern, fill in styles:
+    if kind not in marks and kind != "cells":
+        continue
     node = pya.LayerPropertiesNode()
     if kind == "cells":
         node.source = "{}/{}@1".format(*ACTIVE_LAYER)
