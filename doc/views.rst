@@ -26,8 +26,8 @@ file                content                                                     
                     and every cell's supply pins
 ``ime_SS.lib``      timing model at SS (0.63 V, 100 C)                           layout tool, SS alone
 ``ime_FF.lib``      timing model at FF                                           layout tool, FF alone
-``ime_SS.spef``     routed parasitics, from the SS session                       layout tool
-``ime_FF.spef``     routed parasitics, from the FF session                       layout tool
+``ime_SS.spef``     routed parasitics, extracted at SS from the final DEF        OpenROAD's extractor
+``ime_FF.spef``     routed parasitics, extracted at FF from the final DEF        OpenROAD's extractor
 ``ime_func.sdc``    functional constraints, standing alone                       layout tool
 ``ime_shift.sdc``   scan shift constraints, standing alone                       layout tool
 ==================  ===========================================================  ======================
@@ -63,9 +63,8 @@ Timing models
 
 Each model is written in a session that loads its corner's libraries alone,
 because with both corners loaded the fast model would take the slow
-clock-to-output times. The session extracts the routed parasitics, writes the
-corner's SPEF and reads it back, so the model rests on exactly the parasitics
-that you get. The constraints are the functional ones without
+clock-to-output times. The session reads the corner's handed-off SPEF, so the
+model rests on exactly the parasitics that you get. The constraints are the functional ones without
 ``set_driving_cell``, as a driving cell would count into every arc of the
 model and then again with your own drivers.
 
@@ -93,10 +92,32 @@ netlist.
 Parasitics
 ~~~~~~~~~~
 
-The SPEF is extracted with the kit's extraction rules. ASAP7 has one set of
-rules, so the SS and FF files hold the same extraction.
+Each corner's SPEF is extracted from the final DEF by OpenROAD's extractor,
+with the kit's rules file and its defaults (a merge limit of 50 ohm and a
+coupling threshold of 0.1 fF), after the kit's wire and via resistances are
+set from the platform's RC script (``flow/views_spef.tcl``). That is the
+extraction that sign-off times, and since release 1.6 the handed-off SPEF
+equals sign-off's own file of the same layout except for its header. ASAP7
+has one set of rules, so the SS and FF files hold the same extraction.
 Drivers that have neither a load nor a wire (unused memory outputs and unused
 adder outputs) have no entry.
+
+Up to release 1.5 the SPEF came from the layout tool's own extraction, which
+put 8.5 to 8.7% more capacitance on the products' nets (section Views of
+release 1.6). Both tools were given the same rules file, the same merge limit
+and the same coupling threshold. The difference lies in how the layout tool's
+extraction engine weighs a wire's surroundings. On the 1.1 revision it kept
+17.6 pF as couplings where OpenROAD keeps 29.3 pF, and put 48.9 pF to ground
+against 31.9 pF, for 66.5 against 61.2 pF in all, with the median net 14.9%
+heavier. Of the tool's documented options only the depth of surrounding
+layers that it counts moved the total much (54.2 pF at no layer, 62.3 pF at
+one, 65.5 pF at two, and 66.5 pF at its default). The coupling reach, the
+merge limit, the coupling threshold, resistance from the LEF and couplings by
+pairs changed nothing, and its older engine versions gave 65.0 pF. None of
+them brings it to OpenROAD's figure net by net, so OpenROAD's extractor
+stands in for this step. Its result also depends on the via resistances of
+the RC script: without them the extraction builds 328,048 resistor segments
+where sign-off's has 446,263, at the same capacitance.
 
 Constraints
 ~~~~~~~~~~~
@@ -104,12 +125,18 @@ Constraints
 ``ime_func.sdc`` and ``ime_shift.sdc`` stand alone: every value is a number,
 every object a name, and no file is sourced. Times are in ps and capacitances
 in fF. The project's own constraints count the port budgets from the register
-that the clock tree reaches nearest the mean arrival, found at the time the
-file is read. The standalone files name one such register per clock for both
-corners, chosen among the registers that no clock gate feeds, because a timer
-may stop the clock at a gate that scan holds open and the budgets of a gated
-reference would then lose their clock. The chosen registers lie within 2.2 ps
-of the mean arrival at both corners (run R01).
+that the clock tree reaches nearest the mean arrival, found when the file is
+read, so at SS and FF they count from different registers. A standalone file
+must name one register for both corners. Setup binds at SS, where an input's
+budget counts from the reference's late arrival, and hold at FF, where it
+counts from the early arrival. Each file therefore names, for each clock, the
+register nearest the project's choice in the late arrival at SS and the early
+arrival at FF, and in the other two next. ``ime_func.sdc`` may name any
+register. ``ime_shift.sdc`` names only registers that no clock gate feeds,
+because a timer may stop the clock at a gate that scan holds open, and the
+budgets of a gated reference would then lose their clock. Up to release 1.5
+both files took registers without a clock gate only, which put the low-power
+build's worst setup slack at SS 1.1 ps above sign-off's.
 
 Read-back checks
 ----------------
@@ -137,7 +164,11 @@ target                     reader              what must hold
                                                on the netlist with its SPEF it gives the same endpoint
                                                counts, the same worst slack and every port's slack as the
                                                project's file, within the two reference registers' arrival
-                                               difference, which must stay under 9.41 ps
+                                               difference, which must stay under 9.41 ps; for an ordered
+                                               product, the standalone file's worst setup slack at SS and
+                                               worst hold slack at FF lie within 0.5 ps of sign-off's in the
+                                               release run (``runs/r06_signoff_slacks.tsv``, written from
+                                               run R06's reports by ``scripts/signoff_slacks.py``)
 =========================  ==================  =============================================================
 
 ``C`` is ``SS`` or ``FF`` and ``M`` is ``func`` or ``shift``. The timer holds
@@ -511,6 +542,8 @@ SPEF                the first net's parasitics taken out                        
 Liberty (SS)        ``res_tvalid``'s clock-to-output 50 ps faster               ``res_tvalid`` faster than the
                                                                                 netlist
 constraints (func)  the reference fill's input budget at 300 ps instead of 330  ``ref_`` port slacks differ
+sign-off's slack    the SPEF of the layout tool's own extraction, as release    worst setup at SS more than
+(func, SS)          1.5 handed off, for an ordered product                      0.5 ps from sign-off's
 ==================  ==========================================================  ==============================
 
 What is not checked

@@ -17,9 +17,9 @@ source $rc_script
 
 # Write one mode's constraints with every value resolved
 # The port budgets count from the mean clock arrival at the registers, which the written file
-# states as a reference register. It names the register with no clock gate before it that stays
-# nearest the mean at both corners, because a timer may stop the clock at a gate that scan holds
-# open, and the budgets of a gated reference would then lose their clock.
+# states as a reference register. It names a register with no clock gate before it, because a
+# timer may stop the clock at a gate that scan holds open, and the budgets of a gated reference
+# would then lose their clock.
 if {[info exists ::env(FLOW_MODE)]} {
   read_spef $views/ime_$corner.spef
   set ::clock_tree_built 1
@@ -29,12 +29,19 @@ if {[info exists ::env(FLOW_MODE)]} {
   write_sdc -digits 6 $sdc
 
   # Choose each clock's reference register
+  # Setup binds at SS, where input budgets count from the reference's late arrival, and hold at FF,
+  # where they count from its early arrival. The register chosen lies nearest the constraints' own
+  # reference in those two, and in the other two next. In shift mode only registers without a
+  # clock gate may serve, because scan holds the gates' test enables high.
   set offsets {}
   foreach measured {SS FF} {
     set table [open $views/arrivals_$measured.tsv]
     foreach line [split [string trim [read $table]] "\n"] {
-      lassign [split $line "\t"] clock pin offset
-      dict set offsets $clock $pin $measured $offset
+      lassign [split $line "\t"] clock pin gated late early
+      if {$gated && $::env(FLOW_MODE) ne "func"} {
+        continue
+      }
+      dict set offsets $clock $pin $measured [list $late $early]
     }
     close $table
   }
@@ -45,16 +52,21 @@ if {[info exists ::env(FLOW_MODE)]} {
       if {[dict size $corners] != 2} {
         continue
       }
-      set worst [tcl::mathfunc::max {*}[lmap offset [dict values $corners] { expr {abs($offset)} }]]
-      if {$best eq "" || $worst < [lindex $best 1]} {
-        set best [list $pin $worst]
+      lassign [dict get $corners SS] slow_late slow_early
+      lassign [dict get $corners FF] fast_late fast_early
+      set score [list [expr {max(abs($slow_late), abs($fast_early))}] [expr {max(abs($slow_early), abs($fast_late))}]]
+      if {$best eq "" || [lindex $score 0] < [lindex $best 1 0] ||
+          ([lindex $score 0] == [lindex $best 1 0] && [lindex $score 1] < [lindex $best 1 1])} {
+        set best [list $pin $score]
       }
     }
     if {$best eq ""} {
-      error "views: clock $clock has no register without a clock gate"
+      error "views: clock $clock has no register to count its budgets from"
     }
     dict set references $clock [lindex $best 0]
-    puts "views: $clock counts from [lindex $best 0], [format %.3f [lindex $best 1]] ps from the mean at worst"
+    lassign [lindex $best 1] first second
+    puts "views: $clock counts from [lindex $best 0], [format %.3f $first] ps from the constraints' reference\
+      late at SS and early at FF at worst, [format %.3f $second] ps early at SS and late at FF"
   }
 
   # Name the chosen registers in the written constraints
@@ -89,9 +101,9 @@ write_timing_model -library_name ime_$corner -cell_name ime $views/ime_$corner.l
 puts "views: wrote $views/ime_$corner.lib on ime_$corner.spef"
 
 # Measure the clock arrival at the registers
-# The constraints of both modes take their reference registers from these offsets to the mean.
-# Memories and clock gates are no registers of the tree, and only registers that the clock port
-# reaches through buffers alone may serve as reference.
+# The constraints of both modes take their reference registers from these offsets. Memories and
+# clock gates are no registers of the tree. A register is gated unless the clock port reaches it
+# through buffers alone.
 proc clock_source {iterm} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [$iterm getNet]
@@ -119,27 +131,46 @@ proc clock_source {iterm} {
   }
   return none
 }
+# Find the register that the project's constraints count each clock's budgets from
+# The constraints choose it when they are read, nearest the mean arrival at this corner.
+set held $views/flow_$corner.sdc
+write_sdc $held
+set file [open $held]
+set flow_references {}
+foreach line [split [read $file] "\n"] {
+  if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+    dict set flow_references $clock $pin
+  }
+}
+close $file
+
+# Write each free register's late and early arrival against that register's
 set block [ord::get_db_block]
 set arrivals [open $views/arrivals_$corner.tsv w]
 foreach clock [all_clocks] {
-  set times {}
-  set free {}
+  set name [get_name $clock]
+  if {![dict exists $flow_references $name]} {
+    error "views: the constraints give $name no reference register"
+  }
+  set reference [get_pins [dict get $flow_references $name]]
+  set reference_late [get_property $reference arrival_max_rise]
+  set reference_early [get_property $reference arrival_min_rise]
+  set count 0
+  set free 0
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set iterm [$block findITerm [get_full_name $pin]]
     if {[[[$iterm getInst] getMaster] isBlock]} {
       continue
     }
-    set time [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
-    lappend times $time
-    if {[clock_source $iterm] eq "port"} {
-      dict set free [get_full_name $pin] $time
-    }
+    incr count
+    set gated [expr {[clock_source $iterm] ne "port"}]
+    incr free [expr {!$gated}]
+    set late [expr {[get_property $pin arrival_max_rise] - $reference_late}]
+    set early [expr {[get_property $pin arrival_min_rise] - $reference_early}]
+    puts $arrivals "$name\t[get_full_name $pin]\t$gated\t$late\t$early"
   }
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  dict for {pin time} $free {
-    puts $arrivals "[get_name $clock]\t$pin\t[expr {$time - $mean}]"
-  }
-  puts "views: [get_name $clock] reaches [llength $times] registers at a mean of [format %.3f $mean] ps, [dict size $free] without a clock gate"
+  puts "views: $name reaches $count registers, $free without a clock gate; the constraints count from\
+    [get_full_name $reference] at [format %.3f $reference_late] ps late and [format %.3f $reference_early] ps early"
 }
 close $arrivals
 

@@ -79,9 +79,7 @@ def run_timing(label, work, libs, netlist, top, sdc, spef=None, threads=1):
             if kind == "port":
                 figures["port"][fields[1]] = (fields[2], number(fields[3]), number(fields[4]))
             elif kind == "reference":
-                if fields[1] in figures["reference"]:
-                    fail(f"{label} counts the budgets of {fields[1]} from more than one register")
-                figures["reference"][fields[1]] = (fields[2], number(fields[3]), number(fields[4]))
+                figures["reference"].setdefault(fields[1], {})[fields[2]] = (number(fields[3]), number(fields[4]))
             elif kind == "unannotated":
                 figures["unannotated"][fields[1]] = int(fields[2])
             elif kind in ("worst", "tns", "ends", "annotation"):
@@ -136,13 +134,18 @@ def check_sdc(args):
     if set(flow["reference"]) != set(view["reference"]):
         fail("the two files give budgets to different clocks")
     shift = {}
-    for clock, (name, late, early) in sorted(flow["reference"].items()):
-        view_name, view_late, view_early = view["reference"][clock]
-        shift[clock] = (view_late - late, view_early - early)
-        print(f"check_views: {clock} counts from {name} in the flow's file, from {view_name} standalone, "
-              f"{shift[clock][0]:+.3f} ps late, {shift[clock][1]:+.3f} ps early")
-        if max(abs(value) for value in shift[clock]) > args.core_period_ps / 100:
-            fail(f"the standalone reference of {clock} is more than {args.core_period_ps / 100:.2f} ps from the flow's")
+    for clock, registers in sorted(flow["reference"].items()):
+        if len(registers) != 1:
+            fail(f"the flow's file counts the budgets of {clock} from {len(registers)} registers")
+        (name, (late, early)), = registers.items()
+        moves = []
+        for view_name, (view_late, view_early) in sorted(view["reference"][clock].items()):
+            moves += [view_late - late, view_early - early]
+            print(f"check_views: {clock} counts from {name} in the flow's file, from {view_name} standalone, "
+                  f"{view_late - late:+.3f} ps late, {view_early - early:+.3f} ps early")
+        shift[clock] = (max(moves, key=abs), 0.0)
+        if abs(shift[clock][0]) > args.core_period_ps / 100:
+            fail(f"a standalone reference of {clock} is more than {args.core_period_ps / 100:.2f} ps from the flow's")
     bound = max(abs(value) for pair in shift.values() for value in pair)
 
     faults = 0
@@ -264,7 +267,8 @@ def check_liberty(args):
     block = run_timing(f"liberty_{args.corner}_netlist", args.work, args.libs, args.netlist, "ime", netlist_sdc,
                        args.spef, threads=args.threads)
     model_sdc = os.path.join(args.work, f"liberty_{args.corner}_model.sdc")
-    model_constraints(netlist_sdc, {name: (late, early) for name, late, early in block["reference"].values()}, model_sdc)
+    model_constraints(netlist_sdc, {name: arrivals for registers in block["reference"].values()
+                                    for name, arrivals in registers.items()}, model_sdc)
     model_netlist = os.path.join(args.work, "model_wrapper.v")
     wrapper(args.netlist, model_netlist)
     model = run_timing(f"liberty_{args.corner}_model", args.work, [args.model], model_netlist, "ime_model", model_sdc)
