@@ -625,3 +625,52 @@ were reasoned about, not run. The review ended before the first ECO layout
      - The stage checks antennas after detailed routing; the kit's LEF states
        no antenna rules, so the check finds none and nothing is repaired.
      - Sign-off's ``drc``; the Vt share check.
+
+Review of release 1.5
+---------------------
+
+Four findings on release 1.5 concern what a chip team receives and how the
+project is run. The other weaknesses that 1.5 listed stay as they were,
+because release 1.6 changes no layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 46
+     - The handed-off SPEF reads the revisions' hold at FF 1.4 to 2.4 ps
+       better than sign-off, and the Liberty models rest on it.
+     - high
+     - Each product's SPEF is extracted as sign-off extracts it, and the
+       models are written on it. The standalone constraints name the
+       reference registers where setup and hold bind.
+     - ``make iso-views`` and the other products' views, with the comparison
+       against the release run's slacks and its negative case (runs V01 and
+       R07).
+   * - 47
+     - The 8-cycle bound is checked on the netlists for searched blocks
+       only.
+     - medium
+     - The probed bench runs on each product's final netlist through a top
+       that takes the read request and the operands from the netlist's own
+       cells, with searched, skipped and merge-only blocks in one run.
+     - ``make netlist-bounds`` and each product's sign-off target, with the
+       negative cases (runs N01 and R07).
+   * - 48
+     - The README is not short, and its picture shows a product that is no
+       longer ordered.
+     - low
+     - The README keeps the summary, the status and a targets table of the
+       four products; the detail is in the release and integration notes.
+       The picture shows the 1.1 revision with the ECO's cells marked.
+     - Run R07 for the picture and figures.
+   * - 49
+     - CI took more than 20 minutes, with the release run beside it.
+     - low
+     - See the run record of CI's time.
+     - Run C01.

@@ -2,13 +2,13 @@ Integration notes
 =================
 
 These notes give what you need to place one ``ime`` engine in the encoder and
-to feed it: outline and pins, supplies, clocks and resets, the port budgets,
-the block order that the encoder must code, the streams, the ring, test access,
-the hold margin, the views and the known weaknesses. Each table names the run
-that its figures come from, and so does each figure in the text. The compact
-build's outline and pins have sections of their own. Figures that rest on the
-memories' typical-only models (power, IR drop, timing through the memories)
-are estimates.
+to feed it: the products and their figures, outline and pins, supplies, clocks
+and resets, the port budgets, the block order that the encoder must code, the
+streams, the ring, test access, the hold margin, the views and the known
+weaknesses. Each table names the run that its figures come from, and so does
+each figure in the text. The compact build's outline and pins have sections of
+their own. Figures that rest on the memories' typical-only models (power, IR
+drop, timing through the memories) are estimates.
 
 Builds
 ------
@@ -29,28 +29,14 @@ order. Choose by slot and clock:
   207.360 x 138.240 um L. Eight engines take 33,510 um2 less of the chip
   (4,189 um2 of L each) at the same power.
 
-In all four an idle SAD column and its rate unit stand still: no logic cell of
-an idle column switches in the merge-only and idle windows. Release 1.1 and
-the grade themselves do not meet that requirement, since their columns' shared
-rate terms and group start move idle columns' logic in merge-only mode, so
-they are no longer ordered; they stay buildable as the revisions' starts.
-
-=========================  ==============================  ==================================  ============================  ==============================
-item                       1.1 revision (``ime_iso``)      grade revision (``ime_fast_iso``)   low-power build (``ime_lp``)  compact build (``ime_compact``)
-=========================  ==============================  ==================================  ============================  ==============================
-outline                    222.048 x 147.960 um            the same                            the same                      207.360 x 138.240 um
-area of the L              26,943.4 um2                    the same                            the same                      22,754.6 um2
-core clock at SS           941 ps (1.0627 GHz)             889 ps (1.1249 GHz)                 941 ps (1.0627 GHz)           941 ps (1.0627 GHz)
-average cycles a block     2,148.1                         2,148.1                             2,148.1                       2,148.1
-time a block               2.021 us                        1.910 us                            2.021 us                      2.021 us
-setup slack at SS, func    +18.1 ps                        +15.9 ps                            +21.4 ps                      +35.7 ps
-hold slack at FF           +10.7 ps                        +12.6 ps                            +13.7 ps                      +12.2 ps
-cell power at full load    25.31 mW                        27.14 mW                            17.87 mW                      17.83 mW
-full-load power, estimate  79.2 mW                         82.7 mW                             71.7 mW                       71.6 mW
-static IR drop, VDD, VSS   2.43%, 2.11%                    2.54%, 2.21%                        2.43%, 2.11%                  2.34%, 2.18%
-placed cells               56,036                          59,535                              55,500                        54,856
-run                        R06                             R06                                 R06                           R06
-=========================  ==============================  ==================================  ============================  ==============================
+All four products meet the requirement that every idle SAD column and rate
+unit stops toggling: no logic cell of an idle column or rate unit switches in
+their merge-only and idle windows (run R06). Release 1.1 and the grade do not
+meet it. Their columns' shared rate terms and group start move the logic of
+idle columns in merge-only mode, where 8 to 11 logic cells of each idle SAD
+column and 156 to 242 of each idle rate unit switch (runs L02, L04 and I01).
+They are therefore no longer ordered, and stay buildable as the revisions'
+starts.
 
 At the boundary the first three products differ only in timing. Outline, pin
 shapes, pin order and supply straps are equal, so any of them drops into the
@@ -72,16 +58,207 @@ and merge-only power stay within their limits (:doc:`power`).
 
 A chip that has closed with 1.1 or the grade takes its revision as a late
 change of the block. Outline, pins, the abstract, the clock tree and the place
-of every cell of the start stay; the revision adds 3,768 cells (1.1) or
+of every cell of the start stay. The ECO stage puts 3,740 cells (1.1) or
 3,917 cells (grade) in free sites, isolation gates and their copies of the
-columns' shared logic and enable, and takes cells on the changed paths and
-cells with ample setup slack to another threshold voltage of the same
-footprint. What changes for you is the content of the views: a new netlist,
-new timing models and parasitics, a new GDS. The ports' function and cycle
-counts are those of the start, setup and hold at the ports keep their
-budgets, and every own and sign-off check of the start holds. Read the new
-timing models into your top-level timing and rerun it; the clock insertion
-delay is that of the start, since the tree did not change.
+columns' shared logic and enable (run I10), and takes cells on the changed
+paths and cells with ample setup slack to another threshold voltage of the
+same footprint. Against the start before fill, sign-off's ``frozen`` check
+counts 3,780 and 3,883 cells added, fill included, and 7,273 and 10,339
+placed cells on another threshold voltage, none moved or removed (run R06).
+What changes for you is the content of the views: a new netlist, new timing
+models and parasitics, a new GDS. The ports' function and cycle counts are
+those of the start, setup and hold at the ports keep their budgets, and every
+own and sign-off check of the start holds. Read the new timing models into
+your top-level timing and rerun it; the clock insertion delay is that of the
+start, since the tree did not change.
+
+Targets and results
+-------------------
+
+The table holds each product against the targets of the requirements, with
+the check that measured it. Every figure comes from the release run R06
+unless the cell names another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - requirement
+     - 1.1 revision (``ime_iso``)
+     - grade revision (``ime_fast_iso``)
+     - low-power build (``ime_lp``)
+     - compact build (``ime_compact``)
+     - checked by
+   * - core clock at SS (0.63 V, 100 C)
+     - 941 ps, 889 ps for the grade
+     - 941 ps (1.0627 GHz)
+     - 889 ps (1.1249 GHz)
+     - 941 ps (1.0627 GHz)
+     - 941 ps (1.0627 GHz)
+     - the constraints
+   * - setup slack at SS
+     - the product's period, 28 ps uncertainty, 5% derate
+     - +18.1 ps (func), +489 ps (shift)
+     - +15.9 ps (func), +491 ps (shift)
+     - +21.4 ps (func), +519 ps (shift)
+     - +35.7 ps (func), +521 ps (shift)
+     - sign-off ``slack``
+   * - hold slack at FF
+     - 8 ps uncertainty, goal of at least +10 ps in both modes
+     - +10.7 ps (func and shift)
+     - +12.6 ps (func and shift)
+     - +13.7 ps (func and shift)
+     - +12.2 ps (func and shift)
+     - sign-off ``slack``, ``goals``
+   * - frozen
+     - revisions: ports, pins, pin order, outline, clock tree and placement
+       against the start before fill. Low-power build: ports, pins, pin
+       order and outline against 1.0. Compact build: ports and pin order.
+     - 0 changes, 3,780 cells added, 7,273 placed cells on another threshold
+       voltage, none moved or removed
+     - 0 changes, 3,883 cells added, 10,339 on another threshold voltage,
+       none moved or removed
+     - 0 changes
+     - 0 changes
+     - sign-off ``frozen``
+   * - configuration clock
+     - 200 MHz, asynchronous
+     - met, every crossing a two-flop synchronizer or a qualified copy
+     - met, the same crossings
+     - met, the same crossings
+     - met, the same crossings
+     - sign-off ``slack``, ``crossings``
+   * - throughput
+     - at most 2,176 cycles a block (mean over a 240-block row)
+     - 2,148.1 (2.021 us a block)
+     - 2,148.1 (1.910 us a block)
+     - 2,148.1 (2.021 us a block)
+     - 2,148.1 (2.021 us a block)
+     - sign-off goal ``block_cycles``
+   * - size
+     - about 50,000 cells (ceiling 150,000 at synthesis)
+     - 46,831 synthesized, 56,036 placed
+     - 47,939 synthesized, 59,535 placed
+     - 46,671 synthesized, 55,500 placed
+     - 46,671 synthesized, 54,856 placed
+     - sign-off ``size``, ``placement``
+   * - SAD columns
+     - 16 to 20
+     - 16 (run P01)
+     - 16 (run P01)
+     - 16 (run P01)
+     - 16 (run P01)
+     - first synthesis
+   * - SLVT share
+     - at most 32% of cells
+     - 8.61%
+     - 10.58%
+     - 14.90%
+     - 13.45%
+     - ``scripts/vt_share.py``
+   * - static IR drop
+     - at most 3% per rail
+     - 2.43% VDD, 2.11% VSS
+     - 2.54% VDD, 2.21% VSS
+     - 2.43% VDD, 2.11% VSS
+     - 2.34% VDD, 2.18% VSS
+     - sign-off ``ir``
+   * - standard-cell power at full load
+     - the product's bound: 1% over the start's figure of run R05 for a
+       revision
+     - 25.31 mW (bound 25.84 mW)
+     - 27.14 mW (bound 27.72 mW)
+     - 17.87 mW (bound 23.0 mW)
+     - 17.83 mW (bound 18.25 mW)
+     - ``scripts/power_ratio.py`` on sign-off ``power``
+   * - idle standard-cell power
+     - at most 15% of full load, and for a revision below the start's
+     - 7.52% (1.9027 mW, start 1.9050 mW)
+     - 6.37% (1.7286 mW, start 1.7324 mW)
+     - 9.30% (1.6619 mW)
+     - 9.15% (1.6313 mW)
+     - ``scripts/power_ratio.py``
+   * - merge-only standard-cell power
+     - at most 35% of full load, and for a revision below the start's
+     - 8.66% (2.1916 mW, start 2.1954 mW)
+     - 7.49% (2.0335 mW, start 2.0403 mW)
+     - 10.90% (1.9471 mW)
+     - 10.79% (1.9244 mW)
+     - ``scripts/power_ratio.py``
+   * - idle SAD columns and rate units still
+     - no toggling in merge-only mode and at idle
+     - no logic cell of an idle column or rate unit switches
+     - the same
+     - the same
+     - the same
+     - ``make iso-power-breakdowns``, ``make fast-iso-power-breakdowns``,
+       ``make lp-power-breakdowns``, ``make compact-power-breakdowns``, the
+       probed bench
+   * - power at full load (estimate)
+     - none
+     - 79.15 mW
+     - 82.67 mW
+     - 71.69 mW
+     - 71.65 mW
+     - sign-off ``power``
+   * - clock gating
+     - at least 92% of flops behind gates
+     - 95.53%
+     - 95.53%
+     - 93.08%
+     - 93.08%
+     - ``scripts/gating_share.py``
+   * - outline
+     - L, 1.5:1, notch 40% x 45%, frozen at the RTL freeze. Compact build:
+       L at most 85% of 1.0's, notch at least 1.0's.
+     - 222.048 x 147.960 um, notch from (133.056, 81.540), L 26,943.4 um2
+     - the same
+     - the same
+     - 207.360 x 138.240 um, notch from (118.368, 71.820), L 22,754.6 um2,
+       84.45% of 1.0's
+     - floorplan check, sign-off goal ``die_area_um2``
+   * - pins, notch keep-out, layers
+     - the plan's edges, nothing in the notch, M1 to M7
+     - all held, abstract equal to 1.1's
+     - all held, abstract equal to 1.1's
+     - all held, abstract equal to 1.1's
+     - all held, every pin on 1.1's edge and at its place in the order
+     - floorplan check, ``make iso-lef-compare``, ``make
+       fast-iso-lef-compare``, ``make lp-lef-compare``, ``make
+       compact-lef-check``
+   * - modes
+     - functional and scan shift at 100 MHz, 8 chains
+     - both timed, 8 chains shift
+     - both timed, 8 chains shift
+     - both timed, 8 chains shift
+     - both timed, 8 chains shift
+     - sign-off, scan shift simulation
+   * - DRC, LVS, routing
+     - clean
+     - 0 markers beyond a stock block, LVS clean, 0 router violations
+     - the same
+     - the same
+     - the same
+     - sign-off ``drc``, ``lvs``, ``routing``
+   * - function
+     - bit-exact to the model
+     - 12 bench runs pass on the patched RTL and both netlists, 100% of
+       lines and 99.8% of branches covered, mutants 29 of 30 and 20 of 20
+     - the same, with the bench clocked at 889 ps
+     - the same bench on the low-power patch and its netlists, 100% and
+       99.8%, mutants 29 of 30 and 20 of 20
+     - the same bench on the low-power patch and the build's netlists, 100%
+       and 99.8%, mutants 29 of 30 and 20 of 20
+     - sign-off ``bench``, ``coverage``, ``mutants``, ``gatesim``
+   * - hand-off views
+     - GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC
+     - written from the signed-off database and read back, in
+       ``build/iso/views``
+     - the same, in ``build/fast_iso/views``
+     - the same, in ``build/lp/views``
+     - the same, in ``build/compact/views``, with an abstract of its own
+     - ``make iso-views``, ``make fast-iso-views``, ``make lp-views``,
+       ``make compact-views``
 
 Outline
 -------
@@ -265,6 +442,16 @@ router's extraction, the hold ECO of release 1.1 put 640 delay cells and
 buffers in front of 595 scan inputs, 26 register inputs behind input ports,
 13 gate inputs and 4 memory data pins, and changed nothing else (runs E01 to E04).
 
+The products that a slot is ordered with carry less. Their hold slack at FF in
+both modes is +10.7 ps (1.1 revision), +12.6 ps (grade revision), +13.7 ps
+(low-power build) and +12.2 ps (compact build), which is 0.7, 2.6, 3.7 and
+2.2 ps over the goal of +10 ps (run R06). Their hold repairs aim on the
+router's extraction, which reads the memories' pins up to 6.6 ps more kindly
+than sign-off does (:doc:`views`, section Aim of the hold repair). The routing
+stages of the grade, the low-power build and the compact build repair hold
+once more on the detailed wires, at the cost of 2,738, 2,065 and 1,776 delay
+cells and buffers (run R05).
+
 A flat run must therefore leave the block's hold paths within 11.7 ps of
 their standalone slack. Keep the edge at ``clk`` at least as fast as that of a
 BUFx4 driving the pin, and time the block with its own 8 ps hold uncertainty
@@ -336,21 +523,93 @@ The four reset-synchronizer flops have no scan twin and are on no chain.
 Views
 -----
 
-``make hold-eco-views`` writes, under ``build/eco/views/``, the GDS, the LEF
-abstract, the netlist with and without supply pins, the Liberty models at SS
-and FF, the SPEF at each corner and standalone constraints of both modes, all
-from the routed database that sign-off judged, and reads each one back with a
-tool other than the one that wrote it. ``make views-negative`` shows each read-
-back check failing on a broken copy. :doc:`views` describes each view and its
-check, and :doc:`release` the commands that rebuild them.
+Each product has its own set of views, written from the final database that
+sign-off judged: the GDS, the LEF abstract, the netlist with and without
+supply pins, the Liberty models at SS and FF, the SPEF at each corner and
+standalone constraints of both modes. Each view is read back with a tool other
+than the one that wrote it.
+
+=========================  ==========================  =========================
+product                    command                     folder
+=========================  ==========================  =========================
+1.1 revision               ``make iso-views``          ``build/iso/views/``
+grade revision             ``make fast-iso-views``     ``build/fast_iso/views/``
+low-power build            ``make lp-views``           ``build/lp/views/``
+compact build              ``make compact-views``      ``build/compact/views/``
+release 1.1                ``make hold-eco-views``     ``build/eco/views/``
+=========================  ==========================  =========================
+
+``make views-negative`` shows each read-back check failing on a broken copy.
+:doc:`views` describes each view and its check, and :doc:`release` the
+commands that rebuild them.
+
+From release 1.6 each product's SPEF is written with the extraction that
+sign-off times, and the standalone constraints name the reference registers
+anew. Up to release 1.5 the SPEF came from the router's own extraction, which
+puts more capacitance on short nets, and the Liberty models rest on it.
+
+If you took the 1.5 views
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layouts, the GDS, the LEF abstract and both netlists of 1.6 are those of
+1.5. Replace each product's SPEF, both Liberty models and both standalone
+constraints files with those of 1.6, and time the chip again at FF for hold.
+On the 1.5 views the timer read every product's worst hold slack at FF more
+kindly than sign-off does, so a chip that was closed on them may have spent
+hold margin that the block does not have. Setup at SS comes out better on the
+1.6 views for three of the four products.
+
+====================  ================================  ================================
+product               worst setup at SS, func:          worst hold at FF, both modes:
+                      1.5 views, sign-off               1.5 views, sign-off
+====================  ================================  ================================
+1.1 revision          +11.6 ps, +18.1 ps                +13.1 ps, +10.7 ps
+grade revision        +11.0 ps, +15.9 ps                +14.0 ps, +12.6 ps
+low-power build       +21.7 ps, +21.4 ps                +14.1 ps, +13.7 ps
+compact build         +30.2 ps, +35.7 ps                +13.8 ps, +12.2 ps
+====================  ================================  ================================
+
+The 1.5 figures come from the views of run R06 with ``ime_func.sdc``, and
+sign-off's from the same run. The 1.6 views give sign-off's figures within
+0.5 ps (:doc:`views`, section Views of release 1.6). Hold inside the block is
+up to 2.4 ps tighter than the 1.5 views showed (1.1 revision), so if your flat
+timing left less than that above your own goal at the block's ends, repair
+hold at those ends again.
 
 Known weaknesses
 ----------------
 
 * The memories have typical views only. Timing through them carries a 10%
   derate, and power, IR drop and memory timing are estimates.
-* The two surviving mutants of sign-off's draw change only when an idle SAD
-  column is clocked; the probed bench catches both, sign-off's bench cannot.
+* The revisions' idle and merge-only power lies only just below the start's,
+  0.0023 and 0.0038 mW at idle (run R06), and only because the ECO took 7,273
+  and 10,339 placed cells to another threshold voltage, most of them slower,
+  far beyond the paths through the new cells. The stage measures leakage with
+  the timer's default pin states, which read the new cells' leakage at about
+  half of sign-off's figure in the idle window. Its target keeps 0.009 mW in
+  hand for that, an allowance taken from one run (I07).
+* The revisions spend setup slack: +18.1 ps against 1.1's +33.9 ps, and
+  +15.9 ps against the grade's +23.9 ps (runs R06 and R05). The rebuilt enable
+  still reaches the isolation gates about 150 ps after the terms on the rate
+  units' longest paths.
+* The hold margins over the goal are small, 0.7 ps in the 1.1 revision
+  (section Hold margin).
+* The isolation patch is proved equal to the frozen RTL through netlists of
+  synthesis, since the direct proof stayed undecided, and the proof's
+  negative case ends undecided, not different (:doc:`verification`, section
+  Isolation revisions).
+* Two bits of the vertical bin counts are constant, so 32 of the 816
+  isolation gates save nothing. They stay as in the patched RTL.
+* One mutant of sign-off's draw survives in each build with isolated columns
+  (29 of 30 caught). It only clocks an idle SAD column, which no port shows,
+  and the probed bench catches it (``make iso-bench-probe-negative``, ``make
+  lp-bench-probe``, run L02). In the RTL of 1.0, 1.1 and the grade two such
+  mutants survive, and the probed bench catches both.
 * The bound of 8 cycles from a write-back to the next window read is checked
   on the netlists only for blocks that run a full search, from the results
-  port. Skipped and merge-only blocks are checked on the RTL.
+  port. Skipped and merge-only blocks are checked on the RTL
+  (:doc:`verification`, section Known gaps).
+* The low-power and compact builds spend SLVT cells on the adder trees behind
+  the isolation gates, 14.90% and 13.45% of their cells (run R06, see run S10).
+* Keeping the isolation gates as synthesized cost the low-power build 17 ps of
+  setup slack (+38.5 to +21.4 ps) and 0.15 mW at full load (run S10).

@@ -404,7 +404,8 @@ two isolation revisions under ``build/iso/views/`` and
 ``build/fast_iso/views/``, each from its own final database, and read each
 back with the same checks. The 1.1 revision uses the constraints of 1.0 and
 1.1, the grade's revision those of the grade. The figures below come from the
-release run R06.
+release run R06, on the views of release 1.5. Section Views of release 1.6
+gives the slacks of the views that replace them.
 
 =========================  ===============================================  ===============================================  ========
 check                      1.1 revision                                     grade revision                                   result
@@ -434,10 +435,40 @@ grade (section Slack on the handed-off parasitics), and the hold repair aimed
 on it. ``make iso-lef-compare`` and ``make fast-iso-lef-compare`` found each
 abstract equal to 1.1's in outline, origin and every pin shape.
 
-Slack on the handed-off parasitics
-----------------------------------
+Views of release 1.6
+--------------------
 
-If you time the grade's netlist on its views (``ime.v`` with ``ime_SS.spef``
+Release 1.6 writes the four products' views again from their final layouts,
+which are those of release 1.5, with each SPEF from sign-off's extraction and
+the reference registers chosen where setup and hold bind. The abstract and
+both netlists are byte for byte those of 1.5. On each product's handed-off
+netlist, SPEF and standalone constraints the timer gives sign-off's worst
+slacks:
+
+==============================  ==============  ==============  ==============  ==============
+worst slack                     1.1 revision    grade revision  low-power       compact
+==============================  ==============  ==============  ==============  ==============
+setup at SS, func               +18.103 ps      +15.859 ps      +21.375 ps      +35.717 ps
+setup at SS, shift              +488.683 ps     +491.308 ps     +519.417 ps     +521.496 ps
+hold at FF, func and shift      +10.711 ps      +12.616 ps      +13.746 ps      +12.225 ps
+sign-off, the same three        +18.103,        +15.859,        +21.376,        +35.717,
+                                +488.683,       +491.308,       +519.417,       +521.496,
+                                +10.711 ps      +12.616 ps      +13.746 ps      +12.225 ps
+1.5 views, the same three       +11.642,        +10.975,        +21.728,        +30.190,
+                                +482.519,       +482.280,       +508.560,       +499.953,
+                                +13.059 ps      +14.029 ps      +14.078 ps      +13.822 ps
+==============================  ==============  ==============  ==============  ==============
+
+Each model stays within its bounds against the netlist: at most 0.30 ps
+faster at SS and 0.11 ps at FF, and at most 16.7 ps slower (the low-power
+build's ``col_tlast`` hold at SS). The figures come from run V01 and sign-off's
+from run R06; run R07 repeats them from a clean checkout.
+
+Slack on the router's parasitics (release 1.5 and earlier)
+----------------------------------------------------------
+
+This section describes the views up to release 1.5, whose SPEF came from the
+router's own extraction. If you time the grade's netlist on its views (``ime.v`` with ``ime_SS.spef``
 or ``ime_FF.spef`` and ``ime_func.sdc``), expect a worst setup slack of
 +20.6 ps at SS and a worst hold slack of +14.1 ps at FF. Sign-off reads the
 same layout at +23.9 and +12.7 ps, and its figures are the block's. The
