@@ -206,12 +206,7 @@ checks-negative: script-faults check-layout-negative scan-shift-negative xcheck-
 # Continuous integration
 test: ci
 
-ci: model-test cases-check script-faults mutants coverage bench-probe xcheck place equiv-place early \
-    check-layout check-layout-negative gating-synth grade-files-check fast-place fast-equiv-place fast-early \
-    fast-check-layout lp-mutants lp-place lp-equiv-place lp-early lp-check-layout compact-sources-check compact-place \
-    compact-equiv-place compact-early compact-check-layout compact-check-layout-area-negative iso-rtl-equiv \
-    iso-rtl-equiv-negative iso-isolation-netlist-equiv iso-isolation-netlist-negative
-	@echo "ci: all steps passed"
+include flow/ci.mk
 
 # Full sign-off of every product from a clean build
 # The products that a slot is ordered with: the isolation revisions of release 1.1 and of the
