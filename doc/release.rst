@@ -10,7 +10,44 @@ in 1.2, the low-power build as well from 1.3 on, and the compact build from
 1.4 on. From 1.5 on the run judges the products that a slot is ordered with:
 the isolation revisions of 1.1 and of the grade, the low-power build and the
 compact build; 1.1 and the grade are rebuilt as the revisions' starts and
-checked against run R05's layouts.
+checked against run R05's layouts. The integration notes give each product's
+figures against its targets (section Targets and results).
+
+Release 1.6
+-----------
+
+Release 1.6 is commit RELEASE_COMMIT, judged by run R07 in ``runs/``. It
+writes new hand-off views of the four products that a slot is ordered with:
+each product's SPEF is written with the extraction that sign-off times, in
+place of the router's own (:doc:`views`). The layouts do not change, and the
+four products' layouts rebuild byte for byte as in run R06.
+
+Changes against 1.5:
+
+* Each product's SPEF is extracted from its final DEF with the extractor,
+  rules and settings of the extraction that sign-off times, and the Liberty
+  models are written on it (run V01). The router's own extraction, which 1.5
+  handed off, put 8.5 to 8.7% more capacitance on the nets.
+* The standalone constraints name, for each clock, the reference register
+  nearest the project's own choice where setup and hold bind. The functional
+  file may name a gated register.
+* The views are read back against the release run's worst setup slack at SS
+  and hold at FF in both modes, within 0.5 ps, with a negative case on the
+  router's SPEF. The abstract and the netlists are unchanged.
+* The 8-cycle bound on the first window read is checked on each product's
+  final netlist for searched, skipped and merge-only blocks, with a negative
+  case (run N01).
+* ``make starts-check`` also compares the four products' final DEFs with
+  run R06's sums and their GDS with R06's digests, taken without the dates
+  that each stream-out writes, and ``make signoff`` runs its negative case.
+* CI runs its groups side by side (run C01).
+* The README's layout picture shows the 1.1 revision in run R07, with the
+  cells that the isolation ECO added marked (``make iso-layout-picture``; the
+  release run writes it to ``build/iso/layout.png``). Up to 1.5 it showed
+  release 1.1 in run R02.
+* The full table of targets and results, the products' notes and the known
+  weaknesses moved from the README into the integration notes, and the
+  description of ``make ci`` and ``make signoff`` into section Rebuilding.
 
 Release 1.5
 -----------
@@ -24,7 +61,32 @@ no logic cell of an idle SAD column or rate unit switches. Outline, pins,
 abstract, clock tree and the place of every cell of the start stay (runs I01
 to I10, S12 to S15). Release 1.1 and the grade are no longer ordered, because
 their idle columns move; they stay buildable as the revisions' starts, and
-``make signoff-1.1`` and ``make signoff-fast`` judge them on demand.
+``make signoff-1.1`` and ``make signoff-fast`` judge them on demand, as ``make
+signoff-1.0`` judges release 1.0. The RTL of 1.0, 1.1 and the grade is frozen
+at commit 09e57a1.
+
+Run R06 applied the release bars, with nothing open in ``signoff/pending``.
+All four products ended in SIGNOFF PASS, and the project's own checks of the
+targets that the command does not measure passed on all four layouts. The run
+took 104 minutes: 22 to build every layout, 40 for the two revisions and 42
+for the low-power and compact builds. CI took 24.7 minutes (1,479 s) on eight
+threads, from a clean clone of 9b5b80e with an empty HOME, while R06 shared
+the machine.
+
+Synthesis had shared logic between the columns behind the term registers
+(463 cells in 1.1's routed netlist), so the ECO puts the gates on the
+registers' outputs and gives each column its own copy of that logic. The
+review of the plan before the first layout (design review, section Review of
+the isolation revisions) found that the clock gate's enable arrives too late
+for the rate units' adders, that scan chains would pass the gates, and that
+the added cells' leakage would raise idle power, which the isolation cannot
+lower because idle columns' terms do not move at idle. The stage therefore
+rebuilds each column's enable from its registers, keeps scan inputs out of
+the gated cones, takes cells on failing paths to a faster threshold voltage
+and pays the leakage back by slower thresholds where setup slack is ample.
+The revisions' records are runs I01 to I10 and S12 to S15, the low-power
+build's L01 to L04 and S10, the compact build's C01 to C03 and S11, and the
+grade's G01 to G03.
 
 Changes against 1.4:
 
@@ -298,6 +360,8 @@ layout of the compact build         ``make compact-gds`` (any target: ``make
 IR feed points, compact build       ``make compact-sources`` (``make
                                     compact-sources-check`` compares)
 power by unit and class             ``make power-breakdown`` for 1.0 or 1.1,
+                                    ``make iso-power-breakdowns`` and ``make
+                                    fast-iso-power-breakdowns`` for the revisions,
                                     ``make lp-power-breakdowns`` for the low-power build,
                                     ``make compact-power-breakdowns`` for the compact build
 own checks of 1.1                   ``make hold-eco-checks``
@@ -309,6 +373,7 @@ own checks of the compact build     ``make compact-checks``, ``make
                                     compact-isolation-check``
 hand-off views of 1.1, read back    ``make hold-eco-views``
 hand-off views of the grade         ``make fast-views``
+hand-off views of the revisions     ``make iso-views``, ``make fast-iso-views``
 hand-off views, low-power build     ``make lp-views``
 hand-off views, compact build       ``make compact-views``
 hand-off views of 1.0, read back    ``make views``
@@ -321,13 +386,15 @@ own checks on a bad input           ``make checks-negative``, ``make
                                     compact-lef-check-negative``
 layout picture of 1.1               ``make hold-eco-picture``
 layout picture, compact build       ``make compact-layout-picture``
+layout picture of the 1.1 revision  ``make iso-layout-picture``
 continuous integration              ``make ci``
 ==================================  =====================================================
 
-The views of 1.1 land in ``build/eco/views/``, those of the grade in
-``build/fast/views/``, those of the low-power build in ``build/lp/views/``,
-those of the compact build in ``build/compact/views/`` and those of 1.0 in
-``build/views/``:
+The views of the isolation revisions land in ``build/iso/views/`` and
+``build/fast_iso/views/``, those of 1.1 in ``build/eco/views/``, those of the
+grade in ``build/fast/views/``, those of the low-power build in
+``build/lp/views/``, those of the compact build in ``build/compact/views/``
+and those of 1.0 in ``build/views/``:
 
 ==================================  =====================================================
 view                                file
@@ -341,6 +408,84 @@ parasitics                          ``ime_SS.spef``, ``ime_FF.spef``
 constraints, standing alone         ``ime_func.sdc``, ``ime_shift.sdc``
 ==================================  =====================================================
 
+``make signoff`` signs off every product that a slot is ordered with, from a
+clean checkout. It first builds every layout one after the other: release
+1.0, its hold ECO (release 1.1), the 1.125 GHz grade, the isolation revisions
+of both, the low-power build and the compact build. It checks that 1.0, 1.1,
+the grade, the low-power and the compact build come out byte for byte as in
+run R05 (``make starts-check``). It then signs off the two revisions side by
+side (``make signoff-iso``, ``make signoff-fast-iso``) and then the low-power
+and compact builds side by side (``make signoff-lp``, ``make
+signoff-compact``), each at seven threads. For each product it runs every
+sign-off check and the project's own checks on its layout, with power bounds,
+breaks the power of the three windows down by unit and class, writes and
+reads back its hand-off views and compares its abstract with 1.1's. The
+probed bench runs with the monitor of idle columns on the revisions' patched
+RTL, and with the idle-clock monitor on the low-power and compact builds. For
+the low-power and compact builds it also checks that the isolation gates
+stand as synthesized and sorts the worst paths by class. It fails if any of
+them fails. ``make signoff-1.1``, ``make signoff-fast`` and ``make
+signoff-1.0`` judge the starts on demand.
+
+``make ci``, the test command that CI runs through ``.ci/run``, runs the
+model's unit tests, checks that the committed cases match the model, refuses
+a bad input with each of the project's own checks, and runs the testbench and
+the mutation check through sign-off, coverage, the probed testbench and the
+four-state check after reset. It runs the flow from synthesis to a legal
+placement with the equivalence proof of the placed netlist, sign-off's early
+check on the placed design, and the floorplan check with its negative test.
+It then checks that the grade's constraints and the builds' design files are
+current, and runs the 1.125 GHz grade through placement with its equivalence
+proof, early check and floorplan check. It applies the low-power build's
+patch, runs its bench and mutation check through sign-off, and runs it
+through placement with its equivalence proof, early check and floorplan
+check. It checks the compact build's IR feed points against its floorplan and
+runs the compact build through placement with its equivalence proof, early
+check and floorplan check, and the check's refusal of a larger L. Last it
+applies the isolation patch and proves it equal to the frozen RTL with its
+negative case, and runs the isolation revisions' netlist edit on 1.0's
+synthesized netlist with its proof and its refusal of a load left behind.
+
+The repository holds:
+
+====================  ===================================================================
+folder                content
+====================  ===================================================================
+``doc/``              the specification (``plan.rst``), the interface, the
+                      microarchitecture, verification, the design review, the
+                      integration notes, the views, the power report and these notes
+``rtl/``              the SystemVerilog RTL, one module per file, and the project's own
+                      models of the three memories
+``eco/lp/``           the patch of the low-power build, which make applies to a copy of
+                      ``rtl/`` in ``build/lp/rtl``; the compact build reads the same copy
+``eco/iso/``          the patch of the isolation revisions, which make applies to a copy
+                      of ``rtl/`` in ``build/iso/rtl``
+``model/``            the bit-exact Python model and the case generator
+``tests/cases/``      generated test cases and the inputs of the project's own checks
+``tb/``               the self-checking testbench, the four-state and scan-shift benches,
+                      unit benches, the low-power build's idle-clock monitor
+                      (``tb/lp/``) and the revisions' idle-column monitor (``tb/iso/``)
+``constraints/``      functional and shift-mode constraints, and in ``constraints/fast/``
+                      those of the 1.125 GHz grade, written by ``scripts/grade_files.py``
+``flow/``             the layout flow, one Tcl script per stage, with its settings, the
+                      views, the power breakdown, and the settings and make targets of
+                      the grade (``flow/fast/``, ``flow/fast.mk``), the low-power build
+                      (``flow/lp/``, ``flow/lp.mk``), the compact build
+                      (``flow/compact/``, ``flow/compact.mk``) and the isolation
+                      revisions (``flow/iso_*.tcl``, ``flow/iso.mk``,
+                      ``flow/iso_rtl.mk``)
+``tools/``            the make include, synthesis script and notes for the installed
+                      tools
+``signoff/``          the sign-off configurations (1.0, 1.1, the grade, the two isolation
+                      revisions, the low-power build and the compact build), the locked
+                      limits, the IR feed points and the list of open items
+``scripts/``          the project's own checks for targets that sign-off does not
+                      measure, the power breakdown, and the views' read-back checks
+``runs/``             the table of runs, a record of each run that decided something,
+                      the sign-off rows of each product and the sums of run R05's
+                      layouts
+====================  ===================================================================
+
 Tools
 -----
 
@@ -348,4 +493,10 @@ The versions of the team's synthesis, layout, simulation and equivalence tools,
 and which of them runs each step, are in ``tools/README.rst``. The open tools
 were OpenROAD 26Q2 with OpenSTA 3.1.0, Yosys 0.69, KLayout 0.30.8 and Verilator
 5.046, and the sign-off command is ``signoff`` 1.6d, on the ASAP7 kit of the
-installed flow.
+installed flow. OpenROAD and OpenSTA draw the pictures and check the views,
+Verilator runs sign-off's bench, and KLayout with its Python module merges the
+GDS, draws the layout picture and checks the abstract. Python 3 with NumPy
+runs the model and the power breakdown. The build also needs GNU make, GNU
+patch and the ASAP7 platform of OpenROAD-flow-scripts under ``$FLOW_HOME``.
+Only the verdict SIGNOFF PASS of ``signoff`` counts as signed off, and the
+project never wraps or copies its checks.
