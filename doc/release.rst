@@ -446,6 +446,16 @@ applies the isolation patch and proves it equal to the frozen RTL with its
 negative case, and runs the isolation revisions' netlist edit on 1.0's
 synthesized netlist with its proof and its refusal of a load left behind.
 
+From release 1.6 these steps run in a shared phase and three groups
+(``flow/ci.mk``). The shared phase runs the quick checks, writes the patched
+copies of the RTL and builds 1.0's synthesis and floorplan, whose pins the
+other builds copy. Then three makes run side by side, each in folders of its
+own and with its own log under ``build/ci/``: the sign-off checks of the
+sources, the RTL simulations and the isolation patch's proof (7 threads),
+release 1.0, the grade and the isolation edit (4 threads), and the low-power
+and compact builds (4 threads). Each group stops at its first failure, and
+``make ci`` fails if any group failed and prints the end of its log.
+
 The repository holds:
 
 ====================  ===================================================================
@@ -493,7 +503,9 @@ The versions of the team's synthesis, layout, simulation and equivalence tools,
 and which of them runs each step, are in ``tools/README.rst``. The open tools
 were OpenROAD 26Q2 with OpenSTA 3.1.0, Yosys 0.69, KLayout 0.30.8 and Verilator
 5.046, and the sign-off command is ``signoff`` 1.6d, on the ASAP7 kit of the
-installed flow. OpenROAD and OpenSTA draw the pictures and check the views,
+installed flow. OpenROAD extracts the handed-off SPEF, which the layout
+tool's extraction was seen not to match (run V01). OpenROAD and OpenSTA draw
+the pictures and check the views,
 Verilator runs sign-off's bench, and KLayout with its Python module merges the
 GDS, draws the layout picture and checks the abstract. Python 3 with NumPy
 runs the model and the power breakdown. The build also needs GNU make, GNU

@@ -109,7 +109,7 @@ testbench, mutants and coverage through sign-off, the probed and four-state
 benches, and every product's flow through placement with its equivalence
 proof, sign-off's early check and the floorplan check. It also proves the
 isolation patch, and shows each of the project's own checks refusing a bad
-input. It took `CI_MINUTES` minutes on eight threads at commit `CI_COMMIT`.
+input. It took 9.9 minutes (594 s) on its own, at 15 threads in all, at commit `3a5d367` (run C01).
 
 `make signoff SIGNOFF_FLAGS=--release` builds every layout from a clean
 checkout, one after the other: release 1.0, its hold ECO, the grade, both
