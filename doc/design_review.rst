@@ -672,5 +672,8 @@ because release 1.6 changes no layout.
    * - 49
      - CI took more than 20 minutes, with the release run beside it.
      - low
-     - See the run record of CI's time.
-     - Run C01.
+     - CI builds what every part reads once, copies two syntheses that it
+       built twice from the same inputs, and runs the rest in three groups
+       side by side at pinned thread counts.
+     - ``.ci/run`` on a clean clone with an empty HOME, alone on the
+       machine: 594 s (run C01).

@@ -256,9 +256,9 @@ out of these runs.
 
 The run is ``test=standard,cases=skip,mergeonly,fills`` at the product's
 core clock period from its design file (0.889 ns for the grade, 0.941 ns for
-the others), with four simulator threads. The development runs on the
-release 1.5 netlists gave the same figures on all four products, with the
-checked blocks counted by their latest start term:
+the others), with four simulator threads. Run N01 on the final netlists of
+release 1.5 gave the same figures on all four products, with the checked
+blocks counted by their latest start term:
 
 ============  =======  =======  ==========  =========  ==========  ==========  =======
 block kind    blocks   no read  write-back  current    reference   collocated  largest
@@ -283,7 +283,7 @@ same simulation with a copy of the bench in the check's folder whose bound is
 5 cycles, and with the probes of column 15 reading column 0's cells. Every
 block kind must fail at the probe, and the operand check must fail on column
 15. The bound lies below the largest wait of 6 cycles, because a bound of 7
-passed. In the development runs each product failed at the probe on 9
+passed. In run N01 each product failed at the probe on 9
 searched, 4 skipped and 10 merge-only blocks, for example::
 
   bench: block 1 of skip (1, 0) first read its window 6 cycles after its start point (write-back at cycle 1718) (cycle 1724)

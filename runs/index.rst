@@ -579,3 +579,33 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 0
      - 8,470.9 (1.1 revision), 8,677.3 (grade revision), 7,395.4 (low-power), 7,364.4 (compact)
      - :doc:`r06_release`
+   * - V01
+     - c4e8927
+     - views of the four products from R06's layouts, SPEF from sign-off's extraction, read back against R06's sign-off slacks
+     - +18.1 (1.1 revision), +15.9 (grade revision), +21.4 (low-power), +35.7 (compact), on the views
+     - -
+     - 10.7, 12.6, 13.7, 12.2, on the views
+     - -
+     - -
+     - -
+     - :doc:`v01_view_respin`
+   * - N01
+     - c04d255
+     - probed bench on the final netlists of R06's four products: 8-cycle bound for searched, skipped and merge-only blocks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`n01_netlist_bound`
+   * - C01
+     - 3a5d367
+     - ``.ci/run`` alone on a clean clone, empty HOME: passed in 594 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`c01_ci_time`
