@@ -12,9 +12,9 @@ idle SAD column and its rate unit stand still.
 ![Layout of the 1.1 isolation revision](doc/layout.png)
 
 *The routed isolation revision of release 1.1 in run R07, drawn from its GDS
-and DEF by `make iso-layout-picture`, with the cells that the isolation ECO
-added highlighted. The grade's revision and the low-power build share its
-floorplan. The compact build is drawn in `doc/layout_compact.png`.*
+and DEF by `make iso-layout-picture`. The 3,780 cells that the isolation ECO
+added are marked in red. The grade's revision and the low-power build share
+its floorplan. The compact build is drawn in `doc/layout_compact.png`.*
 
 ## Status
 
