@@ -31,7 +31,7 @@ order. Choose by slot and clock:
 
 All four products meet the requirement that every idle SAD column and rate
 unit stops toggling: no logic cell of an idle column or rate unit switches in
-their merge-only and idle windows (run R06). Release 1.1 and the grade do not
+their merge-only and idle windows (runs R06 and R07). Release 1.1 and the grade do not
 meet it. Their columns' shared rate terms and group start move the logic of
 idle columns in merge-only mode, where 8 to 11 logic cells of each idle SAD
 column and 156 to 242 of each idle rate unit switch (runs L02, L04 and I01).
@@ -76,8 +76,9 @@ Targets and results
 -------------------
 
 The table holds each product against the targets of the requirements, with
-the check that measured it. Every figure comes from the release run R06
-unless the cell names another run.
+the check that measured it. Every figure comes from the release run R07
+unless the cell names another run. R07 rebuilt the layouts of R06 byte for
+byte, and every sign-off figure came out equal to R06's.
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +446,7 @@ buffers in front of 595 scan inputs, 26 register inputs behind input ports,
 The products that a slot is ordered with carry less. Their hold slack at FF in
 both modes is +10.7 ps (1.1 revision), +12.6 ps (grade revision), +13.7 ps
 (low-power build) and +12.2 ps (compact build), which is 0.7, 2.6, 3.7 and
-2.2 ps over the goal of +10 ps (run R06). Their hold repairs aim on the
+2.2 ps over the goal of +10 ps (runs R06 and R07). Their hold repairs aim on the
 router's extraction, which reads the memories' pins up to 6.6 ps more kindly
 than sign-off does (:doc:`views`, section Aim of the hold repair). The routing
 stages of the grade, the low-power build and the compact build repair hold
@@ -582,7 +583,7 @@ Known weaknesses
 * The memories have typical views only. Timing through them carries a 10%
   derate, and power, IR drop and memory timing are estimates.
 * The revisions' idle and merge-only power lies only just below the start's,
-  0.0023 and 0.0038 mW at idle (run R06), and only because the ECO took 7,273
+  0.0023 and 0.0038 mW at idle (runs R06 and R07), and only because the ECO took 7,273
   and 10,339 placed cells to another threshold voltage, most of them slower,
   far beyond the paths through the new cells. The stage measures leakage with
   the timer's default pin states, which read the new cells' leakage at about

@@ -10,17 +10,27 @@ in 1.2, the low-power build as well from 1.3 on, and the compact build from
 1.4 on. From 1.5 on the run judges the products that a slot is ordered with:
 the isolation revisions of 1.1 and of the grade, the low-power build and the
 compact build; 1.1 and the grade are rebuilt as the revisions' starts and
-checked against run R05's layouts. The integration notes give each product's
+checked against run R05's layouts, and from 1.6 on the four products against
+run R06's. The integration notes give each product's
 figures against its targets (section Targets and results).
 
 Release 1.6
 -----------
 
-Release 1.6 is commit RELEASE_COMMIT, judged by run R07 in ``runs/``. It
+Release 1.6 is commit c19a901, judged by run R07 in ``runs/``. It
 writes new hand-off views of the four products that a slot is ordered with:
 each product's SPEF is written with the extraction that sign-off times, in
 place of the router's own (:doc:`views`). The layouts do not change, and the
 four products' layouts rebuild byte for byte as in run R06.
+
+Run R07 applied the release bars, with nothing open in ``signoff/pending``.
+All four products ended in SIGNOFF PASS with every figure equal to R06's, the
+starts and the products' layouts came out as recorded, and the project's own
+checks, the 8-cycle bound on each final netlist and the views' read-back
+passed. The views give sign-off's worst setup slack at SS and hold slack at FF
+in both modes within 0.001 ps. The run took 103 minutes from a clean clone
+of c19a901 with an empty HOME. CI passed alone in 594 s at commit 3a5d367
+(run C01), which differs from c19a901 in documents only.
 
 Changes against 1.5:
 
@@ -337,7 +347,7 @@ sign-off of the 1.1 revision        ``make signoff-iso``, with its own checks an
                                     abstract comparison
 sign-off of the grade's revision    ``make signoff-fast-iso``, with the same
 layouts of every product            ``make signoff-builds``, then ``make starts-check``
-                                    against run R05's layouts
+                                    against run R05's and R06's layouts
 isolation revisions to GDS          ``make iso-final``, ``make fast-iso-final`` (any
                                     target: ``make iso-TARGET``, ``make
                                     fast-iso-TARGET``)
@@ -413,13 +423,15 @@ clean checkout. It first builds every layout one after the other: release
 1.0, its hold ECO (release 1.1), the 1.125 GHz grade, the isolation revisions
 of both, the low-power build and the compact build. It checks that 1.0, 1.1,
 the grade, the low-power and the compact build come out byte for byte as in
-run R05 (``make starts-check``). It then signs off the two revisions side by
+run R05, and the four products' final DEFs and GDS as in run R06 (``make
+starts-check``, with its negative case). It then signs off the two revisions side by
 side (``make signoff-iso``, ``make signoff-fast-iso``) and then the low-power
 and compact builds side by side (``make signoff-lp``, ``make
 signoff-compact``), each at seven threads. For each product it runs every
 sign-off check and the project's own checks on its layout, with power bounds,
-breaks the power of the three windows down by unit and class, writes and
-reads back its hand-off views and compares its abstract with 1.1's. The
+breaks the power of the three windows down by unit and class, checks the
+8-cycle bound on its final netlist, writes and reads back its hand-off views
+and compares its abstract with 1.1's. The
 probed bench runs with the monitor of idle columns on the revisions' patched
 RTL, and with the idle-clock monitor on the low-power and compact builds. For
 the low-power and compact builds it also checks that the isolation gates
@@ -492,8 +504,8 @@ folder                content
 ``scripts/``          the project's own checks for targets that sign-off does not
                       measure, the power breakdown, and the views' read-back checks
 ``runs/``             the table of runs, a record of each run that decided something,
-                      the sign-off rows of each product and the sums of run R05's
-                      layouts
+                      the sign-off rows of each product, the sums of run R05's
+                      and R06's layouts and R06's worst slacks
 ====================  ===================================================================
 
 Tools

@@ -270,7 +270,8 @@ merge-only    21       5        10          0          11          0           6
 ============  =======  =======  ==========  =========  ==========  ==========  =======
 
 The counts of each case equal those of the probed RTL run of the same cases
-(``make bench-probe`` in each product's folder). Every block read its window
+(``make bench-probe`` in each product's folder), and the release run R07 gave
+the same figures on each product's final netlist. Every block read its window
 6 cycles after the write-back before it. Each simulation,
 build included, took 7 to 12 seconds, and once 410 seconds while other layout
 jobs loaded the machine. The five merge-only blocks without a read

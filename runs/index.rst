@@ -609,3 +609,13 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - -
      - -
      - :doc:`c01_ci_time`
+   * - R07
+     - c19a901 (release 1.6)
+     - release: sign-off of the four products with the release bars, own checks, the 8-cycle bound on each final netlist, views from sign-off's extraction read back within 0.5 ps of sign-off; starts equal to R05's and products' DEF and GDS to R06's
+     - +18.1 (1.1 revision), +15.9 (grade revision), +21.4 (low-power), +35.7 (compact)
+     - 0
+     - 10.7 (1.1 revision), 12.6 (grade revision), 13.7 (low-power), 12.2 (compact)
+     - -
+     - 0
+     - 8,470.9 (1.1 revision), 8,677.3 (grade revision), 7,395.4 (low-power), 7,364.4 (compact)
+     - :doc:`r07_release`
