@@ -462,7 +462,8 @@ sign-off, the same three        +18.103,        +15.859,        +21.376,        
 Each model stays within its bounds against the netlist: at most 0.30 ps
 faster at SS and 0.11 ps at FF, and at most 16.7 ps slower (the low-power
 build's ``col_tlast`` hold at SS). The figures come from run V01 and sign-off's
-from run R06; run R07 repeats them from a clean checkout.
+from run R06, and the release run R07 gave the same figures from a clean
+checkout.
 
 Slack on the router's parasitics (release 1.5 and earlier)
 ----------------------------------------------------------
