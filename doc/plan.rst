@@ -715,7 +715,7 @@ room.
 
    The compact build's routed layout in run S11, drawn from its GDS and DEF by
    ``make compact-layout-picture``: the eight memories, the cells, the notch
-   and the pin groups. Release 1.1's is ``doc/layout.png``.
+   and the pin groups. The 1.1 isolation revision's, in run R07, is ``doc/layout.png``.
 
 *Window banks.* The banks stay where the data flow put them in 1.0: side by
 side under the north edge, west of the notch's vertical inner edge, in two
