@@ -88,15 +88,15 @@ netlist, within the bounds of 1 ps faster and 28 ps slower. The LEF abstract,
 The SPEF leaves out 148 to 182 drivers without load or wire, against 92 to
 125 before, as OpenROAD writes no entry for them.
 
-``make iso-views-negative`` and ``make lp-views-negative`` ran every negative
-case of the views again on the final code, and refused the router's SPEF as
-they must, the low-power build's at 1.577 ps::
+``make iso-views-negative``, ``fast-iso-views-negative``, ``lp-views-negative``
+and ``compact-views-negative`` ran every negative case of the views again on
+the final code, and each refused the router's SPEF as it must, at -6.461,
+-4.884, -1.577 and -5.527 ps of worst setup at SS::
 
     check_views: worst setup slack on the handed-off views 11.642 ps, sign-off 18.103 ps, -6.461 ps
     check_views: FAIL worst setup slack of mode func at SS on the handed-off views differs from sign-off's by -6.461 ps, more than 0.5 ps
 
-The release run does not run the views' negative cases, and those of the
-grade's revision and the compact build were not run.
+The release run does not run the views' negative cases.
 
 Not run
 -------
