@@ -2,10 +2,13 @@
 # LEF abstract against the GDS and the netlist
 
 import argparse
+import math
 import re
 import sys
 
 import klayout.db as db
+
+from compare_lef import read_lef as read_lef_text
 
 BOUNDARY = (235, 0)
 PIN_DATATYPE = 251
@@ -30,6 +33,59 @@ failures = []
 def fail(text):
     failures.append(text)
     print(f"check_lef: FAIL {text}")
+
+
+def pin_clearances(path):
+    """{layer: clearance in um} around a pin: spacing to wide metal and half the longest via landing."""
+    with open(path) as handle:
+        text = handle.read()
+    clearances = {}
+    for name, body in re.findall(r"^LAYER\s+(\w+)\s*\n(.*?)^END\s+\1", text, re.M | re.S):
+        if not re.search(r"TYPE\s+ROUTING", body):
+            continue
+        spacing = [float(value) for value in re.findall(r"^\s*SPACING\s+([\d.]+)\s*;", body, re.M)]
+        table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH[\s\d.]*?((?:WIDTH[\s\d.]+)+);", body)
+        if table:
+            rows = re.findall(r"WIDTH\s+([\d.]+)\s+([\d.]+)", table.group(1))
+            spacing.append(float(rows[-1][1]))
+        if not spacing:
+            raise SystemExit(f"check_lef: FAIL no spacing rule for {name} in {path}")
+        clearances[name] = max(spacing)
+    landings = {}
+    for body in re.findall(r"^VIA\s+\w+.*?\n(.*?)^END\s+\w+", text, re.M | re.S):
+        for layer, rect in re.findall(r"LAYER\s+(\w+)\s*;\s*RECT\s+([-\d.\s]+);", body):
+            x1, y1, x2, y2 = (float(value) for value in rect.split())
+            landings[layer] = max(landings.get(layer, 0.0), x2 - x1, y2 - y1)
+    for layer in clearances:
+        clearances[layer] = round(clearances[layer] + math.ceil(landings.get(layer, 0.0) * 1000 / 2) / 1000, 3)
+    return clearances
+
+
+def read_outline_def(path):
+    """Die area points and {net: [(layer, x1, y1, x2, y2)]} of an outline DEF, in microns."""
+    with open(path) as handle:
+        text = handle.read()
+    units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    area = re.search(r"^DIEAREA\s+(.*?);", text, re.M)
+    pins = re.search(r"^PINS\s+(\d+)\s*;(.*?)^END PINS", text, re.M | re.S)
+    if not (units and area and pins):
+        raise SystemExit(f"check_lef: FAIL {path} lacks units, die area or pins")
+    scale = int(units.group(1))
+    points = [(int(x) / scale, int(y) / scale) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", area.group(1))]
+    entries = [entry for entry in pins.group(2).split(";") if entry.strip()]
+    if len(entries) != int(pins.group(1)):
+        fail(f"{path} declares {pins.group(1)} pins and holds {len(entries)}")
+    shapes = {}
+    pattern = re.compile(r"-\s+\S+\s+\+\s+NET\s+(\S+).*?\+\s+LAYER\s+(\w+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+"
+                         r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\+\s+FIXED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\s*$", re.S)
+    for entry in entries:
+        match = pattern.search(entry)
+        if not match:
+            raise SystemExit(f"check_lef: FAIL unreadable pin in {path}: {entry.strip()[:80]}")
+        net, layer = match.group(1), match.group(2)
+        x1, y1, x2, y2, x, y = (int(value) for value in match.groups()[2:])
+        shapes.setdefault(net, []).append((layer, (x + x1) / scale, (y + y1) / scale, (x + x2) / scale, (y + y2) / scale))
+    return points, shapes
 
 
 def netlist_ports(path):
@@ -88,6 +144,8 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--outline-def")
     args = parser.parse_args()
 
     print(f"check_lef: reading {args.lef}")
@@ -114,22 +172,6 @@ def main():
         fail(f"LEF size {size} is not the bounding box {box} of the GDS outline")
     if notch.is_empty():
         fail("the GDS outline has no notch")
-
-    # Obstructions
-    for layer in BLOCK_LAYERS:
-        name = f"{layer}.OBS"
-        if name not in lef_layers:
-            fail(f"no obstruction on {layer}")
-            continue
-        blocked = in_gds(db.Region(macro.shapes(lef_layers[name]))).merged()
-        if not (blocked & notch).is_empty():
-            fail(f"the obstruction on {layer} covers {(blocked & notch).area() * gds.dbu ** 2:.3f} um2 of the notch")
-        if not (blocked ^ outline).is_empty():
-            fail(f"the obstruction on {layer} differs from the L by {(blocked ^ outline).area() * gds.dbu ** 2:.3f} um2")
-    extra = sorted(name for name in lef_layers if name.endswith(".OBS") and name[:-4] not in BLOCK_LAYERS)
-    if extra:
-        fail(f"obstructions on layers the block leaves to the chip: {', '.join(extra)}")
-    print(f"check_lef: obstructions on {len(BLOCK_LAYERS)} layers, none in the notch")
 
     # Signal pins against the GDS and the netlist
     ports = netlist_ports(args.netlist)
@@ -200,6 +242,63 @@ def main():
             fail(f"the {SUPPLY_LAYER} supply pins differ from the GDS by "
                  f"{(lef_supply.merged() ^ gds_supply.merged()).area() * gds.dbu ** 2:.3f} um2")
         print(f"check_lef: {lef_supply.count()} supply straps on {SUPPLY_LAYER}")
+
+    # Obstructions
+    # Each layer is blocked over the L, less each pin shape on it grown by the layer's clearance.
+    # The pins' shapes come from the LEF's text, since the reader labels one shape of each pin.
+    text_pins = {}
+    for name, pin in read_lef_text(args.lef)["pins"].items():
+        for layer, *corners in pin["shapes"]:
+            box = db.DBox(*(float(value) for value in corners))
+            text_pins.setdefault(name, []).append((layer, db.Box(*(round(value / gds.dbu) for value in
+                                                                    (box.left, box.bottom, box.right, box.top)))))
+    clearances = pin_clearances(args.tech_lef)
+    for layer in BLOCK_LAYERS:
+        name = f"{layer}.OBS"
+        if name not in lef_layers:
+            fail(f"no obstruction on {layer}")
+            continue
+        blocked = in_gds(db.Region(macro.shapes(lef_layers[name]))).merged()
+        if not (blocked & notch).is_empty():
+            fail(f"the obstruction on {layer} covers {(blocked & notch).area() * gds.dbu ** 2:.3f} um2 of the notch")
+        openings = db.Region()
+        if layer in clearances:
+            grow = round(clearances[layer] / gds.dbu)
+            for pin_name, shapes in sorted(text_pins.items()):
+                for pin_layer, pin_box in shapes:
+                    if pin_layer != layer:
+                        continue
+                    opening = db.Region(pin_box.enlarged(grow, grow))
+                    openings += opening
+                    if not (blocked & opening).is_empty():
+                        fail(f"the obstruction on {layer} covers pin {pin_name} or its clearance of {clearances[layer]:.3f} um")
+        expected = (outline - openings.merged()).merged()
+        if not (blocked ^ expected).is_empty():
+            fail(f"the obstruction on {layer} differs from the L less the pins' clearances by "
+                 f"{(blocked ^ expected).area() * gds.dbu ** 2:.3f} um2")
+        if not openings.is_empty():
+            print(f"check_lef: {layer} open around {openings.count()} pin shapes by {clearances[layer]:.3f} um, "
+                  f"{blocked.area() * gds.dbu ** 2:.1f} um2 blocked")
+    extra = sorted(name for name in lef_layers if name.endswith(".OBS") and name[:-4] not in BLOCK_LAYERS)
+    if extra:
+        fail(f"obstructions on layers the block leaves to the chip: {', '.join(extra)}")
+    print(f"check_lef: obstructions on {len(BLOCK_LAYERS)} layers, none in the notch")
+
+    # Outline DEF against the GDS outline and the LEF pins
+    if args.outline_def:
+        points, def_pins = read_outline_def(args.outline_def)
+        polygon = db.Region(db.Polygon([db.Point(round(x / gds.dbu), round(y / gds.dbu)) for x, y in points]))
+        if not (polygon ^ outline).is_empty():
+            fail(f"the outline DEF's die area differs from the GDS outline by {(polygon ^ outline).area() * gds.dbu ** 2:.3f} um2")
+        if sorted(def_pins) != sorted(text_pins):
+            fail(f"outline DEF and LEF pins differ: only in DEF {sorted(set(def_pins) - set(text_pins))[:5]}, "
+                 f"only in LEF {sorted(set(text_pins) - set(def_pins))[:5]}")
+        for name in sorted(set(def_pins) & set(text_pins)):
+            ours = sorted((layer, db.Box(round(x1 / gds.dbu), round(y1 / gds.dbu), round(x2 / gds.dbu), round(y2 / gds.dbu)))
+                          for layer, x1, y1, x2, y2 in def_pins[name])
+            if ours != sorted(text_pins[name]):
+                fail(f"pin {name} differs between the outline DEF and the LEF")
+        print(f"check_lef: outline DEF with {len(points)} corners and {sum(len(v) for v in def_pins.values())} pin shapes")
 
     # Metal outside the L
     # The abstract claims the L alone, so no metal of the block may reach past it.
