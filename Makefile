@@ -24,6 +24,7 @@ include flow/compact.mk
 include flow/iso.mk
 include flow/iso_rtl.mk
 include flow/bound.mk
+include flow/ir_pitch.mk
 
 .PHONY: all test ci cases cases-check model-test bench mutants coverage early \
         script-faults gating-synth scan-shift scan-shift-negative xcheck-netlist \
@@ -227,6 +228,8 @@ signoff:
 	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_PAIR_THREADS) signoff-lp > $(BUILD)/signoff-lp.log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_PAIR_THREADS) signoff-compact > $(BUILD)/signoff-compact.log 2>&1 & second=$$!; \
 	wait $$first || status=1; wait $$second || status=1; \
+	$(MAKE) --no-print-directory views-digest-check || status=1; \
+	$(MAKE) --no-print-directory views-digest-check-negative || status=1; \
 	for product in iso fast-iso lp compact; do \
 	  echo "signoff: $$product"; grep -E "^SIGNOFF |FAIL" $(BUILD)/signoff-$$product.log | tail -n 5; \
 	done; \
@@ -273,6 +276,48 @@ starts-check-negative:
 	  echo "starts-check-negative: FAIL, the check passed a changed GDS digest"; exit 1; fi
 	@grep -m 1 DIFFERS $(BUILD)/starts-negative/digests.log
 	@echo "starts-check-negative: the check refused a changed GDS digest, as it must"
+
+# Netlists and parasitics of the four products against those of run R07
+# A SPEF holds the date it was written, so its date line is left out of the sum.
+VIEW_DIGESTS := runs/r07_views.digest
+VIEW_DIGEST_FILES := $(foreach product,iso fast_iso lp compact,$(foreach file,ime.v ime_pg.v ime_SS.spef ime_FF.spef,$(product)/views/$(file)))
+view_digest = grep -v '^\*DATE ' $(1) | sha256sum | cut -c1-64
+
+.PHONY: views-digests views-digest-check views-digest-check-negative
+
+views-digests:
+	@{ echo "# Sums of the products' netlists and SPEF of run R07, without the SPEF date, written by make views-digests"; \
+	  for path in $(VIEW_DIGEST_FILES); do \
+	    test -s $(BUILD)/$$path || { echo "views-digests: FAIL, no $(BUILD)/$$path" >&2; exit 1; }; \
+	    echo "$$($(call view_digest,$(BUILD)/$$path))  $$path"; \
+	  done; } > $(VIEW_DIGESTS).new && mv $(VIEW_DIGESTS).new $(VIEW_DIGESTS)
+	@echo "views-digests: wrote $(VIEW_DIGESTS)"
+
+views-digest-check:
+	@$(call check_view_digests,$(VIEW_DIGESTS))
+	@echo "views-digest-check: the four products' netlists and SPEF are those of run R07"
+
+views-digest-check-negative:
+	@mkdir -p $(BUILD)/starts-negative
+	@sed '2 s/^./0/; 2 s/^00/01/' $(VIEW_DIGESTS) > $(BUILD)/starts-negative/view_digests
+	@if ( $(call check_view_digests,$(BUILD)/starts-negative/view_digests) ) > $(BUILD)/starts-negative/view_digests.log 2>&1; then \
+	  echo "views-digest-check-negative: FAIL, the check passed a changed sum"; exit 1; fi
+	@grep -m 1 "DIFFERS" $(BUILD)/starts-negative/view_digests.log
+	@echo "views-digest-check-negative: the check refused a changed sum, as it must"
+
+# Compare each listed file's sum: file of sums
+define check_view_digests
+status=0; count=0; \
+while read sum path; do \
+  case "$$sum" in '#'*|'') continue ;; esac; \
+  count=$$((count + 1)); \
+  if [ ! -s $(BUILD)/$$path ]; then echo "views-digest-check: FAIL, no $(BUILD)/$$path"; status=1; \
+  elif [ "$$($(call view_digest,$(BUILD)/$$path))" = "$$sum" ]; then echo "$$path: OK"; \
+  else echo "$$path: DIFFERS"; status=1; fi; \
+done < $(1); \
+[ $$count -eq $(words $(VIEW_DIGEST_FILES)) ] || { echo "views-digest-check: FAIL, $(1) lists $$count files"; status=1; }; \
+exit $$status
+endef
 
 # Sign-off of release 1.1
 # Release 1.1 is the hold ECO on the routed layout of 1.0, which is rebuilt first. The own checks
