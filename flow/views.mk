@@ -4,7 +4,8 @@ VIEWS_DIR := $(LAYOUT_BUILD)/views
 VIEW_CORNERS := SS FF
 VIEW_MODES := func shift
 VIEW_SDC := $(VIEWS_DIR)/func_no_driver.sdc
-VIEW_FILES := ime.gds ime.lef ime.v ime_pg.v $(foreach corner,$(VIEW_CORNERS),ime_$(corner).lib ime_$(corner).spef) \
+VIEW_FILES := ime.gds ime.lef ime_outline.def ime.v ime_pg.v \
+	$(foreach corner,$(VIEW_CORNERS),ime_$(corner).lib ime_shift_$(corner).lib ime_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),ime_$(mode).sdc)
 VIEW_CHECKS_DIR := $(VIEWS_DIR)/checks
 CORE_PERIOD_PS = $(shell awk '/^create_clock -name clk / { print $$5 }' $(FUNC_SDC))
@@ -15,28 +16,35 @@ VIEW_LIBS_SS = $(CELL_LIBS) $(MACRO_LIBS)
 VIEW_LIBS_FF = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(firstword $(sort $(wildcard $(LIBRARY_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))))) $(MACRO_LIBS)
 
-.PHONY: views views-write views-check views-arcs views-negative
+.PHONY: views views-write views-abstract views-check views-arcs views-negative
 
-views: views-write views-check views-arcs
+views: views-write views-check views-arcs views-reset-arcs views-route views-route-covered
 	@echo "views: every view written and read back in $(VIEWS_DIR)"
 
 # Largest setup and hold check of each bus in the timing models
 views-arcs: views-write
-	$(PYTHON) scripts/liberty_arcs.py $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/ime_$(corner).lib)
+	$(PYTHON) scripts/liberty_arcs.py $(foreach corner,$(VIEW_CORNERS),func:$(corner)=$(VIEWS_DIR)/ime_$(corner).lib) \
+	  $(foreach corner,$(VIEW_CORNERS),shift:$(corner)=$(VIEWS_DIR)/ime_shift_$(corner).lib)
 
 views-write: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	@cd $(VIEWS_DIR) && ls -l $(VIEW_FILES)
 
 # Constraints for the timing models
-# The driving cell names the slow library and would count into every arc of a model.
-$(VIEW_SDC): $(FUNC_SDC)
+# Each mode's constraints without their driving cell, behind the models' own settings. A driving
+# cell names the slow library and would count into every arc of a model.
+VIEW_SHIFT_SDC := $(VIEWS_DIR)/shift_no_driver.sdc
+
+$(VIEW_SDC): $(FUNC_SDC) flow/views_model.sdc
+$(VIEW_SHIFT_SDC): $(SHIFT_SDC) flow/views_model.sdc
+
+$(VIEW_SDC) $(VIEW_SHIFT_SDC):
 	@mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@
-	@test $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq $$(grep -c set_driving_cell $<) \
+	{ cat flow/views_model.sdc; grep -v set_driving_cell $<; } > $@
+	@test $$(( $$(wc -l < $<) + $$(wc -l < flow/views_model.sdc) - $$(wc -l < $@) )) -eq $$(grep -c set_driving_cell $<) \
 	  && grep -q set_driving_cell $< || { echo "views: FAIL, no driving cell was taken out of $<"; exit 1; }
 
 # One session for each corner
-# The slow session also writes the netlist with supply pins and the LEF abstract.
+# The slow session also writes the netlist with supply pins.
 .PRECIOUS: $(VIEWS_DIR)/corner_%.sha256
 
 $(VIEWS_DIR)/corner_%.sha256: $(FINAL_DEF) $(VIEWS_DIR)/ime_%.spef FORCE
@@ -46,8 +54,21 @@ $(VIEWS_DIR)/ime_%.lib: $(VIEWS_DIR)/corner_%.sha256 $(VIEW_SDC)
 	@echo "views: corner $*"
 	FLOW_INPUT=$(FINAL_DB) FLOW_CORNER=$* FLOW_VIEWS=$(VIEWS_DIR) FLOW_VIEW_SDC=$(VIEW_SDC) \
 	  $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)
+	$(call clean_timing_model,$@)
 
 $(VIEWS_DIR)/arrivals_%.tsv: $(VIEWS_DIR)/ime_%.lib ;
+
+# One session for each corner's shift-mode model
+.PRECIOUS: $(VIEWS_DIR)/shift_%.sha256
+
+$(VIEWS_DIR)/shift_%.sha256: $(FINAL_DEF) $(VIEWS_DIR)/ime_%.spef FORCE
+	$(call record_inputs,$@,flow/views.tcl $(SETTINGS) $(VIEW_SHIFT_SDC) $(FINAL_DB) $(VIEWS_DIR)/ime_$*.spef)
+
+$(VIEWS_DIR)/ime_shift_%.lib: $(VIEWS_DIR)/shift_%.sha256 $(VIEW_SHIFT_SDC)
+	@echo "views: shift-mode model at $*"
+	FLOW_INPUT=$(FINAL_DB) FLOW_CORNER=$* FLOW_VIEWS=$(VIEWS_DIR) FLOW_VIEW_SDC=$(VIEW_SHIFT_SDC) FLOW_MODEL_MODE=shift \
+	  $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/views_shift_$*.log)
+	$(call clean_timing_model,$@)
 
 # Parasitics of each corner, from the final DEF
 # They come from the extractor and settings that sign-off times with, since the router's own
@@ -63,7 +84,21 @@ $(VIEWS_DIR)/ime_%.spef: $(VIEWS_DIR)/spef_%.sha256
 	FLOW_DEF=$(FINAL_DEF) FLOW_CORNER=$* FLOW_VIEWS=$(VIEWS_DIR) FLOW_THREADS=$(THREADS) \
 	  $(EXTRACTOR) -exit -no_splash -threads $(THREADS) flow/views_spef.tcl > $(VIEWS_DIR)/spef_$*.log 2>&1 \
 	  && grep -q "^views: wrote" $(VIEWS_DIR)/spef_$*.log || { tail -n 20 $(VIEWS_DIR)/spef_$*.log; rm -f $@; exit 1; }
-$(VIEWS_DIR)/ime.lef $(VIEWS_DIR)/ime_pg.v: $(VIEWS_DIR)/ime_SS.lib ;
+$(VIEWS_DIR)/ime_pg.v: $(VIEWS_DIR)/ime_SS.lib ;
+
+# Abstract and outline, in a session of their own
+.PRECIOUS: $(VIEWS_DIR)/abstract.sha256
+
+$(VIEWS_DIR)/abstract.sha256: $(FINAL_DEF) FORCE
+	$(call record_inputs,$@,flow/views_lef.tcl $(SETTINGS) $(FINAL_DB))
+
+$(VIEWS_DIR)/ime.lef: $(VIEWS_DIR)/abstract.sha256
+	@echo "views: abstract and outline"
+	FLOW_INPUT=$(FINAL_DB) FLOW_VIEWS=$(VIEWS_DIR) $(call run_layout,flow/views_lef.tcl,$(VIEWS_DIR)/views_lef.log)
+
+$(VIEWS_DIR)/ime_outline.def: $(VIEWS_DIR)/ime.lef ;
+
+views-abstract: $(VIEWS_DIR)/ime.lef $(VIEWS_DIR)/ime_outline.def
 
 # Constraints of each mode, resolved on the slow corner's parasitics
 # Each corner's session measures the clock arrivals from which the reference registers are chosen.
@@ -85,7 +120,8 @@ $(VIEWS_DIR)/ime.gds: $(FINAL_GDS)
 # Each view is read by a tool other than the one that wrote it: KLayout reads the LEF against
 # the GDS, Yosys the netlists, and the timer the models, parasitics and constraints on the netlist.
 CHECK_VIEWS = $(PYTHON) scripts/check_views.py
-CHECK_LEF = $(PYTHON_EXE) scripts/check_lef.py
+CHECK_LEF = $(PYTHON_EXE) scripts/check_lef.py --tech-lef $(TECH_LEF)
+TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 CHECK_NETLISTS = $(PYTHON) scripts/check_netlists.py
 # Worst slacks of the ordered products in the release run, which the views must give within 0.5 ps.
 # The product is named by its sign-off configuration. Layouts that are no longer ordered have no
@@ -95,7 +131,7 @@ VIEW_PRODUCT = $(basename $(notdir $(lastword $(SIGNOFF))))
 VIEW_SIGNOFF_ARGS = $(if $(shell awk -v product=$(VIEW_PRODUCT) '$$1 == product { print "yes"; exit }' $(SIGNOFF_FIGURES)),\
 	--signoff-figures $(SIGNOFF_FIGURES) --product $(VIEW_PRODUCT))
 VIEW_CHECK_TARGETS := views-check-lef views-check-netlists \
-	$(foreach corner,$(VIEW_CORNERS),views-check-spef-$(corner) views-check-liberty-$(corner)) \
+	$(foreach corner,$(VIEW_CORNERS),views-check-spef-$(corner) views-check-liberty-$(corner) views-check-liberty-shift-$(corner)) \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),views-check-sdc-$(mode)-$(corner)))
 
 .PHONY: $(VIEW_CHECK_TARGETS)
@@ -104,7 +140,8 @@ views-check: $(VIEW_CHECK_TARGETS)
 	@echo "views-check: every view read back"
 
 views-check-lef: views-write
-	$(CHECK_LEF) --lef $(VIEWS_DIR)/ime.lef --gds $(VIEWS_DIR)/ime.gds --netlist $(VIEWS_DIR)/ime.v
+	$(CHECK_LEF) --lef $(VIEWS_DIR)/ime.lef --gds $(VIEWS_DIR)/ime.gds --netlist $(VIEWS_DIR)/ime.v \
+	  --outline-def $(VIEWS_DIR)/ime_outline.def
 
 views-check-netlists: views-write
 	$(CHECK_NETLISTS) --netlist $(VIEWS_DIR)/ime.v --supply-netlist $(VIEWS_DIR)/ime_pg.v --work $(VIEW_CHECKS_DIR)
@@ -114,12 +151,40 @@ views-check-spef-$(1): views-write
 	$$(CHECK_VIEWS) spef --corner $(1) --libs $$(VIEW_LIBS_$(1)) --netlist $$(VIEWS_DIR)/ime.v \
 	  --spef $$(VIEWS_DIR)/ime_$(1).spef --work $$(VIEW_CHECKS_DIR) --threads $$(THREADS)
 
+# Each model was written through the synchronizers' clear, and the netlist is read so too.
 views-check-liberty-$(1): views-write
-	$$(CHECK_VIEWS) liberty --corner $(1) --libs $$(VIEW_LIBS_$(1)) --netlist $$(VIEWS_DIR)/ime.v \
+	$$(CHECK_VIEWS) liberty --mode func --clear-arcs --corner $(1) --libs $$(VIEW_LIBS_$(1)) --netlist $$(VIEWS_DIR)/ime.v \
 	  --spef $$(VIEWS_DIR)/ime_$(1).spef --view-sdc $$(VIEWS_DIR)/ime_func.sdc --model $$(VIEWS_DIR)/ime_$(1).lib \
+	  --work $$(VIEW_CHECKS_DIR) --threads $$(THREADS)
+
+views-check-liberty-shift-$(1): views-write
+	$$(CHECK_VIEWS) liberty --mode shift --clear-arcs --corner $(1) --libs $$(VIEW_LIBS_$(1)) --netlist $$(VIEWS_DIR)/ime.v \
+	  --spef $$(VIEWS_DIR)/ime_$(1).spef --view-sdc $$(VIEWS_DIR)/ime_shift.sdc --model $$(VIEWS_DIR)/ime_shift_$(1).lib \
 	  --work $$(VIEW_CHECKS_DIR) --threads $$(THREADS)
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner_checks,$(corner))))
+
+# Delays from the reset ports to the outputs, on the netlist
+# The functional models hold no arc from a reset port to an output, so the table gives the
+# netlist's own figures in both modes, timed through the synchronizers' clear.
+VIEW_RESET_PORTS := rst_n cfg_rst_n
+VIEW_RESET_TARGETS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),views-reset-arcs-$(mode)-$(corner)))
+.PHONY: views-reset-arcs $(VIEW_RESET_TARGETS)
+
+define view_reset_arcs
+views-reset-arcs-$(1)-$(2): views-write
+	@mkdir -p $$(VIEW_CHECKS_DIR)
+	$$(CHECK_VIEWS) resets --mode $(1) --corner $(2) --libs $$(VIEW_LIBS_$(2)) --netlist $$(VIEWS_DIR)/ime.v \
+	  --spef $$(VIEWS_DIR)/ime_$(2).spef --view-sdc $$(VIEWS_DIR)/ime_$(1).sdc --ports $$(VIEW_RESET_PORTS) \
+	  --out $$(VIEW_CHECKS_DIR)/reset_arcs_$(1)_$(2).tsv --work $$(VIEW_CHECKS_DIR) --threads $$(THREADS)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_reset_arcs,$(mode),$(corner)))))
+
+views-reset-arcs: $(VIEW_RESET_TARGETS)
+	{ printf 'mode\tcorner\tport\toutput\tlate_ps\tearly_ps\n'; \
+	  cat $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS_DIR)/reset_arcs_$(mode)_$(corner).tsv)); } \
+	  > $(VIEWS_DIR)/reset_arcs.tsv
+	@column -t $(VIEWS_DIR)/reset_arcs.tsv
 
 define view_sdc_check
 views-check-sdc-$(1)-$(2): views-write
@@ -140,13 +205,24 @@ define expect_failure
 	@grep -m 1 -E "$(3)" $(2) || { tail -n 5 $(2); echo "views-negative: FAIL, the check failed for another reason"; exit 1; }
 endef
 
-views-negative: views-write
+views-negative: views-write views-route-negative
 	@mkdir -p $(NEGATIVE_DIR)
 	@echo "views-negative: LEF whose M5 obstruction covers the notch"
 	@awk '/^    LAYER M5 ;/ && obs { print; print "      RECT 0.000 0.000 222.048 147.960 ;"; skip = 1; next } \
 	  skip && /RECT/ { next } { skip = 0 } /^  OBS/ { obs = 1 } { print }' $(VIEWS_DIR)/ime.lef > $(NEGATIVE_DIR)/ime.lef
 	$(call expect_failure,$(CHECK_LEF) --lef $(NEGATIVE_DIR)/ime.lef --gds $(VIEWS_DIR)/ime.gds \
 	  --netlist $(VIEWS_DIR)/ime.v,$(NEGATIVE_DIR)/lef.log,obstruction on M5 covers)
+	@echo "views-negative: LEF whose M5 obstruction covers the pin ref_tready again"
+	@perl -0777 -pe '/PIN ref_tready\n.*?RECT ([^;]+);/s or die "no pin ref_tready\n"; $$pin = $$1;' \
+	  -e 's/(\n  OBS\n(?:.*\n)*?    LAYER M5 ;\n)/$$1      RECT $$pin;\n/ or die "no M5 obstruction\n"' \
+	  $(VIEWS_DIR)/ime.lef > $(NEGATIVE_DIR)/ime_covered.lef
+	$(call expect_failure,$(CHECK_LEF) --lef $(NEGATIVE_DIR)/ime_covered.lef --gds $(VIEWS_DIR)/ime.gds \
+	  --netlist $(VIEWS_DIR)/ime.v,$(NEGATIVE_DIR)/lef_covered.log,obstruction on M5 covers pin ref_tready)
+	@echo "views-negative: outline DEF whose notch corner is 1 um lower"
+	@perl -pe 'if (/^DIEAREA/) { my $$n = 0; s/\( (-?\d+) (-?\d+) \)/++$$n == 4 || $$n == 5 ? "( $$1 " . ($$2 - 1000) . " )" : "( $$1 $$2 )"/ge }' \
+	  $(VIEWS_DIR)/ime_outline.def > $(NEGATIVE_DIR)/ime_outline.def
+	$(call expect_failure,$(CHECK_LEF) --lef $(VIEWS_DIR)/ime.lef --gds $(VIEWS_DIR)/ime.gds --netlist $(VIEWS_DIR)/ime.v \
+	  --outline-def $(NEGATIVE_DIR)/ime_outline.def,$(NEGATIVE_DIR)/outline.log,die area differs from the GDS outline)
 	@echo "views-negative: netlist with one cell's ground on VDD"
 	@perl -pe 's/\.VSS\(VSS\)/.VSS(VDD)/ if !$$done && /\.VSS\(VSS\)/ && ($$done = 1)' $(VIEWS_DIR)/ime_pg.v \
 	  > $(NEGATIVE_DIR)/ime_pg.v
@@ -162,9 +238,18 @@ views-negative: views-write
 	  -e '$$table = 1 if $$pin && /cell_(rise|fall)/; $$table = 0 if /^\s*\}\s*$$/;' \
 	  -e 's/(-?\d+\.?\d*)/$$1 - 50/ge if $$table && /^\s*(values\(|")/' $(VIEWS_DIR)/ime_SS.lib > $(NEGATIVE_DIR)/ime_SS.lib
 	@! cmp -s $(VIEWS_DIR)/ime_SS.lib $(NEGATIVE_DIR)/ime_SS.lib || { echo "views-negative: FAIL, no arc was changed"; exit 1; }
-	$(call expect_failure,$(CHECK_VIEWS) liberty --corner SS --libs $(VIEW_LIBS_SS) --netlist $(VIEWS_DIR)/ime.v \
+	$(call expect_failure,$(CHECK_VIEWS) liberty --mode func --clear-arcs --corner SS --libs $(VIEW_LIBS_SS) --netlist $(VIEWS_DIR)/ime.v \
 	  --spef $(VIEWS_DIR)/ime_SS.spef --view-sdc $(VIEWS_DIR)/ime_func.sdc --model $(NEGATIVE_DIR)/ime_SS.lib \
 	  --work $(NEGATIVE_DIR) --threads $(THREADS),$(NEGATIVE_DIR)/liberty.log,FAIL port res_tvalid)
+	@echo "views-negative: slow shift-mode model with rst_n to ref_tready 50 ps early"
+	@perl -pe '$$pin = 1 if /pin\("ref_tready"\)/; $$pin = 0 if $$pin && /^    \}$$/;' \
+	  -e '$$arc = $$pin if /related_pin : "rst_n"/; $$arc = 0 if /^      \}$$/;' \
+	  -e '$$table = 1 if $$arc && /cell_(rise|fall)/; $$table = 0 if /^\s*\}\s*$$/;' \
+	  -e 's/(-?\d+\.?\d*)/$$1 - 50/ge if $$table && /^\s*(values\(|")/' $(VIEWS_DIR)/ime_shift_SS.lib > $(NEGATIVE_DIR)/ime_shift_SS.lib
+	@! cmp -s $(VIEWS_DIR)/ime_shift_SS.lib $(NEGATIVE_DIR)/ime_shift_SS.lib || { echo "views-negative: FAIL, no arc was changed"; exit 1; }
+	$(call expect_failure,$(CHECK_VIEWS) liberty --mode shift --clear-arcs --corner SS --libs $(VIEW_LIBS_SS) --netlist $(VIEWS_DIR)/ime.v \
+	  --spef $(VIEWS_DIR)/ime_SS.spef --view-sdc $(VIEWS_DIR)/ime_shift.sdc --model $(NEGATIVE_DIR)/ime_shift_SS.lib \
+	  --work $(NEGATIVE_DIR) --threads $(THREADS),$(NEGATIVE_DIR)/liberty_shift.log,FAIL arc rst_n to ref_tready max)
 	@echo "views-negative: functional constraints with the reference fill's input budget at 300 ps"
 	@sed -E 's/^set_input_delay 330\.0+ (.*-max.*ref_)/set_input_delay 300.000000 \1/' $(VIEWS_DIR)/ime_func.sdc \
 	  > $(NEGATIVE_DIR)/ime_func.sdc
@@ -193,3 +278,4 @@ PICTURE_START_DEF ?= $(if $(ISO_DIR),$(ISO_DIR)/start/ime.def)
 layout-picture: $(FINAL_GDS)
 	FLOW_GDS=$(FINAL_GDS) FLOW_DEF=$(FINAL_DEF) FLOW_PICTURE=$(LAYOUT_PICTURE) FLOW_START_DEF=$(PICTURE_START_DEF) QT_QPA_PLATFORM=offscreen \
 	  klayout -zz -r flow/layout_picture.py
+include flow/views_route.mk

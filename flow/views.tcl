@@ -97,8 +97,16 @@ read_sdc $::env(FLOW_VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 # Write the timing model of this corner
-write_timing_model -library_name ime_$corner -cell_name ime $views/ime_$corner.lib
-puts "views: wrote $views/ime_$corner.lib on ime_$corner.spef"
+# A mode other than the functional one has a model of its own and nothing else in its session.
+set model ime_$corner
+if {[info exists ::env(FLOW_MODEL_MODE)]} {
+  set model ime_$::env(FLOW_MODEL_MODE)_$corner
+}
+write_timing_model -library_name $model -cell_name ime $views/$model.lib
+puts "views: wrote $views/$model.lib on ime_$corner.spef"
+if {$model ne "ime_$corner"} {
+  exit
+}
 
 # Measure the clock arrival at the registers
 # The constraints of both modes take their reference registers from these offsets. Memories and
@@ -183,102 +191,3 @@ if {$corner ne "SS"} {
 write_verilog -include_pwr_gnd -remove_cells [concat [list $tap_cell] $fill_cells] $views/ime_pg.v
 puts "views: wrote $views/ime_pg.v"
 
-# Write the LEF abstract
-# The macro's size is the bounding box of the L. Every layer up to the top routing layer is
-# blocked over the L alone, so the notch stays free on every layer for the reference cache.
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$block getDefUnits]
-set die [$block getDieArea]
-set x0 [$die xMin]
-set y0 [$die yMin]
-proc microns {value origin} {
-  global dbu
-  return [format %.3f [expr {($value - $origin) / double($dbu)}]]
-}
-
-# Cut the outline into horizontal slabs
-# Each slab between two corner heights holds the x spans that the outline's vertical edges bound.
-set outline [[$block getDieAreaPolygon] getPoints]
-set heights [lsort -integer -unique [lmap point $outline { lindex $point 1 }]]
-set slabs {}
-foreach bottom [lrange $heights 0 end-1] top [lrange $heights 1 end] {
-  set middle [expr {($bottom + $top) / 2.0}]
-  set crossings {}
-  foreach a $outline b [concat [lrange $outline 1 end] [lrange $outline 0 0]] {
-    lassign $a xa ya
-    lassign $b xb yb
-    if {$xa == $xb && $middle > min($ya, $yb) && $middle < max($ya, $yb)} {
-      lappend crossings $xa
-    }
-  }
-  foreach {left right} [lsort -integer $crossings] {
-    lappend slabs [list $left $bottom $right $top]
-  }
-}
-
-set top_layer [$tech findLayer $max_routing_layer]
-set lef [open $views/ime.lef w]
-puts $lef "VERSION 5.8 ;"
-puts $lef "BUSBITCHARS \"\[\]\" ;"
-puts $lef "DIVIDERCHAR \"/\" ;"
-puts $lef "UNITS\n  DATABASE MICRONS $dbu ;\nEND UNITS\n"
-puts $lef "MACRO ime"
-puts $lef "  CLASS BLOCK ;"
-puts $lef "  ORIGIN 0 0 ;"
-puts $lef "  FOREIGN ime 0 0 ;"
-puts $lef "  SIZE [microns [$die xMax] $x0] BY [microns [$die yMax] $y0] ;"
-
-# Write the pins
-# The supplies keep their M7 straps alone, which is where the chip's grid joins them.
-foreach bterm [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} [$block getBTerms]] {
-  set name [$bterm getName]
-  set use [$bterm getSigType]
-  set supply [expr {$use in {POWER GROUND}}]
-  set shapes {}
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      set layer [[$box getTechLayer] getName]
-      if {$supply && $layer ne $max_routing_layer} {
-        continue
-      }
-      dict lappend shapes $layer [list [microns [$box xMin] $x0] [microns [$box yMin] $y0] \
-        [microns [$box xMax] $x0] [microns [$box yMax] $y0]]
-    }
-  }
-  if {![dict size $shapes]} {
-    error "views: pin $name has no shape to write"
-  }
-  puts $lef "  PIN $name"
-  puts $lef "    DIRECTION [$bterm getIoType] ;"
-  puts $lef "    USE $use ;"
-  puts $lef "    PORT"
-  dict for {layer rects} $shapes {
-    puts $lef "      LAYER $layer ;"
-    foreach rect $rects {
-      puts $lef "        RECT [join $rect] ;"
-    }
-  }
-  puts $lef "    END"
-  puts $lef "  END $name"
-}
-
-# Block every layer up to the top routing layer over the L
-puts $lef "  OBS"
-foreach layer [$tech getLayers] {
-  if {[$layer getType] ni {ROUTING CUT}} {
-    continue
-  }
-  if {[$layer getNumber] > [$top_layer getNumber]} {
-    break
-  }
-  puts $lef "    LAYER [$layer getName] ;"
-  foreach slab $slabs {
-    lassign $slab left bottom right top
-    puts $lef "      RECT [microns $left $x0] [microns $bottom $y0] [microns $right $x0] [microns $top $y0] ;"
-  }
-}
-puts $lef "  END"
-puts $lef "END ime\n\nEND LIBRARY"
-close $lef
-puts "views: wrote $views/ime.lef with [llength [$block getBTerms]] pins and [llength $slabs] blocked rectangles a layer"

@@ -50,7 +50,7 @@ def statements(path):
     return [" ".join(line.split()) for line in text.splitlines() if line.strip() and not line.lstrip().startswith("#")]
 
 
-def run_timing(label, work, libs, netlist, top, sdc, spef=None, threads=1):
+def run_timing(label, work, libs, netlist, top, sdc, spef=None, threads=1, clear_arcs=False, through=None):
     out = os.path.join(work, f"{label}.tsv")
     log = os.path.join(work, f"{label}.log")
     if os.path.exists(out):
@@ -59,6 +59,10 @@ def run_timing(label, work, libs, netlist, top, sdc, spef=None, threads=1):
                        VIEW_OUT=out)
     if spef:
         environment["VIEW_SPEF"] = spef
+    if clear_arcs:
+        environment["VIEW_CLEAR_ARCS"] = "1"
+    if through:
+        environment["VIEW_THROUGH"] = through
     print(f"check_views: timing {label}")
     with open(log, "w") as handle:
         try:
@@ -71,7 +75,7 @@ def run_timing(label, work, libs, netlist, top, sdc, spef=None, threads=1):
     if result.returncode or not os.path.exists(out) or "view_timing: wrote" not in text:
         print(text[-2000:])
         fail(f"the timer did not finish {label} (log {log})")
-    figures = {"port": {}, "reference": {}, "unannotated": {}}
+    figures = {"port": {}, "reference": {}, "unannotated": {}, "through": {}}
     with open(out) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
@@ -84,8 +88,8 @@ def run_timing(label, work, libs, netlist, top, sdc, spef=None, threads=1):
                 figures["unannotated"][fields[1]] = int(fields[2])
             elif kind in ("worst", "tns", "ends", "annotation"):
                 figures[(kind, fields[1])] = number(fields[2])
-            elif kind == "through":
-                figures[("through", fields[3])] = None if fields[4] == "none" else number(fields[4])
+            elif kind == "through" and len(fields) == 5:
+                figures["through"][(fields[1], fields[2], fields[3])] = number(fields[4])
             else:
                 fail(f"unread line in {out}: {line.strip()}")
     return figures
@@ -257,21 +261,38 @@ def wrapper(netlist, path):
         handle.write("endmodule\n")
 
 
+def without_driving_cells(view_sdc, path):
+    with open(path, "w") as handle:
+        handle.write("\n".join(line for line in statements(view_sdc) if not line.startswith("set_driving_cell")) + "\n")
+
+
 def check_liberty(args):
-    netlist_sdc = os.path.join(args.work, f"liberty_{args.corner}_netlist.sdc")
-    with open(netlist_sdc, "w") as handle:
-        handle.write("\n".join(line for line in statements(args.view_sdc) if not line.startswith("set_driving_cell")) + "\n")
+    label = f"liberty_{args.mode}_{args.corner}"
+    netlist_sdc = os.path.join(args.work, f"{label}_netlist.sdc")
+    without_driving_cells(args.view_sdc, netlist_sdc)
     bounded = {port for line in statements(netlist_sdc) if line.startswith("set_max_delay") and "-from" in line
                for port in re.findall(r"get_ports \{([^}]*)\}", line.split("-to")[0])}
+    unheld = {port for line in statements(netlist_sdc) if line.startswith("set_false_path -hold") and "-from" in line
+              and "-to" not in line and "-through" not in line
+              for port in re.findall(r"get_ports \{([^}]*)\}", line)}
 
-    block = run_timing(f"liberty_{args.corner}_netlist", args.work, args.libs, args.netlist, "ime", netlist_sdc,
-                       args.spef, threads=args.threads)
-    model_sdc = os.path.join(args.work, f"liberty_{args.corner}_model.sdc")
+    # Leave the bounded ports to the arcs below
+    # A bound with -ignore_clock_latency leaves the reference register's arrival out of the netlist's
+    # output budget, and the model holds it as a number, so an output that such a port reaches would
+    # read that arrival apart.
+    with open(netlist_sdc, "a") as handle:
+        for port in sorted(bounded):
+            handle.write(f"set_false_path -from [get_ports {{{port}}}]\n")
+
+    block = run_timing(f"{label}_netlist", args.work, args.libs, args.netlist, "ime", netlist_sdc, args.spef,
+                       threads=args.threads, clear_arcs=args.clear_arcs, through="inputs")
+    model_sdc = os.path.join(args.work, f"{label}_model.sdc")
     model_constraints(netlist_sdc, {name: arrivals for registers in block["reference"].values()
                                     for name, arrivals in registers.items()}, model_sdc)
-    model_netlist = os.path.join(args.work, "model_wrapper.v")
+    model_netlist = os.path.join(args.work, f"{label}_wrapper.v")
     wrapper(args.netlist, model_netlist)
-    model = run_timing(f"liberty_{args.corner}_model", args.work, [args.model], model_netlist, "ime_model", model_sdc)
+    model = run_timing(f"{label}_model", args.work, [args.model], model_netlist, "ime_model", model_sdc,
+                       through="inputs")
 
     if set(block["port"]) != set(model["port"]):
         fail(f"the model's ports differ: {sorted(set(block['port']) ^ set(model['port']))[:8]}")
@@ -303,16 +324,64 @@ def check_liberty(args):
         print(f"check_views: {name:16} {side:6} {a:10.3f} {b:10.3f} {fast:8.3f} {max(0.0, -slow):8.3f}")
     print(f"check_views: not compared, bounded by set_max_delay from the port: {' '.join(sorted(bounded)) or 'none'}")
 
-    for side in ("max", "min"):
-        a = block[("through", side)]
-        b = model[("through", side)]
-        print(f"check_views: res_tready to res_tvalid {side}: netlist {a}, model {b}")
-        if (a is None) != (b is None) or (a is not None and abs(a - b) > OPTIMISM_PS):
-            print("check_views: FAIL the model's res_tready to res_tvalid arc differs from the netlist")
+    # Delays from input to output, each output from its worst input
+    # A late delay shorter than the netlist's, or an early one longer, is the model's optimism. The
+    # early delay from a port without a hold relation is shown but not bounded, as no check uses it.
+    arcs = sorted(set(block["through"]) | set(model["through"]))
+    for start, end, side in arcs:
+        a = block["through"].get((start, end, side))
+        b = model["through"].get((start, end, side))
+        if a is None or b is None:
+            print(f"check_views: FAIL arc {start} to {end} {side}: netlist {shown(a)}, model {shown(b)}; "
+                  f"only one of them has it")
             faults += 1
+            continue
+        faster = a - b if side == "max" else b - a
+        print(f"check_views: arc {start} to {end} {side}: netlist {a:.3f} ps, model {b:.3f} ps, "
+              f"model {faster:+.3f} ps faster")
+        if side == "min" and start in unheld:
+            continue
+        if faster > OPTIMISM_PS or -faster > PESSIMISM_PS:
+            print(f"check_views: FAIL arc {start} to {end} {side}: the model's delay is out of its bounds")
+            faults += 1
+    if not arcs:
+        print("check_views: no input reaches an output without a register in either")
+    print(f"check_views: early delays not bounded, no hold relation from the port: {' '.join(sorted(unheld)) or 'none'}")
     if faults:
         fail(f"{faults} port figures of {args.model} differ from the netlist")
-    print(f"check_views: PASS, {args.model} holds the block's port timing at {args.corner}")
+    print(f"check_views: PASS, {args.model} holds the block's port timing in mode {args.mode} at {args.corner}")
+
+
+# Reset ports to the outputs on the netlist
+def check_resets(args):
+    if not args.ports or not args.out:
+        fail("the reset check needs --ports and --out")
+    label = f"resets_{args.mode}_{args.corner}"
+    netlist_sdc = os.path.join(args.work, f"{label}.sdc")
+    without_driving_cells(args.view_sdc, netlist_sdc)
+    figures = run_timing(label, args.work, args.libs, args.netlist, "ime", netlist_sdc, args.spef,
+                         threads=args.threads, clear_arcs=True, through=" ".join(args.ports))
+    arcs = {}
+    for (start, end, side), delay in figures["through"].items():
+        if start not in args.ports:
+            fail(f"the timer reports a path from {start}, which is no reset port")
+        arcs.setdefault((start, end), {})[side] = delay
+    rows = []
+    for port in args.ports:
+        reached = sorted(end for start, end in arcs if start == port)
+        if not reached:
+            print(f"check_views: {port} reaches no output in mode {args.mode} at {args.corner}")
+        for end in reached:
+            delays = arcs[(port, end)]
+            if set(delays) != {"max", "min"} or not all(abs(value) < float("inf") for value in delays.values()):
+                fail(f"no late and early delay from {port} to {end} in mode {args.mode} at {args.corner}: {delays}")
+            print(f"check_views: {port} to {end}, late {delays['max']:.1f} ps, early {delays['min']:.1f} ps")
+            rows.append(f"{args.mode}\t{args.corner}\t{port}\t{end}\t{delays['max']:.1f}\t{delays['min']:.1f}")
+    if not rows:
+        fail(f"no reset port reaches an output in mode {args.mode} at {args.corner}")
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(rows) + "\n")
+    print(f"check_views: PASS, wrote {len(rows)} reset arcs to {args.out}")
 
 
 # Parasitics
@@ -339,13 +408,13 @@ def check_spef(args):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("check", choices=["sdc", "liberty", "spef"])
+    parser.add_argument("check", choices=["sdc", "liberty", "spef", "resets"])
     parser.add_argument("--corner", required=True)
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--mode")
+    parser.add_argument("--mode", default="func")
     parser.add_argument("--flow-sdc")
     parser.add_argument("--core-period-ps", type=float, default=941.0)
     parser.add_argument("--view-sdc")
@@ -353,9 +422,12 @@ def main():
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--signoff-figures", help="worst slacks of the release run, to compare with")
     parser.add_argument("--product", help="the product's name in the sign-off figures")
+    parser.add_argument("--clear-arcs", action="store_true", help="time through asynchronous set and clear")
+    parser.add_argument("--ports", nargs="+", help="reset ports to time to the outputs")
+    parser.add_argument("--out", help="table of the reset ports' delays")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
-    {"sdc": check_sdc, "liberty": check_liberty, "spef": check_spef}[args.check](args)
+    {"sdc": check_sdc, "liberty": check_liberty, "spef": check_spef, "resets": check_resets}[args.check](args)
 
 
 if __name__ == "__main__":

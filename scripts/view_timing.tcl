@@ -11,6 +11,13 @@ if {[info exists ::env(VIEW_SPEF)]} {
   read_spef $::env(VIEW_SPEF)
 }
 
+# Time through the registers' asynchronous set and clear
+# A model written with these arcs is read back with them, since the reset reaches the ready
+# outputs through the synchronizer's clear.
+if {[info exists ::env(VIEW_CLEAR_ARCS)]} {
+  set sta_preset_clear_arcs_enabled 1
+}
+
 # Hold the clock gates' test enables low
 # The timer passes no clock edge through a gate whose test enable is held high, so in scan shift it
 # would leave every gated register unclocked, and the flow's constraints would measure the mean
@@ -61,17 +68,6 @@ foreach port [get_ports *] {
   puts $out "port\t$name\t$direction\t[get_property $port slack_max]\t[get_property $port slack_min]"
 }
 
-# Report the paths from res_tready to res_tvalid
-foreach side {max min} {
-  set ends [find_timing_paths -from [get_ports res_tready] -to [get_ports res_tvalid] -unconstrained \
-    -path_delay $side]
-  set delay none
-  foreach end $ends {
-    set delay [sta::format_time [$end data_arrival_time] 4]
-  }
-  puts $out "through\tres_tready\tres_tvalid\t$side\t$delay"
-}
-
 # Report the reference registers of the port budgets and their clock arrival
 # The constraints as the timer holds them name each clock's reference register.
 set held $::env(VIEW_OUT).sdc
@@ -109,6 +105,38 @@ if {[info exists ::env(VIEW_SPEF)]} {
         set loads [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]
       }
       puts $out "unannotated\t$name\t$loads"
+    }
+  }
+}
+
+# Report the delay from the inputs to each output that they reach
+# Exceptions from a port bound or void its checks, not its delays, so they are taken out once
+# every slack above is written. Named ports are timed one by one, and otherwise each output gets
+# its worst input.
+if {[info exists ::env(VIEW_THROUGH)]} {
+  set starts [lmap port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports || [dict exists $constants $name]} {
+      continue
+    }
+    set port
+  }]
+  unset_path_exceptions -from $starts
+  set groups [list $starts]
+  if {$::env(VIEW_THROUGH) ne "inputs"} {
+    set groups [lmap name $::env(VIEW_THROUGH) { get_ports $name }]
+  }
+  foreach group $groups {
+    foreach side {max min} {
+      set ends [find_timing_paths -from $group -to [all_outputs] -unconstrained -path_delay $side \
+        -group_path_count 100000 -endpoint_path_count 1]
+      foreach end $ends {
+        set points [get_property $end points]
+        set first [get_property [lindex $points 0] pin]
+        set last [get_property [lindex $points end] pin]
+        set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+        puts $out "through\t[get_full_name $first]\t[get_full_name $last]\t$side\t[format %.4f $delay]"
+      }
     }
   }
 }
