@@ -63,6 +63,7 @@ signoff-compact: compact-final
 	$(MAKE) --no-print-directory compact-power-breakdowns || status=1; \
 	$(COMPACT_MAKE) bench-probe || status=1; \
 	$(COMPACT_MAKE) views || status=1; \
+	$(COMPACT_MAKE) views-route-negative || status=1; \
 	$(MAKE) --no-print-directory compact-lef-check || status=1; \
 	$(MAKE) --no-print-directory compact-lef-check-negative || status=1; \
 	exit $$status

@@ -114,6 +114,7 @@ signoff-iso: iso-final
 	$(MAKE) --no-print-directory iso-power-breakdowns || status=1; \
 	$(MAKE) --no-print-directory iso-bench-probe || status=1; \
 	$(ISO_MAKE) views || status=1; \
+	$(ISO_MAKE) views-route-negative || status=1; \
 	$(ISO_MAKE) layout-picture LAYOUT_PICTURE=$(ISO_BUILD)/layout.png || status=1; \
 	$(MAKE) --no-print-directory iso-lef-compare || status=1; \
 	exit $$status
@@ -126,6 +127,7 @@ signoff-fast-iso: fast-iso-final
 	$(MAKE) --no-print-directory fast-iso-netlist-bound-negative || status=1; \
 	$(MAKE) --no-print-directory fast-iso-power-breakdowns || status=1; \
 	$(FAST_ISO_MAKE) views || status=1; \
+	$(FAST_ISO_MAKE) views-route-negative || status=1; \
 	$(MAKE) --no-print-directory fast-iso-lef-compare || status=1; \
 	exit $$status
 

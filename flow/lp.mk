@@ -105,6 +105,7 @@ signoff-lp: lp-final
 	$(MAKE) --no-print-directory lp-power-breakdowns || status=1; \
 	$(LP_MAKE) bench-probe || status=1; \
 	$(LP_MAKE) views || status=1; \
+	$(LP_MAKE) views-route-negative || status=1; \
 	$(MAKE) --no-print-directory lp-lef-compare || status=1; \
 	exit $$status
 
