@@ -14,7 +14,6 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
 include tools/tools.mk
-include tools/models.mk
 include flow/flow.mk
 include flow/power_breakdown.mk
 include flow/views.mk

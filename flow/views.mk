@@ -54,7 +54,6 @@ $(VIEWS_DIR)/ime_%.lib: $(VIEWS_DIR)/corner_%.sha256 $(VIEW_SDC)
 	@echo "views: corner $*"
 	FLOW_INPUT=$(FINAL_DB) FLOW_CORNER=$* FLOW_VIEWS=$(VIEWS_DIR) FLOW_VIEW_SDC=$(VIEW_SDC) \
 	  $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)
-	$(call clean_timing_model,$@)
 
 $(VIEWS_DIR)/arrivals_%.tsv: $(VIEWS_DIR)/ime_%.lib ;
 
@@ -68,7 +67,6 @@ $(VIEWS_DIR)/ime_shift_%.lib: $(VIEWS_DIR)/shift_%.sha256 $(VIEW_SHIFT_SDC)
 	@echo "views: shift-mode model at $*"
 	FLOW_INPUT=$(FINAL_DB) FLOW_CORNER=$* FLOW_VIEWS=$(VIEWS_DIR) FLOW_VIEW_SDC=$(VIEW_SHIFT_SDC) FLOW_MODEL_MODE=shift \
 	  $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/views_shift_$*.log)
-	$(call clean_timing_model,$@)
 
 # Parasitics of each corner, from the final DEF
 # They come from the extractor and settings that sign-off times with, since the router's own
