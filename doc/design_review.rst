@@ -677,3 +677,73 @@ because release 1.6 changes no layout.
        side by side at pinned thread counts.
      - ``.ci/run`` on a clean clone with an empty HOME, alone on the
        machine: 594 s (run C01).
+
+Review of release 1.6
+---------------------
+
+Five findings on release 1.6 concern the hand-off views as a chip team reads
+them before it places and routes the block. Release 1.7 changes no layout, so
+the other weaknesses that 1.6 listed stay as they were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 50
+     - The abstract's obstruction on each layer from ``V0`` to ``M7`` covers
+       the whole L, so every signal pin on ``M4`` and ``M5`` and every supply
+       strap on ``M7`` lies under an obstruction of its own layer. A chip's
+       router can refuse such a pin.
+     - high
+     - The obstruction on a pin's layer is cut back around each pin shape by
+       the layer's spacing to wide metal plus half the longest via landing
+       (0.095 to 0.099 um). The LEF check expects exactly that.
+     - ``views-check-lef`` and its negative case with a pin covered again;
+       the routing test of each product's abstract in a test top level, with
+       its negative cases (runs A01 and R08).
+   * - 51
+     - The L is not in the abstract, which gives the bounding box as its
+       size, and the notes let the cache's memories abut the notch edge,
+       where all 131 ``ref_`` pins sit.
+     - medium
+     - ``ime_outline.def`` gives the L as a polygonal die area with the pins.
+       The notes give a channel of 7.56 um in front of the ``ref_`` pins,
+       derived from their count and the horizontal tracks of ``M4`` and
+       ``M6``, and say how each kind of tool places memories in the notch.
+     - The outline DEF check against the GDS and its negative case; the
+       routing test with the kit's memories against the channel, and with
+       them over it as a negative case (runs A01 and R08).
+   * - 52
+     - The IR figure uses 2.43 to 2.54% of the 3% with ideal feeds at the
+       assumed M8 pitch, and the chip's share is not stated.
+     - medium
+     - The notes give each product's share on each rail, what is left to the
+       chip, the strap pitch and offsets the shares assume, and the block's
+       drop with the straps at twice the pitch (4.1 to 4.8% on ``VDD``).
+     - ``make ir-wide-pitch`` (run A01); sign-off's IR check (run R08).
+   * - 53
+     - The notes allow a flat run 11.7 ps of hold loss, a figure of release
+       1.1, where the 1.1 revision has +10.7 ps at FF.
+     - medium
+     - One allowance for each ordered product, equal to its worst hold at FF
+       in both modes, with the clock edge, uncertainty, derates and corner
+       that it assumes.
+     - Sign-off's hold slacks of runs R07 and R08.
+   * - 54
+     - The timing models are written from the functional constraints alone,
+       so a chip that times scan shift with the block as a model has no arcs,
+       and the reset ports' arcs to the ``tready`` outputs are not modelled.
+     - medium
+     - Shift-mode models at SS and FF are written and read back with the
+       functional models' bounds. Both modes' models are written through the
+       reset synchronizers' clear, so they hold the arcs from ``rst_n`` to
+       the ready outputs, which the read-back compares with the netlist. The
+       views notes say why the removal check is not in the models, and give
+       the netlist's delays from each reset port to every output.
+     - ``views-check`` with the shift models' checks, their negative case,
+       and the reset arcs' table (runs A01 and R08).

@@ -76,9 +76,9 @@ Targets and results
 -------------------
 
 The table holds each product against the targets of the requirements, with
-the check that measured it. Every figure comes from the release run R07
-unless the cell names another run. R07 rebuilt the layouts of R06 byte for
-byte, and every sign-off figure came out equal to R06's.
+the check that measured it. Every figure comes from the release run R08
+unless the cell names another run. R08 rebuilt the layouts of R06 byte for
+byte, and every sign-off figure came out equal to R07's.
 
 .. list-table::
    :header-rows: 1
@@ -158,12 +158,13 @@ byte, and every sign-off figure came out equal to R06's.
      - 13.45%
      - ``scripts/vt_share.py``
    * - static IR drop
-     - at most 3% per rail
-     - 2.43% VDD, 2.11% VSS
-     - 2.54% VDD, 2.21% VSS
-     - 2.43% VDD, 2.11% VSS
-     - 2.34% VDD, 2.18% VSS
-     - sign-off ``ir``
+     - at most 3% per rail, the levels' drops added
+     - 2.43% VDD, 2.11% VSS, leaving 0.57% and 0.89% to the chip
+     - 2.54% VDD, 2.21% VSS, leaving 0.46% and 0.79%
+     - 2.43% VDD, 2.11% VSS, leaving 0.57% and 0.89%
+     - 2.34% VDD, 2.18% VSS, leaving 0.66% and 0.82%
+     - sign-off ``ir``, with M8 straps every 21.6 um (section Supplies and
+       IR drop)
    * - standard-cell power at full load
      - the product's bound: 1% over the start's figure of run R05 for a
        revision
@@ -254,10 +255,13 @@ byte, and every sign-off figure came out equal to R06's.
    * - hand-off views
      - GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC
      - written from the signed-off database and read back, in
-       ``build/iso/views``
+       ``build/iso/views``, with the outline DEF and the models of both
+       modes; the abstract routes in a test top level with 567 of 567 pins
+       reached, 0 DRC violations and 42 of 42 supply pins joined
      - the same, in ``build/fast_iso/views``
      - the same, in ``build/lp/views``
      - the same, in ``build/compact/views``, with an abstract of its own
+       (38 of 38 supply pins joined)
      - ``make iso-views``, ``make fast-iso-views``, ``make lp-views``,
        ``make compact-views``
 
@@ -266,8 +270,10 @@ Outline
 
 The block is an L: a rectangle of ``W x H`` whose north-east corner is left to
 the reference cache's SRAMs. Nothing of the block lies in the notch, on any
-layer, and no metal of the block reaches past its outline, so the cache's
-macros may abut the notch edges. The origin is the south-west corner.
+layer, and no metal of the block reaches past its outline. The cache's macros
+may abut the notch's vertical edge, which has no pins, but must stay clear of
+the routing channel in front of the ``ref_`` pins on its horizontal edge. The
+origin is the south-west corner.
 
 =========================  =========================================================
 item                       value
@@ -282,7 +288,34 @@ area of the L              26,943.4 um2
 
 The standard-cell rows stop one row (0.27 um) inside the south and north
 edges. The abstract's ``SIZE`` is the bounding box; the L is given by its
-obstructions (see :doc:`views`).
+obstructions and, as a polygonal die area, by ``ime_outline.def``. The views
+notes say how each kind of tool places memories in the notch (:doc:`views`,
+section Outline).
+
+The 131 ``ref_`` pins leave the block northwards on ``M5``, 0.240 um apart,
+and must turn onto a horizontal layer to leave the notch. Keep a channel of
+7.56 um in front of them, across the notch's full width and free of
+memories on every layer up to ``M7``:
+
+============================================  =========================
+item                                          value
+============================================  =========================
+``ref_`` pins on the notch edge               131, on ``M5``
+horizontal tracks on ``M4`` and ``M6``        20.83 and 15.62 per um,
+                                              36.46 a um in all
+share of the tracks used                      50%, because each wire
+                                              ends in a via at its turn
+height needed                                 131 / (0.5 x 36.46) =
+                                              7.19 um
+channel, on the 0.54 um row-pair step         7.56 um, y from 81.540 to
+                                              89.100 um (compact build:
+                                              from 71.820 to 79.380 um)
+============================================  =========================
+
+The routing test of the views (:doc:`views`, section Routing test) routes every
+``ref_`` pin through this channel with two of the kit's memories placed against
+it, 1 um above it. With the memories moved down onto the notch edge, 31 pins
+could not be routed.
 
 Pins
 ----
@@ -320,9 +353,9 @@ Supplies and IR drop
 ``VDD`` and ``VSS`` are the block's supply pins: vertical M7 straps of 0.544 um
 at a 10.8 um pitch over the whole L. The block routes signals on M1 to M7; M8
 and M9 are yours. The static drop was judged with the block fed where
-horizontal M8 straps of the chip grid, assumed 21.6 um apart for each net,
-cross the M7 pins. If your M8 pitch differs, the block's share of the drop
-changes with it.
+horizontal M8 straps of the chip grid cross the M7 pins, with those points
+held at the ideal supply. The straps are assumed 21.6 um apart for each net,
+``VDD`` at y = 5.4 um + k x 21.6 um and ``VSS`` at y = 16.2 um + k x 21.6 um.
 
 =====================================  =============================
 item                                   value
@@ -330,13 +363,40 @@ item                                   value
 full-load power, workload, TT          79.4 mW, of which memories 53.8 mW (estimate)
 supply current at 0.7 V, full load     113 mA (71 mA with the requirements' 24 mW
                                        for the memories)
-static IR drop, block share            2.43% (VDD), 2.11% (VSS)
 =====================================  =============================
 
 :doc:`power` gives the three loads.
 
-The 3% limit is the block's own share, from its supply pins. The drop in the
-chip's M8 and M9 grid comes on top and is yours to budget.
+The limit of 3% on each rail holds for the chip as a whole, and the drops of
+the levels add. The block's own drop, from the feed points to its cells, is
+therefore its share, and what is left of 3% is all that your M8 and M9 grid,
+the bumps and the package may drop on the way to the feed points:
+
+=================  ====  ===========  =================  ======================
+product            rail  block share  left to the chip   block share with M8
+                                      (M8, M9, bumps)    straps 43.2 um apart
+=================  ====  ===========  =================  ======================
+1.1 revision       VDD   2.43%        0.57%              4.57%
+                   VSS   2.11%        0.89%              2.69%
+grade revision     VDD   2.54%        0.46%              4.79%
+                   VSS   2.21%        0.79%              2.83%
+low-power build    VDD   2.43%        0.57%              4.58%
+                   VSS   2.11%        0.89%              2.70%
+compact build      VDD   2.34%        0.66%              4.09%
+                   VSS   2.18%        0.82%              3.04%
+=================  ====  ===========  =================  ======================
+
+The shares come from sign-off's IR check in the release runs R07 and R08. The
+last column comes from one run of the same check on each product's final
+layout, with the feed points of M8 straps 43.2 um apart for each net (``make
+ir-wide-pitch``, run A01). Like sign-off's, these figures are estimates, since
+the memories' currents rest on their typical-only models. They show that the
+block alone takes more than 3% on ``VDD`` at twice the pitch, where the worst
+point (the current store's left memory, 4.2 um from the west edge) lies 19.1 um
+from the nearest ``VDD`` strap instead of 2.9 um. Keep M8 straps of each net at
+most 21.6 um apart over the block, at the offsets above, crossing every M7
+pin, and budget your grid, bumps and package to the column "left to the
+chip". The grade revision leaves the least (0.46% on ``VDD``).
 
 Compact build
 -------------
@@ -432,16 +492,14 @@ read-back figures of each model against the block's own timing.
 Hold margin
 -----------
 
-From release 1.1 the block carries +11.7 ps of hold slack at FF in both modes,
-beyond its 8 ps hold uncertainty, by sign-off's extraction of the block alone.
-Release 1.0 carried +3.1 ps. The margin is there for your flat timing of the
-chip: there, hold inside a block reads 4 to 6 ps worse than in the block
-alone, because the block's clock pin gets the slew of your tree instead of the
-BUFx4 that drives ``clk`` in the block's constraints, and your derate applies
-to your share of the clock path. To raise every end below +13 ps by the
-router's extraction, the hold ECO of release 1.1 put 640 delay cells and
-buffers in front of 595 scan inputs, 26 register inputs behind input ports,
-13 gate inputs and 4 memory data pins, and changed nothing else (runs E01 to E04).
+The block carries hold slack at FF beyond its 8 ps hold uncertainty, by
+sign-off's extraction of the block alone, for your flat timing of the chip.
+There, hold inside a block reads 4 to 6 ps worse than in the block alone,
+because the block's clock pin gets the slew of your tree instead of the BUFx4
+that drives ``clk`` in the block's constraints, and your derate applies to your
+share of the clock path. The hold ECO of release 1.1 put 640 delay cells and
+buffers in front of 595 scan inputs, 26 register inputs behind input ports, 13
+gate inputs and 4 memory data pins to raise every end (runs E01 to E04).
 
 The products that a slot is ordered with carry less. Their hold slack at FF in
 both modes is +10.7 ps (1.1 revision), +12.6 ps (grade revision), +13.7 ps
@@ -453,10 +511,30 @@ stages of the grade, the low-power build and the compact build repair hold
 once more on the detailed wires, at the cost of 2,738, 2,065 and 1,776 delay
 cells and buffers (run R05).
 
-A flat run must therefore leave the block's hold paths within 11.7 ps of
-their standalone slack. Keep the edge at ``clk`` at least as fast as that of a
-BUFx4 driving the pin, and time the block with its own 8 ps hold uncertainty
-and 5% early derate. The worst ends are scan inputs of flops that hang on the
+The slack at FF is all that a flat run of the chip may take from the block's
+hold paths. Each ordered product has its own allowance, which keeps its worst
+hold slack at FF at zero or above in both modes:
+
+=====================  ======================  ===========================
+product                worst hold at FF,       allowance for a flat run
+                       func and shift
+=====================  ======================  ===========================
+1.1 revision           +10.711 ps              10.7 ps
+grade revision         +12.616 ps              12.6 ps
+low-power build        +13.746 ps              13.7 ps
+compact build          +12.225 ps              12.2 ps
+=====================  ======================  ===========================
+
+The slacks are sign-off's in the release runs R07 and R08. Each allowance
+assumes what sign-off assumed: the hold check at the same rising edge of
+``clk`` (or ``cfg_clk``) that launches the data, the block's 8 ps hold
+uncertainty, the 5% early and late derates on cells and wires (10% on the
+memories, which have a typical view only), the FF corner with minimum RC, and
+an edge at the clock pin at least as fast as that of a BUFx4 driving it. If
+your tree gives the pin a slower edge, or you time the block with a larger
+uncertainty or derate, count that into the allowance. Each allowance covers the
+4 to 6 ps by which flat timing reads hold inside a block worse than the block
+alone. The worst ends are scan inputs of flops that hang on the
 same clock leaf as the flop that feeds them, so their slack depends on the
 block's own leaf wires, which a flat run reads as sign-off does, and on the
 edge that reaches the block's clock pin, which is yours.
@@ -525,10 +603,11 @@ Views
 -----
 
 Each product has its own set of views, written from the final database that
-sign-off judged: the GDS, the LEF abstract, the netlist with and without
-supply pins, the Liberty models at SS and FF, the SPEF at each corner and
-standalone constraints of both modes. Each view is read back with a tool other
-than the one that wrote it.
+sign-off judged: the GDS, the LEF abstract and the outline DEF, the netlist
+with and without supply pins, the Liberty models of both modes at SS and FF,
+the SPEF at each corner and standalone constraints of both modes. Each view is
+read back with a tool other than the one that wrote it, and the abstract is
+routed in a test top level.
 
 =========================  ==========================  =========================
 product                    command                     folder
@@ -548,6 +627,20 @@ From release 1.6 each product's SPEF is written with the extraction that
 sign-off times, and the standalone constraints name the reference registers
 anew. Up to release 1.5 the SPEF came from the router's own extraction, which
 puts more capacitance on short nets, and the Liberty models rest on it.
+
+If you took the 1.6 views
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layouts, the GDS, both netlists, the SPEF and the standalone constraints
+of 1.7 are those of 1.6. Take the new abstract, whose obstructions leave each
+pin free on its own layer, and the outline DEF, and keep the channel in front
+of the ``ref_`` pins free of the cache's memories (section Outline). Take the
+functional models again, which now hold the arcs from ``rst_n`` to the four
+ready outputs and a check on the reset ports' asserting edge (:doc:`views`,
+section Resets), and
+the new scan shift models if you time shift with the block as a model.
+Budget your supply grid to the block's IR share (section Supplies and IR drop)
+and your flat timing to the product's hold allowance (section Hold margin).
 
 If you took the 1.5 views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -610,6 +703,16 @@ Known weaknesses
   on the netlists only for blocks that run a full search, from the results
   port. Skipped and merge-only blocks are checked on the RTL
   (:doc:`verification`, section Known gaps).
+* The block takes 2.34 to 2.54% of the 3% IR drop on ``VDD`` with the chip's
+  M8 straps 21.6 um apart, which leaves 0.46 to 0.66% to the chip's grid,
+  bumps and package. At twice that pitch the block alone would drop 4.1 to
+  4.8% (run A01).
+* The routing test shows that a chip's router reaches every pin of the
+  abstract, but its router also reached every covered pin of the 1.6
+  abstract, so the test does not show what the openings gain (run A01).
+* The models carry no removal check of the reset ports, since both modes cut
+  their hold, and their early delays from ``rst_n`` to the ready outputs are
+  not bounded against the netlist (:doc:`views`, section Resets).
 * The low-power and compact builds spend SLVT cells on the adder trees behind
   the isolation gates, 14.90% and 13.45% of their cells (run R06, see run S10).
 * Keeping the isolation gates as synthesized cost the low-power build 17 ps of

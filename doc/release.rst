@@ -14,6 +14,47 @@ checked against run R05's layouts, and from 1.6 on the four products against
 run R06's. The integration notes give each product's
 figures against its targets (section Targets and results).
 
+Release 1.7
+-----------
+
+Release 1.7 is commit db3fe71, judged by run R08 in ``runs/``. It
+re-spins the hand-off views of the four products that a slot is ordered with,
+as a chip team needs them to place and route the block (run A01). The
+layouts, netlists and SPEF do not change: the four products' layouts rebuild
+byte for byte as in run R06, and their netlists and SPEF equal R07's.
+
+Run R08 applied the release bars, with nothing open in ``signoff/pending``.
+All four products ended in SIGNOFF PASS, the starts and the products' layouts
+came out as recorded, and the project's own checks, the 8-cycle bound on each
+final netlist, the views' read-back and the routing test of each abstract
+passed. The run took 116 minutes from a clean clone of db3fe71
+with an empty HOME. The later commits change documents and run records only.
+
+Changes against 1.6:
+
+* The abstract is written in a session of its own. On each pin's layer the
+  obstruction is cut back around every pin shape by the layer's spacing to
+  wide metal plus half the longest via landing (0.095 um on ``M4``, 0.099 um
+  on ``M5`` and ``M7``), and the LEF check expects exactly that.
+* ``ime_outline.def`` gives the L as a polygonal die area with the pins, and
+  the views notes say how each kind of tool places memories in the notch. The
+  integration notes give a channel of 7.56 um in front of the ``ref_`` pins.
+* ``make views`` routes each abstract in a test top level with the kit's
+  memories against that channel and an M8 and M9 grid at the IR check's
+  pitch, and routes the rebuilt abstract of 1.6 for comparison. Its negative
+  cases run in each product's sign-off target.
+* Scan shift models at SS and FF stand beside the functional ones. Both
+  modes' models are written through the reset synchronizers' clear, so they
+  hold the arcs from ``rst_n`` to the four ready outputs, and the read-back
+  compares every such arc with the netlist. ``views-reset-arcs`` gives the
+  netlist's delays from the reset ports to the outputs.
+* The integration notes give each product's hold allowance for a flat run in
+  place of release 1.1's 11.7 ps, and each product's IR share on each rail
+  with what is left to the chip and the block's drop at twice the strap pitch
+  (``make ir-wide-pitch``).
+* ``make signoff`` compares the four products' netlists and SPEF with R07's
+  (``make views-digest-check``, with its negative case).
+
 Release 1.6
 -----------
 
@@ -388,6 +429,13 @@ hand-off views, low-power build     ``make lp-views``
 hand-off views, compact build       ``make compact-views``
 hand-off views of 1.0, read back    ``make views``
 each view check on a bad input      ``make views-negative``
+routing test of an abstract         ``make iso-views-route`` (any product's prefix);
+                                    ``make iso-views-route-covered`` for the abstract of
+                                    1.6, ``make iso-views-route-negative`` on bad inputs
+reset ports' delays to the outputs  ``make iso-views-reset-arcs`` (any product's prefix)
+IR drop at twice the strap pitch    ``make ir-wide-pitch``
+netlists and SPEF against R07       ``make views-digest-check`` (``make views-digests``
+                                    writes the sums)
 own checks on a bad input           ``make checks-negative``, ``make
                                     lp-bench-probe-negative``, ``make
                                     power-breakdown-negative``, ``make

@@ -14,39 +14,86 @@ check to fail on the fault that was put in.
 Views
 -----
 
-==================  ===========================================================  ======================
-file                content                                                      written by
-==================  ===========================================================  ======================
-``ime.gds``         layout with the kit's cells merged, fill as signed off;      GDS merge (KLayout)
-                    the memories stay empty, as the kit has no layout for them
-``ime.lef``         abstract: outline, pins, supply straps, obstructions         layout tool, one
-                                                                                 session at SS
-``ime.v``           netlist with the scan chains, without taps and fill          layout tool
-``ime_pg.v``        the same netlist with the supply ports ``VDD`` and ``VSS``   layout tool
-                    and every cell's supply pins
-``ime_SS.lib``      timing model at SS (0.63 V, 100 C)                           layout tool, SS alone
-``ime_FF.lib``      timing model at FF                                           layout tool, FF alone
-``ime_SS.spef``     routed parasitics, extracted at SS from the final DEF        OpenROAD's extractor
-``ime_FF.spef``     routed parasitics, extracted at FF from the final DEF        OpenROAD's extractor
-``ime_func.sdc``    functional constraints, standing alone                       layout tool
-``ime_shift.sdc``   scan shift constraints, standing alone                       layout tool
-==================  ===========================================================  ======================
+======================  ===========================================================  ======================
+file                    content                                                      written by
+======================  ===========================================================  ======================
+``ime.gds``             layout with the kit's cells merged, fill as signed off;      GDS merge (KLayout)
+                        the memories stay empty, as the kit has no layout for them
+``ime.lef``             abstract: outline, pins, supply straps, obstructions with    layout tool, a
+                        openings at the pins                                         session of its own
+``ime_outline.def``     the L as a polygonal die area, with the same pins            layout tool, with
+                                                                                     the abstract
+``ime.v``               netlist with the scan chains, without taps and fill          layout tool
+``ime_pg.v``            the same netlist with the supply ports ``VDD`` and ``VSS``   layout tool
+                        and every cell's supply pins
+``ime_SS.lib``          timing model at SS (0.63 V, 100 C)                           layout tool, SS alone
+``ime_FF.lib``          timing model at FF                                           layout tool, FF alone
+``ime_shift_SS.lib``    scan shift timing model at SS                                layout tool, SS alone
+``ime_shift_FF.lib``    scan shift timing model at FF                                layout tool, FF alone
+``ime_SS.spef``         routed parasitics, extracted at SS from the final DEF        OpenROAD's extractor
+``ime_FF.spef``         routed parasitics, extracted at FF from the final DEF        OpenROAD's extractor
+``ime_func.sdc``        functional constraints, standing alone                       layout tool
+``ime_shift.sdc``       scan shift constraints, standing alone                       layout tool
+======================  ===========================================================  ======================
 
 Abstract
 ~~~~~~~~
 
 The kit's technology LEF defines no overlap layer, so the abstract cannot draw
 the L as its outline. ``SIZE`` is the bounding box of the L (222.048 x 147.960
-um), and the L itself is given by the obstructions.
-Every layer from ``V0`` to ``M7`` is blocked over the L alone, as two
-rectangles, and nothing is blocked in the notch or on ``M8`` and ``M9``. If
-your placer knows a macro only by its ``SIZE``, you must allow the reference
-cache's memories to overlap the block's bounding box in the notch.
+um, 207.360 x 138.240 um for the compact build), and the L itself is given by
+the obstructions. Every layer from ``V0`` to ``M7`` is blocked over the L, and
+nothing is blocked in the notch or on ``M8`` and ``M9``. The abstract is
+written in a session of its own (``flow/views_lef.tcl``).
 
 The signal pins are on ``M4`` on the west edge and on ``M5`` on the south edge
 and the notch's horizontal edge. ``VDD`` and ``VSS`` are pins on their ``M7``
 straps only, which is where the chip's ``M8`` grid joins them. The rails and
 the lower straps of the grid are covered by the obstructions.
+
+From release 1.7 the obstruction on a pin's own layer is cut back around the
+pin, so that no pin lies under an obstruction of its layer. Your router treats
+the obstruction as wide metal, and it may end a wire or land a via on the pin.
+The opening around each pin shape is therefore the layer's spacing to wide
+metal plus half the longest side of any via landing on that layer:
+
+=====  ==========================  ====================  =========  ===============
+layer  spacing to wide metal (um)  longest landing (um)  clearance  pin shapes
+=====  ==========================  ====================  =========  ===============
+M4     0.072                       0.046 (``VIA45``)     0.095 um   238 signal
+M5     0.072                       0.054 (``VIA56``)     0.099 um   329 signal
+M7     0.072                       0.054 (``VIA67``,     0.099 um   42 supply
+                                   ``VIA78``)                       (38 compact)
+=====  ==========================  ====================  =========  ===============
+
+The openings are cut out of the L alone. They reach 0.179 um into the L on the
+west edge, 0.183 um on the south edge and 0.195 um on the notch edge, where the
+pins are longer. Where two pins stand closer than an opening's width, their
+openings merge into one slot along the edge. The ``ref_`` pins stand 0.240 um
+apart and their openings 0.222 um wide, so an 18 nm strip of obstruction stays
+between each two. Up to release 1.6 each layer was blocked over the whole L,
+pins included.
+
+Outline
+~~~~~~~
+
+``ime_outline.def`` gives the L in a form that a chip tool reads as an outline:
+a DEF with the L as a polygonal die area, the same pin shapes as the abstract
+and no cells. It is written in the abstract's session, from the same data.
+How the reference cache's memories go into the notch depends on how your tools
+see the block:
+
+- A placer or checker that knows a macro by its LEF ``SIZE`` sees the notch as
+  part of the block. Place the memories by hand as fixed instances and allow
+  them to overlap the block's bounding box there, or give the block a
+  placement blockage that leaves the notch out.
+- A hierarchical flow that reads a partition's outline from DEF reads
+  ``ime_outline.def`` and sees the L.
+- DRC and layout tools read the L from the GDS boundary layer (235/0), which
+  holds the same polygon.
+
+In every case keep the routing channel in front of the ``ref_`` pins free of
+the memories (see the integration notes, section Outline).
 
 Netlists
 ~~~~~~~~
@@ -84,10 +131,74 @@ clock        SS         FF
 ``cfg_clk``  140.3 ps   81.5 ps
 ===========  =========  ==========
 
-The model does not hold the resets' bound (``set_max_delay 941
--ignore_clock_latency`` from ``rst_n`` and ``cfg_rst_n``), since a model has no
-clock latency to leave out. If you time the reset ports, time them on the
-netlist.
+Since release 1.7 each corner has a scan shift model beside the functional one
+(``ime_shift_SS.lib``, ``ime_shift_FF.lib``), written in a session of its own
+from the shift constraints without ``set_driving_cell``. Use it where your
+chip times scan shift at 100 MHz with the block as a model. Its clocks,
+budgets and checks are those of ``ime_shift.sdc``, with ``scan_en`` and
+``test_mode`` at 1, so it holds the scan inputs' and outputs' arcs of both
+clocks.
+
+Resets
+~~~~~~
+
+Both ports are asynchronous and go to the reset synchronizers' clears, and
+``rst_n`` also reaches each stream's ready output (``ref_tready``,
+``cur_tready``, ``col_tready``, ``fin_tready``), which the synchronized reset
+gates. The timer leaves asynchronous clear arcs out unless told, so the
+models are written with ``sta_preset_clear_arcs_enabled`` set
+(``flow/views_model.sdc``, read before each mode's constraints). Each model then
+holds:
+
+- a recovery check of ``rst_n`` and ``cfg_rst_n`` against their clocks, on
+  the rising (releasing) edge, as a setup arc,
+- a setup check on the falling (asserting) edge of each reset port, which
+  times the assertion through the clear into the registers that the
+  synchronized reset clears at the next edge,
+- a delay arc from ``rst_n`` to each of the four ready outputs, through the
+  clear (functional) and through the clear and the test bypass (shift).
+
+The asserting edge needs no timing in the design: the synchronized reset
+stays asserted until two edges after the port is released, so every register
+that it resets synchronously takes it at a later edge. Sign-off does not time
+through the clear. Leave the falling-edge check out if your flow does not
+time reset assertion.
+
+The removal check is not in the models. Both modes' constraints cut hold
+from the reset ports (``set_false_path -hold``), and the model writer then
+writes no hold arc at all. It cannot write the removal on one edge alone. The
+bound of the reset ports (``set_max_delay 941 -ignore_clock_latency`` in
+func, 10 ns in shift) is not in the models either, since a model has no clock
+latency to leave out. ``cfg_rst_n`` reaches no output. The netlist's own
+delays from ``rst_n`` to each output that it reaches are given below, with
+the SPEF and the mode's standalone constraints, the 5% derates and a 10 fF
+load, timed through the clear. In func the clear passes the asserting edge
+alone. In shift the early figure is the release through the test bypass.
+
+================  ===============  ===============  ===============  ===============
+product, mode     ``col_tready``   ``cur_tready``   ``fin_tready``   ``ref_tready``
+                  SS, FF           SS, FF           SS, FF           SS, FF
+================  ===============  ===============  ===============  ===============
+1.1, func         352.8 / 287.7,   336.1 / 274.5,   313.9 / 259.6,   468.4 / 393.3,
+                  187.4 / 154.2    176.1 / 144.5    165.5 / 137.0    245.6 / 206.4
+1.1, shift        352.8 / 261.1,   336.1 / 246.7,   313.9 / 234.3,   468.4 / 374.3,
+                  187.4 / 136.9    176.1 / 127.8    165.5 / 119.5    245.6 / 190.0
+grade, func       394.0 / 327.5,   411.5 / 333.9,   359.0 / 297.2,   506.5 / 424.0,
+                  203.1 / 168.4    212.2 / 171.7    190.6 / 158.1    268.0 / 224.5
+grade, shift      394.0 / 275.4,   411.5 / 285.6,   359.0 / 247.6,   506.5 / 379.0,
+                  203.1 / 137.1    212.2 / 140.1    190.6 / 128.3    268.0 / 195.3
+low-power, func   204.1 / 165.3,   292.2 / 236.1,   273.1 / 221.5,   382.4 / 315.3,
+                  120.1 / 98.3     159.5 / 129.8    161.3 / 131.9    224.4 / 185.8
+low-power, shift  204.1 / 129.6,   292.2 / 198.1,   273.1 / 186.2,   382.4 / 284.2,
+                  120.1 / 74.2     159.5 / 107.5    161.3 / 108.5    224.4 / 166.2
+compact, func     283.9 / 238.5,   316.2 / 267.1,   301.5 / 249.0,   395.8 / 329.8,
+                  159.7 / 134.8    176.6 / 149.4    169.8 / 141.3    227.3 / 190.2
+compact, shift    283.9 / 207.1,   316.2 / 237.3,   301.5 / 216.5,   395.8 / 301.7,
+                  159.7 / 113.0    176.6 / 127.0    169.8 / 119.7    227.3 / 170.8
+================  ===============  ===============  ===============  ===============
+
+The figures are late / early delays in ps, at SS and then at FF, from ``make
+views-reset-arcs`` in the release run R08. ``cfg_rst_n`` reaches no output.
 
 Parasitics
 ~~~~~~~~~~
@@ -146,20 +257,33 @@ target                     reader              what must hold
 =========================  ==================  =============================================================
 ``views-check-lef``        KLayout             LEF size is the bounding box of the GDS outline; the
                                                obstruction on each layer from ``V0`` to ``M7`` equals the L
-                                               and touches no part of the notch; no obstruction above
-                                               ``M7``; each signal pin matches its GDS pin in layer and
-                                               shape, lies on its interface's edge inside the L, and the pin
-                                               set equals the netlist's ports; the supply pins are on ``M7``
-                                               alone and equal the GDS supply pins; no metal of the GDS on
-                                               ``M1`` to ``M7`` reaches past the outline
+                                               less each pin shape on that layer grown by the layer's
+                                               clearance, which the check derives from the technology LEF,
+                                               covers no pin or its clearance, and touches no part of the
+                                               notch; no obstruction above ``M7``; each signal pin matches
+                                               its GDS pin in layer and shape, lies on its interface's edge
+                                               inside the L, and the pin set equals the netlist's ports;
+                                               the supply pins are on ``M7`` alone and equal the GDS supply
+                                               pins; no metal of the GDS on ``M1`` to ``M7`` reaches past
+                                               the outline; the outline DEF's die area equals the GDS
+                                               outline and its pins the LEF's
 ``views-check-netlists``   Yosys               both netlists hold the same cells and signal ports;
                                                ``ime_pg.v`` has the supply ports and every cell on them;
                                                scan flops are present and all 16 scan ports connected
 ``views-check-spef-C``     timer               every driver with a load is annotated, none in part
 ``views-check-liberty-C``  timer               on the model and on the netlist with its SPEF, under the same
                                                port budgets, every port's setup and hold slack agrees: the
-                                               model may be 1 ps faster and 28 ps slower at most, and
-                                               ``res_tready`` to ``res_tvalid`` has the same arc or none
+                                               model may be 1 ps faster and 28 ps slower at most; every
+                                               delay from an input to an output (``rst_n`` to the ready
+                                               outputs) is in both and within the same bounds, except the
+                                               early delay from a port whose hold is cut; the functional
+                                               model in func, the shift model
+                                               (``views-check-liberty-shift-C``) in shift
+``views-reset-arcs``       timer               the netlist gives a late and an early delay from each reset
+                                               port to every output that it reaches, in both modes at both
+                                               corners (``checks/reset_arcs_M_C.tsv``)
+``views-route``            router              the abstract routes in a test top level (section Routing
+                                               test)
 ``views-check-sdc-M-C``    timer               the file holds only constraint commands with plain values;
                                                on the netlist with its SPEF it gives the same endpoint
                                                counts, the same worst slack and every port's slack as the
@@ -182,34 +306,91 @@ slack that the model may lose against the netlist is bounded by one setup
 uncertainty (28 ps). It loses it where one check arc stands for registers with
 different clock arrivals.
 
+Routing test
+~~~~~~~~~~~~
+
+``make views-route`` (``flow/views_route.tcl``) places the abstract
+unrotated at the origin of a test top level whose die reaches 17.28 um past
+the block on every side. The margin is a whole multiple of 8.64 um, the least
+common multiple of the track steps on ``M1`` to ``M7``, so the block's pins
+stay on the test's tracks, which the test checks. Two of the kit's memories
+(``fakeram7_64x256``, read from the platform) stand for the reference cache in
+the notch, 1 um above the channel in front of the ``ref_`` pins, with routing
+blockages on ``M5`` to ``M7`` over them, because a cache routes its own wires
+there. The channel is 7.56 um, derived in the integration notes (section
+Outline). ``M8`` straps run every 21.6 um for each net at the offsets that the
+IR check assumes, ``M9`` straps every 43.2 um, and each block ``M7`` pin is
+joined to the ``M8`` straps that cross it. Every signal pin gets a port on the
+test's edge (west pins on the west edge, south pins on the south edge, ``ref_``
+pins on the east edge inside the channel), and the router routes them, globally
+and then in detail.
+
+The test passes when both routing steps finish with no global overflow, no
+pin without an access point, no net unrouted, no DRC violation after detailed
+routing and on the whole test layout, every signal pin reached by a wire of
+its net, and every ``M7`` supply pin joined by a via to an ``M8`` strap of its
+own net. ``make views-route-covered`` runs the same test on the abstract of
+release 1.6, rebuilt from the new one by blocking each layer over the whole L.
+It must equal release 1.6's abstract byte for byte (``runs/r07_abstracts.sha256``),
+and its outcome is recorded, not judged.
+
 Setup and hold arcs
 ~~~~~~~~~~~~~~~~~~~
 
 Each model gives a setup and a hold check for every input, against the clock
 pin, so its figures include the tree's insertion delay. The table gives the
-largest check of each bus at ideal edges on the clock and the data pin, as
-``make views`` prints it (``scripts/liberty_arcs.py``), for release 1.1 (run
-R02) and for release 1.0 (its layout rebuilt for runs E01 to E04, which gave R01's
-sign-off figures exactly). Buses that the table leaves out changed by 0.2 ps
-or less. The hold ECO put delay cells behind some inputs, so they need less
-hold and more setup at the pin, and the scan inputs' hold fell most.
+largest check of each bus at ideal edges on the clock and the data pin, in
+the functional models of the four ordered products, as ``make views`` prints
+it (``scripts/liberty_arcs.py``) in the release run R08. Each cell holds the
+setup check at SS, the hold check at FF and the hold check at SS, in ps.
 
-=================  ===========  =======  =======  =======  =======  ========  =======
-bus                clock        hold FF           hold SS           setup SS
-                                1.0      1.1      1.0      1.1      1.0       1.1
-=================  ===========  =======  =======  =======  =======  ========  =======
-``col_tdata``      ``clk``      133.7    132.6    191.9    191.0    -92.6     -67.3
-``cur_tdata``      ``clk``      135.3    132.7    191.9    188.6    -83.8     -61.4
-``fin_tdata``      ``clk``      134.9    133.3    195.8    195.2    -71.7     -59.2
-``ref_tdata``      ``clk``      133.3    132.5    195.6    195.7    -18.3     -18.4
-``ring_in_data``   ``cfg_clk``  57.3     54.2     76.5     68.6     215.5     215.4
-``ring_in_valid``  ``cfg_clk``  55.7     43.1     73.8     46.1     142.1     142.3
-``scan_in``        ``clk``      135.2    131.6    211.8    193.3    -51.2     -51.2
-``scan_in``        ``cfg_clk``  60.9     45.0     101.3    62.6     -16.8     20.6
-=================  ===========  =======  =======  =======  =======  ========  =======
+=================  ===========  =====================  =====================  =====================  =====================
+bus                clock        1.1 rev.               grade rev.             low-power              compact
+=================  ===========  =====================  =====================  =====================  =====================
+``col_tdata``      ``clk``      -71.9 / 135.5 / 194.9  -53.4 / 126.3 / 171.5  -10.2 / 108.1 / 136.3  1.7 / 93.3 / 122.6
+``col_tlast``      ``clk``      -72.0 / 133.1 / 187.9  -23.1 / 114.3 / 134.7  24.1 / 104.1 / 125.2   38.5 / 86.0 / 95.6
+``col_tvalid``     ``clk``      113.0 / 130.3 / 187.1  31.6 / 120.2 / 158.1   100.6 / 92.9 / 105.5   62.7 / 94.2 / 141.0
+``cur_tdata``      ``clk``      -66.1 / 136.6 / 193.8  -52.8 / 126.0 / 169.2  -12.5 / 112.9 / 148.3  -0.3 / 96.3 / 127.2
+``cur_tlast``      ``clk``      -67.2 / 124.5 / 170.7  -41.6 / 123.7 / 157.0  -0.4 / 105.3 / 109.0   12.5 / 89.2 / 94.7
+``cur_tvalid``     ``clk``      48.7 / 130.8 / 185.1   59.0 / 115.0 / 147.6   124.8 / 87.1 / 93.6    91.1 / 93.4 / 115.6
+``fin_tdata``      ``clk``      -62.8 / 136.0 / 198.7  -29.8 / 127.0 / 174.2  -42.1 / 115.0 / 156.3  -11.3 / 113.3 / 173.2
+``fin_tlast``      ``clk``      -43.9 / 120.3 / 158.9  -50.9 / 122.2 / 162.0  7.0 / 104.2 / 119.8    -18.8 / 94.4 / 128.1
+``fin_tvalid``     ``clk``      -6.9 / 134.5 / 184.7   -29.5 / 121.1 / 160.7  21.0 / 106.8 / 138.4   70.9 / 93.4 / 129.2
+``ref_tdata``      ``clk``      -23.8 / 135.6 / 199.9  -13.6 / 130.0 / 189.8  -5.0 / 113.6 / 153.6   66.4 / 96.8 / 127.8
+``ref_tlast``      ``clk``      35.9 / 72.3 / 82.8     -23.1 / 106.8 / 138.7  -15.6 / 104.7 / 124.3  21.3 / 70.5 / 87.1
+``ref_tvalid``     ``clk``      129.9 / 108.0 / 142.1  166.6 / 117.7 / 176.9  179.1 / 93.3 / 96.3    168.5 / 82.3 / 126.0
+``res_tready``     ``clk``      157.8 / 126.4 / 180.0  3.5 / 118.4 / 176.0    150.5 / 103.0 / 95.5   104.2 / 95.3 / 137.3
+``ring_in_data``   ``cfg_clk``  214.3 / 54.0 / 68.1    237.6 / 52.7 / 65.8    261.8 / 67.5 / 94.8    186.4 / 61.0 / 76.3
+``ring_in_valid``  ``cfg_clk``  139.3 / 43.0 / 45.9    155.0 / 44.6 / 49.2    89.8 / 61.7 / 87.0     102.5 / 56.5 / 67.1
+``scan_in``        ``cfg_clk``  17.7 / 45.5 / 64.5     -3.4 / 55.1 / 81.8     3.0 / 57.8 / 79.3      -26.9 / 59.2 / 90.5
+``scan_in``        ``clk``      31.8 / 133.9 / 190.7   -8.8 / 127.6 / 176.1   21.1 / 106.7 / 174.7   40.2 / 90.8 / 123.2
+=================  ===========  =====================  =====================  =====================  =====================
 
-The largest hold check is 133.3 ps at FF (``fin_tdata[19]``) and 195.7 ps at
-SS (``ref_tdata[72]``). The resets have a setup check only, as a recovery arc.
+The shift models give the same figure for every bus but one, the grade
+revision's ``res_tready`` hold at SS (176.2 ps in shift, 176.0 ps in func).
+The largest hold check is 136.6 ps at FF (the 1.1 revision's ``cur_tdata``)
+and 199.9 ps at SS (its ``ref_tdata``).
+
+The reset ports have setup checks only. The rising edge is the recovery
+check, and the falling edge the asserting edge through the clear (section
+Resets):
+
+==============  ===============  ===============================  ================================
+product         port             func: rising, falling (SS / FF)  shift: rising, falling (SS / FF)
+==============  ===============  ===============================  ================================
+1.1 revision    ``rst_n``        -234.5, 569.6 / -149.2, 263.3    525.2, 569.8 / 232.3, 263.4
+                ``cfg_rst_n``    -128.7, 335.0 / -74.6, 145.9     254.0, 335.0 / 107.0, 145.9
+grade revision  ``rst_n``        -176.0, 617.9 / -127.2, 275.9    538.3, 617.9 / 232.4, 275.9
+                ``cfg_rst_n``    -147.3, 344.6 / -85.4, 151.9     212.4, 344.6 / 85.0, 151.9
+low-power       ``rst_n``        -244.6, 377.8 / -157.5, 172.0    347.6, 377.8 / 145.6, 172.0
+                ``cfg_rst_n``    -164.9, 281.4 / -92.2, 118.2     185.2, 281.5 / 78.4, 118.2
+compact         ``rst_n``        -209.5, 461.1 / -134.3, 229.9    430.4, 461.1 / 198.7, 229.9
+                ``cfg_rst_n``    -168.8, 257.8 / -94.2, 112.7     178.6, 257.8 / 74.1, 112.7
+==============  ===============  ===============================  ================================
+
+In shift the release reaches the registers through the test bypass, so its
+recovery check is that of a data input. Up to release 1.6 the table gave
+releases 1.0 and 1.1 (run R02).
 
 Results
 -------
@@ -465,6 +646,42 @@ build's ``col_tlast`` hold at SS). The figures come from run V01 and sign-off's
 from run R06, and the release run R07 gave the same figures from a clean
 checkout.
 
+Views of release 1.7
+--------------------
+
+Release 1.7 writes the four products' abstracts, outline DEFs and timing
+models again from their final layouts, which are those of release 1.5. Both
+netlists and the SPEF equal those of release 1.6 (``make
+views-digest-check``), and so do the standalone constraints, so the worst
+slacks of section Views of release 1.6 stand. The figures below come from the
+release run R08.
+
+=============================  ====================  ====================  ====================  ====================
+check                          1.1 revision          grade revision        low-power             compact
+=============================  ====================  ====================  ====================  ====================
+LEF, blocked on ``M4``,        26,939.1, 26,933.5,   the same              the same              22,750.3, 22,744.3,
+``M5``, ``M7`` (um2)           23,129.3                                                          19,652.5
+routing test: pins reached,    567 of 567, 0, 0,     567 of 567, 0, 0,     567 of 567, 0, 0,     567 of 567, 0, 0,
+without access, DRC, supply    42 of 42              42 of 42              42 of 42              38 of 38
+pins joined
+the same, 1.6 abstract         the same              the same              the same              the same
+func model at SS, faster /     0.19 / 7.91 ps        0.16 / 8.90 ps        0.08 / 16.70 ps       0.30 / 14.43 ps
+slower at most
+func model at FF               0.11 / 3.90 ps        0.10 / 7.78 ps        0.07 / 8.63 ps        0.08 / 7.08 ps
+shift model at SS              0.19 / 7.91 ps        0.16 / 8.90 ps        0.08 / 16.70 ps       0.30 / 14.43 ps
+shift model at FF              0.11 / 3.90 ps        0.10 / 7.78 ps        0.07 / 8.63 ps        0.08 / 7.08 ps
+``rst_n`` to the ready         within 0.21 ps        within 0.19 ps        within 0.28 ps        within 0.23 ps
+outputs, late
+=============================  ====================  ====================  ====================  ====================
+
+The largest gaps are at the same ports in both modes (``scan_in`` hold and
+``fin_tvalid`` setup in the 1.1 revision, ``res_tready`` and ``ring_in_valid``
+setup in the grade's, ``col_tlast`` hold in the low-power and compact
+builds). The routing
+test ran with the kit's memories against the 7.56 um channel, and its three
+negative cases failed as they must on every product. The rebuilt abstract of
+1.6 equals R07's byte for byte on each.
+
 Slack on the router's parasitics (release 1.5 and earlier)
 ----------------------------------------------------------
 
@@ -573,6 +790,16 @@ netlists            one cell's ground pin on ``VDD``                            
 SPEF                the first net's parasitics taken out                        a loaded net without parasitics
 Liberty (SS)        ``res_tvalid``'s clock-to-output 50 ps faster               ``res_tvalid`` faster than the
                                                                                 netlist
+LEF                 a pin's own shape added back to the ``M5`` obstruction      the obstruction covers the pin
+                                                                                (``ref_tready``)
+outline DEF         the notch's inner corner 1 um lower                         die area differs from the GDS
+Liberty, shift      ``rst_n`` to ``ref_tready`` 50 ps faster                    the arc is out of its bounds
+(SS)
+routing test        one signal pin moved 2 um inside the west edge, under the   no access point for the pin
+                    obstruction
+routing test        the stand-ins moved onto the notch edge, over the channel   a ``ref_`` pin is not reached
+routing test        the first ``VDD`` strap cut to 30 to 40 um, between two     the pin has no via to an M8
+                    ``VDD`` straps of the chip                                  strap
 constraints (func)  the reference fill's input budget at 300 ps instead of 330  ``ref_`` port slacks differ
 sign-off's slack    the SPEF of the layout tool's own extraction, as release    worst setup at SS more than
 (func, SS)          1.5 handed off, for an ordered product                      0.5 ps from sign-off's
@@ -585,7 +812,14 @@ What is not checked
   sign-off's DRC and LVS.
 - The models' power and the memories' timing inside them rest on the memories'
   typical-only views, so they are estimates.
-- The reset ports' bound is not in the models (see above) and is not compared.
+- The reset ports' bound and removal check are not in the models (section
+  Resets). The early delays from the reset ports, whose hold is cut, are
+  printed but not bounded. At the compact build's SS the shift model's
+  early ``rst_n`` to ``col_tready`` delay lies 1.1 ps above the netlist's.
+- The routing test shows that a chip's router reaches every pin. It cannot
+  tell the abstracts of release 1.6 and 1.7 apart, because the router reached
+  the covered pins of 1.6 along their own tracks as well (section Routing
+  test).
 - The models are checked at their ports under the block's own budgets, one
   load (10 fF) and ideal input edges. Other loads and slews are read from the
   same tables but are not compared with the netlist.

@@ -619,3 +619,23 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 0
      - 8,470.9 (1.1 revision), 8,677.3 (grade revision), 7,395.4 (low-power), 7,364.4 (compact)
      - :doc:`r07_release`
+   * - A01
+     - 1bde6cd to db3fe71
+     - views: abstract with openings at the pins, outline DEF, routing test of each product's abstract (567 of 567 pins, 0 DRC) and of 1.6's, shift-mode models and reset arcs read back, IR check with M8 straps at 43.2 um (4.09 to 4.79% VDD)
+     - -
+     - -
+     - -
+     - 0 (test top level)
+     - 0 (test top level)
+     - -
+     - :doc:`a01_abstract_respin`
+   * - R08
+     - db3fe71 (release 1.7)
+     - release: sign-off of the four products with the release bars, own checks, the 8-cycle bound on each final netlist, views with openings at the pins, outline DEF and shift models read back, routing test of each abstract; starts equal to R05's, products' DEF and GDS to R06's, netlists and SPEF to R07's
+     - +18.1 (1.1 revision), +15.9 (grade revision), +21.4 (low-power), +35.7 (compact)
+     - 0
+     - 10.7 (1.1 revision), 12.6 (grade revision), 13.7 (low-power), 12.2 (compact)
+     - -
+     - 0
+     - 8,470.9 (1.1 revision), 8,677.3 (grade revision), 7,395.4 (low-power), 7,364.4 (compact)
+     - :doc:`r08_release`
