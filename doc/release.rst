@@ -28,7 +28,8 @@ All four products ended in SIGNOFF PASS, the starts and the products' layouts
 came out as recorded, and the project's own checks, the 8-cycle bound on each
 final netlist, the views' read-back and the routing test of each abstract
 passed. The run took 116 minutes from a clean clone of db3fe71
-with an empty HOME. The later commits change documents and run records only.
+with an empty HOME. CI passed alone in 591 s on the same commit (run C02).
+The later commits change documents and run records only.
 
 Changes against 1.6:
 

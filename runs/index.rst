@@ -639,3 +639,13 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 0
      - 8,470.9 (1.1 revision), 8,677.3 (grade revision), 7,395.4 (low-power), 7,364.4 (compact)
      - :doc:`r08_release`
+   * - C02
+     - db3fe71
+     - ``.ci/run`` alone on a clean clone, empty HOME: passed in 591 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`r08_release`

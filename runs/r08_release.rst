@@ -52,3 +52,8 @@ rebuilt abstract of 1.6 equals R07's of each product, and the routing test
 passed on it too. The views' other negative cases (``views-negative``) did not
 run in R08. They ran on the 1.1 revision after the last change to the views
 (A01), and the routing test's negative cases ran here on all four.
+
+CI ran alone on the machine right after R08 (run C02): ``.ci/run`` on a clean
+clone of db3fe71 with an empty HOME passed in 591 s, against 594 s in run C01.
+The routing test, the shift models and the IR run at twice the pitch are not
+part of CI.

@@ -109,7 +109,7 @@ benches, and every product's flow through placement with its equivalence
 proof, sign-off's early check and the floorplan check. It also proves the
 isolation patch, and shows each of the project's own checks refusing a bad
 input. Alone on the machine, at 15 threads in three groups, it took 9.9
-minutes (594 s) at commit `3a5d367` (run C01).
+minutes (591 s) at commit `db3fe71` (run C02).
 
 `make signoff SIGNOFF_FLAGS=--release` builds every layout from a clean
 checkout, checks them against their recorded sums, and signs off the four
