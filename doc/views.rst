@@ -816,6 +816,9 @@ What is not checked
   Resets). The early delays from the reset ports, whose hold is cut, are
   printed but not bounded. At the compact build's SS the shift model's
   early ``rst_n`` to ``col_tready`` delay lies 1.1 ps above the netlist's.
+- The views' negative cases other than the routing test's did not run in the
+  release run R08. They ran on the 1.1 revision after the last change to the
+  views (run A01).
 - The routing test shows that a chip's router reaches every pin. It cannot
   tell the abstracts of release 1.6 and 1.7 apart, because the router reached
   the covered pins of 1.6 along their own tracks as well (section Routing
