@@ -1,8 +1,10 @@
 # Block drop with the chip's straps at twice the assumed pitch
 
 # Sign-off's IR check runs on each product's final layout with the M8 straps every 43.2 um instead
-# of 21.6 um, from a copy of the product's configuration that names the wider feed file. The drop
-# is an estimate like sign-off's own, and no limit is judged by it.
+# of 21.6 um, from a copy of the product's configuration that names the wider feed file. The wider
+# straps are the first of each pair of the assumed ones (VDD at y = 5.4 um + k x 43.2 um, VSS at
+# y = 16.2 um + k x 43.2 um), so only the pitch changes. The drop is an estimate like sign-off's
+# own, and no limit is judged by it.
 IR_PITCH_DIR := $(BUILD)/ir-pitch
 IR_WIDE_PITCH_UM := 43.2
 IR_PRODUCTS := ime_iso ime_fast_iso ime_lp ime_compact
@@ -27,6 +29,8 @@ $(addprefix ir-wide-pitch-,$(IR_PRODUCTS)): ir-wide-pitch-%:
 
 # Run the IR check alone
 # A drop over the limit fails the run but still gives the figure, which is what is wanted here.
+# The old report is removed first so that a run that stops early cannot leave it to be read.
+	rm -rf $(IR_PITCH_DIR)/$*/signoff
 	signoff run $(IR_PITCH_DIR)/$*/$*.toml --only ir --out $(IR_PITCH_DIR)/$*/signoff -j $(THREADS) \
 	  > $(IR_PITCH_DIR)/$*/signoff.log 2>&1 || true
 	@tail -n 3 $(IR_PITCH_DIR)/$*/signoff.log
