@@ -26,6 +26,7 @@ include flow/iso_rtl.mk
 include flow/bound.mk
 include flow/ir_pitch.mk
 include flow/ir_feeds.mk
+include flow/grid.mk
 
 .PHONY: all test ci cases cases-check model-test bench mutants coverage early \
         script-faults gating-synth scan-shift scan-shift-negative xcheck-netlist \

@@ -207,7 +207,9 @@ ROUTE_DIR := $(LAYOUT_BUILD)/route
 FINAL_DIR := $(LAYOUT_BUILD)/final
 CTS_DB := $(CTS_DIR)/4_1_cts.odb
 ROUTED_DB := $(ROUTE_DIR)/5_1_route.odb
-FINAL_DB := $(FINAL_DIR)/6_1_finish.odb
+# A grid revision's final database is the grid ECO's, on its start's final layout.
+GRID_START_DB ?=
+FINAL_DB := $(FINAL_DIR)/$(if $(GRID_START_DB),6_2_grid.odb,6_1_finish.odb)
 FINAL_DEF := $(FINAL_DIR)/ime.def
 FINAL_GDS := $(FINAL_DIR)/ime.gds
 CLOCK_FIGURES := $(CTS_DIR)/clock_figures.txt
@@ -270,6 +272,7 @@ $(ECO_DB): $(ROUTE_DIR)/5_2_eco.sha256
 	  $(call run_layout,flow/eco.tcl,$(ROUTE_DIR)/5_2_eco.log)
 
 # Fill, final database and DEF
+ifeq ($(GRID_START_DB),)
 $(FINAL_DIR)/finish.sha256: $(FINISH_INPUT) FORCE | $(ROUTED_CLOCK_FIGURES)
 	$(call record_inputs,$@,flow/finish.tcl $(LAYOUT_COMMON) $(FINISH_INPUT))
 
@@ -277,6 +280,18 @@ $(FINAL_DEF): $(FINAL_DIR)/finish.sha256
 	@echo "6_1_finish: flow/finish.tcl"
 	FLOW_INPUT=$(FINISH_INPUT) FLOW_OUTPUT=$(FINAL_DB) FLOW_DEF=$@ FLOW_REPORTS=$(FINAL_DIR) \
 	  $(call run_layout,flow/finish.tcl,$(FINAL_DIR)/6_1_finish.log)
+else
+
+# Register file straps on the start's final layout, a metal-only ECO
+$(FINAL_DIR)/grid.sha256: $(GRID_START_DB) FORCE
+	$(call record_inputs,$@,flow/grid_eco.tcl flow/grid/settings.tcl $(LAYOUT_COMMON) $(TOOL_SETTINGS) $(GRID_START_DB))
+
+$(FINAL_DEF): $(FINAL_DIR)/grid.sha256
+	@echo "6_2_grid: flow/grid_eco.tcl on $(GRID_START_DB)"
+	FLOW_INPUT=$(GRID_START_DB) FLOW_OUTPUT=$(FINAL_DB) FLOW_DEF=$@ FLOW_REPORTS=$(FINAL_DIR) \
+	  $(call run_layout,flow/grid_eco.tcl,$(FINAL_DIR)/6_2_grid.log)
+	@grep "^grid:" $(FINAL_DIR)/6_2_grid.log
+endif
 
 # Netlist of the final layout
 FINAL_NETLIST := $(FINAL_DIR)/ime.v

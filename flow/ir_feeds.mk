@@ -15,7 +15,7 @@ IR_FEED_OPTIONS_keep-second := --keep second
 # Products and their final layouts
 # A product's layout is build/NAME/final/ime.def and its configuration signoff/ime_NAME.toml,
 # unless IR_FEED_DEF_ime_NAME or IR_FEED_CONFIG_ime_NAME says otherwise.
-IR_FEED_PRODUCTS := ime_iso ime_fast_iso ime_lp ime_compact
+IR_FEED_PRODUCTS := ime_iso_grid ime_fast_iso_grid ime_lp_grid ime_compact_grid
 
 define ir_feed_product
 IR_FEED_DEF_$(1) ?= $(BUILD)/$(patsubst ime_%,%,$(1))/final/ime.def
