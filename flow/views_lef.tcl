@@ -38,24 +38,48 @@ foreach bterm [lsort -command {apply {{a b} { string compare [$a getName] [$b ge
   dict set pins $name [list $bterm $shapes]
 }
 
-# Derive each routing layer's clearance around a pin
-# The obstruction is wide metal to a chip's router, so a wire on the pin keeps the layer's spacing
-# to wide metal, and a via landing on the pin's end may reach past it by half its longer side.
-set clearances {}
-foreach layer [$tech getLayers] {
-  if {[$layer getType] ne "ROUTING"} {
-    continue
+# Read the end-of-line rules of the technology LEF
+# The database keeps no end-of-line rule that a script can read, so they come from the file.
+set end_of_line {}
+set layer_name ""
+set handle [open $tech_lef]
+foreach line [split [read $handle] \n] {
+  regsub {#.*} $line {} line
+  regexp {^LAYER\s+(\S+)} $line -> layer_name
+  if {[regexp {SPACING\s+([\d.]+)\s+ENDOFLINE\s+([\d.]+)} $line -> space eol_width]} {
+    dict lappend end_of_line $layer_name [list [expr {round($space * $dbu)}] [expr {round($eol_width * $dbu)}]]
   }
-  set landing 0
-  foreach via [$tech getVias] {
-    foreach box [$via getBoxes] {
-      if {[$box getTechLayer] eq $layer} {
-        set landing [expr {max($landing, [$box getDX], [$box getDY])}]
+}
+close $handle
+
+# Derive each pin layer's clearance
+# Every cut layer and the metal above and below a pin stay blocked, so a chip's router reaches a
+# pin only with a wire of the pin's width that continues it out of the L on its own layer. The
+# obstruction is wide metal to that router, so the wire and the pin keep the layer's spacing to
+# wide metal along the pin's run, or the end-of-line spacing at the pin's inner end if larger.
+set wide [expr {max([$die dx], [$die dy])}]
+set clearances {}
+dict for {name entry} $pins {
+  dict for {layer_name rects} [lindex $entry 1] {
+    set layer [$tech findLayer $layer_name]
+    foreach rect $rects {
+      lassign $rect left bottom right top
+      set width [expr {min($right - $left, $top - $bottom)}]
+      set run [expr {max($right - $left, $top - $bottom)}]
+      set clearance [$layer getSpacing $wide $run]
+      if {[dict exists $end_of_line $layer_name]} {
+        foreach rule [dict get $end_of_line $layer_name] {
+          lassign $rule space eol_width
+          if {$width < $eol_width} {
+            set clearance [expr {max($clearance, $space)}]
+          }
+        }
+      }
+      if {![dict exists $clearances $layer_name] || $clearance > [dict get $clearances $layer_name]} {
+        dict set clearances $layer_name $clearance
       }
     }
   }
-  set wide [expr {max([$die dx], [$die dy])}]
-  dict set clearances [$layer getName] [expr {[$layer getSpacing $wide 0] + ($landing + 1) / 2}]
 }
 
 # Cut the L into rectangles on each layer, less the pins' clearances

@@ -6,7 +6,7 @@ ROUTE_COVERED_DIR := $(VIEWS_DIR)/route-covered
 ROUTE_OUTLINE := $(VIEWS_DIR)/ime_outline.def
 # Sums of the abstracts of release 1.6 (run R07), by product
 RELEASE_1_6_ABSTRACTS := runs/r07_abstracts.sha256
-ROUTE_FIGURES := channel_um|pins_reached|pins_without_access|unrouted_nets|drc_|supply_pins_joined|runtime_s
+ROUTE_FIGURES := channel_um|standin|channel_nets|channel_wire|pins_reached|pins_without_access|unrouted_nets|nets_near_obstruction|drc_|supply_pins_joined|runtime_s
 
 .PHONY: views-route views-route-negative views-route-covered
 
@@ -26,7 +26,8 @@ views-route: $(VIEWS_DIR)/ime.lef $(ROUTE_OUTLINE)
 # Abstract of the previous release
 # It blocked every layer from V0 to M7 over the whole L, pins included. It is rebuilt from the
 # abstract by putting the L's two rectangles, from the outline DEF, under each obstructed layer.
-# Its outcome is recorded and does not fail the target, but a test that can't run does.
+# The router reaches its pins all the same, so the test must refuse it for the wires that run
+# into the obstruction at the pins.
 views-route-covered: $(VIEWS_DIR)/ime.lef $(ROUTE_OUTLINE)
 	@mkdir -p $(ROUTE_COVERED_DIR)
 	@rm -f $(ROUTE_COVERED_DIR)/summary.txt
@@ -58,7 +59,10 @@ views-route-covered: $(VIEWS_DIR)/ime.lef $(ROUTE_OUTLINE)
 	    || { tail -n 20 $(ROUTE_COVERED_DIR)/route.log; echo "views-route-covered: FAIL, the test did not finish"; exit 1; }; \
 	  echo "covered_form $$outcome" >> $(ROUTE_COVERED_DIR)/summary.txt; \
 	  grep -E "^($(ROUTE_FIGURES))" $(ROUTE_COVERED_DIR)/summary.txt; \
-	  echo "views-route-covered: the covered abstract $$outcome the routing test, summary in $(ROUTE_COVERED_DIR)/summary.txt"
+	  if [ $$outcome = passed ]; then echo "views-route-covered: FAIL, the test passed the covered abstract"; exit 1; fi; \
+	  grep -m 1 "nets have wire closer to the block's obstruction" $(ROUTE_COVERED_DIR)/route.log \
+	    || { echo "views-route-covered: FAIL, the test refused the covered abstract for another reason"; exit 1; }; \
+	  echo "views-route-covered: the test refused the covered abstract, summary in $(ROUTE_COVERED_DIR)/summary.txt"
 
 # Broken inputs, which the test must refuse
 # Each must fail, and with the fault that was put in.
@@ -71,7 +75,7 @@ define expect_route_failure
 endef
 
 views-route-negative: $(VIEWS_DIR)/ime.lef $(ROUTE_OUTLINE)
-	@mkdir -p $(ROUTE_NEGATIVE_DIR)/moved-pin $(ROUTE_NEGATIVE_DIR)/standin
+	@mkdir -p $(ROUTE_NEGATIVE_DIR)/moved-pin $(ROUTE_NEGATIVE_DIR)/standin $(ROUTE_NEGATIVE_DIR)/port-shift
 	@echo "views-route-negative: abstract with $(ROUTE_MOVED_PIN) 2 um inside the west edge, under the obstruction"
 	@perl -pe '$$pin = $$1 if /^  PIN (\S+)/; $$pin = "" if /^  END /;' \
 	  -e 's/RECT (\S+) (\S+) (\S+) (\S+) ;/sprintf("RECT %.3f %s %.3f %s ;", $$1 + 2, $$2, $$3 + 2, $$4)/e if $$pin eq "$(ROUTE_MOVED_PIN)"' \
@@ -79,9 +83,12 @@ views-route-negative: $(VIEWS_DIR)/ime.lef $(ROUTE_OUTLINE)
 	@! cmp -s $(VIEWS_DIR)/ime.lef $(ROUTE_NEGATIVE_DIR)/moved-pin/ime.lef || { echo "views-route-negative: FAIL, no pin was moved"; exit 1; }
 	$(call expect_route_failure,$(call run_route_test,$(ROUTE_NEGATIVE_DIR)/moved-pin/ime.lef,$(ROUTE_NEGATIVE_DIR)/moved-pin),\
 	  $(ROUTE_NEGATIVE_DIR)/moved-pin/route.log,No access point for u_ime/$(subst [,\[,$(ROUTE_MOVED_PIN)))
-	@echo "views-route-negative: stand-ins moved down onto the notch edge, over the channel"
+	@echo "views-route-negative: stand-ins moved down to 1 um above the notch edge, into the channel"
 	$(call expect_route_failure,$(call run_route_test,$(VIEWS_DIR)/ime.lef,$(ROUTE_NEGATIVE_DIR)/standin,FLOW_STANDIN_GAP=1.0),\
-	  $(ROUTE_NEGATIVE_DIR)/standin/route.log,pin ref_[^ ]* is not reached)
+	  $(ROUTE_NEGATIVE_DIR)/standin/route.log,stand-in u_cache_[0-9]+ lies in the channel)
+	@echo "views-route-negative: ports of the notch pins moved 20 um north, above the channel"
+	$(call expect_route_failure,$(call run_route_test,$(VIEWS_DIR)/ime.lef,$(ROUTE_NEGATIVE_DIR)/port-shift,FLOW_PORT_SHIFT=20),\
+	  $(ROUTE_NEGATIVE_DIR)/port-shift/route.log,net ref_[^ ]* does not pass the channel)
 	@echo "views-route-negative: abstract with its first VDD pin shape cut to 30 to 40 um, between two VDD straps of the chip"
 	@mkdir -p $(ROUTE_NEGATIVE_DIR)/short-supply
 	@perl -pe '$$pin = $$1 if /^  PIN (\S+)/;' \

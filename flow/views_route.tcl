@@ -138,35 +138,71 @@ foreach entry $channel_layers {
 puts [format "views-route:   %d / (%.2f x %.2f tracks/um) = %.3f um, %.3f um on the %.2f um step" \
   [llength $notch_pins] $channel_utilization $tracks_per_um $channel_need $channel $channel_step]
 
-# Place the stand-ins against the channel
-# They stand in a row from the notch's inner edge, a halo apart, as many as fit in the notch.
-set standin_halo 1.0
+# Place the stand-ins on the channel
+# They stand in a row with their south edges on the channel's north edge, from the notch's inner
+# edge eastwards, 1 um apart, as many as fit in the notch.
+set standin_spacing 1.0
 set standin [$db findMaster $standin_master]
 set standin_width [microns [$standin getWidth]]
 set standin_height [microns [$standin getHeight]]
-set standin_gap [expr {$channel + $standin_halo}]
+set standin_gap $channel
 if {[info exists ::env(FLOW_STANDIN_GAP)] && $::env(FLOW_STANDIN_GAP) ne ""} {
   set standin_gap $::env(FLOW_STANDIN_GAP)
   puts "views-route: stand-ins moved to $standin_gap um above the notch edge"
 }
 set standin_y [expr {$notch_y + $standin_gap}]
 set standins {}
-set x [expr {$notch_x + $standin_halo}]
-while {$x + $standin_width + $standin_halo <= $width} {
+set x [expr {$notch_x + $standin_spacing}]
+while {$x + $standin_width + $standin_spacing <= $width} {
   lappend standins [list u_cache_[llength $standins] $x $standin_y]
-  set x [expr {$x + $standin_width + $standin_halo}]
+  set x [expr {$x + $standin_width + $standin_spacing}]
 }
-if {![llength $standins] || $standin_y + $standin_height + $standin_halo > $height} {
+if {![llength $standins] || $standin_y + $standin_height > $height} {
   error "views-route: no $standin_master fits into the notch above a channel of $channel um"
 }
-puts [format "views-route: %d stand-ins %s (%.3f x %.3f um) from y %.3f" \
-  [llength $standins] $standin_master $standin_width $standin_height $standin_y]
+set standin_east [expr {[lindex $standins end 1] + $standin_width}]
+puts [format "views-route: %d stand-ins %s (%.3f x %.3f um) from y %.3f, x %.3f to %.3f of the notch's %.3f to %.3f" \
+  [llength $standins] $standin_master $standin_width $standin_height $standin_y \
+  [lindex $standins 0 1] $standin_east $notch_x $width]
 foreach entry $standins {
   lassign $entry name x y
-  if {$y - $standin_halo < $notch_y + $channel - 1e-6} {
+  if {$y < $notch_y + $channel - 1e-6} {
     fail "stand-in $name lies in the channel"
   }
 }
+
+# Report what the stand-ins block
+# The test adds no blockage of its own, so each stand-in blocks exactly the layers and area of
+# its kit abstract. That abstract blocks only its lower metal layers, so the layers above stay
+# open over the stand-ins, where a cache may well route wires of its own.
+set standin_area [expr {double([$standin getWidth]) * [$standin getHeight]}]
+set standin_blocks {}
+foreach layer [$tech getLayers] {
+  set covered [odb::newSetFromRect 0 0 0 0]
+  foreach box [$standin getObstructions] {
+    if {[$box getTechLayer] eq $layer} {
+      set covered [odb::orSet $covered [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    }
+  }
+  set area 0.0
+  foreach rect [odb::getRectangles $covered] {
+    set area [expr {$area + double([$rect dx]) * [$rect dy]}]
+  }
+  if {$area > 0} {
+    lappend standin_blocks [$layer getName]
+    puts [format "views-route: %s blocks %s over %.1f%% of its area" $standin_master [$layer getName] \
+      [expr {100.0 * $area / $standin_area}]]
+  }
+}
+set open_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getName] ni $standin_blocks &&
+      [$layer getNumber] >= [[$tech findLayer $min_routing_layer] getNumber] &&
+      [$layer getNumber] <= [[$tech findLayer $max_routing_layer] getNumber]} {
+    lappend open_layers [$layer getName]
+  }
+}
+puts "views-route: over the stand-ins the test's router may use [join $open_layers {, }]"
 
 # Write the test's netlist and die
 # The margin is a whole multiple of 8.64 um, the least common multiple of the track steps on M1 to
@@ -193,29 +229,6 @@ foreach pin $signal_pins {
 }
 puts $out "END PINS"
 
-# Block the stand-ins' upper layers
-# A cache routes its own wires over its memories, while the kit's abstracts block only their
-# lower layers. Without this the notch pins could leave straight over the stand-ins.
-set standin_top 0
-foreach box [$standin getObstructions] {
-  set standin_top [expr {max($standin_top, [[$box getTechLayer] getRoutingLevel])}]
-}
-set blockage_layers {}
-foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $standin_top &&
-      [$layer getRoutingLevel] <= [[$tech findLayer $max_routing_layer] getRoutingLevel]} {
-    lappend blockage_layers [$layer getName]
-  }
-}
-puts $out "BLOCKAGES [expr {[llength $standins] * [llength $blockage_layers]}] ;"
-foreach entry $standins {
-  lassign $entry name x y
-  foreach layer $blockage_layers {
-    puts $out "  - LAYER $layer RECT ( [dbu [expr {$x - $standin_halo}]] [dbu [expr {$y - $standin_halo}]] )\
-      ( [dbu [expr {$x + $standin_width + $standin_halo}]] [dbu [expr {$y + $standin_height + $standin_halo}]] ) ;"
-  }
-}
-puts $out "END BLOCKAGES"
 puts $out "SPECIALNETS 2 ;"
 puts $out "  - VDD ( u_ime VDD ) + USE POWER ;"
 puts $out "  - VSS ( u_ime VSS ) + USE GROUND ;"
@@ -265,12 +278,17 @@ foreach pin $south_pins {
   place_pin -pin_name $name -layer $layer -pin_size [list [microns [expr {$right - $left}]] [microns [expr {$top - $bottom}]]] \
     -location [list [microns [expr {($left + $right) / 2}]] [microns [expr {($top - $bottom) / 2 - [dbu $margin]}]]]
 }
+set port_bottom $notch_y
+if {[info exists ::env(FLOW_PORT_SHIFT)] && $::env(FLOW_PORT_SHIFT) ne ""} {
+  set port_bottom [expr {$notch_y + $::env(FLOW_PORT_SHIFT)}]
+  puts "views-route: notch pins' ports moved $::env(FLOW_PORT_SHIFT) um north, above the channel"
+}
 set slots {}
 foreach entry $channel_layers {
   set name [lindex $entry 0]
   set index 0
   foreach y [tracks_of $block $name HORIZONTAL] {
-    if {$y > [dbu $notch_y] && $y < [dbu [expr {$notch_y + $channel}]] && [incr index] % 2} {
+    if {$y > [dbu $port_bottom] && $y < [dbu [expr {$port_bottom + $channel}]] && [incr index] % 2} {
       lappend slots [list $y $name]
     }
   }
@@ -474,6 +492,128 @@ if {$pins_reached != $signal_count || $unrouted} {
   fail "[expr {$signal_count - $pins_reached}] block pins are not joined to their ports, $unrouted nets have no wire"
 }
 
+# Check each wire's distance to the block's obstructions
+# The router does not count a wire that runs into the block's own obstruction at a pin, so the test
+# measures it. Each wire piece must keep its layer's spacing to wide metal from the obstruction of
+# that layer, the rule that the abstract's openings are derived from.
+set obstructions {}
+foreach box [$master getObstructions] {
+  set layer [$box getTechLayer]
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  set rect [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[dict exists $obstructions [$layer getName]]} {
+    set rect [odb::orSet [dict get $obstructions [$layer getName]] $rect]
+  }
+  dict set obstructions [$layer getName] $rect
+}
+set wide [expr {max([$master getWidth], [$master getHeight])}]
+set crowded_nets 0
+foreach pin $signal_pins {
+  set name [lindex $pin 0]
+  set crowded {}
+  foreach piece [wire_pieces [$block findNet $name]] {
+    lassign $piece layers x1 y1 x2 y2
+    if {[llength $layers] != 1 || ![dict exists $obstructions $layers]} {
+      continue
+    }
+    set spacing [[$tech findLayer $layers] getSpacing $wide [expr {max($x2 - $x1, $y2 - $y1)}]]
+    set zone [odb::newSetFromRect [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]
+    if {[llength [odb::getRectangles [odb::andSet $zone [dict get $obstructions $layers]]]] && $layers ni $crowded} {
+      lappend crowded $layers
+    }
+  }
+  if {[llength $crowded]} {
+    incr crowded_nets
+    puts "views-route: net $name has wire on [join $crowded { and }] closer to the block's obstruction than the layer's spacing to wide metal"
+  }
+}
+puts "views-route: $crowded_nets nets with wire closer to the block's obstruction than the spacing to wide metal"
+if {$crowded_nets} {
+  fail "$crowded_nets nets have wire closer to the block's obstruction than the spacing to wide metal"
+}
+
+# Measure each notch net's wire in the channel
+# A wire piece is taken along its centre line, which ends half the wire's width inside the piece.
+# A net passes the channel when it has wire there, crosses the notch's east edge within it, and has
+# no wire north of it east of the notch's inner edge, where the stand-ins stand.
+proc centre_length {piece left bottom right top} {
+  lassign $piece layers x1 y1 x2 y2
+  if {$x2 - $x1 >= $y2 - $y1} {
+    set half [expr {($y2 - $y1) / 2}]
+    set centre [expr {($y1 + $y2) / 2}]
+    if {$centre < $bottom || $centre > $top} {
+      return 0
+    }
+    return [expr {max(0, min($x2 - $half, $right) - max($x1 + $half, $left))}]
+  }
+  set half [expr {($x2 - $x1) / 2}]
+  set centre [expr {($x1 + $x2) / 2}]
+  if {$centre < $left || $centre > $right} {
+    return 0
+  }
+  return [expr {max(0, min($y2 - $half, $top) - max($y1 + $half, $bottom))}]
+}
+set channel_left [dbu $notch_x]
+set channel_bottom [dbu $notch_y]
+set channel_right [dbu $width]
+set channel_top [dbu [expr {$notch_y + $channel}]]
+set die_right [dbu [expr {$width + $margin}]]
+set die_top [dbu [expr {$height + $margin}]]
+set report [open $route/channel.tsv w]
+puts $report "net\tpin_x_um\twire_in_channel_um\twire_north_um\tcrosses_east_edge\tthrough"
+set channel_through 0
+set channel_lengths {}
+set layer_lengths {}
+set north_total 0
+foreach pin [lsort -integer -index 2 $notch_pins] {
+  lassign $pin name layer left
+  set inside 0
+  set north 0
+  set crosses 0
+  foreach piece [wire_pieces [$block findNet $name]] {
+    lassign $piece layers x1 y1 x2 y2
+    if {[llength $layers] != 1} {
+      continue
+    }
+    set length [centre_length $piece $channel_left $channel_bottom $channel_right $channel_top]
+    incr inside $length
+    dict incr layer_lengths $layers $length
+    incr north [centre_length $piece $channel_left [expr {$channel_top + 1}] $die_right $die_top]
+    set centre [expr {($y1 + $y2) / 2}]
+    if {$x2 - $x1 >= $y2 - $y1 && $centre > $channel_bottom && $centre < $channel_top &&
+        $x1 <= $channel_right && $x2 >= $channel_right} {
+      set crosses 1
+    }
+  }
+  set through [expr {$inside > 0 && !$north && $crosses}]
+  incr channel_through $through
+  incr north_total $north
+  lappend channel_lengths $inside
+  puts $report [format "%s\t%.3f\t%.3f\t%.3f\t%s\t%s" $name [microns $left] [microns $inside] [microns $north] \
+    [expr {$crosses ? "yes" : "no"}] [expr {$through ? "yes" : "no"}]]
+  if {!$through} {
+    puts [format "views-route: net %s does not pass the channel: %.3f um of wire in it, %.3f um north of it, %s the east edge" \
+      $name [microns $inside] [microns $north] [expr {$crosses ? "crosses" : "does not cross"}]]
+  }
+}
+close $report
+set channel_lengths [lsort -integer $channel_lengths]
+set channel_total [tcl::mathop::+ 0 {*}$channel_lengths]
+set layer_figures {}
+foreach {name length} [lsort -stride 2 -index 0 $layer_lengths] {
+  if {$length} {
+    lappend layer_figures [format "%s %.1f" $name [microns $length]]
+  }
+}
+puts [format "views-route: %d/%d notch nets pass the channel, %.3f to %.3f um of wire each in it, %.1f um in all (%s), %.3f um north of it" \
+  $channel_through [llength $notch_pins] [microns [lindex $channel_lengths 0]] [microns [lindex $channel_lengths end]] \
+  [microns $channel_total] [join $layer_figures ", "] [microns $north_total]]
+if {$channel_through != [llength $notch_pins]} {
+  fail "[expr {[llength $notch_pins] - $channel_through}] notch nets do not pass the channel"
+}
+
 # Check the chip's straps and their vias to the block's supply pins
 # Each M8 strap must sit where the block's IR check assumes, and each M7 supply pin needs a V7
 # via of its own net to an M8 strap.
@@ -555,12 +695,19 @@ puts $summary [format "outline_um %.3f %.3f notch_from %.3f %.3f" $width $height
 puts $summary [format "margin_um %.3f" $margin]
 puts $summary [format "channel_um %.3f needed %.3f for %d notch pins at %.2f of %.2f tracks/um on %s" \
   $channel $channel_need [llength $notch_pins] $channel_utilization $tracks_per_um [join [lmap entry $channel_layers { lindex $entry 0 }] " and "]]
-puts $summary "standins [llength $standins] $standin_master"
+puts $summary [format "standins %d %s from y %.3f, x %.3f to %.3f" [llength $standins] $standin_master $standin_y \
+  [lindex $standins 0 1] $standin_east]
+puts $summary "standin_blocks [join $standin_blocks " "], open above: [join $open_layers " "]"
+puts $summary [format "channel_nets_through %d/%d" $channel_through [llength $notch_pins]]
+puts $summary [format "channel_wire_um %.3f to %.3f a net, %.1f in all, %s" [microns [lindex $channel_lengths 0]] \
+  [microns [lindex $channel_lengths end]] [microns $channel_total] [join $layer_figures ", "]]
+puts $summary [format "channel_wire_north_um %.3f" [microns $north_total]]
 puts $summary "pins_reached $pins_reached/$signal_count"
 puts $summary "access_points $access_points"
 puts $summary "pins_without_access $pins_without_access"
 puts $summary "access_messages [llength $access_messages]"
 puts $summary "unrouted_nets $unrouted"
+puts $summary "nets_near_obstruction $crowded_nets"
 puts $summary "global_overflow $overflow"
 puts $summary "drc_detailed_route $route_violations"
 puts $summary "drc_whole_layout $final_violations"

@@ -2,7 +2,6 @@
 # LEF abstract against the GDS and the netlist
 
 import argparse
-import math
 import re
 import sys
 
@@ -35,29 +34,34 @@ def fail(text):
     print(f"check_lef: FAIL {text}")
 
 
-def pin_clearances(path):
-    """{layer: clearance in um} around a pin: spacing to wide metal and half the longest via landing."""
+def pin_clearances(path, shapes):
+    """{layer: clearance in um} against wide metal of a wire that continues a pin, from {layer: [(width, run)]}."""
     with open(path) as handle:
-        text = handle.read()
+        text = re.sub(r"#[^\n]*", "", handle.read())
     clearances = {}
     for name, body in re.findall(r"^LAYER\s+(\w+)\s*\n(.*?)^END\s+\1", text, re.M | re.S):
-        if not re.search(r"TYPE\s+ROUTING", body):
+        if name not in shapes or not re.search(r"TYPE\s+ROUTING", body):
             continue
         spacing = [float(value) for value in re.findall(r"^\s*SPACING\s+([\d.]+)\s*;", body, re.M)]
-        table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH[\s\d.]*?((?:WIDTH[\s\d.]+)+);", body)
-        if table:
-            rows = re.findall(r"WIDTH\s+([\d.]+)\s+([\d.]+)", table.group(1))
-            spacing.append(float(rows[-1][1]))
-        if not spacing:
+        table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH([\s\d.]*?)((?:WIDTH[\s\d.]+)+);", body)
+        end_of_line = [(float(space), float(width)) for space, width in
+                       re.findall(r"SPACING\s+([\d.]+)\s+ENDOFLINE\s+([\d.]+)", body)]
+        if not spacing and not table:
             raise SystemExit(f"check_lef: FAIL no spacing rule for {name} in {path}")
-        clearances[name] = max(spacing)
-    landings = {}
-    for body in re.findall(r"^VIA\s+\w+.*?\n(.*?)^END\s+\w+", text, re.M | re.S):
-        for layer, rect in re.findall(r"LAYER\s+(\w+)\s*;\s*RECT\s+([-\d.\s]+);", body):
-            x1, y1, x2, y2 = (float(value) for value in rect.split())
-            landings[layer] = max(landings.get(layer, 0.0), x2 - x1, y2 - y1)
-    for layer in clearances:
-        clearances[layer] = round(clearances[layer] + math.ceil(landings.get(layer, 0.0) * 1000 / 2) / 1000, 3)
+        wide = end = 0.0
+        for width, run in shapes[name]:
+            if table:
+                runs = [float(value) for value in table.group(1).split()]
+                widest = [float(value) for value in re.findall(r"WIDTH\s+([\d.\s]+)", table.group(2))[-1].split()]
+                column = max([0] + [index for index, length in enumerate(runs) if length < run])
+                wide = max(wide, widest[1 + column])
+            end = max([end] + [space for space, end_width in end_of_line if width < end_width])
+        clearances[name] = round(max(spacing + [wide, end]), 3)
+        print(f"check_lef: {name} clearance {clearances[name]:.3f} um for {len(shapes[name])} pin shapes: "
+              f"minimum spacing {max(spacing, default=0):.3f}, to wide metal {wide:.3f}, end of line {end:.3f} um")
+    missing = sorted(set(shapes) - set(clearances))
+    if missing:
+        raise SystemExit(f"check_lef: FAIL no routing layer {', '.join(missing)} in {path}")
     return clearances
 
 
@@ -252,7 +256,12 @@ def main():
             box = db.DBox(*(float(value) for value in corners))
             text_pins.setdefault(name, []).append((layer, db.Box(*(round(value / gds.dbu) for value in
                                                                     (box.left, box.bottom, box.right, box.top)))))
-    clearances = pin_clearances(args.tech_lef)
+    pin_runs = {}
+    for shapes in text_pins.values():
+        for layer, pin_box in shapes:
+            pin_runs.setdefault(layer, []).append((min(pin_box.width(), pin_box.height()) * gds.dbu,
+                                                   max(pin_box.width(), pin_box.height()) * gds.dbu))
+    clearances = pin_clearances(args.tech_lef, pin_runs)
     for layer in BLOCK_LAYERS:
         name = f"{layer}.OBS"
         if name not in lef_layers:
