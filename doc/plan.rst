@@ -841,9 +841,11 @@ about 51 um of stretches (10.0 um of ``col_`` pins and 40.6 um from 82.3 to
 *Power grid.* The grid keeps its layers and pitches: M1 and M2 rails, M5 and
 M6 straps at 5.4 um, M7 straps at 10.8 um as the supply pins, M8 and M9 left
 to the chip, whose straps feed the M7 pins every 21.6 um for each net. The
-limit of 3% is taken of the 0.7 V supply, for the block's own drop from those
-feed points; the chip's M8 and M9 drop comes on top of it and is the chip's
-share. The cells' current is spread over the L less the memories, 15,264 um2
+limit of 3% is taken of the 0.7 V supply for the chip as a whole, and the
+levels' drops add. Up to release 1.7 the block's own drop from those feed
+points was held to the whole 3%; since release 1.8 it is held to 2.0%, and
+1.0% is left to the chip's M8 and M9, bumps and package (section Grid
+revisions). The cells' current is spread over the L less the memories, 15,264 um2
 against 19,453 um2, so their mean current density rises by 27.4%, and static
 drop in a mesh of fixed pitch grows with the current density it carries. In
 run R04 the low-power build's worst drop was 17.0 mV on VDD (2.43%) and 14.8
@@ -1009,3 +1011,135 @@ R05's power run of 1.1, since the terms change once a group, so the copies
 and gates add little there. In the merge-only and idle windows the idle
 columns' logic stops, and the leakage paid back keeps both windows below the
 start.
+
+Grid revisions
+--------------
+
+Release 1.8 lowers the block's share of the chip's IR drop. The 3% of the
+supply holds for the chip as a whole, and the levels' drops add, so the block
+must leave the chip's M8 and M9 grid, bumps and package their share. The
+block's own drop, from the feed points of the sign-off configuration to its
+cells and memories, is therefore held to 2.0% (14.0 mV) on each rail, and 1.0%
+(7 mV) is left to the chip. The four ordered products were at 2.34 to 2.54%
+on ``VDD``.
+
+*Where the drop is.* In each product the worst point on both rails is a
+current-block register file (``fakeregfile_64x64``, 8.36 x 28.0 um, 1.5 mW),
+and the worst cell is 7 to 8 mV. The table splits the worst drop of release
+1.7's sign-off runs (run R08) with ``scripts/drop_split.py``. The M7 share is
+the drop along the M7 straps from the nearest feed points to the straps' nodes
+over the file, from the map's segment currents. The rest is the file's own
+connection from M7 down to its M4 strips, or for the worst cell the M6 to M1
+mesh.
+
+===========  ====  ===================  ==========  =============  ===========
+product      rail  worst point          total, mV   M7 straps, mV  rest, mV
+===========  ====  ===================  ==========  =============  ===========
+1.1 rev.     VDD   left register file   17.00       8.47           8.53
+1.1 rev.     VSS   left register file   14.74       7.96           6.79
+grade rev.   VDD   left register file   17.81       8.88           8.93
+grade rev.   VSS   left register file   15.45       8.34           7.11
+low-power    VDD   left register file   17.01       8.49           8.52
+low-power    VSS   left register file   14.76       7.97           6.79
+compact      VDD   lower register file  16.38       8.53           7.86
+compact      VSS   lower register file  15.28       7.86           7.42
+===========  ====  ===================  ==========  =============  ===========
+
+The worst cells split into 1.8 to 5.4 mV of M7 and 1.7 to 6.1 mV of mesh.
+
+The file's connection is narrow. Its 18 ``VDD`` and 18 ``VSS`` strips run
+across it on M4, 0.096 um wide, and the block's M5 straps of each net, every
+5.4 um, cross them once or twice, so each net enters the file's 2.1 mA through
+18 to 36 single-cut V4 vias and one or two 0.12 um M5 straps that run its
+whole 28 um height. The M6 straps at 5.4 um then carry the current sideways to
+the M7 pins. The 256x128 banks (4 mW each) have 64 strips of each net across
+a 28.6 um width and read 6 to 7 mV.
+
+*The fix.* Straps are added over each register file alone, by a macro grid of
+its own on the file's outline:
+
+==============================  =========  ========  ========  ==========
+straps                          width, um  pitch,    offset,   vias
+                                           um        um
+==============================  =========  ========  ========  ==========
+M5, ``VDD`` and ``VSS``         0.12       2.16      0.30      V4 on each
+alternating 1.08 um apart                                      M4 strip
+M6, ``VDD`` and ``VSS``         0.288      2.7       0.513     V5 arrays
+alternating 1.35 um apart
+M6 to the block's M7 pins       .          .         .         V6 arrays,
+                                                               0.08 um
+                                                               cut pitch
+==============================  =========  ========  ========  ==========
+
+Offsets count from the file's lower-left corner, so each file has four slots
+of each net on M5 (``VSS`` at 0.30 + k x 2.16 um, ``VDD`` at 1.38 + k x 2.16
+um). The 2.16 um pitch does not divide the block's 5.4 um, so the slots meet
+the block's straps differently: where a slot falls on a block strap of the
+same net the two merge, and where it would overlap or crowd a strap of the
+other net the grid generator leaves it out. Over every file of the four
+products this leaves three new M5 straps of each net, five of each net in
+all, so every M4 strip is tapped at five points of each net, and five new
+``VDD`` and eleven new ``VSS`` M6 straps (10 and 16 in all). Sign-off's DRC,
+LVS and grid checks judge the result.
+
+On the west edge's file of the 1.1, grade and low-power layouts (pins on its
+east edge) the nearest new M5 strap stays 0.42 um from the pins. On the file
+that faces it across the channel (pins on its west edge) the first slot falls
+on the block's ``VDD`` strap 0.33 um from the edge and is left out, so the
+nearest new strap is 1.32 um away. The compact build's two files both face
+east, at 0.42 um. The block's own straps over the pin strips stay where they
+were. Each pin keeps its access on M4 from the channel and by V4 from above.
+No M7 strap is added, so the supply pins, the abstract and the feed points
+stay as they are.
+
+Tracks taken over each file: the six new M5 straps block about 30 of the 174
+vertical M5 tracks (0.048 um pitch) across the file, and the 16 new M6 straps
+about 110 of its 437 horizontal M6 tracks (0.064 um pitch). The straps end at
+the file's outline, so the channel between the two files, where the read
+buses leave them, keeps all its tracks.
+
+What each part removes was measured on the 1.1 revision with sign-off's IR
+check, on layouts with the straps added and the signal wires left as they
+were (estimates, typical memory power):
+
+====================================  ===========  ===========
+straps over the files                 ``VDD``, mV  ``VSS``, mV
+====================================  ===========  ===========
+none (release 1.7)                    17.00        14.74
+M6 at 2.7 um                          14.1         11.3
+M5 at 1.08 um                         10.9         8.68
+M5 at 2.16 um and M6 at 2.7 um        9.94         7.15
+M5 at 1.08 um and M6 at 2.7 um        8.91         6.44
+====================================  ===========  ===========
+
+The denser M5 grid saves another mV but takes twice the M5 tracks, and in a
+first layout its 218 nets in the way could not be routed clean (run D01). The
+split is of each layout's own map, and it moves with the straps: spread over
+five M5 straps and sixteen M6 straps, a file's current reaches its M7 straps
+at more nodes nearer the feeds, so the M7 share falls too. Run D02 gives the
+split of each grid revision. Most of what is left is the M7 drop between the
+feed points, which the chip's strap pitch sets, so the 2.0% holds only with
+the chip's straps every 21.6 um on each net at the assumed offsets
+(:doc:`integration`, section Feeds of the supply).
+
+*Layout.* The ECO is one scripted stage (``flow/grid_eco.tcl``) on each
+product's final database, fill included:
+
+1. Add the files' straps and vias, and stop if any supply shape of the start
+   is gone.
+2. List the signal nets with a wire or via within 0.1 um of a new shape on
+   the same layer.
+3. Route in detail with the routed wires kept, so that the router reroutes
+   only what shorts or crowds the new shapes, in rounds until no marker is
+   left, at most five. The stage stops with an error if markers remain.
+4. Write the final database and DEF, from which the netlist, GDS and views
+   are written as for any final layout.
+
+No cell is added, removed, moved or resized, so nothing in the stage can
+repair timing. Sign-off judges setup and hold of the rerouted nets again,
+with the products' goals. A miss would be met by moving or cutting the strap over
+it, never by touching cells. Each revision has its own
+configuration, with the product's limits, its goals (setup at SS at or above
+0 and hold at FF at or above +10 ps, in both modes), the 2.0% bar and a frozen
+table that starts from the product's final DEF and keeps netlist, base layers,
+ports, pins, pin order, outline and clock tree.

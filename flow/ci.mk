@@ -9,7 +9,8 @@
 CI_DIR := $(BUILD)/ci
 
 CI_shared_THREADS := 15
-CI_shared_TARGETS := model-test cases-check script-faults grade-files-check lp-rtl iso-rtl floorplan
+CI_shared_TARGETS := model-test cases-check script-faults grade-files-check ir-feeds-table-negative drop-split-negative \
+	lp-rtl iso-rtl floorplan
 
 CI_GROUPS := sources release lowpower
 

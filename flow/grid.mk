@@ -102,3 +102,35 @@ signoff-lp-grid: lp-grid-final
 
 signoff-compact-grid: compact-grid-final
 	$(call signoff_grid,compact,ime_compact_grid)
+
+# Split of the worst drop of each revision's sign-off run into its M7 share and the rest
+DROP_SPLIT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeregfile_64x64.lef fakeram_256x128.lef fakeram_256x64.lef)
+DROP_SPLIT_ime_iso_grid := $(ISO_GRID_BUILD) signoff/ime.sources.toml
+DROP_SPLIT_ime_fast_iso_grid := $(FAST_ISO_GRID_BUILD) signoff/ime.sources.toml
+DROP_SPLIT_ime_lp_grid := $(LP_GRID_BUILD) signoff/ime.sources.toml
+DROP_SPLIT_ime_compact_grid := $(COMPACT_GRID_BUILD) signoff/ime_compact.sources.toml
+DROP_SPLIT_PRODUCTS := ime_iso_grid ime_fast_iso_grid ime_lp_grid ime_compact_grid
+.PHONY: drop-split drop-split-negative $(addprefix drop-split-,$(DROP_SPLIT_PRODUCTS))
+
+drop-split: $(addprefix drop-split-,$(DROP_SPLIT_PRODUCTS))
+
+$(addprefix drop-split-,$(DROP_SPLIT_PRODUCTS)): drop-split-%:
+	@echo "drop-split: $* from $(BUILD)/signoff/$*/ir"
+	$(PYTHON) scripts/drop_split.py --ir $(BUILD)/signoff/$*/ir --sources $(word 2,$(DROP_SPLIT_$*)) \
+	  --def $(word 1,$(DROP_SPLIT_$*))/final/ime.def --lef $(DROP_SPLIT_LEFS) | tee $(BUILD)/signoff/$*/drop_split.txt
+
+# The split on a map with a line cut short, which it must refuse
+drop-split-negative:
+	@mkdir -p $(BUILD)/grid-negative/ir
+	@cp tests/cases/scripts/drop_split/VDD.current.csv $(BUILD)/grid-negative/ir/
+	@head -n 3 tests/cases/scripts/drop_split/VDD.voltage.csv > $(BUILD)/grid-negative/ir/VDD.voltage.csv
+	@echo "u_cur_store.u_left.u_macro,VDD,M1,4.1800" >> $(BUILD)/grid-negative/ir/VDD.voltage.csv
+	@$(PYTHON) scripts/drop_split.py --ir tests/cases/scripts/drop_split --sources signoff/ime.sources.toml --nets VDD \
+	  --def tests/cases/scripts/drop_split/ime.def --lef $(DROP_SPLIT_LEFS) \
+	  || { echo "drop-split-negative: FAIL, the split refused a whole map"; exit 1; }
+	@if $(PYTHON) scripts/drop_split.py --ir $(BUILD)/grid-negative/ir --sources signoff/ime.sources.toml --nets VDD \
+	  --def tests/cases/scripts/drop_split/ime.def --lef $(DROP_SPLIT_LEFS) > $(BUILD)/grid-negative/split.log 2>&1; then \
+	  echo "drop-split-negative: FAIL, the split passed a map with a line cut short"; exit 1; fi
+	@grep -m 1 "line not understood" $(BUILD)/grid-negative/split.log \
+	  || { cat $(BUILD)/grid-negative/split.log; echo "drop-split-negative: FAIL, the split failed for another reason"; exit 1; }
+	@echo "drop-split-negative: the split refused the map with a line cut short, as it must"
