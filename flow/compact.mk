@@ -19,7 +19,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory LAYOUT_BUILD=$(COMPACT_BUILD) RTL_DI
 
 COMPACT_TARGETS := synth floorplan place picture path-classes path-classes-final equiv-place early check-layout check-layout-negative \
 	check-layout-area-negative \
-	cts route hold-eco gds checks views views-abstract views-check views-arcs views-reset-arcs views-negative views-route views-route-negative views-route-covered layout-picture bench-probe xcheck power-ratios power-breakdown \
+	cts route hold-eco gds checks views views-abstract views-check views-arcs views-reset-arcs views-reset-assertion views-reset-assertion-negative views-negative views-route views-route-negative views-route-covered layout-picture bench-probe xcheck power-ratios power-breakdown \
 	isolation-check isolation-check-negative
 .PHONY: signoff-compact compact-final compact-power-breakdowns compact-lef-check compact-lef-check-negative \
 	compact-sources compact-sources-check $(addprefix compact-,$(COMPACT_TARGETS))

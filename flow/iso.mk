@@ -24,7 +24,7 @@ FAST_ISO_MAKE = $(MAKE) --no-print-directory LAYOUT_BUILD=$(FAST_BUILD) CONSTRAI
 	SIGNOFF="$(FAST_ISO_SIGNOFF)" DESIGN_FILE=design_fast_iso.json $(FAST_ISO_POWER_BOUNDS) \
 	LAYOUT_PICTURE=$(FAST_ISO_BUILD)/layout.png
 
-ISO_TARGETS := isolation-netlist isolation-netlist-equiv isolation-netlist-negative isolation-start isolation-place isolation-eco gds checks views views-abstract views-check views-arcs views-reset-arcs views-negative views-route views-route-negative views-route-covered \
+ISO_TARGETS := isolation-netlist isolation-netlist-equiv isolation-netlist-negative isolation-start isolation-place isolation-eco gds checks views views-abstract views-check views-arcs views-reset-arcs views-reset-assertion views-reset-assertion-negative views-negative views-route views-route-negative views-route-covered \
 	layout-picture power-ratios
 .PHONY: signoff-iso signoff-fast-iso iso-final fast-iso-final iso-power-breakdowns fast-iso-power-breakdowns \
 	iso-lef-compare fast-iso-lef-compare fast-power-breakdowns \

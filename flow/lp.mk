@@ -19,7 +19,7 @@ LP_MAKE = $(MAKE) --no-print-directory LAYOUT_BUILD=$(LP_BUILD) RTL_DIR=$(LP_RTL
 	PROBE_MONITORS=tb/lp/ime_tb_idle_clocks.sv OUTLINE_FLOORPLAN_DEF=$(FLOORPLAN_DEF)
 
 LP_TARGETS := synth place picture path-classes path-classes-final equiv-place early check-layout check-layout-negative cts route \
-	hold-eco gds checks views views-abstract views-check views-arcs views-reset-arcs views-negative views-route views-route-negative views-route-covered layout-picture bench-probe xcheck power-ratios power-breakdown \
+	hold-eco gds checks views views-abstract views-check views-arcs views-reset-arcs views-reset-assertion views-reset-assertion-negative views-negative views-route views-route-negative views-route-covered layout-picture bench-probe xcheck power-ratios power-breakdown \
 	isolation-check isolation-check-negative
 .PHONY: lp-rtl signoff-lp lp-power-breakdowns lp-final lp-mutants lp-lef-compare lp-bench-probe-negative $(addprefix lp-,$(LP_TARGETS))
 

@@ -18,7 +18,7 @@ VIEW_LIBS_FF = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE
 
 .PHONY: views views-write views-abstract views-check views-arcs views-negative
 
-views: views-write views-check views-arcs views-reset-arcs views-route views-route-covered
+views: views-write views-check views-arcs views-reset-arcs views-reset-assertion views-route views-route-covered
 	@echo "views: every view written and read back in $(VIEWS_DIR)"
 
 # Largest setup and hold check of each bus in the timing models
@@ -149,14 +149,15 @@ views-check-spef-$(1): views-write
 	$$(CHECK_VIEWS) spef --corner $(1) --libs $$(VIEW_LIBS_$(1)) --netlist $$(VIEWS_DIR)/ime.v \
 	  --spef $$(VIEWS_DIR)/ime_$(1).spef --work $$(VIEW_CHECKS_DIR) --threads $$(THREADS)
 
-# Each model was written through the synchronizers' clear, and the netlist is read so too.
+# Each model was written with the model settings, through the synchronizers' clear, and the
+# netlist is read with them too.
 views-check-liberty-$(1): views-write
-	$$(CHECK_VIEWS) liberty --mode func --clear-arcs --corner $(1) --libs $$(VIEW_LIBS_$(1)) --netlist $$(VIEWS_DIR)/ime.v \
+	$$(CHECK_VIEWS) liberty --mode func --clear-arcs --model-settings flow/views_model.sdc --corner $(1) --libs $$(VIEW_LIBS_$(1)) --netlist $$(VIEWS_DIR)/ime.v \
 	  --spef $$(VIEWS_DIR)/ime_$(1).spef --view-sdc $$(VIEWS_DIR)/ime_func.sdc --model $$(VIEWS_DIR)/ime_$(1).lib \
 	  --work $$(VIEW_CHECKS_DIR) --threads $$(THREADS)
 
 views-check-liberty-shift-$(1): views-write
-	$$(CHECK_VIEWS) liberty --mode shift --clear-arcs --corner $(1) --libs $$(VIEW_LIBS_$(1)) --netlist $$(VIEWS_DIR)/ime.v \
+	$$(CHECK_VIEWS) liberty --mode shift --clear-arcs --model-settings flow/views_model.sdc --corner $(1) --libs $$(VIEW_LIBS_$(1)) --netlist $$(VIEWS_DIR)/ime.v \
 	  --spef $$(VIEWS_DIR)/ime_$(1).spef --view-sdc $$(VIEWS_DIR)/ime_shift.sdc --model $$(VIEWS_DIR)/ime_shift_$(1).lib \
 	  --work $$(VIEW_CHECKS_DIR) --threads $$(THREADS)
 endef
@@ -183,6 +184,59 @@ views-reset-arcs: $(VIEW_RESET_TARGETS)
 	  cat $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS_DIR)/reset_arcs_$(mode)_$(corner).tsv)); } \
 	  > $(VIEWS_DIR)/reset_arcs.tsv
 	@column -t $(VIEWS_DIR)/reset_arcs.tsv
+
+# Asserting edge of the reset ports, on the netlist
+# Each port is timed from the ideal edge of its clock at the block's clock pin, through the
+# synchronizer's clear, to the registers that it resets synchronously and to the ready outputs.
+# The reader gives the window after the edge in which the port may fall, against the product's
+# limits.
+VIEW_RESET_CLOCKS := rst_n:clk cfg_rst_n:cfg_clk
+RESET_ASSERTION_DIR ?= $(VIEW_CHECKS_DIR)/reset_assertion
+RESET_ASSERTION_READER = $(PYTHON) scripts/reset_assertion.py --constraints $(1) --config $(lastword $(SIGNOFF)) \
+	--ports $(VIEW_RESET_CLOCKS)
+VIEW_ASSERTION_TARGETS := $(foreach corner,$(VIEW_CORNERS),views-reset-assertion-$(corner))
+.PHONY: views-reset-assertion views-reset-assertion-negative $(VIEW_ASSERTION_TARGETS)
+
+define view_reset_assertion
+views-reset-assertion-$(1): views-write
+	@mkdir -p $$(RESET_ASSERTION_DIR)
+	@rm -f $$(RESET_ASSERTION_DIR)/$(1).tsv
+	@echo "views-reset-assertion: $$(VIEW_PRODUCT) at $(1)"
+	ASSERTION_LIBS="$$(VIEW_LIBS_$(1))" ASSERTION_NETLIST=$$(VIEWS_DIR)/ime.v ASSERTION_SPEF=$$(VIEWS_DIR)/ime_$(1).spef \
+	  ASSERTION_SDC=$$(VIEWS_DIR)/ime_func.sdc ASSERTION_OUT=$$(RESET_ASSERTION_DIR)/$(1).tsv \
+	  ASSERTION_PORTS="$$(subst :, ,$$(VIEW_RESET_CLOCKS))" \
+	  sta -no_init -no_splash -threads $$(THREADS) -exit flow/reset_assertion.tcl > $$(RESET_ASSERTION_DIR)/$(1).log 2>&1 \
+	  && grep -q "^reset_assertion: wrote" $$(RESET_ASSERTION_DIR)/$(1).log \
+	  || { tail -n 20 $$(RESET_ASSERTION_DIR)/$(1).log; echo "views-reset-assertion: FAIL, the timer did not finish at $(1)"; exit 1; }
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_reset_assertion,$(corner))))
+
+views-reset-assertion: $(VIEW_ASSERTION_TARGETS)
+	$(call RESET_ASSERTION_READER,$(VIEWS_DIR)/ime_func.sdc) \
+	  --report $(foreach corner,$(VIEW_CORNERS),$(corner)=$(RESET_ASSERTION_DIR)/$(corner).tsv) \
+	  --out $(RESET_ASSERTION_DIR)/reset_assertion.tsv
+
+# Feed the reader a report without its falling-edge section and constraints that give the notch
+# edge's ready 300 ps of budget, both of which it must refuse
+views-reset-assertion-negative:
+	@test -s $(RESET_ASSERTION_DIR)/SS.tsv || { echo "views-reset-assertion-negative: FAIL, run views-reset-assertion first"; exit 1; }
+	@mkdir -p $(RESET_ASSERTION_DIR)/negative
+	@echo "views-reset-assertion-negative: report without the latest ends of rst_n"
+	@awk -F'\t' '!($$1 == "late" && $$2 == "rst_n")' $(RESET_ASSERTION_DIR)/SS.tsv > $(RESET_ASSERTION_DIR)/negative/SS.tsv
+	@! cmp -s $(RESET_ASSERTION_DIR)/SS.tsv $(RESET_ASSERTION_DIR)/negative/SS.tsv \
+	  || { echo "views-reset-assertion-negative: FAIL, no line was taken out"; exit 1; }
+	$(call expect_failure,$(call RESET_ASSERTION_READER,$(VIEWS_DIR)/ime_func.sdc) \
+	  --report SS=$(RESET_ASSERTION_DIR)/negative/SS.tsv --out $(RESET_ASSERTION_DIR)/negative/section.tsv,\
+	  $(RESET_ASSERTION_DIR)/negative/section.log,no late ends of rst_n)
+	@echo "views-reset-assertion-negative: constraints with ref_tready at 300 ps"
+	@sed -E 's/^set_output_delay 330\.0+ (.*-max.*ref_tready)/set_output_delay 300.000000 \1/' $(VIEWS_DIR)/ime_func.sdc \
+	  > $(RESET_ASSERTION_DIR)/negative/ime_func.sdc
+	@! cmp -s $(VIEWS_DIR)/ime_func.sdc $(RESET_ASSERTION_DIR)/negative/ime_func.sdc \
+	  || { echo "views-reset-assertion-negative: FAIL, no budget was changed"; exit 1; }
+	$(call expect_failure,$(call RESET_ASSERTION_READER,$(RESET_ASSERTION_DIR)/negative/ime_func.sdc) \
+	  --report SS=$(RESET_ASSERTION_DIR)/SS.tsv --out $(RESET_ASSERTION_DIR)/negative/budget.tsv,\
+	  $(RESET_ASSERTION_DIR)/negative/budget.log,the constraints give ref_tready 300.0 ps max)
+	@echo "views-reset-assertion-negative: the reader refused both, as it must"
 
 define view_sdc_check
 views-check-sdc-$(1)-$(2): views-write
@@ -236,7 +290,7 @@ views-negative: views-write views-route-negative
 	  -e '$$table = 1 if $$pin && /cell_(rise|fall)/; $$table = 0 if /^\s*\}\s*$$/;' \
 	  -e 's/(-?\d+\.?\d*)/$$1 - 50/ge if $$table && /^\s*(values\(|")/' $(VIEWS_DIR)/ime_SS.lib > $(NEGATIVE_DIR)/ime_SS.lib
 	@! cmp -s $(VIEWS_DIR)/ime_SS.lib $(NEGATIVE_DIR)/ime_SS.lib || { echo "views-negative: FAIL, no arc was changed"; exit 1; }
-	$(call expect_failure,$(CHECK_VIEWS) liberty --mode func --clear-arcs --corner SS --libs $(VIEW_LIBS_SS) --netlist $(VIEWS_DIR)/ime.v \
+	$(call expect_failure,$(CHECK_VIEWS) liberty --mode func --clear-arcs --model-settings flow/views_model.sdc --corner SS --libs $(VIEW_LIBS_SS) --netlist $(VIEWS_DIR)/ime.v \
 	  --spef $(VIEWS_DIR)/ime_SS.spef --view-sdc $(VIEWS_DIR)/ime_func.sdc --model $(NEGATIVE_DIR)/ime_SS.lib \
 	  --work $(NEGATIVE_DIR) --threads $(THREADS),$(NEGATIVE_DIR)/liberty.log,FAIL port res_tvalid)
 	@echo "views-negative: slow shift-mode model with rst_n to ref_tready 50 ps early"
@@ -245,9 +299,18 @@ views-negative: views-write views-route-negative
 	  -e '$$table = 1 if $$arc && /cell_(rise|fall)/; $$table = 0 if /^\s*\}\s*$$/;' \
 	  -e 's/(-?\d+\.?\d*)/$$1 - 50/ge if $$table && /^\s*(values\(|")/' $(VIEWS_DIR)/ime_shift_SS.lib > $(NEGATIVE_DIR)/ime_shift_SS.lib
 	@! cmp -s $(VIEWS_DIR)/ime_shift_SS.lib $(NEGATIVE_DIR)/ime_shift_SS.lib || { echo "views-negative: FAIL, no arc was changed"; exit 1; }
-	$(call expect_failure,$(CHECK_VIEWS) liberty --mode shift --clear-arcs --corner SS --libs $(VIEW_LIBS_SS) --netlist $(VIEWS_DIR)/ime.v \
+	$(call expect_failure,$(CHECK_VIEWS) liberty --mode shift --clear-arcs --model-settings flow/views_model.sdc --corner SS --libs $(VIEW_LIBS_SS) --netlist $(VIEWS_DIR)/ime.v \
 	  --spef $(VIEWS_DIR)/ime_SS.spef --view-sdc $(VIEWS_DIR)/ime_shift.sdc --model $(NEGATIVE_DIR)/ime_shift_SS.lib \
 	  --work $(NEGATIVE_DIR) --threads $(THREADS),$(NEGATIVE_DIR)/liberty_shift.log,FAIL arc rst_n to ref_tready max)
+	@echo "views-negative: slow model with the falling hold check of rst_n 50 ps smaller"
+	@perl -pe '$$pin = 1 if /pin\("rst_n"\)/; $$pin = 0 if $$pin && /^    \}$$/;' \
+	  -e '$$arc = $$pin if /timing_type : hold_rising/; $$arc = 0 if /^      \}$$/;' \
+	  -e '$$table = 1 if $$arc && /fall_constraint/; $$table = 0 if /^\s*\}\s*$$/;' \
+	  -e 's/(-?\d+\.?\d*)/$$1 - 50/ge if $$table && /^\s*(values\(|")/' $(VIEWS_DIR)/ime_SS.lib > $(NEGATIVE_DIR)/ime_hold_SS.lib
+	@! cmp -s $(VIEWS_DIR)/ime_SS.lib $(NEGATIVE_DIR)/ime_hold_SS.lib || { echo "views-negative: FAIL, no check was changed"; exit 1; }
+	$(call expect_failure,$(CHECK_VIEWS) liberty --mode func --clear-arcs --model-settings flow/views_model.sdc --corner SS --libs $(VIEW_LIBS_SS) \
+	  --netlist $(VIEWS_DIR)/ime.v --spef $(VIEWS_DIR)/ime_SS.spef --view-sdc $(VIEWS_DIR)/ime_func.sdc --model $(NEGATIVE_DIR)/ime_hold_SS.lib \
+	  --work $(NEGATIVE_DIR) --threads $(THREADS),$(NEGATIVE_DIR)/liberty_hold.log,FAIL port rst_n hold fall)
 	@echo "views-negative: functional constraints with the reference fill's input budget at 300 ps"
 	@sed -E 's/^set_input_delay 330\.0+ (.*-max.*ref_)/set_input_delay 300.000000 \1/' $(VIEWS_DIR)/ime_func.sdc \
 	  > $(NEGATIVE_DIR)/ime_func.sdc

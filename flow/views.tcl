@@ -96,6 +96,12 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_VIEW_SDC)
 set_propagated_clock [all_clocks]
 
+# Restore the hold checks of the reset ports
+# Both modes cut hold from rst_n and cfg_rst_n. The model would then hold neither the earliest
+# arrival of their asserting edge, which the registers behind the synchronizers take as data, nor
+# the removal of their release.
+unset_path_exceptions -hold -from [get_ports {rst_n cfg_rst_n}]
+
 # Write the timing model of this corner
 # A mode other than the functional one has a model of its own and nothing else in its session.
 set model ime_$corner

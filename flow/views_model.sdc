@@ -5,3 +5,9 @@
 # the test bypass, where the later of the two sets the falling edge. The timer leaves the clear out
 # unless told, and the model would then have no arc from rst_n to those outputs.
 set sta_preset_clear_arcs_enabled 1
+
+# Leave out the first stage's clear in each reset synchronizer
+# That clear reaches the second stage's data input, but the same port clears the second stage at
+# once, so the hold check there is false. Left in, it would ask the chip for a later assertion of
+# both reset ports than any register behind the synchronizers needs.
+set_disable_timing -from RESETN -to QN [get_cells -of_objects [get_pins {u_core_reset.stages[0]*/RESETN u_cfg_reset.stages[0]*/RESETN}]]

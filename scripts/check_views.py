@@ -50,7 +50,7 @@ def statements(path):
     return [" ".join(line.split()) for line in text.splitlines() if line.strip() and not line.lstrip().startswith("#")]
 
 
-def run_timing(label, work, libs, netlist, top, sdc, spef=None, threads=1, clear_arcs=False, through=None):
+def run_timing(label, work, libs, netlist, top, sdc, spef=None, threads=1, clear_arcs=False, through=None, edges=None):
     out = os.path.join(work, f"{label}.tsv")
     log = os.path.join(work, f"{label}.log")
     if os.path.exists(out):
@@ -63,6 +63,8 @@ def run_timing(label, work, libs, netlist, top, sdc, spef=None, threads=1, clear
         environment["VIEW_CLEAR_ARCS"] = "1"
     if through:
         environment["VIEW_THROUGH"] = through
+    if edges:
+        environment["VIEW_EDGES"] = " ".join(edges)
     print(f"check_views: timing {label}")
     with open(log, "w") as handle:
         try:
@@ -75,13 +77,15 @@ def run_timing(label, work, libs, netlist, top, sdc, spef=None, threads=1, clear
     if result.returncode or not os.path.exists(out) or "view_timing: wrote" not in text:
         print(text[-2000:])
         fail(f"the timer did not finish {label} (log {log})")
-    figures = {"port": {}, "reference": {}, "unannotated": {}, "through": {}}
+    figures = {"port": {}, "edges": {}, "reference": {}, "unannotated": {}, "through": {}}
     with open(out) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
             kind = fields[0]
             if kind == "port":
                 figures["port"][fields[1]] = (fields[2], number(fields[3]), number(fields[4]))
+            elif kind == "edges" and len(fields) == 4:
+                figures["edges"][fields[1]] = {"rise": number(fields[2]), "fall": number(fields[3])}
             elif kind == "reference":
                 figures["reference"].setdefault(fields[1], {})[fields[2]] = (number(fields[3]), number(fields[4]))
             elif kind == "unannotated":
@@ -266,43 +270,59 @@ def without_driving_cells(view_sdc, path):
         handle.write("\n".join(line for line in statements(view_sdc) if not line.startswith("set_driving_cell")) + "\n")
 
 
+def port_hold_cut(line):
+    """Ports whose hold the line cuts as a whole, none if it cuts something else."""
+    if not line.startswith("set_false_path -hold") or "-from" not in line or "-to" in line or "-through" in line:
+        return set()
+    return set(re.findall(r"get_ports \{([^}]*)\}", line))
+
+
 def check_liberty(args):
     label = f"liberty_{args.mode}_{args.corner}"
-    netlist_sdc = os.path.join(args.work, f"{label}_netlist.sdc")
-    without_driving_cells(args.view_sdc, netlist_sdc)
-    bounded = {port for line in statements(netlist_sdc) if line.startswith("set_max_delay") and "-from" in line
+    lines = [line for line in statements(args.view_sdc) if not line.startswith("set_driving_cell")]
+    bounded = {port for line in lines if line.startswith("set_max_delay") and "-from" in line
                for port in re.findall(r"get_ports \{([^}]*)\}", line.split("-to")[0])}
-    unheld = {port for line in statements(netlist_sdc) if line.startswith("set_false_path -hold") and "-from" in line
-              and "-to" not in line and "-through" not in line
-              for port in re.findall(r"get_ports \{([^}]*)\}", line)}
 
-    # Leave the bounded ports to the arcs below
+    # Drop the hold cut from the ports, as the model session does
+    # The models hold the earliest arrival of the reset ports' asserting edge and the removal of their
+    # release.
+    restored = set().union(*(port_hold_cut(line) for line in lines))
+    lines = [line for line in lines if not port_hold_cut(line)]
+
+    # Leave the setup side of the bounded ports to the arcs below
     # A bound with -ignore_clock_latency leaves the reference register's arrival out of the netlist's
     # output budget, and the model holds it as a number, so an output that such a port reaches would
     # read that arrival apart.
-    with open(netlist_sdc, "a") as handle:
-        for port in sorted(bounded):
-            handle.write(f"set_false_path -from [get_ports {{{port}}}]\n")
+    lines += [f"set_false_path -setup -from [get_ports {{{port}}}]" for port in sorted(bounded)]
+    common_sdc = os.path.join(args.work, f"{label}_common.sdc")
+    with open(common_sdc, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    # Time the netlist with the model session's own settings
+    netlist_sdc = os.path.join(args.work, f"{label}_netlist.sdc")
+    settings = statements(args.model_settings) if args.model_settings else []
+    with open(netlist_sdc, "w") as handle:
+        handle.write("\n".join(lines + settings) + "\n")
 
     block = run_timing(f"{label}_netlist", args.work, args.libs, args.netlist, "ime", netlist_sdc, args.spef,
-                       threads=args.threads, clear_arcs=args.clear_arcs, through="inputs")
+                       threads=args.threads, clear_arcs=args.clear_arcs, through="inputs", edges=sorted(restored))
     model_sdc = os.path.join(args.work, f"{label}_model.sdc")
-    model_constraints(netlist_sdc, {name: arrivals for registers in block["reference"].values()
-                                    for name, arrivals in registers.items()}, model_sdc)
+    model_constraints(common_sdc, {name: arrivals for registers in block["reference"].values()
+                                   for name, arrivals in registers.items()}, model_sdc)
     model_netlist = os.path.join(args.work, f"{label}_wrapper.v")
     wrapper(args.netlist, model_netlist)
     model = run_timing(f"{label}_model", args.work, [args.model], model_netlist, "ime_model", model_sdc,
-                       through="inputs")
+                       through="inputs", edges=sorted(restored))
 
     if set(block["port"]) != set(model["port"]):
         fail(f"the model's ports differ: {sorted(set(block['port']) ^ set(model['port']))[:8]}")
     faults = 0
     groups = {}
     for name, (direction, setup, hold) in sorted(block["port"].items()):
-        if name in bounded:
-            continue
         _, model_setup, model_hold = model["port"][name]
         for side, a, b in (("setup", setup, model_setup), ("hold", hold, model_hold)):
+            if side == "setup" and name in bounded:
+                continue
             gap = differ(a, b)
             entry = groups.setdefault((group(name), side), [float("inf"), float("inf"), 0.0, 0.0])
             entry[0] = min(entry[0], a)
@@ -322,11 +342,29 @@ def check_liberty(args):
         if a == float("inf") and b == float("inf"):
             continue
         print(f"check_views: {name:16} {side:6} {a:10.3f} {b:10.3f} {fast:8.3f} {max(0.0, -slow):8.3f}")
-    print(f"check_views: not compared, bounded by set_max_delay from the port: {' '.join(sorted(bounded)) or 'none'}")
+    print(f"check_views: setup not compared, bounded by set_max_delay from the port: "
+          f"{' '.join(sorted(bounded)) or 'none'}")
+
+    # Hold of the restored ports, each edge
+    # The falling edge is the assertion through the clear into the synchronously reset registers, the
+    # rising edge the removal at the synchronizers. The worst of the two would hide the other.
+    for name in sorted(restored):
+        for edge in ("rise", "fall"):
+            a = block["edges"].get(name, {}).get(edge)
+            b = model["edges"].get(name, {}).get(edge)
+            if a is None or b is None:
+                fail(f"no {edge} hold slack of {name} in the timer's report")
+            gap = differ(a, b)
+            print(f"check_views: hold {name} {edge}: netlist {a:.3f} ps, model {b:.3f} ps, model {gap:+.3f} ps")
+            if abs(gap) == float("inf"):
+                print(f"check_views: FAIL port {name} hold {edge}: one of them has no path")
+                faults += 1
+            elif gap > OPTIMISM_PS or -gap > PESSIMISM_PS:
+                print(f"check_views: FAIL port {name} hold {edge}: the model's check is out of its bounds")
+                faults += 1
 
     # Delays from input to output, each output from its worst input
-    # A late delay shorter than the netlist's, or an early one longer, is the model's optimism. The
-    # early delay from a port without a hold relation is shown but not bounded, as no check uses it.
+    # A late delay shorter than the netlist's, or an early one longer, is the model's optimism.
     arcs = sorted(set(block["through"]) | set(model["through"]))
     for start, end, side in arcs:
         a = block["through"].get((start, end, side))
@@ -339,14 +377,11 @@ def check_liberty(args):
         faster = a - b if side == "max" else b - a
         print(f"check_views: arc {start} to {end} {side}: netlist {a:.3f} ps, model {b:.3f} ps, "
               f"model {faster:+.3f} ps faster")
-        if side == "min" and start in unheld:
-            continue
         if faster > OPTIMISM_PS or -faster > PESSIMISM_PS:
             print(f"check_views: FAIL arc {start} to {end} {side}: the model's delay is out of its bounds")
             faults += 1
     if not arcs:
         print("check_views: no input reaches an output without a register in either")
-    print(f"check_views: early delays not bounded, no hold relation from the port: {' '.join(sorted(unheld)) or 'none'}")
     if faults:
         fail(f"{faults} port figures of {args.model} differ from the netlist")
     print(f"check_views: PASS, {args.model} holds the block's port timing in mode {args.mode} at {args.corner}")
@@ -423,6 +458,7 @@ def main():
     parser.add_argument("--signoff-figures", help="worst slacks of the release run, to compare with")
     parser.add_argument("--product", help="the product's name in the sign-off figures")
     parser.add_argument("--clear-arcs", action="store_true", help="time through asynchronous set and clear")
+    parser.add_argument("--model-settings", help="settings of the model session, added to the netlist's constraints")
     parser.add_argument("--ports", nargs="+", help="reset ports to time to the outputs")
     parser.add_argument("--out", help="table of the reset ports' delays")
     args = parser.parse_args()

@@ -68,6 +68,14 @@ foreach port [get_ports *] {
   puts $out "port\t$name\t$direction\t[get_property $port slack_max]\t[get_property $port slack_min]"
 }
 
+# Report the named ports' hold slack on each edge
+if {[info exists ::env(VIEW_EDGES)]} {
+  foreach name $::env(VIEW_EDGES) {
+    set port [get_ports $name]
+    puts $out "edges\t$name\t[get_property $port slack_min_rise]\t[get_property $port slack_min_fall]"
+  }
+}
+
 # Report the reference registers of the port budgets and their clock arrival
 # The constraints as the timer holds them name each clock's reference register.
 set held $::env(VIEW_OUT).sdc
