@@ -284,7 +284,7 @@ else
 
 # Register file straps on the start's final layout, a metal-only ECO
 $(FINAL_DIR)/grid.sha256: $(GRID_START_DB) FORCE
-	$(call record_inputs,$@,flow/grid_eco.tcl flow/grid/settings.tcl $(LAYOUT_COMMON) $(TOOL_SETTINGS) $(GRID_START_DB))
+	$(call record_inputs,$@,flow/grid_eco.tcl flow/grid/settings.tcl $(LAYOUT_COMMON) $(BACKEND_INPUTS) $(GRID_START_DB))
 
 $(FINAL_DEF): $(FINAL_DIR)/grid.sha256
 	@echo "6_2_grid: flow/grid_eco.tcl on $(GRID_START_DB)"

@@ -16,3 +16,6 @@ set regfile_m6_offset 0.513
 
 # Clearance of signal wires counted as in the way
 set regfile_clearance 0.1
+
+# Growth of a net's wire that the stage counts as a detour, um
+set regfile_detour 10.0
