@@ -212,11 +212,13 @@ test: ci
 include flow/ci.mk
 
 # Full sign-off of every product from a clean build
-# The products that a slot is ordered with: the isolation revisions of release 1.1 and of the
-# 1.125 GHz grade, the low-power build and the compact build. Every layout is built first, one
-# after the other, with the starts of the revisions (1.0, 1.1 and the grade), which must come out
-# byte for byte as in run R05. The products are then signed off two at a time, each at a pinned
-# thread count. Each runs to the end, and the target fails if any failed.
+# The products that a slot is ordered with are the register file grid revisions of release 1.7's
+# four products: the isolation revisions of release 1.1 and of the 1.125 GHz grade, the low-power
+# build and the compact build. Every layout is built first, one after the other: the starts of
+# the revisions (1.0, 1.1 and the grade) must come out byte for byte as in run R05, the 1.7
+# products as in run R06, and their netlists and parasitics as in run R07. The grid revisions are
+# then signed off two at a time, each at a pinned thread count. Each runs to the end, and the
+# target fails if any failed.
 SIGNOFF_PAIR_THREADS ?= 7
 
 signoff:
@@ -224,20 +226,22 @@ signoff:
 	$(MAKE) --no-print-directory signoff-builds || status=1; \
 	$(MAKE) --no-print-directory starts-check || status=1; \
 	$(MAKE) --no-print-directory starts-check-negative || status=1; \
-	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_PAIR_THREADS) signoff-iso > $(BUILD)/signoff-iso.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_PAIR_THREADS) signoff-fast-iso > $(BUILD)/signoff-fast-iso.log 2>&1 & second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
-	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_PAIR_THREADS) signoff-lp > $(BUILD)/signoff-lp.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_PAIR_THREADS) signoff-compact > $(BUILD)/signoff-compact.log 2>&1 & second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
 	$(MAKE) --no-print-directory views-digest-check || status=1; \
 	$(MAKE) --no-print-directory views-digest-check-negative || status=1; \
-	for product in iso fast-iso lp compact; do \
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_PAIR_THREADS) signoff-iso-grid > $(BUILD)/signoff-iso-grid.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_PAIR_THREADS) signoff-fast-iso-grid > $(BUILD)/signoff-fast-iso-grid.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_PAIR_THREADS) signoff-lp-grid > $(BUILD)/signoff-lp-grid.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_PAIR_THREADS) signoff-compact-grid > $(BUILD)/signoff-compact-grid.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	$(MAKE) --no-print-directory grid-netlist-check-negative || status=1; \
+	for product in iso-grid fast-iso-grid lp-grid compact-grid; do \
 	  echo "signoff: $$product"; grep -E "^SIGNOFF |FAIL" $(BUILD)/signoff-$$product.log | tail -n 5; \
 	done; \
 	exit $$status
 
-# Every layout that sign-off judges, and what the products share, built one after the other
+# Every layout that sign-off judges, the layouts they start from, and the starts' netlists and
+# parasitics, built one after the other
 signoff-builds:
 	$(MAKE) --no-print-directory iso-rtl lp-rtl hold-eco-start hold-eco-gds
 	$(HOLD_ECO_MAKE) views-write
@@ -246,6 +250,11 @@ signoff-builds:
 	$(MAKE) --no-print-directory fast-iso-final
 	$(MAKE) --no-print-directory lp-final
 	$(MAKE) --no-print-directory compact-final
+	$(MAKE) --no-print-directory grid-final
+	$(ISO_MAKE) views-write
+	$(FAST_ISO_MAKE) views-write
+	$(LP_MAKE) views-write
+	$(COMPACT_MAKE) views-write
 
 # The routed DEF of 1.0, the ECO DEF of 1.1 and the final DEFs of the grade, the low-power build
 # and the compact build against those of run R05, and the final DEFs of the four products against

@@ -18,9 +18,9 @@ LP_GRID_MAKE = $(LP_MAKE) $(call GRID_FOLDERS,$(LP_GRID_BUILD),$(LP_BUILD),ime_l
 COMPACT_GRID_MAKE = $(COMPACT_MAKE) $(call GRID_FOLDERS,$(COMPACT_GRID_BUILD),$(COMPACT_BUILD),ime_compact_grid)
 
 GRID_TARGETS := gds checks views views-abstract views-check views-arcs views-reset-arcs views-reset-assertion \
-	views-negative views-route views-route-negative views-route-covered layout-picture power-ratios power-breakdown
+	views-reset-assertion-negative views-negative views-route views-route-negative views-route-covered layout-picture power-ratios power-breakdown
 .PHONY: grid-final signoff-grid $(foreach product,iso fast-iso lp compact,$(product)-grid-final signoff-$(product)-grid \
-	$(product)-grid-netlist-check $(addprefix $(product)-grid-,$(GRID_TARGETS))) grid-netlist-check-negative
+	$(product)-grid-netlist-check $(product)-grid-lef-check $(addprefix $(product)-grid-,$(GRID_TARGETS))) grid-netlist-check-negative
 
 $(addprefix iso-grid-,$(GRID_TARGETS)): iso-grid-%:
 	$(ISO_GRID_MAKE) $*
@@ -54,6 +54,10 @@ compact-grid-final:
 grid_netlist_compare = cmp $(1)/final/ime.v $(2)/final/ime.v \
 	&& echo "grid-netlist-check: $(1)/final/ime.v equals $(2)/final/ime.v"
 
+# The abstract too, since the ECO adds no M7 strap and so no supply pin
+grid_lef_compare = cmp $(1)/views/ime.lef $(2)/views/ime.lef \
+	&& echo "grid-lef-check: $(1)/views/ime.lef equals $(2)/views/ime.lef"
+
 iso-grid-netlist-check:
 	@$(call grid_netlist_compare,$(ISO_GRID_BUILD),$(ISO_BUILD))
 
@@ -66,7 +70,20 @@ lp-grid-netlist-check:
 compact-grid-netlist-check:
 	@$(call grid_netlist_compare,$(COMPACT_GRID_BUILD),$(COMPACT_BUILD))
 
-# The compare on a netlist with one connection moved, which it must refuse
+iso-grid-lef-check:
+	@$(call grid_lef_compare,$(ISO_GRID_BUILD),$(ISO_BUILD))
+
+fast-iso-grid-lef-check:
+	@$(call grid_lef_compare,$(FAST_ISO_GRID_BUILD),$(FAST_ISO_BUILD))
+
+lp-grid-lef-check:
+	@$(call grid_lef_compare,$(LP_GRID_BUILD),$(LP_BUILD))
+
+compact-grid-lef-check:
+	@$(call grid_lef_compare,$(COMPACT_GRID_BUILD),$(COMPACT_BUILD))
+
+# The compares on a netlist with one connection moved and an abstract with one shape moved,
+# which they must refuse
 grid-netlist-check-negative:
 	@mkdir -p $(BUILD)/grid-negative/final
 	@awk '/\.SI\(/ && ++count == 100 { sub(/\.SI\([^)]*\)/, ".SI(1\047b0)"); moved = 1 } { print } END { exit !moved }' \
@@ -75,18 +92,26 @@ grid-netlist-check-negative:
 	  echo "grid-netlist-check-negative: FAIL, the compare passed a changed netlist"; exit 1; fi
 	@cat $(BUILD)/grid-negative/compare.log
 	@echo "grid-netlist-check-negative: the compare refused the changed netlist, as it must"
+	@mkdir -p $(BUILD)/grid-negative/views
+	@sed '0,/RECT/ s/RECT \([0-9.]*\) /RECT 0.001 /' $(ISO_GRID_BUILD)/views/ime.lef > $(BUILD)/grid-negative/views/ime.lef
+	@if ( $(call grid_lef_compare,$(BUILD)/grid-negative,$(ISO_BUILD)) ) > $(BUILD)/grid-negative/lef.log 2>&1; then \
+	  echo "grid-netlist-check-negative: FAIL, the compare passed a changed abstract"; exit 1; fi
+	@cat $(BUILD)/grid-negative/lef.log
+	@echo "grid-netlist-check-negative: the compare refused the changed abstract, as it must"
 
 # Sign-off of each revision
-# The own checks, the views and the netlist compare run even when sign-off fails, and the
-# target fails if any did. The netlist is the product's, so the checks that read only the
-# netlist are not run again.
+# The own checks, the views with their negative cases and the netlist compare run even when
+# sign-off fails, and the target fails if any did. The netlist is the product's, so the checks
+# that read only the netlist (the probed bench, the 8-cycle bound) are not run again.
 define signoff_grid
 	@status=0; \
 	signoff run signoff/$(2).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory $(1)-grid-netlist-check || status=1; \
 	$(MAKE) --no-print-directory $(1)-grid-checks || status=1; \
 	$(MAKE) --no-print-directory $(1)-grid-views || status=1; \
-	$(MAKE) --no-print-directory $(1)-grid-views-route-negative || status=1; \
+	$(MAKE) --no-print-directory $(1)-grid-lef-check || status=1; \
+	$(MAKE) --no-print-directory $(1)-grid-views-negative || status=1; \
+	$(MAKE) --no-print-directory $(1)-grid-views-reset-assertion-negative || status=1; \
 	$(MAKE) --no-print-directory $(1)-grid-layout-picture || status=1; \
 	exit $$status
 endef
