@@ -20,7 +20,7 @@ COMPACT_GRID_MAKE = $(COMPACT_MAKE) $(call GRID_FOLDERS,$(COMPACT_GRID_BUILD),$(
 GRID_TARGETS := gds checks views views-abstract views-check views-arcs views-reset-arcs views-reset-assertion \
 	views-reset-assertion-negative views-negative views-route views-route-negative views-route-covered layout-picture power-ratios power-breakdown
 .PHONY: grid-final signoff-grid $(foreach product,iso fast-iso lp compact,$(product)-grid-final signoff-$(product)-grid \
-	$(product)-grid-netlist-check $(product)-grid-lef-check $(addprefix $(product)-grid-,$(GRID_TARGETS))) grid-netlist-check-negative
+	$(product)-grid-netlist-check $(product)-grid-lef-check $(product)-grid-power-breakdowns $(addprefix $(product)-grid-,$(GRID_TARGETS))) grid-netlist-check-negative
 
 $(addprefix iso-grid-,$(GRID_TARGETS)): iso-grid-%:
 	$(ISO_GRID_MAKE) $*
@@ -102,7 +102,8 @@ grid-netlist-check-negative:
 # Sign-off of each revision
 # The own checks, the views with their negative cases and the netlist compare run even when
 # sign-off fails, and the target fails if any did. The netlist is the product's, so the checks
-# that read only the netlist (the probed bench, the 8-cycle bound) are not run again.
+# that read only the netlist (the probed bench, the 8-cycle bound) are not run again. The power
+# breakdowns show again that no logic cell of an idle column switches.
 define signoff_grid
 	@status=0; \
 	signoff run signoff/$(2).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -112,9 +113,28 @@ define signoff_grid
 	$(MAKE) --no-print-directory $(1)-grid-lef-check || status=1; \
 	$(MAKE) --no-print-directory $(1)-grid-views-negative || status=1; \
 	$(MAKE) --no-print-directory $(1)-grid-views-reset-assertion-negative || status=1; \
+	$(MAKE) --no-print-directory $(1)-grid-power-breakdowns || status=1; \
 	$(MAKE) --no-print-directory $(1)-grid-layout-picture || status=1; \
 	exit $$status
 endef
+
+# Power by unit and class of the three windows, from the power runs of the own checks
+grid_power_breakdowns = \
+	$(1) power-breakdown POWER_DIR=$(2)/signoff/power-full && \
+	$(1) power-breakdown POWER_DIR=$(2)/signoff/power-merge && \
+	$(1) power-breakdown POWER_DIR=$(2)/signoff/power-idle
+
+iso-grid-power-breakdowns:
+	$(call grid_power_breakdowns,$(ISO_GRID_MAKE),$(ISO_GRID_BUILD))
+
+fast-iso-grid-power-breakdowns:
+	$(call grid_power_breakdowns,$(FAST_ISO_GRID_MAKE),$(FAST_ISO_GRID_BUILD))
+
+lp-grid-power-breakdowns:
+	$(call grid_power_breakdowns,$(LP_GRID_MAKE),$(LP_GRID_BUILD))
+
+compact-grid-power-breakdowns:
+	$(call grid_power_breakdowns,$(COMPACT_GRID_MAKE),$(COMPACT_GRID_BUILD))
 
 signoff-iso-grid: iso-grid-final
 	$(call signoff_grid,iso,ime_iso_grid)
