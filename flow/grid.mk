@@ -93,7 +93,7 @@ grid-netlist-check-negative:
 	@cat $(BUILD)/grid-negative/compare.log
 	@echo "grid-netlist-check-negative: the compare refused the changed netlist, as it must"
 	@mkdir -p $(BUILD)/grid-negative/views
-	@sed '0,/RECT/ s/RECT \([0-9.]*\) /RECT 0.001 /' $(ISO_GRID_BUILD)/views/ime.lef > $(BUILD)/grid-negative/views/ime.lef
+	@sed '0,/^ *RECT / s/RECT \([0-9.]*\) /RECT 0.001 /' $(ISO_GRID_BUILD)/views/ime.lef > $(BUILD)/grid-negative/views/ime.lef
 	@if ( $(call grid_lef_compare,$(BUILD)/grid-negative,$(ISO_BUILD)) ) > $(BUILD)/grid-negative/lef.log 2>&1; then \
 	  echo "grid-netlist-check-negative: FAIL, the compare passed a changed abstract"; exit 1; fi
 	@cat $(BUILD)/grid-negative/lef.log
