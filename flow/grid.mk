@@ -103,13 +103,14 @@ grid-netlist-check-negative:
 # The own checks, the views with their negative cases and the netlist compare run even when
 # sign-off fails, and the target fails if any did. The netlist is the product's, so the checks
 # that read only the netlist (the probed bench, the 8-cycle bound) are not run again. The power
-# breakdowns show again that no logic cell of an idle column switches.
+# breakdowns show again that no logic cell of an idle column switches. The views keep going past
+# a failed check, so that one miss does not hide the others.
 define signoff_grid
 	@status=0; \
 	signoff run signoff/$(2).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory $(1)-grid-netlist-check || status=1; \
 	$(MAKE) --no-print-directory $(1)-grid-checks || status=1; \
-	$(MAKE) --no-print-directory $(1)-grid-views || status=1; \
+	$(MAKE) --no-print-directory --keep-going $(1)-grid-views || status=1; \
 	$(MAKE) --no-print-directory $(1)-grid-lef-check || status=1; \
 	$(MAKE) --no-print-directory $(1)-grid-views-negative || status=1; \
 	$(MAKE) --no-print-directory $(1)-grid-views-reset-assertion-negative || status=1; \

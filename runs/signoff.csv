@@ -45,6 +45,29 @@ ime_compact,setup_slack_ns,0.035717
 ime_compact,synth_cells,46671
 ime_compact,timed_endpoints,28960
 ime_compact,wire_length_um,345207
+ime_compact_grid,bench_cycles,27214
+ime_compact_grid,bench_full_end_ns,18664.3
+ime_compact_grid,bench_full_start_ns,4625.49
+ime_compact_grid,bench_idle_end_ns,30468.6
+ime_compact_grid,bench_idle_start_ns,27646.3
+ime_compact_grid,bench_merge_end_ns,38659.1
+ime_compact_grid,bench_merge_start_ns,30468.6
+ime_compact_grid,bench_row_cycles,2884
+ime_compact_grid,bench_steady_cycles,2145
+ime_compact_grid,block_cycles,2148.08
+ime_compact_grid,cell_area_um2,7364.37
+ime_compact_grid,core_area_um2,28553.5
+ime_compact_grid,die_area_um2,28665.4
+ime_compact_grid,excepted_endpoints,2044
+ime_compact_grid,exceptions,28
+ime_compact_grid,hold_slack_ns,0.012225
+ime_compact_grid,max_delays_ns,10.941
+ime_compact_grid,period_ns,0.941
+ime_compact_grid,power_mw,71.6464
+ime_compact_grid,setup_slack_ns,0.035717
+ime_compact_grid,synth_cells,46671
+ime_compact_grid,timed_endpoints,28960
+ime_compact_grid,wire_length_um,345204
 ime_eco,bench_cycles,27214
 ime_eco,bench_full_end_ns,18664.3
 ime_eco,bench_full_start_ns,4625.49
@@ -114,6 +137,29 @@ ime_fast_iso,setup_slack_ns,0.015859
 ime_fast_iso,synth_cells,47939
 ime_fast_iso,timed_endpoints,43838
 ime_fast_iso,wire_length_um,408093
+ime_fast_iso_grid,bench_cycles,27214
+ime_fast_iso_grid,bench_full_end_ns,17731.5
+ime_fast_iso_grid,bench_full_start_ns,4468.56
+ime_fast_iso_grid,bench_idle_end_ns,28897.8
+ime_fast_iso_grid,bench_idle_start_ns,26231.3
+ime_fast_iso_grid,bench_merge_end_ns,36635.7
+ime_fast_iso_grid,bench_merge_start_ns,28897.8
+ime_fast_iso_grid,bench_row_cycles,2884
+ime_fast_iso_grid,bench_steady_cycles,2145
+ime_fast_iso_grid,block_cycles,2148.08
+ime_fast_iso_grid,cell_area_um2,8677.32
+ime_fast_iso_grid,core_area_um2,32734.3
+ime_fast_iso_grid,die_area_um2,32854.2
+ime_fast_iso_grid,excepted_endpoints,2044
+ime_fast_iso_grid,exceptions,28
+ime_fast_iso_grid,hold_slack_ns,0.012616
+ime_fast_iso_grid,max_delays_ns,10.889
+ime_fast_iso_grid,period_ns,0.889
+ime_fast_iso_grid,power_mw,82.6725
+ime_fast_iso_grid,setup_slack_ns,0.015859
+ime_fast_iso_grid,synth_cells,47939
+ime_fast_iso_grid,timed_endpoints,43838
+ime_fast_iso_grid,wire_length_um,408124
 ime_iso,bench_cycles,27214
 ime_iso,bench_full_end_ns,18664.3
 ime_iso,bench_full_start_ns,4625.49
@@ -137,6 +183,29 @@ ime_iso,setup_slack_ns,0.018103
 ime_iso,synth_cells,46831
 ime_iso,timed_endpoints,43838
 ime_iso,wire_length_um,400011
+ime_iso_grid,bench_cycles,27214
+ime_iso_grid,bench_full_end_ns,18664.3
+ime_iso_grid,bench_full_start_ns,4625.49
+ime_iso_grid,bench_idle_end_ns,30468.6
+ime_iso_grid,bench_idle_start_ns,27646.3
+ime_iso_grid,bench_merge_end_ns,38659.1
+ime_iso_grid,bench_merge_start_ns,30468.6
+ime_iso_grid,bench_row_cycles,2884
+ime_iso_grid,bench_steady_cycles,2145
+ime_iso_grid,block_cycles,2148.08
+ime_iso_grid,cell_area_um2,8470.89
+ime_iso_grid,core_area_um2,32734.3
+ime_iso_grid,die_area_um2,32854.2
+ime_iso_grid,excepted_endpoints,2044
+ime_iso_grid,exceptions,28
+ime_iso_grid,hold_slack_ns,0.01071
+ime_iso_grid,max_delays_ns,10.941
+ime_iso_grid,period_ns,0.941
+ime_iso_grid,power_mw,79.1525
+ime_iso_grid,setup_slack_ns,0.018103
+ime_iso_grid,synth_cells,46831
+ime_iso_grid,timed_endpoints,43838
+ime_iso_grid,wire_length_um,400040
 ime_lp,bench_cycles,27214
 ime_lp,bench_full_end_ns,18664.3
 ime_lp,bench_full_start_ns,4625.49
@@ -160,3 +229,26 @@ ime_lp,setup_slack_ns,0.021376
 ime_lp,synth_cells,46671
 ime_lp,timed_endpoints,28960
 ime_lp,wire_length_um,347478
+ime_lp_grid,bench_cycles,27214
+ime_lp_grid,bench_full_end_ns,18664.3
+ime_lp_grid,bench_full_start_ns,4625.49
+ime_lp_grid,bench_idle_end_ns,30468.6
+ime_lp_grid,bench_idle_start_ns,27646.3
+ime_lp_grid,bench_merge_end_ns,38659.1
+ime_lp_grid,bench_merge_start_ns,30468.6
+ime_lp_grid,bench_row_cycles,2884
+ime_lp_grid,bench_steady_cycles,2145
+ime_lp_grid,block_cycles,2148.08
+ime_lp_grid,cell_area_um2,7395.36
+ime_lp_grid,core_area_um2,32734.3
+ime_lp_grid,die_area_um2,32854.2
+ime_lp_grid,excepted_endpoints,2044
+ime_lp_grid,exceptions,28
+ime_lp_grid,hold_slack_ns,0.013746
+ime_lp_grid,max_delays_ns,10.941
+ime_lp_grid,period_ns,0.941
+ime_lp_grid,power_mw,71.6964
+ime_lp_grid,setup_slack_ns,0.021153
+ime_lp_grid,synth_cells,46671
+ime_lp_grid,timed_endpoints,28960
+ime_lp_grid,wire_length_um,347492
