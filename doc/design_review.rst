@@ -747,3 +747,161 @@ the other weaknesses that 1.6 listed stay as they were.
        the netlist's delays from each reset port to every output.
      - ``views-check`` with the shift models' checks, their negative case,
        and the reset arcs' table (runs A01 and R08).
+
+Review of release 1.7
+---------------------
+
+Five findings on release 1.7 concern what a chip team reads in its hand-off
+before it takes the block: its share of the chip's IR drop, the feeds it
+assumes, the reset assertion, the abstract's access and the hold allowance.
+Every weakness that 1.7 listed and these do not answer stays listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 55
+     - The 3% holds for the chip as a whole and the levels' drops add. The
+       block takes 2.34 to 2.54% on ``VDD``, which leaves 0.46 to 0.66% (3.2
+       to 4.6 mV) to the chip's M8 and M9 grid, its bumps and its package, and
+       no chip grid fits that.
+     - high
+     - The grid revisions add M5 and M6 straps over the two register files by
+       a metal-only ECO on each product's final layout, and the block's own
+       drop is held to 2.0% by a goal in each configuration (specification,
+       section Grid revisions).
+     - Runs D01 and D02, and the release run R09.
+   * - 56
+     - Run A01 put the ``VDD`` straps at twice the pitch at y = 10.8 + k x
+       43.2 um, which is not a subset of the assumed 5.4 + k x 21.6 um. The
+       register file's nearest feed moved from 2.9 to 19.1 um, so the 4.57%
+       measured the offset as much as the pitch, and the pitch rule in the
+       integration notes rests on it.
+     - medium
+     - The feed file's twice-pitch set is now the first of each pair of the
+       assumed straps. Each grid revision is run with the straps shifted by
+       5.4 and 10.8 um and with either half of the straps removed, and the
+       integration notes state the feed rule.
+     - Run K01 (``make ir-feeds``).
+   * - 57
+     - The registers behind ``rst_n_sync`` are reset synchronously, while
+       ``rst_n_sync`` falls through the clear as soon as ``rst_n`` falls. In
+       the grade revision a chip reset flop balanced with the block's
+       registers (about 272 ps of insertion at SS) leaves about -1 ps to the
+       models' falling-edge check, and the views notes said that the chip may
+       leave that check out.
+     - high
+     - The interface description and the integration notes state what the
+       block does under an asynchronous assertion and give, for each product,
+       the window in which the falling edge of ``rst_n`` must arrive after
+       the ``clk`` edge at the block's clock pin. The models keep the
+       falling-edge checks and carry the earliest side too.
+     - ``views-reset-assertion`` with its negative case, on each grid
+       revision in run R09.
+   * - 58
+     - The views notes said that a chip router may end a wire or land a via on
+       a pin, but the abstract blocks every cut layer over the L, so a pin is
+       reached only along its own layer from outside. The routing test reached
+       every pin of the 1.6 abstract too.
+     - medium
+     - The openings' clearance is derived from access along the pin's own
+       layer (0.072 um on M4, M5 and M7). The test top level places the
+       stand-ins at the channel's edge, shows each ``ref_`` net through the
+       channel, and refuses wires that crowd the obstruction, which the 1.6
+       abstract fails.
+     - ``views-route``, ``views-route-covered`` and ``views-route-negative``
+       (runs A02 and R09).
+   * - 59
+     - The integration notes said that each hold allowance covers the 4 to 6
+       ps by which flat timing reads hold inside a block worse than the block
+       alone, and no run of this project measured that.
+     - low
+     - The sentence is removed. Each product's allowance is stated once, as
+       the hold slack at FF of its own sign-off, which is all that a flat run
+       of the chip may take from the block.
+     - Release run R09.
+
+Review of the grid revisions
+----------------------------
+
+The plan of the grid revisions (specification, section Grid revisions) was
+reviewed against the requirements and the plan alone, by a reviewer who had no
+part in it. The review ran while the first ECO layouts were being built and
+signed off with the grid of run D01, not before the ECO script was written.
+Its findings were answered before the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 60
+     - The new M5 pitch of 2.16 um does not divide the block's 5.4 um. Over an
+       8.36 um file each net has four slots, and a block strap that merges
+       with one new strap puts the other net's block strap on a new slot, a
+       short, or the count of three new straps a net cannot hold.
+     - high
+     - The grid generator leaves out a slot that would overlap or crowd a
+       strap of the other net, and merges one that falls on a strap of its
+       own net. The plan now gives the slots and the straps that result, three
+       new a net on every file of the four products, counted from the DEF.
+     - Sign-off's DRC, LVS and grid checks on each grid revision (run D02).
+   * - 61
+     - The ``VSS`` drop of the chosen grid, 7.15 mV, is below the 7.96 mV M7
+       share of release 1.7's split, although no M7 is added, so the split or
+       the trial is wrong, and the margin of each rail is not shown.
+     - medium
+     - The split is of each layout's own map, and the M7 share falls with the
+       straps because the file's current reaches its M7 straps at more nodes.
+       The split is given again for each grid revision, with its margin to
+       14.0 mV on each rail.
+     - Run D02.
+   * - 62
+     - The stage has no timing analysis and cannot repair timing, since no
+       cell may change. The products' hold is +10.7 to +13.7 ps against a goal
+       of +10 ps, so a rerouted clock or data net can fail a goal.
+     - high
+     - Sign-off judges setup and hold of each grid revision with the
+       products' goals. A miss would be met by moving or cutting the strap
+       over the path, never by touching cells.
+     - Goals of each grid configuration (runs D02 and R09).
+   * - 63
+     - With offsets from each file's lower-left corner, the first M5 slot lies
+       0.24 um from the west edge, which is the pin edge of the file that
+       faces the channel from the east.
+     - medium
+     - That slot falls on the block's ``VDD`` strap and is left out. The
+       nearest new strap is 1.32 um from that file's pins and 0.42 um from
+       the pins of the files that face east. The plan gives both.
+     - DEF of each grid revision; routing check and DRC (run D02).
+   * - 64
+     - The grid of run D01 failed to route with the same M6 straps, so the
+       chosen grid is not shown to route, and the repair rounds have no limit.
+     - medium
+     - The chosen grid routed with no marker on all four products. The stage
+       runs at most five rounds and stops with an error if markers remain.
+     - Run D02 and each release run.
+   * - 65
+     - The M7 share of 8.5 to 8.9 mV is 60% of the 14 mV bar, so the 2.0%
+       holds only with the chip's straps every 21.6 um. At 27 um, with the M7
+       drop growing as the square of the pitch, it reads about 14.7 mV.
+     - low
+     - The integration notes state the feed rule that a chip must keep, with
+       the drop when it is not kept.
+     - Run K01.
+   * - 66
+     - The compact rows name the left register file, but the compact build's
+       files are the lower and the upper one, and its power grid section still
+       gives the whole 3% to the block.
+     - low
+     - Both corrected.
+     - The specification, sections Grid revisions and Compact build.

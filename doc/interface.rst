@@ -276,3 +276,85 @@ configuration reset alone                     The ring node and the request are 
 ``res_tready`` low while a result waits       The result and ``res_tvalid`` hold; the engine starts no
                                               decision.
 ============================================  ==========================================================
+
+Reset assertion
+---------------
+
+Both resets clear their synchronizer as soon as they fall. The synchronized
+reset then forces the four ready outputs low through logic and resets the
+registers behind it synchronously, at each rising edge of the clock while it
+is low. ``rst_n`` reaches these registers through their data inputs, in the
+same way in every product:
+
+================  =========
+unit              registers
+================  =========
+``u_motion``      95
+``u_sad_array``   54
+``u_seq``         54
+``u_window``      49
+``u_cfg_sync``    18
+``u_result``      18
+``u_cur_store``   15
+``u_lists``       12
+``u_decide``      8
+``u_min_tree``    2
+all               325
+================  =========
+
+No clock gate and no memory pin takes it directly. ``cfg_rst_n`` reaches 9
+registers of the ring node and the register file (``u_ring`` 5, ``u_regs``
+4) and no output.
+
+The assertion is clean when ``rst_n`` falls inside the window after a rising
+edge of ``clk`` (E0) that the integration notes give for each product
+(section Reset assertion). Every one of the 325 registers then takes its reset
+value at the next edge (E1), and the outputs behave as follows:
+
+================================  ==============================================================
+output                            clean assertion
+================================  ==============================================================
+``ref_tready``, ``cur_tready``,   Low at your sender before E1, so no beat is transferred from E1
+``col_tready``, ``fin_tready``    until the release. Beats transferred up to E0 were taken and are
+                                  dropped by the reset, which clears every stream position.
+``res_tvalid``, ``res_tlast``     Hold their value up to E1 and are low from E1. A result that is
+                                  valid at E1 with ``res_tready`` high is transferred at E1.
+``res_tdata``                     Not reset. It holds the last result word.
+``scan_out``                      Test outputs. In functional mode one to four of them show
+                                  registers that the reset reaches.
+================================  ==============================================================
+
+When ``rst_n`` falls at any other time, for example from an asynchronous
+source, let E1 be the first edge of ``clk`` at which any of the 325 registers
+can see the fall. From the next edge (E2) on every register holds its reset
+value, since the synchronized reset is steady by then. At E1, however, each
+register whose next value differs from its reset value can take either of
+them or become metastable, and a register of several bits can mix them:
+
+================================  ==============================================================
+output                            asynchronous assertion
+================================  ==============================================================
+``ref_tready``, ``cur_tready``,   Fall once and stay low, so their level is defined at every
+``col_tready``, ``fin_tready``    time. The fall is not timed to your sender, though: where it
+                                  lands in your sender's setup and hold window at an edge, your
+                                  sender can count the beat at that edge as sent or not, and its
+                                  register can become metastable. The block drops every beat that
+                                  it takes after the fall by E2, so none is taken behind the reset.
+``res_tvalid``, ``res_tlast``     Can be undefined from E1 to E2. A receiver that holds
+                                  ``res_tready`` high can take a result twice, or take a word that
+                                  the block never sent, at E2.
+================================  ==============================================================
+
+A memory whose enable comes from one of these registers (the window banks, for
+example) can take one write of an undefined word at E2. After a reset the
+block writes every memory word again before it reads it, so such a word is not
+used. Under an asynchronous ``cfg_rst_n`` the ring node's registers can be
+undefined for one ``cfg_clk`` cycle, and a packet that passes the node in that
+cycle can leave it with a wrong reply header. A clean assertion loses such a
+packet as well (section Where requests meet).
+
+For a clean assertion, launch ``rst_n`` from a register on ``clk`` and time
+it with the timing models, whose falling-edge setup and hold checks and arcs
+from ``rst_n`` to the ready outputs give the latest and the earliest arrival.
+Where your senders and the result receiver take the same reset by E2, the
+undefined cycle reaches none of them, and ``rst_n`` may fall at any time.

@@ -1129,9 +1129,11 @@ product's final database, fill included:
    is gone.
 2. List the signal nets with a wire or via within 0.1 um of a new shape on
    the same layer.
-3. Route in detail with the routed wires kept, so that the router reroutes
-   only what shorts or crowds the new shapes, in rounds until no marker is
-   left, at most five. The stage stops with an error if markers remain.
+3. Route in detail with the routed wires kept and both modes' timing loaded
+   at SS and FF, so that the router reroutes only what shorts or crowds the
+   new shapes and weighs slack and slew where it does, in rounds until no
+   marker is left, at most five. The stage stops with an error if markers
+   remain, and reports every net whose wire grew.
 4. Write the final database and DEF, from which the netlist, GDS and views
    are written as for any final layout.
 

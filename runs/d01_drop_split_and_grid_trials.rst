@@ -54,26 +54,43 @@ reads 0.8 mV more than 1.1's.
 Trials of the routing
 ---------------------
 
-The ECO stage (``flow/grid_eco.tcl``) was run on the 1.1 revision's final
-database with four threads.
+The ECO stage (``flow/grid_eco.tcl``) was run on the final databases with four
+threads. The first trials ran without timing loaded.
 
-=======  ===============  ======================  ==========================  ==================
-trial    grid             nets in the way         routing                     markers left
-=======  ===============  ======================  ==========================  ==================
-t1a      e1               218                     wires of those nets         1,260 after 5
-                                                  removed, rerouted           calls
-t1b      e1               218                     wires kept, router repairs  113 after 5 calls
-t3       e3               94                      wires kept                  0 after 1 call
-t2       e4               161                     wires kept                  0 after 2 calls
-=======  ===============  ======================  ==========================  ==================
+=======  ===========  =======  ===============  ============================  ==================
+trial    product      grid     nets in the way  routing                       result
+=======  ===========  =======  ===============  ============================  ==================
+t1a      1.1 rev.     e1       218              wires of those nets removed,  1,260 markers after
+                                                rerouted                      5 calls
+t1b      1.1 rev.     e1       218              wires kept, router repairs    113 markers after
+                                                                              5 calls
+t3       1.1 rev.     e3       94               wires kept                    0 markers
+t2       1.1 rev.     e4       161              wires kept                    0 markers
+g1       all four     e4       76 to 161        wires kept, no timing         0 markers; 447, 646,
+                                                                              951, 192 nets changed
+g2       low-power    e4       156              wires kept, timing loaded     0 markers after one
+                                                                              call, 75 nets changed
+=======  ===========  =======  ===============  ============================  ==================
 
 With the wires removed, the incremental global route gave the 218 nets new
 guides through the rows west of the files, and the router left 1,260 markers
 there, mostly shorts on M2 and M3 that a further call did not lower. With the
 wires kept, the router only mends what crosses the new shapes, but the dense
 M5 grid left 113 markers over and beside the files. The grid of trial e4 (M5
-every 2.16 um, M6 every 2.7 um) routed clean in two calls and was chosen. Its
-layouts on all four products and their sign-off are run D02.
+every 2.16 um, M6 every 2.7 um) routed clean and was chosen.
 
-Not checked here: timing of the trial layouts, and any product other than the
-1.1 revision.
+Its first layouts on all four products (g1) were signed off with
+``--record``: the two revisions passed every check, at 9.94 and 10.39 mV on
+``VDD``. The low-power build failed sign-off's slew limit at SS on 11 pins
+(0.3345 ns against 0.32 ns), the loads of net ``_035875_`` of the
+configuration registers. Its wire had grown from 61.9 to 213.6 um: the repair
+had left four parallel M5 runs over the right file. Two nets of each revision
+and seven of the low-power build had grown by 48 to 152 um. Routing those nets
+again from their pins, with new global guides or with their old ones, left 2
+to 7 markers in the rows below and above the files, or detours of 90 to 141
+um. With both modes' timing loaded in the stage (g2), the router weighs slack
+and slew in its repair: the low-power build routed clean in one call, 75 nets
+changed, and none grew by more than 2.7 um. The stage loads the timing since,
+and the layouts of g1 were dropped. Run D02 has the final layouts.
+
+Not checked here: timing of the trial layouts other than g1's sign-off.

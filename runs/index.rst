@@ -649,3 +649,33 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - -
      - -
      - :doc:`r08_release`
+   * - D01
+     - 8955cad to d3e73ae
+     - IR drop split of each 1.7 product (R08 maps); IR check on trial grids over the register files (1.1 revision: 17.0 to 8.91 to 14.1 mV VDD); routing of the trial grids (dense M5: 1,260 and 113 markers left; chosen grid: 0); first grid layouts of all four signed off, the low-power one failing slew on a 150 um detour; timing loaded in the stage
+     - -
+     - -
+     - -
+     - -
+     - 0 (chosen grid)
+     - -
+     - :doc:`d01_drop_split_and_grid_trials`
+   * - D02
+     - d3e73ae to 50b6d3d
+     - grid revisions of the four products, signed off with ``--record``: SIGNOFF PASS on all four, VDD 1.37 to 1.48%, VSS 1.02 to 1.20%, 70 to 148 nets rerouted, netlists equal to the products'
+     - +18.1 (1.1 revision), +15.9 (grade revision), +21.2 (low-power), +35.7 (compact)
+     - 0
+     - 10.7 (1.1 revision), 12.6 (grade revision), 13.7 (low-power), 12.2 (compact)
+     - -
+     - 0
+     - as the products
+     - :doc:`d02_grid_revisions`
+   * - A02
+     - 2f350a8
+     - views of the 1.7 products: openings of 0.072 um derived from access along the pin's layer, routing test with stand-ins at the channel's edge, channel report (131 of 131 ``ref_`` nets through it) and distance check (1.6 abstract refused)
+     - -
+     - -
+     - -
+     - 0 (test top level)
+     - 0 (test top level)
+     - -
+     - :doc:`a02_abstract_access_and_channel`
