@@ -679,3 +679,13 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 0 (test top level)
      - -
      - :doc:`a02_abstract_access_and_channel`
+   * - K01
+     - 50b6d3d
+     - IR check alone on each grid revision with the chip's straps shifted by 5.4 and 10.8 um (1.00 to 1.48%) and with every other strap left out (first: 3.00 to 3.78% VDD; second: 1.78 to 1.88% VDD, up to 2.68% VSS)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`k01_feed_rule`
