@@ -13,6 +13,26 @@ drop, timing through the memories) are estimates.
 Builds
 ------
 
+Since release 1.8 a slot is ordered with the grid revision of one of four
+products. A grid revision is its product's final layout with supply straps
+added on M5 and M6 over the two current-block register files, and with the
+signal wires that were in their way rerouted (:doc:`plan`, section Grid
+revisions). Its netlist, abstract, pins, outline, clock tree and the place of
+every cell are its product's, byte for byte. Only the metal changes, so a chip
+that has closed with a product of release 1.7 takes its grid revision as a
+metal-only change: a new GDS, DEF and SPEF, and new timing models. Unless a
+section says otherwise, what follows holds for a product and its grid
+revision alike, and each figure is the grid revision's.
+
+============================  ===========================  ===========================
+product                       grid revision (ordered)      sign-off configuration
+============================  ===========================  ===========================
+1.1 isolation revision        ``ime_iso_grid``             ``signoff/ime_iso_grid.toml``
+grade isolation revision      ``ime_fast_iso_grid``        ``signoff/ime_fast_iso_grid.toml``
+low-power build               ``ime_lp_grid``              ``signoff/ime_lp_grid.toml``
+compact build                 ``ime_compact_grid``         ``signoff/ime_compact_grid.toml``
+============================  ===========================  ===========================
+
 The block comes in four products. Three stand on 1.0's outline with 1.0's
 pins and drop into the same engine slot; the compact build stands on an L of
 its own, 15.5% smaller, with the same pins on the same edges in the same
@@ -75,20 +95,22 @@ start, since the tree did not change.
 Targets and results
 -------------------
 
-The table holds each product against the targets of the requirements, with
-the check that measured it. Every figure comes from the release run R08
-unless the cell names another run. R08 rebuilt the layouts of R06 byte for
-byte, and every sign-off figure came out equal to R07's.
+The table holds each ordered product, the grid revision of each of release
+1.7's four products, against the targets of the requirements, with the check
+that measured it. Every figure comes from the release run R09 unless the cell
+names another run. The figures that depend on the netlist alone (size, SLVT
+share, clock gating, function) are the 1.7 products', since the netlists are
+equal.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - requirement
-     - 1.1 revision (``ime_iso``)
-     - grade revision (``ime_fast_iso``)
-     - low-power build (``ime_lp``)
-     - compact build (``ime_compact``)
+     - 1.1 revision (``ime_iso_grid``)
+     - grade revision (``ime_fast_iso_grid``)
+     - low-power build (``ime_lp_grid``)
+     - compact build (``ime_compact_grid``)
      - checked by
    * - core clock at SS (0.63 V, 100 C)
      - 941 ps, 889 ps for the grade
@@ -99,9 +121,9 @@ byte, and every sign-off figure came out equal to R07's.
      - the constraints
    * - setup slack at SS
      - the product's period, 28 ps uncertainty, 5% derate
-     - +18.1 ps (func), +489 ps (shift)
-     - +15.9 ps (func), +491 ps (shift)
-     - +21.4 ps (func), +519 ps (shift)
+     - +18.1 ps (func), +484 ps (shift)
+     - +15.9 ps (func), +496 ps (shift)
+     - +21.2 ps (func), +519 ps (shift)
      - +35.7 ps (func), +521 ps (shift)
      - sign-off ``slack``
    * - hold slack at FF
@@ -112,15 +134,13 @@ byte, and every sign-off figure came out equal to R07's.
      - +12.2 ps (func and shift)
      - sign-off ``slack``, ``goals``
    * - frozen
-     - revisions: ports, pins, pin order, outline, clock tree and placement
-       against the start before fill. Low-power build: ports, pins, pin
-       order and outline against 1.0. Compact build: ports and pin order.
-     - 0 changes, 3,780 cells added, 7,273 placed cells on another threshold
-       voltage, none moved or removed
-     - 0 changes, 3,883 cells added, 10,339 on another threshold voltage,
-       none moved or removed
-     - 0 changes
-     - 0 changes
+     - netlist, base layers (every cell and fill cell in its place), ports,
+       pins, pin order, outline and clock tree against the 1.7 product's
+       final DEF
+     - 0 changes, 141 nets rerouted
+     - 0 changes, 148 nets rerouted
+     - 0 changes, 143 nets rerouted
+     - 0 changes, 70 nets rerouted
      - sign-off ``frozen``
    * - configuration clock
      - 200 MHz, asynchronous
@@ -158,33 +178,34 @@ byte, and every sign-off figure came out equal to R07's.
      - 13.45%
      - ``scripts/vt_share.py``
    * - static IR drop
-     - at most 3% per rail, the levels' drops added
-     - 2.43% VDD, 2.11% VSS, leaving 0.57% and 0.89% to the chip
-     - 2.54% VDD, 2.21% VSS, leaving 0.46% and 0.79%
-     - 2.43% VDD, 2.11% VSS, leaving 0.57% and 0.89%
-     - 2.34% VDD, 2.18% VSS, leaving 0.66% and 0.82%
-     - sign-off ``ir``, with M8 straps every 21.6 um (section Supplies and
-       IR drop)
+     - at most 3% per rail for the chip, the levels' drops added; the block's
+       own share at most 2.0%
+     - 1.42% VDD, 1.02% VSS, leaving 1.58% and 1.98% to the chip
+     - 1.48% VDD, 1.07% VSS, leaving 1.52% and 1.93%
+     - 1.42% VDD, 1.02% VSS, leaving 1.58% and 1.98%
+     - 1.37% VDD, 1.20% VSS, leaving 1.63% and 1.80%
+     - sign-off ``ir`` and goal ``ir_drop_pct``, with M8 straps every 21.6
+       um (section Supplies and IR drop)
    * - standard-cell power at full load
      - the product's bound: 1% over the start's figure of run R05 for a
        revision
-     - 25.31 mW (bound 25.84 mW)
+     - 25.32 mW (bound 25.84 mW)
      - 27.14 mW (bound 27.72 mW)
      - 17.87 mW (bound 23.0 mW)
      - 17.83 mW (bound 18.25 mW)
      - ``scripts/power_ratio.py`` on sign-off ``power``
    * - idle standard-cell power
      - at most 15% of full load, and for a revision below the start's
-     - 7.52% (1.9027 mW, start 1.9050 mW)
-     - 6.37% (1.7286 mW, start 1.7324 mW)
-     - 9.30% (1.6619 mW)
+     - 7.52% (1.9031 mW, start 1.9050 mW)
+     - 6.37% (1.7287 mW, start 1.7324 mW)
+     - 9.30% (1.6622 mW)
      - 9.15% (1.6313 mW)
      - ``scripts/power_ratio.py``
    * - merge-only standard-cell power
      - at most 35% of full load, and for a revision below the start's
-     - 8.66% (2.1916 mW, start 2.1954 mW)
-     - 7.49% (2.0335 mW, start 2.0403 mW)
-     - 10.90% (1.9471 mW)
+     - 8.66% (2.1920 mW, start 2.1954 mW)
+     - 7.49% (2.0336 mW, start 2.0403 mW)
+     - 10.90% (1.9475 mW)
      - 10.79% (1.9244 mW)
      - ``scripts/power_ratio.py``
    * - idle SAD columns and rate units still
@@ -193,14 +214,13 @@ byte, and every sign-off figure came out equal to R07's.
      - the same
      - the same
      - the same
-     - ``make iso-power-breakdowns``, ``make fast-iso-power-breakdowns``,
-       ``make lp-power-breakdowns``, ``make compact-power-breakdowns``, the
-       probed bench
+     - ``make iso-grid-power-breakdowns`` (and the other prefixes); the
+       probed bench on the products (run R08)
    * - power at full load (estimate)
      - none
      - 79.15 mW
      - 82.67 mW
-     - 71.69 mW
+     - 71.70 mW
      - 71.65 mW
      - sign-off ``power``
    * - clock gating
@@ -255,15 +275,18 @@ byte, and every sign-off figure came out equal to R07's.
    * - hand-off views
      - GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC
      - written from the signed-off database and read back, in
-       ``build/iso/views``, with the outline DEF and the models of both
-       modes; the abstract routes in a test top level with 567 of 567 pins
-       reached, 0 DRC violations and 42 of 42 supply pins joined
-     - the same, in ``build/fast_iso/views``
-     - the same, in ``build/lp/views``
-     - the same, in ``build/compact/views``, with an abstract of its own
-       (38 of 38 supply pins joined)
-     - ``make iso-views``, ``make fast-iso-views``, ``make lp-views``,
-       ``make compact-views``
+       ``build/iso_grid/views``, with the outline DEF and the models of both
+       modes; netlist and abstract equal to the 1.7 product's; in the test
+       top level 567 of 567 pins reached, 131 of 131 ``ref_`` nets through
+       the channel, 0 DRC violations, 42 of 42 supply pins joined
+     - the same, in ``build/fast_iso_grid/views``
+     - the same, in ``build/lp_grid/views``
+     - the same, in ``build/compact_grid/views``, with an abstract of its own
+       (38 of 38 supply pins joined), except one read-back: the shift model
+       at SS gives three early delays from ``rst_n`` 1.03 to 1.12 ps above
+       the netlist's, where 1 ps is allowed
+     - ``make iso-grid-views`` (and the other prefixes), ``make
+       iso-grid-lef-check``, ``make iso-grid-netlist-check``
 
 Outline
 -------
@@ -312,10 +335,13 @@ channel, on the 0.54 um row-pair step         7.56 um, y from 81.540 to
                                               from 71.820 to 79.380 um)
 ============================================  =========================
 
-The routing test of the views (:doc:`views`, section Routing test) routes every
-``ref_`` pin through this channel with two of the kit's memories placed against
-it, 1 um above it. With the memories moved down onto the notch edge, 31 pins
-could not be routed.
+The routing test of the views (:doc:`views`, section Routing test) places two
+of the kit's memories exactly on the channel's north edge, with what their own
+abstract blocks (``M1`` to ``M4``), and shows every one of the 131 ``ref_``
+nets routed through the channel with no wire north of it (run A02 and the
+release run R09). The kit's memories leave ``M5`` to ``M7`` open over them, so
+the test does not show that the wires fit if your cache blocks every layer up
+to ``M7``.
 
 Pins
 ----
@@ -368,35 +394,76 @@ supply current at 0.7 V, full load     113 mA (71 mA with the requirements' 24 m
 :doc:`power` gives the three loads.
 
 The limit of 3% on each rail holds for the chip as a whole, and the drops of
-the levels add. The block's own drop, from the feed points to its cells, is
-therefore its share, and what is left of 3% is all that your M8 and M9 grid,
-the bumps and the package may drop on the way to the feed points:
+the levels add. The block's own drop, from the feed points to its cells and
+memories, is held to 2.0% on each rail by a goal in each grid revision's
+sign-off configuration, which leaves 1.0% (7 mV) to your M8 and M9 grid,
+bumps and package on the way to the feed points:
 
-=================  ====  ===========  =================  ======================
-product            rail  block share  left to the chip   block share with M8
-                                      (M8, M9, bumps)    straps 43.2 um apart
-=================  ====  ===========  =================  ======================
-1.1 revision       VDD   2.43%        0.57%              4.57%
-                   VSS   2.11%        0.89%              2.69%
-grade revision     VDD   2.54%        0.46%              4.79%
-                   VSS   2.21%        0.79%              2.83%
-low-power build    VDD   2.43%        0.57%              4.58%
-                   VSS   2.11%        0.89%              2.70%
-compact build      VDD   2.34%        0.66%              4.09%
-                   VSS   2.18%        0.82%              3.04%
-=================  ====  ===========  =================  ======================
+=================  ====  ===========  ================  ===============  ================
+product            rail  block share  left to the chip  worst point      1.7 product's
+                                      (M8, M9, bumps)                    share
+=================  ====  ===========  ================  ===============  ================
+1.1 revision       VDD   1.42%        1.58%             right file       2.43%
+                   VSS   1.02%        1.98%             right file       2.11%
+grade revision     VDD   1.48%        1.52%             right file       2.54%
+                   VSS   1.07%        1.93%             left file        2.21%
+low-power build    VDD   1.42%        1.58%             right file       2.43%
+                   VSS   1.02%        1.98%             right file       2.11%
+compact build      VDD   1.37%        1.63%             lower file       2.34%
+                   VSS   1.20%        1.80%             upper file       2.18%
+=================  ====  ===========  ================  ===============  ================
 
-The shares come from sign-off's IR check in the release runs R07 and R08. The
-last column comes from one run of the same check on each product's final
-layout, with the feed points of M8 straps 43.2 um apart for each net (``make
-ir-wide-pitch``, run A01). Like sign-off's, these figures are estimates, since
-the memories' currents rest on their typical-only models. They show that the
-block alone takes more than 3% on ``VDD`` at twice the pitch, where the worst
-point (the current store's left memory, 4.2 um from the west edge) lies 19.1 um
-from the nearest ``VDD`` strap instead of 2.9 um. Keep M8 straps of each net at
-most 21.6 um apart over the block, at the offsets above, crossing every M7
-pin, and budget your grid, bumps and package to the column "left to the
-chip". The grade revision leaves the least (0.46% on ``VDD``).
+The worst point on every rail is one of the current store's two register
+files, and what is left to the chip is 3% less the block's share. The shares
+come from sign-off's IR check in the release run R09, and those of the 1.7
+products from run R08. Like sign-off's, these figures are estimates,
+since the memories' currents rest on their typical-only models. The straps
+over the register files took their connection from 7 to 9 mV down to 2 to 4
+mV. What is left at the worst point is mostly the drop along the M7 straps
+between the feed points (:doc:`plan`, section Grid revisions, and run D02).
+
+Feeds of the supply
+~~~~~~~~~~~~~~~~~~~
+
+The block's share holds only if your grid feeds its M7 pins as the check
+assumed. Keep this rule:
+
+* Run horizontal M8 straps of each net every 21.6 um over the whole block,
+  each crossing every M7 pin of its net with a via.
+* Place the block so that your straps lie at the assumed offsets from its
+  origin (``VDD`` at y = 5.4 um + k x 21.6 um, ``VSS`` at y = 16.2 um + k x
+  21.6 um), or shifted from them by 5.4 or 10.8 um. All three were checked and
+  stay within 1.5% (below). So eight engines land on one chip grid when each
+  block's origin sits at the same y modulo 21.6 um, or at y modulo 21.6 um of
+  0, 5.4 or 10.8 um.
+* Do not thin the straps over the block. With every other strap of each net
+  left out, the drop depends on whether a strap still crosses the current
+  store's register files. With the first of each pair kept (``VDD`` at y =
+  5.4 um + k x 43.2 um, ``VSS`` at 16.2 um + k x 43.2 um) it reads 3.0 to
+  3.8% on ``VDD``, over the chip's whole 3%, and 2.0 to 2.6% on ``VSS``. With
+  the second kept (27.0 and 37.8 um + k x 43.2 um) it reads 1.8 to 1.9% on
+  ``VDD`` and 1.6 to 2.7% on ``VSS``, the compact build's over 2.0%.
+
+Each figure below is sign-off's IR check alone (``--only ir``) on a grid
+revision's final layout with the feed points moved or thinned, one run each
+(``make ir-feeds``, run K01). The layouts are byte for byte those of run R09.
+They are estimates like the shares above, and the worst point stays at a
+register file in all but four runs with the second strap of each pair kept,
+where it is the collocated motion memory or a clock buffer.
+
+=================  ====  ==========  ============  ============  ==============  ==============
+product            rail  as assumed  shifted       shifted       every other     every other
+                         (R09)       5.4 um        10.8 um       strap, first    strap, second
+=================  ====  ==========  ============  ============  ==============  ==============
+1.1 revision       VDD   1.42%       1.41%         1.33%         3.61%           1.78%
+                   VSS   1.02%       1.00%         1.19%         2.04%           1.60%
+grade revision     VDD   1.48%       1.48%         1.40%         3.78%           1.87%
+                   VSS   1.07%       1.05%         1.24%         2.13%           1.65%
+low-power build    VDD   1.42%       1.41%         1.34%         3.61%           1.81%
+                   VSS   1.02%       1.00%         1.19%         2.04%           1.59%
+compact build      VDD   1.37%       1.43%         1.41%         3.00%           1.88%
+                   VSS   1.20%       1.21%         1.15%         2.63%           2.68%
+=================  ====  ==========  ============  ============  ==============  ==============
 
 Compact build
 -------------
@@ -440,8 +507,8 @@ Within each group the pins keep 1.0's order and stand at least 0.096 um
 apart; the abstract (``build/compact/views/ime.lef``) gives every pin's shape.
 The supply pins are vertical M7 straps of 0.544 um at a 10.8 um pitch over the
 whole L, as in 1.0; the static drop was judged with feed points where M8
-straps 21.6 um apart for each net cross them (2.34% on ``VDD``, 2.18% on
-``VSS``, run R05). The compact build has its own timing models and
+straps 21.6 um apart for each net cross them (the grid revision's 1.37% on
+``VDD`` and 1.20% on ``VSS``, run R09). The compact build has its own timing models and
 parasitics; its clock tree's insertion delay and port timing are in them.
 
 Clocks and resets
@@ -471,6 +538,91 @@ reset alone            effect
                        active set and finishes its picture.
 =====================  ============================================================
 
+Reset assertion
+---------------
+
+The registers behind each reset synchronizer are reset synchronously, so a
+falling ``rst_n`` reaches them as data, through the synchronizer's clear and
+the reset logic in front of 325 registers, and it forces the four ready
+outputs low through logic (:doc:`interface`, section Reset assertion). For a
+clean assertion, ``rst_n`` must fall at the block's port inside a window after
+a rising edge of ``clk`` at the block's clock pin. It must fall late enough
+that no register takes it at that edge, and early enough that every register
+takes it at the next edge and every ready is low at your sender before that
+edge.
+
+The latest arrival is the smaller of two kinds of figure: the falling-edge
+check of the registers, and the arc from ``rst_n`` to each ready output
+against the port's output budget, counted from the reference register's late
+clock arrival as the constraints count it. The earliest arrival is the hold
+side of the same paths, the later of SS and FF.
+
+===============  ============  ==============  ==============  ==============  ==============  ======  ==========  ========
+product          falling-edge  ``ref_tready``  ``cur_tready``  ``col_tready``  ``fin_tready``  latest  left after  earliest
+                 check                                                                                 insertion
+===============  ============  ==============  ==============  ==============  ==============  ======  ==========  ========
+1.1 revision     343.1         414.4           406.8           388.4           381.0           343.1   44.0        130.1
+grade revision   249.7         327.8           283.1           299.5           287.2           249.7   -46.3       74.4
+low-power build  537.1         490.2           439.4           528.3           411.5           411.5   122.1       166.2
+compact build    452.9         448.1           387.6           419.9           354.4           354.4   90.1        114.9
+===============  ============  ==============  ==============  ==============  ==============  ======  ==========  ========
+
+The figures are ps after the edge at the clock pin at SS, except the grade's
+earliest arrival, which binds at FF (64.3 ps at SS). They come from ``make
+views-reset-assertion`` (``make iso-grid-views-reset-assertion`` and so on) on
+the grid revisions' views in the release run R09: the netlist, each corner's SPEF and the standalone
+functional constraints, with the 5% derates, 28 ps of setup and 8 ps of hold
+uncertainty, no driver on ``rst_n`` and 10 fF on each output. Count your
+driver, wire and any further uncertainty into your own arrival.
+
+"Left after insertion" is the latest arrival less the late insertion delay
+of the model's clock pin at SS. It is what a reset register of yours that is
+balanced with the block's registers has for its clock-to-output delay and its
+wire, and the kit's flops alone take about 70 ps or more from clock to output
+at SS. Such a register therefore misses the grade revision's window by about
+116 ps and the 1.1 revision's by about 26 ps, and it leaves about 20 ps for
+its wire in the compact build and about 52 ps in the low-power build. Clock
+your reset register from a point of your tree ahead of the block's
+registers, so that ``rst_n`` reaches the port by the latest arrival with your
+own uncertainty, and keep it at or after the earliest arrival at both
+corners. The window is 175 ps wide in the grade revision (74.4 to 249.7 ps)
+and 213 to 245 ps in the others.
+
+The models carry both sides of the window. Their falling-edge setup check
+equals the period less the registers' latest arrival and the 28 ps, to within
+1.1 ps, and their falling-edge hold check equals the earliest arrival less the
+8 ps. In the 1.1 revision's functional models the hold check is 122.1 ps at SS
+and 89.3 ps at FF, where its earliest arrival is 130.1 and 97.2 ps
+(:doc:`views`, section Resets). Every grid revision's models carry these
+checks, and the read-back compares them with the netlist on each edge.
+
+Time ``rst_n`` from its launching register on ``clk`` with the models and your
+own uncertainty, and your timer checks the whole assertion:
+
+- the falling-edge setup check, and the late arcs to the ready outputs into
+  your senders' setup, for the latest arrival,
+- the falling-edge hold check, and the early arcs to the ready outputs into
+  your senders' hold, for the earliest arrival,
+- the recovery and removal checks of the rising edge, which place the release
+  in a known cycle.
+
+The same holds for ``cfg_rst_n`` on ``cfg_clk``, without ready arcs. Where a
+reset port comes from an asynchronous source, cut both of its edges in your
+constraints instead, and the interface description gives what the block then
+does.
+
+Run A01 read -157 ps for ``rst_n`` to ``ref_tready`` on the 1.1 revision,
+timed under the bound of the reset ports, which counts the port's input delay
+from the reference register's clock arrival and leaves the clock's insertion
+delay out. Timed from the edge at the clock pin, the same arc lets ``rst_n``
+fall up to 414.4 ps after it (run R09), and the falling-edge check of the registers
+binds before it.
+
+``cfg_rst_n`` reaches 9 registers and no output. In every product it must fall
+between 29.3 ps (the low-power build at FF) and 4,643 ps (the grade at SS)
+after an edge of ``cfg_clk`` at its clock pin, which any register on
+``cfg_clk`` gives.
+
 Port budgets and the timing model
 ---------------------------------
 
@@ -492,52 +644,43 @@ read-back figures of each model against the block's own timing.
 Hold margin
 -----------
 
-The block carries hold slack at FF beyond its 8 ps hold uncertainty, by
-sign-off's extraction of the block alone, for your flat timing of the chip.
-There, hold inside a block reads 4 to 6 ps worse than in the block alone,
-because the block's clock pin gets the slew of your tree instead of the BUFx4
-that drives ``clk`` in the block's constraints, and your derate applies to your
-share of the clock path. The hold ECO of release 1.1 put 640 delay cells and
-buffers in front of 595 scan inputs, 26 register inputs behind input ports, 13
-gate inputs and 4 memory data pins to raise every end (runs E01 to E04).
-
-The products that a slot is ordered with carry less. Their hold slack at FF in
-both modes is +10.7 ps (1.1 revision), +12.6 ps (grade revision), +13.7 ps
-(low-power build) and +12.2 ps (compact build), which is 0.7, 2.6, 3.7 and
-2.2 ps over the goal of +10 ps (runs R06 and R07). Their hold repairs aim on the
-router's extraction, which reads the memories' pins up to 6.6 ps more kindly
-than sign-off does (:doc:`views`, section Aim of the hold repair). The routing
-stages of the grade, the low-power build and the compact build repair hold
-once more on the detailed wires, at the cost of 2,738, 2,065 and 1,776 delay
-cells and buffers (run R05).
-
-The slack at FF is all that a flat run of the chip may take from the block's
-hold paths. Each ordered product has its own allowance, which keeps its worst
-hold slack at FF at zero or above in both modes:
+Each ordered product carries hold slack at FF beyond its 8 ps hold
+uncertainty, by sign-off's extraction of the block alone. That slack is all
+that a flat run of your chip may take from the block's hold paths, so each
+product's allowance is its worst hold slack at FF over both modes:
 
 =====================  ======================  ===========================
 product                worst hold at FF,       allowance for a flat run
                        func and shift
 =====================  ======================  ===========================
-1.1 revision           +10.711 ps              10.7 ps
+1.1 revision           +10.710 ps              10.7 ps
 grade revision         +12.616 ps              12.6 ps
 low-power build        +13.746 ps              13.7 ps
 compact build          +12.225 ps              12.2 ps
 =====================  ======================  ===========================
 
-The slacks are sign-off's in the release runs R07 and R08. Each allowance
-assumes what sign-off assumed: the hold check at the same rising edge of
-``clk`` (or ``cfg_clk``) that launches the data, the block's 8 ps hold
-uncertainty, the 5% early and late derates on cells and wires (10% on the
-memories, which have a typical view only), the FF corner with minimum RC, and
-an edge at the clock pin at least as fast as that of a BUFx4 driving it. If
-your tree gives the pin a slower edge, or you time the block with a larger
-uncertainty or derate, count that into the allowance. Each allowance covers the
-4 to 6 ps by which flat timing reads hold inside a block worse than the block
-alone. The worst ends are scan inputs of flops that hang on the
-same clock leaf as the flop that feeds them, so their slack depends on the
-block's own leaf wires, which a flat run reads as sign-off does, and on the
-edge that reaches the block's clock pin, which is yours.
+The slacks are those of the grid revisions' sign-off in the release run R09.
+Each allowance assumes what sign-off assumed: the hold check at the same
+rising edge of ``clk`` (or ``cfg_clk``) that launches the data, the block's
+8 ps hold uncertainty, the 5% early and late derates on cells and wires (10%
+on the memories, which have a typical view only), the FF corner with minimum
+RC, and an edge at the clock pin at least as fast as that of a BUFx4 driving
+it. Whatever your flat run reads beyond these, for example a slower edge from
+your tree at the block's clock pin, a larger uncertainty or derate, or the
+coupling of your wires over the block, comes out of the allowance. No run of
+this project has measured how much a flat run of the chip takes.
+
+The worst ends are scan inputs of flops that hang on the same clock leaf as
+the flop that feeds them, so their slack depends on the block's own leaf
+wires and on the edge that reaches the block's clock pin, which is yours. The
+hold ECO of release 1.1 put 640 delay cells and buffers in front of 595 scan
+inputs, 26 register inputs behind input ports, 13 gate inputs and 4 memory
+data pins (runs E01 to E04). The hold repairs of the products aim on the
+router's extraction, which reads the memories' pins up to 6.6 ps more kindly
+than sign-off does (:doc:`views`, section Aim of the hold repair). The
+routing stages of the grade, the low-power build and the compact build repair
+hold once more on the detailed wires, at the cost of 2,738, 2,065 and 1,776
+delay cells and buffers (run R05).
 
 Block order and streams
 -----------------------
@@ -609,15 +752,17 @@ the SPEF at each corner and standalone constraints of both modes. Each view is
 read back with a tool other than the one that wrote it, and the abstract is
 routed in a test top level.
 
-=========================  ==========================  =========================
-product                    command                     folder
-=========================  ==========================  =========================
-1.1 revision               ``make iso-views``          ``build/iso/views/``
-grade revision             ``make fast-iso-views``     ``build/fast_iso/views/``
-low-power build            ``make lp-views``           ``build/lp/views/``
-compact build              ``make compact-views``      ``build/compact/views/``
-release 1.1                ``make hold-eco-views``     ``build/eco/views/``
-=========================  ==========================  =========================
+==============================  ==============================  ==============================
+product                         command                         folder
+==============================  ==============================  ==============================
+1.1 revision, grid revision     ``make iso-grid-views``         ``build/iso_grid/views/``
+grade revision, grid revision   ``make fast-iso-grid-views``    ``build/fast_iso_grid/views/``
+low-power build, grid revision  ``make lp-grid-views``          ``build/lp_grid/views/``
+compact build, grid revision    ``make compact-grid-views``     ``build/compact_grid/views/``
+the 1.7 products                ``make iso-views`` (and the     ``build/iso/views/`` (and the
+                                other prefixes)                 others)
+release 1.1                     ``make hold-eco-views``         ``build/eco/views/``
+==============================  ==============================  ==============================
 
 ``make views-negative`` shows each read-back check failing on a broken copy.
 :doc:`views` describes each view and its check, and :doc:`release` the
@@ -627,6 +772,20 @@ From release 1.6 each product's SPEF is written with the extraction that
 sign-off times, and the standalone constraints name the reference registers
 anew. Up to release 1.5 the SPEF came from the router's own extraction, which
 puts more capacitance on short nets, and the Liberty models rest on it.
+
+If you took the 1.7 views
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlists are those of 1.7, and so are the abstract, the outline DEF and
+the pins. Take the new GDS, DEF and SPEF of the grid revision, and its timing
+models, which carry the rerouted wires and, for both reset ports, the hold
+check of the asserting edge and the removal check of the release besides the
+setup checks (:doc:`views`, section Resets). Time the assertion of ``rst_n``
+as section Reset assertion says, feed the supply as section Feeds of the
+supply says, and budget your grid to the block's new IR share and your flat
+timing to the hold allowance (section Hold margin). Release 1.7's abstract had
+openings of 0.095 to 0.099 um around the pins; 1.8's are 0.072 um, derived
+from access along the pin's own layer alone, so take the new abstract too.
 
 If you took the 1.6 views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -676,7 +835,7 @@ Known weaknesses
 * The memories have typical views only. Timing through them carries a 10%
   derate, and power, IR drop and memory timing are estimates.
 * The revisions' idle and merge-only power lies only just below the start's,
-  0.0023 and 0.0038 mW at idle (runs R06 and R07), and only because the ECO took 7,273
+  0.0019 and 0.0037 mW at idle (run R09), and only because the ECO took 7,273
   and 10,339 placed cells to another threshold voltage, most of them slower,
   far beyond the paths through the new cells. The stage measures leakage with
   the timer's default pin states, which read the new cells' leakage at about
@@ -703,16 +862,30 @@ Known weaknesses
   on the netlists only for blocks that run a full search, from the results
   port. Skipped and merge-only blocks are checked on the RTL
   (:doc:`verification`, section Known gaps).
-* The block takes 2.34 to 2.54% of the 3% IR drop on ``VDD`` with the chip's
-  M8 straps 21.6 um apart, which leaves 0.46 to 0.66% to the chip's grid,
-  bumps and package. At twice that pitch the block alone would drop 4.1 to
-  4.8% (run A01).
-* The routing test shows that a chip's router reaches every pin of the
-  abstract, but its router also reached every covered pin of the 1.6
-  abstract, so the test does not show what the openings gain (run A01).
-* The models carry no removal check of the reset ports, since both modes cut
-  their hold, and their early delays from ``rst_n`` to the ready outputs are
-  not bounded against the netlist (:doc:`views`, section Resets).
+* The block's share of the IR drop, 1.37 to 1.48% on ``VDD``, holds only
+  with your M8 straps at the assumed pitch and offsets (section Feeds of the
+  supply). Most of it is the drop along the block's M7 straps between your
+  feed points, which no strap inside the block lowers (runs D02 and K01).
+* The 2.0% bar is a goal of each grid revision's configuration on the IR
+  check's worst figure, since sign-off refuses a second value for
+  ``ir_drop_pct`` beside the locked limits' 3%. The IR check itself reports
+  its items against 3%.
+* The routing test's stand-ins block only ``M1`` to ``M4``, as the kit's
+  memory abstract does, so it does not show that the ``ref_`` wires fit in the
+  channel under a cache that blocks every layer up to ``M7`` (run A02).
+* The compact build's shift model at SS gives the early delays from ``rst_n``
+  to three ready outputs up to 1.12 ps above the netlist's, where the
+  read-back allows 1 ps, so its views fail that check (runs D02 and R09).
+* The grid revisions' plan was reviewed while their first layouts were
+  being built, not before the ECO script was written (:doc:`design_review`,
+  section Review of the grid revisions).
+* ``rst_n`` is asserted through registers that are reset synchronously, so
+  its falling edge must arrive inside a window after an edge of ``clk``
+  (section Reset assertion). A reset register balanced with the block's
+  registers misses it in the grade revision and the 1.1 revision, and
+  sign-off times neither side, which only the models check. An
+  asynchronous assertion can leave ``res_tvalid`` and ``res_tlast`` undefined
+  for one cycle (:doc:`interface`, section Reset assertion).
 * The low-power and compact builds spend SLVT cells on the adder trees behind
   the isolation gates, 14.90% and 13.45% of their cells (run R06, see run S10).
 * Keeping the isolation gates as synthesized cost the low-power build 17 ps of

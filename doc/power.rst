@@ -230,3 +230,35 @@ threshold voltage of the same footprint until the block leaks less than its
 start at the typical corner (run records I06 to I10). Full-load power falls a
 little for the same reason; the copies and gates add about 0.09 mW of dynamic
 power there, since they switch with the terms of every working column.
+
+The grid revisions
+------------------
+
+The grid revisions of release 1.8 add supply straps over the two register
+files and reroute 70 to 148 signal nets beside them, with every cell in its
+place (specification, section Grid revisions). The rerouted wires change the
+switching power a little, through their capacitance. The figures are those of
+the release run R09, against the products in run R08:
+
+==============================  ==========  ==========  ==========  ==========
+standard-cell power (mW)        1.1         grade       low-power   compact
+                                revision    revision    build       build
+==============================  ==========  ==========  ==========  ==========
+full load, R08                  25.31       27.14       17.87       17.83
+full load, R09                  25.32       27.14       17.87       17.83
+idle, R08                       1.9027      1.7286      1.6619      1.6313
+idle, R09                       1.9031      1.7287      1.6622       1.6313
+merge-only, R08                 2.1916      2.0335      1.9471      1.9244
+merge-only, R09                 2.1920      2.0336      1.9475       1.9244
+==============================  ==========  ==========  ==========  ==========
+
+Every window stays within its bounds, and the revisions' idle and merge-only
+power stays below their starts' of run R05 (1.9050 and 2.1954 mW for the 1.1
+revision, 1.7324 and 2.0403 mW for the grade's), if by only 0.0019 to 0.0037
+mW at idle. In no window does a logic cell of an idle SAD column or rate unit
+switch (``make iso-grid-power-breakdowns`` and the other prefixes).
+
+The static drop that sign-off reads with the requirements' 24 mW for the
+memories falls from 2.34 to 2.54% to 1.37 to 1.48% on ``VDD`` and from 2.11
+to 2.21% to 1.02 to 1.20% on ``VSS`` (:doc:`integration`, section Supplies and
+IR drop).

@@ -14,6 +14,62 @@ checked against run R05's layouts, and from 1.6 on the four products against
 run R06's. The integration notes give each product's
 figures against its targets (section Targets and results).
 
+Release 1.8
+-----------
+
+Release 1.8 is commit 50b6d3d, judged by run R09 in ``runs/``. It makes the grid
+revisions of the four products of 1.7 the products that a slot is ordered
+with. A grid revision adds M5 and M6 supply straps over the two current-block
+register files of its product's final layout by a metal-only ECO, and the
+router reroutes the signal wires in their way. The block's own IR drop falls
+from 2.34 to 2.54% to 1.37 to 1.48% on ``VDD`` and is held to 2.0% on each rail,
+which leaves 1.0% to the chip (:doc:`plan`, section Grid revisions). Netlists,
+abstracts, pins, outlines, clock trees and the place of every cell stay their
+products'.
+
+Run R09 applied the release bars, with nothing open in ``signoff/pending``.
+All four grid revisions ended in SIGNOFF PASS with the 2.0% goal met, the
+starts and the 1.7 products came out as recorded in runs R05, R06 and R07,
+the grid revisions' netlists and abstracts equal their products', and their
+own checks and power bounds passed. One check of the views failed: the
+compact build's shift model at SS gives three early delays from ``rst_n`` to
+ready outputs up to 1.12 ps above the netlist's, where the read-back allows
+1 ps, so ``make signoff`` ended in an error. The failure stays listed. The run
+took 136 minutes from a clean clone of 50b6d3d with an empty HOME. The later
+commits change documents and run records only.
+
+Changes against 1.7:
+
+* ``flow/grid_eco.tcl`` adds the register files' straps (M5 every 2.16 um and
+  M6 every 2.7 um of each net, over each file's outline) and lets the router,
+  with both modes' timing loaded, repair the wires in their way. Each grid
+  revision has its own sign-off configuration with the product's limits and
+  goals, a goal of at most 2.0% on the IR check's worst drop (the locked
+  limits set the 3% bar, and sign-off refuses a second value in
+  ``[limits]``), and a frozen table that keeps netlist, base layers, ports,
+  pins, pin order, outline and clock tree against the product's final DEF.
+* ``make signoff`` builds the 1.7 products as the starts, checks their
+  layouts against run R06 and their netlists and SPEF against run R07, and
+  signs off the four grid revisions, each with its own checks, views and
+  their negative cases, and with its netlist and abstract compared byte for
+  byte with its product's.
+* The feed file's twice-pitch set is now a subset of the assumed straps, and
+  ``make ir-feeds`` runs the IR check with the chip's straps shifted or
+  thinned. The integration notes state the feed rule.
+* ``views-reset-assertion`` gives each product's window for the falling edge
+  of ``rst_n`` after the ``clk`` edge at the block's clock pin. The models
+  carry the asserting edge's hold check and the release's removal check
+  besides the setup checks, and the read-back compares them with the netlist.
+  The interface description and the integration notes state what the block
+  does under an asynchronous assertion.
+* The abstract's openings are derived from access along the pin's own layer
+  (0.072 um on ``M4``, ``M5`` and ``M7``). The routing test places the
+  stand-ins at the channel's edge with their own blockages, checks that every
+  ``ref_`` net runs through the channel, and refuses wires that crowd the
+  obstruction, which the 1.6 abstract fails (run A02).
+* The hold allowance of each product is its grid revision's hold slack at FF,
+  without the 4 to 6 ps that no run had measured.
+
 Release 1.7
 -----------
 
@@ -384,6 +440,18 @@ hold ECO of 1.1, to GDS             ``make hold-eco-gds``, which builds the rout
                                     of 1.0 first
 sign-off of every product           ``make signoff``; ``make signoff SIGNOFF_FLAGS=--release``
                                     for a release run
+grid revisions to GDS               ``make grid-final`` once ``make signoff-builds`` has
+                                    built the products; one: ``make iso-grid-final``,
+                                    ``make fast-iso-grid-final``, ``make
+                                    lp-grid-final``, ``make compact-grid-final``
+sign-off of a grid revision         ``make signoff-iso-grid`` (any product's prefix), with
+                                    its own checks, views and their negative cases, and
+                                    the netlist and abstract compares
+grid revisions' drop split          ``make drop-split`` after their sign-off
+IR drop with moved or thinned       ``make ir-feeds`` (``make ir-feeds-table`` prints
+feeds                               the table of the runs made)
+reset assertion window              ``make iso-views-reset-assertion`` (any product's
+                                    prefix, ``iso-grid-`` too)
 sign-off of the 1.1 revision        ``make signoff-iso``, with its own checks and power
                                     bounds, power breakdowns, probed bench, views and
                                     abstract comparison
@@ -429,7 +497,10 @@ hand-off views of the revisions     ``make iso-views``, ``make fast-iso-views``
 hand-off views, low-power build     ``make lp-views``
 hand-off views, compact build       ``make compact-views``
 hand-off views of 1.0, read back    ``make views``
-each view check on a bad input      ``make views-negative``
+each view check on a bad input      ``make views-negative``; ``make
+                                    grid-netlist-check-negative``, ``make
+                                    drop-split-negative``, ``make
+                                    ir-feeds-table-negative``
 routing test of an abstract         ``make iso-views-route`` (any product's prefix);
                                     ``make iso-views-route-covered`` for the abstract of
                                     1.6, ``make iso-views-route-negative`` on bad inputs
@@ -470,27 +541,30 @@ constraints, standing alone         ``ime_func.sdc``, ``ime_shift.sdc``
 ``make signoff`` signs off every product that a slot is ordered with, from a
 clean checkout. It first builds every layout one after the other: release
 1.0, its hold ECO (release 1.1), the 1.125 GHz grade, the isolation revisions
-of both, the low-power build and the compact build. It checks that 1.0, 1.1,
-the grade, the low-power and the compact build come out byte for byte as in
-run R05, and the four products' final DEFs and GDS as in run R06 (``make
-starts-check``, with its negative case). It then signs off the two revisions side by
-side (``make signoff-iso``, ``make signoff-fast-iso``) and then the low-power
-and compact builds side by side (``make signoff-lp``, ``make
-signoff-compact``), each at seven threads. For each product it runs every
-sign-off check and the project's own checks on its layout, with power bounds,
-breaks the power of the three windows down by unit and class, checks the
-8-cycle bound on its final netlist, writes and reads back its hand-off views
-and compares its abstract with 1.1's. The
-probed bench runs with the monitor of idle columns on the revisions' patched
-RTL, and with the idle-clock monitor on the low-power and compact builds. For
-the low-power and compact builds it also checks that the isolation gates
-stand as synthesized and sorts the worst paths by class. It fails if any of
-them fails. ``make signoff-1.1``, ``make signoff-fast`` and ``make
-signoff-1.0`` judge the starts on demand.
+of both, the low-power build, the compact build, and the grid revisions of the
+last four, with the netlists, SPEF and abstracts of the four products of 1.7.
+It checks that 1.0, 1.1, the grade, the low-power and the compact build come
+out byte for byte as in run R05, the four products' final DEFs and GDS as in
+run R06, and their netlists and SPEF as in run R07 (``make starts-check`` and
+``make views-digest-check``, with their negative cases). It then signs off the
+grid revisions of the two isolation revisions side by side (``make
+signoff-iso-grid``, ``make signoff-fast-iso-grid``) and then those of the
+low-power and compact builds (``make signoff-lp-grid``, ``make
+signoff-compact-grid``), each at seven threads. For each it runs every
+sign-off check and the project's own checks on its layout with the power
+bounds of its product, compares its netlist and abstract with its product's,
+and writes and reads back its hand-off views with their routing test, reset
+assertion window and negative cases, and breaks the power of the three
+windows down by unit and class. It fails if any of them fails. The checks that
+read only the netlist (the probed bench and the 8-cycle bound) ran on the
+products in run R08 and are not run again, since the netlists are equal. ``make signoff-iso``, ``make signoff-fast-iso``, ``make signoff-lp``,
+``make signoff-compact``, ``make signoff-1.1``, ``make signoff-fast`` and
+``make signoff-1.0`` judge the starts on demand.
 
 ``make ci``, the test command that CI runs through ``.ci/run``, runs the
 model's unit tests, checks that the committed cases match the model, refuses
-a bad input with each of the project's own checks, and runs the testbench and
+a bad input with each of the project's own checks (the drop split and the
+feed table among them), and runs the testbench and
 the mutation check through sign-off, coverage, the probed testbench and the
 four-state check after reset. It runs the flow from synthesis to a legal
 placement with the equivalence proof of the placed netlist, sign-off's early

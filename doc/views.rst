@@ -2,14 +2,18 @@ Hand-off views
 ==============
 
 The chip integrates ``ime`` as a hardened block. You get it as the views below,
-all written from the final routed database of the release, the one that
-sign-off judges (fill included). For release 1.1 that is the database of the
-hold ECO, and ``make hold-eco-views`` writes its views under
-``build/eco/views/``; ``make views`` writes those of release 1.0 under
-``build/views/``. Each view is then read back with a tool other than the one
-that wrote it. A view counts only once its check has passed. ``make
-views-negative`` feeds each check a broken copy of its view and requires the
-check to fail on the fault that was put in.
+all written from the final routed database of the product, the one that
+sign-off judges (fill included). From release 1.8 the products are the grid
+revisions, and each view comes from the database of the grid revision's
+metal-only ECO. ``make iso-grid-views`` writes those of the 1.1 revision's grid
+revision under ``build/iso_grid/views/``, and the prefixes ``fast-iso-grid-``,
+``lp-grid-`` and ``compact-grid-`` write the others under
+``build/fast_iso_grid/views/``, ``build/lp_grid/views/`` and
+``build/compact_grid/views/`` (section Views of release 1.8). ``make views``
+writes those of release 1.0 under ``build/views/``. Each view is then read back
+with a tool other than the one that wrote it. A view counts only once its
+check has passed. ``make views-negative`` feeds each check a broken copy of its
+view and requires the check to fail on the fault that was put in.
 
 Views
 -----
@@ -52,27 +56,53 @@ straps only, which is where the chip's ``M8`` grid joins them. The rails and
 the lower straps of the grid are covered by the obstructions.
 
 From release 1.7 the obstruction on a pin's own layer is cut back around the
-pin, so that no pin lies under an obstruction of its layer. Your router treats
-the obstruction as wide metal, and it may end a wire or land a via on the pin.
-The opening around each pin shape is therefore the layer's spacing to wide
-metal plus half the longest side of any via landing on that layer:
+pin, so that no pin lies under an obstruction of its layer. Every cut layer
+from ``V0`` to ``V6``, and the metal above and below each pin, stay blocked
+over the whole L. Your router can therefore reach a signal pin only along its
+own layer from outside the outline, with a wire that continues the pin
+outwards and ends on it. No via can land on a signal pin. A supply strap is
+reached from above, by a ``V7`` via from your ``M8`` grid that lies inside the
+strap, since ``V7`` and ``M8`` are not blocked.
 
-=====  ==========================  ====================  =========  ===============
-layer  spacing to wide metal (um)  longest landing (um)  clearance  pin shapes
-=====  ==========================  ====================  =========  ===============
-M4     0.072                       0.046 (``VIA45``)     0.095 um   238 signal
-M5     0.072                       0.054 (``VIA56``)     0.099 um   329 signal
-M7     0.072                       0.054 (``VIA67``,     0.099 um   42 supply
-                                   ``VIA78``)                       (38 compact)
-=====  ==========================  ====================  =========  ===============
+Your router treats the obstruction as wide metal, and the wire and the pin
+must keep their spacing to it. The opening around each pin shape is that
+clearance, the larger of two rules of the technology LEF:
 
-The openings are cut out of the L alone. They reach 0.179 um into the L on the
-west edge, 0.183 um on the south edge and 0.195 um on the notch edge, where the
-pins are longer. Where two pins stand closer than an opening's width, their
-openings merge into one slot along the edge. The ``ref_`` pins stand 0.240 um
-apart and their openings 0.222 um wide, so an 18 nm strip of obstruction stays
-between each two. Up to release 1.6 each layer was blocked over the whole L,
-pins included.
+- the spacing table (``PARALLELRUNLENGTH``) at its widest row, because the
+  obstruction is wider than the row's 0.025 um (0.033 um on ``M7``), and at
+  the pin's run along the obstruction,
+- the end-of-line spacing at the pin's inner end, where the pin is narrower
+  than the rule's end width.
+
+=====  =======================  ==================  ===========  =========
+layer  pin shapes               spacing table (um)  end of line  clearance
+=====  =======================  ==================  ===========  =========
+M4     238 signal, 0.024 um     0.072               0.024 um     0.072 um
+       wide
+M5     329 signal, 0.024 um     0.072               0.024 um     0.072 um
+       wide
+M7     42 supply (38 compact),  0.072               not applied  0.072 um
+       0.544 um wide
+=====  =======================  ==================  ===========  =========
+
+Each of these tables has a single column, for any run, so the pin's length
+does not change the figure. ``M7`` has no end-of-line rule for a strap of that
+width (the rule's end width is 0.0375 um). ``flow/views_lef.tcl`` and the LEF check derive the
+clearance in the same way, from the layer's rules and each pin shape's width
+and run. Release 1.7 also added half the longest via landing on the layer,
+for openings of 0.095 to 0.099 um, although no via can reach a pin.
+
+The openings are cut out of the L alone. They reach 0.156 um into the L on the
+west and south edges and 0.168 um on the notch edge, where the pins are
+longer. Pins 0.096 um apart share one slot along the edge, and between pins
+0.192 um apart a strip of 0.024 um stays. Such a strip is narrower than
+0.025 um, so your router keeps only the minimum spacing (0.024 um) to it. The ``ref_`` pins stand 0.240 um
+apart and their openings are 0.168 um wide, so a strip of 0.072 um stays
+between each two. Of the L's 26,943.4 um2 the abstract then blocks 26,939.7
+um2 on ``M4``, 26,936.3 um2 on ``M5`` and 23,407.9 um2 on ``M7`` (compact
+build: 22,750.9, 22,747.4 and 19,879.4 of 22,754.6 um2), in run A02 (1.7
+layouts, abstract and routing test rework). Up to release 1.6 each layer was
+blocked over the whole L, pins included.
 
 Outline
 ~~~~~~~
@@ -148,57 +178,117 @@ Both ports are asynchronous and go to the reset synchronizers' clears, and
 gates. The timer leaves asynchronous clear arcs out unless told, so the
 models are written with ``sta_preset_clear_arcs_enabled`` set
 (``flow/views_model.sdc``, read before each mode's constraints). Each model then
-holds:
+holds four checks and arcs on the reset ports, each kept for its own reason:
 
-- a recovery check of ``rst_n`` and ``cfg_rst_n`` against their clocks, on
-  the rising (releasing) edge, as a setup arc,
-- a setup check on the falling (asserting) edge of each reset port, which
-  times the assertion through the clear into the registers that the
-  synchronized reset clears at the next edge,
-- a delay arc from ``rst_n`` to each of the four ready outputs, through the
-  clear (functional) and through the clear and the test bypass (shift).
+- A setup check on the falling (asserting) edge of each reset port. The
+  registers behind the synchronized reset are reset synchronously, through
+  their data inputs, so the asserting edge must reach them through the clear
+  in time for the next edge like any other data. Where it arrives inside a
+  register's setup and hold window, that register can take neither its old
+  nor its reset value at that edge.
+- A hold check on the same falling edge, to the same registers. It gives the
+  earliest arrival, after which no register takes the reset at the edge
+  before the one that the setup check times.
+- A delay arc from ``rst_n`` to each of the four ready outputs, through the
+  clear (functional) and through the clear and the test bypass (shift). Each
+  ready falls at once, and your sender must see it low before the edge at
+  which the block takes the reset, so the arc is timed into your sender
+  against the port's budget. The arc carries a late and an early delay.
+- A recovery and a removal check of ``rst_n`` and ``cfg_rst_n`` against their
+  clocks, on the rising (releasing) edge, as a setup and a hold arc. The
+  release is synchronized, so a violation only moves it by one edge, but when
+  both checks are met the block leaves reset at the second rising edge after
+  the release, in a known cycle.
 
-The asserting edge needs no timing in the design: the synchronized reset
-stays asserted until two edges after the port is released, so every register
-that it resets synchronously takes it at a later edge. Sign-off does not time
-through the clear. Leave the falling-edge check out if your flow does not
-time reset assertion.
+The asserting edge needs timing, and the models are the only views that hold
+it. Sign-off does not time through the clear, and the bound of the reset
+ports below leaves the clock's insertion delay out. You must not leave the
+falling-edge checks out. Launch ``rst_n`` from a register on ``clk`` and time
+it with the checks and the ready arcs. The integration notes give the latest
+and earliest arrival of each product (:doc:`integration`, section Reset
+assertion). The checks carry no clock uncertainty, so your own uncertainty
+is added to them. At both corners the setup check equals the netlist's
+requirement less the block's 28 ps setup uncertainty to within 1.1 ps (``make
+views-reset-assertion`` on the grid revisions' views in the release run
+R09). What the block does when
+``rst_n`` falls outside that window is given in the interface description
+(section Reset assertion).
 
-The removal check is not in the models. Both modes' constraints cut hold
-from the reset ports (``set_false_path -hold``), and the model writer then
-writes no hold arc at all. It cannot write the removal on one edge alone. The
-bound of the reset ports (``set_max_delay 941 -ignore_clock_latency`` in
-func, 10 ns in shift) is not in the models either, since a model has no clock
+Both modes' constraints cut hold from the reset ports (``set_false_path
+-hold``), and a model written under that cut holds no hold arc on them. The
+model session therefore takes the cut out again (``flow/views.tcl``), on both
+edges, so the removal check of the release comes back with the hold check of
+the assertion. It also leaves out the clear of each synchronizer's first stage
+(``flow/views_model.sdc``). That clear reaches the second stage's data input,
+but the port clears the second stage itself at once, so the hold check there is
+false. Left in, it would bind the falling edge's hold check and, in the 1.1
+revision at SS, ask for an assertion 68 ps (``rst_n``) and 120 ps
+(``cfg_rst_n``) later than any register needs. In the grid revisions' models of
+the release run R09 the hold checks are these, in ps after the edge at the
+clock pin (SS / FF), at ideal edges:
+
+========================  =============  =============  ==============  =============
+product, port             func, falling  func, rising   shift, falling  shift, rising
+========================  =============  =============  ==============  =============
+1.1, ``rst_n``            122.1 / 89.3   300.4 / 187.9  141.1 / 103.8   300.4 / 187.9
+1.1, ``cfg_rst_n``        -59.3 / -10.9  159.2 / 96.0   15.0 / 25.0     159.2 / 96.0
+grade, ``rst_n``          56.3 / 66.4    282.8 / 186.0  100.8 / 92.9    282.8 / 186.0
+grade, ``cfg_rst_n``      -22.7 / 5.6    181.6 / 108.5  51.8 / 41.6     181.6 / 108.5
+low-power, ``rst_n``      158.0 / 115.2  310.6 / 196.1  187.5 / 134.0   310.6 / 196.1
+low-power, ``cfg_rst_n``  5.5 / 21.4     195.4 / 113.9  79.3 / 57.2     195.4 / 113.9
+compact, ``rst_n``        106.9 / 71.5   273.0 / 171.2  134.6 / 89.7    273.0 / 171.2
+compact, ``cfg_rst_n``    7.6 / 21.0     200.7 / 116.3  84.0 / 57.8     200.7 / 116.3
+========================  =============  =============  ==============  =============
+
+In each grid revision the functional falling-edge checks of ``rst_n`` are the
+earliest arrivals of the integration notes (section Reset assertion) less the
+block's 8 ps hold uncertainty, to within 0.3 ps. In shift the assertion also
+reaches the registers through the test bypass, which moves the earliest arrival
+later. The read-back (``make views-check``) takes the same cut out of the
+netlist's constraints and reads the netlist with ``flow/views_model.sdc``. It
+compares the hold slack of each edge of each reset port, and the early delays
+from ``rst_n`` to the ready outputs, with the netlist's. On the 1.1 revision's
+1.7 views (``make iso-views-check``) the hold checks of all four models were
+within 0.24 ps of the netlist's, and the early delays at most 0.45 ps shorter
+(func) and 0.88 ps longer (shift), within the bounds of section Read-back
+checks. In run D02 the read-back found the hold checks of its grid revision
+within 0.24 ps of the netlist's, with the early delays at most 0.34 ps shorter
+and 0.885 ps longer. Section Views of release 1.8 gives the read-back of the
+release run R09.
+
+The bound of the reset ports (``set_max_delay 941 -ignore_clock_latency`` in
+func, 10 ns in shift) is not in the models, since a model has no clock
 latency to leave out. ``cfg_rst_n`` reaches no output. The netlist's own
 delays from ``rst_n`` to each output that it reaches are given below, with
 the SPEF and the mode's standalone constraints, the 5% derates and a 10 fF
 load, timed through the clear. In func the clear passes the asserting edge
 alone. In shift the early figure is the release through the test bypass.
 
-================  ===============  ===============  ===============  ===============
-product, mode     ``col_tready``   ``cur_tready``   ``fin_tready``   ``ref_tready``
-                  SS, FF           SS, FF           SS, FF           SS, FF
-================  ===============  ===============  ===============  ===============
-1.1, func         352.8 / 287.7,   336.1 / 274.5,   313.9 / 259.6,   468.4 / 393.3,
-                  187.4 / 154.2    176.1 / 144.5    165.5 / 137.0    245.6 / 206.4
-1.1, shift        352.8 / 261.1,   336.1 / 246.7,   313.9 / 234.3,   468.4 / 374.3,
-                  187.4 / 136.9    176.1 / 127.8    165.5 / 119.5    245.6 / 190.0
-grade, func       394.0 / 327.5,   411.5 / 333.9,   359.0 / 297.2,   506.5 / 424.0,
-                  203.1 / 168.4    212.2 / 171.7    190.6 / 158.1    268.0 / 224.5
-grade, shift      394.0 / 275.4,   411.5 / 285.6,   359.0 / 247.6,   506.5 / 379.0,
-                  203.1 / 137.1    212.2 / 140.1    190.6 / 128.3    268.0 / 195.3
-low-power, func   204.1 / 165.3,   292.2 / 236.1,   273.1 / 221.5,   382.4 / 315.3,
-                  120.1 / 98.3     159.5 / 129.8    161.3 / 131.9    224.4 / 185.8
-low-power, shift  204.1 / 129.6,   292.2 / 198.1,   273.1 / 186.2,   382.4 / 284.2,
-                  120.1 / 74.2     159.5 / 107.5    161.3 / 108.5    224.4 / 166.2
-compact, func     283.9 / 238.5,   316.2 / 267.1,   301.5 / 249.0,   395.8 / 329.8,
-                  159.7 / 134.8    176.6 / 149.4    169.8 / 141.3    227.3 / 190.2
-compact, shift    283.9 / 207.1,   316.2 / 237.3,   301.5 / 216.5,   395.8 / 301.7,
-                  159.7 / 113.0    176.6 / 127.0    169.8 / 119.7    227.3 / 170.8
-================  ===============  ===============  ===============  ===============
+================  ==============  ==============  ==============  ==============
+product, mode     ``col_tready``  ``cur_tready``  ``fin_tready``  ``ref_tready``
+                  SS, FF          SS, FF          SS, FF          SS, FF
+================  ==============  ==============  ==============  ==============
+1.1, func         354.6 / 289.2,  336.3 / 274.6,  314.1 / 259.8,  468.6 / 393.5,
+                  188.3 / 155.1   176.2 / 144.6   165.6 / 137.1   245.6 / 206.5
+1.1, shift        354.6 / 262.7,  336.3 / 246.9,  314.1 / 234.5,  468.6 / 374.5,
+                  188.3 / 137.7   176.2 / 127.8   165.6 / 119.6   245.6 / 190.1
+grade, func       395.1 / 328.0,  411.4 / 333.9,  359.4 / 297.5,  506.8 / 424.2,
+                  203.4 / 168.8   212.1 / 171.7   190.8 / 158.3   268.2 / 224.7
+grade, shift      395.1 / 275.9,  411.4 / 285.5,  359.4 / 247.8,  506.8 / 379.3,
+                  203.4 / 137.3   212.1 / 140.1   190.8 / 128.5   268.2 / 195.5
+low-power, func   203.2 / 164.5,  292.2 / 236.1,  272.0 / 220.6,  381.4 / 314.4,
+                  119.6 / 97.8    159.5 / 129.8   160.7 / 131.4   223.8 / 185.3
+low-power, shift  203.2 / 128.9,  292.2 / 198.1,  272.0 / 185.2,  381.4 / 283.3,
+                  119.6 / 73.8    159.5 / 107.5   160.7 / 108.0   223.8 / 165.7
+compact, func     283.9 / 238.5,  316.2 / 267.1,  301.5 / 249.0,  395.8 / 329.8,
+                  159.7 / 134.8   176.6 / 149.4   169.8 / 141.3   227.3 / 190.2
+compact, shift    283.9 / 207.1,  316.2 / 237.3,  301.5 / 216.5,  395.8 / 301.7,
+                  159.7 / 113.0   176.6 / 127.0   169.8 / 119.7   227.3 / 170.8
+================  ==============  ==============  ==============  ==============
 
-The figures are late / early delays in ps, at SS and then at FF, from ``make
-views-reset-arcs`` in the release run R08. ``cfg_rst_n`` reaches no output.
+The figures are late / early delays in ps, at SS and then at FF, from each grid
+revision's ``views-reset-arcs`` (``make iso-grid-views-reset-arcs`` and the
+other prefixes) in the release run R09. ``cfg_rst_n`` reaches no output.
 
 Parasitics
 ~~~~~~~~~~
@@ -272,29 +362,42 @@ target                     reader              what must hold
                                                scan flops are present and all 16 scan ports connected
 ``views-check-spef-C``     timer               every driver with a load is annotated, none in part
 ``views-check-liberty-C``  timer               on the model and on the netlist with its SPEF, under the same
-                                               port budgets, every port's setup and hold slack agrees: the
-                                               model may be 1 ps faster and 28 ps slower at most; every
-                                               delay from an input to an output (``rst_n`` to the ready
-                                               outputs) is in both and within the same bounds, except the
-                                               early delay from a port whose hold is cut; the functional
-                                               model in func, the shift model
+                                               port budgets and with the model session's settings (hold
+                                               cut taken off the reset ports, ``flow/views_model.sdc``),
+                                               every port's setup and hold slack agrees: the model may be
+                                               1 ps faster and 28 ps slower at most; the reset ports' hold
+                                               slack is compared on each edge, and their setup, which their
+                                               bound (section Resets) governs in the netlist, is cut in
+                                               both and not compared; every delay from an input
+                                               to an output (``rst_n`` to the ready outputs), late and
+                                               early, is in both and within the same bounds; the
+                                               functional model in func, the shift model
                                                (``views-check-liberty-shift-C``) in shift
 ``views-reset-arcs``       timer               the netlist gives a late and an early delay from each reset
                                                port to every output that it reaches, in both modes at both
                                                corners (``checks/reset_arcs_M_C.tsv``)
+``views-reset-assertion``  timer               on the netlist with its SPEF and ``ime_func.sdc`` at both
+                                               corners, each reset port reaches registers, and every ready
+                                               output that it forces has a late and an early figure; the
+                                               ready outputs' budgets in the constraints equal the
+                                               product's limits; ``scripts/reset_assertion.py`` gives the
+                                               window after the clock edge in which the port may fall
+                                               (``checks/reset_assertion/reset_assertion.tsv``)
 ``views-route``            router              the abstract routes in a test top level (section Routing
                                                test)
 ``views-check-sdc-M-C``    timer               the file holds only constraint commands with plain values;
                                                on the netlist with its SPEF it gives the same endpoint
                                                counts, the same worst slack and every port's slack as the
                                                project's file, within the two reference registers' arrival
-                                               difference, which must stay under 9.41 ps; for an ordered
-                                               product, the standalone file's worst setup slack at SS and
-                                               worst hold slack at FF lie within 0.5 ps of sign-off's in the
-                                               release run (``runs/r06_signoff_slacks.tsv``, written from
-                                               run R06's reports by ``scripts/signoff_slacks.py``)
+                                               difference, which must stay under 9.41 ps; for a product of
+                                               release 1.7, the standalone file's worst setup slack at SS
+                                               and worst hold slack at FF lie within 0.5 ps of sign-off's in
+                                               the release run (``runs/r06_signoff_slacks.tsv``, written
+                                               from run R06's reports by ``scripts/signoff_slacks.py``)
 =========================  ==================  =============================================================
 
+``make views`` runs every target of the table, ``views-arcs`` and the routing
+test of release 1.6's abstract (``views-route-covered``).
 ``C`` is ``SS`` or ``FF`` and ``M`` is ``func`` or ``shift``. The timer holds
 the test enable of every clock gate low in these checks, since it passes no
 clock edge through a gate whose test enable is held high. The clock path
@@ -313,80 +416,171 @@ Routing test
 unrotated at the origin of a test top level whose die reaches 17.28 um past
 the block on every side. The margin is a whole multiple of 8.64 um, the least
 common multiple of the track steps on ``M1`` to ``M7``, so the block's pins
-stay on the test's tracks, which the test checks. Two of the kit's memories
-(``fakeram7_64x256``, read from the platform) stand for the reference cache in
-the notch, 1 um above the channel in front of the ``ref_`` pins, with routing
-blockages on ``M5`` to ``M7`` over them, because a cache routes its own wires
-there. The channel is 7.56 um, derived in the integration notes (section
-Outline). ``M8`` straps run every 21.6 um for each net at the offsets that the
-IR check assumes, ``M9`` straps every 43.2 um, and each block ``M7`` pin is
-joined to the ``M8`` straps that cross it. Every signal pin gets a port on the
-test's edge (west pins on the west edge, south pins on the south edge, ``ref_``
-pins on the east edge inside the channel), and the router routes them, globally
-and then in detail.
+stay on the test's tracks, which the test checks. ``M8`` straps run every
+21.6 um for each net at the offsets that the IR check assumes, ``M9`` straps
+every 43.2 um, and each block ``M7`` pin is joined to the ``M8`` straps that
+cross it. Every signal pin gets a port on the test's edge (west pins on the
+west edge, south pins on the south edge, ``ref_`` pins on the east edge inside
+the channel), and the router routes them on ``M2`` to ``M7``, globally and
+then in detail.
 
-The test passes when both routing steps finish with no global overflow, no
-pin without an access point, no net unrouted, no DRC violation after detailed
-routing and on the whole test layout, every signal pin reached by a wire of
-its net, and every ``M7`` supply pin joined by a via to an ``M8`` strap of its
-own net. ``make views-route-covered`` runs the same test on the abstract of
-release 1.6, rebuilt from the new one by blocking each layer over the whole L.
-It must equal release 1.6's abstract byte for byte (``runs/r07_abstracts.sha256``),
-and its outcome is recorded, not judged.
+Two of the kit's memories (``fakeram7_64x256``, 33.250 x 46.800 um, read from
+the platform) stand for the reference cache in the notch. They stand in a row
+1 um apart from the notch's inner edge, with their south edges on the
+channel's north edge, 7.56 um above the notch edge. The channel is derived in
+the integration notes (section Outline), and the test derives it again from
+the pins and tracks. Each stand-in blocks exactly what its own abstract
+blocks, and the test adds no blockage. That abstract blocks ``M1`` to ``M4``
+over the whole memory and no cut layer, so the router may cross the stand-ins
+on ``M5`` to ``M7``. The test prints the layers that the stand-ins block and
+those left open over them. Up to run A01 the memories
+stood 1 um above the channel, and the test added blockages on ``M5`` to
+``M7`` over each memory grown by 1 um.
+
+The test passes when:
+
+- both routing steps finish with no global overflow, no pin without an access
+  point, no net unrouted and no DRC violation, after detailed routing and on
+  the whole test layout,
+- every signal pin is reached by a wire of its net,
+- no wire comes closer to the block's obstruction of its layer than the
+  layer's spacing to wide metal (0.072 um on ``M4`` to ``M7``, the minimum
+  spacing of 0.018 um on ``M2`` and ``M3``),
+- every ``ref_`` net passes the channel: it has wire inside the channel, which
+  spans the notch's width and the channel's height, crosses the notch's east
+  edge inside it, and has no wire north of it east of the notch's inner edge,
+- a via of its own net joins every ``M7`` supply pin to an ``M8`` strap.
+
+The distance to the obstruction is measured because the router does not count
+a wire that runs into the block's own obstruction at a pin. The lengths are
+taken along each wire's centre line, and ``route/channel.tsv`` gives each
+``ref_`` net's wire in the channel and north of it. ``make
+views-route-covered`` runs the test on the abstract of release 1.6, rebuilt
+from the new one by blocking each layer over the whole L. The rebuilt file must
+equal release 1.6's abstract byte for byte (``runs/r07_abstracts.sha256``),
+and the test must refuse it for wires too close to the obstruction. The file
+names release 1.7's four products only. For a grid revision the target says
+so and skips the comparison, and the test must still refuse the rebuilt
+abstract.
+
+The figures below come from the grid revisions' routing tests in the release
+run R09, on their abstracts with the clearance of section Abstract.
+
+=============================  ====================  ====================  ====================  ====================
+figure                         1.1 revision          grade revision        low-power             compact
+=============================  ====================  ====================  ====================  ====================
+stand-ins from y, x (um)       89.100, 134.056 to    the same              the same              79.380, 119.368 to
+                               201.556                                                           186.868
+``ref_`` nets through the      131 of 131, 0 um      131 of 131, 0 um      131 of 131, 0 um      131 of 131, 0 um
+channel, wire north of it
+wire in the channel, a net     55.884 to 94.092 um   the same              the same              55.860 to 94.029 um
+channel wire of all ``ref_``   M2 1,380.9, M3 64.9,  the same              the same              M2 1,551.3, M3 61.9,
+nets by layer (um)             M4 4,370.8, M5                                                    M4 4,415.1, M5
+                               396.9, M6 3,597.2                                                 393.1, M6 3,382.6
+pins reached, without access   567 of 567, 0         567 of 567, 0         567 of 567, 0         567 of 567, 0
+nets too close to the          0                     0                     0                     0
+obstruction
+DRC after routing, whole       0, 0                  0, 0                  0, 0                  0, 0
+layout
+supply pins joined             42 of 42              42 of 42              42 of 42              38 of 38
+1.6 abstract: nets too close   567, refused          567, refused          567, refused          567, refused
+=============================  ====================  ====================  ====================  ====================
+
+The abstract of release 1.6 gave every other figure of the table as well,
+down to the same wire lengths in the channel, so only the distance to the
+obstruction tells the two apart. The negative cases failed for the fault put
+in on all four abstracts::
+
+    [ERROR DRT-0073] No access point for u_ime/cur_tdata[0] (ime).
+    views-route: FAIL, stand-in u_cache_0 lies in the channel
+    views-route: net ref_tlast does not pass the channel: 7.560 um of wire in it, 124.411 um north of it, does not cross the east edge
+    views-route: VDD pin at x 218.816 has no via to an M8 strap
+
+The first moves one signal pin 2 um inside the west edge, under the
+obstruction. The second moves the stand-ins down to 1 um above the notch edge,
+into the channel. The third moves the ports of the ``ref_`` pins 20 um north,
+above the channel. The fourth cuts the first ``VDD`` strap to 30 to 40 um,
+between two ``VDD`` straps of the chip (the compact build's at x 197.216 um).
+
+The test has these limits:
+
+- Because the stand-ins block only ``M1`` to ``M4``, the router may cross
+  them on ``M5`` to ``M7``. No ``ref_`` wire went north of the channel, but the test
+  does not show that 131 wires fit in 7.56 um when your cache blocks every
+  layer up to ``M7`` over its memories. With the stand-ins moved into the
+  channel the router still reached every pin, over them, so that case fails
+  only on the test's own check of where the stand-ins stand.
+- The stand-ins leave the notch's eastern 20.5 um free.
+- The distance to the obstruction is measured for wires, not vias.
+- The router is the one that the project uses, and no other router read the
+  abstract. The test does not model a chip's congestion.
 
 Setup and hold arcs
 ~~~~~~~~~~~~~~~~~~~
 
 Each model gives a setup and a hold check for every input, against the clock
 pin, so its figures include the tree's insertion delay. The table gives the
-largest check of each bus at ideal edges on the clock and the data pin, in
-the functional models of the four ordered products, as ``make views`` prints
-it (``scripts/liberty_arcs.py``) in the release run R08. Each cell holds the
-setup check at SS, the hold check at FF and the hold check at SS, in ps.
+largest check of each bus at ideal edges on the clock and the data pin, in the
+functional models of the four grid revisions, as ``make iso-grid-views-arcs``
+and the other prefixes print it (``scripts/liberty_arcs.py``) in the release
+run R09. Each cell holds the setup check at SS, the hold check at FF and the
+hold check at SS, in ps.
 
 =================  ===========  =====================  =====================  =====================  =====================
 bus                clock        1.1 rev.               grade rev.             low-power              compact
 =================  ===========  =====================  =====================  =====================  =====================
-``col_tdata``      ``clk``      -71.9 / 135.5 / 194.9  -53.4 / 126.3 / 171.5  -10.2 / 108.1 / 136.3  1.7 / 93.3 / 122.6
-``col_tlast``      ``clk``      -72.0 / 133.1 / 187.9  -23.1 / 114.3 / 134.7  24.1 / 104.1 / 125.2   38.5 / 86.0 / 95.6
-``col_tvalid``     ``clk``      113.0 / 130.3 / 187.1  31.6 / 120.2 / 158.1   100.6 / 92.9 / 105.5   62.7 / 94.2 / 141.0
-``cur_tdata``      ``clk``      -66.1 / 136.6 / 193.8  -52.8 / 126.0 / 169.2  -12.5 / 112.9 / 148.3  -0.3 / 96.3 / 127.2
-``cur_tlast``      ``clk``      -67.2 / 124.5 / 170.7  -41.6 / 123.7 / 157.0  -0.4 / 105.3 / 109.0   12.5 / 89.2 / 94.7
-``cur_tvalid``     ``clk``      48.7 / 130.8 / 185.1   59.0 / 115.0 / 147.6   124.8 / 87.1 / 93.6    91.1 / 93.4 / 115.6
-``fin_tdata``      ``clk``      -62.8 / 136.0 / 198.7  -29.8 / 127.0 / 174.2  -42.1 / 115.0 / 156.3  -11.3 / 113.3 / 173.2
-``fin_tlast``      ``clk``      -43.9 / 120.3 / 158.9  -50.9 / 122.2 / 162.0  7.0 / 104.2 / 119.8    -18.8 / 94.4 / 128.1
-``fin_tvalid``     ``clk``      -6.9 / 134.5 / 184.7   -29.5 / 121.1 / 160.7  21.0 / 106.8 / 138.4   70.9 / 93.4 / 129.2
-``ref_tdata``      ``clk``      -23.8 / 135.6 / 199.9  -13.6 / 130.0 / 189.8  -5.0 / 113.6 / 153.6   66.4 / 96.8 / 127.8
-``ref_tlast``      ``clk``      35.9 / 72.3 / 82.8     -23.1 / 106.8 / 138.7  -15.6 / 104.7 / 124.3  21.3 / 70.5 / 87.1
-``ref_tvalid``     ``clk``      129.9 / 108.0 / 142.1  166.6 / 117.7 / 176.9  179.1 / 93.3 / 96.3    168.5 / 82.3 / 126.0
-``res_tready``     ``clk``      157.8 / 126.4 / 180.0  3.5 / 118.4 / 176.0    150.5 / 103.0 / 95.5   104.2 / 95.3 / 137.3
-``ring_in_data``   ``cfg_clk``  214.3 / 54.0 / 68.1    237.6 / 52.7 / 65.8    261.8 / 67.5 / 94.8    186.4 / 61.0 / 76.3
-``ring_in_valid``  ``cfg_clk``  139.3 / 43.0 / 45.9    155.0 / 44.6 / 49.2    89.8 / 61.7 / 87.0     102.5 / 56.5 / 67.1
-``scan_in``        ``cfg_clk``  17.7 / 45.5 / 64.5     -3.4 / 55.1 / 81.8     3.0 / 57.8 / 79.3      -26.9 / 59.2 / 90.5
-``scan_in``        ``clk``      31.8 / 133.9 / 190.7   -8.8 / 127.6 / 176.1   21.1 / 106.7 / 174.7   40.2 / 90.8 / 123.2
+``col_tdata``      ``clk``      -72.1 / 135.6 / 195.1  -53.4 / 126.3 / 171.4  -10.6 / 108.4 / 136.7  1.7 / 93.3 / 122.6
+``col_tlast``      ``clk``      -70.9 / 132.7 / 187.3  -22.9 / 114.2 / 134.3  23.7 / 104.5 / 125.6   38.8 / 86.0 / 95.4
+``col_tvalid``     ``clk``      114.8 / 129.4 / 185.6  32.2 / 120.1 / 158.0   101.9 / 92.9 / 104.4   62.7 / 94.2 / 141.0
+``cur_tdata``      ``clk``      -66.3 / 136.7 / 193.9  -52.7 / 126.1 / 169.2  -12.9 / 113.2 / 148.7  -0.2 / 96.2 / 127.2
+``cur_tlast``      ``clk``      -67.2 / 124.5 / 170.7  -41.5 / 123.6 / 156.9  -0.9 / 105.7 / 109.5   12.5 / 89.2 / 94.7
+``cur_tvalid``     ``clk``      48.7 / 130.9 / 185.3   59.0 / 115.0 / 147.6   124.3 / 87.5 / 94.2    91.1 / 93.4 / 115.6
+``fin_tdata``      ``clk``      -62.8 / 136.0 / 198.7  -29.8 / 127.0 / 174.2  -42.4 / 115.3 / 156.7  -11.3 / 113.3 / 173.2
+``fin_tlast``      ``clk``      -44.1 / 120.5 / 159.2  -50.9 / 122.2 / 161.9  6.6 / 104.5 / 120.2    -18.8 / 94.4 / 128.1
+``fin_tvalid``     ``clk``      -7.1 / 134.6 / 184.9   -24.4 / 121.1 / 157.1  20.5 / 107.1 / 138.8   70.9 / 93.4 / 129.2
+``ref_tdata``      ``clk``      -23.8 / 135.6 / 199.9  -13.6 / 130.0 / 189.8  -5.3 / 113.9 / 153.9   66.4 / 96.8 / 127.8
+``ref_tlast``      ``clk``      35.9 / 72.3 / 83.0     -23.0 / 106.8 / 138.7  -15.9 / 105.0 / 124.7  21.3 / 70.5 / 87.1
+``ref_tvalid``     ``clk``      129.8 / 108.0 / 142.1  166.7 / 117.6 / 176.9  178.7 / 93.7 / 96.9    168.5 / 82.3 / 126.0
+``res_tready``     ``clk``      157.8 / 126.5 / 180.3  4.1 / 118.1 / 175.4    149.9 / 103.3 / 96.0   104.2 / 95.3 / 137.3
+``ring_in_data``   ``cfg_clk``  214.3 / 54.0 / 68.1    237.6 / 52.7 / 65.9    261.8 / 67.5 / 94.8    186.4 / 61.0 / 76.3
+``ring_in_valid``  ``cfg_clk``  139.3 / 43.0 / 45.9    155.0 / 44.6 / 49.3    89.8 / 61.7 / 87.0     102.5 / 56.5 / 67.1
+``scan_in``        ``cfg_clk``  19.1 / 44.9 / 63.4     -3.8 / 55.6 / 82.3     4.4 / 57.2 / 78.2      -26.9 / 59.2 / 90.5
+``scan_in``        ``clk``      35.3 / 133.3 / 189.8   -8.7 / 127.6 / 176.2   20.7 / 106.8 / 175.0   40.9 / 91.9 / 122.2
 =================  ===========  =====================  =====================  =====================  =====================
 
 The shift models give the same figure for every bus but one, the grade
-revision's ``res_tready`` hold at SS (176.2 ps in shift, 176.0 ps in func).
-The largest hold check is 136.6 ps at FF (the 1.1 revision's ``cur_tdata``)
-and 199.9 ps at SS (its ``ref_tdata``).
+revision's ``res_tready`` hold at SS (175.7 ps in shift, 175.4 ps in func).
+The largest hold check of a data input is 136.7 ps at FF (the 1.1 revision's
+``cur_tdata``) and 199.9 ps at SS (its ``ref_tdata``). The removal check of
+``rst_n`` is larger still, up to 196.1 ps at FF and 310.6 ps at SS in the
+low-power revision (section Resets).
 
-The reset ports have setup checks only. The rising edge is the recovery
-check, and the falling edge the asserting edge through the clear (section
-Resets):
+The next table gives the reset ports' checks in the grid revisions' models of
+the release run R09, in ps at ideal edges. On the rising edge the setup check
+is the recovery check and the hold check the removal check. On the falling edge
+both time the asserting edge through the clear (section Resets). Up to release
+1.7 the models held the setup checks only.
 
-==============  ===============  ===============================  ================================
-product         port             func: rising, falling (SS / FF)  shift: rising, falling (SS / FF)
-==============  ===============  ===============================  ================================
-1.1 revision    ``rst_n``        -234.5, 569.6 / -149.2, 263.3    525.2, 569.8 / 232.3, 263.4
-                ``cfg_rst_n``    -128.7, 335.0 / -74.6, 145.9     254.0, 335.0 / 107.0, 145.9
-grade revision  ``rst_n``        -176.0, 617.9 / -127.2, 275.9    538.3, 617.9 / 232.4, 275.9
-                ``cfg_rst_n``    -147.3, 344.6 / -85.4, 151.9     212.4, 344.6 / 85.0, 151.9
-low-power       ``rst_n``        -244.6, 377.8 / -157.5, 172.0    347.6, 377.8 / 145.6, 172.0
-                ``cfg_rst_n``    -164.9, 281.4 / -92.2, 118.2     185.2, 281.5 / 78.4, 118.2
-compact         ``rst_n``        -209.5, 461.1 / -134.3, 229.9    430.4, 461.1 / 198.7, 229.9
-                ``cfg_rst_n``    -168.8, 257.8 / -94.2, 112.7     178.6, 257.8 / 74.1, 112.7
-==============  ===============  ===============================  ================================
+=========  =============  =====  ===============================  ================================
+product    port           check  func: rising, falling (SS / FF)  shift: rising, falling (SS / FF)
+=========  =============  =====  ===============================  ================================
+1.1        ``rst_n``      setup  -234.5, 569.8 / -149.2, 263.4    525.4, 569.9 / 232.4, 263.4
+1.1        ``rst_n``      hold   300.4, 122.1 / 187.9, 89.3       300.4, 141.1 / 187.9, 103.8
+1.1        ``cfg_rst_n``  setup  -128.7, 335.0 / -74.6, 145.9     254.0, 335.0 / 107.0, 145.9
+1.1        ``cfg_rst_n``  hold   159.2, -59.3 / 96.0, -10.9       159.2, 15.0 / 96.0, 25.0
+grade      ``rst_n``      setup  -175.9, 611.3 / -127.1, 272.2    533.0, 611.3 / 228.8, 272.2
+grade      ``rst_n``      hold   282.8, 56.3 / 186.0, 66.4        282.8, 100.8 / 186.0, 92.9
+grade      ``cfg_rst_n``  setup  -147.3, 344.6 / -85.4, 151.9     212.4, 344.6 / 85.0, 151.9
+grade      ``cfg_rst_n``  hold   181.6, -22.7 / 108.5, 5.6        181.6, 51.8 / 108.5, 41.6
+low-power  ``rst_n``      setup  -245.1, 376.3 / -157.8, 171.1    346.0, 376.3 / 144.7, 171.1
+low-power  ``rst_n``      hold   310.6, 158.0 / 196.1, 115.2      310.6, 187.5 / 196.1, 134.0
+low-power  ``cfg_rst_n``  setup  -164.9, 281.4 / -92.2, 118.2     185.2, 281.5 / 78.4, 118.2
+low-power  ``cfg_rst_n``  hold   195.4, 5.5 / 113.9, 21.4         195.4, 79.3 / 113.9, 57.2
+compact    ``rst_n``      setup  -209.5, 461.1 / -134.3, 229.9    430.4, 461.1 / 198.7, 229.9
+compact    ``rst_n``      hold   273.0, 106.9 / 171.2, 71.5       273.0, 134.6 / 171.2, 89.7
+compact    ``cfg_rst_n``  setup  -168.8, 257.8 / -94.2, 112.7     178.6, 257.8 / 74.1, 112.7
+compact    ``cfg_rst_n``  hold   200.7, 7.6 / 116.3, 21.0         200.7, 84.0 / 116.3, 57.8
+=========  =============  =====  ===============================  ================================
 
 In shift the release reaches the registers through the test bypass, so its
 recovery check is that of a data input. Up to release 1.6 the table gave
@@ -682,6 +876,136 @@ test ran with the kit's memories against the 7.56 um channel, and its three
 negative cases failed as they must on every product. The rebuilt abstract of
 1.6 equals R07's byte for byte on each.
 
+Views of release 1.8
+--------------------
+
+Release 1.8 hands off the grid revisions of release 1.7's four products
+(``ime_iso_grid``, ``ime_fast_iso_grid``, ``ime_lp_grid`` and
+``ime_compact_grid``). Each is its product's final layout with M5 and M6
+supply straps added over the two current-block register files and the signal
+wires in their way rerouted, by a metal-only ECO (:doc:`plan`, section Grid
+revisions). The same flow writes the same views from the ECO's final database
+into ``build/iso_grid/views/``, ``build/fast_iso_grid/views/``,
+``build/lp_grid/views/`` and ``build/compact_grid/views/``, and reads them
+back with the same checks. Each view relates to its product's as follows:
+
+=====================  ================================================================
+view                   against the product's
+=====================  ================================================================
+``ime.v``              equal byte for byte
+``ime.lef``            equal byte for byte, since the ECO adds no ``M7`` strap and so no
+                       supply pin
+``ime_pg.v``,          written again from the same netlist, pins and outline
+``ime_outline.def``
+``ime.gds``            new, with the straps and the rerouted wires
+``ime_SS.spef``,       new, extracted from the ECO's final DEF
+``ime_FF.spef``
+the four models        new, written on the new SPEF, and unlike release 1.7's with the
+                       reset ports' hold checks (section Resets)
+``ime_func.sdc``,      the same budgets, with the reference registers chosen again from
+``ime_shift.sdc``      the new clock arrivals
+=====================  ================================================================
+
+``make iso-grid-netlist-check`` compares the final netlist, which the views
+copy, and ``make iso-grid-lef-check`` the abstract with the product's, byte
+for byte (the prefixes ``fast-iso-grid-``, ``lp-grid-`` and
+``compact-grid-`` for the others). Each grid revision's sign-off target runs
+both. The product's abstract is the one that release 1.8's flow writes for it,
+with the openings of section Abstract. Release 1.7 handed off openings of
+0.095 to 0.099 um, so use the new abstract in place of release 1.7's even
+though pins and outline stay the same. Sections Abstract, Outline and Routing
+test apply to the grid revisions unchanged. The rerouted wires move the
+models' checks and arcs, the reset arcs and the window of the reset assertion
+(:doc:`integration`, section Reset assertion) a little against the
+product's.
+
+Run D02 built the 1.1 revision's grid revision with this flow and read its
+views back. Its abstract, outline DEF and both netlists came out equal byte
+for byte to the 1.1 revision's, and its standalone constraints name other
+reference registers in three of the four pairs of mode and clock. Its models
+were at most 0.18 ps faster and 7.91 ps slower than the netlist at the ports
+at SS, and 0.10 and 3.90 ps at FF, in both modes, with the largest gaps at
+``scan_in`` hold and ``fin_tvalid`` setup as in run R08. Its delays from
+``rst_n`` to the ready outputs were those of the 1.1 revision in run R08 or up
+to 1.8 ps longer (``col_tready``). The routing test gave every figure of the
+1.1 revision in section Routing test again. On its own views the standalone
+functional constraints read a worst setup slack of +18.103 ps at SS and a
+worst hold slack of +10.710 ps at FF.
+
+In run A01, before the early delays from ``rst_n`` were bounded, the compact
+build's shift model at SS gave the early delay to ``col_tready`` 1.12 ps
+above the netlist's. That is more than the 1 ps that the read-back now
+allows.
+
+In the release run R09 the compact grid revision's shift model at SS failed
+this check. Its early delays from ``rst_n`` are longer than the netlist's by
+1.118 ps to ``col_tready`` (208.241 against 207.123 ps), 1.029 ps to
+``cur_tready`` (238.280 against 237.250 ps) and 1.107 ps to ``fin_tready``
+(217.610 against 216.503 ps), where 1 ps is allowed. Its early delay to
+``ref_tready`` and its late delays are within 0.11 ps, and its port checks
+within their bounds. ``views-check-liberty-shift-SS`` therefore fails on the
+compact grid revision, and with it ``make compact-grid-views`` and ``make
+signoff-compact-grid``, whose sign-off run itself gave SIGNOFF PASS. That
+model does not count as checked. The other three models of the revision
+passed their read-back.
+
+The release run R09 wrote and read back the views of the four grid
+revisions. The table gives the figures of each revision's read-back, routing
+test and sign-off report. A model's gaps compare its slack at every port with
+the netlist's: faster is the model's optimism (1 ps allowed) and slower its
+pessimism (28 ps allowed). The rows of the reset ports give the largest gap of
+the hold check on each edge of ``rst_n`` and ``cfg_rst_n``, and the delays
+from ``rst_n`` to the four ready outputs, over the four models of the
+revision. A late delay is faster when it is shorter than the netlist's and an
+early delay when it is longer.
+
+=============================  ======================  ======================  ======================  ======================
+figure                         1.1 revision            grade revision          low-power               compact
+=============================  ======================  ======================  ======================  ======================
+LEF, blocked on ``M4``,        26,939.7, 26,936.3,     26,939.7, 26,936.3,     26,939.7, 26,936.3,     22,750.9, 22,747.4,
+``M5``, ``M7`` (um2)           23,407.9                23,407.9                23,407.9                19,879.4
+routing test: pins reached,    567 of 567, 0, 0,       567 of 567, 0, 0,       567 of 567, 0, 0,       567 of 567, 0, 0,
+without access, DRC, supply    42 of 42                42 of 42                42 of 42                38 of 38
+pins joined
+rebuilt 1.6 abstract: nets     567, refused            567, refused            567, refused            567, refused
+too close
+func model at SS, faster /     0.18 / 7.91 ps          0.17 / 8.89 ps          0.09 / 16.68 ps         0.30 / 14.42 ps
+slower at most
+func model at FF               0.10 / 3.90 ps          0.10 / 7.77 ps          0.07 / 8.63 ps          0.07 / 7.09 ps
+shift model at SS              0.18 / 7.91 ps          0.17 / 8.89 ps          0.30 / 16.68 ps         0.30 / 14.42 ps
+shift model at FF              0.10 / 3.89 ps          0.10 / 7.77 ps          0.27 / 8.63 ps          0.07 / 7.09 ps
+reset ports' hold, rising      0.00 / 0.08 ps          0.04 / 0.05 ps          0.04 / 0.05 ps          0.00 / 0.07 ps
+edge
+reset ports' hold, falling     0.01 / 0.24 ps          0.49 / 3.84 ps          0.18 / 0.28 ps          0.03 / 5.77 ps
+edge
+``rst_n`` to the ready         0.20 / 0.15 ps          0.00 / 0.23 ps          0.00 / 0.28 ps          0.09 / 0.23 ps
+outputs, late
+the same, early                0.89 / 0.34 ps          0.28 / 0.51 ps          0.34 / 0.24 ps          1.12 / 0.49 ps,
+                                                                                                       failed
+``ime_func.sdc``, setup at SS  +18.103 / +10.710 ps    +15.859 / +12.616 ps    +21.419 / +13.746 ps    +35.717 / +12.225 ps
+/ hold at FF
+``ime_shift.sdc``, the same    +483.969 / +10.710 ps   +496.209 / +12.616 ps   +519.417 / +13.746 ps   +521.496 / +12.225 ps
+sign-off, func                 +18.103 / +10.710 ps    +15.859 / +12.616 ps    +21.153 / +13.746 ps    +35.717 / +12.225 ps
+sign-off, shift                +483.969 / +10.710 ps   +496.208 / +12.616 ps   +519.417 / +13.746 ps   +521.496 / +12.225 ps
+=============================  ======================  ======================  ======================  ======================
+
+The models are slower than the netlist by most at the same ports in both
+modes, as in run R08: ``fin_tvalid`` setup in the 1.1 revision,
+``ring_in_valid`` setup in the grade revision and ``col_tlast`` hold in the
+low-power and compact revisions. The largest gap of a reset port's hold check
+is that of the falling edge of ``cfg_rst_n``, where the models are up to 3.84
+ps (grade) and 5.77 ps (compact) slower than the netlist. The compact
+revision's early delays from ``rst_n`` failed in the shift model at SS, as
+given above.
+
+The standalone constraints give sign-off's worst slacks in all but one case,
+to within 0.001 ps. In the low-power revision ``ime_func.sdc`` reads a worst
+setup slack of +21.419 ps at SS where sign-off and the project's constraints
+read +21.153 ps. The 0.266 ps is the difference between the late clock
+arrivals of the two files' reference registers on ``clk``, which the
+read-back allows. No target holds a grid revision's standalone constraints to
+sign-off's slacks (section What is not checked).
+
 Slack on the router's parasitics (release 1.5 and earlier)
 ----------------------------------------------------------
 
@@ -795,15 +1119,39 @@ LEF                 a pin's own shape added back to the ``M5`` obstruction      
 outline DEF         the notch's inner corner 1 um lower                         die area differs from the GDS
 Liberty, shift      ``rst_n`` to ``ref_tready`` 50 ps faster                    the arc is out of its bounds
 (SS)
+Liberty (SS)        the falling-edge hold check of ``rst_n`` 50 ps smaller      ``rst_n``'s falling-edge hold
+                                                                                is out of its bounds
+reset assertion     the SS report without the latest ends of ``rst_n``          no late ends of ``rst_n``
+reset assertion     ``ref_tready``'s output budget at 300 ps instead of 330     the constraints' budget differs
+                                                                                from the limits'
 routing test        one signal pin moved 2 um inside the west edge, under the   no access point for the pin
                     obstruction
-routing test        the stand-ins moved onto the notch edge, over the channel   a ``ref_`` pin is not reached
+routing test        the stand-ins moved down to 1 um above the notch edge,      a stand-in lies in the channel
+                    into the channel
+routing test        the ``ref_`` pins' ports moved 20 um north, above the       a ``ref_`` net does not pass
+                    channel                                                     the channel
+routing test        the abstract of release 1.6, rebuilt                        wires too close to the
+                                                                                obstruction
 routing test        the first ``VDD`` strap cut to 30 to 40 um, between two     the pin has no via to an M8
                     ``VDD`` straps of the chip                                  strap
 constraints (func)  the reference fill's input budget at 300 ps instead of 330  ``ref_`` port slacks differ
 sign-off's slack    the SPEF of the layout tool's own extraction, as release    worst setup at SS more than
-(func, SS)          1.5 handed off, for an ordered product                      0.5 ps from sign-off's
+(func, SS)          1.5 handed off, for a product of release 1.7                0.5 ps from sign-off's
+grid compare        the 1.1 revision's grid netlist with one flop's scan input  the netlist differs from the
+                    (the 100th) tied to 0                                       product's
+grid compare        the 1.1 revision's grid abstract with the left edge of its  the abstract differs from the
+                    first ``VDD`` strap moved to x 0.001 um                     product's
 ==================  ==========================================================  ==============================
+
+``make views-negative`` runs the routing test's cases first
+(``views-route-negative``), and ``make views-reset-assertion-negative`` reads
+the reports of ``views-reset-assertion``. From release 1.8 each grid
+revision's sign-off target (``make signoff-iso-grid`` and so on) runs both
+after its views, so the release run tries these cases on every product. The
+case with the layout tool's SPEF needs sign-off's figures of the product and
+is skipped on the grid revisions, which have none (section Views of release
+1.8). ``make signoff`` runs the two grid compares once, on the 1.1 revision's
+grid revision, as ``make grid-netlist-check-negative``.
 
 What is not checked
 -------------------
@@ -812,17 +1160,24 @@ What is not checked
   sign-off's DRC and LVS.
 - The models' power and the memories' timing inside them rest on the memories'
   typical-only views, so they are estimates.
-- The reset ports' bound and removal check are not in the models (section
-  Resets). The early delays from the reset ports, whose hold is cut, are
-  printed but not bounded. At the compact build's SS the shift model's
-  early ``rst_n`` to ``col_tready`` delay lies 1.1 ps above the netlist's.
-- The views' negative cases other than the routing test's did not run in the
-  release run R08. They ran on the 1.1 revision after the last change to the
-  views (run A01).
-- The routing test shows that a chip's router reaches every pin. It cannot
-  tell the abstracts of release 1.6 and 1.7 apart, because the router reached
-  the covered pins of 1.6 along their own tracks as well (section Routing
-  test).
+- The reset ports' bound is not in the models (section Resets), and the
+  read-back does not compare their setup checks (the recovery check and the
+  asserting edge's setup check) with the netlist. Only section Resets relates
+  the asserting edge's setup check to the netlist's latest arrival, on the
+  views of the release run R09.
+- The grid revisions' standalone constraints are not compared with sign-off's
+  worst slacks, and the negative case with the layout tool's SPEF does not run
+  on them, because ``runs/r06_signoff_slacks.tsv`` names release 1.7's
+  products only. ``runs/r07_abstracts.sha256`` names only those four as well,
+  so a grid revision's rebuilt abstract of release 1.6 is not compared with
+  its sum (section Routing test).
+- The grid compares are tried on a bad input for the 1.1 revision's grid
+  revision only. No target compares a grid revision's outline DEF and supply
+  netlist with its product's.
+- The routing test's stand-ins block only ``M1`` to ``M4``, as the kit's
+  memory abstract does, so the test does not show that the ``ref_`` wires fit
+  in the channel when your cache blocks every layer up to ``M7`` (section
+  Routing test).
 - The models are checked at their ports under the block's own budgets, one
   load (10 fF) and ideal input edges. Other loads and slews are read from the
   same tables but are not compared with the netlist.

@@ -689,3 +689,13 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - -
      - -
      - :doc:`k01_feed_rule`
+   * - R09
+     - 50b6d3d (release 1.8)
+     - release: sign-off of the four grid revisions with the release bars and the 2.0% goal, own checks, power breakdowns, views with routing test, reset assertion window and negative cases; starts equal to R05's, 1.7 products' DEF and GDS to R06's, netlists and SPEF to R07's; compact build's shift model fails one read-back (early rst_n delays 1.03 to 1.12 ps over a 1 ps bound)
+     - +18.1 (1.1 revision), +15.9 (grade revision), +21.2 (low-power), +35.7 (compact)
+     - 0
+     - 10.7 (1.1 revision), 12.6 (grade revision), 13.7 (low-power), 12.2 (compact)
+     - -
+     - 0
+     - 8,470.9 (1.1 revision), 8,677.3 (grade revision), 7,395.4 (low-power), 7,364.4 (compact)
+     - :doc:`r09_release`
