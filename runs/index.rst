@@ -699,3 +699,13 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 0
      - 8,470.9 (1.1 revision), 8,677.3 (grade revision), 7,395.4 (low-power), 7,364.4 (compact)
      - :doc:`r09_release`
+   * - C04
+     - 73d5dd8
+     - ``.ci/run`` alone on a clean clone, empty HOME, right after R09: passed in 544 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`r09_release`

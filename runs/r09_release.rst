@@ -68,3 +68,9 @@ Not run in R09: the probed bench and the 8-cycle bound on the netlists, which
 equal the products' of R08, where both passed; the comparison of the grid
 revisions' views with sign-off's slacks, which has no recorded figures for
 them; and the views' case with the router's own SPEF, which needs them.
+
+CI ran alone on the machine right after R09 (run C04): ``.ci/run`` on a clean
+clone of 73d5dd8, whose code equals 50b6d3d's, with an empty HOME passed in
+544 s, against 591 s in run C02. It now also runs the negative cases of the
+drop split and of the feed table. The grid ECO, the feed runs and the views
+are not part of CI.
