@@ -18,6 +18,7 @@ PERIOD_1_0 = 941
 PERIOD_GRADE = 889
 LP_RTL_DIR = "build/lp/rtl"
 ISO_RTL_DIR = "build/iso/rtl"
+RESET_RTL_DIRS = {LP_RTL_DIR: "build/lp_reset/rtl", ISO_RTL_DIR: "build/iso_reset/rtl"}
 
 # Each change: pattern on a 1.0 line, replacement, count expected in func.sdc and shift.sdc
 SDC_CHANGES = [
@@ -124,6 +125,16 @@ def compact_design(text, added):
     return json.dumps(design, indent=2) + "\n"
 
 
+def reset_design(text):
+    """A reset-crossing revision reads the reset patch's copy of its product's patched RTL."""
+    design = json.loads(text)
+    for old, new in RESET_RTL_DIRS.items():
+        if all(name.startswith(old + "/") for name in design["files"]):
+            design["files"] = [new + name[len(old):] for name in design["files"]]
+            return json.dumps(design, indent=2) + "\n"
+    raise GradeError("a design file of a reset revision reads no patched RTL of a product")
+
+
 def outputs(root):
     files = {}
     for mode in ("func", "shift"):
@@ -134,12 +145,14 @@ def outputs(root):
     files[root / "design_compact.json"] = compact_design((root / "design.json").read_text(), new_sources(root))
     files[root / "design_iso.json"] = iso_design((root / "design.json").read_text(), new_sources(root, "iso"))
     files[root / "design_fast_iso.json"] = iso_design(files[root / "design_fast.json"], new_sources(root, "iso"))
+    for product in ("iso", "fast_iso", "lp", "compact"):
+        files[root / f"design_{product}_reset.json"] = reset_design(files[root / f"design_{product}.json"])
     return files
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the constraints and design files of the 1.125 GHz grade, the low-power build, "
-                                     "the compact build and the isolation revisions")
+                                     "the compact build, the isolation revisions and the reset revisions")
     parser.add_argument("--check", action="store_true", help="compare with the committed files, write nothing")
     parser.add_argument("--root", default=".", help="project root, or a copy of it")
     args = parser.parse_args()
