@@ -27,6 +27,7 @@ include flow/bound.mk
 include flow/ir_pitch.mk
 include flow/ir_feeds.mk
 include flow/grid.mk
+include flow/reset.mk
 
 .PHONY: all test ci cases cases-check model-test bench mutants coverage early \
         script-faults gating-synth scan-shift scan-shift-negative xcheck-netlist \
@@ -212,13 +213,13 @@ test: ci
 include flow/ci.mk
 
 # Full sign-off of every product from a clean build
-# The products that a slot is ordered with are the register file grid revisions of release 1.7's
-# four products: the isolation revisions of release 1.1 and of the 1.125 GHz grade, the low-power
-# build and the compact build. Every layout is built first, one after the other: the starts of
-# the revisions (1.0, 1.1 and the grade) must come out byte for byte as in run R05, the 1.7
-# products as in run R06, and their netlists and parasitics as in run R07. The grid revisions are
-# then signed off two at a time, each at a pinned thread count. Each runs to the end, and the
-# target fails if any failed.
+# The products that a slot is ordered with are the reset-crossing revisions of the register file
+# grid revisions of release 1.8, one for each of release 1.7's four products: the isolation
+# revisions of release 1.1 and of the 1.125 GHz grade, the low-power build and the compact build.
+# Every layout is built first, one after the other: the starts of the revisions (1.0, 1.1 and the
+# grade) must come out byte for byte as in run R05, the 1.7 products as in run R06, and their
+# netlists and parasitics as in run R07. The reset revisions are then signed off two at a time,
+# each at a pinned thread count. Each runs to the end, and the target fails if any failed.
 SIGNOFF_PAIR_THREADS ?= 7
 
 signoff:
@@ -228,14 +229,13 @@ signoff:
 	$(MAKE) --no-print-directory starts-check-negative || status=1; \
 	$(MAKE) --no-print-directory views-digest-check || status=1; \
 	$(MAKE) --no-print-directory views-digest-check-negative || status=1; \
-	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_PAIR_THREADS) signoff-iso-grid > $(BUILD)/signoff-iso-grid.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_PAIR_THREADS) signoff-fast-iso-grid > $(BUILD)/signoff-fast-iso-grid.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_PAIR_THREADS) signoff-iso-reset > $(BUILD)/signoff-iso-reset.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_PAIR_THREADS) signoff-fast-iso-reset > $(BUILD)/signoff-fast-iso-reset.log 2>&1 & second=$$!; \
 	wait $$first || status=1; wait $$second || status=1; \
-	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_PAIR_THREADS) signoff-lp-grid > $(BUILD)/signoff-lp-grid.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_PAIR_THREADS) signoff-compact-grid > $(BUILD)/signoff-compact-grid.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_PAIR_THREADS) signoff-lp-reset > $(BUILD)/signoff-lp-reset.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_PAIR_THREADS) signoff-compact-reset > $(BUILD)/signoff-compact-reset.log 2>&1 & second=$$!; \
 	wait $$first || status=1; wait $$second || status=1; \
-	$(MAKE) --no-print-directory grid-netlist-check-negative || status=1; \
-	for product in iso-grid fast-iso-grid lp-grid compact-grid; do \
+	for product in iso-reset fast-iso-reset lp-reset compact-reset; do \
 	  echo "signoff: $$product"; grep -E "^SIGNOFF |FAIL" $(BUILD)/signoff-$$product.log | tail -n 5; \
 	done; \
 	exit $$status
@@ -251,6 +251,7 @@ signoff-builds:
 	$(MAKE) --no-print-directory lp-final
 	$(MAKE) --no-print-directory compact-final
 	$(MAKE) --no-print-directory grid-final
+	$(MAKE) --no-print-directory reset-rtl reset-netlists reset-final
 	$(ISO_MAKE) views-write
 	$(FAST_ISO_MAKE) views-write
 	$(LP_MAKE) views-write

@@ -207,9 +207,11 @@ ROUTE_DIR := $(LAYOUT_BUILD)/route
 FINAL_DIR := $(LAYOUT_BUILD)/final
 CTS_DB := $(CTS_DIR)/4_1_cts.odb
 ROUTED_DB := $(ROUTE_DIR)/5_1_route.odb
-# A grid revision's final database is the grid ECO's, on its start's final layout.
+# A grid revision's final database is the grid ECO's, on its start's final layout, and a reset
+# revision's the reset-crossing ECO's, on its grid revision's.
 GRID_START_DB ?=
-FINAL_DB := $(FINAL_DIR)/$(if $(GRID_START_DB),6_2_grid.odb,6_1_finish.odb)
+RESET_START_DB ?=
+FINAL_DB := $(FINAL_DIR)/$(if $(RESET_START_DB),6_3_reset.odb,$(if $(GRID_START_DB),6_2_grid.odb,6_1_finish.odb))
 FINAL_DEF := $(FINAL_DIR)/ime.def
 FINAL_GDS := $(FINAL_DIR)/ime.gds
 CLOCK_FIGURES := $(CTS_DIR)/clock_figures.txt
@@ -272,7 +274,30 @@ $(ECO_DB): $(ROUTE_DIR)/5_2_eco.sha256
 	  $(call run_layout,flow/eco.tcl,$(ROUTE_DIR)/5_2_eco.log)
 
 # Fill, final database and DEF
-ifeq ($(GRID_START_DB),)
+ifneq ($(RESET_START_DB),)
+
+# Reset-crossing netlist edit on the grid revision's final layout, then hold repair and fill
+RESET_ROUTED_DB := $(FINAL_DIR)/6_3_reset_route.odb
+
+$(FINAL_DIR)/reset.sha256: $(RESET_START_DB) FORCE
+	$(call record_inputs,$@,flow/reset_eco.tcl flow/reset_insert.tcl flow/reset/settings.tcl $(LAYOUT_COMMON) \
+	  $(BACKEND_INPUTS) $(RESET_START_DB))
+
+$(RESET_ROUTED_DB): $(FINAL_DIR)/reset.sha256
+	@echo "6_3_reset: flow/reset_eco.tcl on $(RESET_START_DB)"
+	FLOW_INPUT=$(RESET_START_DB) FLOW_OUTPUT=$@ FLOW_REPORTS=$(FINAL_DIR) \
+	  $(call run_layout,flow/reset_eco.tcl,$(FINAL_DIR)/6_3_reset.log)
+	@grep "^reset" $(FINAL_DIR)/6_3_reset.log
+
+$(FINAL_DIR)/reset_hold.sha256: $(RESET_ROUTED_DB) FORCE
+	$(call record_inputs,$@,flow/reset_hold.tcl flow/reset/settings.tcl $(LAYOUT_COMMON) $(BACKEND_INPUTS) $(RESET_ROUTED_DB))
+
+$(FINAL_DEF): $(FINAL_DIR)/reset_hold.sha256
+	@echo "6_4_reset_hold: flow/reset_hold.tcl"
+	FLOW_INPUT=$(RESET_ROUTED_DB) FLOW_OUTPUT=$(FINAL_DB) FLOW_DEF=$@ FLOW_REPORTS=$(FINAL_DIR) \
+	  $(call run_layout,flow/reset_hold.tcl,$(FINAL_DIR)/6_4_reset_hold.log)
+	@grep "^reset" $(FINAL_DIR)/6_4_reset_hold.log
+else ifeq ($(GRID_START_DB),)
 $(FINAL_DIR)/finish.sha256: $(FINISH_INPUT) FORCE | $(ROUTED_CLOCK_FIGURES)
 	$(call record_inputs,$@,flow/finish.tcl $(LAYOUT_COMMON) $(FINISH_INPUT))
 

@@ -1,0 +1,138 @@
+# Reset-crossing ECO on the routed block
+
+source flow/settings.tcl
+source flow/reset/settings.tcl
+source flow/reset_insert.tcl
+
+foreach lib [lsort -unique [concat $slow_libs $fast_libs]] {
+  read_liberty $lib
+}
+read_db $::env(FLOW_INPUT)
+set ::clock_tree_built 1
+source flow/scenes.tcl
+read_scenes
+source $rc_script
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
+  source $::env(FLOW_TOOL_SETTINGS)
+}
+set reports $::env(FLOW_REPORTS)
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Take out the fill, which goes back in at the end
+set fill 0
+set fill_masters [lmap name $fill_cells { $db findMaster $name }]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] in $fill_masters} {
+    odb::dbInst_destroy $inst
+    incr fill
+  }
+}
+puts "reset: $fill fill cells taken out"
+
+# Every net's pins, and every cell's place
+proc reset_snapshot {} {
+  global block
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]]
+  }
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return [list $pins $cells]
+}
+lassign [reset_snapshot] pins_before cells_before
+
+# Edit the netlist
+global_route -start_incremental
+set added [reset_edit $reports/reset_edit.txt]
+
+# Hold every cell of the start in its place
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# Put each new cell at the centre of the placed cells that it connects to
+# Cells whose neighbours are all new wait for a later pass.
+proc reset_place_at_neighbours {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach other_iterm [$net getITerms] {
+      set other [$other_iterm getInst]
+      if {$other eq $inst || [$other getPlacementStatus] eq "NONE"} continue
+      lassign [$other getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    return 0
+  }
+  $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $inst setPlacementStatus PLACED
+  return 1
+}
+set unplaced $added
+for {set pass 0} {$pass < 20 && [llength $unplaced] > 0} {incr pass} {
+  set unplaced [lmap inst $unplaced { expr {[reset_place_at_neighbours $inst] ? [continue] : $inst} }]
+}
+if {[llength $unplaced] > 0} {
+  error "reset: [llength $unplaced] new cells have no placed neighbour, such as [[lindex $unplaced 0] getName]"
+}
+global_connect
+
+# Legalize the new cells into free sites
+detailed_placement -max_displacement $reset_displacement
+check_placement -verbose
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Route every net whose pins changed
+lassign [reset_snapshot] pins_after cells_after
+set touched {}
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    lappend touched $name
+  }
+}
+set moved 0
+dict for {name cell} $cells_before {
+  if {[dict exists $cells_after $name] && [dict get $cells_after $name] ne $cell} {
+    incr moved
+  }
+}
+if {$moved > 0} {
+  error "reset: $moved cells of the start moved"
+}
+set channel [open $reports/reset_nets.txt w]
+foreach name $touched {
+  puts $channel $name
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+close $channel
+puts "reset: [llength $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/reset_congestion.rpt
+global_connect
+detailed_route -output_drc $reports/reset_route_drc.rpt -verbose 1
+
+write_db $::env(FLOW_OUTPUT)

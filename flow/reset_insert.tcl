@@ -1,0 +1,263 @@
+# Reset-crossing netlist edit
+
+# The edit follows the reset-crossing patch of eco/reset register by register. Every register it
+# reads or drives is found by its RTL name, and every flop of the library has only a QN output, so
+# a register's value is taken through an inverter where the logic needs it true. New registers take
+# the names that synthesis gives the patched RTL's.
+
+# The database keeps a bracket of a name escaped, so the match is made on the names without it.
+# Only registers are looked for, and a register's tie cell carries its name too.
+proc reset_inst {pattern} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![string match *DF* [[$inst getMaster] getName]]} continue
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "reset edit: $pattern matches [llength $found] cells"
+  }
+  return [lindex $found 0]
+}
+
+proc reset_pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "reset edit: [$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+# Add a cell and connect its pins: name, master, list of pin and net
+proc reset_cell {name master connections} {
+  global block db reset_added
+  set lib_master [$db findMaster $master]
+  if {$lib_master eq "NULL"} {
+    error "reset edit: no master $master"
+  }
+  set inst [odb::dbInst_create $block $lib_master $name]
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+  }
+  lappend reset_added $inst
+  return $inst
+}
+
+proc reset_net {name} {
+  global block
+  return [odb::dbNet_create $block $name]
+}
+
+# Add a gate with a new output net: name, master, output pin, list of input pin and net
+proc reset_gate {name master output inputs} {
+  set net [reset_net ${name}_out]
+  reset_cell $name $master [concat $inputs [list $output $net]]
+  return $net
+}
+
+proc reset_inverter {name net} {
+  return [reset_gate $name INVx1_ASAP7_75t_R Y [list A $net]]
+}
+
+# The net that a port drives, past an input buffer that the flow added
+proc reset_port_net {name} {
+  global block
+  set net [[$block findBTerm $name] getNet]
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [reset_pin_net $inst Y]
+    }
+  }
+  return $net
+}
+
+# Move every load of a net to another net, except the pins listed: from, to, kept pins
+proc reset_move_loads {from to kept} {
+  set moved 0
+  foreach iterm [$from getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || $iterm in $kept} continue
+    if {[[$iterm getMTerm] getName] eq "SI"} continue
+    $iterm disconnect
+    $iterm connect $to
+    incr moved
+  }
+  return $moved
+}
+
+# Drive a register's data pin from a new net, and return the old one
+proc reset_redrive {inst net} {
+  set old [reset_pin_net $inst D]
+  set iterm [$inst findITerm D]
+  $iterm disconnect
+  $iterm connect $net
+  return $old
+}
+
+# Remove the logic that no longer drives anything
+# A cell goes when no pin reads any of its outputs; registers, clock gates, ties of a kept cell and
+# macros stay.
+proc reset_remove_dead {} {
+  global block
+  set removed 0
+  while 1 {
+    set dead {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      set name [$master getName]
+      if {[string match *DFF* $name] || [string match SDF* $name] || [string match ICG* $name]} continue
+      set outputs 0
+      set read 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} continue
+        incr outputs
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]] > 0} {
+          set read 1
+        }
+        foreach other [$net getITerms] {
+          if {[$other getIoType] eq "INPUT"} {
+            set read 1
+          }
+        }
+      }
+      if {$outputs > 0 && !$read} {
+        lappend dead $inst
+      }
+    }
+    if {[llength $dead] == 0} break
+    foreach inst $dead {
+      set nets [lmap iterm [$inst getITerms] { expr {[$iterm getNet] eq "NULL" ? [continue] : [$iterm getNet]} }]
+      odb::dbInst_destroy $inst
+      foreach net $nets {
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 && ![$net isSpecial]} {
+          odb::dbNet_destroy $net
+        }
+      }
+      incr removed
+    }
+  }
+  return $removed
+}
+
+proc reset_edit {report_file} {
+  global block reset_added
+  set reset_added {}
+
+  # Clocks and resets of the registers beside the new ones
+  set byte_valid [reset_inst {u_ring.byte_valid$*}]
+  set cfg_clock [reset_pin_net $byte_valid CLK]
+  set cfg_stage [reset_inst {u_cfg_reset.stages\[0\]$*}]
+  set cfg_reset_n [reset_pin_net $cfg_stage RESETN]
+  set core_stage [reset_inst {u_core_reset.stages\[0\]$*}]
+  set core_reset_n [reset_pin_net $core_stage RESETN]
+  set core_last [reset_inst {u_core_reset.stages\[1\]$*}]
+  set test_mode [reset_port_net test_mode]
+  set request_first [reset_inst {u_cfg_sync.u_request_sync.first_stage$*}]
+  set request_last [reset_inst {u_cfg_sync.u_request_sync.data_out$*}]
+  set core_clock [reset_pin_net $request_first CLK]
+  set core_clock_last [reset_pin_net $request_last CLK]
+
+  # Release the byte path at the first edge after cfg_rst_n rises
+  set tie [reset_gate {u_cfg_live.stages\[0\]$_DFF_PN0__tie} TIEHIx1_ASAP7_75t_R H {}]
+  set live_n [reset_net reset_eco_live_stage_n]
+  reset_cell {u_cfg_live.stages\[0\]$_DFF_PN0_} DFFASRHQNx1_ASAP7_75t_R \
+    [list CLK $cfg_clock D $tie SETN $tie RESETN $cfg_reset_n QN $live_n]
+  set bypass_n [reset_gate reset_eco_live_bypass NAND2x1_ASAP7_75t_R Y [list A $test_mode B $cfg_reset_n]]
+  set live [reset_gate reset_eco_live NAND2x1_ASAP7_75t_R Y [list A $live_n B $bypass_n]]
+
+  # Keep a packet alive only while every byte of it came in out of reset
+  set byte_valid_n [reset_pin_net $byte_valid QN]
+  set byte_valid_q [reset_inverter reset_eco_byte_valid $byte_valid_n]
+  set position_0 [reset_inst {u_ring.position\[0\]$*}]
+  set position_1 [reset_inst {u_ring.position\[1\]$*}]
+  set header [reset_gate reset_eco_header AND2x2_ASAP7_75t_R Y \
+    [list A [reset_pin_net $position_0 QN] B [reset_pin_net $position_1 QN]]]
+  set packet_live_n [reset_net reset_eco_packet_live_n]
+  set packet_live_q [reset_inverter reset_eco_packet_live $packet_live_n]
+  set header_or_live [reset_gate reset_eco_header_or_live OR2x2_ASAP7_75t_R Y [list A $header B $packet_live_q]]
+  set allow [reset_gate reset_eco_allow AND2x2_ASAP7_75t_R Y [list A $live B $header_or_live]]
+  set packet_live_d [reset_gate reset_eco_packet_live_next AO22x1_ASAP7_75t_R Y \
+    [list A1 $byte_valid_q A2 $allow B1 $byte_valid_n B2 $packet_live_q]]
+  reset_cell {u_ring.packet_live$_DFFE_PP_} DFFHQNx1_ASAP7_75t_R \
+    [list CLK $cfg_clock D $packet_live_d QN $packet_live_n]
+
+  # Gate every reader of the taken flag with the packet's life
+  set taken [reset_inst {u_ring.taken$*}]
+  set taken_n [reset_pin_net $taken QN]
+  set taken_q [reset_inverter reset_eco_taken $taken_n]
+  set taken_live_n [reset_gate reset_eco_taken_live NAND2x1_ASAP7_75t_R Y [list A $taken_q B $allow]]
+  set keep [list [[lindex $reset_added end-1] findITerm A]]
+  set taken_loads [reset_move_loads $taken_n $taken_live_n $keep]
+
+  # Pass a byte on only when it counts
+  set ring_out_valid [reset_inst {u_ring.ring_out_valid$*}]
+  set old [reset_pin_net $ring_out_valid D]
+  reset_redrive $ring_out_valid [reset_gate reset_eco_ring_out_valid AND2x2_ASAP7_75t_R Y [list A $old B $allow]]
+
+  # Start a packet after every idle cycle
+  foreach inst [list $position_0 $position_1] bit {0 1} {
+    set old [reset_pin_net $inst D]
+    reset_redrive $inst [reset_gate reset_eco_position_$bit AND2x2_ASAP7_75t_R Y [list A $old B $byte_valid_q]]
+  }
+
+  # Register the pending flag for the core
+  set commit_0 [reset_inst {u_regs.commit_state\[0\]$*}]
+  set commit_1 [reset_inst {u_regs.commit_state\[1\]$*}]
+  set pending [reset_gate reset_eco_pending NAND2x1_ASAP7_75t_R Y \
+    [list A [reset_pin_net $commit_0 QN] B [reset_pin_net $commit_1 QN]]]
+  set pending_level_n [reset_net reset_eco_pending_level_n]
+  reset_cell {u_regs.pending_level$_DFF_P_} DFFHQNx1_ASAP7_75t_R \
+    [list CLK $cfg_clock D $pending QN $pending_level_n]
+
+  # Synchronize it beside the request
+  set pending_level [reset_inverter reset_eco_pending_level $pending_level_n]
+  set first_n [reset_net reset_eco_pending_first_n]
+  reset_cell {u_cfg_sync.u_request_sync.first_stage\[1\]$_DFF_P_} DFFHQNx1_ASAP7_75t_R \
+    [list CLK $core_clock D $pending_level QN $first_n]
+  set first [reset_inverter reset_eco_pending_first $first_n]
+  set pending_sync_n [reset_net reset_eco_pending_sync_n]
+  reset_cell {u_cfg_sync.u_request_sync.data_out\[1\]$_DFF_P_} DFFHQNx1_ASAP7_75t_R \
+    [list CLK $core_clock_last D $first QN $pending_sync_n]
+
+  # Clear the handshake at a core reset only with no commit pending
+  set bypass_core_n [reset_gate reset_eco_core_bypass NAND2x1_ASAP7_75t_R Y [list A $test_mode B $core_reset_n]]
+  set core_reset [reset_gate reset_eco_core_reset AND2x2_ASAP7_75t_R Y \
+    [list A [reset_pin_net $core_last QN] B $bypass_core_n]]
+  set clear [reset_gate reset_eco_clear AND2x2_ASAP7_75t_R Y [list A $core_reset B $pending_sync_n]]
+  set acknowledge [reset_inst {u_cfg_sync.acknowledge$*}]
+  set configured [reset_inst {u_cfg_sync.configured$*}]
+  set picture_active [reset_inst {u_seq.picture_active$*}]
+  set acknowledge_n [reset_pin_net $acknowledge QN]
+  set request_sync [reset_inverter reset_eco_request_sync [reset_pin_net $request_last QN]]
+  set copy [reset_gate reset_eco_copy AND3x1_ASAP7_75t_R Y \
+    [list A $request_sync B $acknowledge_n C [reset_pin_net $picture_active QN]]]
+  set acknowledge_q [reset_inverter reset_eco_acknowledge $acknowledge_n]
+  set request_or_reset [reset_gate reset_eco_request_or_reset OR2x2_ASAP7_75t_R Y [list A $request_sync B $core_reset]]
+  set acknowledge_hold [reset_gate reset_eco_acknowledge_hold AND2x2_ASAP7_75t_R Y \
+    [list A $acknowledge_q B $request_or_reset]]
+  set acknowledge_set_n [reset_gate reset_eco_acknowledge_set NOR2x1_ASAP7_75t_R Y [list A $copy B $acknowledge_hold]]
+  reset_redrive $acknowledge [reset_gate reset_eco_acknowledge_next NOR2x1_ASAP7_75t_R Y [list A $clear B $acknowledge_set_n]]
+  set configured_q [reset_inverter reset_eco_configured [reset_pin_net $configured QN]]
+  set configured_set_n [reset_gate reset_eco_configured_set NOR2x1_ASAP7_75t_R Y [list A $copy B $configured_q]]
+  reset_redrive $configured [reset_gate reset_eco_configured_next NOR2x1_ASAP7_75t_R Y [list A $clear B $configured_set_n]]
+
+  # Remove the data logic that the new nets replaced
+  set removed [reset_remove_dead]
+
+  set channel [open $report_file w]
+  puts $channel "cells_added [llength $reset_added]"
+  puts $channel "taken_loads_moved $taken_loads"
+  puts $channel "cells_removed $removed"
+  foreach inst $reset_added {
+    puts $channel "added [$inst getName] [[$inst getMaster] getName]"
+  }
+  close $channel
+  puts "reset edit: [llength $reset_added] cells added, $removed removed, $taken_loads readers of the taken flag gated"
+  return $reset_added
+}
