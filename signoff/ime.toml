@@ -1,6 +1,6 @@
 # Motion estimator sign-off configuration, release 1.0
 include = ["signoff/ime.limits.toml", "signoff/ime.sources.toml", "signoff/ime.common.toml",
-  "signoff/ime.modes.toml"]
+  "signoff/ime.crossings.toml", "signoff/ime.modes.toml"]
 design = "design.json"
 
 [files]

@@ -1,7 +1,7 @@
 # Motion estimator sign-off configuration, the compact build
 # The low-power build's RTL and core clock on a smaller L outline of its own, with the pins on the
 # edges and in the order of release 1.0.
-include = ["signoff/ime_compact.limits.toml", "signoff/ime_compact.sources.toml", "signoff/ime.common.toml"]
+include = ["signoff/ime_compact.limits.toml", "signoff/ime_compact.sources.toml", "signoff/ime.common.toml", "signoff/ime.crossings.toml"]
 design = "design_compact.json"
 
 [[mode]]

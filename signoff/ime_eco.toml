@@ -1,7 +1,7 @@
 # Motion estimator sign-off configuration, release 1.1
 # The hold ECO on the routed layout of release 1.0 adds delay cells and routes their nets.
 include = ["signoff/ime.limits.toml", "signoff/ime.sources.toml", "signoff/ime.common.toml",
-  "signoff/ime.modes.toml"]
+  "signoff/ime.crossings.toml", "signoff/ime.modes.toml"]
 design = "design.json"
 
 [files]

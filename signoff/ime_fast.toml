@@ -1,7 +1,7 @@
 # Motion estimator sign-off configuration, the 1.125 GHz grade
 # The same RTL, built at a core clock of 889 ps from its own constraints and settings, on the
 # outline and pins of release 1.0.
-include = ["signoff/ime_fast.limits.toml", "signoff/ime.sources.toml", "signoff/ime.common.toml"]
+include = ["signoff/ime_fast.limits.toml", "signoff/ime.sources.toml", "signoff/ime.common.toml", "signoff/ime.crossings.toml"]
 design = "design_fast.json"
 
 [[mode]]

@@ -1,7 +1,7 @@
 # Motion estimator sign-off configuration, isolation revision of the 1.125 GHz grade
 # A logic ECO on the routed layout of the grade isolates the rate terms and the group start in
 # every column, from a patched copy of the RTL (eco/iso).
-include = ["signoff/ime_fast.limits.toml", "signoff/ime.sources.toml", "signoff/ime.common.toml"]
+include = ["signoff/ime_fast.limits.toml", "signoff/ime.sources.toml", "signoff/ime.common.toml", "signoff/ime.crossings.toml"]
 design = "design_fast_iso.json"
 
 [[mode]]

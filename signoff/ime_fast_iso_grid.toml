@@ -1,7 +1,7 @@
 # Motion estimator sign-off configuration, register file grid revision of the 1.125 GHz isolation revision
 # A metal-only ECO on the final layout of the 1.125 GHz isolation revision adds M5 and M6 supply straps over the two
 # current-block register files, and the router reroutes the signal wires in their way.
-include = ["signoff/ime_fast.limits.toml", "signoff/ime.sources.toml", "signoff/ime.common.toml"]
+include = ["signoff/ime_fast.limits.toml", "signoff/ime.sources.toml", "signoff/ime.common.toml", "signoff/ime.crossings.toml"]
 design = "design_fast_iso.json"
 
 [[mode]]

@@ -1,7 +1,7 @@
 # Motion estimator sign-off configuration, isolation revision of release 1.1
 # A logic ECO on the routed layout of release 1.1 isolates the rate terms and the group start in
 # every column, from a patched copy of the RTL (eco/iso).
-include = ["signoff/ime.limits.toml", "signoff/ime.sources.toml", "signoff/ime.common.toml"]
+include = ["signoff/ime.limits.toml", "signoff/ime.sources.toml", "signoff/ime.common.toml", "signoff/ime.crossings.toml"]
 design = "design_iso.json"
 
 [[mode]]

@@ -1,7 +1,7 @@
 # Motion estimator sign-off configuration, the low-power build
 # Release 1.0's function and core clock, from a patched copy of its RTL (eco/lp), built with its
 # own settings on the outline and pins of release 1.0.
-include = ["signoff/ime_lp.limits.toml", "signoff/ime.sources.toml", "signoff/ime.common.toml"]
+include = ["signoff/ime_lp.limits.toml", "signoff/ime.sources.toml", "signoff/ime.common.toml", "signoff/ime.crossings.toml"]
 design = "design_lp.json"
 
 [[mode]]

@@ -1,0 +1,60 @@
+# Motion estimator sign-off configuration, reset-crossing revision of the compact build
+# An ECO on the final layout of the grid revision edits the ring node, the commit side of the
+# register file and the configuration crossing to the reset-crossing patch of eco/reset.
+include = ["signoff/ime_compact.limits.toml", "signoff/ime_compact.sources.toml", "signoff/ime.common.toml", "signoff/ime_reset.crossings.toml"]
+design = "design_compact_reset.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Power window of the workload run: full, idle or merge
+[vars]
+window = "full"
+# Folder of the revision's layout and views
+build = "build/compact_reset"
+
+# The netlist is the grid revision's synthesized netlist with the same edit
+[files]
+synth = "$build/netlist/ime.v"
+def = "$build/final/ime.def"
+gds = "$build/final/ime.gds"
+
+# The start is the final layout of the grid revision, fill included.
+[frozen]
+start = "build/compact_grid/final/ime.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the ECO adds 35 cells and removes 2 beside the ring node, the register file and the configuration crossing, takes the fill out and puts it back, and reroutes the nets whose pins changed; ports, pins, their order and the outline stay"
+
+# The block's own drop on each rail, at most two thirds of the chip's 3%
+# The locked limits set ir_drop_pct, and sign-off refuses a second value for it in [limits], so
+# the tighter bar stands as a goal on the IR check's worst figure.
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.0
+
+# The start's goals: setup met and a hold margin for timing in a flat chip, in both modes
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.010
+
+# Bounding area of the outline, as in the compact build
+[[goal]]
+figure = "die_area_um2"
+max = 28812.0
