@@ -10,13 +10,13 @@ CI_DIR := $(BUILD)/ci
 
 CI_shared_THREADS := 15
 CI_shared_TARGETS := model-test cases-check script-faults grade-files-check ir-feeds-table-negative drop-split-negative \
-	lp-rtl iso-rtl floorplan
+	lp-rtl iso-rtl reset-rtl floorplan
 
 CI_GROUPS := sources release lowpower
 
-# Sign-off's bench, mutants and coverage, the RTL simulations and the isolation patch's proof
+# Sign-off's bench, mutants and coverage, the RTL simulations, the reset bench and the isolation patch's proof
 CI_sources_THREADS := 7
-CI_sources_TARGETS := lp-mutants mutants coverage bench-probe xcheck \
+CI_sources_TARGETS := lp-mutants mutants coverage bench-probe xcheck reset-bench reset-bench-negative \
 	ci-frozen-synthesis iso-rtl-equiv iso-rtl-equiv-negative
 
 # Release 1.0, the 1.125 GHz grade and the isolation revisions' netlist edit

@@ -195,3 +195,43 @@ signoff-lp-reset: lp-reset-final
 
 signoff-compact-reset: compact-reset-final
 	$(call signoff_reset,compact,ime_compact_reset)
+
+# Reset testbench of the configuration side
+# Its own bench beside the main one: a core reset in the commit handshake's tail, packets sent
+# during a configuration reset, and a one-cycle configuration reset that cuts a packet. It runs
+# on each patched RTL, and on the RTL of release 1.8, on which each run must fail.
+RESET_BENCH_FILES := tb/ime_tb_source.sv tb/ime_tb_result_checker.sv tb/ime_tb_port_monitor.sv \
+	tb/reset/ime_reset_ring.sv tb/reset/ime_reset_tb.sv
+RESET_BENCH_RUNS := core_reset_commit core_reset_picture cfg_reset_packet cfg_reset_cut
+RESET_BENCH_DIR := $(BUILD)/reset_bench
+
+.PHONY: reset-bench reset-bench-negative
+
+# Run every test on one RTL: name, its files, pass or fail expected
+define reset_bench_runs
+	@mkdir -p $(RESET_BENCH_DIR)/$(1)
+	@printf '%s\n' $(2) $(sort $(wildcard rtl/models/*.sv)) $(sort $(wildcard tb/cells/*.sv)) $(RESET_BENCH_FILES) \
+	  > $(RESET_BENCH_DIR)/$(1)/bench.f
+	@status=0; \
+	for test in $(RESET_BENCH_RUNS); do \
+	  log=$(RESET_BENCH_DIR)/$(1)/$$test.log; \
+	  $(SIM) sim --threads 2 --cache $(RESET_BENCH_DIR)/$(1)/cache -f $(RESET_BENCH_DIR)/$(1)/bench.f --top ime_reset_tb \
+	    +test=$$test +period_ns=0.941 > $$log 2>&1; \
+	  if grep -q "^BENCH PASS" $$log && ! grep -q "^BENCH FAIL" $$log; then outcome=pass; \
+	  elif grep -q "^BENCH FAIL" $$log; then outcome=fail; \
+	  else outcome=broken; fi; \
+	  if [ $$outcome = $(3) ]; then \
+	    echo "reset-bench: $(1) $$test: $$outcome, as it must"; \
+	  else \
+	    echo "reset-bench: FAIL, $(1) $$test: $$outcome (see $$log)"; grep -m 3 "BENCH FAIL\|Error" $$log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+endef
+
+reset-bench: reset-rtl
+	$(call reset_bench_runs,iso,$(ISO_RESET_RTL_FILES),pass)
+	$(call reset_bench_runs,lp,$(LP_RESET_RTL_FILES),pass)
+
+reset-bench-negative: iso-rtl
+	$(call reset_bench_runs,release_1_8,$(patsubst rtl/%,$(ISO_RTL_DIR)/%,$(RTL_SOURCES)) $(ISO_RTL_NEW_FILES),fail)

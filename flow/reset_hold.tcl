@@ -1,4 +1,4 @@
-# Hold check and fill after the reset-crossing ECO
+# Hold check, leakage recovery and fill after the reset-crossing ECO
 
 # The check reads the edited layout in a session of its own. In the edit's session the timer
 # kept a view of the replaced data pins that put 4 ends 96 ps short of hold. The flow's repair on
@@ -7,7 +7,7 @@
 source flow/settings.tcl
 source flow/reset/settings.tcl
 
-foreach lib [lsort -unique [concat $slow_libs $fast_libs]] {
+foreach lib [lsort -unique [concat $slow_libs $fast_libs $typical_libs]] {
   read_liberty $lib
 }
 read_db $::env(FLOW_INPUT)
@@ -26,9 +26,10 @@ set reports $::env(FLOW_REPORTS)
 # Time the edited registers on the router's extraction
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 set ends {
-  u_ring.packet_live$* u_ring.ring_out_valid$* u_ring.position\[0\]$* u_ring.position\[1\]$* u_ring.taken$*
+  u_ring.packet_live$* u_ring.ring_out_valid$* u_ring.taken$*
   u_regs.pending_level$* u_cfg_sync.u_request_sync.first_stage\[1\]$* u_cfg_sync.u_request_sync.data_out\[1\]$*
-  u_cfg_sync.acknowledge$* u_cfg_sync.configured$* u_cfg_live.stages\[0\]$*
+  u_cfg_sync.acknowledge$* u_cfg_sync.configured$* u_cfg_sync.answered$* u_cfg_sync.restart$*
+  u_cfg_live.stages\[0\]$*
 }
 set short {}
 set channel [open $reports/reset_ends.txt w]
@@ -57,6 +58,129 @@ if {[llength $short] > 0} {
   error "reset: edited registers below the margins: [join $short {; }]"
 }
 puts "reset: every edited register has $reset_hold_margin ps of hold and setup met"
+
+# Pay the new registers' power back in leakage
+# The two synchronizer stages of the pending flag run on the core clock, and the five registers
+# added 0.0045 mW to the 1.1 isolation revision's idle and merge-only windows, above the start's.
+# Cells with ample setup slack take a slower threshold voltage, with the same footprint, place and
+# wires, until the leakage at the typical corner has fallen by the settings' amount; a cell on a
+# path that then loses the setup margin goes back.
+define_scene func_typical -mode func -liberty $typical_libs
+
+proc cell_leakage {} {
+  with_output_to_variable text {report_power -corner func_typical -digits 6}
+  foreach line [split $text \n] {
+    if {[regexp {^(Total|Macro)\s+\S+\s+\S+\s+(\S+)} $line -> group leakage]} {
+      set value($group) $leakage
+    }
+  }
+  if {![info exists value(Total)] || ![info exists value(Macro)]} {
+    error "no leakage was reported"
+  }
+  return [expr {$value(Total) - $value(Macro)}]
+}
+
+proc slower_master {master} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $master]} {
+      return [string range $master 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+proc cell_slack {sta_inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $sta_inst] {
+    if {[get_property $pin is_register_clock] || [get_property $pin is_clock]} continue
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc take_back {recovered_name kept_name margin} {
+  upvar $recovered_name recovered $kept_name kept
+  set back 0
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set reverted 0
+    foreach end [find_timing_paths -path_delay max -scenes func_slow -group_path_count 2000 \
+                   -endpoint_path_count 4 -slack_max $margin -path_group clk] {
+      foreach point [get_property $end points] {
+        set sta_inst [get_property [get_property $point pin] instance]
+        if {$sta_inst eq ""} continue
+        set db_inst [sta::sta_to_db_inst $sta_inst]
+        if {$db_inst eq "NULL"} continue
+        set name [$db_inst getName]
+        if {![dict exists $recovered $name]} continue
+        replace_cell $sta_inst [lindex [get_lib_cells */[dict get $recovered $name]] 0]
+        dict unset recovered $name
+        dict set kept $name 1
+        incr reverted
+      }
+    }
+    incr back $reverted
+    if {$reverted == 0} break
+  }
+  return $back
+}
+
+proc recover_leakage {cells target guard margin batch} {
+  set recovered [dict create]
+  set kept [dict create]
+  while {[cell_leakage] > $target} {
+    set ranked {}
+    foreach inst $cells {
+      set name [$inst getName]
+      if {[dict exists $kept $name]} continue
+      set master [[$inst getMaster] getName]
+      set slower [slower_master $master]
+      if {$slower eq ""} continue
+      set sta_inst [sta::db_inst_to_sta $inst]
+      set slack [cell_slack $sta_inst]
+      if {$slack > $guard} {
+        lappend ranked [list $slack $sta_inst $name $master $slower]
+      }
+    }
+    if {[llength $ranked] == 0} {
+      puts "leakage recovery: no cell keeps $guard ps of slack"
+      break
+    }
+    set chosen [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$batch - 1}]]
+    foreach entry $chosen {
+      lassign $entry slack sta_inst name master slower
+      replace_cell $sta_inst [lindex [get_lib_cells */$slower] 0]
+      if {![dict exists $recovered $name]} {
+        dict set recovered $name $master
+      }
+    }
+    set back [take_back recovered kept $margin]
+    puts [format "leakage recovery: %d cells one step slower, %d taken back, leakage %.5f mW" \
+      [llength $chosen] $back [expr {[cell_leakage] * 1e3}]]
+  }
+  set back [take_back recovered kept $margin]
+  return [dict size $recovered]
+}
+
+set logic_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+  set outputs [lsearch -all -inline -exact -index 1 [lmap iterm [$inst getITerms] {
+    list $iterm [$iterm getIoType]
+  }] OUTPUT]
+  if {[llength $outputs] == 0} continue
+  set net [[lindex $outputs 0 0] getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  lappend logic_cells $inst
+}
+set start_leakage [cell_leakage]
+set leakage_target [expr {$start_leakage - $reset_leakage_recovery * 1e-3}]
+set leakage_swaps [recover_leakage $logic_cells $leakage_target $reset_recovery_guard $setup_margin 1000]
+puts [format "reset: %d cells one step slower; leakage %.5f mW against %.5f mW before" \
+  $leakage_swaps [expr {[cell_leakage] * 1e3}] [expr {$start_leakage * 1e3}]]
 
 # Put the fill back
 filler_placement $fill_cells

@@ -22,6 +22,25 @@ proc reset_inst {pattern} {
   return [lindex $found 0]
 }
 
+proc reset_inst_named {name} {
+  global block
+  foreach inst [$block getInsts] {
+    if {[string map {\\ {}} [$inst getName]] eq $name} {
+      return $inst
+    }
+  }
+  error "reset edit: no cell $name"
+}
+
+proc reset_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  error "reset edit: net [$net getName] has no driver"
+}
+
 proc reset_pin_net {inst pin} {
   set net [[$inst findITerm $pin] getNet]
   if {$net eq "NULL"} {
@@ -200,12 +219,6 @@ proc reset_edit {report_file} {
   set old [reset_pin_net $ring_out_valid D]
   reset_redrive $ring_out_valid [reset_gate reset_eco_ring_out_valid AND2x2_ASAP7_75t_R Y [list A $old B $allow]]
 
-  # Start a packet after every idle cycle
-  foreach inst [list $position_0 $position_1] bit {0 1} {
-    set old [reset_pin_net $inst D]
-    reset_redrive $inst [reset_gate reset_eco_position_$bit AND2x2_ASAP7_75t_R Y [list A $old B $byte_valid_q]]
-  }
-
   # Register the pending flag for the core
   set commit_0 [reset_inst {u_regs.commit_state\[0\]$*}]
   set commit_1 [reset_inst {u_regs.commit_state\[1\]$*}]
@@ -225,27 +238,57 @@ proc reset_edit {report_file} {
   reset_cell {u_cfg_sync.u_request_sync.data_out\[1\]$_DFF_P_} DFFHQNx1_ASAP7_75t_R \
     [list CLK $core_clock_last D $first QN $pending_sync_n]
 
-  # Clear the handshake at a core reset only with no commit pending
+  # Clear the handshake at a core reset only with no request and no commit pending
   set bypass_core_n [reset_gate reset_eco_core_bypass NAND2x1_ASAP7_75t_R Y [list A $test_mode B $core_reset_n]]
   set core_reset [reset_gate reset_eco_core_reset AND2x2_ASAP7_75t_R Y \
     [list A [reset_pin_net $core_last QN] B $bypass_core_n]]
-  set clear [reset_gate reset_eco_clear AND2x2_ASAP7_75t_R Y [list A $core_reset B $pending_sync_n]]
+  set core_run [reset_inverter reset_eco_core_run $core_reset]
+  set request_sync_n [reset_pin_net $request_last QN]
+  set request_sync [reset_inverter reset_eco_request_sync $request_sync_n]
+  set pending_sync [reset_inverter reset_eco_pending_sync $pending_sync_n]
+  set clear [reset_gate reset_eco_clear AND3x1_ASAP7_75t_R Y [list A $core_reset B $pending_sync_n C $request_sync_n]]
+  set clear_n [reset_inverter reset_eco_clear_n $clear]
   set acknowledge [reset_inst {u_cfg_sync.acknowledge$*}]
   set configured [reset_inst {u_cfg_sync.configured$*}]
   set picture_active [reset_inst {u_seq.picture_active$*}]
   set acknowledge_n [reset_pin_net $acknowledge QN]
-  set request_sync [reset_inverter reset_eco_request_sync [reset_pin_net $request_last QN]]
-  set copy [reset_gate reset_eco_copy AND3x1_ASAP7_75t_R Y \
-    [list A $request_sync B $acknowledge_n C [reset_pin_net $picture_active QN]]]
+  set answer [reset_gate reset_eco_answer AND4x1_ASAP7_75t_R Y \
+    [list A $request_sync B $acknowledge_n C [reset_pin_net $picture_active QN] D $core_run]]
+
+  # Answer the request and keep the acknowledge through a reset that keeps the copy
   set acknowledge_q [reset_inverter reset_eco_acknowledge $acknowledge_n]
   set request_or_reset [reset_gate reset_eco_request_or_reset OR2x2_ASAP7_75t_R Y [list A $request_sync B $core_reset]]
   set acknowledge_hold [reset_gate reset_eco_acknowledge_hold AND2x2_ASAP7_75t_R Y \
     [list A $acknowledge_q B $request_or_reset]]
-  set acknowledge_set_n [reset_gate reset_eco_acknowledge_set NOR2x1_ASAP7_75t_R Y [list A $copy B $acknowledge_hold]]
+  set acknowledge_set_n [reset_gate reset_eco_acknowledge_set NOR2x1_ASAP7_75t_R Y [list A $answer B $acknowledge_hold]]
   reset_redrive $acknowledge [reset_gate reset_eco_acknowledge_next NOR2x1_ASAP7_75t_R Y [list A $clear B $acknowledge_set_n]]
   set configured_q [reset_inverter reset_eco_configured [reset_pin_net $configured QN]]
-  set configured_set_n [reset_gate reset_eco_configured_set NOR2x1_ASAP7_75t_R Y [list A $copy B $configured_q]]
+  set configured_set_n [reset_gate reset_eco_configured_set NOR2x1_ASAP7_75t_R Y [list A $answer B $configured_q]]
   reset_redrive $configured [reset_gate reset_eco_configured_next NOR2x1_ASAP7_75t_R Y [list A $clear B $configured_set_n]]
+
+  # Remember a copy that answered the pending commit, and take it again after a reset
+  set answered_n [reset_net reset_eco_answered_n]
+  set answered_q [reset_inverter reset_eco_answered $answered_n]
+  set pending_or_reset [reset_gate reset_eco_pending_or_reset OR2x2_ASAP7_75t_R Y [list A $pending_sync B $core_reset]]
+  set answered_hold [reset_gate reset_eco_answered_hold AND2x2_ASAP7_75t_R Y [list A $answered_q B $pending_or_reset]]
+  set answered_set_n [reset_gate reset_eco_answered_set NOR2x1_ASAP7_75t_R Y [list A $answer B $answered_hold]]
+  set answered_d [reset_gate reset_eco_answered_next NOR2x1_ASAP7_75t_R Y [list A $clear B $answered_set_n]]
+  reset_cell {u_cfg_sync.answered$_DFF_P_} DFFHQNx1_ASAP7_75t_R [list CLK $core_clock_last D $answered_d QN $answered_n]
+  set restart_n [reset_net reset_eco_restart_n]
+  set restart_q [reset_inverter reset_eco_restart $restart_n]
+  set restart_d [reset_gate reset_eco_restart_next AND3x1_ASAP7_75t_R Y [list A $core_reset B $clear_n C $answered_q]]
+  reset_cell {u_cfg_sync.restart$_DFF_P_} DFFHQNx1_ASAP7_75t_R [list CLK $core_clock_last D $restart_d QN $restart_n]
+
+  # Drive the copy, which loads the active set and starts a picture, from the new terms
+  # The copy's net is found from the active set's clock gate, past the buffers that drive it.
+  set copy [reset_gate reset_eco_copy AO21x1_ASAP7_75t_R Y [list A1 $restart_q A2 $core_run B $answer]]
+  set copy_net [reset_pin_net [reset_inst_named {u_cfg_sync.u_active_gate.u_cell}] ENA]
+  while 1 {
+    set driver [reset_net_driver $copy_net]
+    if {![string match BUF* [[$driver getMaster] getName]]} break
+    set copy_net [reset_pin_net $driver A]
+  }
+  set copy_loads [reset_move_loads $copy_net $copy {}]
 
   # Remove the data logic that the new nets replaced
   set removed [reset_remove_dead]
@@ -253,11 +296,13 @@ proc reset_edit {report_file} {
   set channel [open $report_file w]
   puts $channel "cells_added [llength $reset_added]"
   puts $channel "taken_loads_moved $taken_loads"
+  puts $channel "copy_loads_moved $copy_loads"
   puts $channel "cells_removed $removed"
   foreach inst $reset_added {
     puts $channel "added [$inst getName] [[$inst getMaster] getName]"
   }
   close $channel
-  puts "reset edit: [llength $reset_added] cells added, $removed removed, $taken_loads readers of the taken flag gated"
+  puts "reset edit: [llength $reset_added] cells added, $removed removed, $taken_loads readers of the taken flag gated,\
+    $copy_loads readers of the copy moved"
   return $reset_added
 }

@@ -28,7 +28,7 @@ gds = "$build/final/ime.gds"
 [frozen]
 start = "build/iso_grid/final/ime.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the ECO adds 35 cells and removes 2 beside the ring node, the register file and the configuration crossing, takes the fill out and puts it back, and reroutes the nets whose pins changed; ports, pins, their order and the outline stay"
+reason = "the ECO adds 46 cells and removes 4 beside the ring node, the register file and the configuration crossing, takes the fill out and puts it back, and reroutes the nets whose pins changed; ports, pins, their order and the outline stay"
 
 # The block's own drop on each rail, at most two thirds of the chip's 3%
 # The locked limits set ir_drop_pct, and sign-off refuses a second value for it in [limits], so
@@ -53,3 +53,11 @@ min = 0.010
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
 min = 0.010
+
+# The reset testbench of the configuration side, beside the main bench
+[[extra_bench]]
+top = "ime_reset_tb"
+files = ["rtl/models/fakeram_256x128.sv", "rtl/models/fakeram_256x64.sv", "rtl/models/fakeregfile_64x64.sv",
+  "tb/ime_tb_source.sv", "tb/ime_tb_result_checker.sv", "tb/ime_tb_port_monitor.sv", "tb/reset/ime_reset_ring.sv",
+  "tb/reset/ime_reset_tb.sv"]
+plusargs = ["+test=core_reset_commit", "+test=core_reset_picture", "+test=cfg_reset_packet", "+test=cfg_reset_cut"]

@@ -71,16 +71,19 @@ diff -ruN a/rtl/ime_cfg_sync.sv b/rtl/ime_cfg_sync.sv
    output logic              acknowledge_cfg,
    input  logic              picture_active,
    output logic              commit_taken,
-@@ -42,6 +43,8 @@
+@@ -42,6 +43,11 @@
  );
  
    logic        request_sync;
 +  logic        pending_sync;
 +  logic        clear;
++  logic        answer;
++  logic        answered;
++  logic        restart;
    logic        acknowledge;
    logic        configured;
    logic        copy;
-@@ -50,27 +53,31 @@
+@@ -50,28 +56,46 @@
    logic [15:0] blocks_gray_cfg;
    logic [5:0]  flags_cfg;
  
@@ -98,26 +101,44 @@ diff -ruN a/rtl/ime_cfg_sync.sv b/rtl/ime_cfg_sync.sv
    );
  
    // Copy between pictures and answer
-+  // A core reset clears the acknowledge and the configured flag only while no commit is pending on
-+  // the ring side. A pending commit keeps both through the reset, so that a copy which the ring
-+  // side has not yet seen answered survives it and a request still high is answered once.
-   assign copy = request_sync && !acknowledge && !picture_active;
-+  assign clear = rst && !pending_sync;
+-  assign copy = request_sync && !acknowledge && !picture_active;
++  // A core reset clears the acknowledge and the configured flag only while the core sees neither
++  // the request nor the ring side's pending flag; the pending flag comes a cycle after the request,
++  // so both are read. A pending commit keeps them through the reset. A copy that answered the
++  // pending commit before the reset is taken again in the first cycle after it, so that the engine
++  // starts its picture on it, and a request not yet answered is answered after the reset.
++  assign clear = rst && !pending_sync && !request_sync;
++  assign answer = request_sync && !acknowledge && !picture_active && !rst;
++  assign copy = answer || (restart && !rst);
  
    always_ff @(posedge clk) begin
 -    if (rst) begin
 +    if (clear) begin
        acknowledge <= 1'b0;
        configured <= 1'b0;
++      answered <= 1'b0;
++      restart <= 1'b0;
++    end else if (rst) begin
++      restart <= answered;
      end else begin
-       if (copy) begin
+-      if (copy) begin
++      restart <= 1'b0;
++      if (answer) begin
          acknowledge <= 1'b1;
          configured <= 1'b1;
 -      end else if (!request_sync) begin
-+      end else if (!request_sync && !rst) begin
-         acknowledge <= 1'b0;
+-        acknowledge <= 1'b0;
++        answered <= 1'b1;
++      end else begin
++        if (!request_sync) begin
++          acknowledge <= 1'b0;
++        end
++        if (!pending_sync) begin
++          answered <= 1'b0;
++        end
        end
      end
+   end
 diff -ruN a/rtl/ime_regs.sv b/rtl/ime_regs.sv
 --- a/rtl/ime_regs.sv
 +++ b/rtl/ime_regs.sv
@@ -201,7 +222,7 @@ diff -ruN a/rtl/ime_ring.sv b/rtl/ime_ring.sv
    logic       header_refused;
    logic       address_clk;
    logic       take_header;
-@@ -42,23 +46,34 @@
+@@ -42,9 +46,10 @@
    endfunction
  
    // Register the incoming byte
@@ -209,22 +230,13 @@ diff -ruN a/rtl/ime_ring.sv b/rtl/ime_ring.sv
 -  // cfg_rst_n rises while a ring master may send from the first edge, so bytes flow through in
 -  // reset and only an idle reset cycle clears the framing.
 +  // The byte registers sample the ring in reset too, so that the framing follows a sender that is
-+  // not reset. Whether a byte counts is decided from live, which is low from the fall of cfg_rst_n
-+  // and rises at the first cfg_clk edge after its rise: the synchronized reset ends an edge later,
-+  // and a ring master may send from the first edge.
++  // not reset, and only an idle reset cycle clears it. Whether a byte counts is decided from live,
++  // which is low from the fall of cfg_rst_n and rises at the first cfg_clk edge after its rise: the
++  // synchronized reset ends an edge later, and a ring master may send from the first edge.
    always_ff @(posedge clk) begin
      byte_valid <= ring_in_valid;
      byte_data <= ring_in_data;
-   end
- 
-   // Count the bytes of a packet
-+  // Packets are sent whole, so an idle cycle always starts a new one.
-   always_ff @(posedge clk) begin
-     if (byte_valid) begin
-       position <= (position == POSITION_DATA) ? POSITION_HEADER : position + 2'd1;
--    end else if (rst) begin
-+    end else begin
-       position <= POSITION_HEADER;
+@@ -59,6 +64,15 @@
      end
    end
  
@@ -240,7 +252,7 @@ diff -ruN a/rtl/ime_ring.sv b/rtl/ime_ring.sv
    // Take a header with a hop count of zero
    assign take_header = byte_valid && position == POSITION_HEADER && !byte_data[7] && byte_data[5:0] == 6'd0;
  
-@@ -69,13 +84,17 @@
+@@ -69,13 +83,17 @@
      end else if (rst && !byte_valid) begin
        taken <= 1'b0;
        taken_write <= 1'b0;
@@ -259,7 +271,7 @@ diff -ruN a/rtl/ime_ring.sv b/rtl/ime_ring.sv
      .test_enable (scan_en),
      .gated_clk   (address_clk)
    );
-@@ -87,12 +106,12 @@
+@@ -87,12 +105,12 @@
    // Access the register with the data byte
    assign shadow_pending = is_shadow(access_address) && pending;
    assign write_data = byte_data;
@@ -274,7 +286,7 @@ diff -ruN a/rtl/ime_ring.sv b/rtl/ime_ring.sv
                            && is_shadow(access_address) && (header_refused || pending);
  
    // Form the outgoing byte
-@@ -104,7 +123,7 @@
+@@ -104,7 +122,7 @@
        end else if (!byte_data[7]) begin
          out_next = {byte_data[7:6], byte_data[5:0] - 6'd1};
        end
@@ -283,7 +295,7 @@ diff -ruN a/rtl/ime_ring.sv b/rtl/ime_ring.sv
        out_next = read_data;
      end
    end
-@@ -114,7 +133,7 @@
+@@ -114,7 +132,7 @@
    // where it follows in the next cycle. A packet with a gap after its header is outside the
    // interface; its header then assumes a shadow address.
    always_ff @(posedge clk) begin
