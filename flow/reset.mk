@@ -235,3 +235,12 @@ reset-bench: reset-rtl
 
 reset-bench-negative: iso-rtl
 	$(call reset_bench_runs,release_1_8,$(patsubst rtl/%,$(ISO_RTL_DIR)/%,$(RTL_SOURCES)) $(ISO_RTL_NEW_FILES),fail)
+
+# Four-state simulation of each patched RTL: no control output unknown after reset
+.PHONY: reset-xcheck
+
+reset-xcheck: reset-rtl
+	$(MAKE) --no-print-directory xcheck LAYOUT_BUILD=$(ISO_RESET_BUILD)/proof RTL_DIR=$(ISO_RESET_RTL_DIR) \
+	  RTL_EXTRA="$(addprefix $(ISO_RESET_RTL_DIR)/,$(notdir $(ISO_RTL_NEW_FILES)))"
+	$(MAKE) --no-print-directory xcheck LAYOUT_BUILD=$(LP_RESET_BUILD)/proof RTL_DIR=$(LP_RESET_RTL_DIR) \
+	  RTL_EXTRA="$(addprefix $(LP_RESET_RTL_DIR)/,$(notdir $(LP_NEW_FILES)))"
