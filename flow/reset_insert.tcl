@@ -76,6 +76,33 @@ proc reset_gate {name master output inputs} {
   return $net
 }
 
+# The output of a cell of the master pattern that reads exactly the given nets, or of a new one
+# Reusing the gates that the reset synchronizers' test bypass already has keeps new loads off the
+# reset ports' nets, whose arcs to the ready outputs the timing models must hold within 1 ps.
+proc reset_shared_gate {name pattern master output inputs} {
+  set wanted [lsort [lmap {pin net} $inputs { $net getName }]]
+  set first [lindex $inputs 1]
+  foreach iterm [$first getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {![string match $pattern [[$inst getMaster] getName]]} continue
+    set read {}
+    set out "NULL"
+    foreach other [$inst getITerms] {
+      if {[$other getNet] eq "NULL"} continue
+      if {[$other getIoType] eq "INPUT"} {
+        lappend read [[$other getNet] getName]
+      } elseif {[$other getIoType] eq "OUTPUT"} {
+        set out [$other getNet]
+      }
+    }
+    if {[lsort $read] eq $wanted && $out ne "NULL"} {
+      return $out
+    }
+  }
+  return [reset_gate $name $master $output $inputs]
+}
+
 proc reset_inverter {name net} {
   return [reset_gate $name INVx1_ASAP7_75t_R Y [list A $net]]
 }
@@ -187,7 +214,7 @@ proc reset_edit {report_file} {
   set live_n [reset_net reset_eco_live_stage_n]
   reset_cell {u_cfg_live.stages\[0\]$_DFF_PN0_} DFFASRHQNx1_ASAP7_75t_R \
     [list CLK $cfg_clock D $tie SETN $tie RESETN $cfg_reset_n QN $live_n]
-  set bypass_n [reset_gate reset_eco_live_bypass NAND2x1_ASAP7_75t_R Y [list A $test_mode B $cfg_reset_n]]
+  set bypass_n [reset_shared_gate reset_eco_live_bypass NAND2* NAND2x1_ASAP7_75t_R Y [list A $test_mode B $cfg_reset_n]]
   set live [reset_gate reset_eco_live NAND2x1_ASAP7_75t_R Y [list A $live_n B $bypass_n]]
 
   # Keep a packet alive only while every byte of it came in out of reset
@@ -239,8 +266,9 @@ proc reset_edit {report_file} {
     [list CLK $core_clock_last D $first QN $pending_sync_n]
 
   # Clear the handshake at a core reset only with no request and no commit pending
-  set bypass_core_n [reset_gate reset_eco_core_bypass NAND2x1_ASAP7_75t_R Y [list A $test_mode B $core_reset_n]]
-  set core_reset [reset_gate reset_eco_core_reset AND2x2_ASAP7_75t_R Y \
+  set bypass_core_n [reset_shared_gate reset_eco_core_bypass NAND2* NAND2x1_ASAP7_75t_R Y \
+    [list A $test_mode B $core_reset_n]]
+  set core_reset [reset_shared_gate reset_eco_core_reset AND2* AND2x2_ASAP7_75t_R Y \
     [list A [reset_pin_net $core_last QN] B $bypass_core_n]]
   set core_run [reset_inverter reset_eco_core_run $core_reset]
   set request_sync_n [reset_pin_net $request_last QN]
