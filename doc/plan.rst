@@ -148,6 +148,9 @@ at most 8 cycles pass. The bound counts from the latest of these events:
 * 16 cycles after the handshake of the last collocated entry that block
   ``n + 1`` needs.
 
+For the first block of a picture the bound counts from the latest of the other
+three.
+
 The three offsets are the engine's own latency from a port to its start
 condition. Inside a row the hold below makes sure of the window; at a row start
 the refill of six columns comes last, so the bound counts from its end (see
@@ -168,13 +171,23 @@ picture is exempt from this hold, because no next block of that picture exists
 and the reference cache may send no more columns until the next picture is set
 up.
 
+In merge-only mode a result is offered 12 cycles after the block's last merge
+read, and a block with no candidate, which reads nothing, offers its result 5
+cycles after it starts. In search mode a skip is offered 20 cycles after its
+last merge read, because its search runs one group of 16 rows before it stops.
+The hold can make the offer later: it comes no earlier than 3 cycles after the
+handshake of the last ``ref_`` beat of the next block's read window (one cycle
+later for each beat still ahead of that beat in the fill FIFO), nor earlier
+than 12 cycles after the handshake of the last collocated entry that the next
+block needs, when that entry arrives before the window's last beat.
+
 Throughput
 ----------
 
-A searched block inside a row takes about 2,152 cycles from result to result:
-8 cycles of list building, up to 80 of merge scoring, 2,048 of search, and
-about 15 for the pipeline drain, the decision and the result register, with
-the testbench returning each write-back in the cycle after the result
+A searched block offers its result 2,064 + 16 x S cycles after the
+write-back's handshake, S being the number of merge candidates scored, so a
+block inside a row takes 2,145 cycles from result to result with five scored
+candidates and each write-back returned in the cycle after the result
 handshake. The first block of a row waits for the refill of six word columns
 (768 beats, see `Read window`_), which gives about 2,920 cycles.
 
@@ -459,25 +472,41 @@ Resets
 ------
 
 Each clock domain has its own reset, asserted asynchronously and released
-through a two-flop synchronizer. Every ``tready`` is forced low while the
-reset of its domain is asserted, so no port accepts a transfer while the
-logic behind it is in reset.
+through a two-flop synchronizer. The ring node's byte path has a reset
+synchronizer of one stage, so that it is released at the first ``cfg_clk``
+edge after ``cfg_rst_n`` rises. Every ``tready`` is forced low while the reset
+of its domain is asserted, so no port accepts a transfer while the logic
+behind it is in reset. Either reset may be asserted for as little as one cycle
+of its clock. The table gives the reset revisions' behaviour (section
+`Reset-crossing revisions`_); releases up to 1.8 differ where that section says.
 
 =====================  ============================================================
 reset                  effect
 =====================  ============================================================
 core (``rst_n``)       Clears the block pipeline, the stream positions, the window
-                       fill, its limit and the row's first column, the motion stores' pointers, the result
-                       register, the protocol error flags, the block counter and
-                       the active configuration. The engine then waits for a
-                       commit; a request that was already raised is answered after
-                       the reset. The senders on ``clk`` are reset with the
-                       engine, so each stream starts a new packet afterwards.
+                       fill, its limit and the row's first column, the motion
+                       stores' pointers, the result register, the protocol error
+                       flags and the block counter. Where no commit is pending on
+                       the ring side, it also clears the acknowledge and the
+                       active configuration, and the engine then waits for a
+                       commit. A commit that is pending at the reset is answered
+                       exactly once: a copy that the core took before the reset
+                       stays active, with its acknowledge held through the
+                       reset, and a request that the core has not yet answered is
+                       answered after the reset. The senders on ``clk`` are reset
+                       with the engine, so each stream starts a new packet
+                       afterwards. After ``rst_n`` rises, ``cur_tready`` rises at
+                       the second rising edge of ``clk`` and ``ref_tready`` at the
+                       third.
 configuration          Clears the ring node, the request and the write-refused
 (``cfg_rst_n``)        flag, but not the shadow set, so a copy that the core takes
                        while its synchronized request is still high reads
-                       consistent values. The core keeps its active set and
-                       finishes its picture.
+                       consistent values. While ``cfg_rst_n`` is low the node takes
+                       no packet and passes no byte on, and nothing of a packet
+                       that the reset cut leaves it after the release. A packet
+                       whose header reaches the node at the first ``cfg_clk`` edge
+                       after ``cfg_rst_n`` rises, or later, is handled. The core
+                       keeps its active set and finishes its picture.
 =====================  ============================================================
 
 Merge-only mode and power
@@ -550,12 +579,14 @@ Clocks and crossings
 runs at 5 ns and is asynchronous to it. Every crossing is one of these:
 
 * the commit request into the core and its acknowledge back, each through a
-  two-flop synchronizer;
+  two-flop synchronizer, and in the reset revisions the ring side's pending
+  flag into the core, beside the request;
 * the shadow set, held still while the request is high and copied under the
   synchronized request;
 * status towards the ring: busy, configured and the four protocol error flags
   through two-flop synchronizers, and the 16-bit block counter in Gray code;
-* the resets, each through its own reset synchronizer.
+* the resets, each through its own reset synchronizer, and in the reset
+  revisions ``cfg_rst_n`` through the byte path's synchronizer of one stage.
 
 Each crossing is bounded in the constraints by a ``set_max_delay`` of one core
 period.
@@ -1145,3 +1176,103 @@ configuration, with the product's limits, its goals (setup at SS at or above
 0 and hold at FF at or above +10 ps, in both modes), the 2.0% bar and a frozen
 table that starts from the product's final DEF and keeps netlist, base layers,
 ports, pins, pin order, outline and clock tree.
+
+Reset-crossing revisions
+------------------------
+
+Release 1.9 mends two faults of what a reset of one clock domain does, in RTL
+that every product of release 1.8 shares. A core reset in the tail of a commit
+handshake lost the commit: the core cleared its acknowledge and configured
+flag while the ring side had already seen the acknowledge, so the ring side
+ended the handshake as answered and the engine waited for a commit that never
+came. And the ring node took and passed on bytes while ``cfg_rst_n`` was low,
+because its byte path had no reset, so a write sent during a configuration
+reset landed and was answered, and the bytes of a packet that a short reset
+cut left the node after the release, where a second node took them for the
+start of a packet.
+
+The patch of ``eco/reset`` changes four files of the RTL, the same in the
+isolation RTL and the low-power RTL, and a netlist edit by register name
+brings each grid revision's routed layout to it (section below).
+
+*Commit side.* The register file registers its pending flag, and the core
+synchronizes it in the request's synchronizer. A core reset clears the
+acknowledge and the configured flag only while the core sees neither the
+synchronized request nor the synchronized pending flag, which comes a cycle
+after the request. With a commit pending, the acknowledge and the configured
+flag hold their values through the reset. The core answers a request only out
+of reset, and it remembers a copy that answered the pending commit (the
+answered flag, kept from the copy until the pending flag falls). A reset that
+keeps such a copy takes it again in the first cycle after the reset, from the
+shadow set, which is still held, so that the engine starts its picture on it,
+because a picture starts only on a copy:
+
+=======================================  ====================================================
+core reset falls                         outcome
+=======================================  ====================================================
+before the core has copied               The core copies after the reset.
+after the copy, request still high       The copy stays and is taken again after the reset;
+                                         the ring side sees the acknowledge and ends the
+                                         handshake.
+after the ring side dropped the request  The copy stays, is taken again after the reset, and
+                                         the acknowledge stays high until the reset ends;
+                                         the handshake then ends.
+after the core dropped the acknowledge,  The copy stays while the core sees the ring side's
+before the ring side has seen it         pending flag, and is taken again after the reset. A
+                                         reset that outlasts the flag's fall clears it.
+after the ring side ended the handshake  The reset clears the configuration. The core sees
+                                         the pending flag fall one ``cfg_clk`` cycle and two
+                                         ``clk`` cycles after the end, and a reset that ends
+                                         sooner keeps the copy and takes it again.
+=======================================  ====================================================
+
+No request is raised twice, so each commit is answered once. A core reset
+always ends a picture in progress. The synchronizers have no reset. At
+power-up the configuration reset clears the request and the pending flag, and
+a core reset that lasts until the core sees both low, two ``cfg_clk`` cycles
+and three ``clk`` cycles after ``cfg_rst_n`` falls with both clocks running,
+clears the acknowledge, the configured flag and the answered flag, which have
+no value before. Hold ``rst_n`` low for at least 16 ``clk`` cycles after
+``cfg_rst_n`` falls at power-up. When both resets fall together for less than
+that, the core can keep a configuration that was complete before them.
+
+*Ring node.* The byte registers still sample the ring in reset, and the byte
+position still counts every byte and is cleared only in an idle reset cycle,
+so the framing follows a sender that is not reset. A one-stage reset
+synchronizer of ``cfg_rst_n`` (``live``) is low from the fall and high from the
+first ``cfg_clk`` edge after the rise. A byte counts only while ``live`` is
+high and every earlier byte of its packet counted (``packet_live``), and only a
+byte that counts is passed on or writes, takes or refuses anything: the taken
+flag is read through that condition, and the output valid is registered from
+it. A two-stage synchronizer would release the byte path an edge after a ring
+master may send. The one stage has the rest of the 5 ns cycle, less the node's
+few gates, to settle.
+
+*Netlist edit.* ``flow/reset_insert.tcl`` adds 44 cells: the one-stage
+synchronizer (``DFFASRHQNx1`` with a tie cell), six registers (the packet's
+life, the pending flag and its two synchronizer stages, the answered and the
+restart flags), and 36 gates. It takes the core reset from the gates of the
+core reset synchronizer's test bypass, so that no new load sits on the reset
+ports' nets; where the layout built that bypass of other gates (the grade's
+revision), it adds two gates of its own, 46 cells in all. It moves every
+reader of the taken flag and of the copy to the new nets, re-drives the data
+pins of the output valid, the acknowledge and the configured flag, and
+removes the 3 or 4 cells of the old logic that then drive nothing. The copy's
+net is found from the active set's clock gate, past the buffers that drive
+it. The same edit runs on
+the grid revision's synthesized netlist, which sign-off's equivalence check
+compares the layout with; sign-off's RTL check compares the layout with the
+patched RTL.
+
+*Layout.* ``flow/reset_eco.tcl`` takes the fill out of the grid revision's
+final layout, locks every cell, places each new cell at its placed neighbours,
+legalizes it into free sites, and routes again the nets whose pins changed
+(65 to 68). ``flow/reset_hold.tcl`` reads the result in a session of its own,
+times each edited register on the router's extraction against a hold margin
+of 12 ps and setup, and fails below either. It then pays the new registers'
+power back in leakage: cells with 25 ps of setup slack take a slower threshold
+voltage of the same footprint, up to 0.008 mW at the typical corner, and a
+cell goes back where a path loses the setup margin. It puts the fill back.
+Ports, pins, their order, the outline and the place of every cell of the
+start stay. The new registers are on no scan chain.
+

@@ -130,7 +130,8 @@ proc take_back {recovered_name kept_name margin} {
 proc recover_leakage {cells target guard margin batch} {
   set recovered [dict create]
   set kept [dict create]
-  while {[cell_leakage] > $target} {
+  set previous [cell_leakage]
+  while {$previous > $target} {
     set ranked {}
     foreach inst $cells {
       set name [$inst getName]
@@ -159,6 +160,12 @@ proc recover_leakage {cells target guard margin batch} {
     set back [take_back recovered kept $margin]
     puts [format "leakage recovery: %d cells one step slower, %d taken back, leakage %.5f mW" \
       [llength $chosen] $back [expr {[cell_leakage] * 1e3}]]
+    # Stop once a round takes back as much as it gained
+    if {[cell_leakage] >= $previous} {
+      puts "leakage recovery: the last round gained nothing"
+      break
+    }
+    set previous [cell_leakage]
   }
   set back [take_back recovered kept $margin]
   return [dict size $recovered]
@@ -178,7 +185,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set start_leakage [cell_leakage]
 set leakage_target [expr {$start_leakage - $reset_leakage_recovery * 1e-3}]
-set leakage_swaps [recover_leakage $logic_cells $leakage_target $reset_recovery_guard $setup_margin 1000]
+set leakage_swaps [recover_leakage $logic_cells $leakage_target $reset_recovery_guard $setup_margin $reset_recovery_batch]
 puts [format "reset: %d cells one step slower; leakage %.5f mW against %.5f mW before" \
   $leakage_swaps [expr {[cell_leakage] * 1e3}] [expr {$start_leakage * 1e3}]]
 

@@ -11,10 +11,14 @@ set reset_displacement {40 20}
 # and more on the 1.1 isolation revision, as they are.
 set reset_hold_margin 12
 
-# Leakage to recover at most, mW at the typical corner, and the setup slack that a cell keeps to
-# take a slower threshold voltage, ps
-# The timer's default pin states read leakage lower than sign-off's idle window does, so the
-# amount is about twice the 0.0045 mW that the registers add. With 40 ps kept, the 1.1
-# isolation revision ran out of cells after 0.0032 mW.
-set reset_leakage_recovery 0.008
+# Leakage to recover at most, mW at the typical corner, the setup slack that a cell keeps to
+# take a slower threshold voltage, ps, and the cells taken in each round
+# The seven registers that the edit adds, four of them on the core clock, add about 0.006 mW to the
+# idle and merge-only windows. With 40 ps kept, the 1.1 isolation revision ran out of cells after
+# 0.0032 mW, and with 25 ps after 0.005 mW, which left its idle power 0.0012 mW above the
+# start's. With 15 ps, rounds of 1,000 cells took back more than they gained, since a path that
+# falls under the setup margin takes back every cell on it, and the stage ended at 0.0013 mW.
+# Rounds of 300 cells stop once a round gains nothing.
+set reset_leakage_recovery 0.012
 set reset_recovery_guard 25.0
+set reset_recovery_batch 300
