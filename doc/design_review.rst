@@ -905,3 +905,119 @@ Its findings were answered before the release run.
      - low
      - Both corrected.
      - The specification, sections Grid revisions and Compact build.
+
+Review of the reset-crossing revisions
+--------------------------------------
+
+The plan of the reset revisions (specification, sections Resets and
+Reset-crossing revisions, and the interface description's sections on the
+ring and the resets) was reviewed against the requirements and the plan alone,
+by a reviewer who had no part in it. The review ran after the first patch had
+been written and laid out, and before the release run. Finding 67 changed the
+RTL, and the reset testbench then found that a kept copy left the engine idle,
+which the plan's fix (a copy taken again after the reset) also answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 67
+     - The core copies and raises its acknowledge about two ``clk`` cycles
+       after the request reaches it, but the pending flag is registered a
+       ``cfg_clk`` cycle after the request. A long core reset that falls
+       between the copy and the pending flag's arrival clears the copy while
+       the ring side goes on to end the handshake as answered.
+     - medium
+     - The reset clears nothing while the synchronized request or the
+       synchronized pending flag is high.
+     - Reset testbench, run ``core_reset_commit`` (one-cycle resets at every
+       offset of the handshake) and ``core_reset_picture`` (resets of 40
+       cycles).
+   * - 68
+     - A core reset longer than about one ``cfg_clk`` cycle that falls after
+       the core has dropped its acknowledge, before the ring side has seen it
+       fall, still clears the copy, against the statement that a commit
+       pending at the reset is answered.
+     - medium
+     - None in this release: keeping the decision from the reset's first edge
+       needs the configuration reset in the core domain to clear it at
+       power-up, two more synchronizer stages and a register on the core
+       clock, whose power the isolation revisions cannot take. The plan's
+       table and the integration notes (Known weaknesses) state the case.
+     - Not tested; the testbench's long resets fall earlier in the
+       handshake.
+   * - 69
+     - A ring node reset alone while a packet passes it lets the bytes that
+       left before the fall reach the next node without the rest, and a next
+       node that is not reset frames the following packets wrongly.
+     - high
+     - None in the node: a node cannot end a packet without passing bytes in
+       reset, and framing by gaps breaks packets with gaps between their
+       bytes, which the ring tolerates. The integration notes ask for one
+       ``cfg_rst_n`` for every node of a ring, with which no fragment
+       reaches a node out of reset.
+     - Reset testbench, run ``cfg_reset_cut`` (all nodes reset together).
+   * - 70
+     - At power-up, and with both resets together, the clear waits for the
+       request and the pending flag to reach the core, so a short ``rst_n``
+       leaves the acknowledge and the configured flag at their power-up
+       values.
+     - medium
+     - The plan asks for ``rst_n`` to stay low for at least 16 ``clk``
+       cycles after ``cfg_rst_n`` falls at power-up, and says what a shorter
+       joint reset keeps.
+     - Four-state simulation of each patched RTL (``make xcheck`` on the
+       reset copies): no control output unknown after reset.
+   * - 71
+     - The documents do not say whether the new synchronizer stages are
+       reset; if they were, a held acknowledge would be dropped after a short
+       reset.
+     - medium
+     - The plan states that the synchronizers have no reset.
+     - Reset testbench, run ``core_reset_picture``.
+   * - 72
+     - The interface description's section Reset assertion says that every
+       register behind ``rst_n`` takes its reset value at E1 and that
+       ``cfg_rst_n`` reaches 9 registers, which the revision changes.
+     - low
+     - The section gives the reset revisions' figures from their views.
+     - Views of each reset revision (``views-reset-assertion``).
+   * - 73
+     - A kept copy leaves open whether the next picture starts on it and
+       whether a picture in progress goes on.
+     - medium
+     - A core reset always ends the picture; a kept copy is taken again in
+       the first cycle after the reset, which starts the picture, and a
+       request not yet answered is answered after the reset.
+     - Reset testbench, runs ``core_reset_commit`` and
+       ``core_reset_picture``, in which each picture must run without a new
+       commit.
+   * - 74
+     - A ring master that releases ``cfg_rst_n`` asynchronously can see the
+       header at the first edge after the rise dropped, since the one-stage
+       synchronizer may release an edge late.
+     - low
+     - The interface description asks for ``cfg_rst_n`` to be released from
+       a register on ``cfg_clk`` for a header at the first edge, and says that
+       an asynchronous release can drop that packet.
+     - Reset testbench, run ``cfg_reset_cut``, header at the first edge
+       after the rise.
+   * - 75
+     - The new registers are on no scan chain, and the ring node's packet
+       life gates every ring byte, so scan cannot control that logic.
+     - medium
+     - None in this release; listed in the integration notes. The test mode
+       bypass keeps ``live`` high, so the rest of the node stays testable.
+     - Scan shift simulation of each reset revision (own checks).
+   * - 76
+     - A held acknowledge keeps the ring side pending for the whole core
+       reset, so a driver that reprograms during it has every shadow write
+       refused and its ``COMMIT`` ignored.
+     - low
+     - Stated in the interface description's table of requests that meet.
+     - Reset testbench, run ``core_reset_picture``.

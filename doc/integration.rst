@@ -13,25 +13,29 @@ drop, timing through the memories) are estimates.
 Builds
 ------
 
-Since release 1.8 a slot is ordered with the grid revision of one of four
-products. A grid revision is its product's final layout with supply straps
-added on M5 and M6 over the two current-block register files, and with the
-signal wires that were in their way rerouted (:doc:`plan`, section Grid
-revisions). Its netlist, abstract, pins, outline, clock tree and the place of
-every cell are its product's, byte for byte. Only the metal changes, so a chip
-that has closed with a product of release 1.7 takes its grid revision as a
-metal-only change: a new GDS, DEF and SPEF, and new timing models. Unless a
-section says otherwise, what follows holds for a product and its grid
-revision alike, and each figure is the grid revision's.
+Since release 1.9 a slot is ordered with the reset revision of one of four
+products. A reset revision is its product's grid revision of release 1.8 with
+the ring node, the commit side of the register file and the configuration
+crossing edited by a small ECO on the routed layout, which mends what a reset
+of one clock domain does (:doc:`plan`, section Reset-crossing revisions, and
+section Clocks and resets below). Its outline, pins, abstract and the place of
+every cell of the grid revision stay; 44 to 46 cells are added, 3 or 4
+removed, and cells with ample setup slack take a slower threshold voltage of
+the same footprint. A chip that has closed with a grid revision takes its
+reset revision as a late change of the block: a new netlist, GDS, DEF and
+SPEF, and new timing models. The grid revision of release 1.8 is a metal-only
+change of the product of release 1.7 (:doc:`plan`, section Grid revisions).
+Unless a section says otherwise, what follows holds for a product and its
+revisions alike, and each figure is the reset revision's.
 
-============================  ===========================  ===========================
-product                       grid revision (ordered)      sign-off configuration
-============================  ===========================  ===========================
-1.1 isolation revision        ``ime_iso_grid``             ``signoff/ime_iso_grid.toml``
-grade isolation revision      ``ime_fast_iso_grid``        ``signoff/ime_fast_iso_grid.toml``
-low-power build               ``ime_lp_grid``              ``signoff/ime_lp_grid.toml``
-compact build                 ``ime_compact_grid``         ``signoff/ime_compact_grid.toml``
-============================  ===========================  ===========================
+============================  ===========================  ============================
+product                       reset revision (ordered)     sign-off configuration
+============================  ===========================  ============================
+1.1 isolation revision        ``ime_iso_reset``            ``signoff/ime_iso_reset.toml``
+grade isolation revision      ``ime_fast_iso_reset``       ``signoff/ime_fast_iso_reset.toml``
+low-power build               ``ime_lp_reset``             ``signoff/ime_lp_reset.toml``
+compact build                 ``ime_compact_reset``        ``signoff/ime_compact_reset.toml``
+============================  ===========================  ============================
 
 The block comes in four products. Three stand on 1.0's outline with 1.0's
 pins and drop into the same engine slot; the compact build stands on an L of
@@ -520,22 +524,43 @@ The core tree's insertion delay is 250 to 316 ps at SS (mean 282 ps) and 151
 to 194 ps at FF (mean 171 ps) by the router's extraction.
 
 Each domain has its own active-low reset, asserted asynchronously and released
-through a two-flop synchronizer.
+through a two-flop synchronizer; the ring node's byte path is released through
+one of a single stage, at the first ``cfg_clk`` edge after ``cfg_rst_n`` rises.
+Either reset may be asserted for one cycle of its clock. The table gives the
+reset revisions of release 1.9; the products of 1.8 and earlier differ as the
+second table says.
 
 =====================  ============================================================
 reset alone            effect
 =====================  ============================================================
 ``rst_n``              Clears the block pipeline, every stream position, the window
                        fill, the motion stores' pointers, the result register, the
-                       protocol error flags, the block counter and the active
-                       configuration. Every ``tready`` falls as the reset is
-                       asserted. The engine then waits for a commit; a request that
-                       was already raised is answered after the reset. Your senders
-                       on ``clk`` must start a new packet after it.
+                       protocol error flags and the block counter, and, where no
+                       commit is pending, the active configuration. Every
+                       ``tready`` falls as the reset is asserted. A commit pending
+                       at the reset is answered exactly once, by the copy taken
+                       before it or by one after it, with no new commit; otherwise
+                       the engine waits for a commit. Your senders on ``clk`` must
+                       start a new packet after it.
 ``cfg_rst_n``          Clears the ring node, the commit request and the
-                       write-refused flag, but not the shadow registers. A packet
-                       in flight through the node is lost. The core keeps its
-                       active set and finishes its picture.
+                       write-refused flag, but not the shadow registers. While it
+                       is low the node takes no packet and passes no byte on, and
+                       nothing of a packet that the reset cut leaves the node after
+                       the release. A packet whose header reaches the node at the
+                       first ``cfg_clk`` edge after the rise is handled. The core
+                       keeps its active set and finishes its picture.
+=====================  ============================================================
+
+=====================  ============================================================
+reset, release 1.8     differs from release 1.9
+=====================  ============================================================
+``rst_n``              A core reset that falls after the ring side has seen the
+                       acknowledge, and before it has seen it fall, loses the
+                       commit: ``COMMIT`` reads 0, ``STATUS`` configured 0, and the
+                       engine waits for a commit that your software thinks done.
+``cfg_rst_n``          The node takes and answers packets while the reset is low,
+                       and a reset of one cycle lets two bytes of a cut packet leave
+                       after the release, which a second node frames as a packet.
 =====================  ============================================================
 
 Reset assertion
@@ -543,7 +568,7 @@ Reset assertion
 
 The registers behind each reset synchronizer are reset synchronously, so a
 falling ``rst_n`` reaches them as data, through the synchronizer's clear and
-the reset logic in front of 325 registers, and it forces the four ready
+the reset logic in front of 327 registers, and it forces the four ready
 outputs low through logic (:doc:`interface`, section Reset assertion). For a
 clean assertion, ``rst_n`` must fall at the block's port inside a window after
 a rising edge of ``clk`` at the block's clock pin. It must fall late enough
@@ -618,7 +643,8 @@ delay out. Timed from the edge at the clock pin, the same arc lets ``rst_n``
 fall up to 414.4 ps after it (run R09), and the falling-edge check of the registers
 binds before it.
 
-``cfg_rst_n`` reaches 9 registers and no output. In every product it must fall
+``cfg_rst_n`` reaches 19 registers and two clock gates, and the ring's outputs
+only through registers. In every product it must fall
 between 29.3 ps (the low-power build at FF) and 4,643 ps (the grade at SS)
 after an edge of ``cfg_clk`` at its clock pin, which any register on
 ``cfg_clk`` gives.
@@ -724,6 +750,11 @@ the count reduced, and forwards replies unchanged; the interface description
 gives the registers and the rules (section Register ring). Write a picture's
 configuration to the shadow registers, then write 1 to ``COMMIT``; every
 picture needs its own commit.
+
+Give every node of a ring the same ``cfg_rst_n``. A node reset alone while a
+packet passes it drops the packet's bytes that have not yet left it, so a node
+downstream that is not reset receives the packet without its end and frames
+the next packets wrongly until its own reset with an idle cycle.
 
 Test
 ----
@@ -886,6 +917,17 @@ Known weaknesses
   sign-off times neither side, which only the models check. An
   asynchronous assertion can leave ``res_tvalid`` and ``res_tlast`` undefined
   for one cycle (:doc:`interface`, section Reset assertion).
+* A core reset that falls after the core has dropped its acknowledge, in the
+  two or three ``cfg_clk`` cycles before the ring side sees it fall, keeps the
+  copy only while the core still sees the ring side's pending flag. A reset
+  longer than about one ``cfg_clk`` cycle there clears the configuration,
+  although a ``COMMIT`` read at the reset returns 1, and the engine then waits
+  for a new commit (specification, section Reset-crossing revisions).
+* The ring node's byte path is released by a reset synchronizer of one stage.
+  Sign-off's crossing check takes synchronizers of two stages or more only, so
+  the configurations list it as scheme ``other``, which the check takes on its
+  reason and does not verify.
+* The reset ECO's five new registers are on no scan chain.
 * The low-power and compact builds spend SLVT cells on the adder trees behind
   the isolation gates, 14.90% and 13.45% of their cells (run R06, see run S10).
 * Keeping the isolation gates as synthesized cost the low-power build 17 ps of

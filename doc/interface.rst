@@ -98,8 +98,8 @@ Collocated motion
 
 One entry for each block, in block order. ``col_tlast`` marks the last entry of
 each row of tree blocks (entry ``2W - 1`` of a full-height row, ``W - 1`` of a
-half-height last row). Entries are accepted only while a picture is active and
-are kept in a ring of 256 entries, so the engine takes up to 256 entries ahead
+half-height last row). Entries are accepted only while their own picture is
+active and are kept in a ring of 256 entries, so the engine takes up to 256 entries ahead
 of the oldest block that has not read its own entry.
 
 Block ``n`` needs its own entry and, for a q0 or q1 whose bottom-right position
@@ -129,9 +129,9 @@ Final motion write-back
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Mode decision returns one motion entry for every block, in block order, after
-that block's result has been taken. ``fin_tready`` is high only while such a
-write-back is owed, and ``fin_tlast`` marks the write-back of a picture's last
-block. Its acceptance ends the picture.
+that block's result has been taken. ``fin_tready`` is high from the cycle after the
+result's handshake until the write-back's handshake, and ``fin_tlast`` marks the
+write-back of a picture's last block. Its acceptance ends the picture.
 
 ======  ======================================================
 bits    field
@@ -180,8 +180,9 @@ Register ring
 
 The ring carries packets of three bytes in three consecutive cycles with
 ``ring_in_valid`` high; packets may have gaps between them. The node passes
-every byte on to ``ring_out`` two ``cfg_clk`` cycles after it arrives, so a
-packet keeps its length and its place on the ring. The header of a reply
+every byte on through two registers: a byte that it samples at a rising edge of
+``cfg_clk`` is on ``ring_out`` for the next node to sample at the second edge
+after it, so a packet keeps its length and its place on the ring. The header of a reply
 depends on the address byte, which is why the bytes of a packet must not be
 spread out.
 
@@ -218,15 +219,18 @@ address    name               access  content
 0x01       ``COMMIT``         RW      write: bit 0 set raises a commit request; read: bit 0
                                       is 1 while the request is pending
 0x02       ``STATUS``         RO      bit 0 busy (a picture is active), bit 1 configured
-                                      (the core holds an active set), bit 2 commit
-                                      pending, bit 3 write refused (sticky), bit 4 ``ref_``,
-                                      bit 5 ``cur_``, bit 6 ``col_``, bit 7 ``fin_``
-                                      ``tlast`` error (sticky)
+                                      (a commit has been copied since the last core reset
+                                      that found no commit pending), bit 2 commit pending,
+                                      bit 3 write refused (sticky), set only by a shadow
+                                      write refused while a commit is pending, bit 4
+                                      ``ref_``, bit 5 ``cur_``, bit 6 ``col_``, bit 7
+                                      ``fin_`` ``tlast`` error (sticky)
 0x03       ``BLOCKS_LO``      RO      results taken since the core reset, bits 7:0
 0x04       ``BLOCKS_HI``      RO      bits 15:8
 0x08       ``MODE``           shadow  bit 0 merge-only
-0x09       ``REFS``           shadow  bits 1:0 the engine's reference index, bits 3:2 the
-                                      number of reference indices less one
+0x09       ``REFS``           shadow  bits 1:0 the engine's reference index (any value,
+                                      also one above bits 3:2), bits 3:2 the number of
+                                      reference indices less one
 0x0A       ``MERGE``          shadow  bits 2:0 merge candidates ``N``; 0 counts as 1 and 6
                                       or 7 as 5
 0x0B       ``LAMBDA_LO``      shadow  lambda bits 7:0 (unsigned 8.4)
@@ -243,7 +247,15 @@ address    name               access  content
 =========  =================  ======  ==================================================
 
 Status crosses from the core through two-flop synchronizers, the block counter
-in Gray code, so a read may show a value a few core cycles old.
+in Gray code, so a read shows a value that the core held up to three
+``cfg_clk`` cycles before the reply's data byte leaves the node. A core reset
+clears the block counter's Gray register in one edge, so a reply that leaves
+within three ``cfg_clk`` cycles after ``rst_n`` falls can give any value of
+``BLOCKS``.
+
+``BLOCKS_LO`` and ``BLOCKS_HI`` are read in two packets, so the count can carry
+between them: read ``BLOCKS_HI``, ``BLOCKS_LO`` and ``BLOCKS_HI`` again, and read
+once more when the two ``BLOCKS_HI`` differ.
 
 Where requests meet
 -------------------
@@ -269,10 +281,23 @@ commit write while a commit is pending        No effect; the pending request sta
 write and read of one register                Bytes are handled in arrival order; a read after a write
                                               returns the written value.
 core reset alone                              See the specification, section Resets. A request pending
-                                              at the reset is answered after it.
-configuration reset alone                     The ring node and the request are cleared; a packet in
-                                              flight through the node is lost. The core finishes its
-                                              picture with its active set.
+                                              at the reset is answered exactly once: a copy taken
+                                              before the reset stays active and is taken again after
+                                              it, and a request not yet answered is answered after
+                                              it.
+shadow write or ``COMMIT`` during a core      A commit that the reset keeps stays pending until the
+reset that keeps a commit                     reset ends, so a shadow write is refused and a second
+                                              ``COMMIT`` has no effect.
+configuration reset alone                     The ring node and the request are cleared. While
+                                              ``cfg_rst_n`` is low the node takes no packet and passes
+                                              no byte on, and nothing of a packet that the reset cut
+                                              leaves it after the release. A packet whose header
+                                              reaches the node at the first ``cfg_clk`` edge after
+                                              ``cfg_rst_n`` rises, or later, is handled, when
+                                              ``cfg_rst_n`` is released from a register on
+                                              ``cfg_clk``; an asynchronous release can drop the
+                                              packet whose header comes at that first edge. The core
+                                              finishes its picture with its active set.
 ``res_tready`` low while a result waits       The result and ``res_tvalid`` hold; the engine starts no
                                               decision.
 ============================================  ==========================================================
@@ -284,7 +309,7 @@ Both resets clear their synchronizer as soon as they fall. The synchronized
 reset then forces the four ready outputs low through logic and resets the
 registers behind it synchronously, at each rising edge of the clock while it
 is low. ``rst_n`` reaches these registers through their data inputs, in the
-same way in every product:
+same way in every reset revision (runs of ``views-reset-assertion``, R10):
 
 ================  =========
 unit              registers
@@ -293,23 +318,28 @@ unit              registers
 ``u_sad_array``   54
 ``u_seq``         54
 ``u_window``      49
-``u_cfg_sync``    18
+``u_cfg_sync``    20
 ``u_result``      18
 ``u_cur_store``   15
 ``u_lists``       12
 ``u_decide``      8
 ``u_min_tree``    2
-all               325
+all               327
 ================  =========
 
-No clock gate and no memory pin takes it directly. ``cfg_rst_n`` reaches 9
-registers of the ring node and the register file (``u_ring`` 5, ``u_regs``
-4) and no output.
+Releases up to 1.8 have 18 in ``u_cfg_sync`` and 325 in all. No clock gate and
+no memory pin takes it directly. ``cfg_rst_n`` reaches 19 registers of the ring
+node and the register file (``u_ring`` 15, ``u_regs`` 4) and their two clock
+gates, through the ring node's one-stage synchronizer and the two-stage one,
+and reaches the ring's outputs only through registers. In releases up to 1.8
+it reached 9 registers.
 
 The assertion is clean when ``rst_n`` falls inside the window after a rising
 edge of ``clk`` (E0) that the integration notes give for each product
-(section Reset assertion). Every one of the 325 registers then takes its reset
-value at the next edge (E1), and the outputs behave as follows:
+(section Reset assertion). Every one of the 327 registers then takes its reset
+value at the next edge (E1), except the acknowledge, the configured flag and
+the answered flag, which keep theirs while a commit is pending (specification,
+section Resets), and the outputs behave as follows:
 
 ================================  ==============================================================
 output                            clean assertion
@@ -348,10 +378,14 @@ output                            asynchronous assertion
 A memory whose enable comes from one of these registers (the window banks, for
 example) can take one write of an undefined word at E2. After a reset the
 block writes every memory word again before it reads it, so such a word is not
-used. Under an asynchronous ``cfg_rst_n`` the ring node's registers can be
-undefined for one ``cfg_clk`` cycle, and a packet that passes the node in that
-cycle can leave it with a wrong reply header. A clean assertion loses such a
-packet as well (section Where requests meet).
+used. An asynchronous ``rst_n`` that falls at the edge where the core copies a
+commit can leave the acknowledge and the configured flag disagreeing, and the
+commit can then be lost. Under an asynchronous ``cfg_rst_n`` the registers of
+the ring node and the register file that it reaches can be undefined for one
+``cfg_clk`` cycle: a byte in the node at that edge can leave it or not, and a
+write can land or not. A clean assertion, inside the window that the
+integration notes give (section Reset assertion), drops the byte and the write
+(section Where requests meet).
 
 For a clean assertion, launch ``rst_n`` from a register on ``clk`` and time
 it with the timing models, whose falling-edge setup and hold checks and arcs

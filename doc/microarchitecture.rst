@@ -15,9 +15,11 @@ module                   function
 =======================  ================================================================
 ``ime``                  top level: ports, reset synchronizers, unit connections
 ``ime_pkg``              shared constants
-``ime_ring``             ``cfg_clk``: the byte ring node
+``ime_ring``             ``cfg_clk``: the byte ring node; in the reset revisions it counts a
+                         byte only while its packet came in out of reset
 ``ime_regs``             ``cfg_clk``: shadow set, status, commit request
-``ime_cfg_sync``         four-phase commit handshake and copy into the core's active set
+``ime_cfg_sync``         four-phase commit handshake and copy into the core's active set; in
+                         the reset revisions it keeps a pending commit through a core reset
 ``ime_cur_store``        ``cur_`` stream into the two register files, row reads
 ``ime_window``           ``ref_`` fill FIFO, four window banks, bank arbitration, read and
                          alignment hub
@@ -37,7 +39,8 @@ module                   function
 ``ime_clock_gate``       wrapper of the kit's integrated clock gate
 ``ime_isolation``        kit AND gates that hold a bus at zero (low-power and compact builds)
 ``ime_sync``             two-flop synchronizer
-``ime_reset_sync``       reset synchronizer with test bypass
+``ime_reset_sync``       reset synchronizer with test bypass, of two stages, or of one for
+                         the ring node's byte path in the reset revisions
 ``ime_sram_256x128``     window bank wrapper
 ``ime_sram_256x64``      motion memory wrapper
 ``ime_regfile_64x64``    current block register file wrapper

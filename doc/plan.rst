@@ -1271,8 +1271,9 @@ legalizes it into free sites, and routes again the nets whose pins changed
 times each edited register on the router's extraction against a hold margin
 of 12 ps and setup, and fails below either. It then pays the new registers'
 power back in leakage: cells with 25 ps of setup slack take a slower threshold
-voltage of the same footprint, up to 0.008 mW at the typical corner, and a
-cell goes back where a path loses the setup margin. It puts the fill back.
+voltage of the same footprint, in rounds of 300, up to 0.012 mW at the typical
+corner, and a cell goes back where a path loses the setup margin; the rounds
+stop once one gains nothing. It puts the fill back.
 Ports, pins, their order, the outline and the place of every cell of the
 start stay. The new registers are on no scan chain.
 

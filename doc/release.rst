@@ -440,6 +440,18 @@ hold ECO of 1.1, to GDS             ``make hold-eco-gds``, which builds the rout
                                     of 1.0 first
 sign-off of every product           ``make signoff``; ``make signoff SIGNOFF_FLAGS=--release``
                                     for a release run
+patched RTL of the reset revisions  ``make reset-rtl``; its bench ``make reset-bench``
+                                    and ``make reset-bench-negative``, its four-state runs
+                                    ``make reset-xcheck``, its synthesis ``make
+                                    reset-synth``
+reset revisions to GDS              ``make reset-final`` once the grid revisions are
+                                    built; one: ``make iso-reset-final`` (any product's
+                                    prefix); the edited synthesized netlists ``make
+                                    reset-netlists``
+sign-off of a reset revision        ``make signoff-iso-reset`` (any product's prefix),
+                                    with its own checks, views, their negative cases and
+                                    the abstract compare; any target of the revision:
+                                    ``make iso-reset-TARGET``
 grid revisions to GDS               ``make grid-final`` once ``make signoff-builds`` has
                                     built the products; one: ``make iso-grid-final``,
                                     ``make fast-iso-grid-final``, ``make

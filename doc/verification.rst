@@ -454,6 +454,73 @@ windows show no switching logic cell in an idle column or rate unit of either
 revision (``make iso-power-breakdowns``, ``make fast-iso-power-breakdowns``,
 runs I10 and R06).
 
+Reset revisions
+---------------
+
+The reset revisions read the patched copies of the isolation RTL and the
+low-power RTL that ``make reset-rtl`` writes with the patch of ``eco/reset``
+(``build/iso_reset/rtl`` and ``build/lp_reset/rtl``); their design files
+``design_*_reset.json`` name those copies with the main bench, cases and runs.
+Sign-off's bench, gate-level, coverage and mutant checks judge the patched RTL
+and each revision's netlists, and sign-off's ``equiv`` and ``rtl`` compare each
+revision's routed netlist with its grid revision's synthesized netlist under
+the same edit and with the patched RTL.
+
+The reset testbench ``tb/reset/ime_reset_tb.sv`` stands beside the main bench,
+with ``tb/reset/ime_reset_ring.sv``, a ring sender that places each byte at a
+chosen edge, a monitor that traces every byte on ``ring_out`` to the byte that
+the node took two edges earlier, and a framer that groups the bytes after a
+release in threes as a next node would. Its picture is the single block of
+picture 0 of the case ``sizes``. Each reset falls 10 ps or more away from a
+clock edge, core resets 170 to 330 ps after a rising edge of ``clk`` and
+configuration resets 200 to 4,500 ps after one of ``cfg_clk``.
+
+======================  ==============================================================
+run                     what it drives and checks
+======================  ==============================================================
+``core_reset_commit``   A whole configuration and ``COMMIT``, then a one-cycle core
+                        reset at every offset N from 0 to 60 ``clk`` cycles, and at 300
+                        and 450, after the node took the ``COMMIT`` data byte, with ``COMMIT`` read back to
+                        back. Where the first read after the fall returns 1, the commit
+                        must be answered once without a new one: ``COMMIT`` falls to 0
+                        and stays, ``STATUS`` reads configured and busy, and the
+                        picture, offered afterwards, gives its result within 20,000
+                        cycles. Where ``COMMIT`` read 0 from 30 ``cfg_clk`` cycles
+                        before the fall, the reset must clear the configuration. In
+                        between, busy and configured must agree, and a picture must run
+                        exactly when the configuration is kept.
+``core_reset_picture``  A one-cycle core reset in the middle of the reference fill, with
+                        every source offering a beat in the first cycle after it and
+                        ``STATUS`` read across it; then core resets of 40 cycles at
+                        offsets 20 to 28, in the acknowledge's high time, held to the
+                        same rules.
+``cfg_reset_packet``    A shadow write and a ``COMMIT`` sent wholly inside a
+                        configuration reset by a sender that is not reset, and packets
+                        sent back to back across the release: nothing leaves the node
+                        while ``cfg_rst_n`` is low, the register keeps its value, no
+                        request is raised, nothing of the packet that straddles the
+                        release leaves the node, and the next packet is answered.
+``cfg_reset_cut``       A one-cycle configuration reset after a packet's first or second
+                        byte, the sender cut with it, and reads of ``ID`` and other
+                        registers from the first edge after the release: no byte of the
+                        cut packet leaves, every read is answered, and the framer stays
+                        in step.
+======================  ==============================================================
+
+``make reset-bench`` runs the four on both patched RTLs with the simulator,
+and ``make reset-bench-negative`` on the RTL of release 1.8, where each of them
+must fail; CI runs both, and each reset revision's sign-off configuration runs
+the bench as an extra bench, so that it counts for coverage and mutants. On
+release 1.8's RTL the first failures are a ``STATUS`` of 00 after a reset at
+offsets 25 to 36 with no result for the picture, a reply leaving the node
+inside a configuration reset, and the cut packet's bytes leaving after the
+release. In the sweep, the first ``COMMIT`` read after the fall returned 1 for
+offsets 0 to 36; 37 offsets were held to the answered rule, 24 to the either
+rule and 2 to the cleared rule.
+
+``make reset-xcheck`` runs the four-state simulation on both patched RTLs: no
+control output is unknown after reset.
+
 Known gaps
 ----------
 
