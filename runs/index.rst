@@ -709,3 +709,23 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - -
      - -
      - :doc:`r09_release`
+   * - U01
+     - ffced52 (RTL of ``rtl/``)
+     - simulation of the frozen RTL, 34 runs: status age, block timing, ring latency, ready outputs, skip and merge-only offers, register behaviour at the ports, for the interface description
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`u01_interface_figures`
+   * - Q01
+     - 2535d5d to acec206
+     - reset-crossing patch and ECO on the four grid revisions: edit timed apart from its session, hold repair dropped, framing after idle taken out, kept copy taken again, leakage paid back (1.1 revision idle 1.9047 mW against 1.9050), bypass gates reused (shift SS early arcs 0.84 ps on the 1.1 revision, 1.07 to 1.10 ps on the compact build)
+     - -
+     - -
+     - 12.5 to 20.8 at the edited registers (router's extraction, FF)
+     - -
+     - -
+     - -
+     - :doc:`q01_reset_crossing_eco`
