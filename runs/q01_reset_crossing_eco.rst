@@ -88,17 +88,18 @@ The grid revision had 1.9031 and 2.1920 mW (R09), so the registers and gates
 cost 0.0045 mW. The hold stage now pays it back in leakage, as the isolation
 ECO did: cells with setup slack above a guard take a slower threshold voltage
 of the same footprint, and a cell on a path under the 10 ps setup margin goes
-back. Leakage at the typical corner, by the timer's default pin states, on
-the 1.1 isolation revision (start 0.06032 mW):
+back. Leakage at the typical corner, by the timer's default pin states (start
+0.04915 mW in the 1.1 revision, 0.06032 mW in the grade's):
 
-=====================  ============  ==============  ==================
-guard, round           cells slower  leakage, mW     idle cell power
-=====================  ============  ==============  ==================
-40 ps, 1,000 cells     985           0.05711         not run
-25 ps, 1,000 cells     1,175         0.05536         1.9062 mW (fails)
-15 ps, 1,000 cells     469           0.05902         not run
-25 ps, 300 cells       1,447         0.05428         see below
-=====================  ============  ==============  ==================
+=====================  =====================  =====================  =================
+guard, round           1.1 revision:          grade revision:        1.1 revision's
+                       cells slower, mW       cells slower, mW       idle cell power
+=====================  =====================  =====================  =================
+40 ps, 1,000 cells     725, 0.04655           985, 0.05711           not run
+25 ps, 1,000 cells     803, 0.04605           1,175, 0.05536         1.9062 mW (fails)
+15 ps, 1,000 cells     305, 0.04806           469, 0.05902           not run
+25 ps, 300 cells       1,077, 0.04504         1,447, 0.05428         1.9047 mW
+=====================  =====================  =====================  =================
 
 At 15 ps the rounds took back more cells than they swapped, since a path that
 falls under the margin takes back every cell on it, so the rounds are now 300
