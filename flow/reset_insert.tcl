@@ -196,8 +196,12 @@ proc reset_edit {report_file} {
   set reset_added {}
 
   # Clocks and resets of the registers beside the new ones
+  # The new registers on cfg_clk take the leaves of registers inside the node and the register
+  # file: a leaf of the byte registers, which the ring's inputs reach with little hold margin,
+  # came 2 ps later with three more loads and cost those inputs their hold goal.
   set byte_valid [reset_inst {u_ring.byte_valid$*}]
-  set cfg_clock [reset_pin_net $byte_valid CLK]
+  set ring_clock [reset_pin_net [reset_inst {u_ring.position\[0\]$*}] CLK]
+  set regs_clock [reset_pin_net [reset_inst {u_regs.commit_state\[0\]$*}] CLK]
   set cfg_stage [reset_inst {u_cfg_reset.stages\[0\]$*}]
   set cfg_reset_n [reset_pin_net $cfg_stage RESETN]
   set core_stage [reset_inst {u_core_reset.stages\[0\]$*}]
@@ -213,7 +217,7 @@ proc reset_edit {report_file} {
   set tie [reset_gate {u_cfg_live.stages\[0\]$_DFF_PN0__tie} TIEHIx1_ASAP7_75t_R H {}]
   set live_n [reset_net reset_eco_live_stage_n]
   reset_cell {u_cfg_live.stages\[0\]$_DFF_PN0_} DFFASRHQNx1_ASAP7_75t_R \
-    [list CLK $cfg_clock D $tie SETN $tie RESETN $cfg_reset_n QN $live_n]
+    [list CLK $ring_clock D $tie SETN $tie RESETN $cfg_reset_n QN $live_n]
   set bypass_n [reset_shared_gate reset_eco_live_bypass NAND2* NAND2x1_ASAP7_75t_R Y [list A $test_mode B $cfg_reset_n]]
   set live [reset_gate reset_eco_live NAND2x1_ASAP7_75t_R Y [list A $live_n B $bypass_n]]
 
@@ -231,7 +235,7 @@ proc reset_edit {report_file} {
   set packet_live_d [reset_gate reset_eco_packet_live_next AO22x1_ASAP7_75t_R Y \
     [list A1 $byte_valid_q A2 $allow B1 $byte_valid_n B2 $packet_live_q]]
   reset_cell {u_ring.packet_live$_DFFE_PP_} DFFHQNx1_ASAP7_75t_R \
-    [list CLK $cfg_clock D $packet_live_d QN $packet_live_n]
+    [list CLK $ring_clock D $packet_live_d QN $packet_live_n]
 
   # Gate every reader of the taken flag with the packet's life
   set taken [reset_inst {u_ring.taken$*}]
@@ -253,7 +257,7 @@ proc reset_edit {report_file} {
     [list A [reset_pin_net $commit_0 QN] B [reset_pin_net $commit_1 QN]]]
   set pending_level_n [reset_net reset_eco_pending_level_n]
   reset_cell {u_regs.pending_level$_DFF_P_} DFFHQNx1_ASAP7_75t_R \
-    [list CLK $cfg_clock D $pending QN $pending_level_n]
+    [list CLK $regs_clock D $pending QN $pending_level_n]
 
   # Synchronize it beside the request
   set pending_level [reset_inverter reset_eco_pending_level $pending_level_n]
@@ -309,7 +313,9 @@ proc reset_edit {report_file} {
 
   # Drive the copy, which loads the active set and starts a picture, from the new terms
   # The copy's net is found from the active set's clock gate, past the buffers that drive it.
-  set copy [reset_gate reset_eco_copy AO21x1_ASAP7_75t_R Y [list A1 $restart_q A2 $core_run B $answer]]
+  set restart_copy [reset_gate reset_eco_restart_copy AND3x1_ASAP7_75t_R Y \
+    [list A $restart_q B $core_run C [reset_pin_net $picture_active QN]]]
+  set copy [reset_gate reset_eco_copy OR2x2_ASAP7_75t_R Y [list A $restart_copy B $answer]]
   set copy_net [reset_pin_net [reset_inst_named {u_cfg_sync.u_active_gate.u_cell}] ENA]
   while 1 {
     set driver [reset_net_driver $copy_net]

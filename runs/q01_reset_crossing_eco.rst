@@ -118,6 +118,29 @@ revision builds that bypass of other gates, so the edit adds its own two
 there (46 cells against 44). The compact build's model still gives 1.07 and
 1.10 ps, as its grid revision's did (1.03 to 1.12 ps in R09).
 
+The first release start
+-----------------------
+
+A first start of run R10, from a clean clone of acec206, signed off the 1.1
+and the grade's revisions and was then stopped by hand, since both failed::
+
+    FAIL  rtl          5 of 6 items passed
+            fail registers: 1 of 10506 registers' next states differ from the RTL: u_motion.col_tready_q
+    FAIL  goals        5 of 7 items passed
+            fail hold_slack_func_FF_ns: 0.008743 (at least 0.01)
+
+The RTL's copy taken again after a reset did not read ``picture_active``, so
+the copy and an active picture were no longer exclusive, and synthesis had
+left the copy out of the collocated port's ready, which holds only while they
+are. The copy taken again now also needs no picture active, which the reset
+has already ended, so nothing changes in operation, and the edit adds one AND
+gate for it (45 cells, 47 in the grade's revision). The hold miss was at the
+ring's input ports (``ring_in_data`` to ``u_ring.byte_data``, 8.7 ps at FF):
+the edit had hung its three new ``cfg_clk`` registers on the byte registers'
+clock leaf, which then came 2 ps later. They now take the leaves of the
+node's position and of the commit state. An earlier start, from 9a652d1, was
+stopped after 13 minutes when the edit changed.
+
 What was checked on these layouts
 ---------------------------------
 

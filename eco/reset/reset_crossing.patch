@@ -83,7 +83,7 @@ diff -ruN a/rtl/ime_cfg_sync.sv b/rtl/ime_cfg_sync.sv
    logic        acknowledge;
    logic        configured;
    logic        copy;
-@@ -50,28 +56,46 @@
+@@ -50,28 +56,47 @@
    logic [15:0] blocks_gray_cfg;
    logic [5:0]  flags_cfg;
  
@@ -106,10 +106,11 @@ diff -ruN a/rtl/ime_cfg_sync.sv b/rtl/ime_cfg_sync.sv
 +  // the request nor the ring side's pending flag; the pending flag comes a cycle after the request,
 +  // so both are read. A pending commit keeps them through the reset. A copy that answered the
 +  // pending commit before the reset is taken again in the first cycle after it, so that the engine
-+  // starts its picture on it, and a request not yet answered is answered after the reset.
++  // starts its picture on it, and a request not yet answered is answered after the reset. Like an
++  // answer, the copy taken again needs no picture active, which the reset has already ended.
 +  assign clear = rst && !pending_sync && !request_sync;
 +  assign answer = request_sync && !acknowledge && !picture_active && !rst;
-+  assign copy = answer || (restart && !rst);
++  assign copy = answer || (restart && !rst && !picture_active);
  
    always_ff @(posedge clk) begin
 -    if (rst) begin

@@ -15,9 +15,9 @@ set reset_hold_margin 12
 # take a slower threshold voltage, ps, and the cells taken in each round
 # The seven registers that the edit adds, four of them on the core clock, add about 0.006 mW to the
 # idle and merge-only windows. With 40 ps kept, the 1.1 isolation revision ran out of cells after
-# 0.0032 mW, and with 25 ps after 0.005 mW, which left its idle power 0.0012 mW above the
+# 0.0026 mW, and with 25 ps after 0.0031 mW, which left its idle power 0.0012 mW above the
 # start's. With 15 ps, rounds of 1,000 cells took back more than they gained, since a path that
-# falls under the setup margin takes back every cell on it, and the stage ended at 0.0013 mW.
+# falls under the setup margin takes back every cell on it, and the stage ended at 0.0011 mW.
 # Rounds of 300 cells stop once a round gains nothing.
 set reset_leakage_recovery 0.012
 set reset_recovery_guard 25.0
