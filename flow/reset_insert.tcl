@@ -312,15 +312,25 @@ proc reset_edit {report_file} {
   reset_cell {u_cfg_sync.restart$_DFF_P_} DFFHQNx1_ASAP7_75t_R [list CLK $core_clock_last D $restart_d QN $restart_n]
 
   # Drive the copy, which loads the active set and starts a picture, from the new terms
-  # The copy's net is found from the active set's clock gate, past the buffers that drive it.
+  # The copy's net is found from the active set's clock gate, back past the buffers and inverters
+  # that drive it, since the flow reads the copy from every net of that chain, inverted ones too.
   set restart_copy [reset_gate reset_eco_restart_copy AND3x1_ASAP7_75t_R Y \
     [list A $restart_q B $core_run C [reset_pin_net $picture_active QN]]]
   set copy [reset_gate reset_eco_copy OR2x2_ASAP7_75t_R Y [list A $restart_copy B $answer]]
   set copy_net [reset_pin_net [reset_inst_named {u_cfg_sync.u_active_gate.u_cell}] ENA]
+  set inverted 0
   while 1 {
     set driver [reset_net_driver $copy_net]
-    if {![string match BUF* [[$driver getMaster] getName]]} break
+    set master [[$driver getMaster] getName]
+    if {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match BUF* $master]} {
+      break
+    }
     set copy_net [reset_pin_net $driver A]
+  }
+  if {$inverted} {
+    set copy [reset_inverter reset_eco_copy_n $copy]
   }
   set copy_loads [reset_move_loads $copy_net $copy {}]
 
