@@ -59,6 +59,16 @@ if {[llength $short] > 0} {
 }
 puts "reset: every edited register has $reset_hold_margin ps of hold and setup met"
 
+# Check setup at every end, since the new nets reach readers across the block
+foreach scene {func_slow shift_slow} {
+  with_output_to_variable text [list report_checks -path_delay max -scenes $scene -format slack_only -digits 2]
+  set worst [lindex [lsort -real [regexp -all -inline -- {-?[0-9]+\.[0-9]+} $text]] 0]
+  if {$worst eq "" || $worst < 0} {
+    error "reset: worst setup slack of $scene is $worst ps"
+  }
+  puts "reset: worst setup slack of $scene $worst ps"
+}
+
 # Pay the new registers' power back in leakage
 # The two synchronizer stages of the pending flag run on the core clock, and the five registers
 # added 0.0045 mW to the 1.1 isolation revision's idle and merge-only windows, above the start's.

@@ -307,16 +307,19 @@ proc reset_edit {report_file} {
   set answered_d [reset_gate reset_eco_answered_next NOR2x1_ASAP7_75t_R Y [list A $clear B $answered_set_n]]
   reset_cell {u_cfg_sync.answered$_DFF_P_} DFFHQNx1_ASAP7_75t_R [list CLK $core_clock_last D $answered_d QN $answered_n]
   set restart_n [reset_net reset_eco_restart_n]
-  set restart_q [reset_inverter reset_eco_restart $restart_n]
   set restart_d [reset_gate reset_eco_restart_next AND3x1_ASAP7_75t_R Y [list A $core_reset B $clear_n C $answered_q]]
   reset_cell {u_cfg_sync.restart$_DFF_P_} DFFHQNx1_ASAP7_75t_R [list CLK $core_clock_last D $restart_d QN $restart_n]
 
   # Drive the copy, which loads the active set and starts a picture, from the new terms
   # The copy's net is found from the active set's clock gate, back past the buffers and inverters
   # that drive it, since the flow reads the copy from every net of that chain, inverted ones too.
-  set restart_copy [reset_gate reset_eco_restart_copy AND3x1_ASAP7_75t_R Y \
-    [list A $restart_q B $core_run C [reset_pin_net $picture_active QN]]]
-  set copy [reset_gate reset_eco_copy OR2x2_ASAP7_75t_R Y [list A $restart_copy B $answer]]
+  # The copy reaches the collocated port's logic across the block, so it is formed in three levels
+  # of LVT gates, the last one strong: with the answer and an OR of RVT gates, the compact build's
+  # path from the request's synchronizer to the collocated entry index missed setup by 44 ps.
+  set request_run [reset_gate reset_eco_request_run NOR2x1_ASAP7_75t_L Y [list A $request_sync_n B $core_reset]]
+  set restart_run [reset_gate reset_eco_restart_run NOR2x1_ASAP7_75t_L Y [list A $restart_n B $core_reset]]
+  set copy_term [reset_gate reset_eco_copy_term AO21x1_ASAP7_75t_L Y \
+    [list A1 $acknowledge_n A2 $request_run B $restart_run]]
   set copy_net [reset_pin_net [reset_inst_named {u_cfg_sync.u_active_gate.u_cell}] ENA]
   set inverted 0
   while 1 {
@@ -330,7 +333,9 @@ proc reset_edit {report_file} {
     set copy_net [reset_pin_net $driver A]
   }
   if {$inverted} {
-    set copy [reset_inverter reset_eco_copy_n $copy]
+    set copy [reset_gate reset_eco_copy_n NAND2x2_ASAP7_75t_L Y [list A [reset_pin_net $picture_active QN] B $copy_term]]
+  } else {
+    set copy [reset_gate reset_eco_copy AND2x4_ASAP7_75t_L Y [list A [reset_pin_net $picture_active QN] B $copy_term]]
   }
   set copy_loads [reset_move_loads $copy_net $copy {}]
 
