@@ -19,7 +19,7 @@ the ring node, the commit side of the register file and the configuration
 crossing edited by a small ECO on the routed layout, which mends what a reset
 of one clock domain does (:doc:`plan`, section Reset-crossing revisions, and
 section Clocks and resets below). Its outline, pins, abstract and the place of
-every cell of the grid revision stay; 45 to 47 cells are added, 3 or 4
+every cell of the grid revision stay; 46 to 48 cells are added, 4 or 5
 removed, and cells with ample setup slack take a slower threshold voltage of
 the same footprint. A chip that has closed with a grid revision takes its
 reset revision as a late change of the block: a new netlist, GDS, DEF and

@@ -1248,18 +1248,20 @@ it. A two-stage synchronizer would release the byte path an edge after a ring
 master may send. The one stage has the rest of the 5 ns cycle, less the node's
 few gates, to settle.
 
-*Netlist edit.* ``flow/reset_insert.tcl`` adds 45 cells: the one-stage
+*Netlist edit.* ``flow/reset_insert.tcl`` adds 46 cells: the one-stage
 synchronizer (``DFFASRHQNx1`` with a tie cell), six registers (the packet's
 life, the pending flag and its two synchronizer stages, the answered and the
-restart flags), and 37 gates. It takes the core reset from the gates of the
+restart flags), and 38 gates. It takes the core reset from the gates of the
 core reset synchronizer's test bypass, so that no new load sits on the reset
 ports' nets; where the layout built that bypass of other gates (the grade's
-revision), it adds two gates of its own, 47 cells in all. It moves every
+revision), it adds two gates of its own, 48 cells in all. It moves every
 reader of the taken flag and of the copy to the new nets, re-drives the data
 pins of the output valid, the acknowledge and the configured flag, and
-removes the 3 or 4 cells of the old logic that then drive nothing. The copy's
+removes the 4 or 5 cells of the old logic that then drive nothing. The copy's
 net is found from the active set's clock gate, past the buffers that drive
-it. The new registers on ``cfg_clk`` take the clock leaves of the node's
+it, and it is formed again in three levels of LVT gates with a strong last
+gate, since it reaches the collocated port's logic across the block. The new
+registers on ``cfg_clk`` take the clock leaves of the node's
 position and of the commit state: on the leaf of the byte registers, which
 the ring's inputs reach with little hold margin, three more loads cost those
 inputs 2 ps of hold and their goal. The same edit runs on
