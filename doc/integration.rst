@@ -786,10 +786,12 @@ routed in a test top level.
 ==============================  ==============================  ==============================
 product                         command                         folder
 ==============================  ==============================  ==============================
-1.1 revision, grid revision     ``make iso-grid-views``         ``build/iso_grid/views/``
-grade revision, grid revision   ``make fast-iso-grid-views``    ``build/fast_iso_grid/views/``
-low-power build, grid revision  ``make lp-grid-views``          ``build/lp_grid/views/``
-compact build, grid revision    ``make compact-grid-views``     ``build/compact_grid/views/``
+1.1 revision, reset revision    ``make iso-reset-views``        ``build/iso_reset/views/``
+grade revision, reset revision  ``make fast-iso-reset-views``   ``build/fast_iso_reset/views/``
+low-power, reset revision       ``make lp-reset-views``         ``build/lp_reset/views/``
+compact build, reset revision   ``make compact-reset-views``    ``build/compact_reset/views/``
+the grid revisions              ``make iso-grid-views`` (and    ``build/iso_grid/views/`` (and
+                                the other prefixes)             the others)
 the 1.7 products                ``make iso-views`` (and the     ``build/iso/views/`` (and the
                                 other prefixes)                 others)
 release 1.1                     ``make hold-eco-views``         ``build/eco/views/``
@@ -803,6 +805,20 @@ From release 1.6 each product's SPEF is written with the extraction that
 sign-off times, and the standalone constraints name the reference registers
 anew. Up to release 1.5 the SPEF came from the router's own extraction, which
 puts more capacitance on short nets, and the Liberty models rest on it.
+
+If you took the 1.8 views
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract, the outline DEF and the pins are those of 1.8 (and 1.7), and
+the ports keep their budgets. Take the reset revision's netlists, GDS, DEF,
+SPEF and timing models, since the ECO adds cells and gives cells with ample
+setup slack another threshold voltage. Rerun your top-level timing with the
+new models and the new hold allowance (section Hold margin). What changes in
+function is what a reset of one domain does (section Clocks and resets): at
+power-up hold ``rst_n`` low for at least 16 ``clk`` cycles after
+``cfg_rst_n`` falls, give every node of a ring the same ``cfg_rst_n``, and
+release ``cfg_rst_n`` from a register on ``cfg_clk`` if your ring master sends
+at the first edge after the release.
 
 If you took the 1.7 views
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -134,12 +134,32 @@ the copy and an active picture were no longer exclusive, and synthesis had
 left the copy out of the collocated port's ready, which holds only while they
 are. The copy taken again now also needs no picture active, which the reset
 has already ended, so nothing changes in operation, and the edit adds one AND
-gate for it (45 cells, 47 in the grade's revision). The hold miss was at the
+gate for it. The hold miss was at the
 ring's input ports (``ring_in_data`` to ``u_ring.byte_data``, 8.7 ps at FF):
 the edit had hung its three new ``cfg_clk`` registers on the byte registers'
 clock leaf, which then came 2 ps later. They now take the leaves of the
 node's position and of the commit state. An earlier start, from 9a652d1, was
 stopped after 13 minutes when the edit changed.
+
+Checks on the two other revisions after these fixes then found two more
+faults. Sign-off's equivalence check on the low-power and compact builds::
+
+    fail registers: 80 of 6789 registers' next states differ from the synthesised netlist: u_motion.above_step[0], u_motion.accept_done, ...
+
+In those layouts the copy reaches the active set's clock gate through two
+inverters, and the inverted net has readers of its own in the collocated
+port's logic, which the edit, stopping at the first inverter, left on the old
+copy. It now walks back past buffers and inverters and moves every reader of
+the gate that forms the copy. Then sign-off's slack check on the compact
+build::
+
+    fail setup/func/SS: -0.043536 ns (at least 0), u_cfg_sync.u_request_sync.data_out$_DFF_P_/QN to u_motion.next_index[6]$_DFFE_PP_/D
+
+since the new copy took four levels of RVT gates, the last an x1 inverter
+that drove those readers across the block. It is now three levels of LVT
+gates with an x4 AND or an x2 NAND last, and the hold stage fails on a
+negative worst setup slack in either mode: 10.3 to 28.8 ps in func on the
+router's extraction. The edit adds 46 cells (48 in the grade's revision).
 
 What was checked on these layouts
 ---------------------------------
