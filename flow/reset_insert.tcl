@@ -121,12 +121,56 @@ proc reset_port_net {name} {
   return $net
 }
 
+# Scan inputs in the buffer and inverter tree below a cell, each with its polarity: cell, polarity
+proc reset_scan_below {inst inverted} {
+  set found {}
+  if {[string match INV* [[$inst getMaster] getName]]} {
+    set inverted [expr {!$inverted}]
+  }
+  set out [[$inst findITerm Y] getNet]
+  if {$out eq "NULL"} {
+    return {}
+  }
+  foreach load [$out getITerms] {
+    if {[$load getIoType] ne "INPUT"} continue
+    if {[[$load getMTerm] getName] eq "SI"} {
+      lappend found [list $load $inverted]
+    } elseif {[regexp {^(BUF|INV|HB)} [[[$load getInst] getMaster] getName]]} {
+      lappend found {*}[reset_scan_below [$load getInst] $inverted]
+    }
+  }
+  return $found
+}
+
 # Move every load of a net to another net, except the pins listed: from, to, kept pins
+# Scan inputs stay on the old signal. Where a buffer, inverter or hold delay cell that moves
+# feeds scan inputs through its tree, each of them takes a cell of its own on the old net, so that
+# no chain passes the new gates. In the low-power build a hold cell between the taken flag and the
+# next scan input had put chain 7 through the new gate, and broke it in scan mode.
 proc reset_move_loads {from to kept} {
+  global db reset_added
   set moved 0
+  set count 0
   foreach iterm [$from getITerms] {
     if {[$iterm getIoType] ne "INPUT" || $iterm in $kept} continue
     if {[[$iterm getMTerm] getName] eq "SI"} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      set own [[$inst findITerm Y] getNet]
+      foreach entry [reset_scan_below $inst 0] {
+        lassign $entry load inverted
+        set name "reset_eco_scan_[incr count]"
+        # A scan input right behind the moving cell takes a copy of it, hold delay cells included
+        if {[$load getNet] eq $own} {
+          set master [[$inst getMaster] getName]
+        } else {
+          set master [expr {$inverted ? "INVx1_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+        }
+        set net [reset_gate $name $master Y [list A $from]]
+        $load disconnect
+        $load connect $net
+      }
+    }
     $iterm disconnect
     $iterm connect $to
     incr moved
