@@ -99,12 +99,86 @@ start, since the tree did not change.
 Targets and results
 -------------------
 
-The table holds each ordered product, the grid revision of each of release
-1.7's four products, against the targets of the requirements, with the check
-that measured it. Every figure comes from the release run R09 unless the cell
-names another run. The figures that depend on the netlist alone (size, SLVT
-share, clock gating, function) are the 1.7 products', since the netlists are
-equal.
+The ordered products of release 1.9 are the reset revisions. The first table
+gives the figures of the reset revisions in run R10 that the reset ECO
+changes or that R10 measured anew; every other figure of the second table,
+that of the grid revisions in run R09, holds for the reset revisions as well,
+since outline, pins, abstract, grid and the place of every cell stay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - requirement
+     - 1.1 revision (``ime_iso_reset``)
+     - grade revision (``ime_fast_iso_reset``)
+     - low-power build (``ime_lp_reset``)
+     - compact build (``ime_compact_reset``)
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - setup slack at SS
+     - the product's period, 28 ps uncertainty, 5% derate
+     - +10.4 ps (func), +484 ps (shift)
+     - +13.6 ps (func), +496 ps (shift)
+     - +16.2 ps (func), +519 ps (shift)
+     - +17.5 ps (func), +521 ps (shift)
+   * - hold slack at FF
+     - 8 ps uncertainty, goal of at least +10 ps in both modes
+     - +10.35 ps
+     - +12.62 ps
+     - +13.75 ps
+     - +11.81 ps
+   * - frozen against the grid revision
+     - ports, pins, pin order, outline
+     - held; 46 cells added, 4 removed, 1,106 on another threshold voltage,
+       none moved, 75 nets rerouted
+     - held; 48, 4, 1,421, none, 75
+     - held; 46, 4, 4,282, none, 74
+     - held; 46, 5, 5,232, none, 78
+   * - static IR drop, worst rail
+     - the block's own share at most 2.0%
+     - 1.42%
+     - 1.48%
+     - 1.42%
+     - 1.37%
+   * - standard-cell power, full load, idle, merge-only
+     - the product's bound; idle at most 15%, merge-only at most 35% of full
+       load, and below the start's for a revision
+     - 25.27 mW; 1.9042 mW (7.54%, start 1.9050 mW); 2.1928 mW (8.68%, start
+       2.1954 mW)
+     - 27.08 mW; 1.7290 mW (6.38%, start 1.7324 mW); 2.0335 mW (7.51%, start
+       2.0403 mW)
+     - not run in R10: the own checks stopped at the scan check
+     - 17.71 mW; 1.6196 mW (9.14%); 1.9133 mW (10.80%)
+   * - SLVT share, clock gating
+     - at most 32%; at least 92%
+     - 7.98%; 95.47%
+     - 9.63%; 95.47%
+     - not run in R10
+     - 11.63%; 92.99%
+   * - scan chains
+     - 8, every scan flop on one
+     - 8, shift their full length
+     - 8, shift their full length
+     - failed: chain 7 breaks after 359 flops, through a new gate
+     - 8, shift their full length
+   * - function
+     - bit-exact to the model; resets as the specification says
+     - 12 runs of the main bench and 4 of the reset bench; coverage 100% and
+       99.79%, mutants 29 of 30 and 20 of 20
+     - the same
+     - the same
+     - the same
+
+The second table holds the grid revisions of release 1.8 against the targets
+of the requirements, with the check that measured it. Every figure comes from
+the release run R09 unless the cell names another run. The figures that
+depend on the netlist alone (size, SLVT share, clock gating, function) are the
+1.7 products', since their netlists are equal.
 
 .. list-table::
    :header-rows: 1
@@ -586,16 +660,16 @@ side of the same paths, the later of SS and FF.
 product          falling-edge  ``ref_tready``  ``cur_tready``  ``col_tready``  ``fin_tready``  latest  left after  earliest
                  check                                                                                 insertion
 ===============  ============  ==============  ==============  ==============  ==============  ======  ==========  ========
-1.1 revision     343.1         414.4           406.8           388.4           381.0           343.1   44.0        130.1
-grade revision   249.7         327.8           283.1           299.5           287.2           249.7   -46.3       74.4
-low-power build  537.1         490.2           439.4           528.3           411.5           411.5   122.1       166.2
-compact build    452.9         448.1           387.6           419.9           354.4           354.4   90.1        114.9
+1.1 revision     318.8         390.4           374.9           366.0           356.8           318.8   18.4        161.9
+grade revision   225.9         303.3           263.9           283.1           227.4           225.9   -76.8       83.7
+low-power build  407.2         356.6           355.5           463.2           374.4           355.5   66.8        145.3
+compact build    359.5         316.9           343.7           353.1           331.0           316.9   57.2        130.8
 ===============  ============  ==============  ==============  ==============  ==============  ======  ==========  ========
 
 The figures are ps after the edge at the clock pin at SS, except the grade's
-earliest arrival, which binds at FF (64.3 ps at SS). They come from ``make
-views-reset-assertion`` (``make iso-grid-views-reset-assertion`` and so on) on
-the grid revisions' views in the release run R09: the netlist, each corner's SPEF and the standalone
+earliest arrival, which binds at FF (76.3 ps at SS). They come from ``make
+views-reset-assertion`` (``make iso-reset-views-reset-assertion`` and so on)
+on the reset revisions' views in run R10: the netlist, each corner's SPEF and the standalone
 functional constraints, with the 5% derates, 28 ps of setup and 8 ps of hold
 uncertainty, no driver on ``rst_n`` and 10 fF on each output. Count your
 driver, wire and any further uncertainty into your own arrival.
@@ -605,20 +679,23 @@ of the model's clock pin at SS. It is what a reset register of yours that is
 balanced with the block's registers has for its clock-to-output delay and its
 wire, and the kit's flops alone take about 70 ps or more from clock to output
 at SS. Such a register therefore misses the grade revision's window by about
-116 ps and the 1.1 revision's by about 26 ps, and it leaves about 20 ps for
-its wire in the compact build and about 52 ps in the low-power build. Clock
-your reset register from a point of your tree ahead of the block's
-registers, so that ``rst_n`` reaches the port by the latest arrival with your
-own uncertainty, and keep it at or after the earliest arrival at both
-corners. The window is 175 ps wide in the grade revision (74.4 to 249.7 ps)
-and 213 to 245 ps in the others.
+147 ps, the 1.1 revision's by about 52 ps and the low-power and compact
+builds' by a few ps. Clock your reset register from a point of your tree ahead
+of the block's registers, so that ``rst_n`` reaches the port by the latest
+arrival with your own uncertainty, and keep it at or after the earliest
+arrival at both corners. The window is 142 ps wide in the grade revision
+(83.7 to 225.9 ps), 157 ps in the 1.1 revision and 186 and 210 ps in the
+compact and low-power builds. Against the grid revisions of release 1.8 the
+windows narrowed by 33 to 56 ps. In the 1.1 revision the earliest arrival is
+now set by the hold check of the ECO's restart flag, which takes the core
+reset through one gate (161.9 against 130.1 ps).
 
 The models carry both sides of the window. Their falling-edge setup check
 equals the period less the registers' latest arrival and the 28 ps, to within
 1.1 ps, and their falling-edge hold check equals the earliest arrival less the
-8 ps. In the 1.1 revision's functional models the hold check is 122.1 ps at SS
+8 ps. In the 1.1 grid revision's functional models (R09) the hold check is 122.1 ps at SS
 and 89.3 ps at FF, where its earliest arrival is 130.1 and 97.2 ps
-(:doc:`views`, section Resets). Every grid revision's models carry these
+(:doc:`views`, section Resets). Every reset and grid revision's models carry these
 checks, and the read-back compares them with the netlist on each edge.
 
 Time ``rst_n`` from its launching register on ``clk`` with the models and your
@@ -679,13 +756,15 @@ product's allowance is its worst hold slack at FF over both modes:
 product                worst hold at FF,       allowance for a flat run
                        func and shift
 =====================  ======================  ===========================
-1.1 revision           +10.710 ps              10.7 ps
+1.1 revision           +10.348 ps              10.3 ps
 grade revision         +12.616 ps              12.6 ps
 low-power build        +13.746 ps              13.7 ps
-compact build          +12.225 ps              12.2 ps
+compact build          +11.811 ps              11.8 ps
 =====================  ======================  ===========================
 
-The slacks are those of the grid revisions' sign-off in the release run R09.
+The slacks are those of the reset revisions' sign-off in run R10 (the grid
+revisions of 1.8 had 10.710 ps in the 1.1 revision and 12.225 ps in the
+compact build, the others the same).
 Each allowance assumes what sign-off assumed: the hold check at the same
 rising edge of ``clk`` (or ``cfg_clk``) that launches the data, the block's
 8 ps hold uncertainty, the 5% early and late derates on cells and wires (10%
@@ -943,7 +1022,21 @@ Known weaknesses
   Sign-off's crossing check takes synchronizers of two stages or more only, so
   the configurations list it as scheme ``other``, which the check takes on its
   reason and does not verify.
-* The reset ECO's five new registers are on no scan chain.
+* The reset ECO's seven new registers are on no scan chain.
+* In the release run R10 the low-power revision's floorplan check failed:
+  the edit had moved a hold cell that fed a scan input from the ring node's
+  taken flag behind its new gate, so scan chain 7 broke after 359 of its
+  flops. The edit now gives such a scan input a copy of the cell on the old
+  net; the low-power revision's layout with that rule passes the floorplan
+  and scan shift checks in a build of its own but has not been signed off,
+  and its power was not measured in R10.
+* No run applied the release bars to the reset revisions: R10 wrote their
+  record, and the command refuses a release run without one.
+* The 1.1 reset revision's idle cell power is only 0.0008 mW below its
+  start's bound (1.9042 against 1.9050 mW, R10), and rests on the hold
+  stage's leakage recovery. Its hold slack is 0.35 ps over the goal. The
+  reset ECO costs setup: +10.4, +13.6, +16.2 and +17.5 ps against the grid
+  revisions' +18.1, +15.9, +21.2 and +35.7 ps.
 * The low-power and compact builds spend SLVT cells on the adder trees behind
   the isolation gates, 14.90% and 13.45% of their cells (run R06, see run S10).
 * Keeping the isolation gates as synthesized cost the low-power build 17 ps of

@@ -14,6 +14,67 @@ checked against run R05's layouts, and from 1.6 on the four products against
 run R06's. The integration notes give each product's
 figures against its targets (section Targets and results).
 
+Release 1.9
+-----------
+
+Release 1.9 is commit cfd6baa, judged by run R10 in ``runs/``. It makes the
+reset revisions of the four grid revisions of 1.8 the products that a slot is
+ordered with. A reset revision mends what a reset of one clock domain does:
+a core reset in the tail of a commit handshake no longer loses the commit,
+and the ring node no longer takes or passes on packets while ``cfg_rst_n`` is
+low, nor lets a cut packet's bytes leave after the release (:doc:`plan`,
+section Reset-crossing revisions). The mend is a patch of the isolation RTL and
+the low-power RTL (``eco/reset``), and a netlist edit by register name on each
+grid revision's routed layout adds its 46 to 48 cells. Outlines, pins,
+abstracts and the place of every cell of the grid revisions stay.
+
+Run R10 ran ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+cfd6baa, with nothing open in ``signoff/pending``. The command takes
+``--release`` only against a record of the same configuration, and the reset
+revisions had none, so R10 wrote it; no run with the release bars followed.
+All four reset revisions ended in SIGNOFF PASS, the starts and the 1.7
+products came out as recorded in runs R05, R06 and R07, and the own checks
+and power bounds of the 1.1, grade and compact revisions passed. The
+low-power revision's floorplan check failed: the edit had moved a hold cell
+that fed a scan input from the ring node's taken flag behind its new gate, so
+scan chain 7 broke, and its later own checks did not run. The compact
+revision's shift model at SS failed the read-back of its early delays from
+``rst_n``, by 1.04 to 1.07 ps against 1 ps, as its grid revision's did in
+R09. Commit 1cb34b1
+keeps scan inputs on the old signal; its layout passes the check in a build
+of its own, but is not signed off. The later commits change documents, run
+records and that rule of the edit.
+
+Changes against 1.8:
+
+* ``eco/reset/reset_crossing.patch``, applied by ``make reset-rtl`` to copies of
+  the isolation RTL and the low-power RTL. The ring node counts a byte only
+  while a one-stage reset synchronizer of ``cfg_rst_n`` is high and every earlier
+  byte of its packet counted; the register file registers its pending flag,
+  which the core synchronizes beside the request; a core reset clears the
+  acknowledge and the configured flag only while the core sees neither, and a
+  copy kept through a reset is taken again after it.
+* ``flow/reset_insert.tcl``, the netlist edit, which ``flow/reset_netlist.tcl``
+  applies to each grid revision's synthesized netlist and ``flow/reset_eco.tcl``
+  to its final layout, followed by ``flow/reset_hold.tcl``: a fresh session that
+  times the edited registers and every end's setup, pays the new registers'
+  power back in leakage and puts the fill back (``flow/reset.mk``).
+* Each reset revision has its own sign-off configuration with its product's
+  limits and goals, a frozen table that keeps ports, pins, pin order and
+  outline against the grid revision's final DEF, the crossings of
+  ``signoff/ime_reset.crossings.toml`` and the reset testbench as an extra
+  bench. The crossings of every earlier configuration moved unchanged into
+  ``signoff/ime.crossings.toml``.
+* ``tb/reset``, the reset testbench, which ``make reset-bench`` runs on both
+  patched RTLs and ``make reset-bench-negative`` on 1.8's RTL, where each of its
+  runs must fail; ``make reset-xcheck`` runs the four-state simulation on both.
+  CI runs all three.
+* ``make signoff`` builds the reset revisions after the grid revisions and
+  signs them off two at a time, each with its own checks, views and their
+  negative cases, and its abstract compared byte for byte with its product's.
+* The interface description and the specification state the mended resets
+  and the figures at the ports that a reader had to guess (run U01).
+
 Release 1.8
 -----------
 

@@ -876,6 +876,36 @@ test ran with the kit's memories against the 7.56 um channel, and its three
 negative cases failed as they must on every product. The rebuilt abstract of
 1.6 equals R07's byte for byte on each.
 
+Views of release 1.9
+--------------------
+
+Release 1.9 hands off the reset revisions of release 1.8's grid revisions
+(``ime_iso_reset``, ``ime_fast_iso_reset``, ``ime_lp_reset`` and
+``ime_compact_reset``). The same flow writes the same views from each reset
+ECO's final database into ``build/iso_reset/views/`` and so on, and reads them
+back with the same checks. The abstract equals the product's byte for byte
+(``make iso-reset-lef-check`` and the other prefixes), since the ECO keeps
+every pin and supply shape; the netlists, GDS, SPEF, models and standalone
+constraints are new.
+
+In the release run R10 the views of the 1.1, grade and low-power revisions
+passed every read-back and their negative cases. Their shift models at SS gave
+the early delays from ``rst_n`` to ``col_tready``, ``cur_tready`` and
+``fin_tready`` within 0.85 ps of the netlist's (1.1 revision), 0.10 ps (grade)
+and 0.54 ps (low-power), where 1 ps is allowed. The compact revision's shift
+model at SS failed the same check as its grid revision's did in R09: its early
+delays to those three outputs are 1.061, 1.069 and 1.043 ps above the
+netlist's (264.118 against 263.057 ps to ``col_tready``). That model does not
+count as checked; the compact revision's other models passed. The low-power
+revision's views were written from its R10 layout, whose scan chain 7 is
+broken (:doc:`integration`, section Known weaknesses).
+
+In the first layouts of the reset ECO, whose own gates loaded the buffered
+``rst_n`` net and the core reset synchronizer's last stage, the 1.1 revision's
+shift model at SS gave those delays 1.32 to 1.36 ps above the netlist's; the
+edit now takes the core reset from the synchronizer's own bypass gates (run
+Q01).
+
 Views of release 1.8
 --------------------
 

@@ -729,3 +729,33 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - -
      - -
      - :doc:`q01_reset_crossing_eco`
+   * - C05
+     - ce3f79f
+     - ``.ci/run`` on a clean clone, empty HOME, beside the first start of R10: passed in 538 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`r10_release`
+   * - R10
+     - cfd6baa (release 1.9)
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone: SIGNOFF PASS on the four reset revisions; starts, 1.7 products and their views as recorded; own checks passed on three, the low-power revision's floorplan check failed (scan chain 7 through a new gate); compact shift model fails one read-back (1.04 to 1.07 ps over a 1 ps bound)
+     - +10.4 (1.1 revision), +13.6 (grade revision), +16.2 (low-power), +17.5 (compact)
+     - 0
+     - 10.3 (1.1 revision), 12.6 (grade revision), 13.7 (low-power), 11.8 (compact)
+     - -
+     - 0
+     - 8,475.6 (1.1 revision), 8,682.2 (grade revision), 7,400.1 (low-power), 7,369.1 (compact)
+     - :doc:`r10_release`
+   * - C06
+     - e407e48
+     - ``.ci/run`` on a clean clone, empty HOME, with R10 on the machine: passed in 552 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`r10_release`

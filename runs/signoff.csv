@@ -68,6 +68,29 @@ ime_compact_grid,setup_slack_ns,0.035717
 ime_compact_grid,synth_cells,46671
 ime_compact_grid,timed_endpoints,28960
 ime_compact_grid,wire_length_um,345204
+ime_compact_reset,bench_cycles,27214
+ime_compact_reset,bench_full_end_ns,18664.3
+ime_compact_reset,bench_full_start_ns,4625.49
+ime_compact_reset,bench_idle_end_ns,30468.6
+ime_compact_reset,bench_idle_start_ns,27646.3
+ime_compact_reset,bench_merge_end_ns,38659.1
+ime_compact_reset,bench_merge_start_ns,30468.6
+ime_compact_reset,bench_row_cycles,2884
+ime_compact_reset,bench_steady_cycles,2145
+ime_compact_reset,block_cycles,2148.08
+ime_compact_reset,cell_area_um2,7369.07
+ime_compact_reset,core_area_um2,28553.5
+ime_compact_reset,die_area_um2,28665.4
+ime_compact_reset,excepted_endpoints,2084
+ime_compact_reset,exceptions,28
+ime_compact_reset,hold_slack_ns,0.011811
+ime_compact_reset,max_delays_ns,10.941
+ime_compact_reset,period_ns,0.941
+ime_compact_reset,power_mw,71.5306
+ime_compact_reset,setup_slack_ns,0.017523
+ime_compact_reset,synth_cells,46713
+ime_compact_reset,timed_endpoints,28975
+ime_compact_reset,wire_length_um,346021
 ime_eco,bench_cycles,27214
 ime_eco,bench_full_end_ns,18664.3
 ime_eco,bench_full_start_ns,4625.49
@@ -160,6 +183,29 @@ ime_fast_iso_grid,setup_slack_ns,0.015859
 ime_fast_iso_grid,synth_cells,47939
 ime_fast_iso_grid,timed_endpoints,43838
 ime_fast_iso_grid,wire_length_um,408124
+ime_fast_iso_reset,bench_cycles,27214
+ime_fast_iso_reset,bench_full_end_ns,17731.5
+ime_fast_iso_reset,bench_full_start_ns,4468.56
+ime_fast_iso_reset,bench_idle_end_ns,28897.8
+ime_fast_iso_reset,bench_idle_start_ns,26231.3
+ime_fast_iso_reset,bench_merge_end_ns,36635.7
+ime_fast_iso_reset,bench_merge_start_ns,28897.8
+ime_fast_iso_reset,bench_row_cycles,2884
+ime_fast_iso_reset,bench_steady_cycles,2145
+ime_fast_iso_reset,block_cycles,2148.08
+ime_fast_iso_reset,cell_area_um2,8682.23
+ime_fast_iso_reset,core_area_um2,32734.3
+ime_fast_iso_reset,die_area_um2,32854.2
+ime_fast_iso_reset,excepted_endpoints,2086
+ime_fast_iso_reset,exceptions,28
+ime_fast_iso_reset,hold_slack_ns,0.012616
+ime_fast_iso_reset,max_delays_ns,10.889
+ime_fast_iso_reset,period_ns,0.889
+ime_fast_iso_reset,power_mw,82.6156
+ime_fast_iso_reset,setup_slack_ns,0.01356
+ime_fast_iso_reset,synth_cells,47983
+ime_fast_iso_reset,timed_endpoints,43854
+ime_fast_iso_reset,wire_length_um,408322
 ime_iso,bench_cycles,27214
 ime_iso,bench_full_end_ns,18664.3
 ime_iso,bench_full_start_ns,4625.49
@@ -206,6 +252,29 @@ ime_iso_grid,setup_slack_ns,0.018103
 ime_iso_grid,synth_cells,46831
 ime_iso_grid,timed_endpoints,43838
 ime_iso_grid,wire_length_um,400040
+ime_iso_reset,bench_cycles,27214
+ime_iso_reset,bench_full_end_ns,18664.3
+ime_iso_reset,bench_full_start_ns,4625.49
+ime_iso_reset,bench_idle_end_ns,30468.6
+ime_iso_reset,bench_idle_start_ns,27646.3
+ime_iso_reset,bench_merge_end_ns,38659.1
+ime_iso_reset,bench_merge_start_ns,30468.6
+ime_iso_reset,bench_row_cycles,2884
+ime_iso_reset,bench_steady_cycles,2145
+ime_iso_reset,block_cycles,2148.08
+ime_iso_reset,cell_area_um2,8475.63
+ime_iso_reset,core_area_um2,32734.3
+ime_iso_reset,die_area_um2,32854.2
+ime_iso_reset,excepted_endpoints,2084
+ime_iso_reset,exceptions,28
+ime_iso_reset,hold_slack_ns,0.010348
+ime_iso_reset,max_delays_ns,10.941
+ime_iso_reset,period_ns,0.941
+ime_iso_reset,power_mw,79.1062
+ime_iso_reset,setup_slack_ns,0.010363
+ime_iso_reset,synth_cells,46873
+ime_iso_reset,timed_endpoints,43853
+ime_iso_reset,wire_length_um,400187
 ime_lp,bench_cycles,27214
 ime_lp,bench_full_end_ns,18664.3
 ime_lp,bench_full_start_ns,4625.49
@@ -252,3 +321,26 @@ ime_lp_grid,setup_slack_ns,0.021153
 ime_lp_grid,synth_cells,46671
 ime_lp_grid,timed_endpoints,28960
 ime_lp_grid,wire_length_um,347492
+ime_lp_reset,bench_cycles,27214
+ime_lp_reset,bench_full_end_ns,18664.3
+ime_lp_reset,bench_full_start_ns,4625.49
+ime_lp_reset,bench_idle_end_ns,30468.6
+ime_lp_reset,bench_idle_start_ns,27646.3
+ime_lp_reset,bench_merge_end_ns,38659.1
+ime_lp_reset,bench_merge_start_ns,30468.6
+ime_lp_reset,bench_row_cycles,2884
+ime_lp_reset,bench_steady_cycles,2145
+ime_lp_reset,block_cycles,2148.08
+ime_lp_reset,cell_area_um2,7400.08
+ime_lp_reset,core_area_um2,32734.3
+ime_lp_reset,die_area_um2,32854.2
+ime_lp_reset,excepted_endpoints,2086
+ime_lp_reset,exceptions,28
+ime_lp_reset,hold_slack_ns,0.013746
+ime_lp_reset,max_delays_ns,10.941
+ime_lp_reset,period_ns,0.941
+ime_lp_reset,power_mw,71.6129
+ime_lp_reset,setup_slack_ns,0.016233
+ime_lp_reset,synth_cells,46713
+ime_lp_reset,timed_endpoints,28975
+ime_lp_reset,wire_length_um,347824
