@@ -119,9 +119,10 @@ CI
 --
 
 ``.ci/run`` passed on a clean clone of ce3f79f with an empty HOME in 538 s
-(run C05), beside the first start of R10, and on a clean clone of e407e48,
-whose code the release commit keeps but for the edit's cell count in the
-configurations' reasons, in 552 s with R10 on the machine (run C06). Both ran
+(run C05), beside the first start of R10, and on a clean clone of e407e48 in
+552 s with R10 on the machine (run C06). The release commit differs from
+e407e48 only in the reset ECO's layout scripts, which CI does not run, and in
+the reason texts of the reset revisions' configurations. Both ran
 the reset bench on both patched RTLs and its negative case on release 1.8's
 RTL, and the four-state runs of both patched RTLs. Neither ran on the
 commits after cfd6baa, which change the edit's rule for scan inputs, documents
