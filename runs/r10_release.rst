@@ -3,8 +3,8 @@ R10: release 1.9, the reset revisions
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran once from a clean clone of cfd6baa,
 beside the locked limits, with ``build`` linked to an empty folder and an empty
-HOME. It started at 04:52 and signed off the four reset revisions two at a
-time at seven threads each. The sign-off command refuses ``--release`` and
+HOME. It took 120 minutes and signed off the four reset revisions two at a
+time at seven threads each; ``make signoff`` ended in an error (below). The sign-off command refuses ``--release`` and
 ``--record`` in one run and compares a release run's figures with the record,
 and the reset revisions had no record, so this run wrote it
 (``runs/signoff.csv``); no run with the release bars followed in this session.
