@@ -172,9 +172,12 @@ and the reference cache may send no more columns until the next picture is set
 up.
 
 In merge-only mode a result is offered 12 cycles after the block's last merge
-read, and a block with no candidate, which reads nothing, offers its result 5
-cycles after it starts. In search mode a skip is offered 20 cycles after its
-last merge read, because its search runs one group of 16 rows before it stops.
+read. A block that scores no candidate reads nothing. It offers its result at
+most 18 cycles after the latest of the events from which the 8-cycle bound
+counts, and this figure includes the hold's wait for the fetch and scaling of
+the next block's neighbours and temporal candidate. In search mode a skip is
+offered 20 cycles after its last merge read, because its search runs one group
+of 16 rows before it stops.
 The hold can make the offer later: it comes no earlier than 3 cycles after the
 handshake of the last ``ref_`` beat of the next block's read window (one cycle
 later for each beat still ahead of that beat in the fill FIFO), nor earlier

@@ -759,3 +759,13 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - -
      - -
      - :doc:`r10_release`
+   * - U02
+     - 4e99321 (RTL of ``rtl/``)
+     - simulation of the frozen RTL, 104 runs of the main testbench with a second top: offer of merge-only blocks that score no candidate, against the port events of the 8-cycle bound (at most 18 cycles)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`u02_no_candidate_offer`
