@@ -197,23 +197,24 @@ signoff-compact-reset: compact-reset-final
 	$(call signoff_reset,compact,ime_compact_reset)
 
 # Reset testbench of the configuration side
-# Its own bench beside the main one: a core reset in the commit handshake's tail, packets sent
+# Its own bench beside the main one: core resets in the commit handshake's tail, packets sent
 # during a configuration reset, and a one-cycle configuration reset that cuts a packet. It runs
-# on each patched RTL, and on the RTL of release 1.8, on which each run must fail.
+# on each patched RTL, and on the RTL of release 1.8, on which each run must fail. The long reset
+# in the handshake's tail also runs on the RTL of the first patch alone, which it must fail too.
 RESET_BENCH_FILES := tb/ime_tb_source.sv tb/ime_tb_result_checker.sv tb/ime_tb_port_monitor.sv \
 	tb/reset/ime_reset_ring.sv tb/reset/ime_reset_tb.sv
-RESET_BENCH_RUNS := core_reset_commit core_reset_picture cfg_reset_packet cfg_reset_cut
+RESET_BENCH_RUNS := core_reset_commit core_reset_picture core_reset_long_tail cfg_reset_packet cfg_reset_cut
 RESET_BENCH_DIR := $(BUILD)/reset_bench
 
-.PHONY: reset-bench reset-bench-negative
+.PHONY: reset-bench reset-bench-negative reset-bench-mend-negative
 
-# Run every test on one RTL: name, its files, pass or fail expected
+# Run tests on one RTL: name, its files, pass or fail expected, the tests
 define reset_bench_runs
 	@mkdir -p $(RESET_BENCH_DIR)/$(1)
 	@printf '%s\n' $(2) $(sort $(wildcard rtl/models/*.sv)) $(sort $(wildcard tb/cells/*.sv)) $(RESET_BENCH_FILES) \
 	  > $(RESET_BENCH_DIR)/$(1)/bench.f
 	@status=0; \
-	for test in $(RESET_BENCH_RUNS); do \
+	for test in $(4); do \
 	  log=$(RESET_BENCH_DIR)/$(1)/$$test.log; \
 	  $(SIM) sim --threads 2 --cache $(RESET_BENCH_DIR)/$(1)/cache -f $(RESET_BENCH_DIR)/$(1)/bench.f --top ime_reset_tb \
 	    +test=$$test +period_ns=0.941 > $$log 2>&1; \
@@ -230,11 +231,28 @@ define reset_bench_runs
 endef
 
 reset-bench: reset-rtl
-	$(call reset_bench_runs,iso,$(ISO_RESET_RTL_FILES),pass)
-	$(call reset_bench_runs,lp,$(LP_RESET_RTL_FILES),pass)
+	$(call reset_bench_runs,iso,$(ISO_RESET_RTL_FILES),pass,$(RESET_BENCH_RUNS))
+	$(call reset_bench_runs,lp,$(LP_RESET_RTL_FILES),pass,$(RESET_BENCH_RUNS))
 
 reset-bench-negative: iso-rtl
-	$(call reset_bench_runs,release_1_8,$(patsubst rtl/%,$(ISO_RTL_DIR)/%,$(RTL_SOURCES)) $(ISO_RTL_NEW_FILES),fail)
+	$(call reset_bench_runs,release_1_8,$(patsubst rtl/%,$(ISO_RTL_DIR)/%,$(RTL_SOURCES)) $(ISO_RTL_NEW_FILES),fail,\
+	  $(RESET_BENCH_RUNS))
+
+# Copy of the isolation RTL with the first patch of eco/reset alone, before the long-reset mend
+RESET_BENCH_FIRST_PATCH := eco/reset/reset_crossing.patch
+RESET_BENCH_FIRST_RTL_DIR := $(RESET_BENCH_DIR)/first_patch/rtl
+RESET_BENCH_FIRST_RTL_FILES = $(addprefix $(RESET_BENCH_FIRST_RTL_DIR)/,$(notdir $(RTL_SOURCES) $(ISO_RTL_NEW_FILES)))
+
+$(eval $(call reset_rtl_rules,$(RESET_BENCH_FIRST_RTL_DIR),$(ISO_RTL_DIR),$(ISO_RTL_DIR)/patched,\
+  $(patsubst rtl/%,$(ISO_RTL_DIR)/%,$(RTL_SOURCES)) $(ISO_RTL_NEW_FILES)))
+$(addprefix $(RESET_BENCH_FIRST_RTL_DIR)/,inputs.sha256 patched): private RESET_PATCHES := $(RESET_BENCH_FIRST_PATCH)
+
+# Fail unless the run lost the kept commit, so that a run cut short for another cause is not taken
+# for the fault.
+reset-bench-mend-negative: $(RESET_BENCH_FIRST_RTL_DIR)/patched
+	$(call reset_bench_runs,first_patch,$(RESET_BENCH_FIRST_RTL_FILES),fail,core_reset_long_tail)
+	@grep -q "write-backs for the kept commit" $(RESET_BENCH_DIR)/first_patch/core_reset_long_tail.log \
+	  || { echo "reset-bench: FAIL, first_patch core_reset_long_tail did not fail on the kept commit"; exit 1; }
 
 # Four-state simulation of each patched RTL: no control output unknown after reset
 .PHONY: reset-xcheck

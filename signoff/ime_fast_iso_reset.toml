@@ -60,4 +60,5 @@ top = "ime_reset_tb"
 files = ["rtl/models/fakeram_256x128.sv", "rtl/models/fakeram_256x64.sv", "rtl/models/fakeregfile_64x64.sv",
   "tb/ime_tb_source.sv", "tb/ime_tb_result_checker.sv", "tb/ime_tb_port_monitor.sv", "tb/reset/ime_reset_ring.sv",
   "tb/reset/ime_reset_tb.sv"]
-plusargs = ["+test=core_reset_commit", "+test=core_reset_picture", "+test=cfg_reset_packet", "+test=cfg_reset_cut"]
+plusargs = ["+test=core_reset_commit", "+test=core_reset_picture", "+test=cfg_reset_packet", "+test=cfg_reset_cut",
+  "+test=core_reset_long_tail"]

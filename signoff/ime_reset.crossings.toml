@@ -15,10 +15,10 @@ reason = "each domain's reset is released through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.request", "u_regs.pending_level", "u_cfg_sync.acknowledge", "u_cfg_sync.configured", "u_seq.picture_active",
+from = ["u_regs.request", "u_regs.pending_level", "u_cfg_reset.stages", "u_cfg_sync.acknowledge", "u_cfg_sync.configured", "u_seq.picture_active",
   "u_cur_store.cur_error", "u_motion.col_error", "u_motion.fin_error", "u_window.ref_error",
   "u_cfg_sync.blocks_gray"]
-reason = "the commit request, the pending flag and the acknowledge, busy, configured and the four protocol error flags are single-bit levels, and the block counter crosses in Gray code. Each bit enters its own two-flop synchronizer."
+reason = "the commit request, the pending flag, the configuration side's synchronized reset and the acknowledge, busy, configured and the four protocol error flags are single-bit levels, and the block counter crosses in Gray code. Each bit enters its own two-flop synchronizer."
 
 [[crossing]]
 scheme = "qualified"

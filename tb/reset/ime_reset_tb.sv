@@ -266,6 +266,7 @@ module ime_reset_tb;
     case (test_name)
       "core_reset_commit": run_core_reset_commit();
       "core_reset_picture": run_core_reset_picture();
+      "core_reset_long_tail": run_core_reset_long_tail();
       "cfg_reset_packet": run_cfg_reset_packet();
       "cfg_reset_cut": run_cfg_reset_cut();
       default: abort($sformatf("unknown test %s", test_name));
@@ -816,6 +817,159 @@ module ime_reset_tb;
     end
     wait_cycles(SETTLE_CYCLES);
     check_status(STATUS_CONFIGURED, 8'h0F, 1, {what, ", after the picture"}, status);
+  endtask
+
+  // Sweep long core resets across the handshake's tail
+  // Each reset falls between the fifth and the sixth cfg_clk edge after the edge that takes the
+  // commit's data byte, once the core has dropped the acknowledge and before the ring side has
+  // seen it fall, and it lasts past the ring side's end of the handshake.
+  task automatic run_core_reset_long_tail();
+    real leads [5];
+    int  lengths [5];
+    leads = '{0.32, 0.50, 0.70, 0.90, 1.08};
+    lengths = '{35, 41, 47, 53, 59};
+    watchdog_limit = $size(leads) * $size(lengths) * (PICTURE_BUDGET + IDLE_BUDGET);
+    foreach (leads[f]) begin
+      foreach (lengths[l]) begin
+        long_tail_reset(leads[f], lengths[l], "long reset in the tail");
+      end
+    end
+  endtask
+
+  // Reset the core in the handshake's tail for a given number of clk edges
+  // The commit starts at the first ring edge that puts a clk rising edge 180 to 320 ps ahead of
+  // the wanted fall, so that the reset is clean. The COMMIT read whose address is registered at
+  // the sixth edge is the first to leave after the fall, and it must read 1. The pending flag
+  // must fall inside the reset, and the copy must still be kept, taken again and answered once.
+  task automatic long_tail_reset(input real lead_ns, input int edges, input string label);
+    localparam int SIXTH = 8;
+    localparam int FIRST_AFTER = 1;
+    longint     start;
+    longint     at;
+    longint     reference_ps;
+    longint     target_ps;
+    longint     phase_ps;
+    int         commit;
+    int         reads;
+    int         first_read;
+    int         after_fall;
+    int         first_zero;
+    int         value;
+    int         previous;
+    bit         found;
+    real        offset_ns;
+    realtime    clock_edge;
+    realtime    sixth;
+    realtime    fall;
+    realtime    rise;
+    realtime    left;
+    realtime    zero_left;
+    logic [7:0] status;
+    string      what;
+
+    what = $sformatf("%s, %.2f ns before the sixth edge, %0d edges", label, lead_ns, edges);
+    reset_both();
+    write_config();
+
+    // Choose the commit's edge against the phase of clk
+    @(posedge clk);
+    reference_ps = longint'($realtime * 1000.0);
+    start = u_ring.earliest() + 1;
+    found = 1'b0;
+    at = start;
+    phase_ps = 0;
+    for (int k = 0; k < 32 && !found; k++) begin
+      at = start + k;
+      target_ps = longint'((u_ring.time_of(at + SIXTH) - lead_ns) * 1000.0);
+      phase_ps = (target_ps - reference_ps) % longint'(period_ps);
+      found = phase_ps >= 180 && phase_ps <= 320;
+    end
+    if (!found) begin
+      abort($sformatf("%s: no ring edge gives a clean fall", what));
+    end
+    offset_ns = real'(phase_ps) / 1000.0;
+    sixth = u_ring.time_of(at + SIXTH);
+    clock_edge = sixth - lead_ns - offset_ns;
+
+    // Send the commit with COMMIT reads right behind it
+    reads = int'((real'(SIXTH) * CFG_PERIOD_NS + real'(edges) * period_ns + READ_TAIL_NS) / (3.0 * CFG_PERIOD_NS)) + 2;
+    u_ring.put(at, 8'h40, ADDRESS_COMMIT, 8'h01, commit);
+    first_read = u_ring.packets;
+    for (int r = 0; r < reads; r++) begin
+      int packet;
+      u_ring.put(at + 3 + 3 * r, 8'h00, ADDRESS_COMMIT, 8'h00, packet);
+    end
+
+    // Reset the core from the chosen clk edge
+    wait_until(clock_edge - 0.3 * period_ns);
+    @(posedge clk);
+    if ($realtime < clock_edge - 0.002 || $realtime > clock_edge + 0.002) begin
+      abort($sformatf("%s: clk rose at %0t, expected %0t", what, $realtime, clock_edge));
+    end
+    pulse_core_reset(edges, offset_ns, fall, rise);
+    if (sixth - fall < 0.3 || sixth - fall > 1.1 || fall - clock_edge < 0.17 || fall - clock_edge > 0.34) begin
+      abort($sformatf("%s: rst_n fell at %0t, %.3f ns after clk and %.3f ns before the sixth edge", what, fall,
+                      fall - clock_edge, sixth - fall));
+    end
+    u_ring.settle(first_read + reads - 1);
+
+    // Check the replies and find the reads around the reset
+    u_ring.check_reply(commit, 1'b0, 8'h00, 8'h00, {what, ", commit write"});
+    after_fall = -1;
+    first_zero = -1;
+    zero_left = 0.0;
+    previous = 1;
+    for (int r = 0; r < reads; r++) begin
+      u_ring.check_reply(first_read + r, 1'b0, 8'h00, 8'hFE, {what, ", COMMIT read"});
+      value = int'(u_ring.out_byte[first_read + r][2][0]);
+      left = u_ring.out_time[first_read + r][2];
+      if (after_fall < 0 && left > fall) begin
+        after_fall = r;
+      end
+      if (value == 0 && first_zero < 0) begin
+        first_zero = r;
+        zero_left = left;
+      end
+      if (value == 1 && previous == 0) begin
+        fail($sformatf("%s: COMMIT read %0d is 1 again after a 0", what, r));
+      end
+      previous = value;
+    end
+    if (after_fall != FIRST_AFTER) begin
+      abort($sformatf("%s: COMMIT read %0d is the first to leave after the fall, expected read %0d", what,
+                      after_fall, FIRST_AFTER));
+    end
+    if (u_ring.out_byte[first_read + after_fall][2][0] !== 1'b1) begin
+      fail($sformatf("%s: COMMIT read %0d after the fall is 0, so the reset missed the handshake", what,
+                     after_fall));
+    end
+    if (previous != 0) begin
+      fail($sformatf("%s: COMMIT still reads 1 at the last of %0d reads", what, reads));
+    end
+
+    // Check that the ring side ended the handshake inside the reset
+    // A commit kept by the reset holds the acknowledge, so a 0 read inside the reset also shows
+    // that the core had dropped the acknowledge before the fall.
+    if (first_zero < 0 || zero_left >= rise) begin
+      fail($sformatf("%s: COMMIT did not read 0 inside the reset, so the handshake outlived it", what));
+    end
+
+    // Check that the copy was kept and that the picture runs on it
+    check_status(STATUS_CONFIGURED | STATUS_BUSY, 8'h0F, 3, what, status);
+    $display("[%0t] %s: reset %.3f ns after a clk edge for %.1f ns, COMMIT read %0d after the fall %0b, %s", $realtime,
+             what, offset_ns, rise - fall, after_fall, u_ring.out_byte[first_read + after_fall][2][0],
+             $sformatf("first 0 at read %0d (%.1f ns into the reset), STATUS %h", first_zero, zero_left - fall,
+                       status));
+    run_picture(1'b1, what);
+
+    // Offer the picture again, which must wait for a new commit
+    // The offer needs the first picture's beats all taken, because a source may withdraw a beat
+    // only in reset.
+    if (results_taken != 1 || fin_sent != 1) begin
+      fail($sformatf("%s: %0d results and %0d write-backs for the kept commit", what, results_taken, fin_sent));
+    end else begin
+      run_picture(1'b0, {what, ", second picture"});
+    end
   endtask
 
   // Reset the ring side while packets pass
