@@ -289,6 +289,9 @@ $(RESET_ROUTED_DB): $(FINAL_DIR)/reset.sha256
 	  $(call run_layout,flow/reset_eco.tcl,$(FINAL_DIR)/6_3_reset.log)
 	@grep "^reset" $(FINAL_DIR)/6_3_reset.log
 
+# The edit puts its new registers on the chains and records them again
+$(FINAL_DIR)/scan_chains.txt: $(RESET_ROUTED_DB) ;
+
 $(FINAL_DIR)/reset_hold.sha256: $(RESET_ROUTED_DB) FORCE
 	$(call record_inputs,$@,flow/reset_hold.tcl flow/reset/settings.tcl $(LAYOUT_COMMON) $(BACKEND_INPUTS) $(RESET_ROUTED_DB))
 

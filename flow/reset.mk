@@ -70,7 +70,7 @@ lp-reset-synth: lp-reset-rtl
 
 # The revisions' makes
 RESET_FOLDERS = FINAL_DIR=$(1)/final VIEWS_DIR=$(1)/views POWER_RUNS_DIR=$(1)/signoff SIGNOFF_BUILD=$(1) \
-	CHECKS_DIR=$(1)/checks LAYOUT_PICTURE=$(1)/layout.png GRID_START_DB=$(2)/final/6_1_finish.odb \
+	CHECKS_DIR=$(1)/checks LAYOUT_PICTURE=$(1)/layout.png GRID_START_DB=$(2)/final/6_1_finish.odb SCAN_CHAINS=$(1)/final/scan_chains.txt \
 	RESET_START_DB=$(3)/final/6_2_grid.odb SIGNOFF="signoff run signoff/$(4).toml"
 ISO_RESET_MAKE = $(ISO_MAKE) $(call RESET_FOLDERS,$(ISO_RESET_BUILD),$(ISO_BUILD),$(ISO_GRID_BUILD),ime_iso_reset) \
 	HOLD_CELL_LISTS="$(wildcard $(BUILD)/eco/eco_hold_cells.txt $(ISO_BUILD)/eco/eco_hold_cells.txt)"

@@ -65,13 +65,16 @@ foreach inst [$block getInsts] {
 }
 
 # Put each new cell at the centre of the placed cells that it connects to
-# Cells whose neighbours are all new wait for a later pass.
+# Cells whose neighbours are all new wait for a later pass. Nets of a wide fanout, such as the scan
+# enable, would pull a cell towards the middle of the block, so they are left out.
 proc reset_place_at_neighbours {inst} {
+  global reset_neighbour_fanout
   set xs {}
   set ys {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[llength [$net getITerms]] > $reset_neighbour_fanout} continue
     foreach other_iterm [$net getITerms] {
       set other [$other_iterm getInst]
       if {$other eq $inst || [$other getPlacementStatus] eq "NONE"} continue
@@ -88,18 +91,84 @@ proc reset_place_at_neighbours {inst} {
   $inst setPlacementStatus PLACED
   return 1
 }
-set unplaced $added
+set unplaced [lmap inst $added { expr {[dict exists $reset_anchor $inst] ? [continue] : $inst} }]
 for {set pass 0} {$pass < 20 && [llength $unplaced] > 0} {incr pass} {
   set unplaced [lmap inst $unplaced { expr {[reset_place_at_neighbours $inst] ? [continue] : $inst} }]
 }
 if {[llength $unplaced] > 0} {
   error "reset: [llength $unplaced] new cells have no placed neighbour, such as [[lindex $unplaced 0] getName]"
 }
+
+# Put each scan link's delay cell beside the cell that drives it
+dict for {inst anchor} $reset_anchor {
+  $inst setLocation {*}[$anchor getLocation]
+  $inst setPlacementStatus PLACED
+}
 global_connect
 
 # Legalize the new cells into free sites
 detailed_placement -max_displacement $reset_displacement
 check_placement -verbose
+
+# Delay the shift paths into the new scan flops that come short of hold
+# A new flop on a chain may take its scan input from a flop on an earlier clock leaf. Hold delay
+# cells go in front of its scan input, one for each step of the measured shortfall, until the
+# placement's estimate keeps the settings' guard above the hold margin.
+set scan_inputs {}
+set edit_report [open $reports/reset_edit.txt]
+foreach line [split [read $edit_report] \n] {
+  set fields [split $line " "]
+  if {[lindex $fields 0] eq "scan_link"} {
+    lappend scan_inputs [lindex $fields 1] [lindex $fields 2]
+  }
+}
+close $edit_report
+set hold_target [expr {$reset_hold_margin + $reset_scan_hold_guard}]
+set delay_cells 0
+for {set pass 0} {$pass < 8} {incr pass} {
+  estimate_parasitics -placement
+  set short {}
+  foreach name [lsort -unique $scan_inputs] {
+    set worst ""
+    foreach scene {shift_slow shift_fast} {
+      with_output_to_variable text [list report_checks -path_delay min -scenes $scene -to [get_pins $name/SI] \
+        -format slack_only -digits 2]
+      set hold [lindex [regexp -all -inline -- {-?[0-9]+\.[0-9]+} $text] end]
+      if {$hold eq ""} {
+        error "reset: no hold path to $name/SI"
+      }
+      if {$worst eq "" || $hold < $worst} {
+        set worst $hold
+      }
+    }
+    if {$worst < $hold_target} {
+      lappend short $name $worst
+    }
+  }
+  if {[llength $short] == 0} break
+  foreach {name worst} $short {
+    set flop [reset_inst_named [string map {\\ {}} $name]]
+    set steps [expr {int(ceil(($hold_target - $worst) / $reset_scan_hold_step))}]
+    puts "reset: $name/SI has $worst ps of hold, $steps delay cells in front"
+    for {set step 0} {$step < $steps} {incr step} {
+      set scan_input [$flop findITerm SI]
+      set old [$scan_input getNet]
+      set delayed [reset_gate "reset_eco_scan_delay_[incr delay_cells]" HB1xp67_ASAP7_75t_R Y [list A $old]]
+      $scan_input disconnect
+      $scan_input connect $delayed
+      set cell [reset_net_driver $delayed]
+      $cell setLocation {*}[$flop getLocation]
+      $cell setPlacementStatus PLACED
+    }
+  }
+  detailed_placement -max_displacement $reset_displacement
+  check_placement -verbose
+}
+if {[llength $short] > 0} {
+  error "reset: scan inputs still short of hold after $pass passes: $short"
+}
+puts "reset: $delay_cells hold delay cells in front of the new scan inputs"
+
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -28,6 +28,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 set ends {
   u_ring.packet_live$* u_ring.ring_out_valid$* u_ring.taken$*
   u_regs.pending_level$* u_cfg_sync.u_request_sync.first_stage\[1\]$* u_cfg_sync.u_request_sync.data_out\[1\]$*
+  u_cfg_sync.u_request_sync.first_stage\[2\]$* u_cfg_sync.u_request_sync.data_out\[2\]$*
   u_cfg_sync.acknowledge$* u_cfg_sync.configured$* u_cfg_sync.answered$* u_cfg_sync.restart$*
   u_cfg_live.stages\[0\]$*
 }
@@ -52,6 +53,39 @@ foreach pattern $ends {
       lappend short "$pattern $scene setup $setup"
     }
   }
+}
+
+# Check the shift paths into the new scan flops and the flops behind them
+set edit_report [open $reports/reset_edit.txt]
+set scan_inputs {}
+foreach line [split [read $edit_report] \n] {
+  set fields [split $line " "]
+  if {[lindex $fields 0] eq "scan_link"} {
+    lappend scan_inputs [lindex $fields 1] [lindex $fields 2]
+  }
+}
+close $edit_report
+foreach name $scan_inputs {
+  set pins [get_pins -quiet $name/SI]
+  if {[llength $pins] != 1} {
+    error "reset: $name/SI matches [llength $pins] pins"
+  }
+  foreach scene {shift_slow shift_fast} {
+    with_output_to_variable text [list report_checks -path_delay max -scenes $scene -to $pins -format slack_only -digits 2]
+    set setup [lindex [regexp -all -inline -- {-?[0-9]+\.[0-9]+} $text] end]
+    with_output_to_variable text [list report_checks -path_delay min -scenes $scene -to $pins -format slack_only -digits 2]
+    set hold [lindex [regexp -all -inline -- {-?[0-9]+\.[0-9]+} $text] end]
+    puts $channel "$name/SI $scene $setup $hold"
+    if {$hold eq "" || $hold < $reset_hold_margin} {
+      lappend short "$name/SI $scene $hold"
+    }
+    if {$setup eq "" || $setup < 0} {
+      lappend short "$name/SI $scene setup $setup"
+    }
+  }
+}
+if {[llength $scan_inputs] == 0} {
+  error "reset: the edit put no register on a scan chain"
 }
 close $channel
 if {[llength $short] > 0} {

@@ -235,9 +235,161 @@ proc reset_remove_dead {} {
   return $removed
 }
 
+# Add a register: name, clock net, data net, output net
+# In a layout with scan chains the register is a scan flop, which the stitch below puts on a chain
+# of its clock's domain.
+proc reset_register {name clock data output} {
+  global reset_scan reset_registers
+  set master [expr {$reset_scan ? "SDFHx1_ASAP7_75t_R" : "DFFHQNx1_ASAP7_75t_R"}]
+  set inst [reset_cell $name $master [list CLK $clock D $data QN $output]]
+  lappend reset_registers $inst
+  return $inst
+}
+
+# Output ports and scan inputs that a net reaches through buffers, inverters and hold delay cells
+proc reset_scan_loads {net} {
+  set ports {}
+  set found {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    if {[llength [$current getBTerms]] > 0} {
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          lappend ports [$bterm getName]
+        }
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend pending $out
+        }
+      }
+    }
+  }
+  return [list $ports $found]
+}
+
+# Every chain's flops in shift order, from its scan input to its scan output
+proc reset_chains {} {
+  global block scan_chain_count
+  set chains {}
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set members {}
+    while 1 {
+      lassign [reset_scan_loads $net] ports loads
+      if {"scan_out\[$chain\]" in $ports} break
+      if {[llength $loads] != 1 || [lindex $loads 0] in $members} {
+        error "reset edit: chain $chain breaks after [llength $members] flops"
+      }
+      set member [lindex $loads 0]
+      lappend members $member
+      set net [reset_pin_net $member QN]
+    }
+    lappend chains $members
+  }
+  return $chains
+}
+
+# Put each new register on a chain of its domain
+# Each goes on one of the domain's shortest chains, so that their lengths still differ by one at
+# most, in front of a flop on the same clock net where one is, so that the shift path sees no skew,
+# or else in front of the nearest one. Each link takes a hold delay cell at its start, which keeps
+# the wire off the functional net that it taps, so that the layout can place it beside the net's
+# driver and the other beside the new flop.
+proc reset_stitch {registers domains report chain_file} {
+  global scan_chain_clocks reset_added reset_anchor
+  set chains [reset_chains]
+  set count 0
+  foreach inst $registers domain $domains {
+    set clock [reset_pin_net $inst CLK]
+    set shortest {}
+    set least 0
+    foreach members $chains chain_domain $scan_chain_clocks index [lsearch -all $scan_chain_clocks *] {
+      if {$chain_domain ne $domain} continue
+      if {[llength $shortest] == 0 || [llength $members] < $least} {
+        set shortest [list $index]
+        set least [llength $members]
+      } elseif {[llength $members] == $least} {
+        lappend shortest $index
+      }
+    }
+    set chosen ""
+    foreach index $shortest {
+      foreach member [lindex $chains $index] position [lsearch -all [lindex $chains $index] *] {
+        if {[[$member findITerm CLK] getNet] eq $clock} {
+          set chosen [list $index $position $member]
+          break
+        }
+      }
+      if {$chosen ne ""} break
+    }
+    # Else in front of the nearest flop to the others on its clock net
+    if {$chosen eq ""} {
+      set xs {}
+      set ys {}
+      foreach iterm [$clock getITerms] {
+        set other [$iterm getInst]
+        if {[$other getPlacementStatus] eq "NONE"} continue
+        lassign [$other getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      if {[llength $xs] == 0} {
+        error "reset edit: no placed flop shares the clock of [$inst getName]"
+      }
+      set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      set best ""
+      foreach index $shortest {
+        foreach member [lindex $chains $index] position [lsearch -all [lindex $chains $index] *] {
+          lassign [$member getLocation] x y
+          set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+          if {$best eq "" || $distance < $best} {
+            set best $distance
+            set chosen [list $index $position $member]
+          }
+        }
+      }
+    }
+    lassign $chosen index position next
+    set next_input [$next findITerm SI]
+    set previous [$next_input getNet]
+    incr count
+    set tapped [reset_gate "reset_eco_scan_tap_$count" HB1xp67_ASAP7_75t_R Y [list A $previous]]
+    dict set reset_anchor [reset_net_driver $tapped] [reset_net_driver $previous]
+    [$inst findITerm SI] connect $tapped
+    [$inst findITerm SE] connect [reset_pin_net $next SE]
+    set delayed [reset_gate "reset_eco_scan_hold_$count" HB1xp67_ASAP7_75t_R Y [list A [reset_pin_net $inst QN]]]
+    dict set reset_anchor [reset_net_driver $delayed] $inst
+    $next_input disconnect
+    $next_input connect $delayed
+    lset chains $index [linsert [lindex $chains $index] $position $inst]
+    puts $report "scan_link [$inst getName] [$next getName] chain $index"
+  }
+
+  # Record the chains for the shift simulation
+  set record [open $chain_file w]
+  foreach members [reset_chains] domain $scan_chain_clocks index [lsearch -all $scan_chain_clocks *] {
+    puts $record "chain $index $domain [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
+  }
+  close $record
+}
+
 proc reset_edit {report_file} {
-  global block reset_added
+  global block reset_added reset_scan reset_registers reset_anchor
   set reset_added {}
+  set reset_registers {}
+  set reset_anchor [dict create]
+  set reset_scan [expr {[$block findBTerm scan_en] ne "NULL" && [llength [lsearch -all -glob \
+    [lmap inst [$block getInsts] { [$inst getMaster] getName }] SDFH*]] > 0}]
 
   # Clocks and resets of the registers beside the new ones
   # The new registers on cfg_clk take the leaves of registers inside the node and the register
@@ -248,6 +400,7 @@ proc reset_edit {report_file} {
   set regs_clock [reset_pin_net [reset_inst {u_regs.commit_state\[0\]$*}] CLK]
   set cfg_stage [reset_inst {u_cfg_reset.stages\[0\]$*}]
   set cfg_reset_n [reset_pin_net $cfg_stage RESETN]
+  set cfg_last [reset_inst {u_cfg_reset.stages\[1\]$*}]
   set core_stage [reset_inst {u_core_reset.stages\[0\]$*}]
   set core_reset_n [reset_pin_net $core_stage RESETN]
   set core_last [reset_inst {u_core_reset.stages\[1\]$*}]
@@ -278,8 +431,7 @@ proc reset_edit {report_file} {
   set allow [reset_gate reset_eco_allow AND2x2_ASAP7_75t_R Y [list A $live B $header_or_live]]
   set packet_live_d [reset_gate reset_eco_packet_live_next AO22x1_ASAP7_75t_R Y \
     [list A1 $byte_valid_q A2 $allow B1 $byte_valid_n B2 $packet_live_q]]
-  reset_cell {u_ring.packet_live$_DFFE_PP_} DFFHQNx1_ASAP7_75t_R \
-    [list CLK $ring_clock D $packet_live_d QN $packet_live_n]
+  reset_register {u_ring.packet_live$_DFFE_PP_} $ring_clock $packet_live_d $packet_live_n
 
   # Gate every reader of the taken flag with the packet's life
   set taken [reset_inst {u_ring.taken$*}]
@@ -300,20 +452,26 @@ proc reset_edit {report_file} {
   set pending [reset_gate reset_eco_pending NAND2x1_ASAP7_75t_R Y \
     [list A [reset_pin_net $commit_0 QN] B [reset_pin_net $commit_1 QN]]]
   set pending_level_n [reset_net reset_eco_pending_level_n]
-  reset_cell {u_regs.pending_level$_DFF_P_} DFFHQNx1_ASAP7_75t_R \
-    [list CLK $regs_clock D $pending QN $pending_level_n]
+  reset_register {u_regs.pending_level$_DFF_P_} $regs_clock $pending $pending_level_n
 
   # Synchronize it beside the request
   set pending_level [reset_inverter reset_eco_pending_level $pending_level_n]
   set first_n [reset_net reset_eco_pending_first_n]
-  reset_cell {u_cfg_sync.u_request_sync.first_stage\[1\]$_DFF_P_} DFFHQNx1_ASAP7_75t_R \
-    [list CLK $core_clock D $pending_level QN $first_n]
+  reset_register {u_cfg_sync.u_request_sync.first_stage\[1\]$_DFF_P_} $core_clock $pending_level $first_n
   set first [reset_inverter reset_eco_pending_first $first_n]
   set pending_sync_n [reset_net reset_eco_pending_sync_n]
-  reset_cell {u_cfg_sync.u_request_sync.data_out\[1\]$_DFF_P_} DFFHQNx1_ASAP7_75t_R \
-    [list CLK $core_clock_last D $first QN $pending_sync_n]
+  reset_register {u_cfg_sync.u_request_sync.data_out\[1\]$_DFF_P_} $core_clock_last $first $pending_sync_n
 
-  # Clear the handshake at a core reset only with no request and no commit pending
+  # Synchronize the ring side's reset beside them
+  set ring_reset [reset_gate reset_eco_ring_reset AND2x2_ASAP7_75t_R Y [list A [reset_pin_net $cfg_last QN] B $bypass_n]]
+  set ring_first_n [reset_net reset_eco_ring_reset_first_n]
+  reset_register {u_cfg_sync.u_request_sync.first_stage\[2\]$_DFF_P_} $core_clock $ring_reset $ring_first_n
+  set ring_first [reset_inverter reset_eco_ring_reset_first $ring_first_n]
+  set ring_reset_sync_n [reset_net reset_eco_ring_reset_sync_n]
+  reset_register {u_cfg_sync.u_request_sync.data_out\[2\]$_DFF_P_} $core_clock_last $ring_first $ring_reset_sync_n
+
+  # Clear the handshake at a core reset only with no request, no commit pending and no answered
+  # copy, or while the ring side is in reset
   set bypass_core_n [reset_shared_gate reset_eco_core_bypass NAND2* NAND2x1_ASAP7_75t_R Y \
     [list A $test_mode B $core_reset_n]]
   set core_reset [reset_shared_gate reset_eco_core_reset AND2* AND2x2_ASAP7_75t_R Y \
@@ -322,7 +480,11 @@ proc reset_edit {report_file} {
   set request_sync_n [reset_pin_net $request_last QN]
   set request_sync [reset_inverter reset_eco_request_sync $request_sync_n]
   set pending_sync [reset_inverter reset_eco_pending_sync $pending_sync_n]
-  set clear [reset_gate reset_eco_clear AND3x1_ASAP7_75t_R Y [list A $core_reset B $pending_sync_n C $request_sync_n]]
+  set answered_n [reset_net reset_eco_answered_n]
+  set nothing_kept [reset_gate reset_eco_nothing_kept AND3x1_ASAP7_75t_R Y \
+    [list A $pending_sync_n B $request_sync_n C $answered_n]]
+  set ring_reset_sync [reset_inverter reset_eco_ring_reset_sync $ring_reset_sync_n]
+  set clear [reset_gate reset_eco_clear OA21x2_ASAP7_75t_R Y [list A1 $ring_reset_sync A2 $nothing_kept B $core_reset]]
   set clear_n [reset_inverter reset_eco_clear_n $clear]
   set acknowledge [reset_inst {u_cfg_sync.acknowledge$*}]
   set configured [reset_inst {u_cfg_sync.configured$*}]
@@ -343,16 +505,15 @@ proc reset_edit {report_file} {
   reset_redrive $configured [reset_gate reset_eco_configured_next NOR2x1_ASAP7_75t_R Y [list A $clear B $configured_set_n]]
 
   # Remember a copy that answered the pending commit, and take it again after a reset
-  set answered_n [reset_net reset_eco_answered_n]
   set answered_q [reset_inverter reset_eco_answered $answered_n]
   set pending_or_reset [reset_gate reset_eco_pending_or_reset OR2x2_ASAP7_75t_R Y [list A $pending_sync B $core_reset]]
   set answered_hold [reset_gate reset_eco_answered_hold AND2x2_ASAP7_75t_R Y [list A $answered_q B $pending_or_reset]]
   set answered_set_n [reset_gate reset_eco_answered_set NOR2x1_ASAP7_75t_R Y [list A $answer B $answered_hold]]
   set answered_d [reset_gate reset_eco_answered_next NOR2x1_ASAP7_75t_R Y [list A $clear B $answered_set_n]]
-  reset_cell {u_cfg_sync.answered$_DFF_P_} DFFHQNx1_ASAP7_75t_R [list CLK $core_clock_last D $answered_d QN $answered_n]
+  reset_register {u_cfg_sync.answered$_DFF_P_} $core_clock_last $answered_d $answered_n
   set restart_n [reset_net reset_eco_restart_n]
   set restart_d [reset_gate reset_eco_restart_next AND3x1_ASAP7_75t_R Y [list A $core_reset B $clear_n C $answered_q]]
-  reset_cell {u_cfg_sync.restart$_DFF_P_} DFFHQNx1_ASAP7_75t_R [list CLK $core_clock_last D $restart_d QN $restart_n]
+  reset_register {u_cfg_sync.restart$_DFF_P_} $core_clock_last $restart_d $restart_n
 
   # Drive the copy, which loads the active set and starts a picture, from the new terms
   # The copy's net is found from the active set's clock gate, back past the buffers and inverters
@@ -387,6 +548,13 @@ proc reset_edit {report_file} {
   set removed [reset_remove_dead]
 
   set channel [open $report_file w]
+
+  # Put the new registers on the scan chains
+  if {$reset_scan} {
+    reset_stitch $reset_registers [lmap inst $reset_registers {
+      expr {[string match u_ring.* [$inst getName]] || [string match u_regs.* [$inst getName]] ? "cfg_clk" : "clk"}
+    }] $channel [file join [file dirname $report_file] scan_chains.txt]
+  }
   puts $channel "cells_added [llength $reset_added]"
   puts $channel "taken_loads_moved $taken_loads"
   puts $channel "copy_loads_moved $copy_loads"

@@ -5,11 +5,19 @@
 # start's rows are about half free.
 set reset_displacement {40 20}
 
+# Widest net whose cells place a new cell
+set reset_neighbour_fanout 32
+
 # Hold margin on the detailed wires, ps
 # The router's extraction reads hold up to 2.2 ps better than sign-off's. A margin of 12 ps pads
 # the new ends that would come near the goal of 10 ps and leaves the start's, which read 12.9 ps
 # and more on the 1.1 isolation revision, as they are.
 set reset_hold_margin 12
+
+# Guard on the placement's estimate of the new scan inputs' hold, ps, and the delay that each hold
+# delay cell is counted for at the fast corner, ps
+set reset_scan_hold_guard 6
+set reset_scan_hold_step 12
 
 # Leakage to recover at most, mW at the typical corner, the setup slack that a cell keeps to
 # take a slower threshold voltage, ps, and the cells taken in each round
