@@ -944,13 +944,13 @@ which the plan's fix (a copy taken again after the reset) also answers.
        fall, still clears the copy, against the statement that a commit
        pending at the reset is answered.
      - medium
-     - None in this release: keeping the decision from the reset's first edge
-       needs the configuration reset in the core domain to clear it at
-       power-up, two more synchronizer stages and a register on the core
-       clock, whose power the isolation revisions cannot take. The plan's
-       table and the integration notes (Known weaknesses) state the case.
-     - Not tested; the testbench's long resets fall earlier in the
-       handshake.
+     - After release 1.9 the answered flag, which holds through a reset,
+       blocks the clear, and the configuration side's synchronized reset,
+       carried in the request's synchronizer, clears it at power-up. The
+       layouts of release 1.9 keep the fault; no layout with the mend is
+       signed off.
+     - Reset testbench, run ``core_reset_long_tail``, which fails on the
+       first patch alone (``make reset-bench-mend-negative``).
    * - 69
      - A ring node reset alone while a packet passes it lets the bytes that
        left before the fall reach the next node without the rest, and a next
@@ -1011,8 +1011,9 @@ which the plan's fix (a copy taken again after the reset) also answers.
      - The new registers are on no scan chain, and the ring node's packet
        life gates every ring byte, so scan cannot control that logic.
      - medium
-     - None in this release; listed in the integration notes. The test mode
-       bypass keeps ``live`` high, so the rest of the node stays testable.
+     - In release 1.9 none; the test mode bypass keeps ``live`` high, so the
+       rest of the node stays testable. The netlist edit after release 1.9
+       makes every new register but ``live`` a scan flop on a chain.
      - Scan shift simulation of each reset revision (own checks).
    * - 76
      - A held acknowledge keeps the ring side pending for the whole core

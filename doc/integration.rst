@@ -1012,17 +1012,23 @@ Known weaknesses
   sign-off times neither side, which only the models check. An
   asynchronous assertion can leave ``res_tvalid`` and ``res_tlast`` undefined
   for one cycle (:doc:`interface`, section Reset assertion).
-* A core reset that falls after the core has dropped its acknowledge, in the
-  two or three ``cfg_clk`` cycles before the ring side sees it fall, keeps the
-  copy only while the core still sees the ring side's pending flag. A reset
-  longer than about one ``cfg_clk`` cycle there clears the configuration,
-  although a ``COMMIT`` read at the reset returns 1, and the engine then waits
-  for a new commit (specification, section Reset-crossing revisions).
+* In the layouts of release 1.9 (run R10), a core reset that falls after the
+  core has dropped its acknowledge, in the two or three ``cfg_clk`` cycles
+  before the ring side sees it fall, keeps the copy only while the core still
+  sees the ring side's pending flag, and a longer reset there clears the
+  configuration. The RTL after release 1.9 keeps the copy however long the
+  reset lasts, and the netlist edit after it puts that mend and every new
+  register but the one-stage reset synchronizer on the scan chains, but no
+  layout with it has been signed off. In the compact revision the edit's hold
+  stage stops at -35.8 ps of setup on the path from the restart flag to the
+  copy, and the 1.1 revision's idle cell power rises to 1.9170 mW against its
+  bound of 1.905 mW (run Q02).
 * The ring node's byte path is released by a reset synchronizer of one stage.
   Sign-off's crossing check takes synchronizers of two stages or more only, so
   the configurations list it as scheme ``other``, which the check takes on its
   reason and does not verify.
-* The reset ECO's seven new registers are on no scan chain.
+* In the layouts of release 1.9 the reset ECO's seven new registers are on no
+  scan chain.
 * In the release run R10 the low-power revision's floorplan check failed:
   the edit had moved a hold cell that fed a scan input from the ring node's
   taken flag behind its new gate, so scan chain 7 broke after 359 of its

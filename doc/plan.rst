@@ -1220,22 +1220,24 @@ after the copy, request still high       The copy stays and is taken again after
 after the ring side dropped the request  The copy stays, is taken again after the reset, and
                                          the acknowledge stays high until the reset ends;
                                          the handshake then ends.
-after the core dropped the acknowledge,  The copy stays while the core sees the ring side's
-before the ring side has seen it         pending flag, and is taken again after the reset. A
-                                         reset that outlasts the flag's fall clears it.
+after the core dropped the acknowledge,  The copy stays, however long the reset lasts, and
+before the ring side has seen it         is taken again after the reset. The ring side may
+                                         end the handshake during the reset.
 after the ring side ended the handshake  The reset clears the configuration. The core sees
                                          the pending flag fall one ``cfg_clk`` cycle and two
                                          ``clk`` cycles after the end, and a reset that ends
                                          sooner keeps the copy and takes it again.
 =======================================  ====================================================
 
-No request is raised twice, so each commit is answered once. A core reset
-always ends a picture in progress. The synchronizers have no reset. At
-power-up the configuration reset clears the request and the pending flag, and
-a core reset that lasts until the core sees both low, two ``cfg_clk`` cycles
-and three ``clk`` cycles after ``cfg_rst_n`` falls with both clocks running,
-clears the acknowledge, the configured flag and the answered flag, which have
-no value before. Hold ``rst_n`` low for at least 16 ``clk`` cycles after
+The core keeps a copy while its answered flag is set, which holds through the
+reset, and clears only while it sees no request, no pending flag and no
+answered copy. No request is raised twice, so each commit is answered once. A
+core reset always ends a picture in progress. The synchronizers have no reset.
+The request's synchronizer also carries the configuration side's synchronized
+reset, and a core reset clears everything while the core sees it. At power-up
+that clears the acknowledge, the configured flag and the answered flag, which
+have no value before, three ``clk`` cycles after ``cfg_rst_n`` falls with both
+clocks running. Hold ``rst_n`` low for at least 16 ``clk`` cycles after
 ``cfg_rst_n`` falls at power-up. When both resets fall together for less than
 that, the core can keep a configuration that was complete before them.
 
@@ -1283,5 +1285,13 @@ voltage of the same footprint, in rounds of 300, up to 0.012 mW at the typical
 corner, and a cell goes back where a path loses the setup margin; the rounds
 stop once one gains nothing. It puts the fill back.
 Ports, pins, their order, the outline and the place of every cell of the
-start stay. The new registers are on no scan chain.
+start stay. In the layouts of release 1.9 the new registers are on no scan
+chain. The edit after release 1.9 adds the configuration reset's two
+synchronizer stages and makes every new register but the one-stage reset
+synchronizer a scan flop, placed on one of the shortest chains of its clock
+domain in front of a flop on its own clock net where one is. Each link takes
+a hold delay cell beside the flop that drives it and one beside the new flop,
+and ``flow/reset_eco.tcl`` adds delay cells in front of a new scan input
+until the placement's estimate of its hold keeps 6 ps above the 12 ps margin.
+The chains are recorded again for the scan shift check.
 

@@ -475,41 +475,52 @@ picture 0 of the case ``sizes``. Each reset falls 10 ps or more away from a
 clock edge, core resets 170 to 330 ps after a rising edge of ``clk`` and
 configuration resets 200 to 4,500 ps after one of ``cfg_clk``.
 
-======================  ==============================================================
-run                     what it drives and checks
-======================  ==============================================================
-``core_reset_commit``   A whole configuration and ``COMMIT``, then a one-cycle core
-                        reset at every offset N from 0 to 60 ``clk`` cycles, and at 300
-                        and 450, after the node took the ``COMMIT`` data byte, with ``COMMIT`` read back to
-                        back. Where the first read after the fall returns 1, the commit
-                        must be answered once without a new one: ``COMMIT`` falls to 0
-                        and stays, ``STATUS`` reads configured and busy, and the
-                        picture, offered afterwards, gives its result within 20,000
-                        cycles. Where ``COMMIT`` read 0 from 30 ``cfg_clk`` cycles
-                        before the fall, the reset must clear the configuration. In
-                        between, busy and configured must agree, and a picture must run
-                        exactly when the configuration is kept.
-``core_reset_picture``  A one-cycle core reset in the middle of the reference fill, with
-                        every source offering a beat in the first cycle after it and
-                        ``STATUS`` read across it; then core resets of 40 cycles at
-                        offsets 20 to 28, in the acknowledge's high time, held to the
-                        same rules.
-``cfg_reset_packet``    A shadow write and a ``COMMIT`` sent wholly inside a
-                        configuration reset by a sender that is not reset, and packets
-                        sent back to back across the release: nothing leaves the node
-                        while ``cfg_rst_n`` is low, the register keeps its value, no
-                        request is raised, nothing of the packet that straddles the
-                        release leaves the node, and the next packet is answered.
-``cfg_reset_cut``       A one-cycle configuration reset after a packet's first or second
-                        byte, the sender cut with it, and reads of ``ID`` and other
-                        registers from the first edge after the release: no byte of the
-                        cut packet leaves, every read is answered, and the framer stays
-                        in step.
-======================  ==============================================================
+========================  ==============================================================
+run                       what it drives and checks
+========================  ==============================================================
+``core_reset_commit``     A whole configuration and ``COMMIT``, then a one-cycle core
+                          reset at every offset N from 0 to 60 ``clk`` cycles, and at 300
+                          and 450, after the node took the ``COMMIT`` data byte, with ``COMMIT`` read back to
+                          back. Where the first read after the fall returns 1, the commit
+                          must be answered once without a new one: ``COMMIT`` falls to 0
+                          and stays, ``STATUS`` reads configured and busy, and the
+                          picture, offered afterwards, gives its result within 20,000
+                          cycles. Where ``COMMIT`` read 0 from 30 ``cfg_clk`` cycles
+                          before the fall, the reset must clear the configuration. In
+                          between, busy and configured must agree, and a picture must run
+                          exactly when the configuration is kept.
+``core_reset_picture``    A one-cycle core reset in the middle of the reference fill, with
+                          every source offering a beat in the first cycle after it and
+                          ``STATUS`` read across it; then core resets of 40 cycles at
+                          offsets 20 to 28, in the acknowledge's high time, held to the
+                          same rules.
+``core_reset_long_tail``  A ``COMMIT`` followed by ``COMMIT`` reads every three
+                          ``cfg_clk`` cycles, and a core reset falling 0.32 to 1.08 ns
+                          before the sixth ``cfg_clk`` edge after the data byte, after
+                          the core has dropped its acknowledge, for 35 to 59 ``clk``
+                          cycles (25 steps). The read whose address reaches the node at
+                          that edge must return 1, and the picture offered after the
+                          release must give its result without a new commit, with the
+                          commit answered once.
+``cfg_reset_packet``      A shadow write and a ``COMMIT`` sent wholly inside a
+                          configuration reset by a sender that is not reset, and packets
+                          sent back to back across the release: nothing leaves the node
+                          while ``cfg_rst_n`` is low, the register keeps its value, no
+                          request is raised, nothing of the packet that straddles the
+                          release leaves the node, and the next packet is answered.
+``cfg_reset_cut``         A one-cycle configuration reset after a packet's first or second
+                          byte, the sender cut with it, and reads of ``ID`` and other
+                          registers from the first edge after the release: no byte of the
+                          cut packet leaves, every read is answered, and the framer stays
+                          in step.
+========================  ==============================================================
 
-``make reset-bench`` runs the four on both patched RTLs with the simulator,
+``make reset-bench`` runs the five on both patched RTLs with the simulator,
 and ``make reset-bench-negative`` on the RTL of release 1.8, where each of them
-must fail; CI runs both, and each reset revision's sign-off configuration runs
+must fail. ``make reset-bench-mend-negative`` runs ``core_reset_long_tail`` on
+the RTL with the first patch of ``eco/reset`` alone, where it must fail on the
+lost commit (at all 25 steps, ``STATUS`` reads 00 and no result comes). CI runs
+all three, and each reset revision's sign-off configuration runs
 the bench as an extra bench, so that it counts for coverage and mutants. On
 release 1.8's RTL the first failures are a ``STATUS`` of 00 after a reset at
 offsets 25 to 36 with no result for the picture, a reply leaving the node

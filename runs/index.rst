@@ -769,3 +769,23 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - -
      - -
      - :doc:`u02_no_candidate_offer`
+   * - Q02
+     - 6823528 (RTL), 392866a (netlist edit)
+     - reset bench with run ``core_reset_long_tail`` on both patched RTLs, the first patch alone and 1.8; the extended reset netlist edit on the 1.1 and compact revisions: 1.1 revision's own checks pass (8 chains, every new register but one on them) but its idle and merge power bounds fail (1.9170 against 1.905 mW), compact hold stage stops at -35.8 ps setup; no sign-off
+     - +10.3 (1.1 revision), -35.8 (compact, hold stage)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`q02_long_reset_and_scan_eco`
+   * - C07
+     - 392866a
+     - ``.ci/run`` on a clean clone, empty HOME: passed in 502 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`q02_long_reset_and_scan_eco`

@@ -26,7 +26,9 @@ in the handshake's tail, and the ring node takes and passes on nothing while
 `cfg_rst_n` is low). Outlines, pins, abstracts and the place of every cell
 are the grid revisions'. Run R10, which wrote their record, signs off all
 four; the low-power revision's own scan check and one read-back of the
-compact build's views fail (Open items).
+compact build's views fail (Open items). The commits after release 1.9 mend a
+commit lost at a long core reset in the RTL and extend the reset netlist edit,
+which no layout with them has passed yet (Open items).
 
 | product | sign-off configuration | core clock | 1.8, `50b6d3d` | 1.9, `cfd6baa` |
 |---|---|---|---|---|
@@ -84,13 +86,20 @@ and refuses the 1.6 abstract, but its stand-ins block only M1 to M4 (run A02).
   now keeps scan inputs on the old signal; that layout is not yet signed off.
 - No run applied the release bars to the reset revisions: R10 wrote their
   record, and the command refuses a release run without one.
-- A core reset longer than about one `cfg_clk` cycle that falls after the
-  core has dropped its acknowledge, before the ring side sees it, clears the
-  commit. A ring node reset alone cuts a packet that has partly left it; give
-  every node the same `cfg_rst_n`.
+- In release 1.9 a core reset longer than about one `cfg_clk` cycle that
+  falls after the core has dropped its acknowledge, before the ring side sees
+  it, clears the commit, and the ECO's seven registers are on no scan chain.
+  Commit `6823528` mends the RTL (reset bench run `core_reset_long_tail`, in
+  `make ci`), and commit `392866a` brings the netlist edit to it and puts
+  every new register but the one-stage reset synchronizer on the chains. That
+  edit is not signed off on any product: the compact revision's hold stage
+  stops at -35.8 ps of setup from the restart flag to the copy, the 1.1
+  revision's idle cell power rises to 1.9170 mW against its 1.905 mW bound,
+  and none was run through sign-off (run Q02).
+- A ring node reset alone cuts a packet that has partly left it; give every
+  node the same `cfg_rst_n`.
 - The byte path's one-stage reset release is listed to the crossing check as
-  scheme other, which the check does not verify. The ECO's seven registers
-  are on no scan chain.
+  scheme other, which the check does not verify.
 - The 1.1 revision's idle power is 0.0008 mW below its start's bound, and its
   hold 0.35 ps over the goal. The ECO costs 2 to 18 ps of setup (R09 to R10).
 - The compact build's shift model at SS still gives three early delays from
@@ -114,8 +123,8 @@ testbench, mutants and coverage through sign-off, the probed, four-state and
 reset benches, and every product's flow through placement with its
 equivalence proof, sign-off's early check and the floorplan check. It also
 proves the isolation patch, and shows each of the project's own checks
-refusing a bad input. At 15 threads in three groups it took 9.2 minutes (552
-s) at commit `e407e48` with run R10 on the machine (run C06).
+refusing a bad input. At 15 threads in three groups it took 8.4 minutes (502
+s) at commit `392866a` (run C07).
 
 `make signoff` builds every layout from a clean checkout, checks the 1.7
 products against their recorded sums, and signs off the four reset revisions
