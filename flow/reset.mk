@@ -203,10 +203,11 @@ signoff-compact-reset: compact-reset-final
 # in the handshake's tail also runs on the RTL of the first patch alone, which it must fail too.
 RESET_BENCH_FILES := tb/ime_tb_source.sv tb/ime_tb_result_checker.sv tb/ime_tb_port_monitor.sv \
 	tb/reset/ime_reset_ring.sv tb/reset/ime_reset_tb.sv
-RESET_BENCH_RUNS := core_reset_commit core_reset_picture core_reset_long_tail cfg_reset_packet cfg_reset_cut
+RESET_BENCH_RUNS := core_reset_commit core_reset_picture core_reset_long_tail core_reset_kept_copy cfg_reset_packet \
+	cfg_reset_cut
 RESET_BENCH_DIR := $(BUILD)/reset_bench
 
-.PHONY: reset-bench reset-bench-negative reset-bench-mend-negative
+.PHONY: reset-bench reset-bench-negative reset-bench-mend-negative reset-bench-kept-copy-negative
 
 # Run tests on one RTL: name, its files, pass or fail expected, the tests
 define reset_bench_runs
@@ -253,6 +254,22 @@ reset-bench-mend-negative: $(RESET_BENCH_FIRST_RTL_DIR)/patched
 	$(call reset_bench_runs,first_patch,$(RESET_BENCH_FIRST_RTL_FILES),fail,core_reset_long_tail)
 	@grep -q "write-backs for the kept commit" $(RESET_BENCH_DIR)/first_patch/core_reset_long_tail.log \
 	  || { echo "reset-bench: FAIL, first_patch core_reset_long_tail did not fail on the kept commit"; exit 1; }
+
+# Copy of the isolation RTL with the first two patches of eco/reset, before the mend of the kept
+# copy, on which the shadow set rewritten inside a reset must change the picture's result
+RESET_BENCH_TWO_PATCHES := eco/reset/reset_crossing.patch eco/reset/reset_long_reset.patch
+RESET_BENCH_TWO_RTL_DIR := $(RESET_BENCH_DIR)/two_patches/rtl
+RESET_BENCH_TWO_RTL_FILES = $(addprefix $(RESET_BENCH_TWO_RTL_DIR)/,$(notdir $(RTL_SOURCES) $(ISO_RTL_NEW_FILES)))
+
+$(eval $(call reset_rtl_rules,$(RESET_BENCH_TWO_RTL_DIR),$(ISO_RTL_DIR),$(ISO_RTL_DIR)/patched,\
+  $(patsubst rtl/%,$(ISO_RTL_DIR)/%,$(RTL_SOURCES)) $(ISO_RTL_NEW_FILES)))
+$(addprefix $(RESET_BENCH_TWO_RTL_DIR)/,inputs.sha256 patched): private RESET_PATCHES := $(RESET_BENCH_TWO_PATCHES)
+
+# Fail unless the result checker found the picture's result changed
+reset-bench-kept-copy-negative: $(RESET_BENCH_TWO_RTL_DIR)/patched
+	$(call reset_bench_runs,two_patches,$(RESET_BENCH_TWO_RTL_FILES),fail,core_reset_kept_copy)
+	@grep -q "result checker: result 0 of case .* differs" $(RESET_BENCH_DIR)/two_patches/core_reset_kept_copy.log \
+	  || { echo "reset-bench: FAIL, two_patches core_reset_kept_copy did not fail on the picture's result"; exit 1; }
 
 # Four-state simulation of each patched RTL: no control output unknown after reset
 .PHONY: reset-xcheck

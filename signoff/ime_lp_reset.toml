@@ -61,4 +61,4 @@ files = ["rtl/models/fakeram_256x128.sv", "rtl/models/fakeram_256x64.sv", "rtl/m
   "tb/ime_tb_source.sv", "tb/ime_tb_result_checker.sv", "tb/ime_tb_port_monitor.sv", "tb/reset/ime_reset_ring.sv",
   "tb/reset/ime_reset_tb.sv"]
 plusargs = ["+test=core_reset_commit", "+test=core_reset_picture", "+test=cfg_reset_packet", "+test=cfg_reset_cut",
-  "+test=core_reset_long_tail"]
+  "+test=core_reset_long_tail", "+test=core_reset_kept_copy"]

@@ -267,6 +267,7 @@ module ime_reset_tb;
       "core_reset_commit": run_core_reset_commit();
       "core_reset_picture": run_core_reset_picture();
       "core_reset_long_tail": run_core_reset_long_tail();
+      "core_reset_kept_copy": run_core_reset_kept_copy();
       "cfg_reset_packet": run_cfg_reset_packet();
       "cfg_reset_cut": run_cfg_reset_cut();
       default: abort($sformatf("unknown test %s", test_name));
@@ -484,7 +485,9 @@ module ime_reset_tb;
   // Offer the picture and wait for its result or for the lack of one
   // A picture that runs must give its one result and end with its write-back, after which
   // STATUS shows the engine idle and still configured.
-  task automatic run_picture(input bit expected, input string what);
+  // A picture that a commit waiting behind it follows at once leaves the engine busy, so the
+  // caller may leave out the check of an idle engine.
+  task automatic run_picture(input bit expected, input string what, input bit idle_after = 1'b1);
     int         waited;
     int         budget;
     logic [7:0] status;
@@ -510,8 +513,10 @@ module ime_reset_tb;
         wait_cycles(SETTLE_CYCLES);
         pictures_run++;
         $display("[%0t] %s: result taken and picture ended %0d cycles after it was offered", $realtime, what, waited);
-        check_status(STATUS_CONFIGURED, STATUS_CONFIGURED | STATUS_BUSY | STATUS_PENDING, 1,
-                     {what, ", after the picture"}, status);
+        if (idle_after) begin
+          check_status(STATUS_CONFIGURED, STATUS_CONFIGURED | STATUS_BUSY | STATUS_PENDING, 1,
+                       {what, ", after the picture"}, status);
+        end
       end
     end else begin
       if (results_taken != 0) begin
@@ -967,6 +972,186 @@ module ime_reset_tb;
     // only in reset.
     if (results_taken != 1 || fin_sent != 1) begin
       fail($sformatf("%s: %0d results and %0d write-backs for the kept commit", what, results_taken, fin_sent));
+    end else begin
+      run_picture(1'b0, {what, ", second picture"});
+    end
+  endtask
+
+  // Rewrite the shadow set, and commit again, inside a reset that keeps a commit
+  // Each reset falls in the handshake's tail as in the long resets above and lasts 144 ns. Once
+  // COMMIT has read 0 inside the reset, the ring side writes a new lambda to the shadow set, and
+  // in the second half of the runs commits again. The kept copy's picture must still be scored
+  // with the committed configuration, and a new commit is answered only after that picture.
+  task automatic run_core_reset_kept_copy();
+    real leads [3];
+    leads = '{0.32, 0.70, 1.08};
+    watchdog_limit = 2 * $size(leads) * (2 * PICTURE_BUDGET + IDLE_BUDGET);
+    foreach (leads[f]) begin
+      kept_copy_reset(leads[f], 1'b0, "shadow rewritten in the reset");
+    end
+    foreach (leads[f]) begin
+      kept_copy_reset(leads[f], 1'b1, "shadow rewritten and committed in the reset");
+    end
+  endtask
+
+  // Reset the core in the handshake's tail and write the shadow set inside the reset
+  // The commit's edge is chosen as in the long reset above. The COMMIT reads cover the first 45 ns
+  // of the reset, the two writes of the new lambda follow them, and a COMMIT write follows those
+  // where asked. Every write must land after a COMMIT read of 0 has left the node and before
+  // the reset ends, and none may be refused.
+  task automatic kept_copy_reset(input real lead_ns, input bit recommit, input string label);
+    localparam int SIXTH = 8;
+    localparam int FIRST_AFTER = 1;
+    localparam real RESET_NS = 144.0;
+    localparam real READ_SPAN_NS = 45.0;
+    // Lambda 3103, where the case commits 1055
+    localparam logic [7:0] ADDRESS_LAMBDA_LO = 8'h0B;
+    localparam logic [7:0] ADDRESS_LAMBDA_HI = 8'h0C;
+    localparam logic [7:0] NEW_LAMBDA_LO = 8'h1F;
+    localparam logic [7:0] NEW_LAMBDA_HI = 8'h0C;
+    longint     start;
+    longint     at;
+    longint     write_at;
+    longint     reference_ps;
+    longint     target_ps;
+    longint     phase_ps;
+    int         edges;
+    int         commit;
+    int         reads;
+    int         first_read;
+    int         after_fall;
+    int         first_zero;
+    int         writes [3];
+    int         write_count;
+    int         value;
+    int         previous;
+    bit         found;
+    real        offset_ns;
+    realtime    clock_edge;
+    realtime    sixth;
+    realtime    fall;
+    realtime    rise;
+    realtime    left;
+    realtime    zero_left;
+    realtime    first_write;
+    realtime    last_write;
+    logic [7:0] status;
+    string      what;
+
+    edges = int'(RESET_NS / period_ns);
+    what = $sformatf("%s, %.2f ns before the sixth edge, %0d edges", label, lead_ns, edges);
+    reset_both();
+    write_config();
+
+    // Choose the commit's edge against the phase of clk
+    @(posedge clk);
+    reference_ps = longint'($realtime * 1000.0);
+    start = u_ring.earliest() + 1;
+    found = 1'b0;
+    at = start;
+    phase_ps = 0;
+    for (int k = 0; k < 32 && !found; k++) begin
+      at = start + k;
+      target_ps = longint'((u_ring.time_of(at + SIXTH) - lead_ns) * 1000.0);
+      phase_ps = (target_ps - reference_ps) % longint'(period_ps);
+      found = phase_ps >= 180 && phase_ps <= 320;
+    end
+    if (!found) begin
+      abort($sformatf("%s: no ring edge gives a clean fall", what));
+    end
+    offset_ns = real'(phase_ps) / 1000.0;
+    sixth = u_ring.time_of(at + SIXTH);
+    clock_edge = sixth - lead_ns - offset_ns;
+
+    // Send the commit with COMMIT reads right behind it, then the writes
+    reads = int'((real'(SIXTH) * CFG_PERIOD_NS + READ_SPAN_NS) / (3.0 * CFG_PERIOD_NS)) + 1;
+    u_ring.put(at, 8'h40, ADDRESS_COMMIT, 8'h01, commit);
+    first_read = u_ring.packets;
+    for (int r = 0; r < reads; r++) begin
+      int packet;
+      u_ring.put(at + 3 + 3 * r, 8'h00, ADDRESS_COMMIT, 8'h00, packet);
+    end
+    write_at = at + 3 + 3 * reads;
+    u_ring.put(write_at, 8'h40, ADDRESS_LAMBDA_LO, NEW_LAMBDA_LO, writes[0]);
+    u_ring.put(write_at + 3, 8'h40, ADDRESS_LAMBDA_HI, NEW_LAMBDA_HI, writes[1]);
+    write_count = 2;
+    if (recommit) begin
+      u_ring.put(write_at + 6, 8'h40, ADDRESS_COMMIT, 8'h01, writes[2]);
+      write_count = 3;
+    end
+    first_write = u_ring.time_of(write_at + 2);
+    last_write = u_ring.time_of(write_at + 3 * (write_count - 1) + 2);
+
+    // Reset the core from the chosen clk edge
+    wait_until(clock_edge - 0.3 * period_ns);
+    @(posedge clk);
+    if ($realtime < clock_edge - 0.002 || $realtime > clock_edge + 0.002) begin
+      abort($sformatf("%s: clk rose at %0t, expected %0t", what, $realtime, clock_edge));
+    end
+    pulse_core_reset(edges, offset_ns, fall, rise);
+    if (sixth - fall < 0.3 || sixth - fall > 1.1 || fall - clock_edge < 0.17 || fall - clock_edge > 0.34) begin
+      abort($sformatf("%s: rst_n fell at %0t, %.3f ns after clk and %.3f ns before the sixth edge", what, fall,
+                      fall - clock_edge, sixth - fall));
+    end
+    u_ring.settle(writes[write_count - 1]);
+
+    // Check the replies and find the reads around the reset
+    u_ring.check_reply(commit, 1'b0, 8'h00, 8'h00, {what, ", commit write"});
+    after_fall = -1;
+    first_zero = -1;
+    zero_left = 0.0;
+    previous = 1;
+    for (int r = 0; r < reads; r++) begin
+      u_ring.check_reply(first_read + r, 1'b0, 8'h00, 8'hFE, {what, ", COMMIT read"});
+      value = int'(u_ring.out_byte[first_read + r][2][0]);
+      left = u_ring.out_time[first_read + r][2];
+      if (after_fall < 0 && left > fall) begin
+        after_fall = r;
+      end
+      if (value == 0 && first_zero < 0) begin
+        first_zero = r;
+        zero_left = left;
+      end
+      if (value == 1 && previous == 0) begin
+        fail($sformatf("%s: COMMIT read %0d is 1 again after a 0", what, r));
+      end
+      previous = value;
+    end
+    if (after_fall != FIRST_AFTER) begin
+      abort($sformatf("%s: COMMIT read %0d is the first to leave after the fall, expected read %0d", what,
+                      after_fall, FIRST_AFTER));
+    end
+    if (u_ring.out_byte[first_read + after_fall][2][0] !== 1'b1) begin
+      fail($sformatf("%s: COMMIT read %0d after the fall is 0, so the reset missed the handshake", what,
+                     after_fall));
+    end
+    if (first_zero < 0 || zero_left >= first_write) begin
+      abort($sformatf("%s: COMMIT read no 0 before the first write of the shadow set at %0t", what, first_write));
+    end
+    if (last_write >= rise) begin
+      abort($sformatf("%s: the last write was taken at %0t, after the reset ended at %0t", what, last_write, rise));
+    end
+    u_ring.check_reply(writes[0], 1'b0, 8'h00, 8'h00, {what, ", LAMBDA_LO write in the reset"});
+    u_ring.check_reply(writes[1], 1'b0, 8'h00, 8'h00, {what, ", LAMBDA_HI write in the reset"});
+    if (recommit) begin
+      u_ring.check_reply(writes[2], 1'b0, 8'h00, 8'h00, {what, ", COMMIT write in the reset"});
+    end
+
+    // Check that the copy was kept, and that the new commit waits for its picture
+    check_status(STATUS_CONFIGURED | STATUS_BUSY | (recommit ? STATUS_PENDING : 8'h00), 8'h0F, 3, what, status);
+    $display("[%0t] %s: reset %.3f ns after a clk edge for %.1f ns, first 0 at read %0d (%.1f ns into the reset), %s",
+             $realtime, what, offset_ns, rise - fall, first_zero, zero_left - fall,
+             $sformatf("writes taken %.1f to %.1f ns into the reset, STATUS %h", first_write - fall,
+                       last_write - fall, status));
+
+    // Score the picture, whose result must be the committed configuration's
+    run_picture(1'b1, what, !recommit);
+    if (results_taken != 1 || fin_sent != 1) begin
+      fail($sformatf("%s: %0d results and %0d write-backs for the kept commit", what, results_taken, fin_sent));
+    end else if (recommit) begin
+      // The new commit is answered once the kept copy's picture has run, and starts a picture
+      wait_commit_taken({what, ", new commit"});
+      check_status(STATUS_CONFIGURED | STATUS_BUSY, 8'h0F, 1, {what, ", new commit answered"}, status);
     end else begin
       run_picture(1'b0, {what, ", second picture"});
     end
