@@ -91,7 +91,35 @@ proc reset_place_at_neighbours {inst} {
   $inst setPlacementStatus PLACED
   return 1
 }
-set unplaced [lmap inst $added { expr {[dict exists $reset_anchor $inst] ? [continue] : $inst} }]
+
+# Put each new register at the centre of the other registers on its clock leaf
+# The leaf's wire then grows by little, and the register sees the leaf's skew. Placed among its
+# data neighbours instead, the scan enable's leaf nets among them, a synchronizer stage of the 1.1
+# isolation revision went 50 to 90 um from its leaf, which grew from 15 to 134 um and raised the
+# idle cell power by about 0.01 mW.
+proc reset_place_on_leaf {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    set other [$iterm getInst]
+    if {$other eq $inst || [$other getPlacementStatus] eq "NONE" || [$iterm getIoType] ne "INPUT"} continue
+    lassign [$other getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} {
+    error "reset: no placed register shares the clock of [$inst getName]"
+  }
+  $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $inst setPlacementStatus PLACED
+}
+foreach inst $reset_registers {
+  if {![dict exists $reset_anchor $inst]} {
+    reset_place_on_leaf $inst
+  }
+}
+set unplaced [lmap inst $added { expr {[dict exists $reset_anchor $inst] || $inst in $reset_registers ? [continue] : $inst} }]
 for {set pass 0} {$pass < 20 && [llength $unplaced] > 0} {incr pass} {
   set unplaced [lmap inst $unplaced { expr {[reset_place_at_neighbours $inst] ? [continue] : $inst} }]
 }

@@ -1,6 +1,6 @@
 # Reset-crossing netlist edit
 
-# The edit follows the reset-crossing patch of eco/reset register by register. Every register it
+# The edit follows the patches of eco/reset register by register. Every register it
 # reads or drives is found by its RTL name, and every flop of the library has only a QN output, so
 # a register's value is taken through an inverter where the logic needs it true. New registers take
 # the names that synthesis gives the patched RTL's.
@@ -490,8 +490,10 @@ proc reset_edit {report_file} {
   set configured [reset_inst {u_cfg_sync.configured$*}]
   set picture_active [reset_inst {u_seq.picture_active$*}]
   set acknowledge_n [reset_pin_net $acknowledge QN]
-  set answer [reset_gate reset_eco_answer AND4x1_ASAP7_75t_R Y \
-    [list A $request_sync B $acknowledge_n C [reset_pin_net $picture_active QN] D $core_run]]
+  # No request is answered in the cycle that takes a kept copy again, which the restart flag marks
+  set restart_n [reset_net reset_eco_restart_n]
+  set answer [reset_gate reset_eco_answer AND5x2_ASAP7_75t_R Y \
+    [list A $request_sync B $acknowledge_n C [reset_pin_net $picture_active QN] D $core_run E $restart_n]]
 
   # Answer the request and keep the acknowledge through a reset that keeps the copy
   set acknowledge_q [reset_inverter reset_eco_acknowledge $acknowledge_n]
@@ -511,9 +513,12 @@ proc reset_edit {report_file} {
   set answered_set_n [reset_gate reset_eco_answered_set NOR2x1_ASAP7_75t_R Y [list A $answer B $answered_hold]]
   set answered_d [reset_gate reset_eco_answered_next NOR2x1_ASAP7_75t_R Y [list A $clear B $answered_set_n]]
   reset_register {u_cfg_sync.answered$_DFF_P_} $core_clock_last $answered_d $answered_n
-  set restart_n [reset_net reset_eco_restart_n]
+  # The restart flag launches the copy as the acknowledge does, so it takes the acknowledge's clock
+  # leaf and place: on the compact build's request synchronizer leaf, 85 ps later than the copy's
+  # readers, it missed setup by 35.8 ps.
   set restart_d [reset_gate reset_eco_restart_next AND3x1_ASAP7_75t_R Y [list A $core_reset B $clear_n C $answered_q]]
-  reset_register {u_cfg_sync.restart$_DFF_P_} $core_clock_last $restart_d $restart_n
+  set restart [reset_register {u_cfg_sync.restart$_DFF_P_} [reset_pin_net $acknowledge CLK] $restart_d $restart_n]
+  dict set reset_anchor $restart $acknowledge
 
   # Drive the copy, which loads the active set and starts a picture, from the new terms
   # The copy's net is found from the active set's clock gate, back past the buffers and inverters
@@ -543,6 +548,13 @@ proc reset_edit {report_file} {
     set copy [reset_gate reset_eco_copy AND2x4_ASAP7_75t_L Y [list A [reset_pin_net $picture_active QN] B $copy_term]]
   }
   set copy_loads [reset_move_loads $copy_net $copy {}]
+
+  # Load the active set on an answer only
+  # A copy taken again after a reset starts the picture on the active set as the answer left it,
+  # since the ring side may have written the shadow set once it ended the handshake.
+  set gate_enable [[reset_inst_named {u_cfg_sync.u_active_gate.u_cell}] findITerm ENA]
+  $gate_enable disconnect
+  $gate_enable connect $answer
 
   # Remove the data logic that the new nets replaced
   set removed [reset_remove_dead]

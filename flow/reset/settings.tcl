@@ -21,12 +21,17 @@ set reset_scan_hold_step 12
 
 # Leakage to recover at most, mW at the typical corner, the setup slack that a cell keeps to
 # take a slower threshold voltage, ps, and the cells taken in each round
-# The seven registers that the edit adds, four of them on the core clock, add about 0.006 mW to the
-# idle and merge-only windows. With 40 ps kept, the 1.1 isolation revision ran out of cells after
-# 0.0026 mW, and with 25 ps after 0.0031 mW, which left its idle power 0.0012 mW above the
-# start's. With 15 ps, rounds of 1,000 cells took back more than they gained, since a path that
-# falls under the setup margin takes back every cell on it, and the stage ended at 0.0011 mW.
-# Rounds of 300 cells stop once a round gains nothing.
-set reset_leakage_recovery 0.012
+# The seven registers of the first edit, four of them on the core clock, added about 0.006 mW to
+# the idle and merge-only windows. With 40 ps kept, the 1.1 isolation revision ran out of cells
+# after 0.0026 mW, and with 25 ps after 0.0031 mW. With 15 ps, rounds of 1,000 cells took back
+# more than they gained, since a path that falls under the setup margin takes back every cell on
+# it, and the stage ended at 0.0011 mW. Rounds of 300 cells stop once a round gains nothing.
+# The edit that puts the new registers on the scan chains has nine registers, six of them on the
+# core clock, about 0.0084 mW at idle. On the 1.1 isolation revision the rounds below run out
+# after 0.0042 mW, and the target is set above that, so that the other products, with more
+# slack, recover what they can (0.021 to 0.025 mW on the low-power and compact builds). Rounds
+# of 100 cells at 18 ps stopped after 0.0013 mW, and rounds of 200 cells at 20 ps that went on
+# until three in a row gained nothing ended at 0.0038 mW.
+set reset_leakage_recovery 0.026
 set reset_recovery_guard 25.0
 set reset_recovery_batch 300
