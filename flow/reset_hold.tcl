@@ -186,14 +186,17 @@ proc recover_leakage {cells target guard margin batch} {
       set sta_inst [sta::db_inst_to_sta $inst]
       set slack [cell_slack $sta_inst]
       if {$slack > $guard} {
-        lappend ranked [list $slack $sta_inst $name $master $slower]
+        lappend ranked [list $slack $sta_inst $name $master $slower [string match *_SL $master]]
       }
     }
     if {[llength $ranked] == 0} {
       puts "leakage recovery: no cell keeps $guard ps of slack"
       break
     }
-    set chosen [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$batch - 1}]]
+    # SLVT cells first, each by its slack: one leaks about eight times what an LVT cell does, so
+    # it saves the most for the slack it spends
+    set chosen [lrange [lsort -integer -decreasing -index 5 [lsort -real -decreasing -index 0 $ranked]] \
+      0 [expr {$batch - 1}]]
     foreach entry $chosen {
       lassign $entry slack sta_inst name master slower
       replace_cell $sta_inst [lindex [get_lib_cells */$slower] 0]

@@ -27,11 +27,13 @@ set reset_scan_hold_step 12
 # more than they gained, since a path that falls under the setup margin takes back every cell on
 # it, and the stage ended at 0.0011 mW. Rounds of 300 cells stop once a round gains nothing.
 # The edit that puts the new registers on the scan chains has nine registers, six of them on the
-# core clock, about 0.0084 mW at idle. On the 1.1 isolation revision the rounds below run out
-# after 0.0042 mW, and the target is set above that, so that the other products, with more
-# slack, recover what they can (0.021 to 0.025 mW on the low-power and compact builds). Rounds
-# of 100 cells at 18 ps stopped after 0.0013 mW, and rounds of 200 cells at 20 ps that went on
-# until three in a row gained nothing ended at 0.0038 mW.
+# core clock, about 0.0084 mW at idle. On the 1.1 isolation revision, rounds that took the cells
+# of most slack first ran out after 0.0042 mW, which left its idle power 0.0023 mW above the
+# start's; rounds of 100 cells at 18 ps stopped after 0.0013 mW, and rounds of 200 cells at 20 ps
+# that went on until three in a row gained nothing ended at 0.0038 mW. The rounds now take SLVT
+# cells first, which leak about eight times what LVT cells do, and recovered 0.0076 mW there
+# (idle cell power 1.9010 mW). The target lies above what the 1.1 revision reaches, so that the
+# products with more slack recover what they can.
 set reset_leakage_recovery 0.026
 set reset_recovery_guard 25.0
 set reset_recovery_batch 300
