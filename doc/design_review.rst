@@ -944,11 +944,10 @@ which the plan's fix (a copy taken again after the reset) also answers.
        fall, still clears the copy, against the statement that a commit
        pending at the reset is answered.
      - medium
-     - After release 1.9 the answered flag, which holds through a reset,
-       blocks the clear, and the configuration side's synchronized reset,
-       carried in the request's synchronizer, clears it at power-up. The
-       layouts of release 1.9 keep the fault; no layout with the mend is
-       signed off.
+     - The answered flag, which holds through a reset, blocks the clear, and
+       the configuration side's synchronized reset, carried in the request's
+       synchronizer, clears it at power-up (second patch of ``eco/reset``,
+       release 1.10; the layouts of release 1.9 keep the fault).
      - Reset testbench, run ``core_reset_long_tail``, which fails on the
        first patch alone (``make reset-bench-mend-negative``).
    * - 69
@@ -992,11 +991,15 @@ which the plan's fix (a copy taken again after the reset) also answers.
        whether a picture in progress goes on.
      - medium
      - A core reset always ends the picture; a kept copy is taken again in
-       the first cycle after the reset, which starts the picture, and a
-       request not yet answered is answered after the reset.
+       the first cycle after the reset, which starts the picture on the
+       active set as the answer loaded it, and a request not yet answered is
+       answered after the reset. Only an answer loads the active set, and no
+       request is answered in the cycle that takes the kept copy again (third
+       patch of ``eco/reset``, release 1.10).
      - Reset testbench, runs ``core_reset_commit`` and
        ``core_reset_picture``, in which each picture must run without a new
-       commit.
+       commit, and ``core_reset_kept_copy``, which fails on the first two
+       patches (``make reset-bench-kept-copy-negative``).
    * - 74
      - A ring master that releases ``cfg_rst_n`` asynchronously can see the
        header at the first edge after the rise dropped, since the one-stage
@@ -1011,14 +1014,19 @@ which the plan's fix (a copy taken again after the reset) also answers.
      - The new registers are on no scan chain, and the ring node's packet
        life gates every ring byte, so scan cannot control that logic.
      - medium
-     - In release 1.9 none; the test mode bypass keeps ``live`` high, so the
-       rest of the node stays testable. The netlist edit after release 1.9
-       makes every new register but ``live`` a scan flop on a chain.
+     - The netlist edit of release 1.10 makes every new register but
+       ``live`` a scan flop on a chain; the test mode bypass keeps ``live``
+       high, so the rest of the node stays testable. In release 1.9 the new
+       registers are on no chain.
      - Scan shift simulation of each reset revision (own checks).
    * - 76
      - A held acknowledge keeps the ring side pending for the whole core
        reset, so a driver that reprograms during it has every shadow write
        refused and its ``COMMIT`` ignored.
      - low
-     - Stated in the interface description's table of requests that meet.
-     - Reset testbench, run ``core_reset_picture``.
+     - Stated in the interface description's table of requests that meet,
+       with the case in which the ring side ends the handshake during the
+       reset: shadow writes are then taken and reach no picture before a new
+       commit is answered.
+     - Reset testbench, runs ``core_reset_picture`` and
+       ``core_reset_kept_copy``.

@@ -220,7 +220,9 @@ address    name               access  content
                                       is 1 while the request is pending
 0x02       ``STATUS``         RO      bit 0 busy (a picture is active), bit 1 configured
                                       (a commit has been copied since the last core reset
-                                      that found no commit pending), bit 2 commit pending,
+                                      that cleared the configuration: one that found no
+                                      commit pending and no copy kept, specification,
+                                      section Reset-crossing revisions), bit 2 commit pending,
                                       bit 3 write refused (sticky), set only by a shadow
                                       write refused while a commit is pending, bit 4
                                       ``ref_``, bit 5 ``cur_``, bit 6 ``col_``, bit 7
@@ -280,14 +282,20 @@ shadow write while a commit is pending        Refused, answered with the refused
 commit write while a commit is pending        No effect; the pending request stands.
 write and read of one register                Bytes are handled in arrival order; a read after a write
                                               returns the written value.
-core reset alone                              See the specification, section Resets. A request pending
-                                              at the reset is answered exactly once: a copy taken
-                                              before the reset stays active and is taken again after
-                                              it, and a request not yet answered is answered after
-                                              it.
-shadow write or ``COMMIT`` during a core      A commit that the reset keeps stays pending until the
-reset that keeps a commit                     reset ends, so a shadow write is refused and a second
-                                              ``COMMIT`` has no effect.
+core reset alone                              See the specification, sections Resets and Reset-crossing
+                                              revisions. A request pending at the reset is answered
+                                              exactly once: a copy taken before the reset stays
+                                              active and is taken again after it, and a request not
+                                              yet answered is answered after it.
+shadow write or ``COMMIT`` during a core      While the request is pending, a shadow write is refused
+reset that keeps a commit                     and a second ``COMMIT`` has no effect. The ring side
+                                              may end the handshake during the reset, once the core
+                                              has dropped its acknowledge; shadow writes are then
+                                              taken, and reach no picture until a new commit is
+                                              answered: the kept copy's picture runs with the
+                                              committed set. A ``COMMIT`` after that end raises a
+                                              new request, which is answered, and its shadow set
+                                              loaded, when the kept copy's picture has ended.
 configuration reset alone                     The ring node and the request are cleared. While
                                               ``cfg_rst_n`` is low the node takes no packet and passes
                                               no byte on, and nothing of a packet that the reset cut

@@ -1192,11 +1192,16 @@ came. And the ring node took and passed on bytes while ``cfg_rst_n`` was low,
 because its byte path had no reset, so a write sent during a configuration
 reset landed and was answered, and the bytes of a packet that a short reset
 cut left the node after the release, where a second node took them for the
-start of a packet.
+start of a packet. Release 1.10 mends two more faults of the commit side: a
+core reset longer than about one ``cfg_clk`` cycle in the handshake's tail
+still lost the commit, and a reset that kept a copy loaded the active set
+again from the shadow registers, which the ring side may write once it has
+ended the handshake. It also puts the new registers on the scan chains.
 
-The patch of ``eco/reset`` changes four files of the RTL, the same in the
-isolation RTL and the low-power RTL, and a netlist edit by register name
-brings each grid revision's routed layout to it (section below).
+The three patches of ``eco/reset``, applied in name order, change four files
+of the RTL, the same in the isolation RTL and the low-power RTL, and a netlist
+edit by register name brings each grid revision's routed layout to them
+(section below).
 
 *Commit side.* The register file registers its pending flag, and the core
 synchronizes it in the request's synchronizer. A core reset clears the
@@ -1205,10 +1210,15 @@ synchronized request nor the synchronized pending flag, which comes a cycle
 after the request. With a commit pending, the acknowledge and the configured
 flag hold their values through the reset. The core answers a request only out
 of reset, and it remembers a copy that answered the pending commit (the
-answered flag, kept from the copy until the pending flag falls). A reset that
-keeps such a copy takes it again in the first cycle after the reset, from the
-shadow set, which is still held, so that the engine starts its picture on it,
-because a picture starts only on a copy:
+answered flag, kept from the copy until the core sees the pending flag low out
+of reset). A reset that keeps such a copy takes it again in the first cycle
+after the reset, so that the engine starts its picture on it, because a
+picture starts only on a copy. Only an answer loads the active set, from the
+shadow set that the pending commit holds steady; the copy taken again starts
+the picture on the active set as the answer left it, which no reset changes.
+So shadow writes that the ring side makes once it has ended the handshake,
+during the reset or after it, reach no picture before a new commit is
+answered:
 
 =======================================  ====================================================
 core reset falls                         outcome
@@ -1223,16 +1233,29 @@ after the ring side dropped the request  The copy stays, is taken again after th
 after the core dropped the acknowledge,  The copy stays, however long the reset lasts, and
 before the ring side has seen it         is taken again after the reset. The ring side may
                                          end the handshake during the reset.
-after the ring side ended the handshake  The reset clears the configuration. The core sees
-                                         the pending flag fall one ``cfg_clk`` cycle and two
-                                         ``clk`` cycles after the end, and a reset that ends
-                                         sooner keeps the copy and takes it again.
+after the ring side ended the handshake  The reset clears the configuration if it falls
+                                         after the core has cleared its answered flag, at
+                                         most one ``cfg_clk`` cycle and three ``clk`` cycles
+                                         after the end (the pending flag's register, its two
+                                         synchronizer stages and the flag's own register). A
+                                         reset that falls sooner keeps the copy, however
+                                         long it lasts, and takes it again.
 =======================================  ====================================================
 
 The core keeps a copy while its answered flag is set, which holds through the
 reset, and clears only while it sees no request, no pending flag and no
 answered copy. No request is raised twice, so each commit is answered once. A
-core reset always ends a picture in progress. The synchronizers have no reset.
+core reset always ends a picture in progress.
+
+Once the ring side has ended the handshake during a reset that keeps a copy,
+the node takes shadow writes, and a ``COMMIT`` raises a new request. The core
+does not answer that request in the cycle that takes the kept copy again, and
+the picture that then starts holds it off, so the request is answered, and
+its shadow set loaded, when that picture has ended; ``STATUS`` shows it
+pending until then. The shadow set that the new commit loads is the one
+written before it, during the reset or after.
+
+The synchronizers have no reset.
 The request's synchronizer also carries the configuration side's synchronized
 reset, and a core reset clears everything while the core sees it. At power-up
 that clears the acknowledge, the configured flag and the answered flag, which
@@ -1253,45 +1276,53 @@ it. A two-stage synchronizer would release the byte path an edge after a ring
 master may send. The one stage has the rest of the 5 ns cycle, less the node's
 few gates, to settle.
 
-*Netlist edit.* ``flow/reset_insert.tcl`` adds 46 cells: the one-stage
-synchronizer (``DFFASRHQNx1`` with a tie cell), six registers (the packet's
-life, the pending flag and its two synchronizer stages, the answered and the
-restart flags), and 38 gates. It takes the core reset from the gates of the
-core reset synchronizer's test bypass, so that no new load sits on the reset
-ports' nets; where the layout built that bypass of other gates (the grade's
-revision), it adds two gates of its own, 48 cells in all. It moves every
-reader of the taken flag and of the copy to the new nets, re-drives the data
-pins of the output valid, the acknowledge and the configured flag, and
-removes the 4 or 5 cells of the old logic that then drive nothing. The copy's
-net is found from the active set's clock gate, past the buffers that drive
-it, and it is formed again in three levels of LVT gates with a strong last
-gate, since it reaches the collocated port's logic across the block. The new
-registers on ``cfg_clk`` take the clock leaves of the node's
-position and of the commit state: on the leaf of the byte registers, which
-the ring's inputs reach with little hold margin, three more loads cost those
-inputs 2 ps of hold and their goal. The same edit runs on
-the grid revision's synthesized netlist, which sign-off's equivalence check
-compares the layout with; sign-off's RTL check compares the layout with the
-patched RTL.
+*Netlist edit.* ``flow/reset_insert.tcl`` adds 68 cells to the 1.1 isolation
+revision and the compact build, 69 to the low-power build and 70 to the
+grade's revision: the one-stage synchronizer (``DFFASRHQNx1`` with a tie
+cell), eight registers (the packet's life, the pending flag, the two stages
+that synchronize the pending flag and the two that synchronize the
+configuration side's reset, the answered and the restart flags), 42 gates and
+16 hold delay cells of the scan links. It takes the core reset from the gates
+of the core reset synchronizer's test bypass, so that no new load sits on the
+reset ports' nets; where the layout built that bypass of other gates (the
+grade's revision), it adds two gates of its own. It moves every reader of the
+taken flag and of the copy to the new nets, re-drives the data pins of the
+output valid, the acknowledge and the configured flag, connects the active
+set's clock gate to the answer, and removes the 4 or 5 cells of the old logic
+that then drive nothing. The copy's net is found from the active set's clock
+gate, past the buffers that drive it, and it is formed again in three levels
+of LVT gates with a strong last gate, since it reaches the collocated port's
+logic across the block. The restart flag launches the copy as the acknowledge
+does, so it takes the acknowledge's clock leaf and place. The new registers on
+``cfg_clk`` take the clock leaves of the node's position and of the commit
+state: on the leaf of the byte registers, which the ring's inputs reach with
+little hold margin, three more loads cost those inputs 2 ps of hold and their
+goal.
+
+Every new register but the one-stage reset synchronizer is a scan flop,
+placed on one of the shortest chains of its clock domain in front of a flop on
+its own clock net where one is. Each link takes a hold delay cell beside the
+flop that drives it and one beside the new flop, and ``flow/reset_eco.tcl``
+adds delay cells in front of a new scan input until the placement's estimate
+of its hold keeps 6 ps above the 12 ps margin; in the four layouts none was
+needed. The chains are recorded again for the scan shift check. The same edit
+runs on the grid revision's synthesized netlist, which sign-off's equivalence
+check compares the layout with; sign-off's RTL check compares the layout with
+the patched RTL.
 
 *Layout.* ``flow/reset_eco.tcl`` takes the fill out of the grid revision's
-final layout, locks every cell, places each new cell at its placed neighbours,
-legalizes it into free sites, and routes again the nets whose pins changed
-(65 to 68). ``flow/reset_hold.tcl`` reads the result in a session of its own,
-times each edited register on the router's extraction against a hold margin
-of 12 ps and setup, and fails below either. It then pays the new registers'
-power back in leakage: cells with 25 ps of setup slack take a slower threshold
-voltage of the same footprint, in rounds of 300, up to 0.012 mW at the typical
-corner, and a cell goes back where a path loses the setup margin; the rounds
-stop once one gains nothing. It puts the fill back.
-Ports, pins, their order, the outline and the place of every cell of the
-start stay. In the layouts of release 1.9 the new registers are on no scan
-chain. The edit after release 1.9 adds the configuration reset's two
-synchronizer stages and makes every new register but the one-stage reset
-synchronizer a scan flop, placed on one of the shortest chains of its clock
-domain in front of a flop on its own clock net where one is. Each link takes
-a hold delay cell beside the flop that drives it and one beside the new flop,
-and ``flow/reset_eco.tcl`` adds delay cells in front of a new scan input
-until the placement's estimate of its hold keeps 6 ps above the 12 ps margin.
-The chains are recorded again for the scan shift check.
+final layout and locks every cell. It places each new register at the centre
+of the other registers on its clock leaf, so that the leaf's wire grows by
+little, the restart flag at the acknowledge and each scan link's delay cells
+beside the cells they join, and every other new cell at its placed
+neighbours. It legalizes them into free sites and routes again the nets whose
+pins changed (104 to 109). ``flow/reset_hold.tcl`` reads the result in a
+session of its own, times each edited register and scan input on the router's
+extraction against a hold margin of 12 ps and setup, and fails below either.
+It then pays the new registers' power back in leakage: cells with 18 ps of
+setup slack take a slower threshold voltage of the same footprint, in rounds
+of 100, up to 0.026 mW at the typical corner, and a cell goes back where a
+path loses the setup margin; the rounds stop once one gains nothing. It puts
+the fill back. Ports, pins, their order, the outline and the place of every
+cell of the start stay.
 

@@ -458,7 +458,7 @@ Reset revisions
 ---------------
 
 The reset revisions read the patched copies of the isolation RTL and the
-low-power RTL that ``make reset-rtl`` writes with the patch of ``eco/reset``
+low-power RTL that ``make reset-rtl`` writes with the patches of ``eco/reset``
 (``build/iso_reset/rtl`` and ``build/lp_reset/rtl``); their design files
 ``design_*_reset.json`` name those copies with the main bench, cases and runs.
 Sign-off's bench, gate-level, coverage and mutant checks judge the patched RTL
@@ -502,6 +502,18 @@ run                       what it drives and checks
                           that edge must return 1, and the picture offered after the
                           release must give its result without a new commit, with the
                           commit answered once.
+``core_reset_kept_copy``  A reset falling as in ``core_reset_long_tail`` (0.32, 0.70 and
+                          1.08 ns before the sixth edge) and held 144 ns. Once ``COMMIT``
+                          has read 0 inside the reset (about 20 ns into it), two writes
+                          give ``LAMBDA`` a new value (3103 for the case's 1055), taken
+                          90 to 106 ns into the reset, and in the second three steps a
+                          ``COMMIT`` follows them. No write may be refused; ``STATUS``
+                          must read configured and busy (and pending where committed),
+                          and the picture offered after the release must give the
+                          result of the committed configuration, which the result
+                          checker compares. The new commit must then be answered, and
+                          start a picture; without one, the picture offered again must
+                          give no result.
 ``cfg_reset_packet``      A shadow write and a ``COMMIT`` sent wholly inside a
                           configuration reset by a sender that is not reset, and packets
                           sent back to back across the release: nothing leaves the node
@@ -515,12 +527,16 @@ run                       what it drives and checks
                           in step.
 ========================  ==============================================================
 
-``make reset-bench`` runs the five on both patched RTLs with the simulator,
+``make reset-bench`` runs the six on both patched RTLs with the simulator,
 and ``make reset-bench-negative`` on the RTL of release 1.8, where each of them
 must fail. ``make reset-bench-mend-negative`` runs ``core_reset_long_tail`` on
 the RTL with the first patch of ``eco/reset`` alone, where it must fail on the
-lost commit (at all 25 steps, ``STATUS`` reads 00 and no result comes). CI runs
-all three, and each reset revision's sign-off configuration runs
+lost commit (at all 25 steps, ``STATUS`` reads 00 and no result comes), and
+``make reset-bench-kept-copy-negative`` runs ``core_reset_kept_copy`` on the
+RTL with the first two patches, where it must fail on the picture's result (at
+all six steps the result differs: the kept copy's picture was scored with the
+lambda written inside the reset). CI runs all four, and each reset revision's
+sign-off configuration runs
 the bench as an extra bench, so that it counts for coverage and mutants. On
 release 1.8's RTL the first failures are a ``STATUS`` of 00 after a reset at
 offsets 25 to 36 with no result for the picture, a reply leaving the node
