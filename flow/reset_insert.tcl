@@ -301,9 +301,11 @@ proc reset_chains {} {
 # Put each new register on a chain of its domain
 # Each goes on one of the domain's shortest chains, so that their lengths still differ by one at
 # most, in front of a flop on the same clock net where one is, so that the shift path sees no skew,
-# or else in front of the nearest one. Each link takes a hold delay cell at its start, which keeps
-# the wire off the functional net that it taps, so that the layout can place it beside the net's
-# driver and the other beside the new flop.
+# or else in front of the nearest one. The link into the new flop starts at a buffer beside the
+# driver of the net that it taps, which keeps the wire off that functional net; the wire runs from
+# there to the new flop, which sits at its clock leaf and may be far from the driver, and a hold
+# delay cell there was seen to drive 23.5 fF at 0.56 ns of slew. The link out of the new flop
+# takes a hold delay cell beside it, towards a flop on its own leaf.
 proc reset_stitch {registers domains report chain_file} {
   global scan_chain_clocks reset_added reset_anchor
   set chains [reset_chains]
@@ -363,7 +365,7 @@ proc reset_stitch {registers domains report chain_file} {
     set next_input [$next findITerm SI]
     set previous [$next_input getNet]
     incr count
-    set tapped [reset_gate "reset_eco_scan_tap_$count" HB1xp67_ASAP7_75t_R Y [list A $previous]]
+    set tapped [reset_gate "reset_eco_scan_tap_$count" BUFx2_ASAP7_75t_R Y [list A $previous]]
     dict set reset_anchor [reset_net_driver $tapped] [reset_net_driver $previous]
     [$inst findITerm SI] connect $tapped
     [$inst findITerm SE] connect [reset_pin_net $next SE]
