@@ -81,7 +81,7 @@ ime_compact_reset,block_cycles,2148.08
 ime_compact_reset,cell_area_um2,7369.07
 ime_compact_reset,core_area_um2,28553.5
 ime_compact_reset,die_area_um2,28665.4
-ime_compact_reset,excepted_endpoints,2084
+ime_compact_reset,excepted_endpoints,2090
 ime_compact_reset,exceptions,28
 ime_compact_reset,hold_slack_ns,0.011811
 ime_compact_reset,max_delays_ns,10.941
@@ -196,7 +196,7 @@ ime_fast_iso_reset,block_cycles,2148.08
 ime_fast_iso_reset,cell_area_um2,8682.23
 ime_fast_iso_reset,core_area_um2,32734.3
 ime_fast_iso_reset,die_area_um2,32854.2
-ime_fast_iso_reset,excepted_endpoints,2086
+ime_fast_iso_reset,excepted_endpoints,2092
 ime_fast_iso_reset,exceptions,28
 ime_fast_iso_reset,hold_slack_ns,0.012616
 ime_fast_iso_reset,max_delays_ns,10.889
@@ -265,7 +265,7 @@ ime_iso_reset,block_cycles,2148.08
 ime_iso_reset,cell_area_um2,8475.63
 ime_iso_reset,core_area_um2,32734.3
 ime_iso_reset,die_area_um2,32854.2
-ime_iso_reset,excepted_endpoints,2084
+ime_iso_reset,excepted_endpoints,2090
 ime_iso_reset,exceptions,28
 ime_iso_reset,hold_slack_ns,0.010348
 ime_iso_reset,max_delays_ns,10.941
@@ -273,7 +273,7 @@ ime_iso_reset,period_ns,0.941
 ime_iso_reset,power_mw,79.1062
 ime_iso_reset,setup_slack_ns,0.010363
 ime_iso_reset,synth_cells,46873
-ime_iso_reset,timed_endpoints,43853
+ime_iso_reset,timed_endpoints,43873
 ime_iso_reset,wire_length_um,400187
 ime_lp,bench_cycles,27214
 ime_lp,bench_full_end_ns,18664.3
@@ -334,7 +334,7 @@ ime_lp_reset,block_cycles,2148.08
 ime_lp_reset,cell_area_um2,7400.08
 ime_lp_reset,core_area_um2,32734.3
 ime_lp_reset,die_area_um2,32854.2
-ime_lp_reset,excepted_endpoints,2086
+ime_lp_reset,excepted_endpoints,2090
 ime_lp_reset,exceptions,28
 ime_lp_reset,hold_slack_ns,0.013746
 ime_lp_reset,max_delays_ns,10.941
