@@ -127,7 +127,8 @@ if {[llength $unplaced] > 0} {
   error "reset: [llength $unplaced] new cells have no placed neighbour, such as [[lindex $unplaced 0] getName]"
 }
 
-# Put each scan link's delay cell beside the cell that drives it
+# Put each scan link's buffer beside the driver of the net it taps, and its delay cell beside the
+# flop it feeds
 dict for {inst anchor} $reset_anchor {
   $inst setLocation {*}[$anchor getLocation]
   $inst setPlacementStatus PLACED
