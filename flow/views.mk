@@ -236,7 +236,15 @@ views-reset-assertion-negative:
 	$(call expect_failure,$(call RESET_ASSERTION_READER,$(RESET_ASSERTION_DIR)/negative/ime_func.sdc) \
 	  --report SS=$(RESET_ASSERTION_DIR)/SS.tsv --out $(RESET_ASSERTION_DIR)/negative/budget.tsv,\
 	  $(RESET_ASSERTION_DIR)/negative/budget.log,the constraints give ref_tready 300.0 ps max)
-	@echo "views-reset-assertion-negative: the reader refused both, as it must"
+	@echo "views-reset-assertion-negative: report with a ring register of cfg_rst_n on clk"
+	@sed -E 's/^(late\tcfg_rst_n\tu_ring\.ring_out_valid[^\t]*\tregister\t)cfg_clk/\1clk/' $(RESET_ASSERTION_DIR)/SS.tsv \
+	  > $(RESET_ASSERTION_DIR)/negative/clock.tsv
+	@! cmp -s $(RESET_ASSERTION_DIR)/SS.tsv $(RESET_ASSERTION_DIR)/negative/clock.tsv \
+	  || { echo "views-reset-assertion-negative: FAIL, no clock was changed"; exit 1; }
+	$(call expect_failure,$(call RESET_ASSERTION_READER,$(VIEWS_DIR)/ime_func.sdc) \
+	  --report SS=$(RESET_ASSERTION_DIR)/negative/clock.tsv --out $(RESET_ASSERTION_DIR)/negative/clock_out.tsv,\
+	  $(RESET_ASSERTION_DIR)/negative/clock.log,reaches u_ring.ring_out_valid)
+	@echo "views-reset-assertion-negative: the reader refused all three, as it must"
 
 define view_sdc_check
 views-check-sdc-$(1)-$(2): views-write

@@ -12,6 +12,9 @@ import tomllib
 # late clock arrival and the setup uncertainty to within this.
 BUDGET_TOLERANCE_PS = 0.05
 
+# Data input of a synchronizer's first stage, named as synthesis names the project's synchronizers
+SYNCHRONIZER_INPUT = re.compile(r"\.first_stage(\[\d+\])?\$[^/]*/D$")
+
 
 def fail(text):
     print(f"reset_assertion: FAIL {text}")
@@ -109,7 +112,7 @@ def analyse(corner, report, port, clock, outputs, uncertainty, limits):
     cleared = {pin.rsplit("/", 1)[0] for name, pin, kind, _ in report["release"] if name == port and kind == "clear"}
     if not cleared:
         fail(f"the {corner} report gives {port} no release at a synchronizer's clear")
-    result = {"period": period, "cleared": sorted(cleared), "units": {}, "readies": {}}
+    result = {"period": period, "cleared": sorted(cleared), "units": {}, "readies": {}, "crossings": set()}
 
     # Ends of the asserting edge
     for side in ("late", "early"):
@@ -118,6 +121,11 @@ def analyse(corner, report, port, clock, outputs, uncertainty, limits):
             fail(f"the {corner} report has no {side} ends of {port}")
         for _, pin, kind, end_clock, slack, arrival in ends:
             if pin.rsplit("/", 1)[0] in cleared:
+                continue
+            # The first stage of a synchronizer on the other clock takes the port's synchronized
+            # value as a crossing, which the constraints bound and no reset window concerns
+            if end_clock != clock and kind == "register" and SYNCHRONIZER_INPUT.search(pin):
+                result["crossings"].add(pin)
                 continue
             if end_clock != clock:
                 fail(f"{port} reaches {pin} on clock {end_clock}, not on {clock}")
@@ -196,6 +204,8 @@ def main():
             # Outputs that the edge reaches
             direct = sorted(result["readies"])
             registered = sorted({output for name, output, _ in report["registered"] if name == port})
+            print(f"reset_assertion:   synchronizer inputs on another clock: "
+                  f"{' '.join(sorted(result['crossings'])) or 'none'}")
             print(f"reset_assertion:   outputs forced at once: {' '.join(direct) or 'none'}")
             print(f"reset_assertion:   outputs behind the registers: {' '.join(registered) or 'none'}")
             for output in registered:
