@@ -307,9 +307,10 @@ proc reset_chains {} {
 # delay cell there was seen to drive 23.5 fF at 0.56 ns of slew. The link out of the new flop
 # ends at a hold delay cell beside the next flop, so that the new flop drives the wire: in the
 # grade's revision a delay cell beside the new flop drove the wire to the next flop of its leaf
-# at 0.36 ns of slew.
+# at 0.36 ns of slew. Where the settings ask for it, a buffer beside the new flop drives that wire,
+# so that the flop's functional output carries no more than the buffer's input.
 proc reset_stitch {registers domains report chain_file} {
-  global scan_chain_clocks reset_added reset_anchor
+  global scan_chain_clocks reset_added reset_anchor reset_link_buffer
   set chains [reset_chains]
   set count 0
   foreach inst $registers domain $domains {
@@ -371,7 +372,13 @@ proc reset_stitch {registers domains report chain_file} {
     dict set reset_anchor [reset_net_driver $tapped] [reset_net_driver $previous]
     [$inst findITerm SI] connect $tapped
     [$inst findITerm SE] connect [reset_pin_net $next SE]
-    set delayed [reset_gate "reset_eco_scan_hold_$count" HB1xp67_ASAP7_75t_R Y [list A [reset_pin_net $inst QN]]]
+    if {$reset_link_buffer} {
+      set buffered [reset_gate "reset_eco_scan_out_$count" BUFx2_ASAP7_75t_R Y [list A [reset_pin_net $inst QN]]]
+      dict set reset_anchor [reset_net_driver $buffered] $inst
+      set delayed [reset_gate "reset_eco_scan_hold_$count" HB1xp67_ASAP7_75t_R Y [list A $buffered]]
+    } else {
+      set delayed [reset_gate "reset_eco_scan_hold_$count" HB1xp67_ASAP7_75t_R Y [list A [reset_pin_net $inst QN]]]
+    }
     dict set reset_anchor [reset_net_driver $delayed] $next
     $next_input disconnect
     $next_input connect $delayed

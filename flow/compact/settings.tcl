@@ -34,3 +34,8 @@ set notch_channel 7.0
 # clock tree with it: 592 clock buffers against 419 in the low-power build, and 18.43 mW of
 # cells at full load. At 0.76 each column's cells stay together.
 set place_density 0.76
+
+# Reset netlist edit: a buffer beside each new scan flop drives its scan link out
+# The restart flag feeds the copy, the compact build's most critical path. With the link's wire on
+# its output the edit's hold stage read -9.92 ps of setup, and +28.80 ps with the buffer.
+set reset_link_buffer 1

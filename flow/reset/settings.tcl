@@ -37,3 +37,9 @@ set reset_scan_hold_step 12
 set reset_leakage_recovery 0.026
 set reset_recovery_guard 25.0
 set reset_recovery_batch 300
+
+# Buffer at the start of each scan link out of a new flop, where a product's settings ask for it
+# (flow/compact/settings.tcl)
+if {![info exists reset_link_buffer]} {
+  set reset_link_buffer 0
+}
