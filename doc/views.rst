@@ -223,7 +223,16 @@ the assertion. It also leaves out the clear of each synchronizer's first stage
 but the port clears the second stage itself at once, so the hold check there is
 false. Left in, it would bind the falling edge's hold check and, in the 1.1
 revision at SS, ask for an assertion 68 ps (``rst_n``) and 120 ps
-(``cfg_rst_n``) later than any register needs. In the grid revisions' models of
+(``cfg_rst_n``) later than any register needs. In the reset revisions the
+model session also leaves out the gate through which the configuration side's
+synchronized reset reaches the first stage of the core's request
+synchronizer (``reset_eco_ring_reset``). That path is a crossing, whose hold
+both modes' constraints cut from ``cfg_clk`` and whose delay they bound; the
+model would write it as a hold check of ``cfg_rst_n`` against ``clk``, about
+100 ps more than any register on ``cfg_clk`` needs (run Q03). The reader of
+the reset assertion window (``scripts/reset_assertion.py``) likewise lists a
+synchronizer's first stage on the other clock as a crossing, apart from the
+window. In the grid revisions' models of
 the release run R09 the hold checks are these, in ps after the edge at the
 clock pin (SS / FF), at ideal edges:
 

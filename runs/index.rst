@@ -789,3 +789,33 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - -
      - -
      - :doc:`q02_long_reset_and_scan_eco`
+   * - Q03
+     - b499e25 (RTL), 130f9bb to 883f4fd (netlist edit)
+     - reset bench run ``core_reset_kept_copy`` on both patched RTLs, the first two patches (fails, result differs) and 1.8; the edit to the third patch on all four revisions in a working build: compact hold stage from -35.8 to +28.8 ps setup, 1.1 revision's idle cell power from 1.9162 to 1.9010 mW (leaf placement, SLVT-first leakage recovery), functional model's ``cfg_rst_n`` hold read-back mended
+     - +10.3 (1.1 revision), +28.8 (compact), hold stage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`q03_kept_copy_and_reset_layouts`
+   * - C08
+     - 67f71d8
+     - ``.ci/run`` on a clean clone, empty HOME: passed in 545 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`r11_release`
+   * - R11
+     - fe98a57
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone: SIGNOFF PASS on the 1.1 revision with the release bars; the grade, low-power and compact revisions failed sign-off's electrical check (a scan link's delay cell driving a long wire); reset assertion reader failed on the new crossing; compact shift model fails one read-back
+     - +12.2 (1.1 revision), +13.6 (grade revision), +15.1 (low-power), +15.0 (compact)
+     - 0
+     - 10.7 (1.1 revision), 12.6 (grade revision), 13.7 (low-power), 11.2 (compact)
+     - -
+     - 0
+     - 8,478.3 (1.1 revision), 8,684.9 (grade revision), 7,402.8 (low-power), 7,371.8 (compact)
+     - :doc:`r11_release`
