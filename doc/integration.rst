@@ -19,9 +19,9 @@ the ring node, the commit side of the register file and the configuration
 crossing edited by a small ECO on the routed layout, which mends what a reset
 of one clock domain does (:doc:`plan`, section Reset-crossing revisions, and
 section Clocks and resets below). Its outline, pins, abstract and the place of
-every cell of the grid revision stay; 46 to 48 cells are added, 4 or 5
-removed, and cells with ample setup slack take a slower threshold voltage of
-the same footprint. A chip that has closed with a grid revision takes its
+every cell of the grid revision stay; 68 to 70 cells are added (in release
+1.9, 46 to 48), 4 or 5 removed, and cells with ample setup slack take a
+slower threshold voltage of the same footprint. A chip that has closed with a grid revision takes its
 reset revision as a late change of the block: a new netlist, GDS, DEF and
 SPEF, and new timing models. The grid revision of release 1.8 is a metal-only
 change of the product of release 1.7 (:doc:`plan`, section Grid revisions).
@@ -99,11 +99,12 @@ start, since the tree did not change.
 Targets and results
 -------------------
 
-The ordered products of release 1.9 are the reset revisions. The first table
-gives the figures of the reset revisions in run R10 that the reset ECO
-changes or that R10 measured anew; every other figure of the second table,
-that of the grid revisions in run R09, holds for the reset revisions as well,
-since outline, pins, abstract, grid and the place of every cell stay.
+The ordered products of release 1.10 are the reset revisions. The first
+table gives the figures of the reset revisions that the reset ECO changes or
+that the release runs measured anew: run R12 for the 1.1, grade and low-power
+revisions and run R13 for the compact build. Every other figure of the second
+table, that of the grid revisions in run R09, holds for the reset revisions as
+well, since outline, pins, abstract, grid and the place of every cell stay.
 
 .. list-table::
    :header-rows: 1
@@ -114,31 +115,31 @@ since outline, pins, abstract, grid and the place of every cell stay.
      - grade revision (``ime_fast_iso_reset``)
      - low-power build (``ime_lp_reset``)
      - compact build (``ime_compact_reset``)
-   * - sign-off
+   * - sign-off, release bars
      - SIGNOFF PASS
-     - SIGNOFF PASS, 29 checks
-     - SIGNOFF PASS, 29 checks
-     - SIGNOFF PASS, 29 checks
-     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks (R12)
+     - SIGNOFF PASS, 30 checks (R12)
+     - SIGNOFF PASS, 30 checks (R12)
+     - SIGNOFF PASS, 30 checks (R13)
    * - setup slack at SS
      - the product's period, 28 ps uncertainty, 5% derate
-     - +10.4 ps (func), +484 ps (shift)
-     - +13.6 ps (func), +496 ps (shift)
-     - +16.2 ps (func), +519 ps (shift)
-     - +17.5 ps (func), +521 ps (shift)
+     - +12.2 ps (func), +484 ps (shift)
+     - +12.9 ps (func), +496 ps (shift)
+     - +15.1 ps (func), +519 ps (shift)
+     - +15.2 ps (func), +514 ps (shift)
    * - hold slack at FF
      - 8 ps uncertainty, goal of at least +10 ps in both modes
-     - +10.35 ps
+     - +10.71 ps
      - +12.62 ps
      - +13.75 ps
-     - +11.81 ps
+     - +11.32 ps
    * - frozen against the grid revision
      - ports, pins, pin order, outline
-     - held; 46 cells added, 4 removed, 1,106 on another threshold voltage,
-       none moved, 75 nets rerouted
-     - held; 48, 4, 1,421, none, 75
-     - held; 46, 4, 4,282, none, 74
-     - held; 46, 5, 5,232, none, 78
+     - held; 68 cells added, 4 removed, 1,107 on another threshold voltage,
+       none moved, 104 nets rerouted
+     - held; 70, 4, 1,461, none, 107
+     - held; 69, 5, 3,218, none, 109
+     - held; 76, 5, 3,161, none, 117
    * - static IR drop, worst rail
      - the block's own share at most 2.0%
      - 1.42%
@@ -148,28 +149,29 @@ since outline, pins, abstract, grid and the place of every cell stay.
    * - standard-cell power, full load, idle, merge-only
      - the product's bound; idle at most 15%, merge-only at most 35% of full
        load, and below the start's for a revision
-     - 25.27 mW; 1.9042 mW (7.54%, start 1.9050 mW); 2.1928 mW (8.68%, start
+     - 25.27 mW; 1.9012 mW (7.52%, start 1.9050 mW); 2.1901 mW (8.67%, start
        2.1954 mW)
-     - 27.08 mW; 1.7290 mW (6.38%, start 1.7324 mW); 2.0335 mW (7.51%, start
+     - 27.07 mW; 1.7236 mW (6.37%, start 1.7324 mW); 2.0282 mW (7.49%, start
        2.0403 mW)
-     - not run in R10: the own checks stopped at the scan check
-     - 17.71 mW; 1.6196 mW (9.14%); 1.9133 mW (10.80%)
+     - 17.71 mW; 1.6316 mW (9.21%); 1.9181 mW (10.83%)
+     - 17.66 mW; 1.6018 mW (9.07%); 1.8953 mW (10.73%)
    * - SLVT share, clock gating
      - at most 32%; at least 92%
-     - 7.98%; 95.47%
-     - 9.63%; 95.47%
-     - not run in R10
-     - 11.63%; 92.99%
+     - 6.84%; 95.45%
+     - 8.25%; 95.45%
+     - 9.09%; 92.96%
+     - 7.68%; 92.96%
    * - scan chains
      - 8, every scan flop on one
-     - 8, shift their full length
-     - 8, shift their full length
-     - failed: chain 7 breaks after 359 flops, through a new gate
-     - 8, shift their full length
+     - 8, 1,444 or 1,445 and 395 flops, shift their full length
+     - 8, the same
+     - 8, 913 and 395 flops, shift their full length
+     - 8, 913 and 395 flops, shift their full length
    * - function
      - bit-exact to the model; resets as the specification says
-     - 12 runs of the main bench and 4 of the reset bench; coverage 100% and
-       99.79%, mutants 29 of 30 and 20 of 20
+     - 12 runs of the main bench; coverage of lines and branches 99.82% and
+       99.58%, mutants 28 of 30 and 20 of 20 (the reset bench's six runs count
+       in make ci, not at a release)
      - the same
      - the same
      - the same
@@ -601,8 +603,8 @@ Each domain has its own active-low reset, asserted asynchronously and released
 through a two-flop synchronizer; the ring node's byte path is released through
 one of a single stage, at the first ``cfg_clk`` edge after ``cfg_rst_n`` rises.
 Either reset may be asserted for one cycle of its clock. The table gives the
-reset revisions of release 1.9; the products of 1.8 and earlier differ as the
-second table says.
+reset revisions of release 1.10; the products of 1.9, 1.8 and earlier differ
+as the second table says.
 
 =====================  ============================================================
 reset alone            effect
@@ -613,9 +615,12 @@ reset alone            effect
                        commit is pending, the active configuration. Every
                        ``tready`` falls as the reset is asserted. A commit pending
                        at the reset is answered exactly once, by the copy taken
-                       before it or by one after it, with no new commit; otherwise
-                       the engine waits for a commit. Your senders on ``clk`` must
-                       start a new packet after it.
+                       before it or by one after it, with no new commit, however
+                       long the reset; otherwise the engine waits for a commit.
+                       The picture of a kept copy runs with the committed set,
+                       whatever the ring side writes once it has ended the
+                       handshake. Your senders on ``clk`` must start a new packet
+                       after it.
 ``cfg_rst_n``          Clears the ring node, the commit request and the
                        write-refused flag, but not the shadow registers. While it
                        is low the node takes no packet and passes no byte on, and
@@ -626,13 +631,20 @@ reset alone            effect
 =====================  ============================================================
 
 =====================  ============================================================
-reset, release 1.8     differs from release 1.9
+reset, older release   differs from release 1.10
 =====================  ============================================================
-``rst_n``              A core reset that falls after the ring side has seen the
+``rst_n``, 1.9         A core reset longer than about one ``cfg_clk`` cycle that
+                       falls after the core has dropped its acknowledge, before
+                       the ring side has seen it fall, loses the commit. A reset
+                       that keeps a copy loads the active set again from the
+                       shadow registers after it, with any shadow write made once
+                       the ring side ended the handshake during the reset. The
+                       reset ECO's registers are on no scan chain.
+``rst_n``, 1.8         A core reset that falls after the ring side has seen the
                        acknowledge, and before it has seen it fall, loses the
                        commit: ``COMMIT`` reads 0, ``STATUS`` configured 0, and the
                        engine waits for a commit that your software thinks done.
-``cfg_rst_n``          The node takes and answers packets while the reset is low,
+``cfg_rst_n``, 1.8     The node takes and answers packets while the reset is low,
                        and a reset of one cycle lets two bytes of a cut packet leave
                        after the release, which a second node frames as a packet.
 =====================  ============================================================
@@ -660,35 +672,39 @@ side of the same paths, the later of SS and FF.
 product          falling-edge  ``ref_tready``  ``cur_tready``  ``col_tready``  ``fin_tready``  latest  left after  earliest
                  check                                                                                 insertion
 ===============  ============  ==============  ==============  ==============  ==============  ======  ==========  ========
-1.1 revision     318.8         390.4           374.9           366.0           356.8           318.8   18.4        161.9
-grade revision   225.9         303.3           263.9           283.1           227.4           225.9   -76.8       83.7
-low-power build  407.2         356.6           355.5           463.2           374.4           355.5   66.8        145.3
-compact build    359.5         316.9           343.7           353.1           331.0           316.9   57.2        130.8
+1.1 revision     278.1         349.5           319.1           300.3           316.0           278.1   -21.1       127.0
+grade revision   195.6         273.2           234.7           253.2           233.4           195.6   -100.4      75.1
+low-power build  445.5         390.5           360.8           457.3           315.8           315.8   25.2        121.4
+compact build    352.8         356.3           318.8           351.1           267.9           267.9   3.3         76.0
 ===============  ============  ==============  ==============  ==============  ==============  ======  ==========  ========
 
 The figures are ps after the edge at the clock pin at SS, except the grade's
-earliest arrival, which binds at FF (76.3 ps at SS). They come from ``make
-views-reset-assertion`` (``make iso-reset-views-reset-assertion`` and so on)
-on the reset revisions' views in run R10: the netlist, each corner's SPEF and the standalone
-functional constraints, with the 5% derates, 28 ps of setup and 8 ps of hold
-uncertainty, no driver on ``rst_n`` and 10 fF on each output. Count your
-driver, wire and any further uncertainty into your own arrival.
+earliest arrival, which binds at FF (53.4 ps at SS). They come from
+``make views-reset-assertion`` (``make iso-reset-views-reset-assertion`` and so
+on) on the reset revisions' views in the release runs R12 and R13 (compact):
+the netlist, each corner's SPEF and the standalone functional constraints,
+with the 5% derates, 28 ps of setup and 8 ps of hold uncertainty, no driver on
+``rst_n`` and 10 fF on each output. Count your driver, wire and any further
+uncertainty into your own arrival.
 
 "Left after insertion" is the latest arrival less the late insertion delay
-of the model's clock pin at SS. It is what a reset register of yours that is
+of the model's clock pin at SS with an ideal edge (299.2, 296.0, 290.6
+and 264.6 ps). It is what a reset register of yours that is
 balanced with the block's registers has for its clock-to-output delay and its
 wire, and the kit's flops alone take about 70 ps or more from clock to output
-at SS. Such a register therefore misses the grade revision's window by about
-147 ps, the 1.1 revision's by about 52 ps and the low-power and compact
-builds' by a few ps. Clock your reset register from a point of your tree ahead
-of the block's registers, so that ``rst_n`` reaches the port by the latest
-arrival with your own uncertainty, and keep it at or after the earliest
-arrival at both corners. The window is 142 ps wide in the grade revision
-(83.7 to 225.9 ps), 157 ps in the 1.1 revision and 186 and 210 ps in the
-compact and low-power builds. Against the grid revisions of release 1.8 the
-windows narrowed by 33 to 56 ps. In the 1.1 revision the earliest arrival is
-now set by the hold check of the ECO's restart flag, which takes the core
-reset through one gate (161.9 against 130.1 ps).
+at SS. No such register meets any product's window. Clock your reset register
+from a point of your tree ahead of the block's registers, so that ``rst_n``
+reaches the port by the latest arrival with your own uncertainty, and keep it
+at or after the earliest arrival at both corners. The window is 151 ps wide in
+the 1.1 revision (127.0 to 278.1 ps), 121 ps in the grade revision (75.1 to
+195.6 ps), 194 ps in the low-power build (121.4 to 315.8 ps) and 192 ps in the compact build (76.0 to 267.9 ps). Against release 1.9 (run R10)
+the latest arrival came 41, 30, 40 and 49 ps earlier in the four products.
+The reset edit's leakage recovery took thousands of cells to a slower
+threshold voltage, cells on the paths from ``rst_n`` to the registers among
+them; no run has separated that cause from the others. The
+earliest arrival is set by the hold check of the edit's restart flag in the
+1.1 and grade revisions and of its answered flag in the compact build, each
+taking the core reset through one gate.
 
 The models carry both sides of the window. Their falling-edge setup check
 equals the period less the registers' latest arrival and the 28 ps, to within
@@ -756,15 +772,15 @@ product's allowance is its worst hold slack at FF over both modes:
 product                worst hold at FF,       allowance for a flat run
                        func and shift
 =====================  ======================  ===========================
-1.1 revision           +10.348 ps              10.3 ps
+1.1 revision           +10.709 ps              10.7 ps
 grade revision         +12.616 ps              12.6 ps
 low-power build        +13.746 ps              13.7 ps
-compact build          +11.811 ps              11.8 ps
+compact build          +11.319 ps              11.3 ps
 =====================  ======================  ===========================
 
-The slacks are those of the reset revisions' sign-off in run R10 (the grid
-revisions of 1.8 had 10.710 ps in the 1.1 revision and 12.225 ps in the
-compact build, the others the same).
+The slacks are those of the reset revisions' release runs R12 and R13
+(compact). In release 1.9 (run R10) they were +10.348 ps in the 1.1 revision
+and +11.811 ps in the compact build, the others the same.
 Each allowance assumes what sign-off assumed: the hold check at the same
 rising edge of ``clk`` (or ``cfg_clk``) that launches the data, the block's
 8 ps hold uncertainty, the 5% early and late derates on cells and wires (10%
@@ -843,14 +859,19 @@ Full scan on eight chains, seven on ``clk`` and one on ``cfg_clk``. Shift at
 reset synchronizers, so that the tester drives the resets directly. The scan
 flops have an inverted output, so a chain of odd length inverts the stream.
 
-======  ===========  ==============
-chain   clock        flops
-======  ===========  ==============
-0 to 6  ``clk``      1,443 or 1,444
-7       ``cfg_clk``  393
-======  ===========  ==============
+======  ===========  ==========================  ==========================
+chain   clock        flops, 1.1 and grade          flops, low-power and
+                     revisions                     compact builds
+======  ===========  ==========================  ==========================
+0 to 6  ``clk``      1,444 or 1,445                913
+7       ``cfg_clk``  395                           395
+======  ===========  ==========================  ==========================
 
-The four reset-synchronizer flops have no scan twin and are on no chain.
+The reset revisions' netlist edit puts its registers on the shortest chains
+of their clock domains, in front of a flop on their own clock leaf (the
+layouts' scan chain files, ``build/*_reset/final/scan_chains.txt``). The five
+reset-synchronizer flops (two stages for each reset, and the byte path's one
+stage of ``cfg_rst_n``) have no scan twin and are on no chain.
 
 Views
 -----
@@ -1000,49 +1021,52 @@ Known weaknesses
   memory abstract does, so it does not show that the ``ref_`` wires fit in the
   channel under a cache that blocks every layer up to ``M7`` (run A02).
 * The compact build's shift model at SS gives the early delays from ``rst_n``
-  to three ready outputs up to 1.12 ps above the netlist's, where the
-  read-back allows 1 ps, so its views fail that check (runs D02 and R09).
+  to the four ready outputs 1.21 to 1.29 ps above the netlist's, where the
+  read-back allows 1 ps, so its views fail that check (runs R09, R10 and R13).
 * The grid revisions' plan was reviewed while their first layouts were
   being built, not before the ECO script was written (:doc:`design_review`,
   section Review of the grid revisions).
 * ``rst_n`` is asserted through registers that are reset synchronously, so
   its falling edge must arrive inside a window after an edge of ``clk``
   (section Reset assertion). A reset register balanced with the block's
-  registers misses it in the grade revision and the 1.1 revision, and
+  registers misses it in every product, and
   sign-off times neither side, which only the models check. An
   asynchronous assertion can leave ``res_tvalid`` and ``res_tlast`` undefined
   for one cycle (:doc:`interface`, section Reset assertion).
-* In the layouts of release 1.9 (run R10), a core reset that falls after the
-  core has dropped its acknowledge, in the two or three ``cfg_clk`` cycles
-  before the ring side sees it fall, keeps the copy only while the core still
-  sees the ring side's pending flag, and a longer reset there clears the
-  configuration. The RTL after release 1.9 keeps the copy however long the
-  reset lasts, and the netlist edit after it puts that mend and every new
-  register but the one-stage reset synchronizer on the scan chains, but no
-  layout with it has been signed off. In the compact revision the edit's hold
-  stage stops at -35.8 ps of setup on the path from the restart flag to the
-  copy, and the 1.1 revision's idle cell power rises to 1.9170 mW against its
-  bound of 1.905 mW (run Q02).
 * The ring node's byte path is released by a reset synchronizer of one stage.
   Sign-off's crossing check takes synchronizers of two stages or more only, so
   the configurations list it as scheme ``other``, which the check takes on its
   reason and does not verify.
-* In the layouts of release 1.9 the reset ECO's seven new registers are on no
-  scan chain.
-* In the release run R10 the low-power revision's floorplan check failed:
-  the edit had moved a hold cell that fed a scan input from the ring node's
-  taken flag behind its new gate, so scan chain 7 broke after 359 of its
-  flops. The edit now gives such a scan input a copy of the cell on the old
-  net; the low-power revision's layout with that rule passes the floorplan
-  and scan shift checks in a build of its own but has not been signed off,
-  and its power was not measured in R10.
-* No run applied the release bars to the reset revisions: R10 wrote their
-  record, and the command refuses a release run without one.
-* The 1.1 reset revision's idle cell power is only 0.0008 mW below its
-  start's bound (1.9042 against 1.9050 mW, R10), and rests on the hold
-  stage's leakage recovery. Its hold slack is 0.35 ps over the goal. The
-  reset ECO costs setup: +10.4, +13.6, +16.2 and +17.5 ps against the grid
-  revisions' +18.1, +15.9, +21.2 and +35.7 ps.
+* The release bars were applied in two runs. Release run R12 (commit
+  70f780f) signed off the 1.1, grade and low-power revisions; its compact
+  build stopped at the edit's hold stage (-9.92 ps of setup on the restart
+  flag, whose scan link's wire it drove), and commit 08a9348 mends the
+  compact build's edit alone. Release run R13 (08a9348) built and signed off
+  the compact build by itself; the other three layouts rebuilt at 08a9348
+  equal R12's byte for byte (working build). Because the compact build
+  stopped, R12 wrote no views of the 1.7 products, so its own checks that
+  compare with them (``views-digest-check`` and each revision's abstract
+  against its product's) failed; each revision's abstract equals the 1.7
+  product's abstract of run R11, compared after the runs. ``make signoff``
+  ended in an error in both runs.
+* Sign-off counts the reset testbench (``[[extra_bench]]``) for coverage and
+  mutants, but not at a release. In the release runs the main bench alone
+  covered 99.82% of the lines and 99.58% of the branches (not the restart
+  flag's load in reset, ``ime_cfg_sync.sv`` lines 95 and 96), and 28 of 30
+  mutants were caught. The new survivor ties the test bypass of the byte
+  path's one-stage synchronizer (``u_cfg_live``) high; no bench run was made
+  against it.
+* The 1.1 reset revision's idle cell power is 0.0038 mW below its start's
+  bound (1.9012 against 1.9050 mW, R12), and rests on the hold stage's
+  leakage recovery, which takes SLVT cells to LVT where setup allows. Its
+  hold slack is 0.7 ps over the goal. The reset ECO costs setup: +12.2,
+  +12.9, +15.1 and +15.2 ps against the grid revisions' +18.1, +15.9,
+  +21.2 and +35.7 ps.
+* The window for asserting ``rst_n`` (section Reset assertion) lost 30 to
+  49 ps at its late end against release 1.9, and no reset register of yours
+  that is balanced with the block's registers meets it. The reset edit's
+  leakage recovery slowed cells on those paths; no run has separated that
+  cause from the others.
 * The low-power and compact builds spend SLVT cells on the adder trees behind
   the isolation gates, 14.90% and 13.45% of their cells (run R06, see run S10).
 * Keeping the isolation gates as synthesized cost the low-power build 17 ps of

@@ -317,7 +317,8 @@ Both resets clear their synchronizer as soon as they fall. The synchronized
 reset then forces the four ready outputs low through logic and resets the
 registers behind it synchronously, at each rising edge of the clock while it
 is low. ``rst_n`` reaches these registers through their data inputs, in the
-same way in every reset revision (runs of ``views-reset-assertion``, R10):
+same way in every reset revision (runs of ``views-reset-assertion``, R12 and
+R13):
 
 ================  =========
 unit              registers
@@ -339,8 +340,10 @@ Releases up to 1.8 have 18 in ``u_cfg_sync`` and 325 in all. No clock gate and
 no memory pin takes it directly. ``cfg_rst_n`` reaches 19 registers of the ring
 node and the register file (``u_ring`` 15, ``u_regs`` 4) and their two clock
 gates, through the ring node's one-stage synchronizer and the two-stage one,
-and reaches the ring's outputs only through registers. In releases up to 1.8
-it reached 9 registers.
+and reaches the ring's outputs only through registers. Through the ring
+side's synchronized reset it also reaches the first stage of the core's
+request synchronizer, a crossing into ``clk``. In releases up to 1.8 it
+reached 9 registers.
 
 The assertion is clean when ``rst_n`` falls inside the window after a rising
 edge of ``clk`` (E0) that the integration notes give for each product

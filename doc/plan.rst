@@ -1277,12 +1277,12 @@ master may send. The one stage has the rest of the 5 ns cycle, less the node's
 few gates, to settle.
 
 *Netlist edit.* ``flow/reset_insert.tcl`` adds 68 cells to the 1.1 isolation
-revision and the compact build, 69 to the low-power build and 70 to the
-grade's revision: the one-stage synchronizer (``DFFASRHQNx1`` with a tie
-cell), eight registers (the packet's life, the pending flag, the two stages
-that synchronize the pending flag and the two that synchronize the
-configuration side's reset, the answered and the restart flags), 42 gates and
-16 hold delay cells of the scan links. It takes the core reset from the gates
+revision, 69 to the low-power build, 70 to the grade's revision and 76 to the
+compact build: the one-stage synchronizer (``DFFASRHQNx1`` with a tie cell),
+eight registers (the packet's life, the pending flag, the two stages that
+synchronize the pending flag and the two that synchronize the configuration
+side's reset, the answered and the restart flags), 42 gates, and 16 buffers
+and hold delay cells of the scan links (24 in the compact build). It takes the core reset from the gates
 of the core reset synchronizer's test bypass, so that no new load sits on the
 reset ports' nets; where the layout built that bypass of other gates (the
 grade's revision), it adds two gates of its own. It moves every reader of the
@@ -1301,11 +1301,13 @@ goal.
 
 Every new register but the one-stage reset synchronizer is a scan flop,
 placed on one of the shortest chains of its clock domain in front of a flop on
-its own clock net where one is. Each link takes a hold delay cell beside the
-flop that drives it and one beside the new flop, and ``flow/reset_eco.tcl``
-adds delay cells in front of a new scan input until the placement's estimate
-of its hold keeps 6 ps above the 12 ps margin; in the four layouts none was
-needed. The chains are recorded again for the scan shift check. The same edit
+its own clock net where one is. The link into the new flop starts at a buffer
+beside the driver of the net it taps, and the link out of it ends at a hold
+delay cell beside the next flop; in the compact build a buffer beside the new
+flop drives that link, so that the restart flag's output, which starts the
+copy, carries no scan wire. ``flow/reset_eco.tcl`` adds delay cells in front
+of a new scan input until the placement's estimate of its hold keeps 6 ps
+above the 12 ps margin; in the four layouts none was needed. The chains are recorded again for the scan shift check. The same edit
 runs on the grid revision's synthesized netlist, which sign-off's equivalence
 check compares the layout with; sign-off's RTL check compares the layout with
 the patched RTL.
@@ -1316,7 +1318,7 @@ of the other registers on its clock leaf, so that the leaf's wire grows by
 little, the restart flag at the acknowledge and each scan link's delay cells
 beside the cells they join, and every other new cell at its placed
 neighbours. It legalizes them into free sites and routes again the nets whose
-pins changed (104 to 109). ``flow/reset_hold.tcl`` reads the result in a
+pins changed (104 to 117). ``flow/reset_hold.tcl`` reads the result in a
 session of its own, times each edited register and scan input on the router's
 extraction against a hold margin of 12 ps and setup, and fails below either.
 It then pays the new registers' power back in leakage: cells with 18 ps of

@@ -14,6 +14,80 @@ checked against run R05's layouts, and from 1.6 on the four products against
 run R06's. The integration notes give each product's
 figures against its targets (section Targets and results).
 
+Release 1.10
+------------
+
+Release 1.10 is commit 08a9348, judged by runs R12 and R13 in ``runs/``. Its ordered
+products are still the reset revisions of the four grid revisions of 1.8,
+with three changes to the reset netlist edit. A core reset of any length in
+the tail of a commit handshake keeps the commit; a reset that keeps a copy
+starts its picture on the active set as the answer loaded it, whatever the
+ring side writes once it has ended the handshake; and every register that the
+edit adds but the one-stage reset synchronizer is a scan flop on a chain
+(:doc:`plan`, section Reset-crossing revisions). Outlines, pins, abstracts and
+the place of every cell of the grid revisions stay.
+
+Three release runs applied the release bars, each from a clean clone with
+``build`` linked to an empty folder and an empty HOME, with nothing open in
+``signoff/pending``:
+
+* R11, ``make signoff SIGNOFF_FLAGS=--release`` from fe98a57: SIGNOFF PASS on
+  the 1.1 revision; the grade, low-power and compact revisions failed
+  sign-off's electrical check, where a scan link's hold delay cell drove a
+  long wire, and the reset assertion reader failed all four on the crossing
+  of the configuration reset into the request synchronizer.
+* R12, the same from 70f780f: SIGNOFF PASS on the 1.1, grade and low-power
+  revisions, with their own checks passed but for the compares with the 1.7
+  products' views. The compact build stopped at the
+  edit's hold stage, -9.92 ps of setup on the restart flag, whose scan link's
+  wire it now drove; with it the layout build stopped before the 1.7
+  products' views, so the checks against them failed.
+* R13, from 08a9348, which changes the compact build's edit alone: the
+  compact build's layouts from a clean clone and ``make signoff-compact-reset
+  SIGNOFF_FLAGS=--release``: SIGNOFF PASS, with its own checks passed but for
+  the shift model's read-back at SS (1.21 to 1.29 ps against 1 ps, as in R09
+  and R10) and the compare of its abstract with its product's, whose views
+  R13 did not build. Its start and product layouts equal R05's and R06's.
+
+The 1.1, grade and low-power layouts rebuilt at 08a9348 equal R12's byte for
+byte, and every reset revision's abstract equals its product's of R11. The
+later commits change documents, run records and the reason texts of the
+frozen tables.
+
+Changes against 1.9:
+
+* ``eco/reset/reset_long_reset.patch`` and ``eco/reset/reset_restart_copy.patch``,
+  applied after the first patch by ``make reset-rtl``. The answered flag holds
+  through a reset and blocks the clear; the request's synchronizer also carries
+  the configuration side's synchronized reset, which clears the answered flag
+  at power-up; only an answer loads the active set, and no request is answered
+  in the cycle that takes a kept copy again.
+* ``flow/reset_insert.tcl``: the edit to those patches, with two more
+  synchronizer stages and the active set's clock gate on the answer; every new
+  register but the one-stage synchronizer is a scan flop on one of the
+  shortest chains of its domain, linked through a buffer beside the tapped
+  net's driver and a hold delay cell beside the new flop, and the chains are
+  recorded for the scan shift check. The restart flag takes the acknowledge's
+  clock leaf and place.
+* ``flow/reset_eco.tcl`` places each new register at the centre of its clock
+  leaf, the buffer of a scan link into it beside the tapped net's driver and
+  the hold delay cell of the link out of it beside the next flop (in the
+  compact build with a buffer beside the new flop, ``flow/compact/settings.tcl``);
+  ``flow/reset_hold.tcl`` recovers leakage from SLVT cells first, up to
+  0.026 mW (``flow/reset/settings.tcl``).
+* ``scripts/reset_assertion.py`` lists a synchronizer's first stage on the
+  other clock as a crossing, apart from the window, with a new negative case.
+* ``flow/views_model.sdc`` leaves the configuration reset's crossing into the
+  core's request synchronizer out of the timing models.
+* The reset testbench has the runs ``core_reset_long_tail`` and
+  ``core_reset_kept_copy``; ``make reset-bench-mend-negative`` and ``make
+  reset-bench-kept-copy-negative`` run them on the RTL before each mend, where
+  they must fail. CI runs both, and the sign-off configurations run both as
+  part of the extra bench.
+* ``runs/signoff.csv``: the reset revisions' excepted endpoints (and the 1.1
+  revision's timed endpoints) renewed by ``signoff run --record --only`` on
+  the edited layouts.
+
 Release 1.9
 -----------
 

@@ -537,7 +537,8 @@ RTL with the first two patches, where it must fail on the picture's result (at
 all six steps the result differs: the kept copy's picture was scored with the
 lambda written inside the reset). CI runs all four, and each reset revision's
 sign-off configuration runs
-the bench as an extra bench, so that it counts for coverage and mutants. On
+the bench as an extra bench, so that it counts for coverage and mutants;
+sign-off leaves extra benches out at a release (runs R12 and R13). On
 release 1.8's RTL the first failures are a ``STATUS`` of 00 after a reset at
 offsets 25 to 36 with no result for the picture, a reply leaving the node
 inside a configuration reset, and the cut packet's bytes leaving after the

@@ -819,3 +819,23 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 0
      - 8,478.3 (1.1 revision), 8,684.9 (grade revision), 7,402.8 (low-power), 7,371.8 (compact)
      - :doc:`r11_release`
+   * - R12
+     - 70f780f (release 1.10 but the compact build)
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone: SIGNOFF PASS on the 1.1, grade and low-power revisions with the release bars; compact build stopped at the reset hold stage (-9.92 ps setup); the 1.7 products' views not built, so their compares failed
+     - +12.2 (1.1 revision), +12.9 (grade revision), +15.1 (low-power), -9.9 (compact, hold stage)
+     - 0
+     - 10.7 (1.1 revision), 12.6 (grade revision), 13.7 (low-power)
+     - -
+     - 0
+     - 8,478.3 (1.1 revision), 8,684.9 (grade revision), 7,402.8 (low-power)
+     - :doc:`r12_release`
+   * - R13
+     - 08a9348 (release 1.10)
+     - the compact build's layouts from a clean clone and ``make signoff-compact-reset SIGNOFF_FLAGS=--release``: SIGNOFF PASS with the release bars; shift model at SS fails one read-back (1.21 to 1.29 ps over a 1 ps bound)
+     - +15.2
+     - 0
+     - 11.3
+     - -
+     - 0
+     - 7,372.3
+     - :doc:`r12_release`

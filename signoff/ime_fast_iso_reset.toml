@@ -28,7 +28,7 @@ gds = "$build/final/ime.gds"
 [frozen]
 start = "build/fast_iso_grid/final/ime.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the ECO adds 68 to 70 cells (nine registers, eight of them scan flops linked into the chains through two hold delay cells each) and removes 4 or 5 beside the ring node, the register file and the configuration crossing, takes the fill out and puts it back, and reroutes the nets whose pins changed; ports, pins, their order and the outline stay"
+reason = "the ECO adds 68 to 76 cells (nine registers, eight of them scan flops linked into the chains through two or three buffers and hold delay cells each) and removes 4 or 5 beside the ring node, the register file and the configuration crossing, takes the fill out and puts it back, and reroutes the nets whose pins changed; ports, pins, their order and the outline stay"
 
 # The block's own drop on each rail, at most two thirds of the chip's 3%
 # The locked limits set ir_drop_pct, and sign-off refuses a second value for it in [limits], so

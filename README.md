@@ -11,68 +11,75 @@ idle SAD column and its rate unit stand still.
 
 ![Layout of the 1.1 isolation revision's reset revision](doc/layout.png)
 
-*The reset revision of the 1.1 isolation revision in run R10, drawn from its
-GDS and DEF by `make iso-reset-layout-picture`. The cells that the isolation
-ECO added to release 1.1 are marked in red; the grid ECO of 1.8 added metal,
-and the reset ECO 46 cells. The grade's revision and the low-power build share
-its floorplan. The compact build is drawn in `doc/layout_compact.png`.*
+*The reset revision of the 1.1 isolation revision in release run R12, drawn
+from its GDS and DEF by `make iso-reset-layout-picture`. The cells that the
+isolation ECO added to release 1.1 are marked in red; the grid ECO of 1.8
+added metal, and the reset ECO 68 cells. The grade's revision and the
+low-power build share its floorplan. The compact build is drawn in
+`doc/layout_compact.png`.*
 
 ## Status
 
-Release 1.9 is commit `cfd6baa`. Its ordered products are the reset revisions
-of release 1.8's grid revisions: a netlist edit on each routed layout mends
-what a reset of one clock domain does (a core reset no longer loses a commit
-in the handshake's tail, and the ring node takes and passes on nothing while
-`cfg_rst_n` is low). Outlines, pins, abstracts and the place of every cell
-are the grid revisions'. Run R10, which wrote their record, signs off all
-four; the low-power revision's own scan check and one read-back of the
-compact build's views fail (Open items). The commits after release 1.9 mend a
-commit lost at a long core reset in the RTL and extend the reset netlist edit,
-which no layout with them has passed yet (Open items).
+Release 1.10 is commit `08a9348`. Its ordered products are the reset
+revisions of release 1.8's grid revisions: a netlist edit on each routed
+layout mends what a reset of one clock domain does. A core reset of any
+length in the tail of a commit handshake keeps the commit, a kept copy's
+picture runs with the committed configuration whatever the ring side writes
+during the reset, the ring node takes and passes on nothing while `cfg_rst_n`
+is low, and every register that the edit adds but the one-stage reset
+synchronizer is on a scan chain. Outlines, pins, abstracts and the place of
+every cell are the grid revisions'. Release run R12 (commit `70f780f`) signed
+off the 1.1, grade and low-power revisions, and release run R13 (`08a9348`)
+the compact build, whose edit alone changed between them; the other three
+layouts rebuilt at `08a9348` equal R12's byte for byte. `make signoff` ended
+in an error in both runs (Open items).
 
-| product | sign-off configuration | core clock | 1.8, `50b6d3d` | 1.9, `cfd6baa` |
+| product | sign-off configuration | core clock | 1.9, `cfd6baa` | 1.10, `08a9348` |
 |---|---|---|---|---|
-| 1.1 isolation revision | `signoff/ime_iso_reset.toml` | 941 ps | SIGNOFF PASS (R09) | SIGNOFF PASS (R10) |
-| grade isolation revision | `signoff/ime_fast_iso_reset.toml` | 889 ps | SIGNOFF PASS (R09) | SIGNOFF PASS (R10) |
-| low-power build | `signoff/ime_lp_reset.toml` | 941 ps | SIGNOFF PASS (R09) | SIGNOFF PASS (R10) |
-| compact build | `signoff/ime_compact_reset.toml` | 941 ps | SIGNOFF PASS (R09) | SIGNOFF PASS (R10) |
+| 1.1 isolation revision | `signoff/ime_iso_reset.toml` | 941 ps | SIGNOFF PASS (R10) | SIGNOFF PASS, release bars (R12) |
+| grade isolation revision | `signoff/ime_fast_iso_reset.toml` | 889 ps | SIGNOFF PASS (R10) | SIGNOFF PASS, release bars (R12) |
+| low-power build | `signoff/ime_lp_reset.toml` | 941 ps | SIGNOFF PASS (R10) | SIGNOFF PASS, release bars (R12) |
+| compact build | `signoff/ime_compact_reset.toml` | 941 ps | SIGNOFF PASS (R10) | SIGNOFF PASS, release bars (R13) |
 
-The 1.8 column gives each grid revision's configuration
-(`signoff/ime_iso_grid.toml` and so on). The revisions isolate each SAD
-column's rate terms on the layouts of 1.1 and the grade; the low-power build
-shares the columns' operand registers, and the compact build is it on an L
-15.5% smaller. Nothing is open in `signoff/pending`. Figures that
-rest on the memories' typical-only models (power, IR drop, timing through the
-memories) are estimates. What each product means for a chip is in
-[Integration notes](doc/integration.rst), and the history in
-[Releases](doc/release.rst).
+The revisions isolate each SAD column's rate terms on the layouts of 1.1 and
+the grade; the low-power build shares the columns' operand registers, and the
+compact build is it on an L 15.5% smaller. Nothing is open in
+`signoff/pending`. Figures that rest on the memories' typical-only models
+(power, IR drop, timing through the memories) are estimates. What each
+product means for a chip is in [Integration notes](doc/integration.rst), and
+the history in [Releases](doc/release.rst).
 
 ## Targets and results
 
 [Integration notes](doc/integration.rst), section Targets and results, gives
 the full table with the check behind each figure. Every figure is the reset
-revision's in run R10 unless the cell names another run.
+revision's in release run R12 (the compact build's in R13) unless the cell
+names another run.
 
 | target | requirement | 1.1 revision | grade revision | low-power build | compact build |
 |---|---|---|---|---|---|
-| setup at SS, func | product's period, 28 ps uncertainty | +10.4 ps | +13.6 ps | +16.2 ps | +17.5 ps |
-| setup at SS, scan shift | 100 MHz, 8 chains | +484 ps | +496 ps | +519 ps | +521 ps |
-| hold at FF, both modes | 8 ps uncertainty, goal +10 ps | +10.3 ps | +12.6 ps | +13.7 ps | +11.8 ps |
+| setup at SS, func | product's period, 28 ps uncertainty | +12.2 ps | +12.9 ps | +15.1 ps | +15.2 ps |
+| setup at SS, scan shift | 100 MHz, 8 chains | +484 ps | +496 ps | +519 ps | +514 ps |
+| hold at FF, both modes | 8 ps uncertainty, goal +10 ps | +10.7 ps | +12.6 ps | +13.7 ps | +11.3 ps |
 | configuration clock | 200 MHz, asynchronous | met | met | met | met |
 | cycles a block | at most 2,176 | 2,148.1 | 2,148.1 | 2,148.1 | 2,148.1 |
-| synthesized cells | about 50,000 | 46,873 | 47,983 | 46,713 | 46,713 |
+| synthesized cells | about 50,000 | 46,879 | 47,989 | 46,719 | 46,719 |
 | SAD columns | 16 to 20 | 16 (P01) | 16 (P01) | 16 (P01) | 16 (P01) |
-| SLVT share | at most 32% | 7.98% | 9.63% | not run (R10) | 11.63% |
+| SLVT share | at most 32% | 6.84% | 8.25% | 9.09% | 7.68% |
 | block's IR drop, worst rail | at most 2.0% each, 3% for the chip | 1.42% | 1.48% | 1.42% | 1.37% |
-| reset ECO | ports, pins, outline kept | 46 cells added | 48 | 46 | 46 |
-| cell power, full load | product's bound | 25.27 mW | 27.08 mW | not run (R10) | 17.71 mW |
-| cell power, idle | at most 15% of full load | 7.54% | 6.38% | not run (R10) | 9.14% |
-| cell power, merge-only | at most 35% of full load | 8.68% | 7.51% | not run (R10) | 10.80% |
-| clock gating | at least 92% of flops | 95.47% | 95.47% | not run (R10) | 92.99% |
-| scan chains | 8, every scan flop on one | 8 | 8 | chain 7 broken | 8 |
+| reset ECO | ports, pins, outline kept | 68 cells added | 70 | 69 | 76 |
+| cell power, full load | product's bound | 25.27 mW | 27.07 mW | 17.71 mW | 17.66 mW |
+| cell power, idle | at most 15% of full load | 7.52% | 6.37% | 9.21% | 9.07% |
+| cell power, merge-only | at most 35% of full load | 8.67% | 7.49% | 10.83% | 10.73% |
+| clock gating | at least 92% of flops | 95.45% | 95.45% | 92.96% | 92.96% |
+| scan chains | 8, every scan flop on one | 8 | 8 | 8 | 8 |
 | outline, pins | plan's L and pins, compact L at most 85% of 1.0's | held | held | held | 84.45% of 1.0's L |
 | DRC, LVS | clean | clean | clean | clean | clean |
-| function | bit-exact to the model, resets as specified | 12 + 4 runs pass | 12 + 4 runs pass | 12 + 4 runs pass | 12 + 4 runs pass |
+| function | bit-exact to the model, resets as specified | 12 runs pass | 12 runs pass | 12 runs pass | 12 runs pass |
+
+Sign-off's bench check runs the main bench's 12 runs; the reset bench's six
+runs pass in `make ci` (run C08), since sign-off leaves extra benches out at a
+release.
 
 The abstract is also routed in a test top level (views notes, section Routing
 test), which shows every `ref_` net through the channel in front of the notch
@@ -80,38 +87,39 @@ and refuses the 1.6 abstract, but its stand-ins block only M1 to M4 (run A02).
 
 ## Open items
 
-- In the low-power revision the reset ECO put scan chain 7 through a new gate
-  (a hold cell fed the next scan input from the ring node's taken flag), so
-  its own scan check failed in R10 and its power checks did not run. The edit
-  now keeps scan inputs on the old signal; that layout is not yet signed off.
-- No run applied the release bars to the reset revisions: R10 wrote their
-  record, and the command refuses a release run without one.
-- In release 1.9 a core reset longer than about one `cfg_clk` cycle that
-  falls after the core has dropped its acknowledge, before the ring side sees
-  it, clears the commit, and the ECO's seven registers are on no scan chain.
-  Commit `6823528` mends the RTL (reset bench run `core_reset_long_tail`, in
-  `make ci`), and commit `392866a` brings the netlist edit to it and puts
-  every new register but the one-stage reset synchronizer on the chains. That
-  edit is not signed off on any product: the compact revision's hold stage
-  stops at -35.8 ps of setup from the restart flag to the copy, the 1.1
-  revision's idle cell power rises to 1.9170 mW against its 1.905 mW bound,
-  and none was run through sign-off (run Q02).
+- The release bars were applied in two runs. R12 signed off the 1.1, grade
+  and low-power revisions at `70f780f`; its compact build stopped at the
+  edit's hold stage (-9.92 ps of setup on the restart flag, whose scan link's
+  wire it drove). Commit `08a9348` changes the compact build's edit alone,
+  and R13 built and signed off the compact build by itself. Since R12's
+  layout build stopped, it wrote no views of the 1.7 products, and its checks
+  against them (`views-digest-check`, each abstract against its product's)
+  failed; each reset revision's abstract equals its product's of run R11,
+  compared after the runs.
+- At a release, sign-off does not run the reset testbench: the main bench
+  covers 99.82% of the lines and catches 28 of 30 mutants. The new survivor
+  ties the test bypass of the byte path's reset synchronizer high; no bench
+  run was made against it.
+- The compact build's shift model at SS gives the early delays from `rst_n`
+  to the four ready outputs 1.21 to 1.29 ps above the netlist's, where the
+  read-back allows 1 ps, so its views fail that check and `make signoff` ends
+  in an error (R13).
 - A ring node reset alone cuts a packet that has partly left it; give every
   node the same `cfg_rst_n`.
 - The byte path's one-stage reset release is listed to the crossing check as
   scheme other, which the check does not verify.
-- The 1.1 revision's idle power is 0.0008 mW below its start's bound, and its
-  hold 0.35 ps over the goal. The ECO costs 2 to 18 ps of setup (R09 to R10).
-- The compact build's shift model at SS still gives three early delays from
-  `rst_n` 1.04 to 1.07 ps above the netlist's, where the read-back allows
-  1 ps (R10).
+- The 1.1 revision's idle power is 0.0038 mW below its start's bound,
+  and rests on the reset edit's leakage recovery; its hold is 0.7 ps
+  over the goal. The edit costs 3 to 21 ps of setup against the grid
+  revisions (R09 to R13), and the window for asserting `rst_n` moved 30 to
+  49 ps earlier.
 - The block's IR share holds only with the chip's M8 straps every 21.6 um; the
   2.0% bar is a goal, since sign-off refuses a second `ir_drop_pct`.
-- A reset register balanced with the block's registers misses the grade
-  revision's window for asserting `rst_n`; an asynchronous assertion can leave
+- A reset register balanced with the block's registers misses every
+  product's window for asserting `rst_n`; an asynchronous assertion can leave
   `res_tvalid` undefined for a cycle.
 - The isolation patch is proved equal to the frozen RTL only through netlists
-  of synthesis, and one mutant survives in each build (29 of 30).
+  of synthesis, and one mutant of the isolation survives in each build.
 
 [Integration notes](doc/integration.rst), section Known weaknesses, explains
 them.
@@ -123,19 +131,18 @@ testbench, mutants and coverage through sign-off, the probed, four-state and
 reset benches, and every product's flow through placement with its
 equivalence proof, sign-off's early check and the floorplan check. It also
 proves the isolation patch, and shows each of the project's own checks
-refusing a bad input. At 15 threads in three groups it took 8.4 minutes (502
-s) at commit `392866a` (run C07).
+refusing a bad input. At 15 threads in three groups it took 9.1 minutes (545
+s) at commit `67f71d8` (run C08).
 
 `make signoff` builds every layout from a clean checkout, checks the 1.7
 products against their recorded sums, and signs off the four reset revisions
 two at a time, seven threads each, with the project's own checks, power
 bounds and breakdowns, and the views of each with their routing test, reset
 assertion window and negative cases; `SIGNOFF_FLAGS=--release` applies the
-release bars. Run R10 took 120 minutes and ended in an error for the
-low-power revision's scan check and the compact build's views (Open
-items). The installed `signoff` command
-is the sign-off, and only its verdict SIGNOFF PASS counts.
-[Releases](doc/release.rst), section Rebuilding, lists every other target.
+release bars. Release run R12 took 115 minutes and R13 50 minutes, and both
+ended in an error (Open items). The installed `signoff` command is the sign-off,
+and only its verdict SIGNOFF PASS counts. [Releases](doc/release.rst),
+section Rebuilding, lists every other target.
 
 ## Tools
 
