@@ -839,3 +839,13 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 0
      - 7,372.3
      - :doc:`r12_release`
+   * - C09
+     - 8eff209
+     - ``.ci/run`` on a clean clone, empty HOME, after R12 and R13: passed in 480 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`r12_release`

@@ -93,3 +93,11 @@ ps above the netlist's (bound 1 ps), and the compare of the abstract with the
 product's found no product views, which R13 did not build; the abstract
 equals the compact product's of R11. The reset assertion window is 76.0 to
 267.9 ps after the edge at SS.
+
+CI
+--
+
+``.ci/run`` passed on a clean clone of 8eff209 with an empty HOME in 480 s
+(run C09), after both runs; it ran the reset bench with
+``core_reset_kept_copy`` on both patched RTLs and its negative cases. It
+passed on 67f71d8 in 545 s (run C08), beside the start of R11.

@@ -78,7 +78,7 @@ names another run.
 | function | bit-exact to the model, resets as specified | 12 runs pass | 12 runs pass | 12 runs pass | 12 runs pass |
 
 Sign-off's bench check runs the main bench's 12 runs; the reset bench's six
-runs pass in `make ci` (run C08), since sign-off leaves extra benches out at a
+runs pass in `make ci` (run C09), since sign-off leaves extra benches out at a
 release.
 
 The abstract is also routed in a test top level (views notes, section Routing
@@ -131,8 +131,8 @@ testbench, mutants and coverage through sign-off, the probed, four-state and
 reset benches, and every product's flow through placement with its
 equivalence proof, sign-off's early check and the floorplan check. It also
 proves the isolation patch, and shows each of the project's own checks
-refusing a bad input. At 15 threads in three groups it took 9.1 minutes (545
-s) at commit `67f71d8` (run C08).
+refusing a bad input. At 15 threads in three groups it took 8.0 minutes (480
+s) at commit `8eff209` (run C09).
 
 `make signoff` builds every layout from a clean checkout, checks the 1.7
 products against their recorded sums, and signs off the four reset revisions
