@@ -863,6 +863,7 @@ module ime_reset_tb;
     int         previous;
     bit         found;
     real        offset_ns;
+    realtime    reference;
     realtime    clock_edge;
     realtime    sixth;
     realtime    fall;
@@ -877,8 +878,11 @@ module ime_reset_tb;
     write_config();
 
     // Choose the commit's edge against the phase of clk
+    // The edge's time goes through a variable before it is scaled, since Verilator 5.046 gives
+    // $realtime * 1000.0 in whole nanoseconds.
     @(posedge clk);
-    reference_ps = longint'($realtime * 1000.0);
+    reference = $realtime;
+    reference_ps = longint'(reference * 1000.0);
     start = u_ring.earliest() + 1;
     found = 1'b0;
     at = start;
@@ -1027,6 +1031,7 @@ module ime_reset_tb;
     int         previous;
     bit         found;
     real        offset_ns;
+    realtime    reference;
     realtime    clock_edge;
     realtime    sixth;
     realtime    fall;
@@ -1044,8 +1049,11 @@ module ime_reset_tb;
     write_config();
 
     // Choose the commit's edge against the phase of clk
+    // The edge's time goes through a variable before it is scaled, since Verilator 5.046 gives
+    // $realtime * 1000.0 in whole nanoseconds.
     @(posedge clk);
-    reference_ps = longint'($realtime * 1000.0);
+    reference = $realtime;
+    reference_ps = longint'(reference * 1000.0);
     start = u_ring.earliest() + 1;
     found = 1'b0;
     at = start;
