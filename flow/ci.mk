@@ -14,9 +14,10 @@ CI_shared_TARGETS := model-test cases-check script-faults grade-files-check ir-f
 
 CI_GROUPS := sources release lowpower
 
-# Sign-off's bench, mutants and coverage, the RTL simulations, the reset bench and the isolation patch's proof
+# Sign-off's bench, mutants and coverage, the RTL simulations, the reset bench (also through sign-off's
+# coverage check of each reset revision) and the isolation patch's proof
 CI_sources_THREADS := 7
-CI_sources_TARGETS := lp-mutants mutants coverage bench-probe xcheck reset-bench reset-bench-negative \
+CI_sources_TARGETS := lp-mutants mutants coverage bench-probe xcheck reset-bench reset-coverage reset-bench-negative \
 	reset-bench-mend-negative reset-bench-kept-copy-negative reset-xcheck ci-frozen-synthesis iso-rtl-equiv iso-rtl-equiv-negative
 
 # Release 1.0, the 1.125 GHz grade and the isolation revisions' netlist edit

@@ -279,3 +279,18 @@ reset-xcheck: reset-rtl
 	  RTL_EXTRA="$(addprefix $(ISO_RESET_RTL_DIR)/,$(notdir $(ISO_RTL_NEW_FILES)))"
 	$(MAKE) --no-print-directory xcheck LAYOUT_BUILD=$(LP_RESET_BUILD)/proof RTL_DIR=$(LP_RESET_RTL_DIR) \
 	  RTL_EXTRA="$(addprefix $(LP_RESET_RTL_DIR)/,$(notdir $(LP_NEW_FILES)))"
+
+# Sign-off's coverage check of each reset revision, which runs the main bench and the reset bench
+# (its extra bench) in Verilator, at the revision's own clk period. Each configuration writes to
+# an output folder of its own, and the target fails if any check failed.
+RESET_COVERAGE_CONFIGS := iso_reset fast_iso_reset lp_reset compact_reset
+
+.PHONY: reset-coverage
+
+reset-coverage: reset-rtl
+	@status=0; \
+	for config in $(RESET_COVERAGE_CONFIGS); do \
+	  signoff run signoff/ime_$$config.toml --only coverage --out $(BUILD)/signoff/coverage_$$config \
+	    -j $(THREADS) || status=1; \
+	done; \
+	exit $$status
