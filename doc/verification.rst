@@ -535,10 +535,13 @@ lost commit (at all 25 steps, ``STATUS`` reads 00 and no result comes), and
 ``make reset-bench-kept-copy-negative`` runs ``core_reset_kept_copy`` on the
 RTL with the first two patches, where it must fail on the picture's result (at
 all six steps the result differs: the kept copy's picture was scored with the
-lambda written inside the reset). CI runs all four, and each reset revision's
-sign-off configuration runs
-the bench as an extra bench, so that it counts for coverage and mutants;
-sign-off leaves extra benches out at a release (runs R12 and R13). On
+lambda written inside the reset). Each reset revision's sign-off configuration
+runs the bench as an extra bench, so that it counts for coverage and mutants;
+sign-off runs it in Verilator at the revision's own ``clk`` period (0.889 ns for
+the grade) and leaves extra benches out at a release (runs R12 and R13).
+``make reset-coverage`` runs sign-off's coverage check alone for each of the
+four reset revisions, and fails if any of the six runs fails in any of them. CI
+runs all five targets. On
 release 1.8's RTL the first failures are a ``STATUS`` of 00 after a reset at
 offsets 25 to 36 with no result for the picture, a reply leaving the node
 inside a configuration reset, and the cut packet's bytes leaving after the
