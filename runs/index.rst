@@ -849,3 +849,23 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - -
      - -
      - :doc:`r12_release`
+   * - R14
+     - 980aacc (release 1.10's layouts, reset bench mended for Verilator)
+     - ``make signoff`` without the release bars from a clean clone: SIGNOFF PASS on all four reset revisions, with the reset bench in sign-off's coverage and mutants checks (lines 100%, mutants 29 of 30); compact shift model at SS fails one read-back (1.21 to 1.29 ps over a 1 ps bound)
+     - +12.2 (1.1 revision), +12.9 (grade revision), +15.1 (low-power), +15.2 (compact)
+     - 0
+     - 10.7 (1.1 revision), 12.6 (grade revision), 13.7 (low-power), 11.3 (compact)
+     - -
+     - 0
+     - 8,478.3 (1.1 revision), 8,684.9 (grade revision), 7,402.8 (low-power), 7,372.3 (compact)
+     - :doc:`r14_signoff`
+   * - C10
+     - 342e627
+     - ``.ci/run`` on a clean clone, empty HOME, after R14, with sign-off's coverage check of each reset revision: passed in 782 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`r14_signoff`
