@@ -170,8 +170,9 @@ well, since outline, pins, abstract, grid and the place of every cell stay.
    * - function
      - bit-exact to the model; resets as the specification says
      - 12 runs of the main bench; coverage of lines and branches 99.82% and
-       99.58%, mutants 28 of 30 and 20 of 20 (the reset bench's six runs count
-       in make ci, not at a release)
+       99.58%, mutants 28 of 30 and 20 of 20 at a release; with the reset
+       bench's six runs, which pass in make ci and without the release bars
+       (R14), 100% and 99.79%, 29 of 30
      - the same
      - the same
      - the same
@@ -1048,14 +1049,20 @@ Known weaknesses
   compare with them (``views-digest-check`` and each revision's abstract
   against its product's) failed; each revision's abstract equals the 1.7
   product's abstract of run R11, compared after the runs. ``make signoff``
-  ended in an error in both runs.
+  ended in an error in both runs. Run R14 (980aacc, without the release
+  bars) ran it once from a clean clone: every layout was built, the compares
+  with the 1.7 products passed, the four revisions were signed off, and it
+  ended in an error only on the compact build's shift model (1.206 to 1.290
+  ps over the netlist against 1 ps).
 * Sign-off counts the reset testbench (``[[extra_bench]]``) for coverage and
   mutants, but not at a release. In the release runs the main bench alone
   covered 99.82% of the lines and 99.58% of the branches (not the restart
   flag's load in reset, ``ime_cfg_sync.sv`` lines 95 and 96), and 28 of 30
-  mutants were caught. The new survivor ties the test bypass of the byte
-  path's one-stage synchronizer (``u_cfg_live``) high; no bench run was made
-  against it.
+  mutants were caught. The second survivor ties the test bypass of the byte
+  path's one-stage synchronizer (``u_cfg_live``) high; the reset bench
+  catches it, the main bench does not. With the reset bench (run R14) the
+  coverage was 100% of lines and 99.79% of branches, and 29 of 30 mutants
+  were caught.
 * The 1.1 reset revision's idle cell power is 0.0038 mW below its start's
   bound (1.9012 against 1.9050 mW, R12), and rests on the hold stage's
   leakage recovery, which takes SLVT cells to LVT where setup allows. Its

@@ -51,8 +51,13 @@ Three release runs applied the release bars, each from a clean clone with
 
 The 1.1, grade and low-power layouts rebuilt at 08a9348 equal R12's byte for
 byte, and every reset revision's abstract equals its product's of R11. The
-later commits change documents, run records and the reason texts of the
-frozen tables.
+later commits change documents, run records, the reason texts of the frozen
+tables, the reset bench (the time of a ``clk`` edge goes through a variable
+before it is scaled, which Verilator needs) and CI (``make
+reset-coverage``); no layout input changed. Run R14 ran ``make signoff``
+without the release bars from a clean clone of 980aacc: SIGNOFF PASS on all
+four with the reset bench in sign-off's coverage and mutants checks, and an
+error only on the compact build's shift model at SS, as in R13.
 
 Changes against 1.9:
 

@@ -32,7 +32,11 @@ every cell are the grid revisions'. Release run R12 (commit `70f780f`) signed
 off the 1.1, grade and low-power revisions, and release run R13 (`08a9348`)
 the compact build, whose edit alone changed between them; the other three
 layouts rebuilt at `08a9348` equal R12's byte for byte. `make signoff` ended
-in an error in both runs (Open items).
+in an error in both runs (Open items). Run R14 (`980aacc`, whose later
+commits change the reset bench, CI and documents) ran `make signoff` without
+the release bars once from a clean clone: SIGNOFF PASS on all four with the
+reset bench in sign-off's coverage and mutants checks, the same figures, and
+an error only on the compact build's shift model (Open items).
 
 | product | sign-off configuration | core clock | 1.9, `cfd6baa` | 1.10, `08a9348` |
 |---|---|---|---|---|
@@ -77,9 +81,11 @@ names another run.
 | DRC, LVS | clean | clean | clean | clean | clean |
 | function | bit-exact to the model, resets as specified | 12 runs pass | 12 runs pass | 12 runs pass | 12 runs pass |
 
-Sign-off's bench check runs the main bench's 12 runs; the reset bench's six
-runs pass in `make ci` (run C09), since sign-off leaves extra benches out at a
-release.
+Sign-off's bench check runs the main bench's 12 runs. The reset bench's six
+runs pass in `make ci` (run C10), in the simulator and in sign-off's coverage
+check of each reset revision, and in sign-off's coverage and mutants checks of
+`make signoff` without the release bars (run R14: lines 100%, mutants 29 of
+30); sign-off leaves extra benches out at a release.
 
 The abstract is also routed in a test top level (views notes, section Routing
 test), which shows every `ref_` net through the channel in front of the notch
@@ -97,13 +103,13 @@ and refuses the 1.6 abstract, but its stand-ins block only M1 to M4 (run A02).
   failed; each reset revision's abstract equals its product's of run R11,
   compared after the runs.
 - At a release, sign-off does not run the reset testbench: the main bench
-  covers 99.82% of the lines and catches 28 of 30 mutants. The new survivor
-  ties the test bypass of the byte path's reset synchronizer high; no bench
-  run was made against it.
+  covers 99.82% of the lines and catches 28 of 30 mutants. The second
+  survivor ties the test bypass of the byte path's reset synchronizer high;
+  the reset bench catches it (R14), the main bench does not.
 - The compact build's shift model at SS gives the early delays from `rst_n`
   to the four ready outputs 1.21 to 1.29 ps above the netlist's, where the
   read-back allows 1 ps, so its views fail that check and `make signoff` ends
-  in an error (R13).
+  in an error (R13, R14: 1.206 to 1.290 ps).
 - A ring node reset alone cuts a packet that has partly left it; give every
   node the same `cfg_rst_n`.
 - The byte path's one-stage reset release is listed to the crossing check as
@@ -131,16 +137,18 @@ testbench, mutants and coverage through sign-off, the probed, four-state and
 reset benches, and every product's flow through placement with its
 equivalence proof, sign-off's early check and the floorplan check. It also
 proves the isolation patch, and shows each of the project's own checks
-refusing a bad input. At 15 threads in three groups it took 8.0 minutes (480
-s) at commit `8eff209` (run C09).
+refusing a bad input. Sign-off's coverage check of each reset revision runs
+the reset bench in Verilator as well (`make reset-coverage`). At 15 threads in
+three groups it took 13.0 minutes (782 s) at commit `342e627` (run C10).
 
 `make signoff` builds every layout from a clean checkout, checks the 1.7
 products against their recorded sums, and signs off the four reset revisions
 two at a time, seven threads each, with the project's own checks, power
 bounds and breakdowns, and the views of each with their routing test, reset
 assertion window and negative cases; `SIGNOFF_FLAGS=--release` applies the
-release bars. Release run R12 took 115 minutes and R13 50 minutes, and both
-ended in an error (Open items). The installed `signoff` command is the sign-off,
+release bars. Release run R12 took 115 minutes and R13 50 minutes, and run
+R14, without the release bars, 117 minutes; all three ended in an error (Open
+items). The installed `signoff` command is the sign-off,
 and only its verdict SIGNOFF PASS counts. [Releases](doc/release.rst),
 section Rebuilding, lists every other target.
 
