@@ -32,8 +32,8 @@ every cell are the grid revisions'. Release run R12 (commit `70f780f`) signed
 off the 1.1, grade and low-power revisions, and release run R13 (`08a9348`)
 the compact build, whose edit alone changed between them; the other three
 layouts rebuilt at `08a9348` equal R12's byte for byte. `make signoff` ended
-in an error in both runs (Open items). Run R14 (`980aacc`, whose later
-commits change the reset bench, CI and documents) ran `make signoff` without
+in an error in both runs (Open items). Run R14 (`980aacc`; the commits
+since `08a9348` change the reset bench, CI and documents) ran `make signoff` without
 the release bars once from a clean clone: SIGNOFF PASS on all four with the
 reset bench in sign-off's coverage and mutants checks, the same figures, and
 an error only on the compact build's shift model (Open items).
