@@ -208,10 +208,11 @@ FINAL_DIR := $(LAYOUT_BUILD)/final
 CTS_DB := $(CTS_DIR)/4_1_cts.odb
 ROUTED_DB := $(ROUTE_DIR)/5_1_route.odb
 # A grid revision's final database is the grid ECO's, on its start's final layout, and a reset
-# revision's the reset-crossing ECO's, on its grid revision's.
+# revision's that of the test_mode port buffer, behind the reset-crossing ECO on its grid
+# revision's.
 GRID_START_DB ?=
 RESET_START_DB ?=
-FINAL_DB := $(FINAL_DIR)/$(if $(RESET_START_DB),6_3_reset.odb,$(if $(GRID_START_DB),6_2_grid.odb,6_1_finish.odb))
+FINAL_DB := $(FINAL_DIR)/$(if $(RESET_START_DB),6_5_test_port.odb,$(if $(GRID_START_DB),6_2_grid.odb,6_1_finish.odb))
 FINAL_DEF := $(FINAL_DIR)/ime.def
 FINAL_GDS := $(FINAL_DIR)/ime.gds
 CLOCK_FIGURES := $(CTS_DIR)/clock_figures.txt
@@ -276,8 +277,10 @@ $(ECO_DB): $(ROUTE_DIR)/5_2_eco.sha256
 # Fill, final database and DEF
 ifneq ($(RESET_START_DB),)
 
-# Reset-crossing netlist edit on the grid revision's final layout, then hold repair and fill
+# Reset-crossing netlist edit on the grid revision's final layout, then hold repair and fill, then
+# the port buffer of test_mode
 RESET_ROUTED_DB := $(FINAL_DIR)/6_3_reset_route.odb
+RESET_HOLD_DB := $(FINAL_DIR)/6_4_reset_hold.odb
 
 $(FINAL_DIR)/reset.sha256: $(RESET_START_DB) FORCE
 	$(call record_inputs,$@,flow/reset_eco.tcl flow/reset_insert.tcl flow/reset/settings.tcl $(LAYOUT_COMMON) \
@@ -295,11 +298,22 @@ $(FINAL_DIR)/scan_chains.txt: $(RESET_ROUTED_DB) ;
 $(FINAL_DIR)/reset_hold.sha256: $(RESET_ROUTED_DB) FORCE
 	$(call record_inputs,$@,flow/reset_hold.tcl flow/reset/settings.tcl $(LAYOUT_COMMON) $(BACKEND_INPUTS) $(RESET_ROUTED_DB))
 
-$(FINAL_DEF): $(FINAL_DIR)/reset_hold.sha256
+$(RESET_HOLD_DB): $(FINAL_DIR)/reset_hold.sha256
 	@echo "6_4_reset_hold: flow/reset_hold.tcl"
-	FLOW_INPUT=$(RESET_ROUTED_DB) FLOW_OUTPUT=$(FINAL_DB) FLOW_DEF=$@ FLOW_REPORTS=$(FINAL_DIR) \
+	FLOW_INPUT=$(RESET_ROUTED_DB) FLOW_OUTPUT=$@ FLOW_DEF=$(FINAL_DIR)/6_4_reset_hold.def FLOW_REPORTS=$(FINAL_DIR) \
 	  $(call run_layout,flow/reset_hold.tcl,$(FINAL_DIR)/6_4_reset_hold.log)
 	@grep "^reset" $(FINAL_DIR)/6_4_reset_hold.log
+
+# Port buffer of test_mode, so that the timing models and the timer agree on the early delays
+# from rst_n in shift mode
+$(FINAL_DIR)/test_port.sha256: $(RESET_HOLD_DB) FORCE
+	$(call record_inputs,$@,flow/test_port_eco.tcl flow/reset/settings.tcl $(LAYOUT_COMMON) $(BACKEND_INPUTS) $(RESET_HOLD_DB))
+
+$(FINAL_DEF): $(FINAL_DIR)/test_port.sha256
+	@echo "6_5_test_port: flow/test_port_eco.tcl"
+	FLOW_INPUT=$(RESET_HOLD_DB) FLOW_OUTPUT=$(FINAL_DB) FLOW_DEF=$@ FLOW_REPORTS=$(FINAL_DIR) \
+	  $(call run_layout,flow/test_port_eco.tcl,$(FINAL_DIR)/6_5_test_port.log)
+	@grep "^test port" $(FINAL_DIR)/6_5_test_port.log
 else ifeq ($(GRID_START_DB),)
 $(FINAL_DIR)/finish.sha256: $(FINISH_INPUT) FORCE | $(ROUTED_CLOCK_FIGURES)
 	$(call record_inputs,$@,flow/finish.tcl $(LAYOUT_COMMON) $(FINISH_INPUT))
