@@ -304,14 +304,21 @@ $(RESET_HOLD_DB): $(FINAL_DIR)/reset_hold.sha256
 	  $(call run_layout,flow/reset_hold.tcl,$(FINAL_DIR)/6_4_reset_hold.log)
 	@grep "^reset" $(FINAL_DIR)/6_4_reset_hold.log
 
-# Port buffer of test_mode, so that the timing models and the timer agree on the early delays
-# from rst_n in shift mode
-$(FINAL_DIR)/test_port.sha256: $(RESET_HOLD_DB) FORCE
-	$(call record_inputs,$@,flow/test_port_eco.tcl flow/reset/settings.tcl $(LAYOUT_COMMON) $(BACKEND_INPUTS) $(RESET_HOLD_DB))
+# Port buffer of test_mode, so that the timing models and the timer agree on the delays from
+# rst_n; the kind of buffer is the product's (flow/reset.mk), and its name is an input of the stage
+TEST_PORT_BUFFER ?= HB1xp67_ASAP7_75t_R
+
+$(FINAL_DIR)/test_port_buffer.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(TEST_PORT_BUFFER)" | cmp -s - $@ || echo "$(TEST_PORT_BUFFER)" > $@
+
+$(FINAL_DIR)/test_port.sha256: $(RESET_HOLD_DB) $(FINAL_DIR)/test_port_buffer.txt FORCE
+	$(call record_inputs,$@,flow/test_port_eco.tcl flow/reset/settings.tcl $(FINAL_DIR)/test_port_buffer.txt \
+	  $(LAYOUT_COMMON) $(BACKEND_INPUTS) $(RESET_HOLD_DB))
 
 $(FINAL_DEF): $(FINAL_DIR)/test_port.sha256
-	@echo "6_5_test_port: flow/test_port_eco.tcl"
-	FLOW_INPUT=$(RESET_HOLD_DB) FLOW_OUTPUT=$(FINAL_DB) FLOW_DEF=$@ FLOW_REPORTS=$(FINAL_DIR) \
+	@echo "6_5_test_port: flow/test_port_eco.tcl with $(TEST_PORT_BUFFER)"
+	FLOW_INPUT=$(RESET_HOLD_DB) FLOW_OUTPUT=$(FINAL_DB) FLOW_DEF=$@ FLOW_REPORTS=$(FINAL_DIR) FLOW_TEST_PORT_BUFFER=$(TEST_PORT_BUFFER) \
 	  $(call run_layout,flow/test_port_eco.tcl,$(FINAL_DIR)/6_5_test_port.log)
 	@grep "^test port" $(FINAL_DIR)/6_5_test_port.log
 else ifeq ($(GRID_START_DB),)

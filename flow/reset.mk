@@ -74,8 +74,11 @@ RESET_FOLDERS = FINAL_DIR=$(1)/final VIEWS_DIR=$(1)/views POWER_RUNS_DIR=$(1)/si
 	RESET_START_DB=$(3)/final/6_2_grid.odb SIGNOFF="signoff run signoff/$(4).toml"
 ISO_RESET_MAKE = $(ISO_MAKE) $(call RESET_FOLDERS,$(ISO_RESET_BUILD),$(ISO_BUILD),$(ISO_GRID_BUILD),ime_iso_reset) \
 	HOLD_CELL_LISTS="$(wildcard $(BUILD)/eco/eco_hold_cells.txt $(ISO_BUILD)/eco/eco_hold_cells.txt)"
+# The grade revision's test_mode port net also reaches a gate on the reset's late path, 25 um away,
+# where a hold buffer's slow edge lengthens the timer's late delays from rst_n (flow/test_port_eco.tcl).
 FAST_ISO_RESET_MAKE = $(FAST_ISO_MAKE) $(call RESET_FOLDERS,$(FAST_ISO_RESET_BUILD),$(FAST_ISO_BUILD),$(FAST_ISO_GRID_BUILD),ime_fast_iso_reset) \
-	HOLD_CELL_LISTS="$(wildcard $(FAST_BUILD)/eco/eco_hold_cells.txt $(FAST_ISO_BUILD)/eco/eco_hold_cells.txt)"
+	HOLD_CELL_LISTS="$(wildcard $(FAST_BUILD)/eco/eco_hold_cells.txt $(FAST_ISO_BUILD)/eco/eco_hold_cells.txt)" \
+	TEST_PORT_BUFFER=BUFx2_ASAP7_75t_R
 LP_RESET_MAKE = $(LP_MAKE) $(call RESET_FOLDERS,$(LP_RESET_BUILD),$(LP_BUILD),$(LP_GRID_BUILD),ime_lp_reset)
 COMPACT_RESET_MAKE = $(COMPACT_MAKE) $(call RESET_FOLDERS,$(COMPACT_RESET_BUILD),$(COMPACT_BUILD),$(COMPACT_GRID_BUILD),ime_compact_reset)
 

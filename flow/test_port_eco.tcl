@@ -1,15 +1,24 @@
 # Port buffer of test_mode on the routed block
 
-# Both modes hold test_mode still, so the block's port net reaches the test bypass gates of the two
-# reset synchronizers with no buffer. The timing models are written from constraints without a
+# Both modes hold test_mode still, and the block's port net reached the test bypass gates of the
+# two reset synchronizers with no buffer. The timing models are written from constraints without a
 # driving cell, where that net switches in under a picosecond. The timer that reads the models back
-# takes the early output slew of a bypass gate from its sharpest input arc, the held test_mode
-# input's among them, while the model writer leaves the arcs of held inputs out; each early delay
-# from rst_n to the ready outputs in shift mode then reads later in the model than in the netlist
-# (1.2 to 1.3 ps in the compact build at SS, where the views check allows 1 ps). A hold buffer at
-# the port gives the net an edge of about 60 ps at the gates, slower than the rst_n edge there
-# (18 to 27 ps), so both timers take the gates' early slew from rst_n. The buffer also keeps the
-# chip's own driver of test_mode out of the block's internal timing.
+# takes a gate's output slew from every input arc, the held test_mode input's among them, while the
+# model writer leaves the arcs of held inputs out. At the compact build's core bypass gate the held
+# edge so gave the gate an early slew of 8.5 ps in the timer and 13.3 ps in the model, from rst_n,
+# and each early delay from rst_n to the ready outputs in shift mode read 1.2 to 1.3 ps later in the
+# model than in the netlist at SS, where the views check allows 1 ps. A held edge much slower than
+# the live ones does the same to the late delays where test_mode enters a gate on the reset's late
+# path.
+#
+# The stage puts a buffer between the port and its loads, of the kind that the make gives in
+# FLOW_TEST_PORT_BUFFER. A hold buffer gives the held net an edge of about 60 ps at the bypass
+# gates, slower than the rst_n edge there, and brought the largest difference of model and netlist
+# on the compact, 1.1 and low-power revisions' arcs from rst_n to 0.01, 0.17 and 0.06 ps. The
+# grade revision's held net also reaches the gate that joins the bypass to the synchronized reset,
+# 25 um from the port and on the late path; the hold buffer's edge of 194 ps there made the
+# timer's late delays 1.36 ps longer than the model's, and BUFx2's edge of 69 ps 0.39 ps. The
+# buffer also keeps the chip's own driver of test_mode out of the block's internal timing.
 
 source flow/settings.tcl
 source flow/reset/settings.tcl
@@ -34,7 +43,6 @@ set block [ord::get_db_block]
 
 set port_name test_mode
 set buffer_name test_port_buffer
-set buffer_master HB1xp67_ASAP7_75t_R
 
 # Take out the fill, which goes back in at the end
 set fill 0
@@ -67,6 +75,7 @@ if {[llength $loads] == 0 || [llength $loads] != [llength [$port_net getITerms]]
 if {[$block findInst $buffer_name] ne "NULL"} {
   error "test port: the block already has $buffer_name"
 }
+set buffer_master $::env(FLOW_TEST_PORT_BUFFER)
 set master [$db findMaster $buffer_master]
 if {$master eq "NULL"} {
   error "test port: no master $buffer_master"
@@ -92,7 +101,33 @@ foreach iterm $loads {
 [$buffer findITerm A] connect $port_net
 [$buffer findITerm Y] connect $held_net
 
-# Place it at the centre of the port and its loads, every other cell held in its place
+# The slowest edge of the held net at its loads, at the slow corner
+# The test controls are freed for the measure, since the timer passes no edge from a held input.
+proc held_edge {net} {
+  free_test_controls
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set pin [get_pins -of_objects [sta::db_inst_to_sta [$iterm getInst]] -filter "lib_pin_name == [[$iterm getMTerm] getName]"]
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {$slew eq "" || ![string is double $slew]} {
+        error "test port: no $property at [get_full_name $pin]"
+      }
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  hold_test_controls
+  return $worst
+}
+
+# Place it at the centre of the port and its loads
+$buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+  [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+$buffer setPlacementStatus PLACED
+global_connect
+
+# Legalize it, every other cell held in its place
 set locked {}
 foreach inst [$block getInsts] {
   if {$inst ne $buffer && [$inst getPlacementStatus] eq "PLACED"} {
@@ -100,10 +135,6 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-$buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-  [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-$buffer setPlacementStatus PLACED
-global_connect
 detailed_placement -max_displacement $reset_displacement
 check_placement -verbose
 foreach inst $locked {
@@ -143,6 +174,8 @@ detailed_route -output_drc $reports/test_port_route_drc.rpt -verbose 1
 # Both modes hold test_mode, so no path of either mode runs through the buffer; setup must still
 # be met at every end.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+puts [format "test port: the held net's slowest edge at its loads is %.1f ps on the router's extraction" \
+  [held_edge $held_net]]
 foreach scene {func_slow shift_slow} {
   with_output_to_variable text [list report_checks -path_delay max -scenes $scene -format slack_only -digits 2]
   set worst [lindex [lsort -real [regexp -all -inline -- {-?[0-9]+\.[0-9]+} $text]] 0]
