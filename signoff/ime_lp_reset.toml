@@ -1,7 +1,7 @@
 # Motion estimator sign-off configuration, reset-crossing revision of the low-power build
 # An ECO on the final layout of the grid revision edits the ring node, the commit side of the
 # register file and the configuration crossing to the patches of eco/reset.
-# A second ECO puts a hold buffer on the test_mode port's net, so that the timing models and the
+# A second ECO puts a buffer on the test_mode port's net, so that the timing models and the
 # timer agree on the early delays from rst_n in shift mode.
 include = ["signoff/ime_lp.limits.toml", "signoff/ime.sources.toml", "signoff/ime.common.toml", "signoff/ime_reset.crossings.toml"]
 design = "design_lp_reset.json"
@@ -30,7 +30,7 @@ gds = "$build/final/ime.gds"
 [frozen]
 start = "build/lp_grid/final/ime.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the ECO adds 68 to 76 cells (nine registers, eight of them scan flops linked into the chains through two or three buffers and hold delay cells each) and removes 4 or 5 beside the ring node, the register file and the configuration crossing, takes the fill out and puts it back, and reroutes the nets whose pins changed; a second ECO puts a hold buffer between the test_mode port and its three loads and routes those two nets; ports, pins, their order and the outline stay"
+reason = "the ECO adds 68 to 76 cells (nine registers, eight of them scan flops linked into the chains through two or three buffers and hold delay cells each) and removes 4 or 5 beside the ring node, the register file and the configuration crossing, takes the fill out and puts it back, and reroutes the nets whose pins changed; a second ECO puts a buffer between the test_mode port and its loads and routes those two nets; ports, pins, their order and the outline stay"
 
 # The block's own drop on each rail, at most two thirds of the chip's 3%
 # The locked limits set ir_drop_pct, and sign-off refuses a second value for it in [limits], so
