@@ -869,3 +869,23 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - -
      - -
      - :doc:`r14_signoff`
+   * - Q04
+     - c9fc4d6, 14abeb5 (working build on R14's layouts)
+     - the ``test_mode`` port buffer stage on each reset revision and its views check: HB1xp67 on all left the grade revision's late delays from ``rst_n`` 1.36 ps short of the netlist's; HB1xp67 with BUFx2 on the grade revision passed every read-back, largest optimism 0.012 to 0.390 ps
+     - +10.14 (1.1 revision), +9.89 (grade revision), +12.93 (low-power), +10.02 (compact), router's extraction
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`r15_signoff`
+   * - R15
+     - 2901e13 (release 1.11)
+     - ``make signoff`` without the release bars from a clean clone: SIGNOFF PASS on all four reset revisions, with the reset bench in sign-off's coverage and mutants checks (lines 100%, mutants 29 of 30), and every own check passed, the views of all four included; exit status 0
+     - +12.2 (1.1 revision), +12.9 (grade revision), +15.1 (low-power), +15.2 (compact)
+     - 0
+     - 10.7 (1.1 revision), 12.6 (grade revision), 13.7 (low-power), 11.3 (compact)
+     - -
+     - 0
+     - 8,478.4 (1.1 revision), 8,685.0 (grade revision), 7,402.8 (low-power), 7,372.4 (compact)
+     - :doc:`r15_signoff`
