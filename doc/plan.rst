@@ -1328,3 +1328,17 @@ path loses the setup margin; the rounds stop once one gains nothing. It puts
 the fill back. Ports, pins, their order, the outline and the place of every
 cell of the start stay.
 
+*Port buffer of test_mode.* From release 1.11 a second ECO,
+``flow/test_port_eco.tcl``, follows the hold stage. It takes the fill out,
+puts one buffer between the ``test_mode`` port and all its loads, three or
+four gates with the reset synchronizers' test bypass gates among them, places
+it at the centre of the port and its loads with every other cell locked,
+routes the two nets, checks setup on the router's extraction and puts the fill
+back. The buffer sets the edge of the held ``test_mode`` net at the gates
+where it meets the reset, so that the timing models, whose writer leaves the
+arcs of held inputs out, and the timer that reads them back, which keeps them,
+give the same delays from ``rst_n`` within 1 ps (:doc:`views`, section Views
+of release 1.11). The products take a hold buffer (HB1xp67); the grade
+revision, whose ``test_mode`` net also reaches a gate on the reset's late path
+25 um from the port, takes BUFx2.
+

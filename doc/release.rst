@@ -2,9 +2,11 @@ Releases
 ========
 
 Each release of ``ime`` is one commit. Its layout was built and judged by one
-run of ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that
-commit, with ``build`` linked to an empty folder, and every figure of the
-README comes from the newest release run. From release 1.2 on, a release holds
+run of ``make signoff`` from a clean checkout of that commit, with ``build``
+linked to an empty folder, and every figure of the README comes from the
+newest release run. Up to release 1.10 the run applied the release bars
+(``SIGNOFF_FLAGS=--release``); release 1.11's did not, since they leave the
+reset testbench out of sign-off. From release 1.2 on, a release holds
 several products, and the run judges each: release 1.1 and the 1.125 GHz grade
 in 1.2, the low-power build as well from 1.3 on, and the compact build from
 1.4 on. From 1.5 on the run judges the products that a slot is ordered with:
@@ -13,6 +15,41 @@ compact build; 1.1 and the grade are rebuilt as the revisions' starts and
 checked against run R05's layouts, and from 1.6 on the four products against
 run R06's. The integration notes give each product's
 figures against its targets (section Targets and results).
+
+Release 1.11
+------------
+
+Release 1.11 is commit 2901e13, judged by run R15 in ``runs/``. Its ordered
+products are the reset revisions of 1.10 with one more cell each: a second
+ECO after the reset ECO's hold stage puts a buffer between the ``test_mode``
+port and its loads and routes the two nets, so that the timing models' arcs
+from ``rst_n`` read back within 1 ps of the netlist (:doc:`views`, section
+Views of release 1.11). Outlines, pins, abstracts and the place of every
+other cell stay.
+
+Run R15 ran ``make signoff`` once from a clean clone of 2901e13, as the
+requirements define sign-off, with ``build`` linked to an empty folder and an
+empty HOME, in 111 minutes: SIGNOFF PASS on all four reset revisions (30
+checks each), with the reset bench in sign-off's coverage and mutants checks
+(lines 100%, branches 99.79%, mutants 29 of 30), and every one of the
+project's own checks passed, the views and their read-back of all four
+included; the make ended with exit status 0. Its starts and the 1.7 products'
+layouts, netlists and SPEF equal R05's, R06's and R07's. Every figure of
+the targets equals R14's but the added cell. The release bars were not
+applied: they leave the reset bench out.
+
+Changes against 1.10:
+
+* ``flow/test_port_eco.tcl``, the stage ``6_5_test_port`` of each reset
+  revision (``flow/flow.mk``): the fill out, the buffer at the centre of the
+  port and its loads, legalized with every other cell locked, the two nets
+  routed, setup checked on the router's extraction, the fill back. The
+  products take HB1xp67, the grade revision BUFx2 (``TEST_PORT_BUFFER`` in
+  ``flow/reset.mk``).
+* The reset revisions' sign-off configurations name the second ECO in their
+  frozen tables' reason.
+* ``signoff/pending`` listed the compact build's shift model at SS from
+  commit e1f172b until R15 passed.
 
 Release 1.10
 ------------

@@ -885,6 +885,43 @@ test ran with the kit's memories against the 7.56 um channel, and its three
 negative cases failed as they must on every product. The rebuilt abstract of
 1.6 equals R07's byte for byte on each.
 
+Views of release 1.11
+---------------------
+
+Release 1.11 hands off the same four reset revisions with one more cell each:
+a buffer between the ``test_mode`` port and its loads, placed and routed by a
+second ECO after the reset ECO's hold stage (``flow/test_port_eco.tcl``). The
+abstract, outline DEF and pins stay; the netlists, GDS, SPEF, models and
+standalone constraints are written again from the new final database.
+
+The buffer is there for the read-back of the models. The model writer leaves
+the arcs of inputs that the mode holds out of the slews that it propagates,
+while the timer that reads the models back takes a gate's slew from every
+input arc, held ones included. Both modes hold ``test_mode``, and it meets
+``rst_n`` in the reset synchronizers' test bypass gates. Unbuffered, and with
+the models' ideal input edges, its net switched in under a picosecond, and
+the timer took the bypass gate's early slew from it: the compact build's
+shift model at SS read the early delays from ``rst_n`` to the ready outputs
+1.206 to 1.290 ps later than the netlist (run R14), where 1 ps is allowed. A
+held edge much slower than the reset's does the same to the late delays where
+``test_mode`` enters a gate on the reset's late path. The buffer is a hold
+buffer (HB1xp67), whose edge of about 60 ps at the bypass gates is slower than
+the reset's there; in the grade revision, whose ``test_mode`` net also reaches
+the gate that joins the bypass to the synchronized reset, 25 um from the port,
+it is a BUFx2 (runs Q04 and R15). It also keeps your driver of ``test_mode``
+out of the block's internal timing; the port's capacitance in the models is
+the buffer's input.
+
+In run R15 every view of the four reset revisions passed its read-back and
+every negative case failed as it must. Over the 32 arcs from ``rst_n`` to the
+ready outputs in each revision's four models, a late delay reads at most
+0.165 ps (1.1 revision), 0.390 ps (grade), 0.057 ps (low-power) and 0.012 ps
+(compact) shorter, or an early delay that much longer, in the model than in
+the netlist. The compact build's shift model at SS gives the early delay to
+``col_tready`` as 246.592 ps against the netlist's 246.673 ps. The abstract
+equals the product's byte for byte (``make iso-reset-lef-check`` and the
+other prefixes).
+
 Views of release 1.9
 --------------------
 
@@ -1217,6 +1254,11 @@ What is not checked
   memory abstract does, so the test does not show that the ``ref_`` wires fit
   in the channel when your cache blocks every layer up to ``M7`` (section
   Routing test).
+- The match of the models' arcs from ``rst_n`` with the netlist rests on the
+  ``test_mode`` buffer's edge at the gates where it meets the reset, which was
+  chosen for each product by the read-back's figures (section Views of
+  release 1.11). The grade revision's figure, 0.39 ps in run Q04, is the
+  closest to the bound.
 - The models are checked at their ports under the block's own budgets, one
   load (10 fF) and ideal input edges. Other loads and slews are read from the
   same tables but are not compared with the netlist.
