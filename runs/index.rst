@@ -889,3 +889,13 @@ over capacity; area is the standard-cell area in um2 (the memories add
      - 0
      - 8,478.4 (1.1 revision), 8,685.0 (grade revision), 7,402.8 (low-power), 7,372.4 (compact)
      - :doc:`r15_signoff`
+   * - C11
+     - 45b21a5
+     - ``.ci/run`` on a clean clone, empty HOME, after R15: passed in 650 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`r15_signoff`

@@ -148,3 +148,11 @@ how much earlier a late delay or later an early delay reads in the model than
 in the netlist; 1 ps is allowed. The largest, +0.390 ps, is the grade
 revision's early delay to ``ref_tready`` in shift at SS (397.861 against
 397.471 ps).
+
+C11
+---
+
+``.ci/run`` passed on a clean clone of 45b21a5 with an empty HOME in 650 s
+(run C11), alone, after R15. Its sources group, the longest, passed in 618 s.
+The commits between 2901e13 and 45b21a5 change documents, run records, the
+layout picture and ``signoff/pending`` only.
