@@ -79,7 +79,7 @@ revision's in run R15 unless the cell names another run.
 | function | bit-exact to the model, resets as specified | 12 runs pass | 12 runs pass | 12 runs pass | 12 runs pass |
 
 Sign-off's bench check runs the main bench's 12 runs. The reset bench's six
-runs pass in `make ci` (run C10), in the simulator and in sign-off's coverage
+runs pass in `make ci` (run C11), in the simulator and in sign-off's coverage
 check of each reset revision, and in sign-off's coverage and mutants checks of
 `make signoff` (run R15: lines 100%, mutants 29 of 30); sign-off leaves extra
 benches out under the release bars.
@@ -131,7 +131,7 @@ equivalence proof, sign-off's early check and the floorplan check. It also
 proves the isolation patch, and shows each of the project's own checks
 refusing a bad input. Sign-off's coverage check of each reset revision runs
 the reset bench in Verilator as well (`make reset-coverage`). At 15 threads in
-three groups it took 13.0 minutes (782 s) at commit `342e627` (run C10).
+three groups it took 10.8 minutes (650 s) at commit `45b21a5` (run C11).
 
 `make signoff` builds every layout from a clean checkout, checks the 1.7
 products against their recorded sums, and signs off the four reset revisions
